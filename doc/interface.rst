@@ -1,0 +1,515 @@
+Interface
+=========
+
+Kannur-TAS takes time-ordered photon hits from 32 TDC links and tracks from
+the track interface, assigns each hit to the open track window whose center is
+nearest, and sends each track's photons out as one list. This page gives what
+is seen at the ports and registers of ``tas_top`` and of the sector partition
+``tas_sector``, fully enough to verify from. All times are 20-bit counts of
+50 ps, compared modulo 2^20: time ``a`` is earlier than ``b`` when bit 19 of
+``a - b`` is 1. Every compare holds only while the times in flight span less
+than 2^19 LSB (26 us).
+
+Every port except the clocks and resets is synchronous to ``core_clk``, apart
+from the ``ahb_*`` group, which is synchronous to ``ahb_clk``. Every
+valid/ready pair transfers on a rising edge where both are high. A sender must
+hold valid and data until the transfer, and a receiver may hold ready low for
+as long as it needs.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 133 MHz (7.52 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``hit_data``
+     - in
+     - 1024
+     - link k in bits 32k+31 to 32k: pixel in 31:20, time in 19:0
+   * - ``hit_valid``, ``hit_ready``
+     - in, out
+     - 32, 32
+     - handshake of each link
+   * - ``trk_data``
+     - in
+     - 64
+     - tag 63:48, bar 47:40, window start 39:20, window end 19:0
+   * - ``trk_valid``, ``trk_ready``
+     - in, out
+     - 1, 1
+     - track handshake
+   * - ``pho_data``
+     - out
+     - 64
+     - a list header or two photon entries
+   * - ``pho_valid``, ``pho_ready``
+     - out, in
+     - 1, 1
+     - photon-list handshake
+   * - ``pho_last``
+     - out
+     - 1
+     - the final beat of a list
+   * - ``ahb_clk``, ``ahb_resetn``
+     - in
+     - 1, 1
+     - register-port clock (50 MHz, asynchronous to ``core_clk``) and reset
+   * - ``ahb_sel`` ... ``ahb_rdata``
+     - 
+     - 
+     - AHB-Lite slave (``ahb_addr`` is 12 bits, ``ahb_resp`` 1 bit)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 1 in scan shift, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     - chain 4s+c is chain c of sector s, 16 to 19 the top's core chains,
+       20 the ``ahb_clk`` chain
+
+Hits
+----
+
+Each link is time-ordered: a link never sends a time earlier than its previous
+one. A hit with pixel 4095 is a time marker. It carries no photon and only
+advances its link's time. Every enabled link sends a marker at least every 256
+cycles in which it has no hits.
+
+A transfer on link k is always counted in ``LINK_HITS[k]``. What happens to
+the item then depends on the link's state, kept in its sector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - item taken on the port
+   * - live
+     - reset ends, or a waiting link receives an item not older than the merge
+       front
+     - merged in time order
+   * - silent
+     - a live, enabled link has had nothing buffered for ``LINK_TIMEOUT``
+       cycles
+     - dropped if older than the merge front, else merged and the link is live
+   * - disabled
+     - its ``LINK_ENABLE`` bit is 0
+     - dropped
+   * - waiting
+     - its ``LINK_ENABLE`` bit is set again
+     - dropped if older than the merge front, else merged and the link is live
+
+The merge front is the time of the last item that left the sector's merge tree.
+Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
+``hit_ready`` high and discards what it receives, and what its skid buffer held
+when it was disabled is merged first. Silent, disabled and waiting links with
+empty skid buffers are left out of the merge, so no merge node waits for them.
+A link that becomes silent sets its bit in ``LINK_SILENT``.
+
+``hit_ready`` is low while the core is in reset and until the core holds the
+whole configuration after a reset.
+
+Tracks
+------
+
+Tracks arrive in non-decreasing window-start order, a fixed lead ahead of their
+hits, so that a track is in the track buffer before its earliest hit reaches the
+time gate. A window holds every time t with ``(t - start) mod 2^20 <=
+(end - start) mod 2^20``. Its center is ``start + floor((end - start) / 2)``.
+The track buffer holds 1,024 tracks, and ``trk_ready`` is low while it is full,
+while the core is in reset, and until the core holds its configuration.
+
+Window release
+~~~~~~~~~~~~~~
+
+The track at the head of the buffer is released when an entry of the window
+table and a list slot are free. It is not held for its time to come, so windows
+open early. Tracks are released in arrival order and get release sequence
+numbers 0, 1, 2 and so on, modulo 32.
+
+The global front is the earliest ``front_time`` among the live sectors (below).
+It is valid when at least one sector is live and every live sector has a valid
+front. With a valid global front:
+
+* a head track whose end is earlier than the global front is retired as a
+  header-only list with the late flag set,
+* one whose start is earlier than the global front is opened with the late flag
+  set,
+* one whose start is 2^18 LSB or more ahead of the global front waits.
+
+Without a valid global front (after reset, before the first item, or with no
+live sector) the head track is opened without these tests, and without the
+late flag.
+
+An entry is free once every sector has closed it. A slot is free once its list
+has been read out of every sector. A retired track takes a slot, so that its
+header keeps its place in the list order, but no entry.
+
+Time gate
+~~~~~~~~~
+
+The top tells each sector, with ``win_next_hold`` and ``win_next_start``, not to
+pass items whose time is not earlier than the head track's start. Sector s is
+held while the head track is waiting to be opened and one of these holds:
+
+* its entry and slot are free or already reserved,
+* sector s has closed an entry that another sector still holds,
+* no slot is free and the oldest list is closed in every sector.
+
+The first rule keeps hits from overtaking a window that is about to open. The
+second makes a sector that runs ahead wait for the head window, and the sector
+that is furthest behind never waits on it, so it cannot deadlock. The third
+stalls the hits, through ``hit_ready``, while the photon output is stalled,
+since the oldest list can always drain. A head track that waits for the 2^18
+rule, or for an entry while every slot is busy with open lists, holds no sector.
+
+Matching
+--------
+
+An item leaves the merge tree, passes the time gate and is compared with every
+valid entry of the window table. A marker is never stored. A hit that lies in
+no window is unassigned. Otherwise it goes to the window whose center is
+nearest, by the absolute signed 20-bit difference of hit time and center.
+Where two windows are equally near, it goes to the track released first, by
+the sequence numbers compared modulo 32. Since lists leave in release order and
+there are 16 slots, live sequence numbers never differ by more than 15.
+
+Each slot of each sector holds 32 photons. A 33rd photon is dropped, counted in
+``SECTOR_OVERFLOW`` and sets the list's overflow flag. Within one sector the
+photons of a list are kept in the order they left the merge tree: time order,
+and for equal times the lower link first.
+
+A window written into a sector closes in that sector once the sector's front is
+later than the window's end, where the front is the time of the last item that
+left its store stage. Windows are compared with the front in every cycle, so a
+window written behind the front closes at once. A sector with no live link and
+nothing in flight is idle: it closes every window as soon as it is written, it
+takes no part in the global front, and its own front follows the global front.
+
+Photon lists
+------------
+
+Lists leave in release order, header-only lists included, and are never
+interleaved. A list is a header beat, then the photons of sectors 0, 1, 2 and 3
+in that order, two to a beat, packed across sectors so that only the last beat
+can hold an empty entry. ``pho_last`` is high on the final beat, which is the
+header itself for a list with no photons.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - tag
+   * - 47:40
+     - bar
+   * - 39:32
+     - photon count, 0 to 128
+   * - 31
+     - overflow: some sector dropped a photon of this list
+   * - 30
+     - late: the window opened after the global front had passed its start
+   * - 29:20
+     - 0
+   * - 19:0
+     - window start
+
+.. list-table:: Photon beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:32
+     - photon 2k+1: pixel in 63:52, time in 51:32
+   * - 31:0
+     - photon 2k: pixel in 31:20, time in 19:0
+
+An empty entry has pixel 4095 and time 0.
+
+Register port
+-------------
+
+The register port is an AHB-Lite slave for 32-bit accesses (``ahb_size`` 2)
+on word addresses. Any other size, and any address not in the table, gets an
+ERROR response, as does an access to a core-domain register while the core is
+in reset. Writes to read-only registers are ignored. A read of a core-domain
+register adds wait states while a snapshot is fetched from the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - ahb
+     - 0x7A50_0100
+     - constant
+   * - 0x004
+     - ``LINK_ENABLE``
+     - RW
+     - ahb
+     - 0xFFFF_FFFF
+     - bit k enables link k
+   * - 0x008
+     - ``LINK_TIMEOUT``
+     - RW
+     - ahb
+     - 1024
+     - bits 15:0, cycles without an item before a link is silent; 0 never
+   * - 0x00C
+     - ``CONTROL``
+     - WO
+     - core
+     - 
+     - bit 0 clears every counter, bit 1 clears ``LINK_SILENT``
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - ahb
+     - 
+     - bit 0 core out of reset, bit 1 the core holds the current configuration
+   * - 0x014
+     - ``LINK_SILENT``
+     - RO
+     - core
+     - 0
+     - bit k set once link k became silent
+   * - 0x018
+     - ``TRACK_LEVEL``
+     - RO
+     - core
+     - 0
+     - tracks in the track buffer
+   * - 0x100 + 4k
+     - ``LINK_HITS[k]``
+     - RO
+     - core
+     - 0
+     - transfers on link k
+   * - 0x180 + 32s
+     - ``SECTOR_ASSIGNED[s]``
+     - RO
+     - core
+     - 0
+     - photons stored by sector s
+   * - 0x184 + 32s
+     - ``SECTOR_UNASSIGNED[s]``
+     - RO
+     - core
+     - 0
+     - hits in no window
+   * - 0x188 + 32s
+     - ``SECTOR_OVERFLOW[s]``
+     - RO
+     - core
+     - 0
+     - photons dropped for a full slot
+   * - 0x18C + 32s
+     - ``SECTOR_MARKERS[s]``
+     - RO
+     - core
+     - 0
+     - markers merged
+   * - 0x190 + 32s
+     - ``SECTOR_DROPPED[s]``
+     - RO
+     - core
+     - 0
+     - items dropped at a disabled, silent or waiting link
+   * - 0x200
+     - ``TRACKS_RECEIVED``
+     - RO
+     - core
+     - 0
+     - transfers on the track input
+   * - 0x204
+     - ``TRACKS_OPENED``
+     - RO
+     - core
+     - 0
+     - tracks written into the window tables
+   * - 0x208
+     - ``TRACKS_LATE``
+     - RO
+     - core
+     - 0
+     - tracks opened late or retired as late
+   * - 0x20C
+     - ``LISTS_SENT``
+     - RO
+     - core
+     - 0
+     - header beats sent
+   * - 0x210
+     - ``PHOTONS_SENT``
+     - RO
+     - core
+     - 0
+     - photon entries sent, empty entries not counted
+
+Counters are 32 bits and wrap. ``LINK_ENABLE`` and ``LINK_TIMEOUT`` live in the
+``ahb_clk`` domain and are carried to the core by a request/acknowledge
+handshake, so a write takes effect in the core a few cycles after it completes.
+A write of ``CONTROL`` completes at once and acts in the core a few cycles
+later.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in
+their own domain, and both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - clears the core: track buffer, windows, lists, counters and
+       ``LINK_SILENT``. The AHB side then sends its configuration again, and
+       ``hit_ready`` and ``trk_ready`` stay low until the core holds it.
+       Accesses to core-domain registers get ERROR until the core is out of
+       reset.
+   * - ``ahb_resetn``
+     - 4 ``ahb_clk`` cycles
+     - returns ``LINK_ENABLE`` and ``LINK_TIMEOUT`` to their reset values and
+       sends them to the core. The core keeps running, and its counters are
+       kept.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a window broadcast and a hit at or after its start in one cycle
+     - the hit waits at the time gate until the window is in the table
+   * - a close and a list read of one slot
+     - cannot meet: a slot is read only after every sector has closed it
+   * - a counter increment and its clear in one core cycle
+     - the clear wins and the counter reads 0
+   * - an AHB-Lite access during a core reset
+     - core-domain registers: ERROR. ``ahb_clk``-domain registers: as usual
+   * - a track written and read in one cycle
+     - cannot meet: a track is readable from the cycle after its write
+   * - two windows at equal distance from a hit
+     - the track released first takes the hit
+   * - a hit in several windows
+     - only the nearest window takes it
+   * - an item at exactly a window's end
+     - it belongs to the window, which closes only on a later item
+   * - a link disabled with items in its skid buffer
+     - those items are merged, later ones are dropped
+   * - ``LINK_ENABLE`` written while the core is in reset
+     - taken by the core with the rest of the configuration after the reset
+
+Sector partition ports
+----------------------
+
+Every input and output except the clock goes to or from a flop inside the
+sector. The hit ports are on the west edge, links in order from the south, and
+every other signal on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``hit_data``, ``hit_valid``, ``hit_ready``
+     - in, in, out
+     - 256, 8, 8
+     - the sector's eight links, as at the top
+   * - ``win_valid``
+     - in
+     - 1
+     - write ``win_*`` into entry ``win_entry``
+   * - ``win_entry``, ``win_slot``, ``win_sequence``
+     - in
+     - 4, 4, 5
+     - table entry, list slot, release sequence number
+   * - ``win_start``, ``win_end``
+     - in
+     - 20, 20
+     - the window
+   * - ``win_next_hold``, ``win_next_start``
+     - in
+     - 1, 20
+     - time gate: hold items not earlier than ``win_next_start``
+   * - ``win_front_valid``, ``win_front``
+     - in
+     - 1, 20
+     - the global front, which an idle sector's front follows
+   * - ``close_valid``, ``close_entry``, ``close_slot``
+     - out
+     - 1, 4, 4
+     - one close report
+   * - ``close_count``, ``close_overflow``
+     - out
+     - 6, 1
+     - photons stored in the slot (0 to 32), and a dropped 33rd
+   * - ``front_time``, ``front_valid``, ``front_live``
+     - out
+     - 20, 1, 1
+     - the sector's front, whether an item has set it, whether the sector is
+       live
+   * - ``rd_valid``, ``rd_slot``, ``rd_beat``
+     - in
+     - 1, 4, 4
+     - read photons 2 ``rd_beat`` and 2 ``rd_beat`` + 1 of a slot
+   * - ``rd_data``, ``rd_data_valid``
+     - out
+     - 64, 1
+     - the two photons as in a photon beat, three cycles after ``rd_valid``
+   * - ``cfg_valid``, ``cfg_link_enable``, ``cfg_link_timeout``
+     - in
+     - 1, 8, 16
+     - configuration, and whether the core holds it
+   * - ``evt_assigned``, ``evt_unassigned``, ``evt_overflow``, ``evt_marker``
+     - out
+     - 1 each
+     - one strobe for each item that leaves the store stage
+   * - ``evt_dropped``, ``evt_link_silent``
+     - out
+     - 8, 8
+     - an item dropped at link k, link k silent
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the sector's four scan chains
+
+``rd_data_valid`` rises exactly three cycles after ``rd_valid`` as seen at the
+ports (input flop, SRAM clock edge, output flop). Photon entries beyond a
+slot's count are undefined, and the top does not use them. ``front_live`` is 0
+exactly when the sector is idle. ``front_valid`` is 0 from reset until the
+first item leaves the store stage, and in an idle sector it follows
+``win_front_valid``.
