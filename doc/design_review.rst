@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. They took concrete
+cases through it step by step (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards), recomputed its budgets and reported only faults
+they could show with a failing case. R1 to R12 are their findings. R13 to R18
+come from a second reading of the plan and the requirements, in which nothing
+was run.
+Every fix below is now in the Specification or the Interface. Testbench runs
+are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``LINK_ENABLE`` bits 0 to 7 clear, sector 0 closes no window,
+       and an entry is freed only when all four sectors have closed it. After
+       eight tracks nothing is released, and ``trk_ready`` falls once 1,024
+       tracks wait. A dead but enabled link stalls its merge node the same
+       way.
+     - high
+     - A link with nothing for ``LINK_TIMEOUT`` cycles is silent and flagged.
+       Silent, disabled and waiting links with empty skid buffers are left
+       out of the merge. A sector with no live link is idle and closes each
+       window as it is written, with a count of 0.
+     - ``links`` (silent link), ``sectors`` (disabled sector)
+   * - R2
+     - ``pho_ready`` is held low for 40 us while hits flow on. Slots fill,
+       tracks queue and the fronts run 800,000 LSB past the queued windows.
+       Modulo 2^20 a queued start then reads as 12 us ahead, so its window
+       opens as if on time and collects the photons of 52 us later.
+     - high
+     - The earliest front of the live sectors is the global front. A head
+       track ending behind it is retired as a header-only list with the late
+       flag, one starting behind it opens with the late flag, and one 2^18 LSB
+       or more ahead waits. An output stall now also holds the hits (R14).
+     - ``stall`` (40 us and 60 us)
+   * - R3
+     - With the table full and hits of track N waiting at the gate, N is
+       reserved and read. If ``win_next`` moves on to N+1 at once, the gate
+       opens and the waiting hits reach the matcher one or two cycles before
+       N is written, and miss it.
+     - high
+     - ``win_next_*`` moves through the broadcast registers with ``win_*``
+       and changes only in the beat that writes N. The gate also holds items
+       at or after the start of a window in the sector's input register or
+       table-write stage.
+     - ``sectors`` (lagging sector), which fills the table while hits of the
+       next track wait at the gate
+   * - R4
+     - A track every 36 cycles, 108-cycle windows, eight entries, and link 31
+       quiet from cycle 1,000 to 1,220 (within the marker rule). Sector 3
+       stops while the others run on, every entry stays held, window 33
+       opens near 1,240, and the other sectors give its hits from 1,224 on to
+       window 32 with no flag.
+     - high
+     - ``win_next_hold`` is also set for a sector that has closed an entry
+       another sector still holds, so a sector that runs ahead waits for the
+       head window. The sector furthest behind never waits on this rule, so
+       the holds cannot deadlock.
+     - ``sectors`` (lagging sector), with lists against the model and
+       ``TRACKS_LATE`` at 0
+   * - R5
+     - A node passes a hit only once its other input holds a later item. With
+       eight perfectly staggered links at 1/8 of a cycle, a hit waits 7 cycles
+       in the tree, 16 from port to store. Random arrivals at exactly the
+       capacity gave 0.999 hits a cycle a sector in a queue model.
+     - high
+     - The 10-cycle bound is the pipeline depth, for a hit that is never
+       held. Waits for other links and backpressure are flow control.
+       Capacity is one item a cycle a sector while every enabled link holds
+       an item.
+     - ``latency`` (directed unheld hit, with the assertion in the sector
+       RTL), ``workload`` (``hits_per_cycle`` at least 4.0)
+   * - R6
+     - ``LINK_ENABLE`` is written with link 0 off and the core is reset alone.
+       The register still reads link 0 off, the core's copy is back at its
+       reset value, and a dead link 0 stalls sector 0. An AHB reset alone gives
+       the mirror case.
+     - medium
+     - After a core reset the AHB side sends the whole configuration again,
+       and ``hit_ready`` and ``trk_ready`` stay low until the core holds it.
+       An AHB reset alone sends its reset values to the core.
+     - ``resets``
+   * - R7
+     - Windows 1,000 to 1,200 and 1,100 to 1,300 are both 50 LSB from a hit
+       at 1,150. The lower entry index depends on which sector freed an entry
+       first, which the model cannot predict.
+     - medium
+     - Each entry keeps its release sequence number, and equal distances go
+       to the track released first.
+     - ``ties``, under two idle patterns
+   * - R8
+     - Link 3 is disabled with hits at 5,000 and 5,010 in its skid buffer.
+       They are counted but never merged, and when the link is re-enabled
+       30 us later the stale head reads as 22 us ahead and blocks the link for
+       about 3,000 cycles.
+     - medium
+     - What the skid buffer holds at the disable is merged, and later items
+       are dropped with ``hit_ready`` high. A re-enabled link drops items
+       older than the merge front and resumes at the first one that is not.
+       Drops are counted.
+     - ``links`` (disable and re-enable)
+   * - R9
+     - At 1.8 photons a cycle a 64-photon list comes every 35.6 cycles and
+       needs 34 reads. Waiting about 5 cycles for the last read data before
+       the next list gives 39 cycles a list, 1.64 photons a cycle.
+     - medium
+     - The next list's header and reads start in the cycle after the
+       last read. The ceiling 2n/(n+2), 1.94 for 64 photons, is stated.
+     - ``workload`` with odd counts per sector and back-to-back lists
+       (``photons_per_cycle`` at least 1.8)
+   * - R10
+     - A scan flop's clock-to-output at the slow corner is about 0.34 ns,
+       against an SRAM data hold of 1.02 ns and an address hold of 0.89 ns.
+       Every data and address pin misses hold by 0.6 to 0.8 ns at the slow
+       corner and by about 0.3 ns at the fast one. Two delay cells on 48 pins
+       of each of the top's 10 macros take 7.8% of its cell area.
+     - medium
+     - Every SRAM clock pin arrives about 0.5 ns before the flop target,
+       within the 0.8 ns skew, which leaves about one delay cell a pin. The
+       rest is repaired at both corners.
+     - placed slow- and fast-corner hold report on SRAM pins, and the
+       hold-buffer area per level
+   * - R11
+     - If the maximum output delay counts from the clock port, ``pho_data``
+       must leave within 7.52 - 0.225 - 3.8 = 3.495 ns of the port's edge,
+       which caps the insertion delay near 2.9 ns while 5.1 ns is allowed.
+     - medium
+     - Minimum and maximum port delays count from the mean clock arrival at
+       the registers at each corner, and port registers sit near that mean.
+     - top timing after the clock tree on ``pho_*`` paths
+   * - R12
+     - A west strip 60 um wide (165,000 um2) would hold 112,000 um2 of
+       counters, incrementers, read mux and port buffers, 68% dense with
+       1,088 nets crossing it.
+     - low
+     - The strip is about 100 um wide (41% dense).
+     - the floorplan check in CI
+   * - R13
+     - A window is written into a sector whose front has already passed its
+       end. If a window closed only when a later item left the store stage,
+       it would wait there for an item that may never come while the sector
+       is held or quiet. The entry is never freed and the sectors deadlock.
+     - high
+     - Every open entry is compared with the front in every cycle, so a
+       window written behind the front closes at once with a count of 0.
+     - ``wrap`` (window behind the front)
+   * - R14
+     - The output is stalled and every slot holds a closed list. The head
+       track has no slot, so the time gate does not hold for it, and the
+       sectors pass the hits of its window as unassigned.
+     - high
+     - Every sector is held while the head track lacks a slot and the oldest
+       list is closed in every sector. The hits wait behind ``hit_ready``
+       until the output drains.
+     - ``stall`` (output stall with full slots)
+   * - R15
+     - A sector whose links are all silent but still enabled closes no
+       window and stops the chip. Disabling its links froze its front, which
+       then held back the global front.
+     - high
+     - A sector with no live link and nothing in flight is idle. It closes
+       every window as it is written, takes no part in the global front, and
+       its own front follows the global front.
+     - ``sectors`` (silent sector, disabled sector)
+   * - R16
+     - After a core reset every front reads 0. A first track at 900,000 reads
+       as behind it modulo 2^20 and is retired as late. One at 300,000 reads
+       as 2^18 or more ahead and waits for a front that only its own hits can
+       move, so it opens late once they have passed the gate.
+     - high
+     - Each sector reports ``front_valid``, set by its first item. Without a
+       valid global front a head track is opened without the early and late
+       tests and without the late flag.
+     - ``wrap`` (tracks after reset far from time 0)
+   * - R17
+     - A busy link is re-enabled. If it resumed only at its next time marker
+       it would never resume, since a link with hits to send sends no marker.
+     - medium
+     - A re-enabled link resumes at its first item not older than the merge
+       front. A disabled link takes items and drops them, so it never backs
+       up.
+     - ``links`` (busy re-enabled link)
+   * - R18
+     - The order of the lists was not given. In completion order a long
+       window can stay open while 17 later tracks are released and sent, and
+       its 5-bit sequence number then reads as newer than theirs, which turns
+       a tie the wrong way.
+     - medium
+     - Lists leave in release order, header-only lists included, so the live
+       sequence numbers span at most 15.
+     - ``ties``, with one long window overlapping more than 16 later ones,
+       and the list order checked against the model in every run

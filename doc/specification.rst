@@ -1,0 +1,810 @@
+Specification
+=============
+
+Kannur-TAS is the track-association sorter of a DIRC readout concentrator, one
+chip per bar box, built in IHP SG13G2 for a 133 MHz core clock. It takes
+time-ordered photon hits from 32 TDC links and tracks from the track
+interface, assigns each hit to the open track window whose center is nearest,
+and sends the photons of each track out as one list. The ports, the registers
+and what is seen at them are defined in the document "Interface", which this
+specification does not repeat.
+
+Figures marked *(estimate)* rest on plan-level sizing, not on a run. The runs
+recorded under runs/ replace them as the design is built.
+
+Levels
+------
+
+The chip is a top level holding four placements of one hardened partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - placed cells
+     - SRAM macros
+   * - top
+     - ``tas_top``
+     - 1
+     - about 11,000 *(estimate)*
+     - 10
+   * - sector partition
+     - ``tas_sector``
+     - ``u_sector0`` to ``u_sector3``
+     - about 15,000 each *(estimate)*
+     - 2 each
+
+The whole chip is then about 71,000 placed cells and 18 macros. A sector
+serves eight links (sector s takes links 8s to 8s+7) and has only
+``core_clk``. The top holds the track buffer, the window control, the
+broadcast to the sectors, list assembly, the output buffer, the register port
+and the per-link counters.
+
+Data flow
+---------
+
+::
+
+   hit_* (8 links a sector)
+     |
+     v
+   sector (x4):  skid --> merge tree --> time gate --> matcher --> photon store
+                                             ^            ^          |      ^
+                                  win_next_* |      win_* | close_*, |      | rd_*
+                                             |            | front_*  v      |
+   trk_* --> track input --> track buffer --> window control  -->  list assembly
+                                              and broadcast             |
+                                                                        v
+   ahb_* <--> registers and counters                 output buffer --> pho_*
+
+Sector
+~~~~~~
+
+* Skid buffers (``tas_skid``, one per link) hold two items, so ``hit_ready``
+  comes straight from a register. Each also keeps its link's state (live,
+  silent, disabled, waiting) and drops what that state drops, as the
+  Interface, section Hits, defines.
+* The merge tree (``tas_merge_tree``) has seven ``tas_merge_node`` in three
+  levels. A node holds one item in its output register and takes the earlier
+  of its two input heads, with equal times going to the lower link. An input
+  passes only while the other input holds an item or has been left out of the
+  merge.
+* The time gate (``tas_time_gate``) holds the root item while
+  ``win_next_hold`` is set and the item is not earlier than
+  ``win_next_start``. It also holds items at or after the start of a window
+  that is in the sector's input register or table-write stage, so that a held
+  item is released only when the matcher can see the window it waited for.
+  The gate keeps the merge front used by the link states.
+* The window table (``tas_window_table``) has ``OPEN_WINDOWS`` entries, each
+  with a valid bit, slot, release sequence number, the window's bounds, its
+  width and its center. It is written only by the broadcast and freed only by
+  the close logic.
+* The matcher (``tas_matcher``) tests the item against every valid entry
+  (in the window, and the distance to its center), then picks the nearest
+  match, with equal distances going to the lower release sequence number
+  modulo 32.
+* The photon store (``tas_photon_store``) keeps 16 slots of 32 photons in
+  two SRAMs. Counts and overflow flags are flops. Port A of each SRAM writes,
+  port B serves list reads.
+* The close logic (``tas_close``) compares every open entry with the front in
+  every cycle and sends a close report with the slot's count and overflow
+  flag. It drives ``front_time``, ``front_valid`` and ``front_live``, and
+  handles the idle sector.
+* One-cycle event strobes go to the counters at the top.
+
+Top
+~~~
+
+* The track input (``tas_track_in``) is a skid buffer. ``trk_ready`` is low
+  while the track buffer is full, during a core reset, and until the core
+  holds its configuration.
+* The track buffer (``tas_track_buffer``) holds 1,024 tracks in four banks.
+  Tracks are written round-robin over the banks and read in order.
+* The window control (``tas_window_control``) allocates table entries and
+  list slots, numbers the releases, forms the global front from the four
+  sectors, applies the early and late tests to the head track and drives the
+  time-gate holds (Interface, sections Window release and Time gate).
+* The broadcast (``tas_broadcast``) is a registered fan-out of ``win_*``,
+  ``win_next_*`` and ``win_front*`` to the four sectors. ``win_next_*`` moves
+  from track N to N+1 only in the beat that writes N.
+* List assembly (``tas_list_assembly``) collects the four close reports of
+  the oldest slot, writes the header beat, reads the photons of sectors 0 to 3
+  in turn and packs them two to a beat into the output buffer. It frees the
+  slot once the last sector has been read.
+* The output buffer (``tas_output_buffer``) holds 256 beats in two SRAMs,
+  with a prefetch stage and the output skid buffer.
+* The registers (``tas_registers``) are the AHB-Lite slave in the ``ahb_clk``
+  domain, with the configuration carried to the core and the core status and
+  counters read back through handshakes.
+
+Pipeline
+--------
+
+Hit path
+~~~~~~~~
+
+The bound from a hit at the top port to its photon-store write is 10 cycles.
+Hit ports go straight into the sectors with no top stage, so the top port and
+the sector port are the same cycle. Edge 1 is the clock edge that transfers
+the hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - register written
+   * - 1
+     - port transfer
+     - skid buffer entry
+   * - 2
+     - merge level 1
+     - output register of one of four nodes
+   * - 3
+     - merge level 2
+     - output register of one of two nodes
+   * - 4
+     - merge root
+     - root output register
+   * - 5
+     - time gate and compare
+     - in-window bit and distance of every entry
+   * - 6
+     - first half of the minimum tree
+     - candidates
+   * - 7
+     - second half of the minimum tree
+     - winning slot, or unassigned
+   * - 8
+     - store address and count
+     - SRAM write registers, address {slot, i[4:1]}, slot count
+   * - 9
+     - SRAM write
+     - clock edge at the macro's port A
+
+Nine cycles are used and one is spare. The spare stage can go to the matcher
+if its minimum tree needs a third stage at 16 entries.
+
+We read the bound as the depth of the pipeline. A merge node passes a hit
+only once its other input holds a later item, so a hit can wait in the tree
+for the other links of its sector or behind backpressure. Those waits are flow
+control, not latency (Design review, R5). The bound is checked by an assertion
+in the sector RTL, on a hit that is never held. Such a hit finds a later item
+already waiting on every other enabled link of its sector, and nothing is
+backpressured.
+
+Window path
+~~~~~~~~~~~
+
+The bound from the track-buffer read to a window that is live in all four
+window tables is 5 cycles. Edge 0 is the read edge at the bank's macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - where
+   * - 0
+     - SRAM read
+     - top, track buffer bank
+   * - 1
+     - read data captured
+     - top, flops at the macro's pins
+   * - 2
+     - bank select, early and late tests, broadcast register
+     - top, central channel
+   * - 3
+     - sector input register
+     - each sector
+   * - 4
+     - table write
+     - each sector
+
+Four cycles are used and one is spare. A track written in cycle w can be read
+at the earliest in cycle w+1, because the macro does not resolve a read and a
+write of one address in the same cycle.
+
+Merge node loop
+~~~~~~~~~~~~~~~
+
+A merge node compares its two 20-bit head times modulo 2^20, loads the
+earlier item into its output register and pops that input, all in one cycle.
+The pop travels back through the tree in the same cycle, so the longest loop
+runs from the root's time-gate compare through three levels of pop to the
+skid buffers.
+
+At the slow corner the loop has 7.52 - 0.225 - 0.37 (clock-to-output) -
+0.33 (setup) = 6.60 ns, about 6.3 ns after the 5% derate. We expect about
+3.5 ns of logic: 1.5 ns for the compare, 0.3 ns for each level of pop and
+about 1 ns for the select and the load enable of 32 bits *(estimate)*.
+
+Track lead
+~~~~~~~~~~
+
+A track must be in the track buffer before the first hit at or after its
+start reaches the time gate. A track taken at edge 1 is written at edge 2,
+read at edge 3 at the earliest and reaches the sectors' input registers as
+``win_next_*`` at edge 6. A hit taken at edge h reaches the gate after edge
+h+3. The pipeline therefore needs the track to lead the hit by 2 cycles. We
+specify a minimum lead of 16 ``core_clk`` cycles between the track's transfer
+and the transfer of the first hit at or after its window start on any link,
+so that the figure does not change with the window control's implementation.
+
+Throughput
+~~~~~~~~~~
+
+Each sector's merge root emits one item a cycle while every enabled link holds
+an item, so the chip takes 4 hits a cycle (532 million a second), one every
+8 cycles on each link. This is measured with every link always offering a
+hit.
+
+A list of n photons takes B = ceil(n/2) + 1 output beats, so the output
+carries at most 2n/(n+2) photons a cycle for even n, 1.94 for lists of 64
+photons. List assembly needs R reads (the sum of ceil(c/2) over the four
+sector counts c) and B buffer writes per list. It starts the next list's
+header and reads in the cycle after the previous list's last read, so a list
+takes max(R, B) cycles there. For 64 photons R is 32 to 34, which gives 1.88
+to 1.94 photons a cycle.
+
+The goal is 1.8 photons a cycle. With 64-photon lists this needs 1.8 x 33 /
+64 = 0.93 output beats a cycle, so only 7% of the beats are spare, and a
+stall of about 5 cycles between lists would cost the goal (Design review, R9).
+At 4 hits a cycle and 46% of hits inside windows (the workload's mix) the
+sectors offer 1.84 photons a cycle.
+
+Memories
+--------
+
+All 18 macros are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (96,267 um2 each),
+reached only through ``tas_sram_2p_256x32`` and ``tas_sram_2p_256x64``. Port A
+writes and port B reads, on one clock. Byte masks and BIST inputs are tied
+off in the wrapper, and ``*_DLY`` is tied high as the datasheet requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - level
+     - macros
+     - organisation
+     - address map
+   * - photon store
+     - sector
+     - 2 per sector, 8 in all
+     - 16 slots of 32 photons of 32 bits
+     - photon i of slot s at address {s, i[4:1]} of SRAM i[0]
+   * - track buffer
+     - top
+     - 4 banks of ``tas_sram_2p_256x64``, 2 macros each, 8 in all
+     - 1,024 tracks of 64 bits
+     - track n (write count modulo 1,024) in bank n[1:0] at address n[9:2],
+       bits 31:0 in the low macro and 63:32 in the high one
+   * - output buffer
+     - top
+     - 2
+     - 256 beats of 64 bits
+     - beat address is the write pointer modulo 256, bits 31:0 in the low
+       macro and 63:32 in the high one
+
+Notes:
+
+* A list read of beat b of slot s reads address {s, b} of both store SRAMs
+  and returns photons 2b and 2b+1 in one cycle.
+* The kit has no 256x64 two-port macro and its largest two-port macro has 256
+  words, so the 1,024 tracks take four banks of two macros.
+* ``pho_last`` is not stored. The output stage takes the photon count from
+  each header beat and counts the list's beats down, because the buffer is
+  exactly 64 bits wide.
+* The last read of a slot reaches its SRAM two cycles after it is sent. A
+  photon of the slot's next list reaches the SRAM at least seven cycles after
+  the slot is freed (two to the table, five through the matcher and the
+  store), so the two ports never meet on one address.
+
+Sizing
+------
+
+* ``OPEN_WINDOWS`` is planned at 8 and allowed from 4 to 16. The lower end
+  covers three windows that overlap in time and one released early (a track
+  every 36 cycles with 108-cycle windows, the example of Design review, R4).
+  Sixteen is the reach of the 4-bit entry field and of a two-stage minimum
+  tree. Each entry costs about 500 cells (70 flops, two 20-bit subtractors,
+  the window and close compares and a node of the minimum tree)
+  *(estimate)*. The value is set once, at the first synthesis, to the one that
+  brings the sector nearest 15,000 placed cells, and lives in ``tas_pkg`` with
+  no override at instantiation.
+* Sixteen list slots hold the open lists and the closed ones that wait for
+  the output. Lists leave in release order, so the live release sequence
+  numbers span at most 15, and 5 bits compared modulo 32 suffice.
+* The track buffer holds 1,024 tracks. A 60 us output stall queues about 220
+  tracks at one track every 36 cycles *(estimate)*.
+* The output buffer holds 256 beats. The longest list (128 photons) is 65
+  beats, so three of them always fit. List assembly starts a list only when
+  all its beats fit, so a list is never left half-written.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - tree
+   * - ``core_clk``
+     - 7.52 ns (133 MHz)
+     - 40 ns
+     - top trunk with one tap per sector, then the sector's own tree
+   * - ``ahb_clk``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - 40 ns
+     - own small tree in the east column
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - the 25 MHz tester clock on both clock ports
+
+Setup and hold are checked at the slow corner (1.08 V, 125 C) and at the
+fast corner (1.32 V), and setup binds at the slow one. We use 0.225 ns of
+setup uncertainty, 0.05 ns of hold uncertainty and 5% early and late derates.
+The kit's fast views are at -40 C for the standard cells and at -55 C for the
+SRAM, and we take them together as the fast corner.
+
+The only crossings between the clocks are the configuration and snapshot
+handshakes of the register port, both four-phase request and acknowledge
+with data held stable from request to acknowledge, and the resets. Their
+paths are bounded by a maximum delay of one ``core_clk`` period without clock
+latency, and their hold is not checked, because the data are stable for at
+least two destination cycles before the synchronized request or acknowledge
+that qualifies them.
+
+Clocking plan
+-------------
+
+Tree
+~~~~
+
+``core_clk`` enters at the south edge below the central channel. A top trunk
+runs north along the channel, with a tap for each sector's clock pin on its
+east edge and branches to the top's flops and SRAM clock pins in the east
+column. The counter flops in the west strip are reached through the channels
+between the sectors. Clock gates are ``tas_clock_gate`` cells at the leaves,
+and the tree is balanced through them.
+
+Targets and skew plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from the ``core_clk`` port to any flop or SRAM clock pin
+is at most 5.1 ns, and the flat skew over all of them is at most 0.8 ns, both
+at the slow corner. We plan for:
+
+* one flop target T for every flop of every level, with every flop within
+  T - 0.125 ns to T + 0.125 ns,
+* every SRAM clock pin (``A_CLK`` and ``B_CLK`` of all 18 macros) at
+  T - 0.5 ns, within 0.05 ns,
+* T of about 2.8 ns, 1.6 ns for the longest top branch to a sector's pin and
+  1.2 ns inside the sector *(estimate)*.
+
+The spread is then T + 0.125 - (T - 0.55) = 0.675 ns, which leaves 0.125 ns of
+the 0.8 ns for the difference between the tree as built and as extracted
+after routing. The insertion delay, T + 0.125 = 2.9 ns *(estimate)*, leaves
+about 2.2 ns, which pays for the delay added to the nearer sector taps.
+
+Sector latency and balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sector's timing model states the minimum and maximum clock latency from
+its ``core_clk`` pin, Lmin and Lmax, at each corner. Lmin belongs to its SRAM
+clock pins and Lmax to its latest flop. Inside the sector, the flops lie
+within 0.25 ns of each other and the SRAM pins sit 0.5 ns before the flops'
+mean, as at the top.
+
+The L-shaped outline puts the clock entry at the south and the sectors in one
+column above it, so the four taps are at unequal distances from the entry.
+Sector 3's tap is about 2.1 mm further up the trunk than sector 0's, which is
+about 0.6 ns later at 0.3 ns a millimetre of buffered trunk *(estimate)*. The
+top delays each sector's pin to an arrival P chosen so that
+
+* P + Lmax is at most T + 0.125 ns,
+* P + Lmin is at least T - 0.55 ns,
+
+aiming at the middle of that range. Since all four sectors are the same
+layout, all four get the same P.
+
+The top's trunk has a larger share of wire delay than a sector's tree, and
+wire delay scales less than cell delay from the slow to the fast corner. A
+balance made at the slow corner therefore drifts by up to 0.1 ns between
+sector and top flops at the fast corner *(estimate)*, which the hold plan
+takes into account.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The kit's SRAM views give the following, with 0.1 ns clock slew, 0.06 ns data
+slew and 5 fF of load. The scan flop is ``sg13g2_sdfrbpq_1`` from the kit's
+standard-cell views, with the same slews.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - slow
+     - fast
+   * - SRAM clock to ``DOUT``, rise and fall
+     - 5.31, 5.19
+     - 1.93, 1.89
+   * - SRAM setup of ``DIN``, ``ADDR``
+     - -0.84, -0.64
+     - -0.25, -0.21
+   * - SRAM setup of ``MEN``, ``WEN``
+     - 0.41
+     - 0.18
+   * - SRAM hold of ``DIN``
+     - 1.02
+     - 0.38
+   * - SRAM hold of ``ADDR``
+     - 0.89
+     - 0.36
+   * - SRAM hold of ``MEN``, ``WEN``, ``REN``
+     - 0.45
+     - 0.21
+   * - flop clock to output, 5 fF and 10 fF
+     - 0.34, 0.37
+     - 0.16, 0.17
+   * - flop setup, hold
+     - 0.33, -0.22
+     - 0.13, -0.09
+
+The read path from an SRAM clock pin to the flop that takes its data is the
+tightest path of the design. At the slow corner, with the SRAM clocked 0.5 ns
+before the flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ns)
+     - nominal
+     - worst band
+   * - period less setup uncertainty
+     - 7.295
+     - 7.295
+   * - SRAM clock ahead of the capture flop
+     - +0.500
+     - +0.325
+   * - clock to ``DOUT`` with 5% late derate (5.31 x 1.05)
+     - -5.576
+     - -5.576
+   * - flop setup
+     - -0.330
+     - -0.330
+   * - left for the wire to the flop and the clock derate
+     - 1.889
+     - 1.714
+
+The worst band takes the SRAM pin at the late end of its band and the flop at
+the early end of the flop window. Without the early clock only 1.39 ns would
+be left. Read data therefore go straight into flops placed at the macro pins,
+with no logic in between, in every SRAM user (track buffer, photon store and
+output buffer). Hold on the read data is not a concern, since the data change
+at least 1.87 ns after the SRAM clock at the fast corner.
+
+The early clock takes 0.5 ns from the paths into the SRAMs. From a flop to
+``MEN``, which has the largest setup, 7.295 - 0.5 - 0.37 - 0.41 = 6.0 ns
+remain, so these paths are not critical.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The early SRAM clock also helps hold at the SRAM inputs. A flop at the flop
+target drives each data, address and enable pin. Cell and tree delays at the
+fast corner are about 0.55 times those at the slow corner, so the 0.5 ns
+offset becomes about 0.27 ns there *(estimate)*. The branches that differ
+between a macro and its flops are about 0.8 ns long at the slow corner, which
+costs about 0.04 ns of derate (0.02 ns at the fast corner). Every slack below
+rests on these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold slack (ns)
+     - slow, early clock
+     - fast, early clock
+     - slow, no offset
+     - fast, no offset
+   * - ``DIN``
+     - -0.27
+     - -0.02
+     - -0.77
+     - -0.29
+   * - ``ADDR``
+     - -0.14
+     - 0.00
+     - -0.64
+     - -0.27
+   * - ``MEN``, ``WEN``, ``REN``
+     - +0.30
+     - +0.15
+     - -0.20
+     - -0.12
+
+Each slack is flop clock-to-output plus the offset, less the hold
+uncertainty, the derate and the SRAM hold. The enables pass with the early
+clock. Each data and address pin still needs about one delay cell (for
+example ``sg13g2_dlygate4sd3_1``, 16.3 um2, 0.61 ns at slow and 0.28 ns at
+fast), where it would need two without the offset. Byte masks, the read
+port's ``DIN`` and the BIST inputs are tied off, which leaves 48 pins a macro
+(``A_DIN``, ``A_ADDR``, ``B_ADDR``) to repair.
+
+* Top, 10 macros: 480 cells, about 7,800 um2, 3.9% of about 200,000 um2 of
+  top cells *(estimate)*. Without the early clock this would be 7.8%.
+* Sector, 2 macros: 96 cells, about 1,600 um2, 0.6% of about 270,000 um2 of
+  sector cells *(estimate)*.
+
+Port budgets
+------------
+
+An interface's budget is the time the outside uses, in both directions of its
+handshake. The minimum delays are 0 ns. Minimum and maximum delays both count
+from the mean clock arrival at the registers at each corner, so the insertion
+delay cancels out of every port budget. Ports are driven by ``sg13g2_buf_4``
+and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - outside (in and out)
+     - left inside, input (slow)
+     - left inside, output (slow)
+   * - hit links
+     - ``hit_*``
+     - 3.0 ns
+     - 3.97 ns
+     - 3.93 ns
+   * - track input
+     - ``trk_*``
+     - 3.4 ns
+     - 3.57 ns
+     - 3.53 ns
+   * - photon output
+     - ``pho_*``
+     - 3.8 ns
+     - 3.17 ns
+     - 3.13 ns
+   * - register port
+     - ``ahb_*``
+     - 10 ns of 20
+     - 9.45 ns
+     - 9.41 ns
+   * - scan
+     - ``scan_in``, ``scan_out`` and ``scan_en``, in ``shift``
+     - 10 ns of 40
+     - 
+     - 
+
+What is left inside is the period less the setup uncertainty, the outside's
+share and the register's setup (0.33 ns) or clock-to-output (0.37 ns), before
+the 5% derate.
+
+Counting from the clock port instead would fail at once (Design review, R11).
+``pho_data`` would have to leave within 7.52 - 0.225 - 3.8 = 3.495 ns of the
+clock edge at the port. With about 0.6 ns for clock-to-output and the output
+buffer, the insertion delay could not exceed about 2.9 ns, against the 5.1 ns
+allowed and the 2.9 ns planned. On the hold side, a minimum input delay of 0
+from the port would need about 1.4 ns of delay cells at the fast corner on
+each of the 1,120 ``core_clk`` input pins, five cells each. For the 264 hit
+inputs of one sector that is about 21,500 um2, the whole of its 8%.
+
+Counting from the mean puts a condition on the layout instead. Every register
+on a port path must sit near the mean arrival, which the flop window
+(T - 0.125 ns to T + 0.125 ns) provides.
+
+Sector budgets
+~~~~~~~~~~~~~~
+
+Every sector port except the clock goes to or from a flop inside the sector,
+so each east-edge path is a flop, a wire and a flop. The sector's own
+constraints give the outside this share, counted from the sector's mean
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sector ports
+     - input delay
+     - output delay
+     - reason
+   * - ``hit_*``
+     - 3.5 ns
+     - 3.5 ns
+     - the top's 3.0 ns plus 0.5 ns across the west strip
+   * - ``win_*``, ``close_*``, ``front_*``, ``rd_*``
+     - 2.5 ns
+     - 2.5 ns
+     - the other end is a register in the central channel, facing the
+       sector's east edge
+   * - ``cfg_*``, ``evt_*``
+     - 3.5 ns
+     - 3.5 ns
+     - the other end is the register block in the east column
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_*``
+     - 4.5 ns
+     - 4.5 ns
+     - from the south pins up the central channel
+
+Of the 2.5 ns given to a channel register, its clock-to-output (0.37 ns) and
+setup (0.33 ns) leave about 1.8 ns for the route, and the sector keeps 4.8 ns
+of the same path. Minimum delays are 0 ns. Flat timing across both levels is
+the check of these budgets.
+
+Hold across boundaries
+----------------------
+
+Hold across the levels is checked only in flat timing with extracted
+parasitics, at the slow and the fast corner. The exposed paths are:
+
+* the window broadcast, whose data come out of the top's track-buffer SRAMs.
+  The SRAM's own output has ample hold (above), so the exposure is the
+  flop-to-flop path from the broadcast register to the sector input register.
+* list reads from the sector stores. ``rd_*`` goes from a top flop to the
+  sector input flop and on to the SRAM's ``B_ADDR`` (the SRAM input hold
+  above), and ``rd_data`` from the sector output flop to a top flop.
+* every other flop-to-flop boundary path (``close_*``, ``front_*``,
+  ``cfg_*``, ``evt_*``), about 250 nets a sector.
+
+At the fast corner a short boundary path has 0.16 ns of clock-to-output and
+about 0.05 ns of wire, against a capture flop hold of -0.09 ns and 0.05 ns of
+uncertainty. The worst adverse skew is 0.14 ns (the flop window scaled to the
+fast corner) plus 0.1 ns of drift, and the derate on about 1 ns of differing
+branch on each side costs 0.1 ns. The worst slack is then about -0.09 ns, so
+short boundary paths may need one delay cell each *(estimate)*.
+
+Each level repairs the side that captures. If every boundary net needed a
+cell, the top would add about 490 cells (8,000 um2, 4.0%) and each sector
+about 130 (2,100 um2, 0.8%) *(estimate)*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers
+     - limit
+     - SRAM inputs
+     - boundary, worst case
+     - left for the rest
+   * - sector
+     - 8% of cell area
+     - 0.6%
+     - 0.8%
+     - 6.6%
+   * - top
+     - 10% of cell area
+     - 3.9%
+     - 4.0%
+     - 2.1%
+
+All figures in the last three columns are estimates. The flat clock report
+gives the hold-buffer area of each level.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a
+``tas_reset_sync`` in their own domain, with both clocks running. The top's
+synchronized core reset goes to each sector, which synchronizes it again, so
+that the release is timed inside the sector's own tree. A sector thus leaves
+reset two cycles after the top. The top sends it no window and raises
+``cfg_valid`` only once the configuration has crossed from the AHB side,
+which takes longer than that. What each reset does alone, and what the ports
+do during it, is in the Interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must clear
+     - why that is enough
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles (60.16 ns)
+     - every core flop (asynchronously), the core halves of both handshakes,
+       and the AHB side's view of the core
+     - The AHB side learns of the reset through a two-flop synchronizer on
+       ``ahb_clk``. Any 60 ns interval contains three ``ahb_clk`` rising
+       edges, so at least two sample the reset cleanly even when one falls in
+       the first flop's setup and hold window. The AHB side then ends a
+       pending snapshot read with ERROR and sends the configuration again.
+       Seven cycles (52.6 ns) could hold only two edges.
+   * - ``ahb_resetn``
+     - 4 ``ahb_clk`` cycles (80 ns)
+     - every ``ahb_clk`` flop (asynchronously), and the core's acknowledge of
+       a request in flight
+     - The AHB side's request falls at once. The core sees it through its
+       two-flop synchronizer and drops its acknowledge within 4 ``core_clk``
+       cycles (30.1 ns), so the acknowledge is low before the AHB side leaves
+       reset and raises the request that carries the reset values. A stale
+       acknowledge can therefore never be read as the answer to it.
+
+The SRAMs need no reset, because every valid bit, count and pointer that
+decides what their contents mean is a flop. With ``test_mode`` at 1 each
+``tas_reset_sync`` passes its input straight through, so the tester controls
+reset directly.
+
+Power
+-----
+
+The supply is one VDD and one VSS. The SRAMs' ``VDDARRAY`` joins VDD at the
+macro.
+
+* Sector: signals on Metal1 to Metal5. The grid is Metal5 and TopMetal1
+  stripes, with the supply pins on TopMetal1.
+* Top: signals on Metal1 to TopMetal1. The grid is TopMetal1 and TopMetal2,
+  joined to each sector's TopMetal1 pins from TopMetal2.
+* At both levels Metal5 stripes cross each SRAM's Metal4 supply pins.
+
+The static IR drop limit is 3% per rail in total. The drops of the two levels
+add, so we share it out as 2.0% inside a sector and 1.0% on the top grid. The
+sector gets the larger share because its current must first pass through the
+cell rails and the thin Metal5 stripes, while the top grid is made of the two
+thick top metals.
+
+Test
+----
+
+The design is full scan. Every flop becomes a scan flop after the floorplan,
+and the chains are stitched by placement.
+
+* Each sector has four ``core_clk`` chains with their own top-level ports.
+* The top has four ``core_clk`` chains and one ``ahb_clk`` chain.
+* The numbering of the chains at the top ports is in the Interface, section
+  Top ports.
+* No chain mixes clocks or crosses a level, so no chain needs a lockup latch.
+  Chains within a level are balanced in length.
+* ``test_mode`` bypasses the reset synchronizers.
+* Clock gates are ``tas_clock_gate`` cells (``sg13g2_slgcp_1``) with
+  ``scan_en`` on their test-enable pin, so every gated flop shifts.
+* The SRAMs are not in any chain and their BIST ports are tied off. The flops
+  at their pins are scanned.
+
+Shift runs at 25 MHz on both clock ports, and the scan ports have 10 ns of the
+40 ns period outside.
+
+Floorplan
+---------
+
+The derivation of the floorplan is in the document "Floorplan". In short:
+
+* The outline is an L, about 2,650 um by 2,800 um, with its north-east corner
+  notched by a third of each side (883 um by 933 um) for the track-interface
+  block *(estimate)*.
+* The four sectors stand in one column along the west edge, ``u_sector0`` at
+  the south, all in R0, 50 um apart. Each is about 1,400 um by 650 um. About
+  270,000 um2 of cells and 192,533 um2 of SRAM at 52% utilization need
+  889,000 um2 of core *(estimate)*.
+* Every hit link runs straight east into its sector through a west strip
+  about 100 um wide, which also holds the port buffers and the per-link
+  counters. No hit crosses to a sector behind the notch, and the hit ports
+  need no top pipeline stage.
+* A central channel about 200 um wide, east of the column, carries the
+  broadcast, close-report collection, list-read muxes and the clock trunk,
+  and faces every sector's east edge.
+* The east column, about 900 um wide, holds from south to north the output
+  buffer with the photon output and AHB-Lite pins, list assembly and the
+  track buffer's eight macros under the notch. The track input is on the
+  notch's inner edges.
+* Utilization means (standard-cell area + macro area) / core area.
