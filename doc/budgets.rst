@@ -1,0 +1,180 @@
+Sector port budgets
+===================
+
+Every port of ``tas_sector`` except the clock goes to or from a flop inside the
+sector, and the matching flop at the top sits in the central channel or in the
+east column. Each boundary path is therefore one flop, a wire and one flop, and
+its period is split between the two levels. The budget of a port is the share
+that the outside uses, written as an input or output delay in the sector's
+constraints. The sector keeps the rest for its input buffer, its own wire and
+the capturing flop's setup, or for the launching flop and its wire to the pin.
+
+All budgets count from the mean clock arrival at the registers (the sign-off
+helper ``at_mean_arrival``), so insertion delay cancels out, as it does at the
+top. Minimum delays are 0 ns. Every input is driven by ``sg13g2_buf_4`` and
+every output loaded with 20 fF, as at the top.
+
+Top floorplan
+-------------
+
+The budgets follow from the top floorplan (Specification, section Floorplan):
+
+* the four sectors are stacked in one column on the west side, 650 um tall and
+  50 um apart, so the column is about 2,750 um tall,
+* a central channel about 200 um wide runs east of the column and faces every
+  sector's east edge, with the broadcast registers, the close-report
+  collection, the list-read multiplexers and the clock trunk,
+* the east column, about 900 um wide, holds the output buffer, list assembly
+  and the register block at its south end, next to the AHB-Lite pins,
+* the hit ports come straight from the top's west edge through a strip about
+  100 um wide, and the reset, test and scan pins enter at the south edge,
+  below the channel.
+
+Inside the sector the hit ports are on the west edge. The configuration,
+event, close-report, front, reset, test and scan ports are at the south end of
+the east edge, the list-read ports and the clock beside the channel between
+the two SRAMs, and the window broadcast at the north end.
+
+Planning figures
+----------------
+
+The figures below are taken at the slow corner (1.08 V, 125 C) from the
+standard-cell Liberty and the platform's wire values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock to output of a scan flop (``sg13g2_sdfrbpq_1``)
+     - 0.37 ns
+   * - setup of a scan flop
+     - 0.33 ns
+   * - top port buffer
+     - 0.2 ns
+   * - repeated wire on Metal3 to Metal5, ``sg13g2_buf_8`` every 1 mm
+     - 0.50 ns per mm
+   * - late derate
+     - 5%
+   * - period less setup uncertainty
+     - 7.52 - 0.225 = 7.295 ns
+
+One millimetre of repeated wire costs 0.27 ns of ``sg13g2_buf_8`` driving
+0.18 pF and 0.19 ns of wire (Elmore delay at 2.07 ohm/um and 0.173 fF/um),
+about 0.46 ns, which we round up.
+
+The outside of an input path is the top flop's clock to output plus the wire,
+and the outside of an output path is the wire plus the top flop's setup, both
+with the 5% derate. Where the far end is a top register we give the top about
+twice that, so that its repeaters, detours and channel crowding do not eat
+into the sector's share. Where the chip's own budget is part of the path (the
+hit, reset, test and scan ports) we add the top's wire and buffer to it and
+round up to the next half nanosecond. The sector's share is 7.295 ns less the
+budget.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - far end at the top
+     - longest wire
+     - outside need
+     - budget
+     - sector share
+   * - ``hit_data``, ``hit_valid``
+     - in
+     - chip pins, through the west strip
+     - 0.15 mm
+     - 3.0 + 0.3 ns
+     - 3.5 ns
+     - 3.8 ns
+   * - ``hit_ready``
+     - out
+     - chip pins, through the west strip
+     - 0.15 mm
+     - 3.0 + 0.3 ns
+     - 3.5 ns
+     - 3.8 ns
+   * - ``win_*``
+     - in
+     - broadcast registers in the channel
+     - 1.6 mm
+     - 1.23 ns
+     - 2.5 ns
+     - 4.8 ns
+   * - ``close_*``, ``front_*``
+     - out
+     - close-report registers in the channel
+     - 1.6 mm
+     - 1.19 ns
+     - 2.5 ns
+     - 4.8 ns
+   * - ``rd_valid``, ``rd_slot``, ``rd_beat``
+     - in
+     - list-read multiplexers in the channel
+     - 1.6 mm
+     - 1.23 ns
+     - 2.5 ns
+     - 4.8 ns
+   * - ``rd_data``, ``rd_data_valid``
+     - out
+     - list-read registers in the channel
+     - 1.6 mm
+     - 1.19 ns
+     - 2.5 ns
+     - 4.8 ns
+   * - ``cfg_*``
+     - in
+     - register block, south of the east column
+     - 2.75 mm
+     - 1.83 ns
+     - 3.5 ns
+     - 3.8 ns
+   * - ``evt_*``
+     - out
+     - counters, south of the east column
+     - 2.75 mm
+     - 1.79 ns
+     - 3.5 ns
+     - 3.8 ns
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - chip pins at the south edge
+     - 2.3 mm
+     - 3.0 + 1.42 ns
+     - 4.5 ns
+     - 2.8 ns
+
+The longest wire of the channel groups assumes one set of registers at the
+middle of the channel for all four sectors, which reaches the far end of sector
+0 or sector 3 over 1.4 mm of channel and crosses the 200 um channel. Registers
+placed beside each sector, as the broadcast's fan-out allows, shorten this to
+0.85 mm. The ``cfg_*`` and ``evt_*`` wires run from the south end of sector 3
+to the register block, across the channel and half the east column. The
+reset, test and scan ports carry the chip's own 3.0 ns budget, the port buffer
+and the wire up the channel to the south end of sector 3.
+
+The sector's share is ample for flops placed near their pins. The tightest is
+the reset group, where 2.8 ns must cover the input buffer and the wire to the
+reset synchronizer, or to the first flop of a chain.
+
+Scan shift
+----------
+
+In scan shift both clock pins of the top carry the 40 ns tester clock, and
+every port of the sector gets 10 ns in and out, as at the top. ``scan_en`` and
+``test_mode`` are 1 by case analysis there, and 0 in functional mode.
+
+Checks
+------
+
+The budgets stand in the sector's constraints of both modes, and as port
+entries of the sector's sign-off configuration, which hold the constraints to
+them. The Specification (section Sector budgets) lists the same figures. The top's
+constraints do not repeat them: the top times each sector through its timing
+model, so a sector that meets these budgets leaves the top the time shown
+above. Flat timing across both levels is still needed to confirm the split.

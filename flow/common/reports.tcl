@@ -1,0 +1,61 @@
+# REPORTS
+# Slow corner, ideal clocks, with the derates and uncertainty of the constraints.
+file mkdir $results/reports
+set report $results/reports/$stage.txt
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells 0
+set flops 0
+set gates 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros [$inst getName]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr flops
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    incr gates
+  } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+    incr buffers
+  }
+}
+
+set channel [open $report w]
+puts $channel "stage            $stage"
+puts $channel [format "cells            %d (%d scan flops, %d clock gates, %d buffers and inverters)" $cells $flops $gates $buffers]
+puts $channel [format "cell area        %.0f um2" $cell_area]
+puts $channel [format "macro area       %.0f um2" $macro_area]
+puts $channel [format "core             %.2f x %.2f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts $channel [format "utilization      %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $channel [format "setup WNS        %.3f ns" [worst_slack -max]]
+puts $channel [format "setup TNS        %.3f ns" [total_negative_slack -max]]
+puts $channel [format "runtime          %d s" [expr {[clock seconds] - $start}]]
+close $channel
+
+sta::redirect_file_append_begin $report
+puts "\nWORST PATHS"
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3
+if {[llength $macros]} {
+  puts "\nSRAM READ PATHS"
+  report_checks -path_delay max -from [get_cells $macros] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  puts "\nSRAM INPUT PATHS"
+  report_checks -path_delay max -to [get_cells $macros] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+puts "\nDESIGN RULES"
+report_check_types -max_slew -max_capacitance -max_fanout
+sta::redirect_file_end

@@ -1,0 +1,10 @@
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CELLS
+# Scan flops, latches and clock gates come only from the netlist and the scan swap, and
+# delay cells are left for hold repair after the clock tree.
+set_dont_use {
+  sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+}

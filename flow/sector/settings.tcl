@@ -1,0 +1,41 @@
+# FLOORPLAN
+set utilization 0.52              ;# (standard cells + macros) / core, with the scan flops swapped in
+set core_height 650.16            ;# 172 rows, one quarter of the top's sector column
+set core_margin_x 10.08           ;# whole sites and tracks
+set core_margin_y 11.34           ;# whole rows and tracks
+set site CoreSite
+
+# MACROS
+set sram_channel 120.0            ;# between the two pin edges
+set sram_halo 10.0
+set sram_south_orient MX
+set sram_north_orient R0
+
+# PINS
+set pin_layer Metal3
+set west_ports {hit_*}
+set east_ports {win_* close_* front_* rd_* cfg_* evt_* core_* scan_* test_mode}
+
+# TRACKS
+set track_x_pitch 0.48            ;# the cell grid, on Metal1 to Metal5
+set track_y_pitch 0.42
+
+# GRID
+set grid_layers {Metal1 Metal5 TopMetal1}
+set supply_pin_layer TopMetal1
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 4
+set scan_clock core_clk
+set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}

@@ -1,0 +1,54 @@
+# FLOORPLAN
+set site CoreSite
+set core_margin 20.0              ;# die edge to core, rounded up to whole sites and rows
+set west_strip 100.0              ;# hit-port buffers and link counters
+set sector_gap 50.0               ;# plain channel between sectors, an upper bound
+set central_channel 200.0         ;# broadcast, close reports, list reads, clock trunk
+set east_strip 180.0              ;# list assembly and registers, west of the SRAM column
+set south_band 40.0               ;# photon and AHB-Lite port logic below the output buffer
+set notch_band 20.0               ;# wiring band between the SRAM column and the notch
+
+# TRACKS
+set track_x_pitch 0.48            ;# the cell grid, on Metal1 to Metal5
+set track_y_pitch 0.42
+
+# MACROS
+set sector_master tas_sector
+set output_buffer_pattern u_output_buffer.*
+set track_buffer_pattern u_track_buffer.*
+set pin_channel 80.0              ;# between the pin edges of an SRAM pair
+set back_gap 20.0                 ;# between the back edges of two SRAM pairs
+set macro_halo 10.0
+
+# PINS
+set horizontal_pin_layer Metal3   ;# west edge and the notch's west edge
+set vertical_pin_layer Metal2     ;# south edge and the notch's south edge
+set pin_length 2.0
+set track_pin_pitch 4.0
+set track_pin_corner 20.0         ;# notch corner to the first track-input pin
+
+# GRID
+set rail_width 0.44
+set strap_width 2.2               ;# TopMetal1, as in the sectors
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_width 5.0           ;# TopMetal2, carries the sectors' supply
+set top_strap_pitch 75.6
+set top_strap_offset 30.0
+set sram_strap_width 2.0          ;# Metal5 across the SRAMs' Metal4 supply pins
+set sram_strap_pitch 20.0
+set sram_strap_offset 4.0
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# PLACEMENT
+set place_density 0.55
+set timing_driven 0               ;# needs the sector's timing view in SECTOR_LIB
+set strip_patterns {u_registers.u_counter_bank.g_link*}   ;# the link counters, placed in the west strip
+set fan_in_depth 6                ;# gate levels behind the counters that join them in the strip
+set fan_out_depth 8               ;# gate levels of their read select
+
+# SCAN
+set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
