@@ -113,6 +113,7 @@ the item then depends on the link's state, kept in its sector:
      - dropped if older than the merge front, else merged and the link is live
 
 The merge front is the time of the last item that left the sector's merge tree.
+In an idle sector (see Matching) it follows the global front instead.
 Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
 ``hit_ready`` high and discards what it receives, and what its skid buffer held
 when it was disabled is merged first. Silent, disabled and waiting links with
@@ -498,7 +499,7 @@ every other signal on the east edge.
    * - ``evt_dropped``, ``evt_link_silent``
      - out
      - 8, 8
-     - an item dropped at link k, link k silent
+     - an item dropped at link k, link k has just become silent (one cycle)
    * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
      - in
      - 1 each

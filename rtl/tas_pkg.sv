@@ -2,7 +2,7 @@
 package tas_pkg;
 
   // SIZES
-  localparam int OPEN_WINDOWS = 8;          // window-table depth per sector, 4 to 16
+  localparam int OPEN_WINDOWS = 12;         // window-table depth per sector, 4 to 16
   localparam int ENTRY_BITS = 4;
   localparam int SLOTS = 16;
   localparam int SLOT_BITS = 4;
