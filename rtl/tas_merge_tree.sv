@@ -16,7 +16,12 @@ module tas_merge_tree
   output logic root_valid,
   output logic root_empty,                       // no item below the root and no live link
   output logic [HIT_BITS-1:0] root_data,
-  input  logic root_pop
+  input  logic root_pop,
+
+  // HEAP STATE, FOR ASSERTIONS
+  output logic [2*LINKS_PER_SECTOR-1:1] heap_valid,
+  output logic [2*LINKS_PER_SECTOR-1:1] heap_empty,
+  output logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] heap_data
 );
 
   // Heap order: node n has inputs 2n and 2n+1, node 1 is the root, and link k is leaf
@@ -62,5 +67,12 @@ module tas_merge_tree
   assign root_valid = node_valid[1];
   assign root_empty = node_empty[1];
   assign root_data = node_data[1];
+
+  // HEAP STATE
+  for (genvar n = 1; n < 2 * LEAVES; n++) begin : g_heap
+    assign heap_valid[n] = node_valid[n];
+    assign heap_empty[n] = node_empty[n];
+    assign heap_data[n] = node_data[n];
+  end
 
 endmodule

@@ -32,7 +32,8 @@ module tas_photon_store
   output logic evt_assigned,
   output logic evt_unassigned,
   output logic evt_overflow,
-  output logic evt_marker
+  output logic evt_marker,
+  output logic [HIT_BITS-1:0] leave_data         // item that last left the store stage
 );
 
   // STORE DECISION
@@ -112,6 +113,8 @@ module tas_photon_store
     write_address <= {item_slot, count[4:1]};
     write_data <= item_data;
   end
+
+  assign leave_data = write_data;
 
   // READ REGISTERS
   logic read_enable;

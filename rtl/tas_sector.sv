@@ -156,6 +156,9 @@ module tas_sector
   logic root_empty;
   logic [HIT_BITS-1:0] root_data;
   logic root_pop;
+  logic [2*LINKS_PER_SECTOR-1:1] heap_valid;
+  logic [2*LINKS_PER_SECTOR-1:1] heap_empty;
+  logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] heap_data;
 
   tas_merge_tree u_merge_tree (
     .clk(core_clk),
@@ -168,7 +171,10 @@ module tas_sector
     .root_valid(root_valid),
     .root_empty(root_empty),
     .root_data(root_data),
-    .root_pop(root_pop)
+    .root_pop(root_pop),
+    .heap_valid(heap_valid),
+    .heap_empty(heap_empty),
+    .heap_data(heap_data)
   );
 
   // TIME GATE
@@ -248,6 +254,7 @@ module tas_sector
   // PHOTON STORE
   logic [COUNT_BITS-1:0] slot_count [SLOTS];
   logic [SLOTS-1:0] slot_overflow;
+  logic [HIT_BITS-1:0] leave_data;
 
   tas_photon_store u_photon_store (
     .clk(core_clk),
@@ -270,7 +277,8 @@ module tas_sector
     .evt_assigned(evt_assigned),
     .evt_unassigned(evt_unassigned),
     .evt_overflow(evt_overflow),
-    .evt_marker(evt_marker)
+    .evt_marker(evt_marker),
+    .leave_data(leave_data)
   );
 
   // CLOSE AND FRONT
@@ -304,58 +312,88 @@ module tas_sector
     .front_live(front_live)
   );
 
-`ifndef SYNTHESIS
   // LATENCY BOUND
-  // One hit at a time is followed from its port transfer to its SRAM write edge. The bound
-  // holds for a hit that never waits: its own skid is empty, every other link is left out of
-  // the merge or holds a later item, the tree holds only later items, and the gate holds
-  // nothing while the hit is on its way.
-  logic probe_armed;
-  logic [HIT_BITS-1:0] probe_hit;
-  logic [4:0] probe_age;
-  logic [LINKS_PER_SECTOR-1:0] probe_start;
-  logic probe_done;
+  // Cycles from the port transfer of a hit to the edge that writes it into the SRAM. The
+  // specification allows 10.
+  localparam int STORE_LATENCY = 8;
+  localparam int NODE_BITS = $clog2(2 * LINKS_PER_SECTOR);
 
-  always_comb begin
+  // A hit starts unheld when its link is live with an empty skid, the nodes on its path are
+  // empty, and every other link is left out of the merge or holds a later item. A live link
+  // with an empty skid blocks every other start, so at most one link starts in a cycle.
+  function automatic logic [LINKS_PER_SECTOR-1:0] unheld_start(
+    input logic [LINKS_PER_SECTOR-1:0] transfer,
+    input logic [LINKS_PER_SECTOR*HIT_BITS-1:0] hits,
+    input logic [LINKS_PER_SECTOR-1:0] live,
+    input logic [2*LINKS_PER_SECTOR-1:1] valid,
+    input logic [2*LINKS_PER_SECTOR-1:1] empty,
+    input logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data
+  );
+    logic [LINKS_PER_SECTOR-1:0] start;
     for (int k = 0; k < LINKS_PER_SECTOR; k++) begin
-      automatic time_t hit_time = hit_data[k*HIT_BITS +: TIME_BITS];
-      probe_start[k] = hit_valid[k] & hit_ready[k] & link_live[k] & ~link_valid[k] & (hit_data[k*HIT_BITS+TIME_BITS +: PIXEL_BITS] != MARKER_PIXEL);
+      time_t hit_time = hits[k*HIT_BITS +: TIME_BITS];
+      start[k] = transfer[k] & live[k] & ~valid[LINKS_PER_SECTOR+k];
+      for (int n = (LINKS_PER_SECTOR + k) / 2; n > 0; n = n / 2) begin
+        start[k] &= ~valid[n];
+      end
       for (int j = 0; j < LINKS_PER_SECTOR; j++) begin
-        automatic time_t head_time = link_data[j*HIT_BITS +: TIME_BITS];
-        if (j != k) begin
-          probe_start[k] &= link_empty[j] | (link_valid[j] & (time_before(hit_time, head_time) | (j > k && hit_time == head_time)));
-        end
-      end
-      for (int n = 1; n < LINKS_PER_SECTOR; n++) begin
-        probe_start[k] &= ~u_merge_tree.node_valid[n] | time_before(hit_time, u_merge_tree.node_data[n][TIME_BITS-1:0]);
+        time_t head_time = data[LINKS_PER_SECTOR+j][TIME_BITS-1:0];
+        logic later = time_before(hit_time, head_time) | (j > k && hit_time == head_time);
+        start[k] &= (j == k) | empty[LINKS_PER_SECTOR+j] | (valid[LINKS_PER_SECTOR+j] & later);
       end
     end
-  end
+    return start;
+  endfunction
 
-  assign probe_done = (evt_assigned | evt_unassigned | evt_overflow) & (u_photon_store.write_data == probe_hit);
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      probe_armed <= 1'b0;
-      probe_hit <= '0;
-      probe_age <= '0;
-    end else if (probe_armed) begin
-      probe_armed <= ~probe_done & ~(root_valid & ~root_pop);
-      probe_age <= probe_age + 5'd1;
-    end else if (|probe_start) begin
-      probe_armed <= 1'b1;
-      probe_age <= 5'd1;
-      for (int k = LINKS_PER_SECTOR - 1; k >= 0; k--) begin
-        if (probe_start[k]) begin
-          probe_hit <= hit_data[k*HIT_BITS +: HIT_BITS];
-        end
-      end
+  // A hit that has climbed the given number of levels enters the next node at once when the
+  // other input of that node is left out of the merge or holds a later item.
+  function automatic logic [LINKS_PER_SECTOR-1:0] unheld_step(
+    input int climbed,
+    input logic [2*LINKS_PER_SECTOR-1:1] valid,
+    input logic [2*LINKS_PER_SECTOR-1:1] empty,
+    input logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data
+  );
+    logic [LINKS_PER_SECTOR-1:0] step;
+    for (int k = 0; k < LINKS_PER_SECTOR; k++) begin
+      logic [NODE_BITS-1:0] node = NODE_BITS'((LINKS_PER_SECTOR + k) >> climbed);
+      logic [NODE_BITS-1:0] other = node ^ NODE_BITS'(1);
+      time_t own_time = data[node][TIME_BITS-1:0];
+      time_t other_time = data[other][TIME_BITS-1:0];
+      logic later = node[0] ? time_before(own_time, other_time) : ~time_before(other_time, own_time);
+      step[k] = empty[other] | (valid[other] & later);
     end
-  end
+    return step;
+  endfunction
 
+  function automatic logic [HIT_BITS-1:0] unheld_hit(
+    input logic [LINKS_PER_SECTOR-1:0] start,
+    input logic [LINKS_PER_SECTOR*HIT_BITS-1:0] hits
+  );
+    logic [HIT_BITS-1:0] hit = '0;
+    for (int k = 0; k < LINKS_PER_SECTOR; k++) begin
+      hit |= {HIT_BITS{start[k]}} & hits[k*HIT_BITS +: HIT_BITS];
+    end
+    return hit;
+  endfunction
+
+  // The hit climbs the three levels of the tree in three cycles and passes the time gate,
+  // after which the matcher and the store have no stalls.
   // verilator lint_off SYNCASYNCNET
-  a_latency: assert property (@(posedge core_clk) disable iff (!core_rst_n) probe_armed |-> probe_age <= 5'd10);
+  a_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (|($past(unheld_start(hit_valid & hit_ready, hit_data, link_live, heap_valid, heap_empty, heap_data),
+             STORE_LATENCY)
+       & $past(link_live, STORE_LATENCY - 1)
+       & $past(unheld_step(0, heap_valid, heap_empty, heap_data), STORE_LATENCY - 1)
+       & $past(unheld_step(1, heap_valid, heap_empty, heap_data), STORE_LATENCY - 2)
+       & $past(unheld_step(2, heap_valid, heap_empty, heap_data), STORE_LATENCY - 3))
+     && $past(!root_valid || root_pop, STORE_LATENCY - 4))
+    |-> ((evt_assigned || evt_unassigned || evt_overflow || evt_marker)
+         && leave_data == $past(unheld_hit(unheld_start(hit_valid & hit_ready, hit_data, link_live,
+                                                        heap_valid, heap_empty, heap_data),
+                                           hit_data),
+                                STORE_LATENCY)));
   // verilator lint_on SYNCASYNCNET
-`endif
+
+  a_latency_bound: assert property (@(posedge core_clk) STORE_LATENCY <= 10);
 
 endmodule
