@@ -1,0 +1,25 @@
+include = "signoff/tas_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tas_top/synth/tas_top.v"
+def = "build/tas_top/final.def"
+gds = "build/tas_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tas_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tas_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan, and the top's chains are stitched after global placement"
