@@ -249,7 +249,8 @@ The register port is an AHB-Lite slave for 32-bit accesses (``ahb_size`` 2)
 on word addresses. Any other size, and any address not in the table, gets an
 ERROR response, as does an access to a core-domain register while the core is
 in reset. Writes to read-only registers are ignored. A read of a core-domain
-register adds wait states while a snapshot is fetched from the core.
+register adds wait states while a snapshot is fetched from the core, 5 to 8
+``ahb_clk`` cycles. A read of ``CONTROL`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +380,13 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer in
-their own domain, and both clocks run during reset.
+their own domain, and both clocks run during reset. The register port takes
+address phases from the second rising edge of ``ahb_clk`` after ``ahb_resetn``
+rises, and ``ahb_readyout`` is high until then. After a core reset ends,
+core-domain registers still answer ERROR for up to three ``ahb_clk`` cycles,
+while the end of the reset crosses to the ``ahb_clk`` domain. A ``CONTROL``
+write completed in the last few cycles before a core reset can act once after
+the reset ends, which clears counters that the reset has already cleared.
 
 .. list-table::
    :header-rows: 1
