@@ -54,7 +54,7 @@ are named by their plusarg (``+test=NAME``).
        and changes only in the beat that writes N. The gate also holds items
        at or after the start of a window in the sector's input register or
        table-write stage.
-     - ``sectors`` (lagging sector), which fills the table while hits of the
+     - ``lagging``, which fills the table while hits of the
        next track wait at the gate
    * - R4
      - A track every 36 cycles, 108-cycle windows, eight entries, and link 31
@@ -67,7 +67,7 @@ are named by their plusarg (``+test=NAME``).
        another sector still holds, so a sector that runs ahead waits for the
        head window. The sector furthest behind never waits on this rule, so
        the holds cannot deadlock.
-     - ``sectors`` (lagging sector), with lists against the model and
+     - ``lagging``, with lists against the model and
        ``TRACKS_LATE`` at 0
    * - R5
      - A node passes a hit only once its other input holds a later item. With

@@ -128,7 +128,7 @@ Tracks
 
 Tracks arrive in non-decreasing window-start order, a fixed lead ahead of their
 hits: at least 16 ``core_clk`` cycles pass between the transfer of a track and
-the transfer, on any link, of the first hit at or after its window start. The
+the transfer, on any enabled link, of the first hit at or after its window start. The
 track is then in the track buffer before that hit reaches the time gate. A window holds every time t with ``(t - start) mod 2^20 <=
 (end - start) mod 2^20``. Its center is ``start + floor((end - start) / 2)``.
 The track buffer holds 1,024 tracks, and ``trk_ready`` is low while it is full,

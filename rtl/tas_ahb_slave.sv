@@ -134,8 +134,9 @@ module tas_ahb_slave
     end
   end
 
-  // A core reset during the wait turns that cycle into the first cycle of ERROR.
-  assign readyout = (state == ERROR_END) | (state == READ_DONE) | ((state == START) & ~(starting & (refused | snapshot_read)));
+  // A core reset during the wait turns that cycle into the first cycle of ERROR. An address
+  // phase taken while the reset synchronizer still holds the slave waits for its release.
+  assign readyout = ~(phase_valid & ~rst_n) & ((state == ERROR_END) | (state == READ_DONE) | ((state == START) & ~(starting & (refused | snapshot_read))));
   assign resp = (state == ERROR_END) | (starting & refused) | ((state == WAITING) & ~read_done & ~core_running);
 
   assign read_waiting = snapshot_read | (state == WAITING);

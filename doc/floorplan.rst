@@ -1,0 +1,437 @@
+Floorplan
+=========
+
+The top, ``tas_top``, is an L: a rectangle whose north-east corner is cut away
+for the track-interface block. The four sector partitions stand in one column
+along the west edge, the ten two-port SRAMs in one column along the east edge,
+and the top's own logic fills the strips and channels between them. Every size
+below follows from the sector's abstract, the SRAM's LEF and a few settings of
+the top's flow. The flow derives the outline again on every run, so a new
+sector abstract moves the outline with it.
+
+Figures marked *(estimate)* rest on an abstract and timing views written from
+the sector's placement, not from its routed layout, and on the RTL as it
+synthesizes today.
+
+.. image:: tas_top_place.png
+   :width: 360
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - holds
+   * - core margin
+     - 20 um
+     - edge pins, no ring
+   * - west strip
+     - 100 um
+     - hit-port buffers, link counters and their read select
+   * - sector gap
+     - 50 um at most
+     - nothing (a plain channel)
+   * - central channel
+     - 200 um
+     - broadcast, close-report collection, list-read muxes, clock trunk
+   * - east strip
+     - 180 um
+     - list assembly, registers, output skid, track input
+   * - east passage
+     - 40 um
+     - wires between the SRAM pin channels
+   * - south band
+     - 40 um
+     - photon and AHB-Lite port logic below the output buffer
+   * - SRAM pin channel
+     - 80 um
+     - the flops at the SRAM pins of one pair
+   * - SRAM back gap
+     - 20 um
+     - nothing
+   * - band below the notch
+     - 20 um
+     - track-input wires
+   * - macro halo
+     - 10 um
+     - nothing (pin access)
+
+Every x is rounded up to whole sites (0.48 um) and every y to whole rows
+(3.78 um), counted from the die origin, which keeps both on the Metal1 to
+Metal5 tracks. The sector pitch is rounded down instead, so that no gap between
+sectors is wider than 50 um.
+
+The east passage was added after the first placement with repair. Nets between
+cells in different SRAM pin channels can only cross an SRAM pair on the few
+free Metal2 and Metal4 tracks over it and on TopMetal1, and with the SRAM
+column flush against the core edge they are routed up the 20 um margin east
+of it. On the same netlist, without the passage 80 of the 121 gcell edges
+over capacity (126 of 171 tracks) lay in that margin, and with it 43 edges
+(51 tracks) remained, none of them there.
+
+Outline
+-------
+
+The width is set by the sector, the SRAM and the strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - west to east
+     - um
+   * - core margin
+     - 20.16
+   * - west strip
+     - 100.32
+   * - sector *(estimate)*
+     - 1,366.08
+   * - central channel
+     - 200.16
+   * - east column (east strip 180, SRAM 702.83, east passage 40, on the
+       site grid)
+     - 923.04
+   * - core margin
+     - 20.16
+   * - die
+     - 2,629.92
+
+The height is set by the sector column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - south to north
+     - um
+   * - core margin
+     - 22.68
+   * - four sectors of 672.84 at a pitch of 721.98, gaps of 49.14 *(estimate)*
+     - 2,838.78
+   * - core margin
+     - 22.68
+   * - die
+     - 2,884.14
+
+The notch is as wide as the east column and takes all of it above the SRAM
+column. The SRAM column is the south band (41.58 um on the row grid), five
+pairs of two 136.97 um macros around an 82.27 um channel, four back gaps of
+21.79 um and the 21.79 um band, which ends 1,954.26 um above the die origin.
+The notch is therefore 923.04 um by 907.20 um *(estimate)*, 35% of the width
+and 31% of the height, close to the third of each side in the Specification
+(section Floorplan). A taller notch would narrow the SRAM pin channels below
+80 um. On this kit, ten SRAMs stacked with 40 um channels have failed global
+routing where 80 um channels passed.
+
+The die is the L polygon itself, not a rectangle with a blocked corner. Rows,
+the power grid, global placement and the global router all keep out of the
+notch, so it carries no blockage. A routing blockage there was tried and
+touched the track-input pins, which the router's checker marked as 132 shorts.
+
+Area and utilization
+--------------------
+
+Utilization is (standard-cell area + macro area) / core area, the core being
+the L, not its bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - floorplan
+     - global placement
+   * - core, L-shaped
+     - 6,513,923 um2
+     - 6,513,923 um2
+   * - sectors, 4 x 919,153 um2 *(estimate)*
+     - 3,676,613 um2
+     - 3,676,613 um2
+   * - SRAMs, 10 x 96,267 um2
+     - 962,670 um2
+     - 962,670 um2
+   * - standard cells
+     - 19,067 (487,885 um2)
+     - 30,731 (601,454 um2)
+   * - utilization
+     - 78.7%
+     - 80.5%
+
+The floorplan's cells are the synthesized netlist with every flop swapped for
+its scan twin. The rows outside the halos offer 1,174,121 um2, so the placed
+cells fill 51% of them. Placement added 11,664 cells. Timing-driven placement
+inserted buffers and resized cells for 64,391 um2 (17% of the cell area), and
+the repair after it added 1,332 port buffers, 2,540 tie cells (one for each
+constant pin that the synthesized netlist tied to a shared net) and 1,349
+buffers for slew, capacitance and fanout.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances, south to north
+     - orientation
+     - place
+   * - ``u_sector0`` to ``u_sector3``
+     - R0
+     - x = 120.48 um, sector k at y = 22.68 + 721.98 k um
+   * - output buffer, then track-buffer banks 0 to 3
+     - MX, R0 in each pair
+     - x = 1,866.72 um, from y = 64.26 um
+
+Each pair is the two halves of one memory wrapper, sorted by name. The lower
+macro is mirrored, so both pin edges (every signal pin is on the bottom edge in
+Metal2) face the channel between them, where the flops at the SRAM pins sit.
+Back edges face back edges across the 21.79 um gaps, which hold no rows. Every
+macro has a 10 um halo, made of cut rows and a hard placement blockage, and
+the gaps between sectors are blocked as well, so they stay plain channels.
+
+Each sector is placed by its abstract LEF and timed by its slow timing view
+(document "Sector port budgets", section Sector views).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - placed
+   * - west
+     - ``hit_data``, ``hit_valid``, ``hit_ready``
+     - Metal3
+     - each bit at the height of the same bit on its sector's west edge
+   * - notch, south inner edge
+     - ``trk_ready``, ``trk_valid``, ``trk_data[31:0]``
+     - Metal2
+     - 4 um apart, from 20 um east of the inner corner
+   * - notch, west inner edge
+     - ``trk_data[63:32]``
+     - Metal3
+     - 4 um apart, from 20 um north of the inner corner
+   * - south, below the central channel
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
+     - Metal2
+     - ``core_clk`` at the channel's middle, the rest by the pin placer
+   * - south, below the east column
+     - ``pho_*``, ``ahb_*``
+     - Metal2
+     - by the pin placer
+
+Link k of the top enters sector k / 8, and every hit wire runs straight east
+across the strip: each of the 1,088 hit pins is at the height of its sector
+pin. The router's checker takes the notch for an obstruction and marks a
+pin that touches its edge, so the track-input pins stop one minimum spacing
+(0.21 um) short of the notch's edges. With that the checker finds no marker on
+the floorplan, pins and grid included.
+
+Power grid
+----------
+
+* Metal1 rails along the rows.
+* TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, as in the sectors.
+  They stop at the sectors, whose TopMetal1 holds their own straps.
+* TopMetal2 straps, 5 um wide at a pitch of 75.6 um, across the whole die.
+  They are the top's supply pins, since the chip joins the top there, and the
+  grid has no ring.
+* Over each SRAM, Metal5 straps 2 um wide at a pitch of 20 um cross its Metal4
+  supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps.
+* Over each sector, the TopMetal2 straps join its TopMetal1 supply pins by vias
+  alone, through a macro grid with no straps of its own. The sector's abstract
+  leaves its supply pins clear of obstructions, so these vias land on the pins.
+
+Both nets pass the grid connectivity check at the floorplan. The top's share
+of the static IR drop is 1% of the supply, against the sector's own 2%. It has
+not been analyzed yet, since the sector's power, which crosses the top's
+TopMetal2 straps, is not known before its own run.
+
+Scan chains
+-----------
+
+Each level stitches its own chains after a first global placement, and no
+chain mixes clocks or crosses a level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - flops
+   * - 4s to 4s+3
+     - chains 0 to 3 of sector s, joined to the top's ports only
+     - 686 or 687 each *(estimate)*
+   * - 16 to 19
+     - top, ``core_clk``
+     - 1,379 or 1,380 each
+   * - 20
+     - top, ``ahb_clk``
+     - 168
+
+The flops of one clock are split by height into one band for each of its
+chains, and each band into four strips that the chain runs through west to
+east and back. A chain never ends on a flop that drives only another flop's
+data pin, which may be the first stage of a synchronizer. The RTL joins the
+sector chains to the top's ports directly, and the flow leaves those nets as
+they are.
+
+West strip
+----------
+
+The strip holds the hit-port buffers, the 32 link event registers, the 32
+link counters (1,024 flops and their 32 clock gates) and the counters' read
+select up to its output register. That register lets only one word leave the
+strip, and costs link-counter reads one cycle.
+The group starts from the registers that the strip patterns of the flow's
+settings name, takes up to eight gate levels after them whose inputs come at
+least half from the group (the read select), and then up to six levels before
+them that drive nothing else (incrementers, enables, address decode). The
+group is held in the strip during global placement and released before
+legalization, because legalization keeps every other cell out of a region and
+would push the strip's clock and repair buffers to the far side of the
+sectors, up to 1,400 um away.
+
+Every net that enters the strip from outside and drives more than one cell
+there gets one buffer in the strip, which drives all of them. Without it the
+buffer trees of ``scan_en``, the reset and the counter clear were built
+across the sector column with some 130 crossings each, and global routing
+overflowed in the gaps between sectors, which are the only way from the strip
+to the east below TopMetal2. Clock nets are left to the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip holds
+     - nets crossing the sector column
+     - gcell edges over capacity (tracks)
+     - setup WNS (failing endpoints)
+     - strip density
+   * - counters with their select, one buffer for each entering net
+     - 124
+     - 153 (178)
+     - -1.021 ns (37)
+     - 47.2%
+   * - counters with their select, no such buffers
+     - 482
+     - 2,825 (10,034)
+     - -6.674 ns (625)
+     - 46.9%
+   * - only the link event registers
+     - 39
+     - 84 (89)
+     - +0.037 ns (0)
+     - 4.9%
+
+All three runs use the present RTL and floorplan, timing-driven placement,
+scan and repair. The strip density counts every cell west of the sectors
+after repair and legalization, port buffers included, and stays well under
+the 60% that the check allows. Global routing uses Metal2 to TopMetal1, with
+0.65 of Metal2, 0.5 of Metal3 and 0.15 of the layers above held back. These
+are the strip density and global-routing figures that the Design review asks
+for under R12.
+
+The first row is the flow's setting. With only the link event registers in
+the strip (the last row), the counters and their select sit east of the
+sectors and only the 32 event bits cross, so that run is better at this
+stage. Its critical path, however, is the event bit crossing the sector
+column into the counter's 32-bit incrementer (4.6 ns), and earlier netlists
+missed it by up to 2.3 ns. Before the select was registered, holding the
+counters in the strip made 808 nets cross and overflowed, which is why the
+last row served as the fallback until then.
+
+Placement
+---------
+
+Global placement is timing-driven, with the sectors' slow timing views loaded.
+It runs twice around the scan stitching, and is followed by a buffer at every
+port, repair of slew, capacitance and fanout (buffer trees for ``scan_en`` and
+the resets among them) and legalization. A global route of the placed cells
+then gives the congestion figure. The report is at the slow corner with ideal
+clocks, the 5% derates and the 225 ps setup uncertainty of the functional
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sector
+     - top
+   * - standard cells
+     - 15,370
+     - 30,731
+   * - scan flops, clock gates
+     - 2,746, 40
+     - 5,687, 171
+   * - cell area
+     - 286,407 um2
+     - 601,454 um2
+   * - utilization
+     - 54.7%
+     - 80.5% *(estimate)*
+   * - setup WNS, TNS
+     - +0.493 ns, 0
+     - -1.021 ns, -16.907 ns *(estimate)*
+   * - failing endpoints
+     - 0
+     - 37 *(estimate)*
+   * - gcell edges over capacity
+     - not routed
+     - 153 of 292,000 (178 tracks)
+
+Of the 37 failing endpoints, 31 are bits of the link counters' select
+register. The snapshot's read address leaves its register east of the
+sectors, is decoded there, crosses the sector column in 2.9 ns of repair
+buffers and then fans out to a 32-to-1 select whose inputs are spread along
+the 2.8 mm strip, which takes another 3.5 ns. The worst misses by 1.02 ns.
+Timing repair, which is not run at this stage, can shorten the crossing, and
+a copy of the read address registered in the strip would remove it. The
+others are three counter bits, one output-buffer beat, one track counter and
+the reset into ``u_sector3`` (-0.04 ns).
+
+Paths from the sectors meet with 0.96 ns (a scan output of ``u_sector3``) to
+spare, and the SRAM read paths with 0.40 ns. These rest on the sectors' timing
+views from placement, which have no clock tree yet.
+
+Checks
+------
+
+A script holds the placed layouts and the flows' settings to the floorplan
+and scan targets, and fails on a bad case of each level kept under
+tests/cases/:
+
+* sector: utilization at the start, SRAM orientations, channel and keep-out,
+  pin edges and layers, supply pins, routing and grid layers, scan chains;
+* top: the L and its notch (a third of each side within 5 points), no row in
+  the notch, hit pins on the west edge in link order, track-input pins on the
+  notch's inner edges, all other pins on the south edge, supply pins on
+  TopMetal2, the sectors in one R0 column with gaps of at most 50 um, the
+  SRAM pairs mirrored to face each other across their channel, every macro
+  inside the L, the west strip's width and density (at most 60%), signals
+  on Metal2 to TopMetal1 and the grid on Metal1, Metal5, TopMetal1 and
+  TopMetal2, at most 0.1% of gcell edges over capacity, and the chains of
+  both levels.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time, 8 threads
+     - result
+   * - sector views (abstract, three timing views)
+     - 4 s
+     - supply pins clear on TopMetal1
+   * - top floorplan, macros, pins, scan flops, grid
+     - 1 s
+     - no macro fault, grid connected
+   * - top global placement, scan, repair, global route
+     - 30 s
+     - as in the table above
+
+Not run yet: timing repair, the clock tree, detailed routing and the IR drop
+analysis of either level.

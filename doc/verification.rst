@@ -1,0 +1,237 @@
+Verification
+============
+
+The testbench ``tas_tb`` drives ``tas_top`` at its ports only and checks every
+output against a reference model. The model predicts every list and every
+counter from the hits, the tracks and the register writes. We wrote both from
+the Interface document and did not read the RTL to decide what is expected.
+
+Model and cases
+---------------
+
+``model/tas_model.py`` is the reference model. It keeps the state the Interface
+names (link states, merge fronts, window tables, entries, slots, release
+sequence numbers, the time gate and the counters) and applies its rules one
+item at a time: nearest center, ties to the track released first, 32 photons
+a slot and sector, packing across sectors, late and retired tracks, idle
+sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
+on small cases worked by hand.
+
+``tests/gen_cases.py`` builds each run as a list of operations (offer tracks,
+offer items on links, register accesses, resets, output stalls) and executes
+it on the model. From that it writes four files per run into ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.script``
+     - the commands the bench executes, with the expected register values
+   * - ``NAME.links``
+     - the items of each link, each with the idle cycles before it, in
+       segments the script releases
+   * - ``NAME.tracks``
+     - the tracks, in segments, some held until a number of hits has passed
+   * - ``NAME.beats``
+     - every expected beat of the photon output, in one segment per core
+       reset
+
+Every script starts by polling ``STATUS`` until the core holds its
+configuration. A run with a seed reads ``NAME_SEED.*``. The bench itself uses
+the seed only for the phase of the register clock and for the random
+``pho_ready`` pattern, which do not change any expected result. The script
+records ``OPEN_WINDOWS`` from the RTL package, and the bench fails at once when
+the package no longer matches, so the cases must then be generated again:
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py
+   python3 -m pytest model
+
+Where the outcome depends on timing
+-----------------------------------
+
+The Interface leaves some outcomes to the cycle: whether a track is late,
+whether an item on a waiting or silent link is older than the merge front,
+when a link times out, and where a core reset cuts the output. The model is a
+cycle-stepped abstract machine, and the generator runs every case under the
+reference timing and under six timing variants, with other latencies for
+release, close reports, fronts, the configuration transfer and the track
+buffer, other link capacities, output buffer sizes and random stalls in
+sectors, links and output. A case is written only if all of them give the same
+script, the same lists, the same links going silent, no live link idling
+beyond 60% of ``LINK_TIMEOUT`` before it resumes, and every track at least 16
+cycles ahead of its first hit. The stimulus is built to make this hold:
+
+* Tracks are sent first, then hits after 40 cycles. Long runs hold each track
+  until the hits have come within 100,000 LSB of its start, so that no time in
+  flight is more than 2^19 from another.
+* A register write that changes a link's state is made while that link has
+  nothing in flight, or sends only items that are dropped in either state,
+  and the bench polls ``STATUS`` until the core holds the configuration.
+* Items on a waiting or silent link follow a point where every other link of
+  the sector ends on a marker at the same time and the sector has settled, so
+  the merge front is exactly that time. A busy link sending while it is
+  enabled again sends items far behind the front until the bench has seen the
+  configuration taken, then items ahead of anything the other links can
+  reach. A re-enabled sector first gets one marker on every link at a common
+  time.
+* The lagging sector in the table-full case reaches each decision 60 to 100
+  cycles after the others, well beyond the pipeline's own delay.
+* Each run ends by disabling every link, so that the last items in the merge
+  trees drain and the counters stop before they are read.
+* Before a core reset the bench waits for a number of beats, then checks what
+  leaves as a prefix of what the model sends when not reset.
+
+Bench
+-----
+
+The bench runs ``core_clk`` at ``+period_ns`` (7.52 ns by default) and
+``ahb_clk`` at 20 ns, offset by a seed-dependent phase, with ``scan_en``,
+``test_mode`` and ``scan_in`` at 0. Both resets are held from time 0 and no
+output is judged until both have been released. Inputs change just after a
+rising edge and outputs are sampled at the falling edge. The hit, track and
+photon ports are handled by ``tas_tb_hit_source``, ``tas_tb_track_source`` and
+``tas_tb_photon_sink``, and the register port by an AHB-Lite master in
+``tas_tb``. The checks below apply in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - check
+   * - ``pho_*``
+     - Every beat with ``pho_valid`` high equals the next expected beat,
+       ``pho_last`` included. ``pho_valid`` high with no list due fails, and
+       so do a change of data or a fall of ``pho_valid`` before the beat is
+       taken. ``pho_valid`` is low in core reset.
+   * - ``hit_ready``
+     - Low in core reset and for 3 cycles after it. High on every link the
+       configuration disables.
+   * - ``trk_ready``
+     - Low in core reset and for 3 cycles after it. Low against a full track
+       buffer.
+   * - ``ahb_readyout``, ``ahb_resp``
+     - High and OKAY outside a data phase. An ERROR takes two cycles, the
+       first with ``ahb_readyout`` low. A write of ``CONTROL`` completes with
+       no wait state.
+   * - ``ahb_rdata``
+     - Equal to the model's value on every read.
+
+A run fails on the first mismatch, when it passes its cycle limit (three
+times the model's cycles plus 30,000), or when no port transfers anything for
+12,000 cycles outside an output stall. ``+keep_going`` reports up to 50 photon
+mismatches instead of stopping, ``+show_beats`` prints every beat taken and
+``+trace`` every script command, to locate a failure. A run prints
+``FIGURE cycles`` and, last, ``BENCH PASS``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - plusargs
+     - what it checks
+     - covers
+   * - ``+test=workload``
+     - Every link always offering a hit, 46% of hits in windows, lists of
+       about 64 photons with odd counts per sector, back to back. Prints
+       ``FIGURE hits_per_cycle`` and ``FIGURE photons_per_cycle`` over 3,000
+       cycles that start 800 cycles after the first hit (goals 4.0 and 1.8).
+       Times cross 2^20. Counter clear through ``CONTROL``.
+     - R5, R9
+   * - ``+test=resets +seed=1``, ``+seed=2``
+     - Core reset, register-port reset and both together in mid-traffic, each
+       at its minimum length (8 and 4 cycles). A non-default
+       ``LINK_ENABLE`` and ``LINK_TIMEOUT`` survive a core reset, and the
+       core takes them again before any hit. A reset of either side or both
+       0 to 7 register-clock cycles after a configuration write, to land in
+       every phase of the transfer. A register read and hits and tracks in
+       the first cycle after each reset. Core registers give ERROR during a
+       core reset. The seeds take the phases in opposite orders.
+     - R6
+   * - ``+test=links``
+     - Link 3 disabled with two hits in its skid buffer, which are merged, and
+       enabled again 30 us later: older items dropped, merged again from the
+       first item not older than the merge front. Link 12 enabled again while
+       it sends a hit every 50 cycles without markers. Link 21 goes silent
+       (``LINK_SILENT``, sticky until cleared through ``CONTROL``), then
+       drops its older items and merges the newer ones. Link 30 disabled
+       while it keeps sending.
+     - R1, R8, R17
+   * - ``+test=sectors``
+     - Sector 3 disabled from the start (an idle sector). Sector 1 disabled in
+       mid-traffic and enabled again. The eight links of sector 2 stop
+       without markers and go silent one after another, and the chip goes on.
+       A timeout of 0 never makes a link silent.
+     - R1, R15
+   * - ``+test=overflow``
+     - Sectors with 0 to 60 photons in one slot: the 33rd is dropped and
+       flagged, lists of 128 photons, and a full nearer window that does not
+       pass its photon to the farther one.
+     - overflow
+   * - ``+test=ties +seed=1``, ``+seed=2``
+     - Pairs of windows with hits at equal distance, under two idle patterns
+       (sector 0 slow, or sector 3 with pauses). A window 100,000 LSB long and
+       17 shorter ones centered on it, released with sequence numbers that
+       wrap: the long window keeps every tie, and the shorter windows that
+       find no free entry before the front has passed them are retired as
+       late.
+     - R7, R18
+   * - ``+test=lagging``
+     - A track every 36 cycles, windows 108 cycles long, link 31 idle for 220
+       cycles, ``TRACKS_LATE`` 0. A full window table with the next track's
+       hits held at the gate in three sectors until the lagging one frees an
+       entry.
+     - R3, R4
+   * - ``+test=stall``
+     - ``pho_ready`` low for 40 us and for 60 us in a workload: the hits wait
+       behind ``hit_ready`` and no photon is lost. Tracks sent behind the
+       front are retired header-only or opened late, as the model predicts.
+     - R2, R14
+   * - ``+test=wrap``
+     - Windows across 2^20, one of them around it. A window written into a
+       sector whose front has passed its end closes at once with count 0: a
+       full table with one window ending at 10,000 and the rest at 30,000,
+       then windows from 15,000 to 18,000 and from 20,000 to 26,000, while
+       sector 0 jumps from 9,000 to 32,000. Tracks after a core reset at
+       700,000 and 300,000 are neither late nor held. A track 2^18 ahead of
+       the front waits (``TRACK_LEVEL`` 1) and opens once the front comes
+       near.
+     - R13, R16
+   * - ``+test=latency``
+     - One hit on the last link of each sector while the other seven already
+       hold later items, with no backpressure, for the port-to-store bound
+       that the sector RTL asserts. A full track buffer holds ``trk_ready``
+       low with ``TRACK_LEVEL`` 1,024. The register map: every register,
+       ERROR for other addresses and sizes, ignored writes to read-only
+       registers, IDLE and unselected transfers, and back-to-back transfers.
+     - R5
+
+R10, R11 and R12 concern hold at the SRAMs, port budgets and the floorplan.
+They are checked on the layout, not by the bench.
+
+Not checked
+-----------
+
+* ``scan_out``, which has no function in functional mode.
+* Cycle timing that the Interface leaves open: when a configuration write
+  takes effect, when ``hit_ready`` rises after a reset beyond its first 3
+  cycles, and how many wait states a read takes. A read of a core register in
+  the first register-clock cycle after a core reset may return ERROR or the
+  value.
+* A counter increment meeting its clear in one cycle. Counters are cleared and
+  read only when traffic has stopped, and none reaches 2^32.
+* Items on a waiting or silent link close to the merge front, and tracks
+  close to late. The stimulus keeps away from both.
+* A sector revived after the others have moved 2^19 LSB or more past its
+  last item. Its merge front is then too far behind to compare, and the
+  Interface gives no outcome.
+* The 16-cycle track lead is kept for every item that can reach the time
+  gate. Items on a disabled link may come sooner after a track whose start
+  they pass, since they are dropped at the port.
+* Throughput appears only in the ``FIGURE`` lines. No run fails on a lower
+  rate, so a change that only slows the design is not caught by the bench.

@@ -1,0 +1,355 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tas_model as m  # noqa: E402
+
+
+def marker_tail(time, links=range(m.LINKS)):
+    return {link: [(m.marker_word(time), 0)] for link in links}
+
+
+def run(tracks, items, enable=m.LINK_ENABLE_RESET, timing=None, tail=None, timeout=None):
+    """Tracks first, then the items of each link, then a closing marker on every link."""
+    chip = m.Chip(timing)
+    if enable != m.LINK_ENABLE_RESET:
+        chip.write_register(m.LINK_ENABLE, enable)
+    if timeout is not None:
+        chip.write_register(m.LINK_TIMEOUT, timeout)
+    chip.run(40)
+    chip.offer_tracks([(track, 0) for track in tracks])
+    chip.run(40)
+    streams = {link: list(words) for link, words in items.items()}
+    if tail is not None:
+        for link in range(m.LINKS):
+            if (enable >> link) & 1:
+                streams.setdefault(link, []).append(m.marker_word(tail))
+    for link, words in streams.items():
+        chip.offer_items(link, [(word, 0) for word in words])
+    chip.settle()
+    return chip
+
+
+def photons(beats):
+    result = []
+    for _, data in beats[1:]:
+        for half in (data & 0xFFFFFFFF, data >> 32):
+            if half != m.EMPTY_PHOTON:
+                result.append(half)
+    return result
+
+
+def header(beats):
+    data = beats[0][1]
+    return {"tag": data >> 48, "bar": (data >> 40) & 0xFF, "count": (data >> 32) & 0xFF,
+            "overflow": (data >> 31) & 1, "late": (data >> 30) & 1, "start": data & m.TIME_MASK}
+
+
+# TIME ARITHMETIC
+
+def test_time_compares_wrap():
+    assert m.before(10, 20)
+    assert not m.before(20, 10)
+    assert m.before(m.TIME_MODULO - 5, 3)
+    assert not m.before(7, 7)
+    assert m.in_window(0, m.TIME_MODULO - 100, 50)
+    assert m.in_window(50, m.TIME_MODULO - 100, 50)
+    assert not m.in_window(51, m.TIME_MODULO - 100, 50)
+    assert m.center(m.TIME_MODULO - 100, 50) == m.TIME_MODULO - 25
+    assert m.distance(3, m.TIME_MODULO - 2) == 5
+    assert m.sequence_before(30, 3)
+    assert not m.sequence_before(3, 30)
+
+
+def test_center_rounds_down():
+    assert m.center(1000, 1201) == 1100
+    assert m.center(1000, 1200) == 1100
+
+
+# MATCHING
+
+def test_equal_distance_goes_to_first_released():
+    first = m.Track(1, 1, 1000, 1200)
+    second = m.Track(2, 1, 1100, 1300)
+    hits = [m.hit_word(5, 1140), m.hit_word(6, 1150), m.hit_word(7, 1160)]
+    chip = run([first, second], {0: hits}, tail=5000)
+    lists = chip.lists()
+    assert len(lists) == 2
+    assert photons(lists[0]) == [m.hit_word(5, 1140), m.hit_word(6, 1150)]
+    assert photons(lists[1]) == [m.hit_word(7, 1160)]
+
+
+def test_nearest_window_function():
+    windows = [(0, m.Track(1, 0, 1000, 1200)), (1, m.Track(2, 0, 1100, 1300))]
+    assert m.nearest_window(1150, windows) == 0
+    assert m.nearest_window(1151, windows) == 1
+    assert m.nearest_window(999, windows) is None
+
+
+def test_window_edges():
+    track = m.Track(9, 2, 2000, 2100)
+    hits = [m.hit_word(1, 1999), m.hit_word(2, 2000), m.hit_word(3, 2100), m.hit_word(4, 2101)]
+    chip = run([track], {8: hits}, tail=4000)
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 2000), m.hit_word(3, 2100)]
+    assert chip.counters["unassigned"] == [0, 2, 0, 0]
+    assert chip.counters["assigned"] == [0, 2, 0, 0]
+
+
+def test_item_at_end_does_not_close():
+    track = m.Track(9, 2, 2000, 2100)
+    chip = run([track], {link: [m.marker_word(2100)] for link in range(m.LINKS)})
+    assert chip.lists() == []
+    chip.offer_items(0, [(m.hit_word(1, 2100), 0)])
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(2101), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(1, 2100)]
+
+
+def test_time_wrap_window():
+    start = m.TIME_MODULO - 100
+    track = m.Track(3, 4, start, 50)
+    hits = [m.hit_word(1, start), m.hit_word(2, m.TIME_MODULO - 1), m.hit_word(3, 0), m.hit_word(4, 50),
+            m.hit_word(5, 51)]
+    chip = run([track], {16: hits}, tail=3000)
+    assert photons(chip.lists()[0]) == hits[:4]
+    assert header(chip.lists()[0])["start"] == start
+
+
+def test_markers_close_and_are_not_stored():
+    track = m.Track(1, 0, 500, 600)
+    chip = run([track], {0: [m.marker_word(550), m.hit_word(1, 560)]}, tail=700)
+    assert photons(chip.lists()[0]) == [m.hit_word(1, 560)]
+    assert chip.counters["markers"] == [2, 1, 1, 1]
+    assert chip.counters["lists_sent"] == 1
+    assert chip.counters["photons_sent"] == 1
+
+
+def test_merge_order_time_then_lower_link():
+    track = m.Track(1, 0, 100, 900)
+    items = {3: [m.hit_word(30, 400)], 1: [m.hit_word(10, 400)], 2: [m.hit_word(20, 300)]}
+    chip = run([track], items, tail=1000)
+    assert photons(chip.lists()[0]) == [m.hit_word(20, 300), m.hit_word(10, 400), m.hit_word(30, 400)]
+
+
+# PACKING AND OVERFLOW
+
+def test_packing_across_sectors():
+    track = m.Track(0x1234, 0x56, 100, 900)
+    items = {0: [m.hit_word(k, 200 + k) for k in range(3)], 16: [m.hit_word(9, 300), m.hit_word(8, 301)]}
+    chip = run([track], items, tail=1000)
+    beats = chip.lists()[0]
+    assert [last for last, _ in beats] == [False, False, False, True]
+    assert beats[0][1] == (0x1234 << 48) | (0x56 << 40) | (5 << 32) | 100
+    assert beats[1][1] == (m.hit_word(1, 201) << 32) | m.hit_word(0, 200)
+    assert beats[2][1] == (m.hit_word(9, 300) << 32) | m.hit_word(2, 202)
+    assert beats[3][1] == (m.EMPTY_PHOTON << 32) | m.hit_word(8, 301)
+
+
+def test_empty_list_is_header_only():
+    chip = run([m.Track(7, 7, 100, 200)], {}, tail=1000)
+    assert chip.lists()[0] == [(True, (7 << 48) | (7 << 40) | 100)]
+
+
+def test_overflow_at_33_photons():
+    track = m.Track(1, 0, 0, 5000)
+    hits = [m.hit_word(k, 100 + k) for k in range(33)]
+    chip = run([track], {8: hits, 24: hits[:32]}, tail=6000)
+    beats = chip.lists()[0]
+    assert header(beats)["count"] == 64
+    assert header(beats)["overflow"] == 1
+    assert photons(beats) == hits[:32] + hits[:32]
+    assert chip.counters["overflow"] == [0, 1, 0, 0]
+    assert chip.counters["assigned"] == [0, 32, 0, 32]
+
+
+def test_full_list_of_128():
+    track = m.Track(1, 0, 0, 5000)
+    hits = [m.hit_word(k, 100 + k) for k in range(32)]
+    chip = run([track], {0: hits, 8: hits, 16: hits, 24: hits}, tail=6000)
+    beats = chip.lists()[0]
+    assert header(beats)["count"] == 128
+    assert header(beats)["overflow"] == 0
+    assert len(beats) == 65
+
+
+# RELEASE, LATE AND RETIRED TRACKS
+
+def test_late_and_retired_tracks():
+    chip = run([], {link: [m.marker_word(50000)] for link in range(m.LINKS)})
+    chip.offer_tracks([(m.Track(1, 0, 10000, 20000), 0), (m.Track(2, 0, 45000, 60000), 0)])
+    chip.run(20)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, 55000), 0), (m.marker_word(61000), 0)])
+    chip.settle()
+    retired, late = chip.lists()
+    assert retired == [(True, (1 << 48) | (1 << 30) | 10000)]
+    assert header(late)["late"] == 1
+    assert header(late)["count"] == 32
+    assert chip.counters["tracks_late"] == 2
+    assert chip.counters["tracks_opened"] == 1
+
+
+def test_no_late_flag_without_a_front():
+    chip = m.Chip()
+    chip.run(40)
+    chip.offer_tracks([(m.Track(1, 0, 700000, 700500), 0), (m.Track(2, 0, 300000, 300400), 0)])
+    chip.run(10)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(1, 700100), 0), (m.marker_word(700600), 0)])
+    chip.settle()
+    first = chip.lists()[0]
+    assert header(first)["late"] == 0
+    assert header(first)["count"] == 32
+    assert chip.counters["tracks_late"] == 0
+
+
+def test_far_ahead_track_waits():
+    chip = run([m.Track(1, 0, 100, 200)], {}, tail=1000)
+    chip.offer_tracks([(m.Track(2, 0, 1000 + m.AHEAD_LIMIT + 10, 1000 + m.AHEAD_LIMIT + 20), 0)])
+    chip.run(50)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(20000), 0)])
+    chip.settle()
+    assert chip.register_value(m.TRACK_LEVEL) == 0
+    assert chip.counters["tracks_late"] == 0
+
+
+def test_window_behind_sector_front_closes_at_once():
+    # a full table: B ends at 10,000, the others (A) at 30,000; W and N wait for an entry
+    fill = m.OPEN_WINDOWS - 1
+    b_track = m.Track(100, 0, 5000, 10000)
+    a_tracks = [m.Track(200 + k, 0, 8000, 30000) for k in range(fill)]
+    w_track = m.Track(300, 0, 15000, 18000)
+    n_track = m.Track(400, 0, 20000, 26000)
+    items = {}
+    for link in range(m.LINKS):
+        if link < m.LINKS_PER_SECTOR:
+            times = [9000, 32000, 33000]
+        else:
+            times = [9000, 12000, 19000, 24000]
+        items[link] = [m.hit_word(link, time) if link % 8 == 1 else m.marker_word(time) for time in times]
+    chip = run([b_track] + a_tracks + [w_track, n_track], items)
+    assert len(chip.lists()) == 1
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(40000), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == [100] + list(range(200, 200 + fill)) + [300, 400]
+    w_list = lists[fill + 1]
+    n_list = lists[fill + 2]
+    assert header(w_list)["late"] == 0 and header(w_list)["count"] == 0
+    assert header(n_list)["late"] == 0
+    assert photons(n_list) == [m.hit_word(9, 24000), m.hit_word(17, 24000), m.hit_word(25, 24000)]
+    assert chip.counters["tracks_late"] == 0
+
+
+# LINK STATES
+
+def test_disabled_link_drops_and_idle_sector_closes_windows():
+    enable = 0x00FFFFFF
+    track = m.Track(1, 0, 100, 900)
+    items = {0: [m.hit_word(1, 200)], 24: [m.hit_word(2, 300)], 31: [m.hit_word(3, 400)]}
+    chip = run([track], items, enable=enable, tail=1000)
+    assert photons(chip.lists()[0]) == [m.hit_word(1, 200)]
+    assert chip.counters["dropped"] == [0, 0, 0, 2]
+    assert chip.counters["link_hits"][24] == 1
+    assert chip.counters["link_hits"][31] == 1
+
+
+def test_items_buffered_before_disable_are_merged():
+    chip = run([m.Track(1, 0, 4000, 6000)], {})
+    chip.offer_items(3, [(m.hit_word(1, 5000), 0), (m.hit_word(2, 5010), 0)])
+    chip.settle()
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 3))
+    chip.run(60)
+    chip.offer_items(3, [(m.hit_word(3, 5020), 0)])
+    for link in range(m.LINKS):
+        if link != 3:
+            chip.offer_items(link, [(m.marker_word(7000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(1, 5000), m.hit_word(2, 5010)]
+    assert chip.counters["dropped"][0] == 1
+
+
+def test_waiting_link_drops_older_items_then_resumes():
+    chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)})
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 5))
+    chip.run(60)
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    assert chip.links[5].state == "waiting"
+    chip.offer_items(5, [(m.hit_word(1, 9000), 0), (m.hit_word(2, 21000), 0), (m.hit_word(3, 22000), 0)])
+    chip.run(20)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(31000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 21000), m.hit_word(3, 22000)]
+    assert chip.counters["dropped"][0] == 1
+
+
+def test_silent_link():
+    chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)},
+               timeout=50)
+    chip.run(600)
+    assert chip.silent == 0xFFFFFFFF
+    chip.write_register(m.CONTROL, 2)
+    chip.run(30)
+    assert chip.silent == 0
+    assert chip.register_value(m.LINK_SILENT) == 0
+    chip.offer_items(2, [(m.hit_word(1, 9000), 0), (m.hit_word(2, 21000), 0)])
+    chip.run(10)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(31000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 21000)]
+    assert chip.counters["dropped"][0] == 1
+
+
+# REGISTERS
+
+def test_register_map():
+    chip = m.Chip()
+    assert chip.register_value(m.ID) == m.ID_VALUE
+    assert chip.register_value(0x01C) is None
+    assert chip.register_value(0x194) is None
+    assert chip.register_value(0x214) is None
+    assert chip.register_value(0x002) is None
+    assert m.register_name(0x1F0) == "SECTOR_DROPPED[3]"
+    assert m.register_name(0x17C) == "LINK_HITS[31]"
+    assert m.is_core_register(m.TRACK_LEVEL)
+    assert not m.is_core_register(m.STATUS)
+    chip.run(50)
+    assert chip.register_value(m.STATUS) == 3
+
+
+def test_core_reset_clears_counters_and_keeps_configuration():
+    chip = run([m.Track(1, 0, 100, 200)], {0: [m.hit_word(1, 150)]}, tail=1000)
+    chip.write_register(m.LINK_ENABLE, 0xFFFFFFFE)
+    chip.run(30)
+    chip.core_reset()
+    assert chip.register_value(m.LISTS_SENT) is None
+    assert chip.register_value(m.LINK_ENABLE) == 0xFFFFFFFE
+    chip.run(8)
+    chip.release_core_reset()
+    chip.run(40)
+    assert chip.register_value(m.LISTS_SENT) == 0
+    assert chip.links[0].state == "disabled"
+
+
+# SCHEDULES
+
+@pytest.mark.parametrize("seed", [1, 2, 3, 4])
+def test_outcome_does_not_depend_on_timing(seed):
+    tracks = [m.Track(k, 0, 1000 + 700 * k, 1400 + 700 * k) for k in range(30)]
+    items = {}
+    for link in range(m.LINKS):
+        items[link] = [m.hit_word(link, 1000 + 97 * j + 3 * link) for j in range(220)]
+    reference = run(tracks, items, tail=30000)
+    varied = run(tracks, items, tail=30000, timing=m.Timing.variant(seed))
+    assert varied.lists() == reference.lists()
+    assert varied.counters == reference.counters
