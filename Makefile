@@ -12,13 +12,18 @@ PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_SLOW := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_FAST := $(PDK_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PDK_REF)/sg13g2_sram/lef/$(SRAM).lef
 SLOW_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+LIBS_slow := $(SLOW_LIBS)
+LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
 # Scan flops, latches, delay and three-state cells are left to later steps, and the
@@ -45,8 +50,14 @@ define stamp
 endef
 inputs = $(filter-out FORCE,$^)
 
-.PHONY: FORCE ci synth-sector synth-top floorplan-sector place-sector early-sector early-top equiv-sector \
-  floorplan-check floorplan-check-bad picture-sector clean-sector clean-top
+.PHONY: FORCE ci synth-sector synth-top floorplan-sector place-sector views-sector floorplan-top place-top \
+  function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
+  picture-sector picture-top clean-sector clean-top
+
+# LEVELS
+# Every stage of a level reads and writes its own build folder.
+$(SECTOR)/%: export RESULTS := $(SECTOR)
+$(TOP)/%: export RESULTS := $(TOP)
 
 # SECTOR SYNTHESIS
 synth-sector: $(SECTOR)/synth/tas_sector.v
@@ -71,7 +82,6 @@ $(TOP)/synth/tas_top.v: $(TOP)/synth.inputs
 
 # SECTOR LAYOUT
 SECTOR_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/sector/settings.tcl
-export RESULTS := $(SECTOR)
 
 floorplan-sector: $(SECTOR)/floorplan.odb
 
@@ -93,37 +103,111 @@ $(SECTOR)/place.odb: $(SECTOR)/place.inputs
 	$(call layout,flow/sector/place.tcl,$(SECTOR)/logs/place.log)
 	tail -n 25 $(SECTOR)/reports/place.txt
 
+# SECTOR VIEWS
+# The abstract and one timing view for each corner, each corner in a session of its own.
+# They are written from the placed sector until it is routed.
+SECTOR_VIEW_STAGE := place
+SECTOR_CORNERS := slow typ fast
+SECTOR_LEF := $(SECTOR)/views/tas_sector.lef
+SECTOR_LIBS := $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/views/tas_sector_$(corner).lib)
+$(SECTOR)/views/%: export VIEW_STAGE := $(SECTOR_VIEW_STAGE)
+$(SECTOR)/views/tas_sector_%.lib: export VIEW_CORNER = $*
+$(SECTOR)/views/tas_sector_%.lib: export VIEW_LIBS = $(LIBS_$*)
+
+views-sector: $(SECTOR_LEF) $(SECTOR_LIBS)
+
+$(SECTOR)/views.inputs: $(SECTOR)/$(SECTOR_VIEW_STAGE).odb constraints/tas_sector_views.sdc flow/sector/settings.tcl \
+  flow/sector/abstract.tcl flow/sector/timing_view.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
+
+$(SECTOR_LEF): $(SECTOR)/views.inputs
+	$(call layout,flow/sector/abstract.tcl,$(SECTOR)/logs/abstract.log)
+
+$(SECTOR)/views/tas_sector_%.lib: $(SECTOR)/views.inputs
+	$(call layout,flow/sector/timing_view.tcl,$(SECTOR)/logs/timing_view_$*.log)
+
+# TOP LAYOUT
+# The sectors are placed as hard macros by their abstract, and timed by their slow view.
+TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/top/settings.tcl flow/top/checks.tcl
+$(TOP)/%: export SECTOR_LEF := $(SECTOR_LEF)
+$(TOP)/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
+
+floorplan-top: $(TOP)/floorplan.odb
+
+$(TOP)/floorplan.inputs: $(TOP)/synth/tas_top.v constraints/tas_top_func.sdc $(TOP_FLOW) $(SECTOR_LEF) \
+  flow/top/floorplan.tcl flow/top/outline.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/grid.tcl \
+  flow/common/scan_replace.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(SLOW_LIBS))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	$(call layout,flow/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
+	cat $(TOP)/reports/floorplan_outline.txt
+
+place-top: $(TOP)/place.odb
+
+$(TOP)/place.inputs: $(TOP)/floorplan.odb constraints/tas_top_func.sdc $(TOP_FLOW) $(SECTOR_LEF) \
+  $(SECTOR)/views/tas_sector_slow.lib flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(SLOW_LIBS))
+
+$(TOP)/place.odb: $(TOP)/place.inputs
+	$(call layout,flow/top/place.tcl,$(TOP)/logs/place.log)
+	head -n 13 $(TOP)/reports/place.txt
+
 # SECTOR EQUIVALENCE
 # The last netlist of the layout flow, scan and buffers included, against the RTL.
 equiv-sector: $(SECTOR)/place.odb
 	$(call equivalence,tas_sector,$(SECTOR_RTL),$(SECTOR)/place.v,$(SECTOR)/synth/stages,$(SECTOR)/equivalence)
 
-# EARLY SIGN-OFF
-# Constraints and exceptions of each level in every mode, before routing: the sector on
-# its placed layout, the top on its netlist.
-early-sector: $(SECTOR)/place.odb
-	signoff run -j $(THREADS) signoff/tas_sector.toml --early $(SECTOR)/place.def
+# FUNCTION
+# Sources, testbench and mutants, which need no layout. Each sign-off run empties its own
+# folder.
+function-sector:
+	signoff run -j $(THREADS) signoff/tas_sector.toml --only lock,design,bench --out $(SECTOR)/signoff/function
 
-early-top: $(TOP)/synth/tas_top.v
-	signoff run -j $(THREADS) signoff/tas_top.toml --early $(TOP)/synth/tas_top.v
+function-top:
+	signoff run -j $(THREADS) signoff/tas_top.toml --only lock,design,bench,mutants --out $(TOP)/signoff/function
+
+# EARLY SIGN-OFF
+# Constraints and exceptions of each level in every mode, before routing, on its placed
+# layout with the scan chains stitched.
+early-sector: $(SECTOR)/place.odb
+	signoff run -j $(THREADS) signoff/tas_sector.toml --early $(SECTOR)/place.def --out $(SECTOR)/signoff/early
+
+early-top: $(TOP)/place.odb
+	signoff run -j $(THREADS) signoff/tas_top.toml --early $(TOP)/place.def --out $(TOP)/signoff/early
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py flow/sector/settings.tcl
+# Each level's placed layout and flow settings against the floorplan and scan targets.
+SECTOR_CHECK := python3 scripts/check_floorplan.py flow/sector/settings.tcl
+TOP_CHECK := python3 scripts/check_top_floorplan.py flow/top/settings.tcl
 BAD_CASE := tests/cases/floorplan_bad
+TOP_BAD_CASE := tests/cases/top_floorplan_bad
 
-floorplan-check: $(SECTOR)/place.odb
-	$(FLOORPLAN_CHECK) $(SECTOR)/floorplan.def $(SECTOR)/place.def $(LEFS)
+floorplan-check: $(SECTOR)/place.odb $(TOP)/place.odb
+	$(SECTOR_CHECK) $(SECTOR)/floorplan.def $(SECTOR)/place.def $(LEFS)
+	$(TOP_CHECK) $(TOP)/place.def $(TOP)/reports/place.txt $(LEFS) $(SECTOR_LEF)
 
-# The check must fail on a floorplan that breaks its targets.
+# Each check must fail on a floorplan that breaks its targets, and stop on a file that is
+# missing or has a line that it cannot read.
 floorplan-check-bad:
-	@mkdir -p $(BUILD)
-	@$(FLOORPLAN_CHECK) $(BAD_CASE)/floorplan.def $(BAD_CASE)/place.def $(LEFS) > $(BUILD)/floorplan_bad.txt; \
-	  status=$$?; cat $(BUILD)/floorplan_bad.txt; \
-	  if [ $$status -ne 1 ] || ! grep -q "FAIL  SRAM orientations" $(BUILD)/floorplan_bad.txt; then \
-	    echo "the floorplan check did not fail on the bad case"; exit 1; fi; \
-	  echo "the floorplan check fails on the bad case, as it must"
+	@mkdir -p $(BUILD)/floorplan_bad
+	@$(SECTOR_CHECK) $(BAD_CASE)/floorplan.def $(BAD_CASE)/place.def $(LEFS) > $(BUILD)/floorplan_bad/sector.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_bad/sector.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL  SRAM orientations" $(BUILD)/floorplan_bad/sector.txt; then \
+	    echo "the sector check did not fail on the bad case"; exit 1; fi
+	@$(TOP_CHECK) $(TOP_BAD_CASE)/place.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef \
+	  > $(BUILD)/floorplan_bad/top.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_bad/top.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL  SRAM pairs" $(BUILD)/floorplan_bad/top.txt; then \
+	    echo "the top check did not fail on the bad case"; exit 1; fi
+	@$(TOP_CHECK) $(TOP_BAD_CASE)/missing.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef; \
+	  if [ $$? -ne 2 ]; then echo "the top check did not stop on a missing file"; exit 1; fi
+	@sed '/^DIEAREA/a NOTCH north east ;' $(TOP_BAD_CASE)/place.def > $(BUILD)/floorplan_bad/unparsed.def
+	@$(TOP_CHECK) $(BUILD)/floorplan_bad/unparsed.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef; \
+	  if [ $$? -ne 2 ]; then echo "the top check did not stop on a line it cannot read"; exit 1; fi
+	@echo "both checks fail on the bad cases, as they must"
 
-# PICTURE
+# PICTURES
 picture-sector: doc/tas_sector_place.png
 
 doc/tas_sector_place.png: $(SECTOR)/place.odb flow/common/picture.tcl
@@ -132,8 +216,19 @@ doc/tas_sector_place.png: $(SECTOR)/place.odb flow/common/picture.tcl
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(SECTOR)/logs/picture.log 2>&1
 	cp $(SECTOR)/pictures/place.png $@
 
+picture-top: doc/tas_top_place.png
+
+doc/tas_top_place.png: $(TOP)/place.odb $(SECTOR_LEF) flow/top/picture.tcl scripts/halve_picture.py
+	mkdir -p $(TOP)/pictures
+	SECTOR_LEF=$(SECTOR_LEF) PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/pictures/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	python3 scripts/halve_picture.py $(TOP)/pictures/place.png $@
+
 # CONTINUOUS INTEGRATION
-ci: place-sector equiv-sector early-sector floorplan-check floorplan-check-bad synth-top early-top
+# The quickest checks come first, then each level's layout as far as global placement, and
+# the mutants of the top, which take longest, last.
+ci: floorplan-check-bad function-sector place-sector early-sector equiv-sector views-sector place-top \
+  early-top floorplan-check function-top
 
 clean-sector:
 	rm -rf $(SECTOR)

@@ -89,7 +89,8 @@
   "spec": "doc/specification.rst",
   "model": "model/tas_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "tas_sector"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

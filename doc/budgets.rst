@@ -169,6 +169,65 @@ In scan shift both clock pins of the top carry the 40 ns tester clock, and
 every port of the sector gets 10 ns in and out, as at the top. ``scan_en`` and
 ``test_mode`` are 1 by case analysis there, and 0 in functional mode.
 
+Sector views
+------------
+
+The top places each sector by its abstract and times it by a timing view of
+each corner. Until the sector is routed, both are written from its placement,
+with wires estimated from the placed cells.
+
+The abstract blocks every layer that the sector uses, Metal1 to TopMetal1,
+over the whole block, with one exception. On TopMetal1 the obstruction keeps
+one minimum spacing (1.64 um) clear of every ``VDD`` and ``VSS`` strap, which
+are the sector's supply pins, so that the top's vias from TopMetal2 land on
+the pins and not inside an obstruction. The signal pins are on Metal3 at the
+west and east edges.
+
+Each timing view is written in a session of its own, since with several
+corners loaded every view gets the slow corner's clock to output. The
+constraints for the views define the clock and the maximum transition and
+nothing else. A driving cell would be counted into every arc of the model,
+the top applies its own derates and uncertainty, and ``scan_en`` and
+``test_mode`` stay free, so that the views hold the arcs of both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - clock latency stated, min and max
+     - latency report, max *(estimate)*
+     - minimum period in the view
+   * - ``tas_sector_slow.lib``
+     - 1.08 V, 125 C
+     - 0, 0 ns
+     - 3.55 ns
+     - 6.50 ns
+   * - ``tas_sector_typ.lib``
+     - 1.20 V, 25 C
+     - 0, 0 ns
+     - 1.72 ns
+     - 3.94 ns
+   * - ``tas_sector_fast.lib``
+     - 1.32 V, -40 C (SRAM -55 C)
+     - 0, 0 ns
+     - 1.18 ns
+     - 2.61 ns
+
+The latency that the views state is what the timing model gives for an ideal
+clock: 0 ns from the ``core_clk`` pin to the SRAM clock pins and to the latest
+flop alike. The latency report of the same session counts the clock gates and
+their unbuffered outputs, which reach the latest flop after up to 3.55 ns, but
+the views do not carry it. Once the sector has its clock tree, the views state
+the real minimum (the SRAM clock pins) and maximum (the latest flop), and the
+top's tree balances to them.
+
+The same unbuffered gated clocks have slews of several nanoseconds at
+placement, which the flops' tables turn into a minimum pulse width of up to
+6.9 ns on the slow view's clock pin, against the 3.76 ns half period. The top's
+pulse-width check on the sector pins therefore fails until the sector's tree
+is built. Setup and hold arcs are not affected.
+
 Checks
 ------
 

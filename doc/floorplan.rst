@@ -30,7 +30,7 @@ Settings
      - edge pins, no ring
    * - west strip
      - 100 um
-     - hit-port buffers, link counters and their read select
+     - hit-port buffers and link event registers
    * - sector gap
      - 50 um at most
      - nothing (a plain channel)
@@ -151,18 +151,18 @@ the L, not its bounding box.
      - 962,670 um2
      - 962,670 um2
    * - standard cells
-     - 19,067 (487,885 um2)
-     - 30,731 (601,454 um2)
+     - 19,502 (490,242 um2)
+     - 29,870 (586,058 um2)
    * - utilization
      - 78.7%
-     - 80.5%
+     - 80.2%
 
 The floorplan's cells are the synthesized netlist with every flop swapped for
 its scan twin. The rows outside the halos offer 1,174,121 um2, so the placed
-cells fill 51% of them. Placement added 11,664 cells. Timing-driven placement
-inserted buffers and resized cells for 64,391 um2 (17% of the cell area), and
-the repair after it added 1,332 port buffers, 2,540 tie cells (one for each
-constant pin that the synthesized netlist tied to a shared net) and 1,349
+cells fill 50% of them. Placement added 10,368 cells. Timing-driven placement
+inserted buffers and resized cells for 67,592 um2 (14% of the cell area), and
+the repair after it added 1,324 port buffers, 2,540 tie cells (one for each
+constant pin that the synthesized netlist tied to a shared net) and 808
 buffers for slew, capacitance and fanout.
 
 Macros
@@ -281,18 +281,15 @@ they are.
 West strip
 ----------
 
-The strip holds the hit-port buffers, the 32 link event registers, the 32
-link counters (1,024 flops and their 32 clock gates) and the counters' read
-select up to its output register. That register lets only one word leave the
-strip, and costs link-counter reads one cycle.
-The group starts from the registers that the strip patterns of the flow's
-settings name, takes up to eight gate levels after them whose inputs come at
-least half from the group (the read select), and then up to six levels before
-them that drive nothing else (incrementers, enables, address decode). The
-group is held in the strip during global placement and released before
-legalization, because legalization keeps every other cell out of a region and
-would push the strip's clock and repair buffers to the far side of the
-sectors, up to 1,400 um away.
+The strip holds the hit-port buffers and the 32 link event registers, which
+take ``hit_valid`` and ``hit_ready`` of each link next to its pins. The group
+starts from the registers that the strip patterns of the flow's settings
+name, can take gate levels of their read select after them (none at present),
+and then up to six levels before them that drive nothing else. It is held in
+the strip during global placement and released before legalization, because
+legalization keeps every other cell out of a region and would push the
+strip's clock and repair buffers to the far side of the sectors, up to
+1,400 um away.
 
 Every net that enters the strip from outside and drives more than one cell
 there gets one buffer in the strip, which drives all of them. Without it the
@@ -300,6 +297,10 @@ buffer trees of ``scan_en``, the reset and the counter clear were built
 across the sector column with some 130 crossings each, and global routing
 overflowed in the gaps between sectors, which are the only way from the strip
 to the east below TopMetal2. Clock nets are left to the clock tree.
+
+The plan put the 32 link counters (1,024 flops and their 32 clock gates) in
+the strip as well, and the RTL now registers their read select so that only
+one word would leave it. We placed that too, and it is worse:
 
 .. list-table::
    :header-rows: 1
@@ -309,38 +310,38 @@ to the east below TopMetal2. Clock nets are left to the clock tree.
      - gcell edges over capacity (tracks)
      - setup WNS (failing endpoints)
      - strip density
-   * - counters with their select, one buffer for each entering net
-     - 124
-     - 153 (178)
-     - -1.021 ns (37)
-     - 47.2%
-   * - counters with their select, no such buffers
-     - 482
-     - 2,825 (10,034)
-     - -6.674 ns (625)
-     - 46.9%
-   * - only the link event registers
-     - 39
-     - 84 (89)
-     - +0.037 ns (0)
-     - 4.9%
+   * - link event registers (the flow's setting)
+     - 41
+     - 28 (31)
+     - +0.209 ns (0)
+     - 4.8%
+   * - and the counters with their select
+     - 94
+     - 168 (217)
+     - -2.791 ns (78)
+     - 47.8%
+   * - the same, without the buffers for entering nets
+     - 486
+     - 2,646 (9,357)
+     - -2.968 ns (340)
+     - 47.4%
 
 All three runs use the present RTL and floorplan, timing-driven placement,
 scan and repair. The strip density counts every cell west of the sectors
-after repair and legalization, port buffers included, and stays well under
-the 60% that the check allows. Global routing uses Metal2 to TopMetal1, with
-0.65 of Metal2, 0.5 of Metal3 and 0.15 of the layers above held back. These
-are the strip density and global-routing figures that the Design review asks
-for under R12.
+after repair and legalization, port buffers included, and is held to 60% by
+the check. Global routing uses Metal2 to TopMetal1, with 0.65 of Metal2, 0.5
+of Metal3 and 0.15 of the layers above held back. These are the strip density
+and global-routing figures that the Design review asks for under R12.
 
-The first row is the flow's setting. With only the link event registers in
-the strip (the last row), the counters and their select sit east of the
-sectors and only the 32 event bits cross, so that run is better at this
-stage. Its critical path, however, is the event bit crossing the sector
-column into the counter's 32-bit incrementer (4.6 ns), and earlier netlists
-missed it by up to 2.3 ns. Before the select was registered, holding the
-counters in the strip made 808 nets cross and overflowed, which is why the
-last row served as the fallback until then.
+With the counters in the strip, two paths cross the sector column: the
+snapshot's read address into the select (decoded east of the sectors, then
+gathered along the strip's whole 2.8 mm height) and the selected word back to
+the holding register. Their 78 endpoints fail by up to 2.8 ns before timing
+repair. With the counters east of the sectors only the 32 event bits cross,
+into the counters' 32-bit incrementers, and the worst of them meets with
+0.21 ns. The previous netlist gave the same order (-1.021 ns and 153 gcell
+edges against +0.037 ns and 84). The registered select then costs one cycle
+of link-counter reads and no longer serves the floorplan.
 
 Placement
 ---------
@@ -361,39 +362,29 @@ constraints.
      - top
    * - standard cells
      - 15,370
-     - 30,731
+     - 29,870
    * - scan flops, clock gates
      - 2,746, 40
      - 5,687, 171
    * - cell area
      - 286,407 um2
-     - 601,454 um2
+     - 586,058 um2
    * - utilization
      - 54.7%
-     - 80.5% *(estimate)*
+     - 80.2% *(estimate)*
    * - setup WNS, TNS
      - +0.493 ns, 0
-     - -1.021 ns, -16.907 ns *(estimate)*
-   * - failing endpoints
-     - 0
-     - 37 *(estimate)*
+     - +0.209 ns, 0 *(estimate)*
    * - gcell edges over capacity
      - not routed
-     - 153 of 292,000 (178 tracks)
+     - 28 of 292,000 (31 tracks)
 
-Of the 37 failing endpoints, 31 are bits of the link counters' select
-register. The snapshot's read address leaves its register east of the
-sectors, is decoded there, crosses the sector column in 2.9 ns of repair
-buffers and then fans out to a 32-to-1 select whose inputs are spread along
-the 2.8 mm strip, which takes another 3.5 ns. The worst misses by 1.02 ns.
-Timing repair, which is not run at this stage, can shorten the crossing, and
-a copy of the read address registered in the strip would remove it. The
-others are three counter bits, one output-buffer beat, one track counter and
-the reset into ``u_sector3`` (-0.04 ns).
-
-Paths from the sectors meet with 0.96 ns (a scan output of ``u_sector3``) to
-spare, and the SRAM read paths with 0.40 ns. These rest on the sectors' timing
-views from placement, which have no clock tree yet.
+The worst top path runs from a link event register in the strip across the
+sector column into the 32-bit incrementer of its counter (+0.209 ns). Next
+come the reset from the top's synchronizer into ``u_sector3`` (+0.230 ns)
+and the SRAM read paths (+0.651 ns). Paths out of the sectors meet with
+1.21 ns to spare. All of these rest on the sectors' timing views from
+placement, which have no clock tree yet, and no timing repair has run.
 
 Checks
 ------
@@ -430,7 +421,7 @@ Runs
      - 1 s
      - no macro fault, grid connected
    * - top global placement, scan, repair, global route
-     - 30 s
+     - 21 s
      - as in the table above
 
 Not run yet: timing repair, the clock tree, detailed routing and the IR drop

@@ -117,7 +117,13 @@ def read_def(path):
                     design["units"] = float(words[3])
                 elif words[0] == "DIEAREA":
                     numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                    design["die"] = numbers[:4]
+                    points = list(zip(numbers[0::2], numbers[1::2]))
+                    if len(points) == 2:
+                        (x1, y1), (x2, y2) = points
+                        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+                    design["outline"] = points
+                    design["die"] = [min(x for x, _ in points), min(y for _, y in points),
+                                     max(x for x, _ in points), max(y for _, y in points)]
                 elif words[0] == "ROW":
                     design["rows"].append(words)
             elif section == "COMPONENTS":
@@ -288,6 +294,8 @@ def check_layers(checks, settings, design):
 
 
 def check_scan(checks, settings, design, masters):
+    """Follows every chain from its scan input port, through buffers and inverters, to its
+    scan output port. A chain of a partition is followed to the partition's pin and back."""
     components = design["components"]
     flops = {name for name, component in components.items() if "SCD" in masters[component["master"]]["pins"]}
     driver = {}
@@ -320,12 +328,18 @@ def check_scan(checks, settings, design, masters):
             net = net_of.get((owner, source))
         return None
 
+    partitions = setting(settings, "scan_partitions") if "scan_partitions" in settings else []
+    per_partition = int(setting(settings, "scan_partition_chains")) if partitions else 0
+
     def next_stops(net, seen):
-        """The scan inputs and scan output ports that a net reaches through buffers and inverters."""
+        """The scan inputs, partition scan pins and scan output ports that a net reaches
+        through buffers and inverters."""
         stops = []
         for owner, pin in loads.get(net, []):
             if pin == "SCD":
                 stops.append(("flop", owner))
+            elif owner in partitions and pin.startswith("scan_in"):
+                stops.append(("partition", f"{owner}/{pin}"))
             elif owner not in flops and len(masters[components[owner]["master"]]["pins"]) <= 4 and pin == "A" \
                     and owner not in seen:
                 seen.add(owner)
@@ -337,43 +351,71 @@ def check_scan(checks, settings, design, masters):
                 stops.append(("port", port))
         return stops
 
-    chains = []
-    broken = []
-    for port in sorted(name for name in design["pins"] if name.startswith("scan_in")):
-        net = design["pins"][port]["net"]
+    pairs = setting(settings, "scan_chains")
+    if len(pairs) % 2:
+        raise CannotRun("scan_chains is not a list of chains and clocks")
+    clock_of = {int(number): clock for number, clock in zip(pairs[0::2], pairs[1::2])}
+    passed_on = {}
+    for index, name in enumerate(partitions):
+        if name not in components:
+            raise CannotRun(f"no partition {name}")
+        for chain in range(per_partition):
+            passed_on[index * per_partition + chain] = (name, chain)
+
+    chains = {}
+    faults = []
+    for port in sorted((name for name in design["pins"] if name.startswith("scan_in")), key=lambda p: int(p[8:-1])):
+        number = int(port[8:-1])
+        stops = next_stops(design["pins"][port]["net"], set())
+        if number in passed_on:
+            name, chain = passed_on[number]
+            returned = next_stops(net_of.get((name, f"scan_out[{chain}]")), set())
+            if stops != [("partition", f"{name}/scan_in[{chain}]")] or returned != [("port", f"scan_out[{number}]")]:
+                faults.append(f"{port} does not pass through chain {chain} of {name}")
+            continue
         chain = []
         while True:
-            stops = next_stops(net, set())
-            flops_next = [stop for stop in stops if stop[0] == "flop"]
-            ends = [stop for stop in stops if stop[0] == "port"]
+            flops_next = [stop[1] for stop in stops if stop[0] == "flop"]
+            ends = [stop[1] for stop in stops if stop[0] == "port"]
+            if any(stop[0] == "partition" for stop in stops):
+                faults.append(f"{port} enters a partition")
+                break
             if ends and not flops_next:
-                chains.append((port, ends[0][1], chain))
+                if ends != [f"scan_out[{number}]"]:
+                    faults.append(f"{port} ends at {', '.join(ends)}")
+                chains[number] = chain
                 break
-            if len(flops_next) != 1 or flops_next[0][1] in chain:
-                broken.append(port)
+            if len(flops_next) != 1 or flops_next[0] in chain:
+                faults.append(f"{port} is broken after {len(chain)} flops")
                 break
-            chain.append(flops_next[0][1])
-            net = net_of.get((flops_next[0][1], "Q"))
-    wanted = int(setting(settings, "scan_chains"))
-    checks.expect(len(chains) == wanted and not broken,
-                  f"{len(chains)} scan chains from scan_in to scan_out, expected {wanted}" +
-                  (f", broken at {', '.join(broken)}" if broken else ""))
-    on_chains = sum(len(chain) for _, _, chain in chains)
-    checks.expect(on_chains == len(flops) and len({flop for _, _, chain in chains for flop in chain}) == on_chains,
+            chain.append(flops_next[0])
+            stops = next_stops(net_of.get((flops_next[0], "Q")), set())
+    missing = sorted(set(clock_of) - set(chains)) + sorted(set(passed_on) - {int(p[8:-1]) for p in design["pins"]
+                                                                              if p.startswith("scan_in")})
+    extra = sorted(set(chains) - set(clock_of))
+    faults += [f"chain {number} has no ports" for number in missing]
+    faults += [f"chain {number} is not in the settings" for number in extra]
+    passed = f" and {len(passed_on)} through partitions" if passed_on else ""
+    checks.expect(not faults, f"{len(chains)} scan chains of {len(clock_of)}{passed}, each from scan_in to its own"
+                  f" scan_out" + (f": {'; '.join(faults[:4])}" if faults else ""))
+
+    on_chains = sum(len(chain) for chain in chains.values())
+    checks.expect(on_chains == len(flops) and len({flop for chain in chains.values() for flop in chain}) == on_chains,
                   f"{on_chains} of {len(flops)} scan flops on the chains, each once")
-    lengths = [len(chain) for _, _, chain in chains]
-    checks.expect(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chain lengths {lengths}")
-    mixed = [port for port, _, chain in chains if len({clock_root(flop) for flop in chain}) != 1]
-    roots = {clock_root(flop) for _, _, chain in chains for flop in chain}
-    checks.expect(not mixed and None not in roots,
-                  f"every chain on one clock ({', '.join(sorted(str(root) for root in roots))})")
+    lengths = {}
+    for number, chain in sorted(chains.items()):
+        lengths.setdefault(clock_of.get(number), []).append(len(chain))
+    even = all(max(values) - min(values) <= 1 for values in lengths.values())
+    checks.expect(bool(lengths) and even, "chain lengths " + ", ".join(f"{values} on {clock}" for clock, values in lengths.items()))
+    mixed = [number for number, chain in chains.items() if {clock_root(flop) for flop in chain} != {clock_of.get(number)}]
+    checks.expect(not mixed, "every chain on its own clock" + (f", not so chains {mixed}" if mixed else ""))
     bad_ends = []
-    for port, _, chain in chains:
+    for number, chain in chains.items():
         if not chain:
             continue
         functional = [load for load in loads.get(net_of.get((chain[-1], "Q")), []) if load[1] != "SCD"]
         if len(functional) == 1 and functional[0][1] == "D" and functional[0][0] in flops:
-            bad_ends.append(port)
+            bad_ends.append(f"scan_in[{number}]")
     checks.expect(not bad_ends, "no chain ends on a flop that feeds only another flop's data pin" +
                   (f": {', '.join(bad_ends)}" if bad_ends else ""))
 

@@ -10,6 +10,12 @@ gds = "build/tas_top/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "tas_sector"
+lef = "build/tas_sector/views/tas_sector.lef"
+gds = "build/tas_sector/final.gds"
+lib = { slow = "build/tas_sector/views/tas_sector_slow.lib", typical = "build/tas_sector/views/tas_sector_typ.lib", fast = "build/tas_sector/views/tas_sector_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tas_top_func.sdc"]

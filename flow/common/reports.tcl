@@ -8,9 +8,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {[info exists core_outline_area]} {
+  set core_area $core_outline_area
+}
 set cell_area 0.0
 set macro_area 0.0
-set macros {}
+set srams {}
+set partitions {}
 set cells 0
 set flops 0
 set gates 0
@@ -20,7 +24,11 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    lappend macros [$inst getName]
+    if {[$master getName] eq $::env(SRAM)} {
+      lappend srams [$inst getName]
+    } else {
+      lappend partitions [$inst getName]
+    }
     continue
   }
   incr cells
@@ -43,6 +51,10 @@ puts $channel [format "core             %.2f x %.2f um" [expr {double([$core dx]
 puts $channel [format "utilization      %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $channel [format "setup WNS        %.3f ns" [worst_slack -max]]
 puts $channel [format "setup TNS        %.3f ns" [total_negative_slack -max]]
+puts $channel [format "setup failing    %d endpoints" [sta::endpoint_violation_count max]]
+if {[info exists overflow_edges]} {
+  puts $channel [format "route overflow   %d tracks on %d of %d gcell edges" $overflow_tracks $overflow_edges $gcell_edges]
+}
 puts $channel [format "runtime          %d s" [expr {[clock seconds] - $start}]]
 close $channel
 
@@ -50,11 +62,17 @@ sta::redirect_file_append_begin $report
 puts "\nWORST PATHS"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3
-if {[llength $macros]} {
+if {[llength $srams]} {
   puts "\nSRAM READ PATHS"
-  report_checks -path_delay max -from [get_cells $macros] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay max -from [get_cells $srams] -format full_clock_expanded -fields {slew cap fanout} -digits 3
   puts "\nSRAM INPUT PATHS"
-  report_checks -path_delay max -to [get_cells $macros] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay max -to [get_cells $srams] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+if {[llength $partitions]} {
+  puts "\nPATHS FROM PARTITIONS"
+  report_checks -path_delay max -from [get_cells $partitions] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  puts "\nPATHS TO PARTITIONS"
+  report_checks -path_delay max -to [get_cells $partitions] -format full_clock_expanded -fields {slew cap fanout} -digits 3
 }
 puts "\nDESIGN RULES"
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -1,7 +1,8 @@
 # SCAN CHAINS
-# Flops are chained by place. The flops are split by height into one band for each
-# chain, and each band into an even number of strips that the chain runs through in
-# turn, west and then east, so that every chain starts and ends at the east edge.
+# Flops are chained by place, and each chain keeps to the flops of one clock. The flops of
+# a clock are split by height into one band for each of its chains, and each band into an
+# even number of strips that the chain runs through in turn, west and then east, so that
+# every chain starts and ends on the same side.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -87,57 +88,121 @@ proc remove_dead_logic {net} {
   }
 }
 
+# Connects an input port to a pin, which leaves the net it had.
+proc join_input {block port iterm} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  if {[$iterm getNet] ne $net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    if {$old ne "NULL"} {
+      remove_dead_logic $old
+    }
+  }
+}
+
+# Has an output port read the net of a pin, and removes what drove the port before.
+proc join_output {block port iterm name} {
+  set bterm [$block findBTerm $port]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  set old [$bterm getNet]
+  if {$old ne $net} {
+    $bterm disconnect
+    $bterm connect $net
+    if {$old ne "NULL"} {
+      remove_dead_logic $old
+    }
+  }
+}
+
+# PARTITIONS
+# Chains inside a hardened partition are its own. The top only joins its ports to them.
+if {[info exists scan_partitions]} {
+  set first 0
+  foreach name $scan_partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: no partition $name"
+    }
+    for {set chain 0} {$chain < $scan_partition_chains} {incr chain} {
+      set port [expr {$first + $chain}]
+      join_input $block "scan_in\[$port\]" [$inst findITerm "scan_in\[$chain\]"]
+      join_output $block "scan_out\[$port\]" [$inst findITerm "scan_out\[$chain\]"] "${name}_scan_out\[$chain\]"
+      puts "scan: chain $port is chain $chain of $name"
+    }
+    incr first $scan_partition_chains
+  }
+}
+
 # FLOPS
-set flops {}
+set clocks [lsort -unique [dict values $scan_chains]]
+foreach clock $clocks {
+  set clock_flops($clock) {}
+}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
-  if {$root ne $scan_clock} {
+  if {$root ni $clocks} {
     error "scan: [$inst getName] is clocked from '$root', which has no chain"
   }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend clock_flops($root) [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-set flops [lsort -real -index 2 $flops]
-set count [llength $flops]
-puts "scan: $count flops on $scan_clock in $scan_chains chains"
 
 # ORDER
 set strips_per_chain 4
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
-  set order {}
-  for {set strip 0} {$strip < $strips_per_chain} {incr strip} {
-    set size [llength $band]
-    set part [lrange $band [expr {$strip * $size / $strips_per_chain}] [expr {($strip + 1) * $size / $strips_per_chain - 1}]]
-    set direction [expr {$strip % 2 ? "-increasing" : "-decreasing"}]
-    foreach flop [lsort -real $direction -index 1 $part] {
-      lappend order [lindex $flop 0]
+foreach clock $clocks {
+  set numbers [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
+  set sorted_flops [lsort -real -index 2 $clock_flops($clock)]
+  set count [llength $sorted_flops]
+  set total [llength $numbers]
+  puts "scan: $count flops on $clock in $total chains"
+  for {set index 0} {$index < $total} {incr index} {
+    set band [lrange $sorted_flops [expr {$index * $count / $total}] [expr {($index + 1) * $count / $total - 1}]]
+    set order {}
+    for {set strip 0} {$strip < $strips_per_chain} {incr strip} {
+      set size [llength $band]
+      set part [lrange $band [expr {$strip * $size / $strips_per_chain}] [expr {($strip + 1) * $size / $strips_per_chain - 1}]]
+      set direction [expr {$strip % 2 ? "-increasing" : "-decreasing"}]
+      foreach flop [lsort -real $direction -index 1 $part] {
+        lappend order [lindex $flop 0]
+      }
     }
-  }
 
-  # The nearest flop that may end the chain is moved to its end.
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0 && ![may_end_chain [lindex $order $index]]} {incr index -1} {}
-  if {$index != $last} {
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    # The nearest flop that may end the chain is moved to its end.
+    set last [expr {[llength $order] - 1}]
+    for {set position $last} {$position > 0 && ![may_end_chain [lindex $order $position]]} {incr position -1} {}
+    if {$position != $last} {
+      set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+    }
+    set chain_order([lindex $numbers $index]) $order
   }
-  lappend chains $order
 }
 
 # STITCH
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+foreach chain [lsort -integer [array names chain_order]] {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    error "scan: no ports for chain $chain"
+  }
   set net [$input getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
-  foreach flop [lindex $chains $chain] {
+  foreach flop $chain_order($chain) {
     [$flop findITerm SCD] connect $net
     set q [$flop findITerm Q]
     set net [$q getNet]
@@ -152,5 +217,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$old ne "NULL"} {
     remove_dead_logic $old
   }
-  puts "scan: chain $chain has [llength [lindex $chains $chain]] flops, ends at [[lindex $chains $chain end] getName]"
+  puts "scan: chain $chain has [llength $chain_order($chain)] flops on [dict get $scan_chains $chain],\
+    ends at [[lindex $chain_order($chain) end] getName]"
 }

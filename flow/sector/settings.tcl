@@ -36,6 +36,5 @@ set max_signal_layer Metal5
 set place_density 0.62
 
 # SCAN
-set scan_chains 4
-set scan_clock core_clk
+set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}   ;# chain and the clock port of its flops
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}

@@ -34,7 +34,8 @@ set core_notch_y [expr {$notch_y - $margin_y}]
 set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $east_x) * ([$core yMax] - $core_notch_y)}]
 figure "die box (um)" "[um [$die dx]] x [um [$die dy]]"
 figure "notch (um)" "[um [expr {[$die xMax] - $notch_x}]] x [um [expr {[$die yMax] - $notch_y}]]"
-figure "core L area (um2)" [format %.0f [expr {$core_area / $dbu / $dbu}]]
+set core_outline_area [expr {$core_area / $dbu / $dbu}]
+figure "core L area (um2)" [format %.0f $core_outline_area]
 
 # UTILIZATION
 # (standard cells + macros) / core, the core being the L.
@@ -77,6 +78,7 @@ foreach lower [lrange $sectors 0 end-1] upper [lrange $sectors 1 end] {
 figure "sector gaps (um)" $gaps
 figure "central channel (um)" [um [expr {$east_x - [$west xMax]}]]
 figure "sectors to SRAM column (um)" [um [expr {[[[lindex $srams 0] getBBox] xMin] - [$west xMax]}]]
+figure "east passage (um)" [um [expr {[$core xMax] - [[[lindex $srams 0] getBBox] xMax]}]]
 figure "south band (um)" [um [expr {[[[lindex $srams 0] getBBox] yMin] - [$core yMin]}]]
 set pin_channels {}
 set back_gaps {}

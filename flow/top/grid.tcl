@@ -10,13 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1, upright straps on TopMetal1 and straps across on TopMetal2. There is no
 # ring: the chip joins the top on its TopMetal2 straps, which are the supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer $supply_pin_layer -width $top_strap_width -pitch $top_strap_pitch \
   -offset $top_strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list $strap_layer $supply_pin_layer]
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4, so Metal5 straps cross each of them and join the
@@ -26,13 +26,13 @@ define_pdn_grid -name sram -macro -cells [$sram getName] \
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers [list Metal5 $strap_layer]
 
 # SECTOR GRID
 # Each sector's own grid ends in TopMetal1 straps, its supply pins, which the TopMetal2 straps
 # cross.
 define_pdn_grid -name sector -macro -cells $sector_master -voltage_domains CORE
-add_pdn_connect -grid sector -layers {TopMetal1 TopMetal2}
+add_pdn_connect -grid sector -layers [list $strap_layer $supply_pin_layer]
 
 pdngen
 check_power_grid -net VDD -floorplanning

@@ -48,8 +48,8 @@ set margin_y [on_grid [expr {$core_margin * $dbu}] $row_height]
 set sector_x [expr {$margin_x + [on_grid [expr {$west_strip * $dbu}] $site_width]}]
 set channel_x [expr {$sector_x + $sector_width}]
 set east_x [on_grid [expr {$channel_x + $central_channel * $dbu}] $site_width]
-set core_x2 [on_grid [expr {$east_x + $sram_width + $east_strip * $dbu}] $site_width]
-set sram_x [on_grid [expr {$core_x2 - $sram_width}] $site_width down]
+set core_x2 [on_grid [expr {$east_x + $sram_width + ($east_strip + $east_passage) * $dbu}] $site_width]
+set sram_x [on_grid [expr {$core_x2 - $east_passage * $dbu - $sram_width}] $site_width down]
 
 # SECTOR COLUMN
 # The pitch is rounded down, so that no gap is wider than the setting.

@@ -5,12 +5,7 @@ read_lef $::env(SRAM_LEF)
 read_lef $::env(SECTOR_LEF)
 read_def $::env(PICTURE_DEF)
 
-# PICTURE_LAYERS, where given, limits the drawing to those layers (the grid, for one).
-set options {}
-if {[info exists ::env(PICTURE_LAYERS)]} {
-  lappend options -display_option {Layers/* false}
-  foreach layer $::env(PICTURE_LAYERS) {
-    lappend options -display_option [list Layers/$layer true]
-  }
-}
-save_image -width 1200 {*}$options $::env(PICTURE_PNG)
+# Wires are left out, so the cells show. The picture is drawn at twice its final scale,
+# 1.7 um a pixel, since the viewer leaves out cells under about one pixel high.
+save_image -resolution 1.7 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(PICTURE_PNG)

@@ -1,9 +1,7 @@
 source flow/top/settings.tcl
 source flow/common/read.tcl
 read_lef $::env(SECTOR_LEF)
-if {[info exists ::env(SECTOR_LIB)]} {
-  read_liberty $::env(SECTOR_LIB)
-}
+read_liberty $::env(SECTOR_LIB)
 set results $::env(RESULTS)
 set start [clock seconds]
 
@@ -13,8 +11,9 @@ source flow/common/setup.tcl
 set block [ord::get_db_block]
 
 # WEST STRIP
-# The link counters, their read select and the gates that only feed them are held in the strip
-# between the west edge and the sectors, so that only the selected word crosses to the east.
+# The registers that the strip patterns name, the gates that only feed them and the gates of
+# their read select are held in the strip between the west edge and the sectors, so that
+# only the selected word crosses to the east.
 proc signal_inputs {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -132,26 +131,114 @@ set group [odb::dbGroup_create $region west_strip]
 foreach inst $members {
   $group addInst $inst
 }
+
+# STRIP INPUTS
+# A net from outside the strip into several of its cells gets a buffer in the strip that
+# drives them all, so that it crosses the sector column once. Without it, the repair
+# trees of scan_en, the reset and the counter clear crossed it some 130 times each.
+# Clocks are left to the clock tree, and tie cells to repair.
+set feed_master [[ord::get_db] findMaster $strip_feed_buffer]
+set feeds 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set inside {}
+  set outside_driver 0
+  set skip 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set outside_driver [expr {![info exists member([$inst getName])]}]
+      set skip [expr {$skip || [string match sg13g2_tie* [[$inst getMaster] getName]]}]
+    } elseif {[info exists member([$inst getName])]} {
+      lappend inside $iterm
+      set skip [expr {$skip || $pin eq "CLK"}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set outside_driver 1
+    }
+  }
+  if {$skip || !$outside_driver || [llength $inside] < 2} {
+    continue
+  }
+  set feed [odb::dbInst_create $block $feed_master "strip_feed_$feeds"]
+  set fed [odb::dbNet_create $block "strip_feed_$feeds"]
+  [$feed findITerm A] connect $net
+  [$feed findITerm X] connect $fed
+  foreach iterm $inside {
+    $iterm disconnect
+    $iterm connect $fed
+  }
+  $group addInst $feed
+  set member([$feed getName]) 1
+  lappend members $feed
+  incr feeds
+}
+puts "place: $feeds nets enter the strip through a buffer of their own"
+
+# Timing-driven placement drops buffers that it did not insert itself, unless told not to.
+if {$feeds} {
+  set_dont_touch [get_cells strip_feed_*]
+}
 set strip_cells [lmap inst $members {$inst getName}]
 
-# GLOBAL PLACEMENT
-# Without the sector's timing views most of the top's paths end unconstrained at a sector pin,
-# and timing-driven placement spent a fifth more cell area on buffer chains for the reset,
-# which has no tree yet.
-if {$timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
-}
+# FIRST GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+source flow/common/scan_stitch.tcl
+
+# SECOND GLOBAL PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
 
 # The region goes once the strip is filled. Legalization keeps every other cell out of a
 # region, and would push the strip's clock and repair buffers to the far side of the sectors.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# REPAIR
+# A buffer at every port, and buffer trees for the high-fanout nets, scan_en and the
+# resets among them.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# Legalizing lengthens some repaired nets, so their slew is repaired once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
 # SAVE
 write_db $results/place.odb
 write_def $results/place.def
+write_verilog $results/place.v
+
+# CONGESTION
+# A global route on the placed cells, for its overflow alone. Its routes are not kept.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $results/reports
+global_route -allow_congestion -congestion_report_file $results/reports/place_congestion.txt
+set grid [$block getGCellGrid]
+set gcell_edges [expr {2 * [llength [$grid getGridX]] * [llength [$grid getGridY]]}]
+set overflow_edges 0
+set overflow_tracks 0
+if {[file exists $results/reports/place_congestion.txt]} {
+  set congestion [open $results/reports/place_congestion.txt]
+  foreach line [split [read $congestion] \n] {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr overflow_edges
+      incr overflow_tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $congestion
+}
 
 set stage place
 source flow/top/checks.tcl

@@ -1,10 +1,11 @@
 # FLOORPLAN
 set site CoreSite
 set core_margin 20.0              ;# die edge to core, rounded up to whole sites and rows
-set west_strip 100.0              ;# hit-port buffers and link counters
+set west_strip 100.0              ;# hit-port buffers and link event registers
 set sector_gap 50.0               ;# plain channel between sectors, an upper bound
 set central_channel 200.0         ;# broadcast, close reports, list reads, clock trunk
 set east_strip 180.0              ;# list assembly and registers, west of the SRAM column
+set east_passage 40.0             ;# east of the SRAM column, for wires between its pin channels
 set south_band 40.0               ;# photon and AHB-Lite port logic below the output buffer
 set notch_band 20.0               ;# wiring band between the SRAM column and the notch
 
@@ -21,6 +22,9 @@ set back_gap 20.0                 ;# between the back edges of two SRAM pairs
 set macro_halo 10.0
 
 # PINS
+set west_ports {hit_*}
+set notch_ports {trk_*}
+set south_ports {core_* scan_* test_mode pho_* ahb_*}
 set horizontal_pin_layer Metal3   ;# west edge and the notch's west edge
 set vertical_pin_layer Metal2     ;# south edge and the notch's south edge
 set pin_length 2.0
@@ -28,6 +32,9 @@ set track_pin_pitch 4.0
 set track_pin_corner 20.0         ;# notch corner to the first track-input pin
 
 # GRID
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set strap_layer TopMetal1         ;# upright straps, and the sectors' supply pins
+set supply_pin_layer TopMetal2    ;# straps across, the top's supply pins
 set rail_width 0.44
 set strap_width 2.2               ;# TopMetal1, as in the sectors
 set strap_pitch 75.6
@@ -42,13 +49,22 @@ set sram_strap_offset 4.0
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set max_overflow 0.001            ;# share of gcell edges over capacity at global routing
 
 # PLACEMENT
 set place_density 0.55
-set timing_driven 0               ;# needs the sector's timing view in SECTOR_LIB
-set strip_patterns {u_registers.u_counter_bank.g_link*}   ;# the link counters, placed in the west strip
-set fan_in_depth 6                ;# gate levels behind the counters that join them in the strip
-set fan_out_depth 8               ;# gate levels of their read select
+# Only the link event registers are held in the strip. With the link counters and their
+# select there too, the read address and the selected word cross the sector column and
+# the select gathers its bits along the strip's whole height, which placed worse.
+set strip_patterns {u_registers.u_counter_bank.link_hit*}
+set fan_in_depth 6                ;# gate levels behind the strip's registers that join them
+set fan_out_depth 0               ;# gate levels after them, 8 to take in the counters' select
+set max_strip_density 0.6         ;# cell area over the strip's, at global placement
+set strip_feed_buffer sg13g2_buf_4
 
 # SCAN
+set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 core_clk 20 ahb_clk}   ;# chain and the clock port of its flops
+set scan_partitions {u_sector0 u_sector1 u_sector2 u_sector3}   ;# chains 4s to 4s+3 are those of sector s
+set scan_partition_chains 4
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}

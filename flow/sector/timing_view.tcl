@@ -1,0 +1,32 @@
+set corner $::env(VIEW_CORNER)
+set results $::env(RESULTS)
+set stage $::env(VIEW_STAGE)
+file mkdir $results/views
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $results/$stage.odb
+read_sdc constraints/tas_sector_views.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# VIEW
+# One corner a session: with several corners loaded, every view would get the slow
+# corner's clock to output.
+write_timing_model -library_name tas_sector_$corner -cell_name tas_sector $results/views/tas_sector_$corner.lib
+
+# CLOCK LATENCY
+# Before the clock tree the clock is ideal and the view states no latency from the
+# core_clk pin, while this report counts the delay of the clock gates.
+set report [open $results/views/tas_sector_$corner.txt w]
+puts $report "corner           $corner"
+puts $report "source           $stage"
+close $report
+sta::redirect_file_append_begin $results/views/tas_sector_$corner.txt
+report_clock_latency
+report_clock_min_period
+sta::redirect_file_end
