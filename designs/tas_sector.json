@@ -43,10 +43,10 @@
       "rtl/tas_snapshot_transfer.sv",
       "rtl/tas_sram_2p_256x64.sv",
       "rtl/tas_sync.sv",
+      "rtl/tas_top.sv",
       "rtl/tas_track_buffer.sv",
       "rtl/tas_track_in.sv",
       "rtl/tas_window_control.sv",
-      "rtl/tas_top.sv",
       "tb/tas_tb_pkg.sv",
       "tb/tas_tb_hit_source.sv",
       "tb/tas_tb_track_source.sv",
@@ -55,10 +55,28 @@
     ],
     "inc": [],
     "instance": "dut.u_sector0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=links",
+      "+test=sectors",
+      "+test=overflow",
+      "+test=ties +seed=1",
+      "+test=ties +seed=2",
+      "+test=stall",
+      "+test=wrap",
+      "+test=latency",
+      "+test=lagging"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
-  "spec": "doc/interface.rst",
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/tas_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
