@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and 225 ps setup uncertainty. Up to global placement
+the clocks are ideal, so hold is not yet measured. Overflow is from a global
+route of the placed layout. DRC is the router's own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (gcell edges)
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - sector
+     - global placement, four window depths
+     - +0.098 to +0.840
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 9,806 to 18,162 cells
+     - ``r01_window_depth.rst``
+   * - r02
+     - top
+     - global route of the placed top, three strip settings
+     - -2.968 to +0.209
+     - 
+     - not run
+     - 28 to 2,646
+     - not run
+     - 
+     - ``r02_west_strip.rst``
+   * - r03
+     - sector
+     - global placement, scan stitched
+     - +0.493
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 286,407
+     - ``r03_first_placement.rst``
+   * - r03
+     - top
+     - global placement and global route, scan stitched
+     - +0.209
+     - 0
+     - not run
+     - 28 (31 tracks)
+     - not run
+     - 586,058
+     - ``r03_first_placement.rst``
