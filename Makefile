@@ -235,3 +235,6 @@ clean-sector:
 
 clean-top:
 	rm -rf $(TOP)
+
+# SIMULATION CHECKS
+include tools/sim.mk
