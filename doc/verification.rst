@@ -69,7 +69,10 @@ cycles ahead of its first hit. The stimulus is built to make this hold:
   flight is more than 2^19 from another.
 * A register write that changes a link's state is made while that link has
   nothing in flight, or sends only items that are dropped in either state,
-  and the bench polls ``STATUS`` until the core holds the configuration.
+  and the bench polls ``STATUS`` until the core holds the configuration. The
+  one exception is a link disabled while it sends a marker every cycle. How
+  many of those markers are merged depends on the cycle the disable acts in,
+  so they lie in no window and the counters are cleared before any is read.
 * Items on a waiting or silent link follow a point where every other link of
   the sector ends on a marker at the same time and the sector has settled, so
   the merge front is exactly that time. A busy link sending while it is
@@ -79,6 +82,13 @@ cycles ahead of its first hit. The stimulus is built to make this hold:
   time.
 * The lagging sector in the table-full case reaches each decision 60 to 100
   cycles after the others, well beyond the pipeline's own delay.
+* A sector whose links all stop holds its last items in the merge tree, since
+  a live link with an empty skid buffer holds the merge. Its links therefore
+  go silent one after another, and the model counts the idle time from a
+  later point than the RTL. Where every link of a sector must go silent, the
+  bench polls ``LINK_SILENT`` until all of them are, with the timeout cut to
+  300 cycles, and the sector that keeps the others waiting sends for 8,000
+  cycles, longer than the poll can last.
 * Each run ends by disabling every link, so that the last items in the merge
   trees drain and the counters stop before they are read.
 * Before a core reset the bench waits for a number of beats, then checks what
@@ -94,7 +104,12 @@ output is judged until both have been released. Inputs change just after a
 rising edge and outputs are sampled at the falling edge. The hit, track and
 photon ports are handled by ``tas_tb_hit_source``, ``tas_tb_track_source`` and
 ``tas_tb_photon_sink``, and the register port by an AHB-Lite master in
-``tas_tb``. The checks below apply in every cycle.
+``tas_tb``. The master drives another address in IDLE cycles, as AHB-Lite
+allows, so a slave that takes the address bus during its own wait states
+reads the wrong register. ``ahb_ready`` is the slave's own ``ahb_readyout``,
+except in the data phase of another slave that the bench plays, which holds
+it low while this slave's next address phase waits on the bus. The checks
+below apply in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +128,8 @@ photon ports are handled by ``tas_tb_hit_source``, ``tas_tb_track_source`` and
      - Low in core reset and for 3 cycles after it. Low against a full track
        buffer.
    * - ``ahb_readyout``, ``ahb_resp``
-     - High and OKAY outside a data phase. An ERROR takes two cycles, the
+     - High and OKAY outside a data phase, also while an address phase waits
+       behind another slave's wait states. An ERROR takes two cycles, the
        first with ``ahb_readyout`` low. A write of ``CONTROL`` completes with
        no wait state.
    * - ``ahb_rdata``
@@ -159,8 +175,14 @@ Runs
        first item not older than the merge front. Link 12 enabled again while
        it sends a hit every 50 cycles without markers. Link 21 goes silent
        (``LINK_SILENT``, sticky until cleared through ``CONTROL``), then
-       drops its older items and merges the newer ones. Link 30 disabled
-       while it keeps sending.
+       drops its older items and merges the newer ones. Every link disabled
+       while it sends a marker every cycle, so that it takes one in the cycle
+       the disable acts, then enabled again: its first marker equals the merge
+       front and makes it live, so the merge waits 40 cycles for its next
+       hit. A core reset while no link is live (even link numbers waiting,
+       odd ones silent), after which each link number in turn holds the merge
+       while the other seven links of its sector hold later items. Link 30
+       disabled while it keeps sending.
      - R1, R8, R17
    * - ``+test=sectors``
      - Sector 3 disabled from the start (an idle sector). Sector 1 disabled in
@@ -179,13 +201,19 @@ Runs
        17 shorter ones centered on it, released with sequence numbers that
        wrap: the long window keeps every tie, and the shorter windows that
        find no free entry before the front has passed them are retired as
-       late.
+       late. Each entry of the window table above 0 holds a window with an
+       even sequence number that wins a tie against the next window
+       released, which takes the entry below it (seed 1) or entry 0 (seed 2).
+       This relies on entries being taken lowest first, as the RTL does.
      - R7, R18
    * - ``+test=lagging``
      - A track every 36 cycles, windows 108 cycles long, link 31 idle for 220
        cycles, ``TRACKS_LATE`` 0. A full window table with the next track's
        hits held at the gate in three sectors until the lagging one frees an
-       entry.
+       entry. Twice more, with sector 3 and then sector 0 lagging: the three
+       sectors held at the gate stop 1,000 LSB before the head track's start,
+       and every one of their links times out while the lagging sector still
+       sends.
      - R3, R4
    * - ``+test=stall``
      - ``pho_ready`` low for 40 us and for 60 us in a workload: the hits wait
@@ -208,7 +236,9 @@ Runs
        that the sector RTL asserts. A full track buffer holds ``trk_ready``
        low with ``TRACK_LEVEL`` 1,024. The register map: every register,
        ERROR for other addresses and sizes, ignored writes to read-only
-       registers, IDLE and unselected transfers, and back-to-back transfers.
+       registers, IDLE and unselected transfers, back-to-back transfers
+       (core registers too), and accesses whose address phase waits while
+       another slave holds ``ahb_ready`` low.
      - R5
 
 R10, R11 and R12 concern hold at the SRAMs, port budgets and the floorplan.
@@ -235,3 +265,10 @@ Not checked
   they pass, since they are dropped at the port.
 * Throughput appears only in the ``FIGURE`` lines. No run fails on a lower
   rate, so a change that only slows the design is not caught by the bench.
+
+Mutants that no test can catch
+------------------------------
+
+* The clock-gate enable of an event counter (``tas_event_counter``) stuck
+  at 1. In a cycle with no step and no clear the counter loads its own value
+  plus 0, so a clock that is never gated changes no register and no port.

@@ -292,6 +292,35 @@ def test_waiting_link_drops_older_items_then_resumes():
     assert chip.counters["dropped"][0] == 1
 
 
+def test_empty_live_link_holds_the_merge():
+    chip = run([m.Track(1, 0, 20000, 20400)], {link: [m.marker_word(19000)] for link in range(m.LINKS)})
+    for link in range(m.LINKS):
+        if link != 6:
+            chip.offer_items(link, [(m.marker_word(20500), 0)])
+    chip.settle()
+    assert chip.lists() == []
+    chip.offer_items(6, [(m.hit_word(1, 20100), 0), (m.marker_word(20500), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(1, 20100)]
+    assert chip.counters["dropped"][0] == 0
+
+
+def test_resumed_link_holds_the_merge():
+    chip = run([m.Track(1, 0, 20000, 20400)], {link: [m.marker_word(19000)] for link in range(m.LINKS)})
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 9))
+    chip.run(60)
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    chip.offer_items(9, [(m.marker_word(19000), 0)])
+    chip.run(20)
+    assert chip.links[9].state == "live"
+    for link in range(m.LINKS):
+        later = [(m.hit_word(2, 20100), 40)] if link == 9 else []
+        chip.offer_items(link, later + [(m.marker_word(20500), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 20100)]
+
+
 def test_silent_link():
     chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)},
                timeout=50)

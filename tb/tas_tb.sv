@@ -64,6 +64,7 @@ module tas_tb;
   logic [3:0] ahb_prot;
   logic [31:0] ahb_wdata;
   logic ahb_readyout;
+  logic ahb_bus_ready;
   logic ahb_resp;
   logic [31:0] ahb_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -95,7 +96,7 @@ module tas_tb;
     .ahb_burst(ahb_burst),
     .ahb_prot(ahb_prot),
     .ahb_wdata(ahb_wdata),
-    .ahb_ready(ahb_readyout),
+    .ahb_ready(ahb_bus_ready),
     .ahb_readyout(ahb_readyout),
     .ahb_resp(ahb_resp),
     .ahb_rdata(ahb_rdata)
@@ -230,9 +231,14 @@ module tas_tb;
   end
 
   // REGISTER PORT
+  // ahb_ready is the slave's own ahb_readyout, except in the data phase of another slave on the same bus.
   logic data_phase;
   int ahb_quiet;
   logic error_first;
+  logic foreign_phase;
+  logic foreign_ready;
+
+  assign ahb_bus_ready = foreign_phase ? foreign_ready : ahb_readyout;
 
   initial begin
     ahb_sel = 1'b0;
@@ -246,6 +252,8 @@ module tas_tb;
     data_phase = 1'b0;
     ahb_quiet = 4;
     error_first = 1'b0;
+    foreign_phase = 1'b0;
+    foreign_ready = 1'b1;
   end
 
   // Outside a data phase the slave answers OKAY with no wait state. An ERROR takes two cycles, the first with
@@ -313,7 +321,9 @@ module tas_tb;
     #0.1;
     address_phase(1'b1, TRANS_NONSEQ, write, address, size);
     wait_ready(resp, ignored);
-    address_phase(1'b0, TRANS_IDLE, 1'b0, address, 3'd2);
+    // An IDLE cycle may carry any address, so the bus shows another one during the wait states. A slave must
+    // keep the address it took.
+    address_phase(1'b0, TRANS_IDLE, 1'b0, ~address, 3'd2);
     ahb_wdata <= wdata;
     data_phase = 1'b1;
     wait_ready(resp, rdata);
@@ -338,13 +348,44 @@ module tas_tb;
     if (resp) begin
       fail($sformatf("register port: ERROR on %03h in a back-to-back pair", first_address));
     end
-    address_phase(1'b0, TRANS_IDLE, 1'b0, second_address, 3'd2);
+    address_phase(1'b0, TRANS_IDLE, 1'b0, ~second_address, 3'd2);
     ahb_wdata <= second_data;
     wait_ready(resp, second_read);
     data_phase = 1'b0;
     if (resp) begin
       fail($sformatf("register port: ERROR on %03h in a back-to-back pair", second_address));
     end
+  endtask
+
+  // A write to another slave, which holds ahb_ready low for a number of cycles of its data phase. This slave's
+  // address phase waits on the bus meanwhile and is taken only when ahb_ready rises. The other slave's write data
+  // are the complement of this slave's, and this slave must stay ready and OKAY until its own data phase.
+  task automatic ahb_behind_foreign(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                    input int waits, output logic [31:0] rdata, output logic error);
+    logic resp;
+    @(posedge ahb_clk);
+    #0.1;
+    address_phase(1'b0, TRANS_NONSEQ, 1'b1, address ^ 12'h800, 3'd2);
+    @(posedge ahb_clk);
+    #0.1;
+    foreign_phase = 1'b1;
+    foreign_ready = 1'b0;
+    ahb_wdata <= ~wdata;
+    address_phase(1'b1, TRANS_NONSEQ, write, address, 3'd2);
+    repeat (waits) begin
+      @(posedge ahb_clk);
+      #0.1;
+    end
+    foreign_ready = 1'b1;
+    @(posedge ahb_clk);
+    #0.1;
+    foreign_phase = 1'b0;
+    address_phase(1'b0, TRANS_IDLE, 1'b0, ~address, 3'd2);
+    ahb_wdata <= wdata;
+    data_phase = 1'b1;
+    wait_ready(resp, rdata);
+    data_phase = 1'b0;
+    error = resp;
   endtask
 
   // A transfer that must not act: IDLE with ahb_sel high, or NONSEQ with ahb_sel low.
@@ -597,6 +638,17 @@ module tas_tb;
           if (rdata !== value || second_rdata !== second_value) begin
             fail($sformatf("back-to-back reads %08h %08h, expected %08h %08h", rdata, second_rdata, value,
                            second_value));
+          end
+        end
+        "foreign_read", "foreign_write": begin
+          code = $fscanf(script, "%h %h %d", address, value, number);
+          ahb_behind_foreign(command == "foreign_write", address[11:0], value, number, rdata, error);
+          if (error) begin
+            fail($sformatf("register %03h: ERROR response behind another slave's wait states", address));
+          end
+          if (command == "foreign_read" && rdata !== value) begin
+            fail($sformatf("register %03h: read %08h behind another slave's wait states, expected %08h", address,
+                           rdata, value));
           end
         end
         "idle_write", "unselected_write": begin

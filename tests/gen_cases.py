@@ -137,6 +137,16 @@ class Case:
     def pair_write(self, first, first_value, second, second_value):
         self.add("pair_write", first, first_value, second, second_value)
 
+    def pair_read(self, first, second):
+        self.add("pair_read", first, second)
+
+    def foreign_read(self, address, waits):
+        """A read whose address phase waits on the bus while another slave holds ahb_ready low."""
+        self.add("foreign_read", address, waits)
+
+    def foreign_write(self, address, value, waits):
+        self.add("foreign_write", address, value, waits)
+
     def read_counters(self, links=True, sectors=True, tracks=True):
         if links:
             self.read(*[m.LINK_HITS + 4 * link for link in range(m.LINKS)])
@@ -377,6 +387,25 @@ class Execution:
         self.chip.write_register(second, second_value)
         self.emit("pair_write %03x %08x %03x %08x" % (first, first_value, second, second_value))
 
+    def op_pair_read(self, first, second):
+        values = [self.chip.register_value(address) for address in (first, second)]
+        if None in values:
+            raise m.ModelError("pair_read of %03x and %03x, where one answers ERROR" % (first, second))
+        self.emit("pair_read %03x %08x %03x %08x" % (first, values[0], second, values[1]))
+        self.chip.run(ahb_to_core(2 * READ_CYCLES))
+
+    def op_foreign_read(self, address, waits):
+        value = self.chip.register_value(address)
+        if value is None:
+            raise m.ModelError("foreign_read of %03x, which answers ERROR" % address)
+        self.emit("foreign_read %03x %08x %d" % (address, value, waits))
+        self.chip.run(ahb_to_core(READ_CYCLES + waits + 2))
+
+    def op_foreign_write(self, address, value, waits):
+        self.chip.run(ahb_to_core(waits + 4))
+        self.chip.write_register(address, value)
+        self.emit("foreign_write %03x %08x %d" % (address, value, waits))
+
     def op_track_stall(self):
         chip = self.chip
         chip.run_until(lambda: len(chip.track_buffer) >= m.TRACK_DEPTH, 400000, "full track buffer")
@@ -480,6 +509,18 @@ def sector_links(*sectors):
 
 def except_links(*excluded):
     return [link for link in ALL if link not in excluded]
+
+
+def position_links(position):
+    """Link number position of every sector."""
+    return [m.LINKS_PER_SECTOR * sector + position for sector in range(m.SECTORS)]
+
+
+def link_mask(links):
+    mask = 0
+    for link in links:
+        mask |= 1 << link
+    return mask
 
 
 class Streams:
@@ -747,6 +788,64 @@ def case_resets(seed):
     return case
 
 
+def held_rounds(case, rng, tags, time):
+    """Each link number in turn idles while the other seven links of its sector hold later items, then sends a hit.
+
+    A live link holds the merge while its skid buffer is empty, so the hit is merged. A link that is not live is
+    left out of the merge, and its hit would then be older than the merge front and dropped.
+    """
+    for position in range(m.LINKS_PER_SECTOR):
+        chosen = position_links(position)
+        case.tracks([track(tags, rng, time, time + 400)])
+        case.links(markers(except_links(*chosen), time + 500))
+        case.settle()
+        case.links({link: [(m.hit_word(pixel(rng), time + 100 + 10 * (link // 8)), 0)] for link in chosen})
+        case.settle()
+        time += 1000
+    case.links(markers(ALL, time))
+    case.settle()
+    return time
+
+
+def disable_in_stream(case, rng, tags, time, items=160):
+    """Each link number in turn disabled while it sends a marker every cycle, then enabled again.
+
+    The other links hold one later marker, so the chosen link is merged at one item a cycle and takes an item in
+    the cycle that disables it. How many markers are merged before the disable depends on the timing, so the
+    counters are cleared afterwards. Once enabled again, the link's first marker equals the merge front, and its
+    next hit comes 40 cycles after the other links have sent later items: merged only if the link went live.
+    """
+    for position in range(m.LINKS_PER_SECTOR):
+        chosen = position_links(position)
+        mask = link_mask(chosen)
+        case.tracks([track(tags, rng, time + 1000, time + 1200), track(tags, rng, time + 5000, time + 5400)])
+        streams = markers(except_links(*chosen), time + 5000)
+        for link in chosen:
+            streams[link] = [(m.marker_word(time + 1 + k), 0) for k in range(items)]
+        case.links(streams)
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+        case.config_sync()
+        case.ready_high(mask)
+        case.settle()
+        case.ready_high(0)
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+        case.config_sync()
+        case.links(markers(chosen, time + 5000))
+        case.sync()
+        case.wait(20)
+        streams = markers(except_links(*chosen), time + 5500)
+        for link in chosen:
+            streams[link] = [(m.hit_word(pixel(rng), time + 5100 + 10 * (link // 8)), 40),
+                             (m.marker_word(time + 5500), 0)]
+        case.links(streams)
+        case.settle()
+        front = time + 5500
+        time += 6000
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    return front
+
+
 def case_links():
     flow = functools.partial(traffic, spacing=2400)
     case = Case("links", "link disable and re-enable, a busy link re-enabled, a silent link")
@@ -852,6 +951,25 @@ def case_links():
     case.wait(40)
     case.read(m.LINK_SILENT)
     time = end
+
+    case.comment("every link disabled while it sends a marker every cycle, then enabled again")
+    time = disable_in_stream(case, rng, tags, time + 1000)
+
+    case.comment("a core reset with no link live: even link numbers waiting, odd ones silent")
+    waiting = link_mask(link for position in range(0, 8, 2) for link in position_links(position))
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~waiting)
+    case.config_sync()
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.write(m.LINK_TIMEOUT, 300)
+    case.config_sync()
+    case.poll(m.LINK_SILENT, 0xFFFFFFFF, waiting ^ 0xFFFFFFFF)
+    case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
+    case.config_sync()
+    case.core_reset(8)
+    case.config_sync()
+    case.comment("every link is live again and holds the merge while it is empty")
+    time = held_rounds(case, rng, tags, time + 1000)
 
     case.comment("link 30 disabled while it keeps sending")
     case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 30))
@@ -1001,6 +1119,38 @@ def case_overflow():
     return case
 
 
+def entry_ties(case, rng, tags, time, lowest, gaps):
+    """A tie between a window in each entry above 0 and the next window released, which takes a lower entry.
+
+    Entries are taken lowest first. The earlier window goes to entry high over fillers in the entries below it,
+    then the filler in the entry below (or in entry 0 when lowest) closes and the next window takes that entry.
+    The earlier window always has an even sequence number, so that a fault in the low bit of either entry's
+    sequence number turns the tie into one between equal numbers.
+    """
+    for high in range(1, min(m.OPEN_WINDOWS, m.SLOTS - 1)):
+        low = 0 if lowest else high - 1
+        tracks = []
+        if (tags.count + high) % 2:
+            behind = track(tags, rng, time - 3000, time - 2000)
+            case.late_tracks([behind])
+            tracks.append(behind)
+        tracks += [track(tags, rng, time, time + (1000 if k == low else 6000)) for k in range(high)]
+        tracks.append(track(tags, rng, time + 2000, time + 2200))
+        case.tracks(tracks)
+        case.links(markers(ALL, time + 1500))
+        case.settle()
+        case.tracks([track(tags, rng, time + 2100, time + 2300)])
+        streams = Streams()
+        for link in position_links(high % m.LINKS_PER_SECTOR):
+            streams.hit(link, time + 2150, rng)
+        streams.close(ALL, time + 7000)
+        case.links(streams.build(gaps))
+        case.settle()
+        front = time + 7000
+        time += 8000
+    return front
+
+
 def case_ties(seed):
     case = Case("ties_%d" % seed, "equal distances go to the track released first, under two idle patterns")
     rng = random.Random(600 + seed)
@@ -1035,6 +1185,9 @@ def case_ties(seed):
     case.settle()
     time = end
 
+    case.comment("ties between the windows of every table entry and the next window released, in a lower entry")
+    time = entry_ties(case, rng, tags, time + 1000, seed == 2, gaps)
+
     case.comment("release sequence numbers brought near their wrap")
     target = 24 if seed == 1 else 30
     filler = [track(tags, rng, time + 1000 + 600 * k, time + 1200 + 600 * k)
@@ -1063,6 +1216,52 @@ def case_ties(seed):
     case.links(streams.build(gaps))
     finish(case)
     return case
+
+
+def quiet_while_held(case, rng, tags, time, lagging):
+    """Sectors held at the time gate behind a lagging sector stop, and every one of their links goes silent.
+
+    Only the lagging sector keeps the first window of a full table open, so the head track waits and the other
+    sectors are held. Their links send items up to 1,000 LSB before the head's start and stop. Those items pass
+    the gate, so the links time out while the lagging sector still sends a marker every 100 cycles. Once it
+    closes the first window, every link sends again.
+
+    The links of a stopped sector go silent one after another, since a live link with an empty skid buffer holds
+    the merge, so the timeout is cut to 300 cycles and the bench waits before it polls LINK_SILENT.
+    """
+    quiet = [sector for sector in range(m.SECTORS) if sector != lagging]
+    first = track(tags, rng, time + 1000, time + 2000)
+    held = [track(tags, rng, time + 1000 + 10 * k, time + 60_000) for k in range(1, m.OPEN_WINDOWS)]
+    head = track(tags, rng, time + 5000, time + 5500)
+    case.tracks([first] + held + [head])
+    streams = {}
+    for link in sector_links(*quiet):
+        streams[link] = [(m.hit_word(pixel(rng), time + 2100 + 10 * link), 0),
+                         (m.marker_word(time + 2600 + link), 0),
+                         (m.marker_word(time + 3000 + link), 0),
+                         (m.marker_word(time + 3500 + link), 0),
+                         (m.marker_word(time + 4000), 0)]
+    for link in sector_links(lagging):
+        streams[link] = [(m.marker_word(time + 1100 + 10 * k + link % 8), 99 if k else 0) for k in range(80)]
+    case.links(streams)
+    case.write(m.LINK_TIMEOUT, 300)
+    case.config_sync()
+    case.wait(1500)
+    case.poll(m.LINK_SILENT, 0xFFFFFFFF, link_mask(sector_links(*quiet)))
+    case.write(m.LINK_TIMEOUT, m.LINK_TIMEOUT_RESET)
+    case.config_sync()
+    case.links({link: [(m.marker_word(time + 2500), 99), (m.marker_word(time + 4000), 0)]
+                for link in sector_links(lagging)})
+    case.sync()
+    case.wait(60)
+    case.links(markers(ALL, time + 8000))
+    case.settle()
+    case.links(markers(ALL, time + 61_000))
+    case.settle()
+    case.read(m.LINK_SILENT, m.TRACKS_LATE)
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    return time + 61_000
 
 
 def case_lagging():
@@ -1106,6 +1305,12 @@ def case_lagging():
                          (m.hit_word(pixel(rng), time + 11_000 + 7 * link), 0),
                          (m.marker_word(time + 41_000), 0)]
     case.links(streams)
+    case.settle()
+    time += 41_000
+
+    case.comment("the sectors held behind a lagging one stop and go silent, sector 3 lagging, then sector 0")
+    for lagging in (3, 0):
+        time = quiet_while_held(case, rng, tags, time + 1000, lagging)
     finish(case)
     return case
 
@@ -1278,7 +1483,19 @@ def case_latency():
     case.read(m.LINK_TIMEOUT)
     case.write(m.LINK_TIMEOUT, m.LINK_TIMEOUT_RESET)
     case.config_sync()
-    case.bench("pair_read %03x %08x %03x %08x" % (m.ID, m.ID_VALUE, m.LINK_TIMEOUT, m.LINK_TIMEOUT_RESET))
+    case.pair_read(m.ID, m.LINK_TIMEOUT)
+    case.pair_read(m.LISTS_SENT, m.PHOTONS_SENT)
+    case.pair_read(m.LINK_HITS + 4, m.TRACKS_RECEIVED)
+
+    case.comment("address phases that wait while another slave holds ahb_ready low")
+    case.foreign_read(m.LISTS_SENT, 6)
+    case.foreign_read(m.ID, 2)
+    case.foreign_write(m.LINK_TIMEOUT, 0x0ABC, 5)
+    case.read(m.LINK_TIMEOUT)
+    case.foreign_read(m.LINK_TIMEOUT, 1)
+    case.foreign_write(m.LINK_TIMEOUT, m.LINK_TIMEOUT_RESET, 3)
+    case.config_sync()
+    case.foreign_read(m.STATUS, 4)
     return case
 
 
