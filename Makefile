@@ -238,3 +238,4 @@ clean-top:
 
 # SIMULATION CHECKS
 include tools/sim.mk
+include scripts/checks.mk
