@@ -4,7 +4,6 @@ module tas_ahb_slave
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic pin_rst_n,                        // ahb_resetn ahead of its synchronizer
 
   // AHB-LITE
   input  logic sel,
@@ -76,20 +75,11 @@ module tas_ahb_slave
   logic snapshot_read;
 
   // ADDRESS PHASE
-  // The valid flag is reset by the pin itself, so that an address phase in the first cycle
-  // after ahb_resetn rises is taken and waits while the synchronizer still holds the rest of
-  // the slave. The master is idle in the cycle the pin rises, so the flag's data equals its
-  // reset value there and the unsynchronized release cannot upset it.
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
-      phase_valid <= 1'b0;
-    end else if (ready) begin
-      phase_valid <= sel & trans[1];
-    end
-  end
-
+  // No reset: during ahb_resetn the slave answers ready and the idle master loads zeros here
+  // in every cycle, so the flags are known before the synchronizer releases the slave.
   always_ff @(posedge clk) begin
     if (ready) begin
+      phase_valid <= sel & trans[1];
       phase_write <= write;
       phase_word <= addr[9:2];
       phase_word_access <= (size == SIZE_WORD) & (addr[1:0] == 2'b00) & (addr[11:10] == 2'b00);
@@ -144,9 +134,8 @@ module tas_ahb_slave
     end
   end
 
-  // A core reset during the wait turns that cycle into the first cycle of ERROR. An address
-  // phase taken while the reset synchronizer still holds the slave waits for its release.
-  assign readyout = ~(phase_valid & ~rst_n) & ((state == ERROR_END) | (state == READ_DONE) | ((state == START) & ~(starting & (refused | snapshot_read))));
+  // A core reset during the wait turns that cycle into the first cycle of ERROR.
+  assign readyout = (state == ERROR_END) | (state == READ_DONE) | ((state == START) & ~(starting & (refused | snapshot_read)));
   assign resp = (state == ERROR_END) | (starting & refused) | ((state == WAITING) & ~read_done & ~core_running);
 
   assign read_waiting = snapshot_read | (state == WAITING);
