@@ -12,7 +12,7 @@ endef
 # $(call layout,SCRIPT,LOG)
 define layout
 	mkdir -p $(dir $(2))
-	laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+	FLOW_HOOKS=tools/hooks.tcl laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # EQUIVALENCE

@@ -1,0 +1,61 @@
+# FLAT TIMING
+# Both levels linked flat in the router's timer, one session for each mode and corner,
+# run one after another. Each sector is read from its routed netlist, with its own
+# parasitics under its instance path.
+FLAT := $(BUILD)/flat
+FLAT_THREADS := 4
+
+# $(call flat_session,MODE,CORNER)
+define flat_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1)_$(2) FLAT_INPUTS=$(FLAT)/inputs.tcl FLAT_LIBS='$(LIBS_$(2))' \
+	  laypnr -exit -no_splash -threads $(FLAT_THREADS) -log $(FLAT)/logs/$(1)_$(2).log scripts/flat/timing.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(FLAT)/logs/$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: flat-sessions flat-timing clock-report flat-bad
+
+flat-sessions:
+	rm -rf $(FLAT)/func_* $(FLAT)/shift_* $(FLAT)/logs
+	mkdir -p $(FLAT)/logs
+	python3 scripts/flat/inputs.py $(BUILD) $(FLAT) > /dev/null
+	$(call flat_session,func,slow)
+	$(call flat_session,func,fast)
+	$(call flat_session,shift,slow)
+	$(call flat_session,shift,fast)
+
+flat-timing: flat-sessions
+	@python3 scripts/flat/timing_report.py $(FLAT) > $(FLAT)/timing_report.txt; \
+	  status=$$?; cat $(FLAT)/timing_report.txt; exit $$status
+
+CLOCK_REPORT := python3 scripts/clock_report.py
+
+clock-report: flat-sessions
+	@$(CLOCK_REPORT) $(FLAT)/func_slow/clock_arrivals.tsv $(FLAT)/func_fast/clock_arrivals.tsv $(FLAT)/func_slow/cells.tsv \
+	  > $(FLAT)/clock_report.txt; status=$$?; cat $(FLAT)/clock_report.txt; exit $$status
+
+# The clock report must pass the skew of an even tree, fail once one sector's arrivals of
+# that tree are 1 ns late, and stop on a missing file or a line that it cannot read. The
+# even tree keeps the real pins, each at 2 ns.
+FLAT_BAD := $(FLAT)/bad
+FLAT_OTHER_INPUTS := $(FLAT)/func_fast/clock_arrivals.tsv $(FLAT)/func_slow/cells.tsv
+
+flat-bad: flat-sessions
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	@awk -F '\t' -v OFS='\t' 'NR > 1 { $$5 = 2.0; $$6 = 2.0 } { print }' $(FLAT)/func_slow/clock_arrivals.tsv \
+	  > $(FLAT_BAD)/even.tsv
+	@awk -F '\t' -v OFS='\t' '$$2 == "u_sector2" { $$5 += 1.0; $$6 += 1.0 } { print }' $(FLAT_BAD)/even.tsv \
+	  > $(FLAT_BAD)/late_sector.tsv
+	@$(CLOCK_REPORT) $(FLAT_BAD)/even.tsv $(FLAT_OTHER_INPUTS) > $(FLAT_BAD)/even.txt; \
+	  grep -E "^(pass|FAIL)  flat skew" $(FLAT_BAD)/even.txt; \
+	  if ! grep -q "^pass  flat skew" $(FLAT_BAD)/even.txt; then \
+	    echo "the clock report failed the skew of an even tree"; exit 1; fi
+	@$(CLOCK_REPORT) $(FLAT_BAD)/late_sector.tsv $(FLAT_OTHER_INPUTS) > $(FLAT_BAD)/late_sector.txt; \
+	  status=$$?; grep -E "^(pass|FAIL)  flat skew" $(FLAT_BAD)/late_sector.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  flat skew" $(FLAT_BAD)/late_sector.txt; then \
+	    echo "the clock report did not fail on a late sector"; exit 1; fi
+	@$(CLOCK_REPORT) $(FLAT_BAD)/missing.tsv $(FLAT_OTHER_INPUTS); \
+	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a missing file"; exit 1; fi
+	@sed '2s/\t[^\t]*$$/\tlate/' $(FLAT)/func_slow/clock_arrivals.tsv > $(FLAT_BAD)/unparsed.tsv
+	@$(CLOCK_REPORT) $(FLAT_BAD)/unparsed.tsv $(FLAT_OTHER_INPUTS); \
+	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a line it cannot read"; exit 1; fi
+	@echo "the clock report passes the even tree and fails every bad case, as it must"
