@@ -50,7 +50,8 @@ define stamp
 endef
 inputs = $(filter-out FORCE,$^)
 
-.PHONY: FORCE ci synth-sector synth-top floorplan-sector place-sector views-sector floorplan-top place-top \
+.PHONY: FORCE ci ci-stages signoff synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
+  route-sector gds-sector views-sector floorplan-top place-top cts-top grt-top route-top gds-top \
   function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
   picture-sector picture-top clean-sector clean-top
 
@@ -103,10 +104,62 @@ $(SECTOR)/place.odb: $(SECTOR)/place.inputs
 	$(call layout,flow/sector/place.tcl,$(SECTOR)/logs/place.log)
 	tail -n 25 $(SECTOR)/reports/place.txt
 
+cts-sector: $(SECTOR)/cts.odb
+
+$(SECTOR)/cts.inputs: $(SECTOR)/place.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
+  flow/sector/cts.tcl flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl flow/common/reports.tcl \
+  tools/hooks.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(SECTOR)/cts.odb: $(SECTOR)/cts.inputs
+	$(call layout,flow/sector/cts.tcl,$(SECTOR)/logs/cts.log)
+	head -n 16 $(SECTOR)/reports/cts.txt
+
+grt-sector: $(SECTOR)/grt.odb
+
+$(SECTOR)/grt.inputs: $(SECTOR)/cts.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
+  flow/sector/grt.tcl flow/common/global_route.tcl flow/common/reports.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(SECTOR)/grt.odb: $(SECTOR)/grt.inputs
+	$(call layout,flow/sector/grt.tcl,$(SECTOR)/logs/grt.log)
+	head -n 17 $(SECTOR)/reports/grt.txt
+
+route-sector: $(SECTOR)/final.odb
+
+$(SECTOR)/route.inputs: $(SECTOR)/grt.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
+  flow/sector/route.tcl flow/common/detail_route.tcl flow/common/reports.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(SECTOR)/final.odb: $(SECTOR)/route.inputs
+	$(call layout,flow/sector/route.tcl,$(SECTOR)/logs/route.log)
+	head -n 16 $(SECTOR)/reports/route.txt
+
+# GDS
+# The routed DEF with the layouts of the standard cells and the SRAM. The SRAM's GDS
+# leaves some of its leaf cells empty, as the kit ships them.
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_REF)/sg13g2_sram/gds/$(SRAM).gds
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# $(call stream,TOP,DEF,LEFS,BLOCK GDS,GDS,FLAT GDS)
+define stream
+	klayout -zz -r flow/common/gds.py -rd tech=$(GDS_TECH) -rd top=$(1) -rd def_file=$(2) -rd lefs="$(3)" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd blocks="$(4)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$(5) -rd flat=$(6) > $(dir $(5))logs/gds.log 2>&1 || { tail -20 $(dir $(5))logs/gds.log; exit 1; }
+	tail -n 2 $(dir $(5))logs/gds.log
+endef
+
+gds-sector: $(SECTOR)/final.gds
+
+$(SECTOR)/final.gds: $(SECTOR)/final.odb flow/common/gds.py
+	$(call stream,tas_sector,$(SECTOR)/final.def,$(LEFS),,$@,)
+
 # SECTOR VIEWS
 # The abstract and one timing view for each corner, each corner in a session of its own.
-# They are written from the placed sector until it is routed.
-SECTOR_VIEW_STAGE := place
+# They are written from the routed sector, and from the placed one for continuous
+# integration, which stops before the clock tree.
+SECTOR_VIEW_STAGE := final
 SECTOR_CORNERS := slow typ fast
 SECTOR_LEF := $(SECTOR)/views/tas_sector.lef
 SECTOR_LIBS := $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/views/tas_sector_$(corner).lib)
@@ -127,10 +180,12 @@ $(SECTOR)/views/tas_sector_%.lib: $(SECTOR)/views.inputs
 	$(call layout,flow/sector/timing_view.tcl,$(SECTOR)/logs/timing_view_$*.log)
 
 # TOP LAYOUT
-# The sectors are placed as hard macros by their abstract, and timed by their slow view.
+# The sectors are placed as hard macros by their abstract, and timed by their slow view
+# until the clock tree, and by the slow and fast views after it.
 TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/top/settings.tcl flow/top/checks.tcl
 $(TOP)/%: export SECTOR_LEF := $(SECTOR_LEF)
 $(TOP)/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
+$(TOP)/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
 
 floorplan-top: $(TOP)/floorplan.odb
 
@@ -152,6 +207,45 @@ $(TOP)/place.inputs: $(TOP)/floorplan.odb constraints/tas_top_func.sdc $(TOP_FLO
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call layout,flow/top/place.tcl,$(TOP)/logs/place.log)
 	head -n 13 $(TOP)/reports/place.txt
+
+TOP_ROUTE_FLOW := $(TOP_FLOW) flow/common/corners.tcl flow/top/read.tcl flow/common/reports.tcl $(SECTOR_LEF) \
+  $(SECTOR)/views/tas_sector_slow.lib $(SECTOR)/views/tas_sector_fast.lib
+
+cts-top: $(TOP)/cts.odb
+
+$(TOP)/cts.inputs: $(TOP)/place.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/cts.tcl \
+  flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl tools/hooks.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	$(call layout,flow/top/cts.tcl,$(TOP)/logs/cts.log)
+	head -n 16 $(TOP)/reports/cts.txt
+
+grt-top: $(TOP)/grt.odb
+
+$(TOP)/grt.inputs: $(TOP)/cts.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/grt.tcl \
+  flow/common/global_route.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(TOP)/grt.odb: $(TOP)/grt.inputs
+	$(call layout,flow/top/grt.tcl,$(TOP)/logs/grt.log)
+	head -n 17 $(TOP)/reports/grt.txt
+
+route-top: $(TOP)/final.odb
+
+$(TOP)/route.inputs: $(TOP)/grt.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/route.tcl \
+  flow/common/detail_route.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(TOP)/final.odb: $(TOP)/route.inputs
+	$(call layout,flow/top/route.tcl,$(TOP)/logs/route.log)
+	head -n 16 $(TOP)/reports/route.txt
+
+# The sector comes from its own GDS. The flat copy has no hierarchy at all.
+gds-top: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SECTOR)/final.gds flow/common/gds.py
+	$(call stream,tas_top,$(TOP)/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@,$(TOP)/final_flat.gds)
 
 # SECTOR EQUIVALENCE
 # The last netlist of the layout flow, scan and buffers included, against the RTL.
@@ -227,8 +321,22 @@ doc/tas_top_place.png: $(TOP)/place.odb $(SECTOR_LEF) flow/top/picture.tcl scrip
 # CONTINUOUS INTEGRATION
 # The quickest checks come first, then each level's layout as far as global placement, and
 # the mutants of the top, which take longest, last.
-ci: floorplan-check-bad function-sector place-sector early-sector equiv-sector views-sector place-top \
+# It takes the sector's views from its placement, so that no stage after global
+# placement runs.
+ci:
+	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
+
+ci-stages: floorplan-check-bad function-sector place-sector early-sector equiv-sector views-sector place-top \
   early-top floorplan-check function-top
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, the sector first, since the top is built on its views,
+# and then a whole sign-off run of each level.
+signoff:
+	$(MAKE) gds-sector views-sector
+	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
+	$(MAKE) gds-top
+	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
 
 clean-sector:
 	rm -rf $(SECTOR)

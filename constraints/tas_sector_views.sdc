@@ -1,8 +1,15 @@
 # CLOCK
 create_clock -name core_clk -period 7.52 [get_ports core_clk]
 
+# MODE
+# Functional reset path: with test_mode free, the view would also carry the scan bypass
+# of the reset synchronizer, core_rst_n straight to every register's reset, as a setup of
+# about 3.9 ns at the pin, and the top's functional timing cannot case it off inside the
+# model. That path is timed in the sector's own shift mode.
+set_case_analysis 0 [get_ports test_mode]
+
 # DRIVERS AND LIMITS
 # No driving cell: the timing model would add its delay to every arc. Derates and
-# uncertainty are left to the top, and scan_en and test_mode stay free, so that the views
-# keep the arcs of both modes.
+# uncertainty are left to the top, and scan_en stays free, so that the views keep the
+# arcs of scan shift and of functional mode.
 set_max_transition 0.75 [current_design]

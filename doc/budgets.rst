@@ -173,8 +173,10 @@ Sector views
 ------------
 
 The top places each sector by its abstract and times it by a timing view of
-each corner. Until the sector is routed, both are written from its placement,
-with wires estimated from the placed cells.
+each corner. Both are written from the routed sector, with the clock
+propagated and the wires extracted. Continuous integration, which stops at
+global placement, writes them from the placed sector instead, with wires
+estimated from the placed cells and an ideal clock.
 
 The abstract blocks every layer that the sector uses, Metal1 to TopMetal1,
 over the whole block, with one exception. On TopMetal1 the obstruction keeps
@@ -185,10 +187,14 @@ west and east edges.
 
 Each timing view is written in a session of its own, since with several
 corners loaded every view gets the slow corner's clock to output. The
-constraints for the views define the clock and the maximum transition and
-nothing else. A driving cell would be counted into every arc of the model,
-the top applies its own derates and uncertainty, and ``scan_en`` and
-``test_mode`` stay free, so that the views hold the arcs of both modes.
+constraints for the views define the clock, the maximum transition and
+``test_mode`` at 0, and nothing else. A driving cell would be counted into
+every arc of the model, and the top applies its own derates and uncertainty.
+``scan_en`` stays free, so that the views hold the arcs of scan shift and of
+functional mode. ``test_mode`` is held at 0 because the scan bypass of the
+reset synchronizer would otherwise appear as a 3.9 ns setup time at the
+``core_rst_n`` pin in functional mode. That bypass is timed in the sector's
+own shift mode, against the 10 ns budget.
 
 .. list-table::
    :header-rows: 1
@@ -196,37 +202,23 @@ the top applies its own derates and uncertainty, and ``scan_en`` and
    * - view
      - corner
      - clock latency stated, min and max
-     - latency report, max *(estimate)*
      - minimum period in the view
    * - ``tas_sector_slow.lib``
      - 1.08 V, 125 C
-     - 0, 0 ns
-     - 3.55 ns
-     - 6.50 ns
+     - 0.51, 1.11 ns
+     - 6.14 ns
    * - ``tas_sector_typ.lib``
      - 1.20 V, 25 C
-     - 0, 0 ns
-     - 1.72 ns
-     - 3.94 ns
+     - 0.33, 0.76 ns
+     - 3.88 ns
    * - ``tas_sector_fast.lib``
      - 1.32 V, -40 C (SRAM -55 C)
-     - 0, 0 ns
-     - 1.18 ns
-     - 2.61 ns
+     - 0.22, 0.55 ns
+     - 2.58 ns
 
-The latency that the views state is what the timing model gives for an ideal
-clock: 0 ns from the ``core_clk`` pin to the SRAM clock pins and to the latest
-flop alike. The latency report of the same session counts the clock gates and
-their unbuffered outputs, which reach the latest flop after up to 3.55 ns, but
-the views do not carry it. Once the sector has its clock tree, the views state
-the real minimum (the SRAM clock pins) and maximum (the latest flop), and the
-top's tree balances to them.
-
-The same unbuffered gated clocks have slews of several nanoseconds at
-placement, which the flops' tables turn into a minimum pulse width of up to
-6.9 ns on the slow view's clock pin, against the 3.76 ns half period. The top's
-pulse-width check on the sector pins therefore fails until the sector's tree
-is built. Setup and hold arcs are not affected.
+The minimum latency is that of the SRAM clock pins and the maximum that of
+the latest register, both at the smallest clock slew of the tables. The
+document "Clock trees" has the trees behind them.
 
 Checks
 ------

@@ -9,9 +9,8 @@ below follows from the sector's abstract, the SRAM's LEF and a few settings of
 the top's flow. The flow derives the outline again on every run, so a new
 sector abstract moves the outline with it.
 
-Figures marked *(estimate)* rest on an abstract and timing views written from
-the sector's placement, not from its routed layout, and on the RTL as it
-synthesizes today.
+Figures marked *(estimate)* rest on the RTL as it synthesizes today and on the
+sector's abstract, which keeps the same outline once the sector is routed.
 
 .. image:: tas_top_place.png
    :width: 360
@@ -424,5 +423,76 @@ Runs
      - 21 s
      - as in the table above
 
-Not run yet: timing repair, the clock tree, detailed routing and the IR drop
-analysis of either level.
+Routing
+-------
+
+Both levels go on from global placement through the clock tree, repair at the
+slow and fast corners, global routing, antenna diodes, detailed routing, fill
+cells and GDS. The clock trees are in the document "Clock trees". Global
+routing holds back 0.65 of Metal2, 0.5 of Metal3 and 0.15 of the layers above,
+and the tracks are those of the cell grid (0.48 um by 0.42 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sector
+     - top
+   * - standard cells, fill aside
+     - 16,189
+     - 32,449
+   * - cell area
+     - 302,805 um2
+     - 619,198 um2
+   * - gcell edges over the adjusted capacity
+     - 31 of 35,154 (77 tracks)
+     - 163 of 292,000 (132 tracks)
+   * - router violations after detailed routing
+     - 0
+     - 0
+   * - wire length
+     - 1.03 m
+     - 3.28 m
+   * - setup WNS, routed, the router's extraction
+     - +0.781 ns
+     - -1.198 ns
+   * - hold WNS, slow and fast
+     - +0.193 ns, +0.096 ns
+     - +0.211 ns, +0.077 ns
+
+Every gcell edge over the adjusted capacity still had free tracks. The cell
+counts include one tie cell for each tied pin (2,761 in the sector), which
+replace the buffer chains that global placement had strung behind shared tie
+cells.
+
+The top's failing endpoints are 18 outputs ``ahb_rdata`` and ``ahb_readyout``
+reached from ``ahb_resetn`` through the asynchronous clear of the address-phase
+flag of the AHB-Lite slave, which gives the 10 ns input budget and the 10 ns
+output budget of a 20 ns period no room for the clear-to-output arc. The
+layout cannot close this path.
+
+Sign-off also reads one pin of the top over the slew limit at the slow corner
+(``rebuffer17660/A``, 0.79 ns against 0.75 ns), although the top's design-rule
+repairs keep 10% of every slew limit in hand. The sector's routed layout meets
+every limit without that margin.
+
+Run times
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - sector, 8 threads
+     - top, 8 threads
+   * - clock tree and repair
+     - 20 s
+     - 29 s
+   * - global route and repair
+     - 6 s
+     - 12 s
+   * - detailed route, fill, extraction
+     - 7 s
+     - 25 s
+
+The IR drop of each level is left to sign-off.

@@ -15,6 +15,7 @@ name = "tas_sector"
 lef = "build/tas_sector/views/tas_sector.lef"
 gds = "build/tas_sector/final.gds"
 lib = { slow = "build/tas_sector/views/tas_sector_slow.lib", typical = "build/tas_sector/views/tas_sector_typ.lib", fast = "build/tas_sector/views/tas_sector_fast.lib" }
+report = "build/tas_sector/signoff/full/report.json"
 
 [[mode]]
 name = "func"

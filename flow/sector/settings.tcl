@@ -38,3 +38,22 @@ set place_density 0.62
 # SCAN
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}   ;# chain and the clock port of its flops
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8          ;# the library's fanout limit
+set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
+set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mean arrival
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
+
+# REPAIR
+set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
+set slew_margin 0                  ;# percent; the routed sector met every slew limit without one
+set setup_margin 0.05
+set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10             ;# percent below the allowed ratios at global routing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,7 +12,16 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $results/$stage.odb
 read_sdc constraints/tas_sector_views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A placed sector has no tree and its wires are estimated. A routed one has its tree
+# propagated and its wires extracted, so the view states the real clock latency.
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $results/$stage.spef
+}
 
 # VIEW
 # One corner a session: with several corners loaded, every view would get the slow
@@ -20,8 +29,8 @@ estimate_parasitics -placement
 write_timing_model -library_name tas_sector_$corner -cell_name tas_sector $results/views/tas_sector_$corner.lib
 
 # CLOCK LATENCY
-# Before the clock tree the clock is ideal and the view states no latency from the
-# core_clk pin, while this report counts the delay of the clock gates.
+# A placed sector's view states no latency from the core_clk pin, since its clock is
+# ideal, while this report counts the delay of the clock gates even then.
 set report [open $results/views/tas_sector_$corner.txt w]
 puts $report "corner           $corner"
 puts $report "source           $stage"

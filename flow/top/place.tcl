@@ -166,7 +166,7 @@ foreach net [$block getNets] {
     continue
   }
   set feed [odb::dbInst_create $block $feed_master "strip_feed_$feeds"]
-  set fed [odb::dbNet_create $block "strip_feed_$feeds"]
+  set fed [odb::dbNet_create $block "strip_feed_${feeds}_net"]
   [$feed findITerm A] connect $net
   [$feed findITerm X] connect $fed
   foreach iterm $inside {

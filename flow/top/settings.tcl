@@ -68,3 +68,21 @@ set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 core_clk 20 ahb_clk}   ;
 set scan_partitions {u_sector0 u_sector1 u_sector2 u_sector3}   ;# chains 4s to 4s+3 are those of sector s
 set scan_partition_chains 4
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8          ;# the library's fanout limit
+set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
+set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mean arrival
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
+
+# REPAIR
+set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
+set slew_margin 10                 ;# percent, for what routing adds to slew after the last repair
+set setup_margin 0.05
+set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10             ;# percent below the allowed ratios at global routing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,187 @@
+Clock trees
+===========
+
+``core_clk`` reaches every register of the chip through two trees in series.
+The top's tree runs from the pin at the south edge to the top's registers, its
+SRAMs and the clock pin of each sector, and each sector's own tree runs from
+that pin to the sector's registers and SRAMs. ``ahb_clk`` has a small tree of
+its own in the east column. The Specification (section Clocking plan) sets the
+targets, which this note holds the layouts to.
+
+All arrivals below are late ones at the slow corner (1.08 V, 125 C), with the
+5% derate, from the router's own extraction of the routed layout unless a line
+says otherwise.
+
+How the trees are built
+-----------------------
+
+Both levels build their trees the same way, after global placement:
+
+* Every pin that a tie cell holds gets a tie cell of its own beside it. Global
+  placement had strung buffers and inverters behind the tie cells as if those
+  nets switched, and the later repairs took them for constants with no slew,
+  so that sign-off found 160 register reset pins of the sector at up to
+  1.48 ns against the 0.75 ns limit.
+* The SRAM clock pins are taken off the clock, so that the tree builder
+  balances the registers alone.
+* The tree builder clusters at most 8 sinks under a buffer, since the
+  library's fanout limit of 8 holds for clock nets too, and uses
+  ``sg13g2_buf_2`` to ``sg13g2_buf_16`` with a ``sg13g2_buf_16`` at the root.
+  Its skew is bounded to 0.15 ns, since without a bound it spends skew on
+  timing.
+* Each SRAM then gets an ``sg13g2_buf_8`` that drives both of its clock pins.
+  The buffer stands beside a tap of the clock's own tree, never behind a
+  clock gate, and drives the wire to the SRAM. Of the taps within 700 um that
+  can take one more load, the twelve nearest by a first guess are tried and
+  the one that brings the SRAM closest to the registers' mean less 0.5 ns is
+  kept.
+* The constraints are read again with the tree built, so that the port
+  budgets count from the registers' mean arrival. Design rules, setup and
+  hold (0.1 ns margin) are repaired with slow and fast views loaded together.
+  Design rules are repaired with ``scan_en`` and ``test_mode`` free, since
+  under case analysis their nets count as constants and get no buffers.
+
+At the top, each sector's clock pin is a sink whose latency is the one that
+the sector's slow view states (``max_clock_tree_path``), so the tree reaches
+the sector pins that much earlier than the top's own registers.
+
+Sector
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - after the tree
+     - routed
+   * - 2,746 registers
+     - 1.198 to 1.317 ns, mean 1.272 ns
+     - 1.151 to 1.360 ns, mean 1.253 ns
+   * - 4 SRAM clock pins
+     - 0.749 to 0.762 ns
+     - 0.729 to 0.735 ns
+
+The registers lie within 0.21 ns of each other, inside the 0.25 ns window, and
+the SRAM pins are 0.52 ns ahead of the registers' mean. The tree has 40 clock
+gates at its leaves and is balanced through them.
+
+Sector views
+~~~~~~~~~~~~
+
+The views are written from the routed sector with its clock propagated and its
+extracted wires, each corner in its own session, so they state the clock
+latency from the ``core_clk`` pin. The minimum belongs to the SRAM clock pins
+and the maximum to the latest register. Both are the router's nominal
+extraction, without derates, at the smallest clock slew of the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - minimum latency (SRAMs)
+     - maximum latency (latest register)
+   * - slow, 1.08 V, 125 C
+     - 0.51 ns
+     - 1.11 ns
+   * - typical, 1.20 V, 25 C
+     - 0.33 ns
+     - 0.76 ns
+   * - fast, 1.32 V, -40 C
+     - 0.22 ns
+     - 0.55 ns
+
+The views are written in functional mode for the reset (``test_mode`` at 0).
+With ``test_mode`` free, the scan bypass of the sector's reset synchronizer
+took ``core_rst_n`` straight to every register's reset and showed up in the
+view as a setup time of 3.9 ns at the pin, which failed the top's reset path
+by 0.41 ns in functional mode. That bypass is timed in the sector's own shift
+mode.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - after the tree
+     - routed
+   * - 5,519 ``core_clk`` registers
+     - 2.250 to 2.404 ns, mean 2.322 ns
+     - 2.080 to 2.305 ns, mean 2.200 ns
+   * - 20 SRAM clock pins
+     - 1.715 to 1.815 ns
+     - 1.582 to 1.672 ns
+   * - sector clock pins 0 to 3
+     - 1.153, 1.128, 1.155, 1.130 ns
+     - 1.108, 1.043, 1.001, 0.948 ns
+   * - 168 ``ahb_clk`` registers
+     - 0.433 to 0.441 ns
+     - 0.420 to 0.428 ns
+
+The four sector pins were within 27 ps of each other after the tree, and
+drifted apart by 0.16 ns through global routing and its repairs: the trunk to
+``u_sector3`` is routed with less detour than estimated, and the one to
+``u_sector0`` with more.
+
+Flat estimate
+~~~~~~~~~~~~~
+
+Flat timing across both levels has not been run. Adding each sector's routed
+figures to its pin arrival gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - estimate
+   * - insertion delay, latest register
+     - 5.1 ns at most
+     - 2.47 ns (``u_sector0``, 1.108 + 1.360)
+   * - earliest SRAM clock pin
+     - 
+     - 1.58 ns (top)
+   * - flat skew, registers and SRAM clock pins
+     - 0.8 ns at most
+     - 0.89 ns
+   * - registers, all levels
+     - within 0.25 ns
+     - 2.08 to 2.47 ns (0.39 ns)
+   * - SRAM pins ahead of the registers' mean
+     - 0.5 ns
+     - 0.53 to 0.63 ns (top), 0.52 ns (sectors)
+
+The flat skew misses its target by about 0.09 ns. The spread comes from the
+sector pins drifting apart after the tree (0.16 ns), from the top's SRAM pins
+spreading over 0.1 ns, and from the sector's own window of 0.21 ns.
+
+Hold buffers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - delay and hold cells
+     - share of cell area
+     - limit
+   * - sector
+     - 6,354 um2
+     - 2.1%
+     - 8%
+   * - top
+     - 4,491 um2
+     - 0.7%
+     - 10%
+
+Delay and hold cells are the cells that hold repair added, and every
+``sg13g2_dlygate*`` cell, since delay cells serve hold alone.
+
+Not done yet
+------------
+
+* Flat timing of both levels with extracted parasitics, which is the check of
+  the flat skew, the boundary hold and the port budgets.
+* Balancing the sector pins again after global routing, and hanging the top's
+  SRAMs again there, which the figures above need to meet 0.8 ns of flat skew.

@@ -1,0 +1,165 @@
+# SRAM CLOCKS
+# The SRAM clock pins are taken off the clock before the tree is built, so that the tree
+# balances the registers alone. Afterwards every SRAM gets a buffer of its own, driving
+# both of its clock pins, on the tree net that brings them closest to the registers' mean
+# arrival less the planned lead. Arrivals are the slow corner's late ones.
+
+proc sram_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getName] eq $::env(SRAM)} {
+      foreach name {A_CLK B_CLK} {
+        lappend pins [$inst findITerm $name]
+      }
+    }
+  }
+  return $pins
+}
+
+# The clock net that each SRAM had is kept, so that its buffer goes back onto that
+# clock's own tree and never behind a clock gate.
+proc disconnect_sram_clocks {block} {
+  global sram_clock_roots
+  set count 0
+  foreach iterm [sram_clock_pins $block] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      set sram_clock_roots([[$iterm getInst] getName]) [$net getName]
+      $iterm disconnect
+      incr count
+    }
+  }
+  puts "sram clocks: $count pins taken off the clock for the tree"
+}
+
+# Whether a net of the tree builder belongs to the tree of the root net itself, and not
+# to the tree behind a clock gate (clknet_1_0__f_core_clk against clknet_1_0__f__00140_).
+proc on_tree {net root} {
+  set suffix "_$root"
+  if {![string match clknet_* $net] || [string range $net end-[expr {[string length $suffix] - 1}] end] ne $suffix} {
+    return 0
+  }
+  set levels [string range $net 7 end-[string length $suffix]]
+  return [regexp {^(leaf_)?[0-9_]*f?$} $levels]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    # Registers that the clock does not reach read as infinite.
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc hang_sram_clocks {block lead buffer_master max_reach} {
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $buffer_master]
+  estimate_parasitics -placement
+  set target [expr {[register_mean_arrival] - $lead}]
+  puts [format "sram clocks: registers' mean arrival %.3f ns, SRAM target %.3f ns" [expr {$target + $lead}] $target]
+
+  # Tree nets that can take one more load under the fanout limit of 8, by the clock net
+  # that they were built from.
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net [pin_arrival [$inst getName]/X] $x $y]
+  }
+
+  set srams {}
+  foreach iterm [sram_clock_pins $block] {
+    dict lappend srams [$iterm getInst] $iterm
+  }
+  dict for {sram pins} $srams {
+    set name [$sram getName]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+
+    # The buffer stands beside the tap and drives the wire to the SRAM, so that the
+    # tap's own registers see one small load more and no long wire.
+    # Plain names only: the escaped brackets of the SRAM's name are not legal in SPEF.
+    regsub -all {[^A-Za-z0-9]+} $name _ plain
+    set buffer [odb::dbInst_create $block $master "sram_clock_[string trim $plain _]"]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+
+    # Candidates by a first guess of buffer and wire delay, then the nearest few measured.
+    set root $::sram_clock_roots($name)
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap tap_net arrival x y
+      if {![on_tree [$tap_net getName] $root]} {
+        continue
+      }
+      set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$reach > $max_reach} {
+        continue
+      }
+      set guess [expr {$arrival + 0.17 + 0.25e-3 * $reach}]
+      lappend ranked [list [expr {abs($guess - $target)}] $tap_net $x $y]
+    }
+    if {[llength $ranked] == 0} {
+      error "sram clocks: no net of the $root tree within $max_reach um of $name"
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
+      lassign $candidate guess tap_net x y
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $tap_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set arrival [pin_arrival $name/[[[lindex $pins 0] getMTerm] getName]]
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $tap_net $x $y $arrival]
+      }
+    }
+    lassign $best error tap_net x y arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "sram clocks: %s on %s, arrival %.3f ns" $name [$tap_net getName] $arrival]
+  }
+  estimate_parasitics -placement
+}

@@ -1,0 +1,16 @@
+source flow/sector/settings.tcl
+source flow/common/corners.tcl
+set results $::env(RESULTS)
+set start [clock seconds]
+set stage route
+
+read_db $results/grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/tas_sector_func.sdc
+source flow/common/setup.tcl
+
+source flow/common/detail_route.tcl
+
+set parasitics extracted
+source flow/common/reports.tcl
+puts "route: [expr {[clock seconds] - $start}] s"
