@@ -326,8 +326,8 @@ doc/tas_top_place.png: $(TOP)/place.odb $(SECTOR_LEF) flow/top/picture.tcl scrip
 ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
-ci-stages: floorplan-check-bad function-sector place-sector early-sector equiv-sector views-sector place-top \
-  early-top floorplan-check function-top
+ci-stages: floorplan-check-bad ir-split-bad reset-x reset-x-bad function-sector place-sector early-sector \
+  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
@@ -337,6 +337,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
+	$(MAKE) -k scan-sector scan-top reset-x ir-split
 
 clean-sector:
 	rm -rf $(SECTOR)
