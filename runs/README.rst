@@ -59,3 +59,23 @@ route of the placed layout. DRC is the router's own count.
      - not run
      - 586,058
      - ``r03_first_placement.rst``
+   * - r04
+     - sector
+     - routed, GDS, whole sign-off
+     - +0.667
+     - 0
+     - +0.063
+     - 31 (77 tracks)
+     - 0
+     - 302,810
+     - ``r04_sector_routed.rst``
+   * - r05
+     - top
+     - routed, GDS, sign-off timing
+     - -1.164
+     - 
+     - +0.065
+     - 163 (132 tracks)
+     - 0
+     - 619,844
+     - ``r05_top_routed.rst``
