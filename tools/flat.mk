@@ -17,7 +17,7 @@ endef
 flat-sessions:
 	rm -rf $(FLAT)/func_* $(FLAT)/shift_* $(FLAT)/logs
 	mkdir -p $(FLAT)/logs
-	python3 scripts/flat/inputs.py $(BUILD) $(FLAT) > /dev/null
+	python3 scripts/flat/inputs.py $(BUILD) $(FLAT)
 	$(call flat_session,func,slow)
 	$(call flat_session,func,fast)
 	$(call flat_session,shift,slow)
