@@ -347,4 +347,5 @@ clean-top:
 
 # SIMULATION CHECKS
 include tools/sim.mk
+include tools/flat.mk
 include scripts/checks.mk
