@@ -214,7 +214,7 @@ TOP_ROUTE_FLOW := $(TOP_FLOW) flow/common/corners.tcl flow/top/read.tcl flow/com
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/cts.inputs: $(TOP)/place.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/cts.tcl \
-  flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl tools/hooks.tcl FORCE
+  flow/top/reset_tree.tcl flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl tools/hooks.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
@@ -224,7 +224,7 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 grt-top: $(TOP)/grt.odb
 
 $(TOP)/grt.inputs: $(TOP)/cts.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/grt.tcl \
-  flow/common/global_route.tcl FORCE
+  flow/common/global_route.tcl flow/top/clock_balance.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/grt.odb: $(TOP)/grt.inputs
@@ -337,7 +337,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
-	$(MAKE) -k scan-sector scan-top reset-x ir-split
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report
 
 clean-sector:
 	rm -rf $(SECTOR)

@@ -107,22 +107,28 @@ Top
      - after the tree
      - routed
    * - 5,519 ``core_clk`` registers
-     - 2.250 to 2.404 ns, mean 2.322 ns
-     - 2.080 to 2.305 ns, mean 2.200 ns
+     - 2.538 to 2.733 ns, mean 2.625 ns
+     - 2.357 to 2.693 ns, mean 2.544 ns
    * - 20 SRAM clock pins
-     - 1.715 to 1.815 ns
-     - 1.582 to 1.672 ns
+     - 2.015 to 2.087 ns
+     - 1.957 to 2.062 ns
    * - sector clock pins 0 to 3
-     - 1.153, 1.128, 1.155, 1.130 ns
-     - 1.108, 1.043, 1.001, 0.948 ns
+     - 
+     - 1.335, 1.335, 1.299, 1.303 ns
    * - 168 ``ahb_clk`` registers
-     - 0.433 to 0.441 ns
-     - 0.420 to 0.428 ns
+     - 0.437 to 0.443 ns
+     - 0.423 to 0.432 ns
 
-The four sector pins were within 27 ps of each other after the tree, and
-drifted apart by 0.16 ns through global routing and its repairs: the trunk to
-``u_sector3`` is routed with less detour than estimated, and the one to
-``u_sector0`` with more.
+The sector pins drift apart through global routing and its repairs, so they are
+balanced again on the global routes. Each pin earlier than the latest one gets
+a buffer in front of it, of the size that brings it closest to the latest, and
+each SRAM whose pins arrive more than 0.5 ns ahead of the ``core_clk``
+registers' mean gets one ahead of its own clock buffer. Every size from
+``sg13g2_buf_1`` to ``sg13g2_buf_16`` is tried on the global routes and taken
+out again, and the chosen buffers are then routed in one incremental round.
+On the last layout two sector pins and eight SRAMs took a buffer, which left
+the sector pins within 36 ps of each other at global routing and after
+detailed routing.
 
 Flat estimate
 ~~~~~~~~~~~~~
@@ -138,23 +144,54 @@ figures to its pin arrival gives:
      - estimate
    * - insertion delay, latest register
      - 5.1 ns at most
-     - 2.47 ns (``u_sector0``, 1.108 + 1.360)
+     - 2.70 ns (``u_sector0``, 1.335 + 1.360)
    * - earliest SRAM clock pin
      - 
-     - 1.58 ns (top)
+     - 1.957 ns (top)
    * - flat skew, registers and SRAM clock pins
      - 0.8 ns at most
-     - 0.89 ns
+     - 0.74 ns
    * - registers, all levels
      - within 0.25 ns
-     - 2.08 to 2.47 ns (0.39 ns)
+     - 2.36 to 2.70 ns (0.34 ns)
    * - SRAM pins ahead of the registers' mean
      - 0.5 ns
-     - 0.53 to 0.63 ns (top), 0.52 ns (sectors)
+     - 0.48 to 0.59 ns (top), 0.52 ns (sectors)
 
-The flat skew misses its target by about 0.09 ns. The spread comes from the
-sector pins drifting apart after the tree (0.16 ns), from the top's SRAM pins
-spreading over 0.1 ns, and from the sector's own window of 0.21 ns.
+The SRAM pins met their target of 0.5 ns at global routing, and the
+registers' mean then moved 0.13 ns later through detailed routing, which
+leaves the earliest SRAM 0.59 ns ahead.
+
+Reset trees
+-----------
+
+The core reset behind ``u_core_reset`` and the register-port reset behind
+``u_ahb_reset_sync`` are not clocks, but each reaches every register of its
+domain, so they get a tree of their own right after the clock tree. The
+buffers that placement repair had put on them are removed and their loads
+are split in halves by place, two ways above 3,000 um of half-perimeter, four
+ways down to 600 um and eight ways below, with ``sg13g2_buf_16`` at the nodes
+and ``sg13g2_buf_8`` at the leaves. Design-rule repair then puts repeaters on
+the long wires across the sector column, and the whole tree is set
+dont-touch, so that timing repair leaves it alone. Without that, timing repair
+had strung chains of up to six ``sg13g2_buf_1`` on the reset of the far
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - loads
+     - buffers
+     - worst recovery slack, slow corner
+   * - core
+     - 5,489
+     - 1,625
+     - +2.09 ns (was +1.43 ns)
+   * - register port
+     - 89
+     - 27
+     - 
 
 Hold buffers
 ------------
@@ -183,5 +220,6 @@ Not done yet
 
 * Flat timing of both levels with extracted parasitics, which is the check of
   the flat skew, the boundary hold and the port budgets.
-* Balancing the sector pins again after global routing, and hanging the top's
-  SRAMs again there, which the figures above need to meet 0.8 ns of flat skew.
+* The core reset still passes through 12 tree levels and the repeaters on the
+  wires to the west strip (4.0 ns from the synchronizer's output to the
+  farthest register), where eight levels would do.

@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes a scan flop after the floorplan, and the top's chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the register port serves single word transfers: burst and protection attributes carry nothing it needs, and it treats SEQ as NONSEQ and BUSY as IDLE, so the low bit of ahb_trans is not read"

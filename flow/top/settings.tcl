@@ -77,10 +77,19 @@ set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
 set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mean arrival
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
+set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# RESET TREES
+set reset_synchronizers {u_core_reset.synced* u_registers.u_ahb_reset_sync.synced*}
+set reset_buffer sg13g2_buf_16
+set reset_leaf_buffer sg13g2_buf_8
+set reset_fanout 8                ;# the library's fanout limit
+set reset_wide_span 3000.0        ;# half-perimeter above which a node drives two halves
+set reset_node_span 600.0         ;# four quarters up to the wide span, eighths below
 
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
-set slew_margin 10                 ;# percent, for what routing adds to slew after the last repair
+set slew_margin 20                 ;# percent, for what routing adds to slew after the last repair
 set setup_margin 0.05
 set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
 set antenna_diode sg13g2_antennanp
