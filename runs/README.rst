@@ -79,3 +79,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 619,844
      - ``r05_top_routed.rst``
+   * - r06
+     - top
+     - routed, GDS, sign-off slack and electrical
+     - +0.373
+     - 0
+     - +0.033
+     - 
+     - 0
+     - 648,323
+     - ``r06_top_closure.rst``

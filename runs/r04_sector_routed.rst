@@ -62,3 +62,10 @@ with the grid fed at its block pins.
 The views state a clock latency from ``core_clk`` of 0.51 to 1.11 ns at the
 slow corner, 0.33 to 0.76 ns typical and 0.22 to 0.55 ns fast (minimum at the
 SRAM pins, maximum at the latest register).
+
+The same layout was then run again with ``--record``, which wrote
+``runs/signoff.csv``::
+
+    SIGNOFF PASS tas_sector: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The sector is signed off on this layout.
