@@ -41,9 +41,15 @@ reset (r05), and three layout faults of r05 were taken at their cause.
    * - top registers (slow)
      - 2.099 to 2.307 ns
      - 2.357 to 2.693 ns
-   * - flat skew
-     - 0.911 ns (flat clock report)
-     - 0.74 ns, estimated from the level reports
+   * - flat skew (flat clock report)
+     - 0.911 ns
+     - 0.853 ns
+   * - insertion delay (flat clock report)
+     - 2.501 ns
+     - 2.792 ns
+   * - flat setup / hold WNS, func mode
+     - -1.205 / +0.062 ns
+     - +0.449 / +0.033 ns
 
 ``signoff run signoff/tas_top.toml --only slack,electrical`` on this layout::
 
@@ -62,7 +68,10 @@ checks::
 The unread inputs are the AHB-Lite attributes that the register port does not
 need, now listed under ``[[allow]]`` with that reason. The antenna is on a
 net into a sector, whose abstract states no gate area, and needs a diode
-beside each sector input before global routing. The flat skew of 0.74 ns
-rests on the level reports and has not been measured by the flat clock report
-on this layout. The other checks of the whole run, DRC and LVS among them,
+beside each sector input before global routing. The level reports had
+suggested a flat skew of 0.74 ns, but the flat clock report (``make
+flat-timing clock-report``, on sign-off's parasitics of both levels) measures
+0.853 ns: the top's own registers spread from 2.396 to 2.792 ns, the latest in
+the track buffer, and the sector SRAM pins lead their registers by 0.559 ns.
+Flat setup and hold pass in both modes at both corners. The other checks of the whole run, DRC and LVS among them,
 did not finish.
