@@ -224,7 +224,7 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 grt-top: $(TOP)/grt.odb
 
 $(TOP)/grt.inputs: $(TOP)/cts.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/grt.tcl \
-  flow/common/global_route.tcl flow/top/clock_balance.tcl FORCE
+  flow/common/global_route.tcl flow/top/clock_balance.tcl flow/top/sector_diodes.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/grt.odb: $(TOP)/grt.inputs

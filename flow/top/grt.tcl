@@ -11,6 +11,8 @@ read_sdc constraints/tas_top_func.sdc
 source flow/common/setup.tcl
 unset_dont_use sg13g2_dlygate*
 
+set block [ord::get_db_block]
+source flow/top/sector_diodes.tcl
 source flow/common/global_route.tcl
 
 # CLOCK BALANCE
