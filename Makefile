@@ -241,11 +241,18 @@ $(TOP)/final.odb: $(TOP)/route.inputs
 	$(call layout,flow/top/route.tcl,$(TOP)/logs/route.log)
 	head -n 16 $(TOP)/reports/route.txt
 
-# The sector comes from its own GDS. The flat copy has no hierarchy at all.
-gds-top: $(TOP)/final.gds
+# ECO
+# The last misses of sign-off, mended on the routed database by a script of edits.
+eco-top: $(TOP)/eco/final.odb
 
-$(TOP)/final.gds: $(TOP)/final.odb $(SECTOR)/final.gds flow/common/gds.py
-	$(call stream,tas_top,$(TOP)/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@,$(TOP)/final_flat.gds)
+$(TOP)/eco/final.odb: $(TOP)/final.odb flow/top/eco.tcl
+	$(call layout,flow/top/eco.tcl,$(TOP)/logs/eco.log)
+
+# The sector comes from its own GDS. The flat copy has no hierarchy at all.
+gds-top: $(TOP)/eco/final.gds
+
+$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py
+	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@,$(TOP)/eco/final_flat.gds)
 
 # SECTOR EQUIVALENCE
 # The last netlist of the layout flow, scan and buffers included, against the RTL.

@@ -89,3 +89,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 648,323
      - ``r06_top_closure.rst``
+   * - r07
+     - top
+     - diodes at sector inputs, ECO, sign-off slack, electrical, antenna, routing
+     - +0.440
+     - 0
+     - +0.026
+     - 
+     - 0
+     - 659,010
+     - ``r07_top_diodes_eco.rst``

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/tas_top/synth/tas_top.v"
-def = "build/tas_top/final.def"
-gds = "build/tas_top/final.gds"
+def = "build/tas_top/eco/final.def"
+gds = "build/tas_top/eco/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

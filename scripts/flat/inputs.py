@@ -21,7 +21,7 @@ def complete(spef):
         return file.read().split()[-1:] == [b"*END"]
 
 
-def signoff_run(level_folder):
+def signoff_run(level_folder, routed):
     """The newest sign-off run whose layout is the routed DEF that the flow holds now."""
     found = []
     for run in (level_folder / "signoff").glob("*"):
@@ -30,7 +30,7 @@ def signoff_run(level_folder):
         needed = [layout / "final.def", layout / "final.v"] + corners
         if not all(path.is_file() and path.stat().st_size for path in needed):
             continue
-        if not filecmp.cmp(layout / "final.def", level_folder / "final.def", shallow=False):
+        if not filecmp.cmp(layout / "final.def", routed / "final.def", shallow=False):
             continue
         if not all(complete(path) for path in corners):
             continue
@@ -40,15 +40,19 @@ def signoff_run(level_folder):
 
 def choose(build, level):
     folder = build / level
-    for name in ("final.def", "final.v", "final.spef"):
-        if not (folder / name).is_file() or not (folder / name).stat().st_size:
-            raise CannotRun(f"{folder / name} is missing or empty")
-    run = signoff_run(folder)
+    # A level mended by an ECO is judged on the mended layout.
+    routed = folder / "eco" if (folder / "eco" / "final.def").is_file() else folder
+    for name in ("final.def", "final.v"):
+        if not (routed / name).is_file() or not (routed / name).stat().st_size:
+            raise CannotRun(f"{routed / name} is missing or empty")
+    run = signoff_run(folder, routed)
     if run:
         # Sign-off extracts once and scales the capacitance to each corner's RC.
         return {corner: (run / "layout" / "final.v", run / "parasitics" / f"{name}.spef", f"sign-off run {run.name}")
                 for corner, name in CORNERS.items()}
-    if not complete(folder / "final.spef"):
+    if routed != folder:
+        raise CannotRun(f"no sign-off run holds parasitics of {routed / 'final.def'}")
+    if not (folder / "final.spef").is_file() or not complete(folder / "final.spef"):
         raise CannotRun(f"{folder / 'final.spef'} ends before its last net")
     # The flow's extraction is nominal, so both corners get the same wires.
     return {corner: (folder / "final.v", folder / "final.spef", "layout flow, nominal RC") for corner in CORNERS}
