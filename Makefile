@@ -144,6 +144,7 @@ SRAM_GDS := $(PDK_REF)/sg13g2_sram/gds/$(SRAM).gds
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 # $(call stream,TOP,DEF,LEFS,BLOCK GDS,GDS,FLAT GDS)
 define stream
+	mkdir -p $(dir $(5))logs
 	klayout -zz -r flow/common/gds.py -rd tech=$(GDS_TECH) -rd top=$(1) -rd def_file=$(2) -rd lefs="$(3)" \
 	  -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd blocks="$(4)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd out=$(5) -rd flat=$(6) > $(dir $(5))logs/gds.log 2>&1 || { tail -20 $(dir $(5))logs/gds.log; exit 1; }
