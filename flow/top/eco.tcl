@@ -9,15 +9,34 @@ read_db $results/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/tas_top_func.sdc
 source flow/common/setup.tcl
+read_spef $results/final.spef
 set block [ord::get_db_block]
 
 # EDITS
-# The last misses of sign-off on the routed top, each mended where it is: a delay cell in
+# The sector clock pins are trimmed to one arrival. Then the last misses of sign-off on
+# the routed top, each mended where it is: a delay cell in
 # front of one SRAM address pin that misses hold at the fast corner, and a driver of
 # eight times the strength for a 360 um wire to one clock gate's test pin whose slew is
 # over the limit.
 remove_fillers
 set touched {}
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
+# The sector clock pins, brought to the latest of them on the extracted wires.
+source flow/top/clock_trim.tcl
+set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are left alone
+set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follows its slew
+set resized [trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew]
+foreach name $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
 
 set hold_pin [get_pins {u_track_buffer.gen_bank[2].u_memory.u_low.u_macro/A_ADDR[6]}]
 lappend touched [get_name [get_nets -of_objects $hold_pin]]
@@ -35,8 +54,21 @@ foreach iterm [$driver getITerms] {
   }
 }
 
+# Only the new and resized cells may move.
+set movable [concat $resized [$driver getName]]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name] && [lsearch -exact $movable $name] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
-check_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # REROUTE THE TOUCHED NETS
 foreach name $touched {
