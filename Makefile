@@ -246,8 +246,13 @@ $(TOP)/final.odb: $(TOP)/route.inputs
 # The last misses of sign-off, mended on the routed database by a script of edits.
 eco-top: $(TOP)/eco/final.odb
 
-$(TOP)/eco/final.odb: $(TOP)/final.odb flow/top/eco.tcl
+$(TOP)/eco.inputs: $(TOP)/final.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/eco.tcl \
+  flow/top/clock_trim.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(TOP)/eco/final.odb: $(TOP)/eco.inputs
 	$(call layout,flow/top/eco.tcl,$(TOP)/logs/eco.log)
+	grep "^clock trim" $(TOP)/logs/eco.log
 
 # The sector comes from its own GDS. The flat copy has no hierarchy at all.
 gds-top: $(TOP)/eco/final.gds
@@ -267,7 +272,7 @@ function-sector:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --only lock,design,bench --out $(SECTOR)/signoff/function
 
 function-top:
-	signoff run -j $(THREADS) signoff/tas_top.toml --only lock,design,bench,mutants --out $(TOP)/signoff/function
+	signoff run -j $(THREADS) signoff/tas_top.toml --only lock,design,bench,coverage,mutants --out $(TOP)/signoff/function
 
 # EARLY SIGN-OFF
 # Constraints and exceptions of each level in every mode, before routing, on its placed
