@@ -53,7 +53,7 @@ inputs = $(filter-out FORCE,$^)
 .PHONY: FORCE ci ci-stages signoff synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
   route-sector gds-sector views-sector floorplan-top place-top cts-top grt-top route-top gds-top \
   function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
-  picture-sector picture-top clean-sector clean-top
+  picture-sector picture-top picture-top-routed clean-sector clean-top
 
 # LEVELS
 # Every stage of a level reads and writes its own build folder.
@@ -330,6 +330,15 @@ doc/tas_top_place.png: $(TOP)/place.odb $(SECTOR_LEF) flow/top/picture.tcl scrip
 	SECTOR_LEF=$(SECTOR_LEF) PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/pictures/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	python3 scripts/halve_picture.py $(TOP)/pictures/place.png $@
+
+picture-top-routed: doc/tas_top_routed.png
+
+doc/tas_top_routed.png: $(TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl scripts/halve_picture.py
+	mkdir -p $(TOP)/pictures
+	SECTOR_LEF=$(SECTOR_LEF) PICTURE_DEF=$(TOP)/eco/final.def PICTURE_PNG=$(TOP)/pictures/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/top/picture.tcl \
+	  > $(TOP)/logs/picture_routed.log 2>&1
+	python3 scripts/halve_picture.py $(TOP)/pictures/routed.png $@
 
 # CONTINUOUS INTEGRATION
 # The quickest checks come first, then each level's layout as far as global placement, and
