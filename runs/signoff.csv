@@ -14,3 +14,19 @@ tas_sector,setup_slack_ns,0.666768
 tas_sector,synth_cells,12128
 tas_sector,timed_endpoints,12528
 tas_sector,wire_length_um,1.02914e+06
+tas_top,bench_cycles,6183
+tas_top,bench_hits_per_cycle,4
+tas_top,bench_photons_per_cycle,1.8453
+tas_top,cell_area_um2,658999
+tas_top,core_area_um2,7.3513e+06
+tas_top,die_area_um2,7.58506e+06
+tas_top,excepted_endpoints,388
+tas_top,exceptions,12
+tas_top,hold_slack_ns,0.020874
+tas_top,max_delays_ns,7.52
+tas_top,period_ns,7.52
+tas_top,power_mw,77.2479
+tas_top,setup_slack_ns,0.436749
+tas_top,synth_cells,19067
+tas_top,timed_endpoints,38780
+tas_top,wire_length_um,3.26253e+06
