@@ -107,8 +107,8 @@ and the cell areas by level.
 Results
 -------
 
-The figures below come from the routed layouts of both levels, each with the
-parasitics of its latest sign-off run.
+The figures below come from run r08: the routed sector of r04 and the top
+after its ECO, each with the parasitics of its own whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -116,35 +116,33 @@ parasitics of its latest sign-off run.
    * - mode
      - corner
      - setup WNS (ns)
-     - setup TNS (ns)
      - hold WNS (ns)
+     - failing endpoints
    * - func
      - slow
-     - -1.205 (18 endpoints)
-     - -20.911
-     - 0.229
+     - +0.438
+     - +0.105
+     - none
    * - func
      - fast
-     - -0.637 (18 endpoints)
-     - -11.115
-     - 0.062
+     - +2.255
+     - +0.021
+     - none
    * - shift
      - slow
-     - 6.182
-     - 0
-     - 0.229
+     - +5.883
+     - +0.105
+     - none
    * - shift
      - fast
-     - 7.017
-     - 0
-     - 0.062
+     - +6.914
+     - +0.021
+     - none
 
-Every failing endpoint is ``ahb_rdata`` or ``ahb_resp``, reached through
-logic alone from the ``ahb_resetn`` pin, which leaves 10 ns in and 10 ns out of
-the 20 ns period nothing for the path itself. The path comes from the register
-port's address-phase flag being reset by the pin, which the RTL has since taken
-back, and the routed top still holds it. The top's own sign-off reports the
-same miss (-1.164 ns). No path that crosses a level fails.
+The worst setup path runs from the ``pho_ready`` port into the clock gate of
+the first output queue, and the worst hold path from a track-input register
+into a track-buffer SRAM's data pin, both inside the top. The top's own
+sign-off run on the same layout gives +0.437 ns and +0.021 ns.
 
 .. list-table::
    :header-rows: 1
@@ -154,60 +152,61 @@ same miss (-1.164 ns). No path that crosses a level fails.
      - hold, slow (ns)
      - hold, fast (ns)
    * - ``window_broadcast``
-     - 4.281
-     - 0.786
-     - 0.214
+     - 4.034
+     - 0.859
+     - 0.252
    * - ``list_read_request``
-     - 4.866
-     - 0.637
-     - 0.236
+     - 4.754
+     - 0.638
+     - 0.237
    * - ``list_read_data``
-     - 4.666
-     - 0.465
-     - 0.158
+     - 4.757
+     - 0.546
+     - 0.194
    * - ``close_report``
-     - 4.078
-     - 0.470
-     - 0.153
+     - 3.882
+     - 0.627
+     - 0.210
    * - ``merge_front``
-     - 2.977
-     - 1.018
-     - 0.387
+     - 3.340
+     - 1.087
+     - 0.405
    * - ``configuration``
-     - 3.034
-     - 0.700
-     - 0.257
+     - 3.350
+     - 0.692
+     - 0.242
    * - ``link_events``
-     - 4.910
-     - 0.568
-     - 0.183
+     - 4.122
+     - 0.595
+     - 0.194
    * - ``hit_input``
-     - 1.919
-     - 0.311
-     - 0.086
+     - 1.881
+     - 0.334
+     - 0.076
    * - ``hit_ready``
-     - 2.895
-     - 0.620
-     - 0.212
+     - 2.852
+     - 0.575
+     - 0.189
    * - ``reset_and_test``
-     - 1.475
-     - 0.486
-     - 0.153
+     - 1.081
+     - 0.543
+     - 0.171
    * - ``scan_out``
-     - 1.315
-     - 0.987
-     - 0.258
+     - 1.019
+     - 0.929
+     - 0.251
    * - ``store_read``
      - 1.233
      - 4.516
      - 1.577
    * - ``track_buffer_read``
-     - 0.913
+     - 0.900
      - 4.387
-     - 1.507
+     - 1.534
 
-Flop-to-flop boundary paths keep at least 0.153 ns of hold at the fast corner,
-where the plan had allowed for -0.09 ns.
+Flop-to-flop boundary paths keep at least 0.171 ns of hold at the fast
+corner, where the plan had allowed for -0.09 ns. The hit inputs, which run
+from the chip's pins through the west strip into a sector, keep 0.076 ns.
 
 .. list-table::
    :header-rows: 1
@@ -217,24 +216,24 @@ where the plan had allowed for -0.09 ns.
      - fast
      - limit
    * - insertion delay
-     - 2.501 ns
-     - 1.130 ns
+     - 2.775 ns
+     - 1.259 ns
      - 5.1 ns at slow
    * - flat skew
-     - 0.911 ns
-     - 0.448 ns
+     - 0.780 ns
+     - 0.436 ns
      - 0.8 ns at slow
    * - top flops (5,519)
-     - 2.140 to 2.368 ns
-     - 0.912 to 1.017 ns
+     - 2.379 to 2.710 ns, mean 2.561 ns
+     - 1.007 to 1.137 ns
      -
    * - top SRAM pins (20)
-     - 1.646 to 1.722 ns
-     - 0.694 to 0.733 ns
+     - 2.003 to 2.095 ns
+     - 0.835 to 0.894 ns
      -
    * - sector flops, mean of ``u_sector0`` to ``u_sector3``
-     - 2.295, 2.229, 2.203, 2.150 ns
-     - 0.976, 0.968, 0.957, 0.947 ns
+     - 2.569, 2.561, 2.555, 2.560 ns
+     - 1.094, 1.088, 1.102, 1.105 ns
      -
    * - sector flops, spread within a sector
      - 0.297 ns
@@ -245,12 +244,12 @@ where the plan had allowed for -0.09 ns.
      - 0.263 ns
      -
 
-The flat skew misses its limit by 0.11 ns. The earliest pin is a ``B_CLK`` of
-``u_sector3`` (1.590 ns) and the latest a flop of ``u_sector0`` (2.501 ns). The
-sector pins still step down the trunk, by 0.145 ns from ``u_sector0`` to
-``u_sector3``, and the SRAMs of both levels sit 0.56 to 0.58 ns ahead of their
-flops against the planned 0.5 ns. Aligning the four sector pins on
-``u_sector0`` would leave 0.855 ns, with the top's SRAM pins then the earliest.
+The earliest pin is a ``B_CLK`` of ``u_sector2`` (1.995 ns) and the latest a
+flop of ``u_sector0`` (2.775 ns). Within one sector the SRAM pins and the
+latest flop lie 0.766 ns apart, so the four sector pins must stay within
+about 30 ps of each other. Before the ECO trimmed them (r07), ``u_sector0``
+and ``u_sector1`` arrived 0.06 ns ahead of the other two and the flat skew was
+0.820 ns.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +260,9 @@ flops against the planned 0.5 ns. Aligning the four sector pins on
      - share
      - limit
    * - top
-     - 619,117 um2
-     - 4,491 um2 (478 ``holdN``, 27 other delay cells)
-     - 0.73%
+     - 658,943 um2
+     - 5,215 um2 (448 ``holdN``, 57 other delay cells)
+     - 0.79%
      - 10%
    * - each sector
      - 302,832 um2
@@ -278,14 +277,14 @@ tree.
 Notes
 -----
 
-* The same scripts run in OpenSTA. At ``func`` and the slow corner it took 84 s
-  against 5 s and gave the same hold WNS and clock arrivals within 1.2 ps. On
-  flop-to-flop boundary paths the router's timer reads up to 7 ps more hold
-  slack and up to 27 ps less setup slack. OpenSTA's setup WNS is -1.164 ns, as
-  at sign-off: on a path between two ports the router's timer derates the
-  capture clock at the reference register early and gives no common-path credit
-  back, which costs 0.041 ns. Paths to and from ports differ by up to 0.18 ns,
-  because ``at_mean_arrival`` picks its reference register by different rules in
-  the two timers.
+* The same scripts run in OpenSTA. On the r05 layout, at ``func`` and the slow
+  corner, it took 84 s against 5 s and gave the same hold WNS and clock
+  arrivals within 1.2 ps. On flop-to-flop boundary paths the router's timer
+  read up to 7 ps more hold slack and up to 27 ps less setup slack. On a path
+  between two ports the router's timer derates the capture clock at the
+  reference register early and gives no common-path credit back, which cost
+  0.041 ns there. Paths to and from ports differed by up to 0.18 ns, because
+  ``at_mean_arrival`` picks its reference register by different rules in the
+  two timers. This comparison was not repeated on the r08 layout.
 * Coupling capacitance is counted to ground, so crosstalk is not checked.
 * The typical corner and the ``ahb_clk`` tree are not in the clock report.

@@ -9,8 +9,11 @@ below follows from the sector's abstract, the SRAM's LEF and a few settings of
 the top's flow. The flow derives the outline again on every run, so a new
 sector abstract moves the outline with it.
 
-Figures marked *(estimate)* rest on the RTL as it synthesizes today and on the
-sector's abstract, which keeps the same outline once the sector is routed.
+The outline is fixed with the RTL freeze (Specification, section RTL freeze).
+The sector's abstract from its routed layout has the same outline as the one
+from its placement, on which these figures were first derived. Figures marked
+*(estimate)* come from placement and are followed by the routed ones where
+those differ.
 
 .. image:: tas_top_place.png
    :width: 360
@@ -85,7 +88,7 @@ The width is set by the sector, the SRAM and the strips:
      - 20.16
    * - west strip
      - 100.32
-   * - sector *(estimate)*
+   * - sector
      - 1,366.08
    * - central channel
      - 200.16
@@ -106,7 +109,7 @@ The height is set by the sector column:
      - um
    * - core margin
      - 22.68
-   * - four sectors of 672.84 at a pitch of 721.98, gaps of 49.14 *(estimate)*
+   * - four sectors of 672.84 at a pitch of 721.98, gaps of 49.14
      - 2,838.78
    * - core margin
      - 22.68
@@ -117,7 +120,7 @@ The notch is as wide as the east column and takes all of it above the SRAM
 column. The SRAM column is the south band (41.58 um on the row grid), five
 pairs of two 136.97 um macros around an 82.27 um channel, four back gaps of
 21.79 um and the 21.79 um band, which ends 1,954.26 um above the die origin.
-The notch is therefore 923.04 um by 907.20 um *(estimate)*, 35% of the width
+The notch is therefore 923.04 um by 907.20 um, 35% of the width
 and 31% of the height, close to the third of each side in the Specification
 (section Floorplan). A taller notch would narrow the SRAM pin channels below
 80 um. On this kit, ten SRAMs stacked with 40 um channels have failed global
@@ -143,7 +146,7 @@ the L, not its bounding box.
    * - core, L-shaped
      - 6,513,923 um2
      - 6,513,923 um2
-   * - sectors, 4 x 919,153 um2 *(estimate)*
+   * - sectors, 4 x 919,153 um2
      - 3,676,613 um2
      - 3,676,613 um2
    * - SRAMs, 10 x 96,267 um2
@@ -262,7 +265,7 @@ chain mixes clocks or crosses a level:
      - flops
    * - 4s to 4s+3
      - chains 0 to 3 of sector s, joined to the top's ports only
-     - 686 or 687 each *(estimate)*
+     - 686 or 687 each
    * - 16 to 19
      - top, ``core_clk``
      - 1,379 or 1,380 each
@@ -370,10 +373,10 @@ constraints.
      - 586,058 um2
    * - utilization
      - 54.7%
-     - 80.2% *(estimate)*
+     - 80.2% *(estimate)*, 81.3% routed (r08)
    * - setup WNS, TNS
      - +0.493 ns, 0
-     - +0.209 ns, 0 *(estimate)*
+     - +0.209 ns, 0 *(estimate)*, +0.437 ns routed (r08)
    * - gcell edges over capacity
      - not routed
      - 28 of 292,000 (31 tracks)

@@ -808,3 +808,37 @@ The derivation of the floorplan is in the document "Floorplan". In short:
   track buffer's eight macros under the notch. The track input is on the
   notch's inner edges.
 * Utilization means (standard-cell area + macro area) / core area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``58bacb9``, the last change under ``rtl/``, once
+both levels had been taken to GDS and through sign-off. From here on a change
+to the function is made as an ECO on the routed databases, and coverage joins
+the bench and mutants in CI.
+
+The outlines that the first full pass gave are fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - sector ``tas_sector``
+     - top ``tas_top``
+   * - die
+     - 1,366.08 um by 672.84 um
+     - an L in 2,629.92 um by 2,884.14 um, with a 923.04 um by 907.20 um notch
+       at the north-east
+   * - core
+     - 875,063 um2
+     - 6,513,923 um2 (the L)
+   * - utilization at the floorplan
+     - 52.0%
+     - 78.7%
+   * - utilization after routing
+     - 56.6%
+     - 81.3%
+
+The sector's figures come from its sign-off run r04, the top's from r08, with
+the top's cell area of 658,943 um2 and the four sectors and ten SRAMs counted
+as macros. The notch takes 35% of the width and 31% of the height.

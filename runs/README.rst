@@ -99,3 +99,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 659,010
      - ``r07_top_diodes_eco.rst``
+   * - r08
+     - top
+     - sector clock trim in the ECO, whole sign-off (``SIGNOFF PASS``)
+     - +0.437
+     - 0
+     - +0.021
+     - 
+     - 0
+     - 658,999
+     - ``r08_top_signoff.rst``
