@@ -51,7 +51,7 @@ endef
 inputs = $(filter-out FORCE,$^)
 
 .PHONY: FORCE ci ci-stages signoff synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
-  route-sector gds-sector views-sector floorplan-top place-top cts-top grt-top route-top gds-top \
+  route-sector gds-sector views-sector handoff-sector floorplan-top place-top cts-top grt-top route-top gds-top \
   function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
   picture-sector picture-top picture-top-routed clean-sector clean-top
 
@@ -179,6 +179,22 @@ $(SECTOR_LEF): $(SECTOR)/views.inputs
 
 $(SECTOR)/views/tas_sector_%.lib: $(SECTOR)/views.inputs
 	$(call layout,flow/sector/timing_view.tcl,$(SECTOR)/logs/timing_view_$*.log)
+
+# SECTOR HAND-OFF
+# The routed sector's netlist, its extraction by the layout flow (nominal RC) and its
+# constraints, beside the abstract and the timing views.
+SECTOR_HANDOFF := $(addprefix $(SECTOR)/views/tas_sector,.v .spef _func.sdc _shift.sdc)
+
+handoff-sector: $(SECTOR_LEF) $(SECTOR_LIBS) $(SECTOR_HANDOFF)
+
+$(SECTOR)/views/tas_sector.v: $(SECTOR)/final.odb
+	cp $(SECTOR)/final.v $@
+
+$(SECTOR)/views/tas_sector.spef: $(SECTOR)/final.odb
+	cp $(SECTOR)/final.spef $@
+
+$(SECTOR)/views/tas_sector_%.sdc: constraints/tas_sector_%.sdc
+	cp $< $@
 
 # TOP LAYOUT
 # The sectors are placed as hard macros by their abstract, and timed by their slow view
@@ -355,7 +371,7 @@ ci-stages: floorplan-check-bad ir-split-bad reset-x reset-x-bad function-sector 
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
 # and then a whole sign-off run of each level.
 signoff:
-	$(MAKE) gds-sector views-sector
+	$(MAKE) gds-sector views-sector handoff-sector
 	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
