@@ -74,10 +74,29 @@ Sign-off on the trimmed layout::
      - not run whole
      - ``SIGNOFF PASS``, recorded in ``runs/signoff.csv``
 
+``make signoff`` from a clean checkout of commit ``a23368c`` then rebuilt
+both levels with eight threads and gave the same DEF files, byte for byte,
+``SIGNOFF PASS`` at both levels with the record check passing, and a pass from
+every one of the project's own checks (scan shift, four-state reset, IR split,
+flat timing, clock report), in 44 minutes::
+
+    SIGNOFF PASS tas_sector: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS tas_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    CLOCK REPORT PASS: SRAM clock pins PASS, insertion delay PASS, flat skew PASS, ...
+
+The lock check has nothing to compare in a checkout on its own, and passes in
+the working tree.
+
 The IR split (``make ir-split``) passes: 0.053% in the sector and 0.090% at
 the top, 0.143% together against 3%. The sector's figures are from r04; the
 sector was not rebuilt for this run.
 
-Not checked here: metal and active density (sign-off notes that it was not
-checked, and no fill beyond filler cells is drawn), and the top's antennas
-under a deck that does not count a driver joined only on a higher metal.
+The kit's antenna deck counts a driver that only a higher metal joins, so it
+can pass a net into a sector that the router's check cannot judge either. A
+stricter copy of that deck, edited at run time so that it stops counting such
+drivers, was run by hand on the top's GDS (sectors included) and reported no
+violation in 24 minutes. The changed deck is not
+part of the repository or of ``make signoff``.
+
+Not checked here: metal and active density. Sign-off notes that density was
+not checked, and no fill beyond filler cells is drawn.
