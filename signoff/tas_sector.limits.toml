@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 919200

@@ -82,3 +82,7 @@ min = 4.0
 [[goal]]
 figure = "bench_photons_per_cycle"
 min = 1.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 7585100
