@@ -380,9 +380,14 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer in
-their own domain, and both clocks run during reset. The register port takes
-address phases from the second rising edge of ``ahb_clk`` after ``ahb_resetn``
-rises, and ``ahb_readyout`` is high until then. After a core reset ends,
+their own domain, and both clocks run during reset. ``ahb_readyout`` is high
+and ``ahb_resp`` is OKAY while ``ahb_resetn`` is low. The register port takes an
+address phase at every rising edge of ``ahb_clk`` after ``ahb_resetn`` rises,
+the first one included, so a master released by the same reset can start a
+transfer in the first cycle after it. The data phase of a transfer taken before
+the port's synchronized reset has ended is extended with wait states
+(``ahb_readyout`` low, OKAY) for up to two cycles, and then completes as any
+other transfer does. After a core reset ends,
 core-domain registers still answer ERROR for up to three ``ahb_clk`` cycles,
 while the end of the reset crosses to the ``ahb_clk`` domain. A ``CONTROL``
 write completed in the last few cycles before a core reset can act once after

@@ -3,7 +3,8 @@ module tas_ahb_slave
   import tas_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n,                            // synchronized reset of the slave
+  input  logic pin_rst_n,                        // the reset pin itself, for the transfer flag
 
   // AHB-LITE
   input  logic sel,
@@ -69,22 +70,38 @@ module tas_ahb_slave
   logic snapshot_register;
   logic core_register;
   logic refused;
+  logic held;
   logic starting;
   logic taken_read;
   logic taken_write;
   logic snapshot_read;
 
   // ADDRESS PHASE
-  // No reset: during ahb_resetn the slave answers ready and the idle master loads zeros here
-  // in every cycle, so the flags are known before the synchronizer releases the slave.
+  // The transfer flag is cleared by the reset pin itself and is free from the first rising
+  // edge after the pin rises, so that a master released by the same reset can start in the
+  // first cycle after it: the flag then holds the transfer, and the data phase waits
+  // (ahb_readyout low) until the synchronized reset has released the rest of the slave.
+  // Around the pin's release the flag's input is 0 (a master in reset drives IDLE), so the
+  // release cannot leave it between values. The address, direction and size flops have no
+  // reset: they are read only while the flag is set.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      phase_valid <= 1'b0;
+    end else if (ready) begin
+      phase_valid <= sel & trans[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ready) begin
-      phase_valid <= sel & trans[1];
       phase_write <= write;
       phase_word <= addr[9:2];
       phase_word_access <= (size == SIZE_WORD) & (addr[1:0] == 2'b00) & (addr[11:10] == 2'b00);
     end
   end
+
+  // A transfer taken while the synchronized reset is still low waits for it.
+  assign held = phase_valid & ~rst_n;
 
   // DECODE
   assign ahb_register = (phase_word == ID_WORD)
@@ -135,7 +152,8 @@ module tas_ahb_slave
   end
 
   // A core reset during the wait turns that cycle into the first cycle of ERROR.
-  assign readyout = (state == ERROR_END) | (state == READ_DONE) | ((state == START) & ~(starting & (refused | snapshot_read)));
+  assign readyout = (state == ERROR_END) | (state == READ_DONE)
+                  | ((state == START) & ~held & ~(starting & (refused | snapshot_read)));
   assign resp = (state == ERROR_END) | (starting & refused) | ((state == WAITING) & ~read_done & ~core_running);
 
   assign read_waiting = snapshot_read | (state == WAITING);

@@ -93,6 +93,7 @@ module tas_registers
   tas_ahb_slave u_ahb_slave (
     .clk(ahb_clk),
     .rst_n(ahb_reset_n),
+    .pin_rst_n(ahb_resetn),
     .sel(ahb_sel),
     .addr(ahb_addr),
     .trans(ahb_trans),
