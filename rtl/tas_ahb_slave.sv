@@ -77,13 +77,11 @@ module tas_ahb_slave
   logic snapshot_read;
 
   // ADDRESS PHASE
-  // The transfer flag is cleared by the reset pin itself and is free from the first rising
-  // edge after the pin rises, so that a master released by the same reset can start in the
-  // first cycle after it: the flag then holds the transfer, and the data phase waits
-  // (ahb_readyout low) until the synchronized reset has released the rest of the slave.
-  // Around the pin's release the flag's input is 0 (a master in reset drives IDLE), so the
-  // release cannot leave it between values. The address, direction and size flops have no
-  // reset: they are read only while the flag is set.
+  // The transfer flag is cleared by the reset pin itself, so that a master released by the
+  // same reset can start in the first cycle after it. The data phase of such a transfer waits
+  // until the synchronized reset has released the rest of the slave. The pin is released
+  // synchronously to clk, and its recovery to this flop is timed from the pin's input delay.
+  // The address, direction and size flops have no reset: they are read only with the flag set.
   always_ff @(posedge clk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
       phase_valid <= 1'b0;
