@@ -385,9 +385,9 @@ and ``ahb_resp`` is OKAY while ``ahb_resetn`` is low. The register port takes an
 address phase at every rising edge of ``ahb_clk`` after ``ahb_resetn`` rises,
 the first one included, so a master released by the same reset can start a
 transfer in the first cycle after it. The data phase of a transfer taken before
-the port's synchronized reset has ended is extended with wait states
-(``ahb_readyout`` low, OKAY) for one or two cycles, and then completes as any
-other transfer does. ``ahb_resetn`` must be released synchronously to
+the port has left reset is extended with wait states (``ahb_readyout`` low,
+OKAY), and then completes as any other transfer does. A transfer whose address
+phase is in the first cycle after ``ahb_resetn`` rises gets two wait states. ``ahb_resetn`` must be released synchronously to
 ``ahb_clk``, within its input delay. After a core reset ends,
 core-domain registers still answer ERROR for up to three ``ahb_clk`` cycles,
 while the end of the reset crosses to the ``ahb_clk`` domain. A ``CONTROL``

@@ -70,6 +70,7 @@ module tas_ahb_slave
   logic snapshot_register;
   logic core_register;
   logic refused;
+  logic released;
   logic held;
   logic starting;
   logic taken_read;
@@ -79,7 +80,7 @@ module tas_ahb_slave
   // ADDRESS PHASE
   // The transfer flag is cleared by the reset pin itself, so that a master released by the
   // same reset can start in the first cycle after it. The data phase of such a transfer waits
-  // until the synchronized reset has released the rest of the slave. The pin is released
+  // until the rest of the slave has left reset. The pin is released
   // synchronously to clk, and its recovery to this flop is timed from the pin's input delay.
   // The address, direction and size flops have no reset: they are read only with the flag set.
   always_ff @(posedge clk or negedge pin_rst_n) begin
@@ -98,8 +99,20 @@ module tas_ahb_slave
     end
   end
 
-  // A transfer taken while the synchronized reset is still low waits for it.
-  assign held = phase_valid & ~rst_n;
+  // RESET RELEASE
+  // One cycle after the synchronized reset, from a flop, so that the outputs depend on the
+  // reset only through flops: in the logic, the test-mode reset select gave a path from the
+  // reset pin to the outputs that case analysis did not break.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  // A transfer taken before the release waits for it.
+  assign held = phase_valid & ~released;
 
   // DECODE
   assign ahb_register = (phase_word == ID_WORD)
@@ -114,7 +127,7 @@ module tas_ahb_slave
   assign core_register = (phase_word == CONTROL_WORD) | snapshot_register;
   assign refused = ~phase_word_access | ~(ahb_register | core_register) | (core_register & ~core_running);
 
-  assign starting = rst_n & (state == START) & phase_valid;
+  assign starting = released & (state == START) & phase_valid;
   assign taken_read = starting & ~refused & ~phase_write;
   assign taken_write = starting & ~refused & phase_write;
   assign snapshot_read = taken_read & snapshot_register;
