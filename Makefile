@@ -323,6 +323,11 @@ floorplan-check-bad:
 	  status=$$?; cat $(BUILD)/floorplan_bad/top.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q "FAIL  SRAM pairs" $(BUILD)/floorplan_bad/top.txt; then \
 	    echo "the top check did not fail on the bad case"; exit 1; fi
+	@$(TOP_CHECK) $(TOP_BAD_CASE)/notch.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef \
+	  > $(BUILD)/floorplan_bad/notch.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_bad/notch.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL  notch" $(BUILD)/floorplan_bad/notch.txt; then \
+	    echo "the top check did not fail on a notch of 923.04 by 907.20 um"; exit 1; fi
 	@$(TOP_CHECK) $(TOP_BAD_CASE)/missing.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef; \
 	  if [ $$? -ne 2 ]; then echo "the top check did not stop on a missing file"; exit 1; fi
 	@sed '/^DIEAREA/a NOTCH north east ;' $(TOP_BAD_CASE)/place.def > $(BUILD)/floorplan_bad/unparsed.def

@@ -52,11 +52,14 @@ Settings
      - 80 um
      - the flops at the SRAM pins of one pair
    * - SRAM back gap
-     - 20 um
+     - 10 um
      - nothing
    * - band below the notch
-     - 20 um
+     - 10 um at least
      - track-input wires
+   * - notch
+     - a third of each side of the die
+     - the track-interface block, outside the top
    * - macro halo
      - 10 um
      - nothing (pin access)
@@ -116,15 +119,51 @@ The height is set by the sector column:
    * - die
      - 2,884.14
 
-The notch is as wide as the east column and takes all of it above the SRAM
-column. The SRAM column is the south band (41.58 um on the row grid), five
-pairs of two 136.97 um macros around an 82.27 um channel, four back gaps of
-21.79 um and the 21.79 um band, which ends 1,954.26 um above the die origin.
-The notch is therefore 923.04 um by 907.20 um, 35% of the width
-and 31% of the height, close to the third of each side in the Specification
-(section Floorplan). A taller notch would narrow the SRAM pin channels below
-80 um. On this kit, ten SRAMs stacked with 40 um channels have failed global
-routing where 80 um channels passed.
+The notch is a third of each side of the die, rounded up to whole sites and
+rows counted from the die origin, as the track-interface block is built to that
+size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - die
+     - a third
+     - notch
+     - inner corner
+   * - width
+     - 2,629.92 um (5,479 sites)
+     - 876.64 um
+     - 876.96 um (1,827 sites)
+     - x = 1,752.96 um
+   * - height
+     - 2,884.14 um (763 rows)
+     - 961.38 um
+     - 963.90 um (255 rows)
+     - y = 1,920.24 um
+
+The core keeps its margin along the notch's inner edges, so its own inner corner
+is at 1,732.80 um by 1,897.56 um. The flow derives the notch from the die and
+stops if the SRAM column and the band over it do not fit below it, or if the
+notch would cut into the east strip.
+
+Below the notch the SRAM column is the south band (41.58 um on the row grid),
+five pairs of two 136.97 um macros around an 82.27 um channel, four back gaps
+of 10.45 um and a 10.45 um band, which ends at the core's inner corner. The
+56.70 um that the taller notch needs comes out of the back gaps and the band,
+three rows from each of the five, which held 21.79 um before. The back edges
+carry no pins and the gaps hold no rows, so their halos may overlap. The pin
+channels stay at 82.27 um, because ten SRAMs stacked with 40 um channels have
+failed global routing on this kit where 80 um channels passed.
+
+The notch is 46.08 um narrower than the east column, whose strip, SRAMs and
+passage keep their widths. The core thus gains a strip of that width west of
+the notch, above the SRAM column, where the central channel is 246.24 um wide
+and faces ``u_sector3``. The high track-input pins enter there from the notch's
+west edge. Of the handshake and low data pins on its south edge, the twelve
+furthest from the corner are above the SRAM column's halo and are wired west
+along the margin and the band to the east strip. Global routing found no
+gcell edge over capacity near the notch.
 
 The die is the L polygon itself, not a rectangle with a blocked corner. Rows,
 the power grid, global placement and the global router all keep out of the
@@ -144,8 +183,8 @@ the L, not its bounding box.
      - floorplan
      - global placement
    * - core, L-shaped
-     - 6,513,923 um2
-     - 6,513,923 um2
+     - 6,506,003 um2
+     - 6,506,003 um2
    * - sectors, 4 x 919,153 um2
      - 3,676,613 um2
      - 3,676,613 um2
@@ -156,8 +195,8 @@ the L, not its bounding box.
      - 19,502 (490,242 um2)
      - 29,870 (586,058 um2)
    * - utilization
-     - 78.7%
-     - 80.2%
+     - 78.8%
+     - 80.3%
 
 The floorplan's cells are the synthesized netlist with every flop swapped for
 its scan twin. The rows outside the halos offer 1,174,121 um2, so the placed
@@ -186,7 +225,7 @@ Macros
 Each pair is the two halves of one memory wrapper, sorted by name. The lower
 macro is mirrored, so both pin edges (every signal pin is on the bottom edge in
 Metal2) face the channel between them, where the flops at the SRAM pins sit.
-Back edges face back edges across the 21.79 um gaps, which hold no rows. Every
+Back edges face back edges across the 10.45 um gaps, which hold no rows. Every
 macro has a 10 um halo, made of cut rows and a hard placement blockage, and
 the gaps between sectors are blocked as well, so they stay plain channels.
 
@@ -397,15 +436,15 @@ tests/cases/:
 
 * sector: utilization at the start, SRAM orientations, channel and keep-out,
   pin edges and layers, supply pins, routing and grid layers, scan chains;
-* top: the L and its notch (a third of each side within 5 points), no row in
-  the notch, hit pins on the west edge in link order, track-input pins on the
-  notch's inner edges, all other pins on the south edge, supply pins on
-  TopMetal2, the sectors in one R0 column with gaps of at most 50 um, the
-  SRAM pairs mirrored to face each other across their channel, every macro
-  inside the L, the west strip's width and density (at most 60%), signals
-  on Metal2 to TopMetal1 and the grid on Metal1, Metal5, TopMetal1 and
-  TopMetal2, at most 0.1% of gcell edges over capacity, and the chains of
-  both levels.
+* top: the L and its notch (at least a third of each side on the site and row
+  grid, and at most one site and one row more), no row in the notch, hit pins
+  on the west edge in link order, track-input pins on the notch's inner edges,
+  all other pins on the south edge, supply pins on TopMetal2, the sectors in
+  one R0 column with gaps of at most 50 um, the SRAM pairs mirrored to face
+  each other across their channel, every macro inside the L, the west strip's
+  width and density (at most 60%), signals on Metal2 to TopMetal1 and the grid
+  on Metal1, Metal5, TopMetal1 and TopMetal2, at most 0.1% of gcell edges over
+  capacity, and the chains of both levels.
 
 Runs
 ----

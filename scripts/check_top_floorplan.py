@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import re
 import sys
 
@@ -33,12 +34,19 @@ def check_outline(checks, settings, design, masters):
     notch = notch_of(design)
     checks.expect(notch is not None, f"die an L of {len(design['outline'])} corners, notched at the north-east")
     notch_x, notch_y = (notch[0] / units, notch[1] / units) if notch else (x2, y2)
-    width = (x2 - notch_x) / (x2 - x1)
-    height = (y2 - notch_y) / (y2 - y1)
-    checks.expect(abs(width - 1 / 3) <= 0.05 and abs(height - 1 / 3) <= 0.05,
-                  f"notch {x2 - notch_x:.2f} x {y2 - notch_y:.2f} um, {100 * width:.0f}% of the width"
-                  f" and {100 * height:.0f}% of the height, a third of each within 5 points")
-    row_height = masters[setting(settings, "site")]["size"][1]
+
+    # The smallest notch of a third of each side on the site and row grid, counted from the
+    # die origin, or one site or one row more.
+    site_width, row_height = masters[setting(settings, "site")]["size"]
+    steps_x = (notch_x - x1) / site_width
+    steps_y = (notch_y - y1) / row_height
+    on_grid = abs(steps_x - round(steps_x)) < 1e-6 and abs(steps_y - round(steps_y)) < 1e-6
+    limit_x = math.floor((x2 - (x2 - x1) / 3 - x1) / site_width + 1e-6)
+    limit_y = math.floor((y2 - (y2 - y1) / 3 - y1) / row_height + 1e-6)
+    sized = limit_x - 1 <= round(steps_x) <= limit_x and limit_y - 1 <= round(steps_y) <= limit_y
+    checks.expect(on_grid and sized, f"notch {x2 - notch_x:.2f} x {y2 - notch_y:.2f} um on the grid, at least"
+                  f" {x2 - x1 - limit_x * site_width:.2f} x {y2 - y1 - limit_y * row_height:.2f} um (a third of each"
+                  f" side) and at most one site and one row more")
     inside = [row for row in design["rows"] if row_box(row, units)[2] > notch_x + 0.01
               and row_box(row, units)[1] + row_height > notch_y + 0.01]
     checks.expect(not inside, f"no row in the notch ({len(inside)} rows)")

@@ -29,9 +29,9 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 set margin_x [expr {[$core xMin] - [$die xMin]}]
 set margin_y [expr {[$core yMin] - [$die yMin]}]
-set east_x [expr {$notch_x - $margin_x}]
+set notch_core_x [expr {$notch_x - $margin_x}]
 set core_notch_y [expr {$notch_y - $margin_y}]
-set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $east_x) * ([$core yMax] - $core_notch_y)}]
+set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $notch_core_x) * ([$core yMax] - $core_notch_y)}]
 figure "die box (um)" "[um [$die dx]] x [um [$die dy]]"
 figure "notch (um)" "[um [expr {[$die xMax] - $notch_x}]] x [um [expr {[$die yMax] - $notch_y}]]"
 set core_outline_area [expr {$core_area / $dbu / $dbu}]
@@ -76,7 +76,7 @@ foreach lower [lrange $sectors 0 end-1] upper [lrange $sectors 1 end] {
   lappend gaps [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
 }
 figure "sector gaps (um)" $gaps
-figure "central channel (um)" [um [expr {$east_x - [$west xMax]}]]
+figure "sectors to the notch (um)" [um [expr {$notch_core_x - [$west xMax]}]]
 figure "sectors to SRAM column (um)" [um [expr {[[[lindex $srams 0] getBBox] xMin] - [$west xMax]}]]
 figure "east passage (um)" [um [expr {[$core xMax] - [[[lindex $srams 0] getBBox] xMax]}]]
 figure "south band (um)" [um [expr {[[[lindex $srams 0] getBBox] yMin] - [$core yMin]}]]
@@ -103,7 +103,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
     && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]
-    && ([$box xMax] <= $east_x || [$box yMax] <= $core_notch_y)}]
+    && ([$box xMax] <= $notch_core_x || [$box yMax] <= $core_notch_y)}]
   set aligned [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
   if {!$inside || !$aligned || ![$inst isPlaced]} {
     puts $report "illegal: [$inst getName] (inside $inside, on grid $aligned, [$inst getPlacementStatus])"

@@ -22,8 +22,8 @@ foreach name [concat $sectors $column] {
 }
 
 # ROWS
-# The back gaps between SRAM pairs are two halos wide, and the slivers of row left in them are
-# dropped, so those gaps stay plain.
+# The back gaps between SRAM pairs are narrower than two halos, so the halos overlap there and
+# the gaps keep no row. The back edges carry no pins to reach.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_height $macro_halo
 
 # HALOS

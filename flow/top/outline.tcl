@@ -69,19 +69,25 @@ for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
   set lower [on_grid $y $row_height]
   set upper [on_grid [expr {$lower + $sram_height + $pin_channel * $dbu}] $row_height]
   lappend sram_places [list $lower MX] [list $upper R0]
-  set y [expr {$upper + $sram_height + $back_gap * $dbu}]
+  set sram_top [expr {$upper + $sram_height}]
+  set y [expr {$sram_top + $back_gap * $dbu}]
 }
 
 # NOTCH
-# The notch takes the east column above the SRAMs and the wiring band over them.
-set notch_y [on_grid [expr {$y - $back_gap * $dbu + $notch_band * $dbu}] $row_height]
-if {$notch_y >= $core_y2} {
-  error "outline: the SRAM column is taller than the sector column"
-}
+# A third of each side of the die, rounded outwards to whole sites and rows. The core keeps
+# the margin along the notch's inner edges.
 set die_x2 [expr {$core_x2 + $margin_x}]
 set die_y2 [expr {$core_y2 + $margin_y}]
-set notch_x [expr {$east_x + $margin_x}]
-set notch_die_y [expr {$notch_y + $margin_y}]
+set notch_x [on_grid [expr {$die_x2 - $die_x2 / double($notch_parts)}] $site_width down]
+set notch_die_y [on_grid [expr {$die_y2 - $die_y2 / double($notch_parts)}] $row_height down]
+set notch_core_x [expr {$notch_x - $margin_x}]
+set notch_y [expr {$notch_die_y - $margin_y}]
+if {$sram_top + $notch_band * $dbu > $notch_y} {
+  error "outline: the SRAM column and the band over it reach into the notch"
+}
+if {$notch_core_x < $east_x} {
+  error "outline: the notch cuts into the east strip"
+}
 
 # DIE AND CORE
 # The die is the L itself. Rows, the grid, placement and the global router all keep out of the
@@ -91,8 +97,8 @@ proc microns {values} {
   return [lmap value $values {expr {double($value) / $dbu}}]
 }
 set die [list 0 0 $die_x2 0 $die_x2 $notch_die_y $notch_x $notch_die_y $notch_x $die_y2 0 $die_y2]
-set core [list $margin_x $margin_y $core_x2 $margin_y $core_x2 $notch_y $east_x $notch_y \
-  $east_x $core_y2 $margin_x $core_y2]
+set core [list $margin_x $margin_y $core_x2 $margin_y $core_x2 $notch_y $notch_core_x $notch_y \
+  $notch_core_x $core_y2 $margin_x $core_y2]
 initialize_floorplan -site $site -die_area [microns $die] -core_area [microns $core]
 puts [format "outline: die %.2f x %.2f um, notch %.2f x %.2f um" {*}[microns \
   [list $die_x2 $die_y2 [expr {$die_x2 - $notch_x}] [expr {$die_y2 - $notch_die_y}]]]]

@@ -7,7 +7,8 @@ set central_channel 200.0         ;# broadcast, close reports, list reads, clock
 set east_strip 180.0              ;# list assembly and registers, west of the SRAM column
 set east_passage 40.0             ;# east of the SRAM column, for wires between its pin channels
 set south_band 40.0               ;# photon and AHB-Lite port logic below the output buffer
-set notch_band 20.0               ;# wiring band between the SRAM column and the notch
+set notch_band 10.0               ;# wiring band between the SRAM column and the notch, at least
+set notch_parts 3                 ;# each side of the notch is at least 1/notch_parts of the die's
 
 # TRACKS
 set track_x_pitch 0.48            ;# the cell grid, on Metal1 to Metal5
@@ -18,7 +19,7 @@ set sector_master tas_sector
 set output_buffer_pattern u_output_buffer.*
 set track_buffer_pattern u_track_buffer.*
 set pin_channel 80.0              ;# between the pin edges of an SRAM pair
-set back_gap 20.0                 ;# between the back edges of two SRAM pairs
+set back_gap 10.0                 ;# between the back edges of two SRAM pairs, no pins there
 set macro_halo 10.0
 
 # PINS
@@ -86,6 +87,10 @@ set reset_leaf_buffer sg13g2_buf_8
 set reset_fanout 8                ;# the library's fanout limit
 set reset_wide_span 3000.0        ;# half-perimeter above which a node drives two halves
 set reset_node_span 600.0         ;# four quarters up to the wide span, eighths below
+# At the register port, synthesis puts two pairs of inverters and placement its buffers
+# between the test-mode select and the register resets, so the search for the reset net
+# goes eight cells deep.
+set reset_root_levels 8
 
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
