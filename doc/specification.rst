@@ -28,7 +28,7 @@ The chip is a top level holding four placements of one hardened partition.
    * - top
      - ``tas_top``
      - 1
-     - about 11,000 *(estimate)*
+     - about 30,000 (section Top size)
      - 10
    * - sector partition
      - ``tas_sector``
@@ -36,11 +36,161 @@ The chip is a top level holding four placements of one hardened partition.
      - about 15,000 each *(estimate)*
      - 2 each
 
-The whole chip is then about 71,000 placed cells and 18 macros. A sector
+The whole chip is then about 90,000 placed cells and 18 macros. A sector
 serves eight links (sector s takes links 8s to 8s+7) and has only
 ``core_clk``. The top holds the track buffer, the window control, the
 broadcast to the sectors, list assembly, the output buffer, the register port
 and the per-link counters.
+
+Top size
+~~~~~~~~
+
+The plan of about 11,000 top cells counted the units' logic alone. Synthesis
+gives 19,067 cells (405,337 um2), 5,687 of them registers, and the layout
+adds buffers, ties and trees that a plan must count too. We count the top's
+standard cells without fill, as the flow's reports do, from the baseline build
+of the frozen RTL and from the same netlist placed and globally routed with the
+flow settings of this section. The table is printed by
+``scripts/cell_table.py``, which stops on any cell it cannot class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - synthesis
+     - placed, before
+     - placed, now
+     - global route, before
+     - global route, now
+   * - counter bank (``u_counter_bank``)
+     - 7,790
+     - 7,789
+     - 7,789
+     - 7,789
+     - 7,789
+   * - list assembly
+     - 5,056
+     - 4,789
+     - 4,789
+     - 4,788
+     - 4,788
+   * - snapshot transfer
+     - 1,737
+     - 1,429
+     - 1,429
+     - 1,429
+     - 1,428
+   * - top module's own logic
+     - 1,021
+     - 960
+     - 960
+     - 936
+     - 934
+   * - output buffer, track buffer, broadcast
+     - 2,097
+     - 2,037
+     - 2,037
+     - 2,017
+     - 2,024
+   * - other units (window control, track input, register port)
+     - 1,366
+     - 1,031
+     - 1,031
+     - 1,030
+     - 1,028
+   * - timing-driven placement buffers
+     - 
+     - 6,870
+     - 6,033
+     - 5,675
+     - 4,829
+   * - repair for slew, load, fanout and long wires
+     - 
+     - 890
+     - 2,000
+     - 944
+     - 1,819
+   * - port buffers
+     - 
+     - 1,334
+     - 302
+     - 1,334
+     - 302
+   * - tie cells
+     - 
+     - 2,540
+     - 2,540
+     - 2,560
+     - 2,558
+   * - clock tree, SRAM clocks and balance buffers
+     - 
+     - 
+     - 
+     - 1,206
+     - 1,180
+   * - reset trees
+     - 
+     - 
+     - 
+     - 1,558
+     - 894
+   * - hold repair
+     - 
+     - 
+     - 
+     - 448
+     - 238
+   * - antenna diodes
+     - 
+     - 
+     - 
+     - 1,600
+     - 1
+   * - strip feed buffers
+     - 
+     - 2
+     - 2
+     - 1
+     - 1
+   * - total
+     - 19,067
+     - 29,671
+     - 28,912
+     - 33,315
+     - 29,813
+
+Registers keep their cells, and the scan swap adds 82,548 um2 to them without
+adding cells. Four causes made the top larger than its function needs:
+
+* Every top port had a buffer, also the 1,024 hit inputs and the scan ports
+  that are wired straight to a sector pin, where the sector buffers its own
+  ports. Such ports now take none.
+* Timing-driven placement buffered ``scan_en`` and ``test_mode`` as if they
+  switched (about 1,300 buffers at five loads each). They are now held from it,
+  and repair builds their trees, with the case analysis lifted as after the
+  clock tree.
+* The reset tree split its loads into halves of equal count, so many leaves
+  held five loads and many inner buffers drove two. It now cuts each node into
+  whole subtrees, which took the core reset tree from 1,532 to 878 buffers and
+  its latest load from 10.0 ns to 7.4 ns.
+* Each sector input had a diode, since the abstract of a placed sector states no
+  gate area. The routed sector's abstract states it on every input, so the
+  diodes are placed only for an abstract without it, and antenna repair sees
+  the rest.
+
+The counter bank is the largest unit, with 57 counters of 32 bits, their
+clock gates and the snapshot select (1,824 registers). The tie cells are one
+for each tied SRAM pin (byte masks, BIST inputs, read-port data). The repair
+splits shared ties again, so they stay.
+
+With these settings the top has 28,912 cells (581,221 um2) at placement and
+29,813 (617,564 um2) after global routing, with setup slack +0.672 ns and hold
+slack +0.105 ns (slow) and +0.059 ns (fast) on the global routes. We plan the
+top at about 30,000 placed cells, counted the same way. The layout adds 56% to
+the synthesized cells, against 33% in the sector (12,128 cells from synthesis,
+16,189 after global routing), because the top holds the chip's long nets: the
+resets, ``scan_en`` and the clock trunk that reach all 5,687 registers across
+the die.
 
 Data flow
 ---------
@@ -827,7 +977,7 @@ The outlines that the first full pass gave are fixed with the RTL:
      - top ``tas_top``
    * - die
      - 1,366.08 um by 672.84 um
-     - an L in 2,629.92 um by 2,884.14 um, with a 923.04 um by 907.20 um notch
+     - an L in 2,629.92 um by 2,884.14 um, with a 876.96 um by 963.90 um notch
        at the north-east
    * - core
      - 875,063 um2
@@ -841,4 +991,5 @@ The outlines that the first full pass gave are fixed with the RTL:
 
 The sector's figures come from its sign-off run r04, the top's from r08, with
 the top's cell area of 658,943 um2 and the four sectors and ten SRAMs counted
-as macros. The notch takes 35% of the width and 31% of the height.
+as macros. The notch is a third of each side, rounded up to whole sites and
+rows.

@@ -186,6 +186,13 @@ if {$feeds} {
 }
 set strip_cells [lmap inst $members {$inst getName}]
 
+# MODE NETS
+# Timing-driven placement buffers scan_en and test_mode for load and slew as if they switched,
+# about 1,300 buffers at five loads each. They are held from it, and repair below builds their
+# trees to the fanout limit.
+set mode_nets [get_nets -of_objects [get_ports $mode_ports]]
+set_dont_touch $mode_nets
+
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -201,15 +208,42 @@ odb::dbRegion_destroy $region
 
 # REPAIR
 # A buffer at every port, and buffer trees for the high-fanout nets, scan_en and the
-# resets among them.
+# resets among them. A port wired straight to a sector pin takes no buffer, since the
+# sector buffers its own ports, which saves one on each hit input and hit_ready.
+set sector_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  set pins [$net getITerms]
+  set outside 0
+  foreach iterm $pins {
+    if {[[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $sector_master]} {
+      set outside 1
+    }
+  }
+  if {[llength $pins] > 0 && !$outside} {
+    lappend sector_port_nets [$net getName]
+  }
+}
+puts "place: [llength $sector_port_nets] ports wired straight to sector pins"
+unset_dont_touch $mode_nets
+set_dont_touch [get_nets $sector_port_nets]
 estimate_parasitics -placement
 buffer_ports
+unset_dont_touch [get_nets $sector_port_nets]
+
+# Repair takes the mode nets for constants under case analysis, and sign-off checks them in
+# every mode, so the case analysis is lifted around it.
+unset_case_analysis [get_ports $mode_ports]
 repair_design
 detailed_placement
 
 # Legalizing lengthens some repaired nets, so their slew is repaired once more.
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
 check_placement
 

@@ -8,6 +8,7 @@
 # The net that reaches the most register resets within a few gates of the synchronizer,
 # behind its test-mode select (a mux at the core, gates at the register port).
 proc reset_root_net {block flop_pattern} {
+  global reset_root_levels
   set frontier {}
   foreach inst [$block getInsts] {
     if {[string match $flop_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -16,7 +17,7 @@ proc reset_root_net {block flop_pattern} {
   }
   set best ""
   set best_count 0
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {$level < $reset_root_levels} {incr level} {
     set next {}
     foreach net $frontier {
       set buffers {}
@@ -82,15 +83,25 @@ proc half_perimeter {points} {
   return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
-# Two halves of equal count, cut across the longer side.
-proc halve {points} {
+# Parts cut across the longer side, each a whole number of subtrees of the given capacity
+# where the count allows, so that the leaves below are full.
+proc split_points {points ways capacity} {
+  if {$ways < 2 || [llength $points] < 2} {
+    return [list $points]
+  }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set middle [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+  set count [llength $sorted]
+  set first [expr {$ways / 2}]
+  set cut [expr {round(double($count) * $first / $ways / $capacity) * $capacity}]
+  if {$cut < 1 || $cut >= $count} {
+    set cut [expr {$count * $first / $ways}]
+  }
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first $capacity] \
+    [split_points [lrange $sorted $cut end] [expr {$ways - $first}] $capacity]]
 }
 
 # A node's buffer stands at the standard-cell load nearest to its loads' centroid, which
@@ -130,22 +141,13 @@ proc build_reset_node {block points prefix depth} {
     } else {
       set ways $reset_fanout
     }
-    set ways [expr {max(2, min($ways, ($count + $reset_fanout - 1) / $reset_fanout))}]
-    set parts [list $points]
-    while {[llength $parts] < $ways} {
-      set next {}
-      foreach part $parts {
-        if {[llength $part] > 1} {
-          lappend next {*}[halve $part]
-        } else {
-          lappend next $part
-        }
-      }
-      if {[llength $next] == [llength $parts]} {
-        break
-      }
-      set parts $next
+    # A subtree one level shorter holds up to capacity loads.
+    set capacity $reset_fanout
+    while {$capacity * $reset_fanout < $count} {
+      set capacity [expr {$capacity * $reset_fanout}]
     }
+    set ways [expr {max(2, min($ways, ($count + $capacity - 1) / $capacity))}]
+    set parts [split_points $points $ways $capacity]
     set loads {}
     foreach part $parts {
       lappend loads [build_reset_node $block $part $prefix [expr {$depth + 1}]]

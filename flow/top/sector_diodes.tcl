@@ -1,7 +1,9 @@
 # SECTOR INPUT DIODES
-# The sector's abstract states no gate area, so the router cannot see the antenna ratio of
-# a wire that ends on a sector input. Each such input gets a diode beside its pin, placed
-# before global routing and legalized with the rest.
+# An abstract written from the placed sector states no gate area, so the router cannot see
+# the antenna ratio of a wire that ends on such a sector input. Each such input gets a diode
+# beside its pin, placed before global routing and legalized with the rest. The routed
+# sector's abstract states the gate area of every input, and antenna repair then sees those
+# wires as it sees any other.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_count 0
 foreach inst [$block getInsts] {
@@ -15,6 +17,10 @@ foreach inst [$block getInsts] {
     }
     # The reset trees are held as built, so their nets take no diode.
     if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set model [[$iterm getMTerm] getDefaultAntennaModel]
+    if {$model ne "NULL" && [llength [$model getGateArea]]} {
       continue
     }
     set box [$iterm getBBox]
