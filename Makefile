@@ -51,7 +51,8 @@ endef
 inputs = $(filter-out FORCE,$^)
 
 .PHONY: FORCE ci ci-stages signoff synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
-  route-sector gds-sector views-sector handoff-sector floorplan-top place-top cts-top grt-top route-top gds-top \
+  route-sector gds-sector views-sector handoff-sector views-top handoff-top handoff handoff-read handoff-check \
+  handoff-check-bad floorplan-top place-top cts-top grt-top route-top gds-top \
   function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
   picture-sector picture-top picture-top-routed clean-sector clean-top
 
@@ -276,6 +277,91 @@ gds-top: $(TOP)/eco/final.gds
 $(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py
 	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@,$(TOP)/eco/final_flat.gds)
 
+# TOP VIEWS
+# The abstract, the netlists, an extraction and one timing view for each corner, written
+# from the signed-off top after its ECO. The ECO stage writes no parasitics, so the
+# netlist session extracts them, and each timing view reads the sector's view of its corner.
+TOP_CORNERS := slow typ fast
+TOP_VIEWS := $(TOP)/views
+TOP_LEF := $(TOP_VIEWS)/tas_top.lef
+TOP_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tas_top_$(corner).lib)
+TOP_NETLISTS := $(TOP_VIEWS)/tas_top.v $(TOP_VIEWS)/tas_top_logic.v $(TOP_VIEWS)/tas_top.spef
+$(TOP_VIEWS)/tas_top_%.lib: export VIEW_CORNER = $*
+$(TOP_VIEWS)/tas_top_%.lib: export VIEW_LIBS = $(LIBS_$*) $(SECTOR)/views/tas_sector_$*.lib
+
+views-top: $(TOP_LEF) $(TOP_LIBS)
+
+$(TOP)/views.inputs: $(TOP)/eco/final.odb $(SECTOR_LEF) $(SECTOR_LIBS) constraints/tas_top_views.sdc \
+  flow/top/settings.tcl flow/top/abstract.tcl flow/top/netlist.tcl flow/top/timing_view.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
+
+$(TOP_LEF): $(TOP)/views.inputs
+	$(call layout,flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
+	grep "^abstract:" $(TOP)/logs/abstract.log
+	cat $(TOP_VIEWS)/tas_top_pins.txt
+
+$(TOP_NETLISTS) &: $(TOP)/views.inputs
+	$(call layout,flow/top/netlist.tcl,$(TOP)/logs/netlist.log)
+
+$(TOP_VIEWS)/tas_top_%.lib: $(TOP)/views.inputs $(TOP_VIEWS)/tas_top.spef
+	$(call layout,flow/top/timing_view.tcl,$(TOP)/logs/timing_view_$*.log)
+
+# TOP HAND-OFF
+TOP_HANDOFF := $(TOP_NETLISTS) $(TOP_VIEWS)/tas_top_func.sdc $(TOP_VIEWS)/tas_top_shift.sdc
+
+handoff-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_HANDOFF)
+
+$(TOP_VIEWS)/tas_top_%.sdc: constraints/tas_top_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# HAND-OFF
+# The views of both levels, the GDS of the top and the flat GDS, and the flat clock
+# report, copied into one folder with a manifest. The copy stops on any missing file.
+HANDOFF := $(BUILD)/handoff
+
+handoff: handoff-sector handoff-top gds-top clock-report
+	python3 scripts/handoff.py $(BUILD) $(HANDOFF)
+
+# Chip integration's reading of the top's views: the abstract and each corner's timing
+# view, under a small wrapper that registers some of the top's ports.
+HANDOFF_CHECK := $(HANDOFF)/check
+READ_CORNER := slow
+READ_LEF = $(HANDOFF)/tas_top/tas_top.lef
+READ_LIB = $(HANDOFF)/tas_top/tas_top_$(READ_CORNER).lib
+READ_OUT = $(HANDOFF_CHECK)
+
+handoff-read: export CHECK_CORNER = $(READ_CORNER)
+handoff-read: export CHECK_LEF = $(READ_LEF)
+handoff-read: export CHECK_LIB = $(READ_LIB)
+handoff-read: export CHECK_LIBS = $(firstword $(LIBS_$(READ_CORNER)))
+handoff-read: export CHECK_WRAPPER = tests/handoff/tas_top_wrapper.v
+handoff-read: export CHECK_OUT = $(READ_OUT)
+handoff-read:
+	$(call layout,scripts/handoff/read_views.tcl,$(READ_OUT)/read_views_$(READ_CORNER).log)
+
+handoff-check:
+	$(foreach corner,$(TOP_CORNERS),$(MAKE) --no-print-directory handoff-read READ_CORNER=$(corner) &&) true
+	cat $(foreach corner,$(TOP_CORNERS),$(HANDOFF_CHECK)/summary_$(corner).txt)
+
+# The reading must fail on a Liberty view that lacks the pho_valid pin, and on an
+# abstract that lacks it.
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CHECK)/bad
+	@python3 scripts/handoff/drop_pin.py pho_valid $(READ_LIB) $(HANDOFF_CHECK)/bad/tas_top_slow.lib
+	@python3 scripts/handoff/drop_pin.py pho_valid $(READ_LEF) $(HANDOFF_CHECK)/bad/tas_top.lef
+	@if $(MAKE) --no-print-directory handoff-read READ_LIB=$(HANDOFF_CHECK)/bad/tas_top_slow.lib \
+	  READ_OUT=$(HANDOFF_CHECK)/bad/lib > $(HANDOFF_CHECK)/bad/lib.txt 2>&1; then \
+	  echo "the reading passed a Liberty view without pho_valid"; exit 1; fi
+	@grep -h "^Error.*pins only in the" $(HANDOFF_CHECK)/bad/lib/read_views_slow.log || \
+	  { echo "the reading of the bad lib view failed for another reason"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-read READ_LEF=$(HANDOFF_CHECK)/bad/tas_top.lef \
+	  READ_OUT=$(HANDOFF_CHECK)/bad/lef > $(HANDOFF_CHECK)/bad/lef.txt 2>&1; then \
+	  echo "the reading passed an abstract without pho_valid"; exit 1; fi
+	@grep -h "^Error.*pins only in the" $(HANDOFF_CHECK)/bad/lef/read_views_slow.log || \
+	  { echo "the reading of the bad lef view failed for another reason"; exit 1; }
+	@echo "the reading fails on views that lack a pin, as it must"
+
 # SECTOR EQUIVALENCE
 # The last netlist of the layout flow, scan and buffers included, against the RTL.
 equiv-sector: $(SECTOR)/place.odb
@@ -374,13 +460,15 @@ ci-stages: floorplan-check-bad ir-split-bad reset-x reset-x-bad function-sector 
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
-# and then a whole sign-off run of each level.
+# a whole sign-off run of each level, the project's own checks and the hand-off.
 signoff:
 	$(MAKE) gds-sector views-sector handoff-sector
 	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report
+	$(MAKE) handoff
+	$(MAKE) handoff-check
 
 clean-sector:
 	rm -rf $(SECTOR)

@@ -87,6 +87,11 @@ below use the late arrival with its 5% derate.
   area, without the SRAMs and without fill. The limits are 8% in a sector and
   10% at the top.
 
+The report is also a hand-off file. After the figures and groups it lists
+every clock pin with its early and late arrival at both corners, and it stops
+when a pin is missing at one corner. ``make clock-report`` prints the report
+without that list, which is in ``build/flat/clock_report.txt``.
+
 Running it
 ----------
 
@@ -96,8 +101,8 @@ hold-buffer limits. Both print their report, end on a line that gives PASS or
 FAIL for each limit, and exit 1 when a limit is missed and 2 when an input is
 missing, empty or cannot be read. ``make flat-bad`` feeds the clock report an
 even tree (every pin at 2 ns), which must pass the skew, the same tree with
-``u_sector2`` 1 ns late, which must fail it, a missing file and a line that
-cannot be read.
+``u_sector2`` 1 ns late, which must fail it, a missing file, a line that
+cannot be read and a fast-corner list without its last pin.
 
 Everything is written to ``build/flat``: for each session, its summary, the
 worst paths, the boundary paths and the parasitic annotation, and for the

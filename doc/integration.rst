@@ -10,7 +10,9 @@ budgets in the document "Specification". Figures of the built design
 Deliverables
 ------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout, and ``make handoff``
+collects them in ``build/handoff`` with a manifest that gives each file's
+content, checksum and the layout or sign-off run it was written from.
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +27,33 @@ The Makefile builds every view from a clean checkout.
      - flat
      - ``tas_top`` with the four sectors merged in
    * - LEF
-     - sector
-     - abstract of ``tas_sector``, with pins and obstructions
+     - sector, top
+     - abstract with pins and obstructions by layer, the top's L outline on
+       the ``OVERLAP`` layer
    * - Liberty
-     - sector
-     - one file per corner (slow, fast), stating the minimum and maximum
-       clock latency from its ``core_clk`` pin
+     - sector, top
+     - one file per corner (slow, typ, fast), stating the minimum and maximum
+       latency from each clock pin (``core_clk``, and ``ahb_clk`` at the top)
    * - netlist
      - sector, top
-     - routed netlists with scan chains stitched
+     - routed netlists with scan chains stitched, fill cells and antenna
+       diodes included, and for the top also a copy without them
    * - SPEF
      - sector, top
-     - extracted parasitics per corner
+     - the layout flow's extraction of the routed layout, nominal RC
    * - SDC
      - sector, top
      - one set per mode, ``func`` and ``shift``
    * - clock report
      - flat
-     - arrival at every flop and SRAM clock pin, insertion delay, and
-       hold-buffer area per level
+     - arrival at every flop and SRAM clock pin (early and late, slow and
+       fast corners), insertion delay, flat skew and hold-buffer area per
+       level
+
+The timing views are written from constraints without a driving cell on the
+clock ports, since the model would add its delay to every arc. The function
+and shift SDC files source the sign-off command's port-budget procedures, which
+the chip's own timing must provide or replace.
 
 Clocks
 ------
@@ -63,6 +73,49 @@ corner, not from the clock port. The chip's timing of the block's ports must
 use the same reference, which the clock report gives per corner. ``ahb_clk``
 is asynchronous to ``core_clk``. In the ``shift`` mode both clock ports take
 the 25 MHz tester clock.
+
+Reading the views
+-----------------
+
+``make handoff-check`` reads the top's abstract and each corner's Liberty in a
+fresh session, checks that they name the same 1,362 signal pins, and times a
+small wrapper (``tests/handoff/tas_top_wrapper.v``) that registers four inputs
+and four outputs of ``tas_top`` on ``core_clk`` (7.52 ns) and ``ahb_clk``
+(20 ns). The setup and hold of each port count from the clock at the block's
+pin, while the block's registers see it after the stated latency. The chip's
+tree must therefore reach its own registers that much later, as a tree that
+takes the block's clock pins as sinks with their insertion delay does. With
+the wrapper's registers clocked at the port, the hold of the registered inputs
+fails by up to 1.28 ns at the slow corner. With them at the midpoint of the
+stated latency, every port passes at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` latency (ns)
+     - ``ahb_clk`` latency (ns)
+     - worst setup (ns)
+     - worst hold (ns)
+   * - slow
+     - 1.757 to 2.426
+     - 0.344 to 0.352
+     - 5.070
+     - 0.782
+   * - typ
+     - 1.106 to 1.554
+     - 0.220 to 0.225
+     - 5.993
+     - 0.492
+   * - fast
+     - 0.740 to 1.083
+     - 0.153 to 0.157
+     - 6.505
+     - 0.326
+
+The latencies are those of the flow's nominal extraction. The flat clock
+report, on sign-off's corner extractions with derates, gives 2.775 ns as the
+latest arrival at the slow corner.
 
 Supplies and layers
 -------------------
@@ -115,7 +168,9 @@ Pin sides
      - every other pin, ``core_clk`` included
 
 The notch in the top's north-east corner is left for the track-interface
-block, which drives ``trk_*`` from there.
+block, which drives ``trk_*`` from there. The abstract blocks every layer over
+the L only, so the notch stays free. The ``trk_*`` pins stop 0.21 um short of
+the notch's edges, and their layer is kept clear from each pin to the edge.
 
 Start-up sequence
 -----------------

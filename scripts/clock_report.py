@@ -87,6 +87,24 @@ def read_cells(path):
     return area
 
 
+def pair_corners(slow, fast):
+    """Both corners' arrivals at each pin, which must be the same pins at both."""
+    fast_pins = {pin["pin"]: pin for pin in fast}
+    if len(fast_pins) != len(fast):
+        raise CannotRun("a clock pin is listed twice at the fast corner")
+    pairs = []
+    for pin in slow:
+        other = fast_pins.pop(pin["pin"], None)
+        if other is None:
+            raise CannotRun(f"{pin['pin']} has no arrival at the fast corner")
+        if (other["level"], other["kind"]) != (pin["level"], pin["kind"]):
+            raise CannotRun(f"{pin['pin']} is a {pin['kind']} of {pin['level']} at the slow corner only")
+        pairs.append((pin, other))
+    if fast_pins:
+        raise CannotRun(f"{len(fast_pins)} pins are found at the fast corner only, such as {min(fast_pins)}")
+    return sorted(pairs, key=lambda pair: (LEVELS.index(pair[0]["level"]), pair[0]["kind"], pair[0]["pin"]))
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
@@ -101,6 +119,7 @@ def main():
     try:
         corners = {"slow": read_arrivals(sys.argv[1], "slow"), "fast": read_arrivals(sys.argv[2], "fast")}
         area = read_cells(sys.argv[3])
+        pairs = pair_corners(corners["slow"], corners["fast"])
     except CannotRun as error:
         print(f"ERROR {error}")
         print("CLOCK REPORT FAIL: cannot run")
@@ -138,6 +157,11 @@ def main():
         rows.append([level, f"{totals['cell']:.0f}", totals["named_count"], f"{totals['named']:.0f}", totals["delay_count"],
                      f"{totals['delay']:.0f}", f"{hold:.0f}", f"{shares[level]:.2f}%"])
     print(table(["level", "cell area um2", "holdN", "um2", "delay cells", "um2", "hold um2", "share"], rows))
+
+    print("\nArrival at every clock pin, from the rising edge at the core_clk port, with the 5% derates (ns)")
+    rows = [[slow["level"], slow["kind"], slow["pin"], f"{slow['early']:.3f}", f"{slow['late']:.3f}",
+             f"{fast['early']:.3f}", f"{fast['late']:.3f}"] for slow, fast in pairs]
+    print(table(["level", "sink", "pin", "slow early", "slow late", "fast early", "fast late"], rows))
 
     sram_pins = {level: sum(1 for pin in corners["slow"] if pin["level"] == level and pin["kind"] == "sram")
                  for level in LEVELS}

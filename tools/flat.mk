@@ -31,11 +31,12 @@ CLOCK_REPORT := python3 scripts/clock_report.py
 
 clock-report: flat-sessions
 	@$(CLOCK_REPORT) $(FLAT)/func_slow/clock_arrivals.tsv $(FLAT)/func_fast/clock_arrivals.tsv $(FLAT)/func_slow/cells.tsv \
-	  > $(FLAT)/clock_report.txt; status=$$?; cat $(FLAT)/clock_report.txt; exit $$status
+	  > $(FLAT)/clock_report.txt; status=$$?; sed '/^Arrival at every clock pin/,/^$$/d' $(FLAT)/clock_report.txt; \
+	  exit $$status
 
 # The clock report must pass the skew of an even tree, fail once one sector's arrivals of
-# that tree are 1 ns late, and stop on a missing file or a line that it cannot read. The
-# even tree keeps the real pins, each at 2 ns.
+# that tree are 1 ns late, and stop on a missing file, a line that it cannot read or a pin
+# that one corner lacks. The even tree keeps the real pins, each at 2 ns.
 FLAT_BAD := $(FLAT)/bad
 FLAT_OTHER_INPUTS := $(FLAT)/func_fast/clock_arrivals.tsv $(FLAT)/func_slow/cells.tsv
 
@@ -58,4 +59,7 @@ flat-bad: flat-sessions
 	@sed '2s/\t[^\t]*$$/\tlate/' $(FLAT)/func_slow/clock_arrivals.tsv > $(FLAT_BAD)/unparsed.tsv
 	@$(CLOCK_REPORT) $(FLAT_BAD)/unparsed.tsv $(FLAT_OTHER_INPUTS); \
 	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a line it cannot read"; exit 1; fi
+	@sed '$$d' $(FLAT)/func_fast/clock_arrivals.tsv > $(FLAT_BAD)/fast_short.tsv
+	@$(CLOCK_REPORT) $(FLAT)/func_slow/clock_arrivals.tsv $(FLAT_BAD)/fast_short.tsv $(FLAT)/func_slow/cells.tsv; \
+	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a pin missing at one corner"; exit 1; fi
 	@echo "the clock report passes the even tree and fails every bad case, as it must"
