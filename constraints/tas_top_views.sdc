@@ -1,0 +1,16 @@
+# CLOCKS
+create_clock -name core_clk -period 7.52 [get_ports core_clk]
+create_clock -name ahb_clk -period 20 [get_ports ahb_clk]
+
+# MODE
+# Functional reset paths: with test_mode free, the views would also carry the scan bypass
+# of both reset synchronizers, core_rst_n and ahb_resetn straight to every register's
+# reset, which the chip's functional timing cannot case off inside the model. Those
+# paths are timed in the top's own shift mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LIMITS
+# No driving cell: the timing model would add its delay to every arc, the clock ports'
+# latency included. Derates, uncertainty and port budgets are left to the chip, and
+# scan_en stays free, so that the views keep the arcs of scan shift and of functional mode.
+set_max_transition 0.75 [current_design]
