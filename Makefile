@@ -194,8 +194,14 @@ $(SECTOR)/views/tas_sector.v: $(SECTOR)/final.odb
 $(SECTOR)/views/tas_sector.spef: $(SECTOR)/final.odb
 	cp $(SECTOR)/final.spef $@
 
-$(SECTOR)/views/tas_sector_%.sdc: constraints/tas_sector_%.sdc
-	cp $< $@
+# Each mode's constraints as the routed sector resolves them, at the slow corner.
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_DESIGN := tas_sector
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_MODE = $*
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_LIBS := $(LIBS_slow)
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_DB := $(SECTOR)/final.odb
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_SPEF := $(SECTOR)/final.spef
+$(SECTOR)/views/tas_sector_%.sdc: constraints/tas_sector_%.sdc $(SECTOR)/final.odb flow/common/write_sdc.tcl
+	$(call layout,flow/common/write_sdc.tcl,$(SECTOR)/logs/write_sdc_$*.log)
 
 # TOP LAYOUT
 # The sectors are placed as hard macros by their abstract, and timed by their slow view
@@ -311,9 +317,16 @@ TOP_HANDOFF := $(TOP_NETLISTS) $(TOP_VIEWS)/tas_top_func.sdc $(TOP_VIEWS)/tas_to
 
 handoff-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_HANDOFF)
 
-$(TOP_VIEWS)/tas_top_%.sdc: constraints/tas_top_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints as the routed top resolves them, at the slow corner.
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_DESIGN := tas_top
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_MODE = $*
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_LIBS := $(LIBS_slow) $(SECTOR)/views/tas_sector_slow.lib
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_BLOCK_LEF := $(SECTOR_LEF)
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_DB := $(TOP)/eco/final.odb
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_SPEF := $(TOP_VIEWS)/tas_top.spef
+$(TOP_VIEWS)/tas_top_%.sdc: constraints/tas_top_%.sdc $(TOP)/eco/final.odb $(TOP_VIEWS)/tas_top.spef \
+  flow/common/write_sdc.tcl
+	$(call layout,flow/common/write_sdc.tcl,$(TOP)/logs/write_sdc_$*.log)
 
 # HAND-OFF
 # The views of both levels, the GDS of the top and the flat GDS, and the flat clock
