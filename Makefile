@@ -129,7 +129,7 @@ $(SECTOR)/grt.odb: $(SECTOR)/grt.inputs
 route-sector: $(SECTOR)/final.odb
 
 $(SECTOR)/route.inputs: $(SECTOR)/grt.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
-  flow/sector/route.tcl flow/common/detail_route.tcl flow/common/reports.tcl FORCE
+  flow/sector/route.tcl flow/common/sram_clocks.tcl flow/common/reports.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(SECTOR)/final.odb: $(SECTOR)/route.inputs

@@ -34,7 +34,8 @@ Both levels build their trees the same way, after global placement:
   clock gate, and drives the wire to the SRAM. Of the taps within 700 um that
   can take one more load, the twelve nearest by a first guess are tried and
   the one that brings the SRAM closest to the registers' mean less 0.5 ns is
-  kept.
+  kept. In the sector this is only a first aim, which the routed sector
+  corrects (section SRAM lead of the sector).
 * The constraints are read again with the tree built, so that the port
   budgets count from the registers' mean arrival. Design rules, setup and
   hold (0.1 ns margin) are repaired with slow and fast views loaded together.
@@ -56,14 +57,83 @@ Sector
      - routed
    * - 2,746 registers
      - 1.198 to 1.317 ns, mean 1.272 ns
-     - 1.151 to 1.360 ns, mean 1.253 ns
+     - 1.151 to 1.355 ns, mean 1.251 ns
    * - 4 SRAM clock pins
      - 0.749 to 0.762 ns
-     - 0.729 to 0.735 ns
+     - 0.771 to 0.788 ns
 
-The registers lie within 0.21 ns of each other, inside the 0.25 ns window, and
-the SRAM pins are 0.52 ns ahead of the registers' mean. The tree has 40 clock
-gates at its leaves and is balanced through them.
+The registers lie within 0.21 ns of each other, inside the 0.25 ns window. The
+tree has 40 clock gates at its leaves and is balanced through them. The routed
+column is the layout's own extraction, on which the SRAM pins lead by only
+0.47 ns. The lead is set on the kit's via resistance instead, as described
+below.
+
+SRAM lead of the sector
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sector's SRAM pins must lead its registers' mean arrival by 0.5 ns, as
+measured by the flat clock report on sign-off's parasitics at the slow corner.
+Aiming at it on the clock tree alone left the routed sector at 0.559 ns, for
+three reasons:
+
+* The tap is chosen on placement estimates, and the best tap landed the two
+  SRAMs 14 and 23 ps early (a lead of 0.52 ns).
+* The platform's RC file sets 2 ohm per via cut, where the kit's LEF and
+  sign-off's extraction have 20 ohm (4 and 2.2 ohm on the top vias). The
+  registers' leaf nets reach their pins through many more vias than the one
+  SRAM clock net does, so the kit's cuts put 35 ps more on the registers than
+  on the SRAM pins, which the layout's own extraction misses.
+* Sign-off times the slow corner with the capacitance of its extraction
+  raised by 12%, which adds about 8 ps.
+
+We therefore trim the SRAM clock buffers on the routed sector, after detailed
+routing and before fill. The sector is extracted with the kit's cut
+resistances, and each SRAM's buffer is resized to the size from
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` that brings its pins closest to the
+registers' mean less 0.5 ns, as long as the slew at the pins stays under
+0.12 ns. Only the resized buffers move, and only their nets are routed again.
+The layout's own extraction, which the views are written from, keeps the
+platform's cut resistances, since the top's tree and timing use them too.
+
+On the rebuilt sector both buffers went to ``sg13g2_buf_4``::
+
+    sram trim: registers' mean arrival 1.289 ns, SRAM target 0.789 ns
+    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_4, ... at 0.785 ns, slew 0.109 ns
+    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_4, ... at 0.774 ns, slew 0.087 ns
+
+On sign-off's parasitics the sector alone gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the trim
+     - after the trim
+   * - SRAM lead, slow
+     - 0.559 ns
+     - 0.511 ns
+   * - SRAM lead, fast
+     - 0.263 ns
+     - 0.246 ns
+   * - registers, slow
+     - 1.235 to 1.532 ns, mean 1.326 ns
+     - 1.234 to 1.528 ns, mean 1.325 ns
+   * - SRAM pins, slow
+     - 0.766 to 0.768 ns
+     - 0.807 to 0.820 ns
+   * - SRAM read paths, setup slack, slow and fast
+     - +1.234, +5.154 ns
+     - +1.174, +5.132 ns
+   * - SRAM inputs, hold slack, slow and fast
+     - +0.248, +0.094 ns
+     - +0.175, +0.067 ns
+
+A step from ``sg13g2_buf_8`` to ``sg13g2_buf_4`` moves an SRAM by about 45 ps
+at the slow corner, which bounds how closely the trim can aim. With
+``sg13g2_buf_4``, ``g_sram[1]`` still lands 15 ps early, and the smaller sizes
+are over the slew limit or no closer. The sector's sign-off slack goes from
++0.667 to +0.664 ns for setup and from +0.063 to +0.064 ns for hold, and
+neither worst path runs through an SRAM.
 
 Sector views
 ~~~~~~~~~~~~
@@ -81,14 +151,18 @@ extraction, without derates, at the smallest clock slew of the tables.
      - minimum latency (SRAMs)
      - maximum latency (latest register)
    * - slow, 1.08 V, 125 C
-     - 0.51 ns
+     - 0.55 ns
      - 1.11 ns
    * - typical, 1.20 V, 25 C
-     - 0.33 ns
+     - 0.35 ns
      - 0.76 ns
    * - fast, 1.32 V, -40 C
-     - 0.22 ns
+     - 0.23 ns
      - 0.55 ns
+
+The trim made the minimum 40 ps later at the slow corner (24 ps typical, 16 ps
+fast). The maximum, which the top's tree balances the sector pins on, moved by
+less than 5 ps.
 
 The views are written in functional mode for the reset (``test_mode`` at 0).
 With ``test_mode`` free, the scan bypass of the sector's reset synchronizer
@@ -178,6 +252,12 @@ The skew is set inside the sector: its SRAM pins lead its own registers' mean
 by 0.559 ns, and its latest register lies 0.206 ns after that mean. The top
 adds only the 14 ps between its sector pins.
 
+These figures are from r08, on the sector before its SRAM trim. With the
+trimmed sector, its earliest SRAM pin moves about 41 ps later and its latest
+register 4 ps earlier. The earliest pin of the chip then becomes a top SRAM
+pin (2.003 ns), so we expect a flat skew of about 0.768 ns once both levels
+are built again.
+
 Reset trees
 -----------
 
@@ -238,5 +318,8 @@ Open
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.
-* The flat skew has 20 ps left. A sector built again would need its SRAM pins
-  back at 0.5 ns ahead of its registers to gain more.
+* The flat skew has 20 ps left on r08. The trimmed sector should give about
+  32 ps, and the top's own SRAM pins (0.512 ns ahead of its registers) then
+  set the earliest arrival.
+* Both levels extract with the platform's 2 ohm via cuts. Only the sector's
+  SRAM trim uses the kit's values.

@@ -163,3 +163,53 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
   }
   estimate_parasitics -placement
 }
+
+# SRAM CLOCK TRIM
+# Only the routed wires show the delay that the vias of the registers' leaf nets add, which
+# the placement estimates leave out. On the extracted wires each SRAM's clock buffer is
+# resized to the master that brings its pins closest to the registers' mean arrival less
+# the lead, with the slew at the pins under max_slew. Returns the resized buffers.
+proc trim_sram_clocks {block lead masters max_slew} {
+  set target [expr {[register_mean_arrival] - $lead}]
+  puts [format "sram trim: registers' mean arrival %.3f ns, SRAM target %.3f ns" [expr {$target + $lead}] $target]
+
+  set buffers {}
+  foreach iterm [sram_clock_pins $block] {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "sram trim: [[$iterm getInst] getName] has no clock driver"
+    }
+    dict lappend buffers [[$driver getInst] getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  set resized {}
+  dict for {buffer pins} $buffers {
+    set cell [get_cells $buffer]
+    set original [get_property $cell ref_name]
+    unset_dont_touch $cell
+    set best ""
+    foreach master $masters {
+      replace_cell $cell $master
+      set error 0.0
+      set slew 0.0
+      foreach pin $pins {
+        set error [expr {max($error, abs([get_property [get_pins $pin] arrival_max_rise] - $target))}]
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}]
+      }
+      if {$slew <= $max_slew && ($best eq "" || $error < [lindex $best 0])} {
+        set best [list $error $master]
+      }
+    }
+    set chosen [expr {$best eq "" ? $original : [lindex $best 1]}]
+    replace_cell $cell $chosen
+    set_dont_touch $cell
+    if {$chosen ne $original} {
+      lappend resized $buffer
+    }
+    foreach pin $pins {
+      puts [format "sram trim: %s %s -> %s, %s at %.3f ns, slew %.3f ns" $buffer $original $chosen $pin \
+        [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] slew_max_rise]]
+    }
+  }
+  return $resized
+}

@@ -31,6 +31,10 @@ set sram_strap_pitch 20.0
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# The platform's RC file gives 2 ohm a via cut, where the kit's LEF and sign-off's
+# extraction give 20. The SRAM clock trim extracts with the kit's values, which put
+# about 35 ps more on the registers than on the SRAM clock pins.
+set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
 
 # PLACEMENT
 set place_density 0.62
@@ -47,6 +51,7 @@ set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
 set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mean arrival
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
+set sram_clock_max_slew 0.12      ;# at an SRAM clock pin after the trim on the routed sector
 
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
