@@ -98,7 +98,7 @@ $(SECTOR)/floorplan.odb: $(SECTOR)/floorplan.inputs
 place-sector: $(SECTOR)/place.odb
 
 $(SECTOR)/place.inputs: $(SECTOR)/floorplan.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) \
-  flow/sector/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl FORCE
+  flow/sector/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/reports.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(SLOW_LIBS))
 
 $(SECTOR)/place.odb: $(SECTOR)/place.inputs
@@ -225,7 +225,8 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 place-top: $(TOP)/place.odb
 
 $(TOP)/place.inputs: $(TOP)/floorplan.odb constraints/tas_top_func.sdc $(TOP_FLOW) $(SECTOR_LEF) \
-  $(SECTOR)/views/tas_sector_slow.lib flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl FORCE
+  $(SECTOR)/views/tas_sector_slow.lib flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+  flow/common/reports.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(SLOW_LIBS))
 
 $(TOP)/place.odb: $(TOP)/place.inputs

@@ -427,6 +427,100 @@ and the SRAM read paths (+0.651 ns). Paths out of the sectors meet with
 1.21 ns to spare. All of these rest on the sectors' timing views from
 placement, which have no clock tree yet, and no timing repair has run.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, about 1% of their placed
+cells. Every spare is named ``spare_<kind>_<n>`` and is placed after the second
+global placement, so the chains are stitched without it and their lengths are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - sector
+     - top
+   * - ``inv``
+     - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 32, 16
+     - 64, 32
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 32
+     - 64
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 32
+     - 64
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 24
+     - 40
+   * - ``flop`` (scan flop)
+     - ``sg13g2_sdfrbpq_1``
+     - 16
+     - 32
+   * - total
+     -
+     - 152
+     - 296
+
+The spares stand on a grid over the core, made finer until enough of its
+points fall on a row and at least the clearance away from every macro (60 um
+in the sector, 45 um in the top). The grid ends at a pitch of 52.6 um in the
+sector and 54.3 um in the top. The kinds are interleaved along the
+grid, so neighbouring spares differ. Legalization then moves each spare to the
+nearest free sites. The clearance is past the middle of the SRAM channels,
+which stay free for the logic at the SRAM pins, and in the top it also keeps
+spares out of the 50 um gaps between sectors. The notch has no rows and
+therefore no spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - spares
+   * - sector
+     - west of the SRAMs, south, middle and north thirds
+     - 44, 41, 43
+   * - sector
+     - bands south and north of the SRAMs
+     - 12, 12
+   * - sector
+     - channel between the SRAMs
+     - 0
+   * - top
+     - west strip
+     - 49
+   * - top
+     - central channel
+     - 147
+   * - top
+     - east strip
+     - 100
+   * - top
+     - sector gaps, SRAM pin channels and back gaps, south band
+     - 0
+
+The inputs of each spare are held low by one tie cell beside it, and the
+outputs are left open. The flop's clock, data, scan and reset pins are tied as
+well, so it holds 0, is no sink of the clock tree and lies on no timing path.
+The combinational spares are ``dont_touch``. At the clock tree the tie
+handling gives each pin of a spare flop a tie cell of its own, as it does for
+every tied pin, and leaves the tie cells of the other spares in place, because
+the pins of a ``dont_touch`` cell cannot be disconnected. The flops are not
+``dont_touch``, since a ``dont_touch`` register stops the clock tree builder.
+Each placed level grows by twice its spare count (spares and tie cells), and
+all 152 sector spares are still present, tied and of their placed size in the
+routed database. With the spares, global routing of the sector finds 57 gcell
+edges over the adjusted capacity (137 tracks) where it found 31 (77 tracks)
+without them, nearly all over the SRAMs along the east edge, and detailed
+routing still ends with no violation. Keeping every spare west of the SRAMs
+gave 54 edges, so the rise does not depend on where the spares stand.
+
 Checks
 ------
 
@@ -435,7 +529,9 @@ and scan targets, and fails on a bad case of each level kept under
 tests/cases/:
 
 * sector: utilization at the start, SRAM orientations, channel and keep-out,
-  pin edges and layers, supply pins, routing and grid layers, scan chains;
+  pin edges and layers, supply pins, routing and grid layers, scan chains,
+  and the spare flops, which must be as many as the settings give and lie on
+  no chain and no clock;
 * top: the L and its notch (at least a third of each side on the site and row
   grid, and at most one site and one row more), no row in the notch, hit pins
   on the west edge in link order, track-input pins on the notch's inner edges,
@@ -444,7 +540,7 @@ tests/cases/:
   each other across their channel, every macro inside the L, the west strip's
   width and density (at most 60%), signals on Metal2 to TopMetal1 and the grid
   on Metal1, Metal5, TopMetal1 and TopMetal2, at most 0.1% of gcell edges over
-  capacity, and the chains of both levels.
+  capacity, and the chains and spare flops of both levels.
 
 Runs
 ----

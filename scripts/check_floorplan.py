@@ -298,6 +298,8 @@ def check_scan(checks, settings, design, masters):
     scan output port. A chain of a partition is followed to the partition's pin and back."""
     components = design["components"]
     flops = {name for name, component in components.items() if "SCD" in masters[component["master"]]["pins"]}
+    prefix = settings.get("spare_prefix")
+    spares = {name for name in flops if prefix and name.startswith(prefix)}
     driver = {}
     loads = {}
     port_of = {}
@@ -400,8 +402,22 @@ def check_scan(checks, settings, design, masters):
                   f" scan_out" + (f": {'; '.join(faults[:4])}" if faults else ""))
 
     on_chains = sum(len(chain) for chain in chains.values())
-    checks.expect(on_chains == len(flops) and len({flop for chain in chains.values() for flop in chain}) == on_chains,
-                  f"{on_chains} of {len(flops)} scan flops on the chains, each once")
+    chained = {flop for chain in chains.values() for flop in chain}
+    scan_flops = len(flops - spares)
+    checks.expect(on_chains == scan_flops and len(chained) == on_chains,
+                  f"{on_chains} of {scan_flops} scan flops on the chains, each once")
+    if prefix:
+        cells = setting(settings, "spare_cells")
+        if len(cells) % 3:
+            raise CannotRun("spare_cells is not a list of kinds, cells and counts")
+        unknown = [cell for cell in cells[1::3] if cell not in masters]
+        if unknown:
+            raise CannotRun(f"no LEF for the spare cells {', '.join(unknown)}")
+        planned = sum(int(count) for cell, count in zip(cells[1::3], cells[2::3]) if "SCD" in masters[cell]["pins"])
+        live = sorted(name for name in spares if name in chained or clock_root(name) is not None)
+        checks.expect(len(spares) == planned and not live,
+                      f"{len(spares)} of {planned} spare flops, none on a chain or a clock"
+                      + (f": {', '.join(live[:4])}" if live else ""))
     lengths = {}
     for number, chain in sorted(chains.items()):
         lengths.setdefault(clock_of.get(number), []).append(len(chain))

@@ -25,6 +25,7 @@ set hold_area 0.0
 set flops 0
 set gates 0
 set buffers 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -45,7 +46,9 @@ foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} {
+    incr spares
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     incr flops
   } elseif {[$inst findITerm GCLK] ne "NULL"} {
     incr gates
@@ -57,6 +60,7 @@ foreach inst [$block getInsts] {
 set channel [open $report w]
 puts $channel "stage            $stage"
 puts $channel [format "cells            %d (%d scan flops, %d clock gates, %d buffers and inverters)" $cells $flops $gates $buffers]
+puts $channel [format "spare cells      %d" $spares]
 puts $channel [format "cell area        %.0f um2" $cell_area]
 puts $channel [format "macro area       %.0f um2" $macro_area]
 puts $channel [format "core             %.2f x %.2f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]

@@ -2,15 +2,36 @@
 # Timing-driven placement strings buffers and inverters behind tie cells as if their nets
 # switched, and the repairs then take those nets for constants with no slew, while
 # sign-off times the slew of every net. Each pin that a tie cell holds, through any such
-# chain, gets a tie cell of its own beside it, and the chains go.
+# chain, gets a tie cell of its own beside it, and the chains go. A tie cell that drives a
+# dont_touch cell (a spare) is left as it is, since the pins of such a cell cannot be
+# disconnected.
+proc drives_dont_touch {tie} {
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[[$load getInst] isDoNotTouch]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc untangle_ties {block} {
   set db [ord::get_db]
   set tie_masters [list [$db findMaster sg13g2_tielo] [$db findMaster sg13g2_tiehi]]
   set tie_pins {L_LO L_HI}
 
   set roots {}
+  set kept 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $name] && [drives_dont_touch $inst]} {
+      incr kept
+      continue
+    }
     if {$name eq "sg13g2_tiehi"} {
       lappend roots [list $inst 1]
     } elseif {$name eq "sg13g2_tielo"} {
@@ -95,5 +116,6 @@ proc untangle_ties {block} {
     incr count
   }
   puts "ties: [llength $roots] tie cells and [expr {[llength [lsort -unique $removed]] - [llength $roots]}] buffers\
-    and inverters behind them replaced by $count tie cells, one for each tied pin"
+    and inverters behind them replaced by $count tie cells, one for each tied pin, $kept tie cells of\
+    dont_touch cells kept"
 }

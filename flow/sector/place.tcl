@@ -16,6 +16,8 @@ source flow/common/scan_stitch.tcl
 # The chains add one net to every flop, so the placement is refined with them.
 global_placement -incremental -timing_driven -density $place_density
 
+source flow/common/spares.tcl
+
 # REPAIR
 # A buffer at every port, and buffer trees for the high-fanout nets, scan_en and the
 # reset among them.

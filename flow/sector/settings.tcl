@@ -43,6 +43,11 @@ set place_density 0.62
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}   ;# chain and the clock port of its flops
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
+# SPARES
+set spare_cells {inv sg13g2_inv_2 32 inv sg13g2_inv_4 16 nand2 sg13g2_nand2_2 32 nor2 sg13g2_nor2_2 32 mux2 sg13g2_mux2_1 24 flop sg13g2_sdfrbpq_1 16}   ;# kind, cell and count, 1% of the placed cells
+set spare_prefix spare_
+set spare_macro_clearance 60.0    ;# SRAM edge to the nearest spare, past the middle of the SRAM channel
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16

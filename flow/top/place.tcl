@@ -206,6 +206,8 @@ global_placement -incremental -timing_driven -density $place_density
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+source flow/common/spares.tcl
+
 # REPAIR
 # A buffer at every port, and buffer trees for the high-fanout nets, scan_en and the
 # resets among them. A port wired straight to a sector pin takes no buffer, since the

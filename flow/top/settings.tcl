@@ -70,6 +70,11 @@ set scan_partitions {u_sector0 u_sector1 u_sector2 u_sector3}   ;# chains 4s to 
 set scan_partition_chains 4
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
+# SPARES
+set spare_cells {inv sg13g2_inv_2 64 inv sg13g2_inv_4 32 nand2 sg13g2_nand2_2 64 nor2 sg13g2_nor2_2 64 mux2 sg13g2_mux2_1 40 flop sg13g2_sdfrbpq_1 32}   ;# kind, cell and count, 1% of the placed cells
+set spare_prefix spare_
+set spare_macro_clearance 45.0    ;# macro edge to the nearest spare, past the middle of the SRAM pin channels
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
