@@ -8,7 +8,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards), recomputed its budgets and reported only faults
 they could show with a failing case. R1 to R12 are their findings. R13 to R18
 come from a second reading of the plan and the requirements, in which nothing
-was run.
+was run. R19 to R25 come from a reading of the first full sign-off pass (run
+r08) against the requirements.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -201,3 +202,69 @@ are named by their plusarg (``+test=NAME``).
        sequence numbers span at most 15.
      - ``ties``, with one long window overlapping more than 16 later ones,
        and the list order checked against the model in every run
+   * - R19
+     - A master released by ``ahb_resetn`` drives a NONSEQ write of
+       ``LINK_ENABLE`` in the first cycle after the reset. The slave samples
+       it while its synchronized reset is still low, answers OKAY with
+       ``ahb_readyout`` high and drops the write. A read there returns data
+       that no register gave.
+     - high
+     - The transfer flag is cleared by the reset pin itself, so the address
+       phase is taken at the first edge, and the data phase waits
+       (``ahb_readyout`` low, OKAY) until the port has left reset, two wait
+       states for a transfer in that cycle. The interface's rule that address
+       phases are taken from the second edge is gone. The only RTL change after
+       the freeze.
+     - FIRST_TRANSFER_TEST
+   * - R20
+     - The notch was 923.04 x 907.20 um, 35% of the width and 31% of the
+       height. A track-interface block built to a third of each side
+       (876.64 x 961.38 um) is 54 um too tall for it, and the floorplan check
+       passed anything within 5 points.
+     - medium
+     - The notch is a third of each side rounded up to the grid,
+       876.96 x 963.90 um, in the same bounding box. Its height comes from the
+       SRAM back gaps and the band under the notch. The check holds it to a
+       third plus at most one grid step, and fails on the old notch.
+     - ``make floorplan-check`` and its bad case ``notch.def``; NOTCH_RUN
+   * - R21
+     - The flat skew was 0.780 ns against 0.8 ns, and the sector's SRAM clock
+       pins led its registers by 0.559 ns against the planned 0.5 ns. The
+       flow aimed at 0.5 ns on placement estimates and on the platform's via
+       resistance of 2 ohm a cut, where sign-off extracts 20.
+     - medium
+     - The routed sector is extracted with the kit's cut resistances and each
+       SRAM clock buffer is resized to the planned lead.
+     - LEAD_RUN
+   * - R22
+     - Mutant 9, a counter clock-gate enable stuck at 1, changed no port and
+       survived.
+     - low
+     - MUTANT_FIX
+     - MUTANT_RUN
+   * - R23
+     - The reset runs started from the simulator's initial values, where the
+       requirements ask for resets from a random start state.
+     - medium
+     - RANDOM_FIX
+     - RANDOM_RUN
+   * - R24
+     - The specification planned the top at about 11,000 placed cells. It
+       synthesized to about 19,000 and placed 29,671 (33,315 after global
+       routing). Every port had a buffer, also those wired straight to a
+       sector pin; timing-driven placement buffered ``scan_en`` and
+       ``test_mode``; the reset tree split its loads into halves and left
+       leaves half full; and every sector input had a diode.
+     - medium
+     - Ports wired to a sector pin take no buffer, the mode nets are held
+       from timing-driven buffering, the reset tree is cut into whole
+       subtrees, and diodes stand only where the abstract states no gate
+       area. The planned size is corrected, with its derivation.
+     - ``scripts/cell_table.py`` (Specification, section Top size); SIZE_RUN
+   * - R25
+     - Neither level had spare cells for a metal-only change after tape-out.
+     - low
+     - About 1% of each level's cells are spares (inverters, NAND, NOR, mux
+       and scan flops), named ``spare_<kind>_<n>``, tied low, spread evenly
+       before routing and held from repair.
+     - the floorplan check's spare-flop item; SPARE_RUN

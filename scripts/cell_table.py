@@ -14,6 +14,8 @@ CLASSES = [
     ("repair, fanout", r"^fanout\d+$"),
     ("timing-driven buffers", r"^rebuffer\d+$"),
     ("repair, hold", r"^(hold\d+|eco_hold_\d+)$"),
+    ("spare cells", r"^spare_[a-z0-9]+_\d+$"),
+    ("spare ties", r"^tie_spare_[a-z0-9]+_\d+$"),
     ("tie cells", r"^tie_\d+$"),
     ("antenna diodes, sector inputs", r"^sector_diode_\d+$"),
     ("antenna diodes, repair", r"^ANTENNA_"),
