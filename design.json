@@ -73,8 +73,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=1 +verilator+seed+1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+seed+2 +verilator+rand+reset+2",
       "+test=links",
       "+test=sectors",
       "+test=overflow",

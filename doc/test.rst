@@ -163,28 +163,25 @@ Results
      - fails as it must: 3 passed, 1 failed and 16 passed, 5 failed
    * - reset
      - ``reset-x``
-     - fails in all three segments on ``ahb_readyout`` and ``ahb_resp``
+     - passes in all three segments
    * - reset, bad case
      - ``reset-x-bad``
      - fails as it must on the outputs of ``u_sector2``
 
-The reset check fails on the register port. The address-phase flops of
-``tas_ahb_slave`` have no reset, so that an address phase can be taken in the
-first cycle after ``ahb_resetn`` rises. At power-up ``phase_valid`` is
-unknown, and ``ahb_readyout`` is low during reset whenever it is 1. With
-``ahb_ready`` fed from ``ahb_readyout``, the flop never loads again, the
-output stays X for the whole run and no register can be read. In silicon
-``phase_valid`` starts at 0 or 1. At 1 the port breaks the rule that
-``ahb_readyout`` is high until the second edge after the reset, and it serves
-a transfer that no master made, with a random address and direction, as soon
-as the reset ends.
+The reset check used to fail on the register port, when the address-phase
+flops of ``tas_ahb_slave`` had no reset. At power-up ``phase_valid`` was
+unknown, and ``ahb_readyout`` was low during reset whenever it was 1. With
+``ahb_ready`` fed from ``ahb_readyout``, the flop never loaded again and no
+register could be read. In silicon a start at 1 would have served a transfer
+that no master made, with a random address and direction.
 
-The remedy is an asynchronous reset of ``phase_valid`` alone from the
-``ahb_resetn`` pin, ahead of its synchronizer. The master is idle in the cycle
-in which the pin rises, so the flop's data equals its reset value at the
-release. ``phase_write``, ``phase_word`` and ``phase_word_access`` need no
-reset, since ``phase_valid`` qualifies them. With that change made to a copy
-of the RTL, all three segments pass:
+``phase_valid`` is now reset asynchronously from the ``ahb_resetn`` pin, ahead
+of its synchronizer, so that the port can also take an address phase in the
+first cycle after the reset (Interface, section Resets). The pin is released
+synchronously to ``ahb_clk``, and its recovery to this flop is timed from the
+pin's input delay. ``phase_write``, ``phase_word`` and ``phase_word_access`` need no
+reset, since ``phase_valid`` qualifies them. All three segments pass on the
+current RTL:
 
 .. list-table::
    :header-rows: 1

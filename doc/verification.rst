@@ -128,10 +128,10 @@ below apply in every cycle.
      - Low in core reset and for 3 cycles after it. Low against a full track
        buffer.
    * - ``ahb_readyout``, ``ahb_resp``
-     - High and OKAY outside a data phase, also while an address phase waits
-       behind another slave's wait states. An ERROR takes two cycles, the
-       first with ``ahb_readyout`` low. A write of ``CONTROL`` completes with
-       no wait state.
+     - High and OKAY outside a data phase and while ``ahb_resetn`` is low,
+       also while an address phase waits behind another slave's wait states.
+       An ERROR takes two cycles, the first with ``ahb_readyout`` low. A
+       write of ``CONTROL`` completes with no wait state.
    * - ``ahb_rdata``
      - Equal to the model's value on every read.
 
@@ -167,7 +167,10 @@ Runs
        0 to 7 register-clock cycles after a configuration write, to land in
        every phase of the transfer. A register read and hits and tracks in
        the first cycle after each reset. Core registers give ERROR during a
-       core reset. The seeds take the phases in opposite orders.
+       core reset. The seeds take the phases in opposite orders. Then a
+       transfer in the first cycle after ``ahb_resetn`` rises (see First
+       transfer after reset). Both runs start from a random state (see Random
+       start state).
      - R6
    * - ``+test=links``
      - Link 3 disabled with two hits in its skid buffer, which are merged, and
@@ -244,9 +247,136 @@ Runs
 R10, R11 and R12 concern hold at the SRAMs, port budgets and the floorplan.
 They are checked on the layout, not by the bench.
 
+First transfer after reset
+--------------------------
+
+The register port takes an address phase at the first rising edge of
+``ahb_clk`` after ``ahb_resetn`` rises (Interface, section Resets). The bench
+plays a master that is released by the same reset. It releases ``ahb_resetn``
+at a set time after a rising edge and drives a NONSEQ transfer at the same
+instant, so that the transfer is sampled at the next edge. Each release is
+made three ways:
+
+* the register-port reset alone,
+* the register-port reset inside a core reset, which ends after the transfer,
+* both resets asserted together and released at the same instant.
+
+For every way and release time the bench makes one write of ``LINK_TIMEOUT``
+with a new value, reads it back with an ordinary read, and then makes one read
+as the first transfer. The first read is of ``LINK_TIMEOUT`` (its reset value,
+0x400) after the reset alone, of ``ID`` after both resets, and of
+``LINK_ENABLE`` or ``LISTS_SENT`` inside a core reset. ``LISTS_SENT`` must give
+ERROR there, because the core is still in reset.
+
+The interface requires the release within the input delay of ``ahb_resetn``,
+10 ns after the rising edge. The two seeds share the release times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release after the rising edge (ns)
+   * - ``+seed=1``
+     - 0.1, 2, 4, 6, 8, 10
+   * - ``+seed=2``
+     - 0.5, 1, 3, 5, 7, 9
+
+The edge itself is left out. A simulator without delays orders an edge and a
+release at the same instant arbitrarily. Every first transfer must see exactly
+two wait states with ``ahb_readyout`` low and OKAY, as the interface gives, and
+must then complete as
+any other transfer does: OKAY with the expected read data, or the two cycles
+of ERROR. The write must be read back. The negative-edge checks of the
+register port run through these resets as well, so ``ahb_readyout`` must stay
+high and OKAY while ``ahb_resetn`` is low. A copy of the register port that
+holds ``ahb_readyout`` low for the whole reset fails both runs at their first
+register-port reset (``register port in reset with readyout 0 resp 0``).
+
+On the RTL before the register port took the first address phase (commit
+``2c8da6e``), both runs fail at the first write. The write completes at once
+with OKAY, and the value is lost:
+
+.. code-block:: text
+
+   BENCH FAIL first_write ahb at 0.1 ns, register 008: 0 wait states before
+   the data phase, expected 1 or 2
+   BENCH FAIL register 008: read 00000400, expected 00000111
+
+The second line comes from a copy of the bench that goes on after the first
+failure, in which the check still allowed one wait state. The register port's
+release then moved to a flop one cycle after its synchronized reset, so that
+no output depends on ``ahb_resetn`` through logic, and the check was held to
+the two wait states that this gives. Every first transfer of both runs now
+sees two (``signoff run --only design,bench`` on commit FIRST_COMMIT).
+
+Random start state
+------------------
+
+The two ``resets`` runs start from a random value in every register and
+memory word of the RTL, the SRAM models included. The sign-off command
+builds the bench with Verilator and ``--x-initial unique``, which leaves
+initial values to run-time options. The runs therefore add
+``+verilator+rand+reset+2`` (random values) and ``+verilator+seed+N``, with
+N the run's own seed, to their plusargs. The bench's own variables are all set
+before use, and the ``resets`` runs also pass from all ones
+(``+verilator+rand+reset+1``) and from a third seed.
+
+A probe that printed register and SRAM contents before the first clock edge
+showed zeros without these options, and values that changed with the seed
+with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - options
+     - ``phase_word`` of the register port
+     - word 5 of one photon-store SRAM
+   * - none (sign-off's own ``+verilator+seed+1``)
+     - 00
+     - 00000000
+   * - ``+verilator+seed+1 +verilator+rand+reset+2``
+     - 28
+     - a5455c21
+   * - ``+verilator+seed+2 +verilator+rand+reset+2``
+     - 17
+     - c6589694
+
+The probe was removed. The gate-level simulation of the sign-off command
+puts its own start options after the plusargs, so its three random starts and
+its start from all ones still apply to these runs. Its mutant runs put theirs
+first, so there these two runs start from the random state of their own seed.
+
+Results
+-------
+
+We ran the sign-off command's function checks on the current RTL, without its
+gate-level simulation (``--only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, bench
+     - 14 of 14 and 16 of 16 items passed. The 12 runs take 12.0 s in all
+       (9.5 s before these changes).
+   * - coverage
+     - 99.81% of lines, 99.18% of branches
+   * - mutants
+     - 29 of 30 caught over all modules and 20 of 20 in control logic, one
+       set aside by rule. Mutant 9 survives (see below).
+   * - lock
+     - not applicable in a working copy without the shared lock
+
+The same bench on the register port and registers of commit ``2c8da6e``
+fails both ``resets`` runs and passes the other ten. The gate-level
+simulation was not run.
+
 Not checked
 -----------
 
+* The release of ``ahb_resetn`` exactly at a rising edge of ``ahb_clk``, and
+  a first transfer with two wait states, which no run gives.
 * ``scan_out``, which has no function in functional mode.
 * Cycle timing that the Interface leaves open: when a configuration write
   takes effect, when ``hit_ready`` rises after a reset beyond its first 3
@@ -270,5 +400,27 @@ Mutants that no test can catch
 ------------------------------
 
 * The clock-gate enable of an event counter (``tas_event_counter``) stuck
-  at 1. In a cycle with no step and no clear the counter loads its own value
-  plus 0, so a clock that is never gated changes no register and no port.
+  at 1 (mutant 9 of the sign-off draw). In a cycle with no step and no clear
+  the counter loads its own value plus 0, so a clock that is never gated
+  changes no register and no port.
+
+We tried a checker of our own in a bench file, bound to the kit's clock-gate
+cell (``sg13g2_slgcp_1``), which fails a run when the gate of a counter in
+``u_counter_bank`` never closes. The mutant netlist of the sign-off command is
+flat, with only the SRAM macros and the clock-gate cells kept as instances, so
+a checker bound to ``tas_event_counter`` or ``tas_clock_gate`` would see
+nothing there, while one bound to the cell does. In a copy of the repository
+the checker was present in every mutant run and caught mutant 9 (``caught,
+test=overflow``, 30 of 30 and 20 of 20 in all). All runs passed with no
+mutant. The design check of the sign-off command refuses any ``bind`` in a
+bench file, however:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design:
+   tb/tas_tb_gate_check.sv:42 bind sg13g2_slgcp_1
+
+The bench may see only the ports, and an assertion in the RTL is no way out
+either. The RTL is frozen, and the mutants are drawn from the RTL as Yosys
+reads it, without assertions. So mutant 9 stays a survivor, and the checker
+is not part of the bench.

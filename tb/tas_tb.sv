@@ -11,8 +11,9 @@ module tas_tb;
   real core_period;
   real ahb_offset;
   int seed;
-  logic core_clk;
-  logic ahb_clk;
+  // Set at declaration, so that no random start value makes an edge at time 0.
+  logic core_clk = 1'b0;
+  logic ahb_clk = 1'b0;
 
   initial begin
     core_period = 7.52;
@@ -23,7 +24,6 @@ module tas_tb;
   end
 
   initial begin
-    core_clk = 1'b0;
     #0.1;
     forever begin
       #(core_period / 2.0);
@@ -33,7 +33,6 @@ module tas_tb;
 
   // The two clocks are unrelated: the register clock starts at an offset that depends on the seed.
   initial begin
-    ahb_clk = 1'b0;
     #0.1;
     #(ahb_offset);
     forever begin
@@ -110,7 +109,7 @@ module tas_tb;
   logic tracks_idle;
   logic [63:0] hit_transfers;
   logic [31:0] track_transfers;
-  logic checking;
+  logic checking = 1'b0;
   int segment_first;
   int segment_count;
   logic [15:0] segment_loads;
@@ -233,7 +232,6 @@ module tas_tb;
   // REGISTER PORT
   // ahb_ready is the slave's own ahb_readyout, except in the data phase of another slave on the same bus.
   logic data_phase;
-  int ahb_quiet;
   logic error_first;
   logic foreign_phase;
   logic foreign_ready;
@@ -250,20 +248,19 @@ module tas_tb;
     ahb_prot = 4'b0011;
     ahb_wdata = '0;
     data_phase = 1'b0;
-    ahb_quiet = 4;
     error_first = 1'b0;
     foreign_phase = 1'b0;
     foreign_ready = 1'b1;
   end
 
-  // Outside a data phase the slave answers OKAY with no wait state. An ERROR takes two cycles, the first with
-  // ahb_readyout low.
+  // Outside a data phase, and in reset, the slave answers OKAY with no wait state. An ERROR takes two cycles, the
+  // first with ahb_readyout low.
   always @(negedge ahb_clk) begin
     if (!ahb_resetn) begin
-      ahb_quiet = 4;
       error_first = 1'b0;
-    end else if (ahb_quiet > 0) begin
-      ahb_quiet = ahb_quiet - 1;
+      if (checking && (!ahb_readyout || ahb_resp)) begin
+        fail($sformatf("register port in reset with readyout %0d resp %0d", ahb_readyout, ahb_resp));
+      end
     end else if (checking) begin
       if (!data_phase && (!ahb_readyout || ahb_resp)) begin
         fail($sformatf("register port idle with readyout %0d resp %0d", ahb_readyout, ahb_resp));
@@ -402,6 +399,82 @@ module tas_tb;
     #0.1;
   endtask
 
+  // FIRST TRANSFER AFTER RESET
+  // The master is released by the same reset, synchronously to ahb_clk, and starts its first address phase with
+  // the release. Mode ahb resets the register port alone, core does so inside a core reset that ends after the
+  // transfer, and both asserts and releases the two resets together. held counts the leading wait states with OKAY.
+  task automatic first_access(input string mode, input int tenths, input logic write, input logic [11:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output logic error,
+                              output int held);
+    logic ready;
+    logic resp;
+    int waits;
+    if (mode != "ahb") begin
+      begin_core_reset();
+    end
+    if (mode != "both") begin
+      @(posedge ahb_clk);
+      #0.1;
+    end
+    ahb_resetn = 1'b0;
+    repeat (4) @(posedge ahb_clk);
+    #(0.1 * real'(tenths));
+    ahb_resetn = 1'b1;
+    if (mode == "both") begin
+      core_rst_n = 1'b1;
+    end
+    address_phase(1'b1, TRANS_NONSEQ, write, address, 3'd2);
+
+    @(posedge ahb_clk);
+    #0.1;
+    address_phase(1'b0, TRANS_IDLE, 1'b0, ~address, 3'd2);
+    ahb_wdata <= wdata;
+    data_phase = 1'b1;
+    waits = 0;
+    held = 0;
+    do begin
+      @(negedge ahb_clk);
+      ready = ahb_readyout;
+      resp = ahb_resp;
+      rdata = ahb_rdata;
+      if (!ready && !resp && held == waits) begin
+        held++;
+      end
+      @(posedge ahb_clk);
+      #0.1;
+      waits++;
+      if (waits > 500) begin
+        fail("register port: no ahb_readyout for 500 cycles after reset");
+      end
+    end while (!ready);
+    data_phase = 1'b0;
+    error = resp;
+
+    if (mode == "core") begin
+      reset_instant();
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic check_first(input string command, input string mode, input int tenths, input logic [11:0] address,
+                             input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    int held;
+    string where;
+    where = $sformatf("%s %s at %0.1f ns, register %03h", command, mode, 0.1 * real'(tenths), address);
+    first_access(mode, tenths, command == "first_write", address, value, rdata, error, held);
+    if (held != 2) begin
+      fail($sformatf("%s: %0d wait states before the data phase, expected 2", where, held));
+    end
+    if (error != (command == "first_read_error")) begin
+      fail($sformatf("%s: %s response", where, error ? "ERROR" : "OKAY"));
+    end
+    if (command == "first_read" && rdata !== value) begin
+      fail($sformatf("%s: read %08h, expected %08h", where, rdata, value));
+    end
+  endtask
+
   task automatic check_read(input logic [11:0] address, input logic [31:0] value, input logic either);
     logic [31:0] rdata;
     logic error;
@@ -495,7 +568,6 @@ module tas_tb;
     trace = $test$plusargs("trace");
     core_rst_n = 1'b0;
     ahb_resetn = 1'b0;
-    checking = 1'b0;
     links_released = '0;
     tracks_released = '0;
     abandons = '0;
@@ -676,6 +748,14 @@ module tas_tb;
           end
           #(core_period * reset_phase);
           core_rst_n = 1'b1;
+        end
+        "first_write", "first_read": begin
+          code = $fscanf(script, "%s %d %h %h", mode, number, address, value);
+          check_first(command, mode, number, address[11:0], value);
+        end
+        "first_read_error": begin
+          code = $fscanf(script, "%s %d %h", mode, number, address);
+          check_first(command, mode, number, address[11:0], 32'd0);
         end
         "ahb_reset": begin
           code = $fscanf(script, "%d", number);

@@ -96,6 +96,14 @@ class Case:
     def both_reset(self, core_cycles=8, ahb_cycles=4):
         self.add("both_reset", core_cycles, ahb_cycles)
 
+    def first_transfer(self, mode, phase, write, address, value=0):
+        """A register-port reset released phase ns after a rising edge of ahb_clk, with a transfer in the first cycle.
+
+        Mode ahb resets the register port alone, core does so inside a core reset that ends after the transfer, and
+        both asserts and releases the two resets together.
+        """
+        self.add("first_transfer", mode, phase, write, address, value)
+
     def long_core_reset(self, cycles, during):
         self.add("long_core_reset", cycles, during)
 
@@ -351,6 +359,30 @@ class Execution:
         chip.run(max(core_cycles, ahb_to_core(ahb_cycles)))
         chip.release_core_reset()
         self.emit("both_reset %d %d" % (core_cycles, ahb_cycles))
+
+    def op_first_transfer(self, mode, phase, write, address, value):
+        chip = self.chip
+        if mode != "ahb":
+            self.finish_segment()
+            self.items_offered -= self.abandoned()
+            chip.abandon_sources()
+            chip.core_reset()
+        chip.ahb_reset()
+        chip.run(ahb_to_core(6))
+        tenths = int(round(phase * 10))
+        if write:
+            chip.write_register(address, value)
+            self.emit("first_write %s %d %03x %08x" % (mode, tenths, address, value))
+        else:
+            value = chip.register_value(address)
+            if value is None:
+                self.emit("first_read_error %s %d %03x" % (mode, tenths, address))
+            else:
+                self.emit("first_read %s %d %03x %08x" % (mode, tenths, address, value))
+        chip.run(ahb_to_core(3))
+        if mode != "ahb":
+            chip.run(2)
+            chip.release_core_reset()
 
     def op_ready(self, mode, value):
         self.chip.set_output(mode, value)
@@ -785,6 +817,26 @@ def case_resets(seed):
         case.read(m.LINK_HITS + 4 * (offset + 4), m.SECTOR_BASE + 16)
         time += 6000
     finish(case)
+
+    # The interface allows the release up to the input delay of ahb_resetn (10 ns) after a rising edge of ahb_clk.
+    # The seeds share the phases out, and the edge itself is left out, where a simulator without delays orders the
+    # release and the edge arbitrarily.
+    case.comment("a transfer in the first cycle after a register-port reset, released at each phase of ahb_clk")
+    case.ready_high(0)
+    phases = [0.1, 2, 4, 6, 8, 10] if seed == 1 else [0.5, 1, 3, 5, 7, 9]
+    value = 0x100
+    for index, phase in enumerate(phases):
+        for mode in ("ahb", "core", "both"):
+            value += 0x11
+            case.first_transfer(mode, phase, True, m.LINK_TIMEOUT, value)
+            case.read(m.LINK_TIMEOUT)
+            if mode == "ahb":
+                case.first_transfer(mode, phase, False, m.LINK_TIMEOUT)
+            elif mode == "core":
+                case.first_transfer(mode, phase, False, m.LISTS_SENT if index % 2 == 0 else m.LINK_ENABLE)
+            else:
+                case.first_transfer(mode, phase, False, m.ID)
+    case.config_sync()
     return case
 
 
