@@ -15,6 +15,11 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair places its buffers by the flops and leaves the long wire to the driver,
+# which at a port is a small buffer, so the design rules are repaired once more.
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/${stage}_congestion.txt
 

@@ -60,7 +60,7 @@ set sram_clock_max_slew 0.20      ;# slow corner, about 0.14 ns at typical, wher
 
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
-set slew_margin 0                  ;# percent; the routed sector met every slew limit without one
+set slew_margin 20                 ;# percent, for sign-off's 12% more capacitance at the slow corner and its via resistance
 set setup_margin 0.05
 set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
