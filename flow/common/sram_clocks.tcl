@@ -169,7 +169,21 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
 # the placement estimates leave out. On the extracted wires each SRAM's clock buffer is
 # resized to the master that brings its pins closest to the registers' mean arrival less
 # the lead, with the slew at the pins under max_slew. Returns the resized buffers.
-proc trim_sram_clocks {block lead masters max_slew} {
+# The pins' worst distance from the target and their worst slew, with the buffer as it is.
+proc sram_trim_error {pins target} {
+  set error 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set error [expr {max($error, abs([get_property [get_pins $pin] arrival_max_rise] - $target))}]
+    set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}]
+  }
+  return [list $error $slew]
+}
+
+# On the routed layout, each SRAM clock buffer takes the size that brings its pins nearest
+# the target within the slew limit. Where no size gets within the tolerance and the pins
+# are early, a small buffer ahead of it adds delay, so that the driver keeps its slew.
+proc trim_sram_clocks {block lead masters max_slew delay_masters tolerance} {
   set target [expr {[register_mean_arrival] - $lead}]
   puts [format "sram trim: registers' mean arrival %.3f ns, SRAM target %.3f ns" [expr {$target + $lead}] $target]
 
@@ -182,7 +196,7 @@ proc trim_sram_clocks {block lead masters max_slew} {
     dict lappend buffers [[$driver getInst] getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
-  set resized {}
+  set changed {}
   dict for {buffer pins} $buffers {
     set cell [get_cells $buffer]
     set original [get_property $cell ref_name]
@@ -190,26 +204,54 @@ proc trim_sram_clocks {block lead masters max_slew} {
     set best ""
     foreach master $masters {
       replace_cell $cell $master
-      set error 0.0
-      set slew 0.0
-      foreach pin $pins {
-        set error [expr {max($error, abs([get_property [get_pins $pin] arrival_max_rise] - $target))}]
-        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}]
-      }
+      lassign [sram_trim_error $pins $target] error slew
       if {$slew <= $max_slew && ($best eq "" || $error < [lindex $best 0])} {
-        set best [list $error $master]
+        set best [list $error $master ""]
       }
     }
+
+    # DELAY AHEAD
+    set early [expr {[get_property [get_pins [lindex $pins 0]] arrival_max_rise] < $target}]
+    set delay ""
+    if {$best ne "" && [lindex $best 0] > $tolerance} {
+      set inst [$block findInst $buffer]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set delay [insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins [get_pins $buffer/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${buffer}_delay \
+        -net_name ${buffer}_delay]
+      set delay_cell [get_cells [get_name $delay]]
+      foreach delay_master $delay_masters {
+        replace_cell $delay_cell $delay_master
+        foreach master $masters {
+          replace_cell $cell $master
+          lassign [sram_trim_error $pins $target] error slew
+          if {$slew <= $max_slew && $error < [lindex $best 0]} {
+            set best [list $error $master $delay_master]
+          }
+        }
+      }
+      if {[lindex $best 2] eq ""} {
+        remove_buffers [get_name $delay]
+        set delay ""
+      } else {
+        replace_cell $delay_cell [lindex $best 2]
+        set_dont_touch $delay_cell
+        lappend changed [get_name $delay]
+      }
+    }
+
     set chosen [expr {$best eq "" ? $original : [lindex $best 1]}]
     replace_cell $cell $chosen
     set_dont_touch $cell
-    if {$chosen ne $original} {
-      lappend resized $buffer
+    if {$chosen ne $original || $delay ne ""} {
+      lappend changed $buffer
     }
     foreach pin $pins {
-      puts [format "sram trim: %s %s -> %s, %s at %.3f ns, slew %.3f ns" $buffer $original $chosen $pin \
+      puts [format "sram trim: %s %s -> %s%s, %s at %.3f ns, slew %.3f ns" $buffer $original $chosen \
+        [expr {$delay eq "" ? "" : " after a [lindex $best 2]"}] $pin \
         [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] slew_max_rise]]
     }
   }
-  return $resized
+  return $changed
 }

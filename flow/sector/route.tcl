@@ -25,7 +25,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/trim.spef
 read_spef $results/trim.spef
-set resized [trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew]
+set resized [trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew \
+  $sram_clock_delay_buffers $sram_clock_tolerance]
 
 # Only the resized buffers may move, and only their nets are routed again.
 if {[llength $resized]} {
