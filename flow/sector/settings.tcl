@@ -57,7 +57,7 @@ set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mea
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
 set sram_clock_max_slew 0.16      ;# slow corner, about 0.11 ns at typical, where sign-off allows 0.15
-set sram_clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}   ;# ahead of an SRAM clock buffer
+set sram_clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# ahead of an SRAM clock buffer
 set sram_clock_tolerance 0.015    ;# from the planned lead, before a delay buffer is tried
 
 # REPAIR
