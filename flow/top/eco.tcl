@@ -13,53 +13,56 @@ read_spef $results/final.spef
 set block [ord::get_db_block]
 
 # EDITS
-# The sector clock pins are trimmed to one arrival. Then the last misses of sign-off on
-# the routed top, each mended where it is: a delay cell in
-# front of one SRAM address pin that misses hold at the fast corner, and a driver of
-# eight times the strength for a 360 um wire to one clock gate's test pin whose slew is
-# over the limit.
+# The sector clock pins are trimmed to one arrival, and then the design rules and hold are
+# repaired on the extracted wires, with margins for what sign-off's corners add to them.
 remove_fillers
 set touched {}
-set existing {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # The sector clock pins, brought to the latest of them on the extracted wires.
 source flow/top/clock_trim.tcl
 set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are left alone
 set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follows its slew
-set resized [trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew]
-foreach name $resized {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew
+
+# Slew on the routed wires, at the slow corner with sign-off's 12% more capacitance and its
+# via resistance, lies above the flow's extraction.
+set eco_slew_margin 20            ;# percent
+set eco_hold_margin 0.02          ;# ns, at both corners
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports $mode_ports]
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Every new or resized cell, and each of its nets, is placed and routed again.
+set movable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend movable $name
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
       lappend touched [[$iterm getNet] getName]
     }
   }
 }
-
-set hold_pin [get_pins {u_track_buffer.gen_bank[2].u_memory.u_low.u_macro/A_ADDR[6]}]
-lappend touched [get_name [get_nets -of_objects $hold_pin]]
-insert_buffer -load_pins $hold_pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_hold_0 -net_name eco_hold_net_0
-lappend touched eco_hold_net_0
-
-set slew_pin [get_pins {u_track_buffer.gen_bank[1].u_gate.u_gate/SCE}]
-set slew_net [get_nets -of_objects $slew_pin]
-set driver [[[$block findNet [get_name $slew_net]] getFirstOutput] getInst]
-set stronger [regsub {_[0-9]+$} [[$driver getMaster] getName] _8]
-$driver swapMaster [[ord::get_db] findMaster $stronger]
-foreach iterm [$driver getITerms] {
-  if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-    lappend touched [[$iterm getNet] getName]
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "eco: $name was removed, and its nets' wires would stand"
   }
 }
+puts "eco: [llength $movable] new or resized cells, [llength [lsort -unique $touched]] nets to route again"
 
 # Only the new and resized cells may move.
-set movable [concat $resized [$driver getName]]
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name] && [lsearch -exact $movable $name] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $name] < 0} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

@@ -210,31 +210,11 @@ source flow/common/spares.tcl
 
 # REPAIR
 # A buffer at every port, and buffer trees for the high-fanout nets, scan_en and the
-# resets among them. A port wired straight to a sector pin takes no buffer, since the
-# sector buffers its own ports, which saves one on each hit input and hit_ready.
-set sector_port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] != 1} {
-    continue
-  }
-  set pins [$net getITerms]
-  set outside 0
-  foreach iterm $pins {
-    if {[[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $sector_master]} {
-      set outside 1
-    }
-  }
-  if {[llength $pins] > 0 && !$outside} {
-    lappend sector_port_nets [$net getName]
-  }
-}
-puts "place: [llength $sector_port_nets] ports wired straight to sector pins"
+# resets among them. Sign-off asks for a buffer at every port that switches, also at one
+# wired straight to a sector pin.
 unset_dont_touch $mode_nets
-set_dont_touch [get_nets $sector_port_nets]
 estimate_parasitics -placement
 buffer_ports
-unset_dont_touch [get_nets $sector_port_nets]
 
 # Repair takes the mode nets for constants under case analysis, and sign-off checks them in
 # every mode, so the case analysis is lifted around it.
