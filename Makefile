@@ -143,19 +143,41 @@ GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(PDK_REF)/sg13g2_sram/gds/$(SRAM).gds
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-# $(call stream,TOP,DEF,LEFS,BLOCK GDS,GDS,FLAT GDS)
+# $(call stream,TOP,DEF,LEFS,BLOCK GDS,GDS)
 define stream
 	mkdir -p $(dir $(5))logs
 	klayout -zz -r flow/common/gds.py -rd tech=$(GDS_TECH) -rd top=$(1) -rd def_file=$(2) -rd lefs="$(3)" \
 	  -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd blocks="$(4)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd out=$(5) -rd flat=$(6) > $(dir $(5))logs/gds.log 2>&1 || { tail -20 $(dir $(5))logs/gds.log; exit 1; }
+	  -rd out=$(5) > $(dir $(5))logs/gds.log 2>&1 || { tail -20 $(dir $(5))logs/gds.log; exit 1; }
 	tail -n 2 $(dir $(5))logs/gds.log
+endef
+
+# FILL
+# Activ, GatPoly and metal fill in the top cell of the streamed GDS, with the kit's rule
+# values read from its decks. Blocks (the SRAMs, and at the top the sectors) are kept
+# clear but for the layers named as filled over them, which none of them draws.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_RULES := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(KLAYOUT_TECH)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+FILL_DECK := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_maximal.drc
+# $(call fill,TOP,GDS,BLOCKS,SKIPPED LAYERS,LAYERS OVER BLOCKS,DENSE LAYERS,FLAT GDS,METAL ABOVE)
+define fill
+	klayout -zz -r flow/common/fill.py -rd gds=$(2) -rd top=$(1) -rd blocks='$(3)' -rd skip="$(4)" \
+	  -rd over_blocks="$(5)" -rd dense="$(6)" -rd rules="$(FILL_RULES)" -rd extra_deck=$(FILL_DECK) \
+	  -rd flat=$(7) -rd above=$(8) > $(dir $(2))logs/fill.log 2>&1 || { tail -20 $(dir $(2))logs/fill.log; exit 1; }
+	grep "^fill:" $(dir $(2))logs/fill.log
 endef
 
 gds-sector: $(SECTOR)/final.gds
 
-$(SECTOR)/final.gds: $(SECTOR)/final.odb flow/common/gds.py
-	$(call stream,tas_sector,$(SECTOR)/final.def,$(LEFS),,$@,)
+# The top's TopMetal2 straps cross every sector at one offset, and the sector's TopMetal2
+# fill keeps clear of them, so the sector's GDS waits for the top's floorplan. Metal2 and
+# Metal3 miss the kit's density with the kit's own tile spacing.
+$(SECTOR)/final.gds: $(SECTOR)/final.odb flow/common/gds.py flow/common/fill.py $(TOP)/floorplan.odb \
+  scripts/strap_lanes.py
+	$(call stream,tas_sector,$(SECTOR)/final.def,$(LEFS),,$@)
+	python3 scripts/strap_lanes.py $(TOP)/floorplan.def $(SECTOR_LEF) tas_sector TopMetal2 > $(SECTOR)/strap_lanes.txt
+	$(call fill,tas_sector,$@,^RM_IHPSG13_,,Metal5 TopMetal1 TopMetal2,Metal2 Metal3,,$(SECTOR)/strap_lanes.txt)
 
 # SECTOR VIEWS
 # The abstract and one timing view for each corner, each corner in a session of its own.
@@ -281,8 +303,9 @@ $(TOP)/eco/final.odb: $(TOP)/eco.inputs
 # The sector comes from its own GDS. The flat copy has no hierarchy at all.
 gds-top: $(TOP)/eco/final.gds
 
-$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py
-	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@,$(TOP)/eco/final_flat.gds)
+$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py flow/common/fill.py
+	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@)
+	$(call fill,tas_top,$@,^(RM_IHPSG13_|tas_sector$$),,TopMetal2,,$(TOP)/eco/final_flat.gds)
 
 # TOP VIEWS
 # The abstract, the netlists, an extraction and one timing view for each corner, written

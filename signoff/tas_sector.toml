@@ -6,6 +6,9 @@ synth = "build/tas_sector/synth/tas_sector.v"
 def = "build/tas_sector/final.def"
 gds = "build/tas_sector/final.gds"
 
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

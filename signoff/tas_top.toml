@@ -7,6 +7,9 @@ synth = "build/tas_top/synth/tas_top.v"
 def = "build/tas_top/eco/final.def"
 gds = "build/tas_top/eco/final.gds"
 
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -1,7 +1,7 @@
 # Streams a routed DEF to GDS with the layouts of its cells, in KLayout:
 #   klayout -zz -r flow/common/gds.py -rd tech=LYT -rd top=NAME -rd def_file=DEF \
 #     -rd lefs="..." -rd cells="..." [-rd blocks="..."] [-rd allow_empty=REGEX] \
-#     -rd out=GDS [-rd flat=GDS]
+#     -rd out=GDS
 # cells are GDS files of library cells, copied in as they are. blocks are GDS files of
 # hardened blocks, whose own cells are taken from those already read.
 import os
@@ -102,10 +102,6 @@ def main():
 
     result.write(out)  # noqa: F821
     print(f"gds: wrote {out}, {result.cells()} cells")  # noqa: F821
-    if globals().get("flat"):
-        result.top_cell().flatten(-1, True)
-        result.write(flat)  # noqa: F821
-        print(f"gds: wrote {flat}")  # noqa: F821
     return 0
 
 

@@ -41,7 +41,7 @@ set strap_width 2.2               ;# TopMetal1, as in the sectors
 set strap_pitch 75.6
 set strap_offset 13.6
 set top_strap_width 5.0           ;# TopMetal2, carries the sectors' supply
-set top_strap_pitch 75.6
+set top_strap_pitch 76.0          ;# half of it goes 19 times into the sector pitch within 0.02 um, so the straps cross every sector at one offset
 set top_strap_offset 30.0
 set sram_strap_width 2.0          ;# Metal5 across the SRAMs' Metal4 supply pins
 set sram_strap_pitch 20.0
