@@ -139,7 +139,11 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
       lassign $candidate guess tap_net x y
+      # An earlier SRAM may have taken the last load that the fanout limit leaves.
       set input [$buffer findITerm A]
+      if {[$input getNet] ne $tap_net && [llength [$tap_net getITerms]] - 1 >= 8} {
+        continue
+      }
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -152,6 +156,9 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
       if {$best eq "" || $error < [lindex $best 0]} {
         set best [list $error $tap_net $x $y $arrival]
       }
+    }
+    if {$best eq ""} {
+      error "sram clocks: every net of the $root tree near $name is at the fanout limit"
     }
     lassign $best error tap_net x y arrival
     [$buffer findITerm A] disconnect
@@ -166,9 +173,8 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
 
 # SRAM CLOCK TRIM
 # Only the routed wires show the delay that the vias of the registers' leaf nets add, which
-# the placement estimates leave out. On the extracted wires each SRAM's clock buffer is
-# resized to the master that brings its pins closest to the registers' mean arrival less
-# the lead, with the slew at the pins under max_slew. Returns the resized buffers.
+# the placement estimates leave out.
+
 # The pins' worst distance from the target and their worst slew, with the buffer as it is.
 proc sram_trim_error {pins target} {
   set error 0.0
