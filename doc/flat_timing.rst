@@ -279,6 +279,159 @@ Of the sector's other delay cells, 227 are input port buffers and 6 are repair
 buffers, which became delay cells once those were allowed after the clock
 tree.
 
+Timing with metal fill
+----------------------
+
+The GDS of both levels carries metal and active fill, which the GDS step adds
+after the DEF is streamed. Sign-off extracts from the DEF, so its slack is that
+of the unfilled layout. ``make fill-timing`` times each level alone and the
+flat design again with the fill in the parasitics.
+
+* The fill shapes are read from each level's own top cell in its GDS
+  (datatype 22 on Metal1 to TopMetal2). Activ and GatPoly fill carry no
+  signal and are left out. A sector's fill reaches the flat design through the
+  sector's parasitics under each instance path.
+* Each shape is added as a special wire of ``VSS`` to the level's routed
+  database as read into the extraction session, which writes no database, and
+  the layout is extracted with the route stage's rules file.
+  We ground the fill on purpose. Floating fill couples a wire to its neighbours
+  through two capacitances in series, so grounded fill is the pessimistic
+  model, and the real change will be smaller.
+* The extraction matches sign-off's own: the same rules (the platform's file is
+  the kit's), the kit's cut resistances on the cut layers (20 ohm on Via1 to
+  Via4, 4 and 2.2 ohm on TopVia1 and TopVia2, where the platform's RC file
+  gives 2 ohm), and a nominal extraction whose capacitance unit is scaled by
+  1.12 at the slow corner and 0.88 at the fast one, resistance unscaled.
+* Each level is extracted twice, without and with fill, so that the change in
+  slack is that of the fill alone.
+* Each level is timed with its own sign-off constraints of each mode, at both
+  corners, port budgets included. The top alone sees the sectors through
+  their timing views, which hold no fill. The flat sessions are those of
+  ``make flat-timing``.
+
+The extraction is the router's, not sign-off's. Without fill it gives 4% to 5%
+more capacitance per net (median) than sign-off's files of the same layout,
+and the same resistance within 1%. The setup slack without fill is therefore a
+little below sign-off's (0.615 ns against 0.667 ns in the sector, 0.376 ns
+against 0.437 ns at the top, on the layout of the results above). Sign-off
+also sets 22 ohm on ``Cont``, which no routed wire uses. Fill of one level
+seen from the other (the top's TopMetal2 fill over the sectors) is not
+modelled, nor is crosstalk.
+
+.. list-table:: Fill placed (shapes) and the wire capacitance that it adds
+   :header-rows: 1
+
+   * - layout
+     - level
+     - Metal1 to Metal5
+     - TopMetal1, TopMetal2
+     - wire capacitance, total
+     - median per net
+   * - current
+     - sector
+     - 196,797
+     - 12,909
+     - +15.7%
+     - +9.4%
+   * - current
+     - top
+     - 508,148
+     - 45,795
+     - +11.9%
+     - +8.4%
+   * - r08
+     - sector
+     - 195,401
+     - 10,933
+     - +15.6%
+     - +9.3%
+   * - r08
+     - top
+     - 500,185
+     - 45,600
+     - +11.1%
+     - +7.9%
+
+The current layout is the sector and the top after its ECO as filled by the
+GDS step now. The r08 layout is that of the results above, filled by the same
+step for this check.
+
+.. list-table:: Worst slack in functional mode, without and with fill (ns)
+   :header-rows: 1
+
+   * - layout
+     - block
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - current
+     - sector
+     - +0.749 / +0.648
+     - +2.206 / +2.183
+     - +0.234 / +0.298
+     - +0.065 / +0.056
+   * - current
+     - top
+     - +0.028 / **-0.278**
+     - +2.163 / +2.107
+     - +0.216 / +0.233
+     - +0.054 / +0.055
+   * - current
+     - flat
+     - +0.028 / **-0.278**
+     - +2.173 / +2.115
+     - +0.208 / +0.199
+     - +0.053 / +0.048
+   * - r08
+     - sector
+     - +0.615 / +0.462
+     - +2.254 / +2.176
+     - +0.254 / +0.254
+     - +0.065 / +0.086
+   * - r08
+     - top
+     - +0.376 / +0.138
+     - +2.247 / +2.166
+     - +0.090 / +0.092
+     - +0.018 / +0.024
+   * - r08
+     - flat
+     - +0.376 / +0.147
+     - +2.242 / +2.157
+     - +0.090 / +0.092
+     - +0.018 / +0.024
+
+Shift mode keeps at least 5.76 ns of setup with fill, and its hold is that of
+functional mode. Fill costs up to 0.32 ns of setup at the slow corner and
+0.10 ns at the fast one (both in the sector's shift mode), and moves hold by
+less than 0.07 ns either way.
+
+On the current layout the top misses setup with fill at the slow corner, at
+18 endpoints (TNS -1.727 ns). The worst path runs from
+``u_track_buffer.head_bank[1]`` to ``u_broadcast.gen_sector[3].next[1]``,
+through a chain of ``sg13g2_buf_1`` buffers. Its data path grows from 6.65 ns
+to 6.93 ns, and the later launch clock (+0.21 ns) is mostly taken back by the
+later capture clock (+0.19 ns)::
+
+    -0.277   slack (VIOLATED)
+
+The same path keeps only 0.028 ns without fill. With sign-off's parasitics
+``make flat-timing`` gives it +0.167 ns, and its data path is 0.14 ns shorter
+there, since it is long and the wire loads of its ``sg13g2_buf_1`` stages
+carry the 4% difference between the two extractions. Taking the fill's cost
+from this check, the path still misses by about 0.14 ns. On r08 the worst setup with fill is still the ``pho_ready`` port into
+the first output queue's clock gate, at +0.138 ns.
+
+``make fill-timing`` takes about 1.5 minutes on four threads. It prints the
+fill placed, the slack of every block, mode and corner without and with fill,
+and the worst paths, and ends on a PASS or FAIL line. It exits 1 on any
+negative slack, and 2 when a GDS, an extraction, a summary or a report is
+missing or cannot be read, or a level has no metal fill. ``make fill-bad``
+feeds it a cell without fill, a missing GDS, a missing summary, a path without
+slack and an empty list of shapes, which must all stop it, and a negative
+slack, which must fail it. Everything is written to ``build/fill_timing``.
+
 Notes
 -----
 

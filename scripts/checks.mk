@@ -17,3 +17,52 @@ ir-split-bad:
 	@if python3 scripts/ir_split.py $(IR_BAD)/missing.json $(IR_BAD)/top.json; then \
 	  echo "the IR split check passed a missing report"; exit 1; fi
 	@echo "the IR split check fails on both bad cases, as it must"
+
+# FILL SHAPES
+# The metal fill that the GDS step placed in each level's own top cell, for the timing with
+# fill in the parasitics (fill-timing).
+# $(call fill_shapes,LEVEL,GDS,SHAPES)
+fill_shapes = klayout -zz -r flow/common/fill_shapes.py -rd top=$(1) -rd gds=$(2) -rd out=$(3)
+
+.PHONY: fill-shapes fill-bad
+
+fill-shapes:
+	rm -rf $(FILL_TIMING)/logs $(FILL_TIMING)/*_shapes.tsv && mkdir -p $(FILL_TIMING)/logs
+	$(call fill_shapes,tas_sector,$(SECTOR)/final.gds,$(FILL_TIMING)/tas_sector_shapes.tsv) \
+	  > $(FILL_TIMING)/logs/shapes_tas_sector.log 2>&1 || { cat $(FILL_TIMING)/logs/shapes_tas_sector.log; exit 1; }
+	$(call fill_shapes,tas_top,$(TOP)/eco/final.gds,$(FILL_TIMING)/tas_top_shapes.tsv) \
+	  > $(FILL_TIMING)/logs/shapes_tas_top.log 2>&1 || { cat $(FILL_TIMING)/logs/shapes_tas_top.log; exit 1; }
+	tail -n 1 $(FILL_TIMING)/logs/shapes_tas_sector.log $(FILL_TIMING)/logs/shapes_tas_top.log
+
+# The fill timing must stop on a level without fill, a missing GDS, a missing summary, a
+# report whose path has lost its slack and an empty list of shapes, and fail on a negative
+# slack. The bad cases are edited copies of the last run, without its parasitics, and a
+# standard cell of the sector's GDS stands in for a level without fill.
+FILL_BAD := $(FILL_TIMING)/bad
+FILL_REPORT := python3 scripts/flat/fill_report.py
+# $(call fill_copy,CASE)
+fill_copy = rm -rf $(FILL_BAD)/$(1) && mkdir -p $(FILL_BAD)/$(1) && \
+  tar -C $(FILL_TIMING) --exclude='*.spef' --exclude=./bad -cf - . | tar -C $(FILL_BAD)/$(1) -xf -
+
+fill-bad: fill-sessions
+	@rm -rf $(FILL_BAD) && mkdir -p $(FILL_BAD)
+	@$(call fill_shapes,sg13g2_inv_1,$(SECTOR)/final.gds,$(FILL_BAD)/unfilled.tsv) > $(FILL_BAD)/unfilled.log 2>&1; \
+	  status=$$?; tail -n 1 $(FILL_BAD)/unfilled.log; \
+	  if [ $$status -eq 0 ]; then echo "the fill shapes passed a cell without fill"; exit 1; fi
+	@$(call fill_shapes,tas_sector,$(FILL_BAD)/missing.gds,$(FILL_BAD)/missing.tsv) > $(FILL_BAD)/missing.log 2>&1; \
+	  status=$$?; tail -n 1 $(FILL_BAD)/missing.log; \
+	  if [ $$status -eq 0 ]; then echo "the fill shapes passed a missing GDS"; exit 1; fi
+	@$(call fill_copy,no_summary) && rm $(FILL_BAD)/no_summary/fill/tas_top_shift_fast/summary.tsv
+	@$(FILL_REPORT) $(FILL_BAD)/no_summary > $(FILL_BAD)/no_summary.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_summary.txt; \
+	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a missing summary"; exit 1; fi
+	@$(call fill_copy,no_slack) && sed -i '/slack (MET)/d' $(FILL_BAD)/no_slack/fill/tas_sector_func_slow/setup.rpt
+	@$(FILL_REPORT) $(FILL_BAD)/no_slack > $(FILL_BAD)/no_slack.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_slack.txt; \
+	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a path without slack"; exit 1; fi
+	@$(call fill_copy,no_shapes) && sed -i '2,$$d' $(FILL_BAD)/no_shapes/tas_top_shapes.tsv
+	@$(FILL_REPORT) $(FILL_BAD)/no_shapes > $(FILL_BAD)/no_shapes.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_shapes.txt; \
+	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a level without fill"; exit 1; fi
+	@$(call fill_copy,negative) && sed -i 's/^setup_wns_ns\t.*/setup_wns_ns\t-0.0100/' \
+	  $(FILL_BAD)/negative/fill/tas_sector_func_slow/summary.tsv
+	@$(FILL_REPORT) $(FILL_BAD)/negative > $(FILL_BAD)/negative.txt; status=$$?; tail -n 1 $(FILL_BAD)/negative.txt; \
+	  if [ $$status -ne 1 ]; then echo "the fill report did not fail a negative slack"; exit 1; fi
+	@echo "the fill timing stops or fails on every bad case, as it must"

@@ -5,11 +5,11 @@
 FLAT := $(BUILD)/flat
 FLAT_THREADS := 4
 
-# $(call flat_session,MODE,CORNER)
+# $(call flat_session,MODE,CORNER[,FOLDER])
 define flat_session
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1)_$(2) FLAT_INPUTS=$(FLAT)/inputs.tcl FLAT_LIBS='$(LIBS_$(2))' \
-	  laypnr -exit -no_splash -threads $(FLAT_THREADS) -log $(FLAT)/logs/$(1)_$(2).log scripts/flat/timing.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(FLAT)/logs/$(1)_$(2).log; exit 1; }
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(or $(3),$(FLAT))/$(1)_$(2) FLAT_INPUTS=$(or $(3),$(FLAT))/inputs.tcl \
+	  FLAT_LIBS='$(LIBS_$(2))' laypnr -exit -no_splash -threads $(FLAT_THREADS) -log $(or $(3),$(FLAT))/logs/$(1)_$(2).log \
+	  scripts/flat/timing.tcl > /dev/null 2>&1 || { tail -20 $(or $(3),$(FLAT))/logs/$(1)_$(2).log; exit 1; }
 endef
 
 .PHONY: flat-sessions flat-timing clock-report flat-bad
@@ -63,3 +63,52 @@ flat-bad: flat-sessions
 	@$(CLOCK_REPORT) $(FLAT)/func_slow/clock_arrivals.tsv $(FLAT_BAD)/fast_short.tsv $(FLAT)/func_slow/cells.tsv; \
 	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a pin missing at one corner"; exit 1; fi
 	@echo "the clock report passes the even tree and fails every bad case, as it must"
+
+# FILL TIMING
+# Each level is extracted from its routed database as it stands and again with the metal
+# fill of its GDS on the ground net, then timed alone and flat with each extraction.
+FILL_TIMING := $(BUILD)/fill_timing
+FILL_DATABASE_tas_sector := $(SECTOR)/final.odb
+FILL_DATABASE_tas_top := $(TOP)/eco/final.odb
+
+# $(call fill_extraction,LEVEL,VARIANT,SHAPES)
+define fill_extraction
+	FILL_DB=$(FILL_DATABASE_$(1)) FILL_SHAPES=$(3) FILL_SPEF=$(FILL_TIMING)/$(1)_$(2).spef \
+	  laypnr -exit -no_splash -threads $(FLAT_THREADS) -log $(FILL_TIMING)/logs/extract_$(1)_$(2).log \
+	  flow/common/fill_extract.tcl > /dev/null 2>&1 || { tail -20 $(FILL_TIMING)/logs/extract_$(1)_$(2).log; exit 1; }
+	grep "^fill extraction:" $(FILL_TIMING)/logs/extract_$(1)_$(2).log
+endef
+
+# $(call level_session,LEVEL,MODE,CORNER,VARIANT,LIBS)
+define level_session
+	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(FILL_TIMING)/$(4)/$(1)_$(2)_$(3) \
+	  FLAT_INPUTS=$(FILL_TIMING)/$(4)/inputs.tcl FLAT_LIBS='$(5)' laypnr -exit -no_splash -threads $(FLAT_THREADS) \
+	  -log $(FILL_TIMING)/$(4)/logs/$(1)_$(2)_$(3).log scripts/flat/level_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FILL_TIMING)/$(4)/logs/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+# The top alone sees each sector through its timing view, which holds no fill.
+# $(call fill_sessions,VARIANT)
+define fill_sessions
+	mkdir -p $(FILL_TIMING)/$(1)/logs
+	$(foreach mode,func shift,$(foreach corner,slow fast,
+	$(call level_session,tas_sector,$(mode),$(corner),$(1),$(LIBS_$(corner)))
+	$(call level_session,tas_top,$(mode),$(corner),$(1),$(LIBS_$(corner)) $(SECTOR)/views/tas_sector_$(corner).lib)
+	$(call flat_session,$(mode),$(corner),$(FILL_TIMING)/$(1))))
+endef
+
+.PHONY: fill-sessions fill-timing
+
+fill-sessions: fill-shapes
+	rm -rf $(FILL_TIMING)/nofill $(FILL_TIMING)/fill $(FILL_TIMING)/*.spef
+	$(call fill_extraction,tas_sector,nofill,none)
+	$(call fill_extraction,tas_sector,fill,$(FILL_TIMING)/tas_sector_shapes.tsv)
+	$(call fill_extraction,tas_top,nofill,none)
+	$(call fill_extraction,tas_top,fill,$(FILL_TIMING)/tas_top_shapes.tsv)
+	python3 scripts/flat/fill_inputs.py $(BUILD) $(FILL_TIMING)
+	$(call fill_sessions,nofill)
+	$(call fill_sessions,fill)
+
+fill-timing: fill-sessions
+	@python3 scripts/flat/fill_report.py $(FILL_TIMING) > $(FILL_TIMING)/report.txt; \
+	  status=$$?; cat $(FILL_TIMING)/report.txt; exit $$status
