@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # The sector clock pins are trimmed to one arrival, and then the design rules and hold are
 # repaired on the extracted wires, with margins for what sign-off's corners add to them.
 remove_fillers
+file mkdir $results/eco
 set touched {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -28,13 +29,28 @@ set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are le
 set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follows its slew
 trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew
 
-# Slew on the routed wires, at the slow corner with sign-off's 12% more capacitance and its
-# via resistance, lies above the flow's extraction.
+# The repairs below time the routed wires as extracted with the kit's via resistance,
+# closer to sign-off than the flow's extraction.
+foreach {layer ohms} $cut_resistances {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/eco/repair.spef
+read_spef $results/eco/repair.spef
+
+# Slew at the slow corner with sign-off's 12% more capacitance lies above this extraction.
 set eco_slew_margin 20            ;# percent
-set eco_hold_margin 0.02          ;# ns, at both corners
 unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
+
+# The metal fill, added to the GDS after the layout, lengthens long wires by up to 0.31 ns
+# at the slow corner (make fill-timing, with the fill grounded). Setup is repaired to that
+# margin and to sign-off's 12% more capacitance at the slow corner, then hold.
+set eco_setup_margin 0.45         ;# ns
+set eco_hold_margin 0.02          ;# ns, at both corners
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Every new or resized cell, and each of its nets, is placed and routed again.
@@ -90,7 +106,6 @@ global_connect
 check_placement
 
 # SAVE
-file mkdir $results/eco
 write_db $results/eco/final.odb
 write_def $results/eco/final.def
 write_verilog $results/eco/final.v
