@@ -23,6 +23,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The routed wires extracted once more with the kit's via resistance, closer to sign-off
+# than the flow's extraction, before any edit leaves wires short of their pins. The clock
+# trim keeps the flow's extraction, on which the sectors' views are written.
+foreach {layer ohms} $cut_resistances {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/eco/repair.spef
+
 # The sector clock pins, brought to the latest of them on the extracted wires.
 source flow/top/clock_trim.tcl
 set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are left alone
@@ -30,13 +40,7 @@ set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follow
 trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew
 
 # The repairs below time the routed wires as extracted with the kit's via resistance,
-# closer to sign-off than the flow's extraction.
-foreach {layer ohms} $cut_resistances {
-  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco/repair.spef
+# since the routing is the same.
 read_spef $results/eco/repair.spef
 
 # Slew at the slow corner with sign-off's 12% more capacitance lies above this extraction.
