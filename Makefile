@@ -50,7 +50,7 @@ define stamp
 endef
 inputs = $(filter-out FORCE,$^)
 
-.PHONY: FORCE ci ci-stages signoff synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
+.PHONY: FORCE ci ci-stages signoff release synth-sector synth-top floorplan-sector place-sector cts-sector grt-sector \
   route-sector gds-sector views-sector handoff-sector views-top handoff-top handoff handoff-read handoff-check \
   handoff-check-bad floorplan-top place-top cts-top grt-top route-top gds-top \
   function-sector function-top early-sector early-top equiv-sector floorplan-check floorplan-check-bad \
@@ -498,14 +498,24 @@ ci-stages: floorplan-check-bad ir-split-bad reset-x reset-x-bad function-sector 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
 # a whole sign-off run of each level, the project's own checks and the hand-off.
+# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv instead of
+# comparing them with it.
+SIGNOFF_RECORD :=
+
 signoff:
 	$(MAKE) gds-sector views-sector handoff-sector
-	signoff run -j $(THREADS) signoff/tas_sector.toml --out $(SECTOR)/signoff/full
+	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
-	signoff run -j $(THREADS) signoff/tas_top.toml --out $(TOP)/signoff/full
-	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report
+	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing
 	$(MAKE) handoff
 	$(MAKE) handoff-check
+
+# RELEASE
+# The release bars of both levels, on the build that make signoff left.
+release:
+	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release
+	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release
 
 clean-sector:
 	rm -rf $(SECTOR)
