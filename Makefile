@@ -305,7 +305,7 @@ gds-top: $(TOP)/eco/final.gds
 
 $(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py flow/common/fill.py
 	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@)
-	$(call fill,tas_top,$@,^(RM_IHPSG13_|tas_sector$$),,TopMetal2,,$(TOP)/eco/final_flat.gds)
+	$(call fill,tas_top,$@,^(RM_IHPSG13_|tas_sector$$),,Metal5 TopMetal1 TopMetal2,,$(TOP)/eco/final_flat.gds)
 
 # TOP VIEWS
 # The abstract, the netlists, an extraction and one timing view for each corner, written
