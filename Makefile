@@ -492,7 +492,7 @@ doc/tas_top_routed.png: $(TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl 
 ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
-ci-stages: floorplan-check-bad ir-split-bad reset-x reset-x-bad function-sector place-sector early-sector \
+ci-stages: floorplan-check-bad ir-split-bad density-windows-bad reset-x reset-x-bad function-sector place-sector early-sector \
   equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # SIGN-OFF
@@ -507,7 +507,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
-	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 

@@ -66,3 +66,26 @@ fill-bad: fill-sessions
 	@$(FILL_REPORT) $(FILL_BAD)/negative > $(FILL_BAD)/negative.txt; status=$$?; tail -n 1 $(FILL_BAD)/negative.txt; \
 	  if [ $$status -ne 1 ]; then echo "the fill report did not fail a negative slack"; exit 1; fi
 	@echo "the fill timing stops or fails on every bad case, as it must"
+
+# DENSITY WINDOWS
+# The kit's density deck flags every 800 um window that reaches into the top's notch,
+# since it counts the window's whole area. Its own report gives each flagged window's
+# coverage over the part inside the L, which must meet the limit.
+DENSITY_WINDOWS := python3 scripts/density_windows.py
+DENSITY_BAD := tests/cases/density_bad
+
+.PHONY: density-windows density-windows-bad
+
+density-windows:
+	$(DENSITY_WINDOWS) $(TOP)/signoff/full/drc/density.lyrdb
+
+# The check must fail on a window below its limit and stop on a marker that it cannot read
+# and on a missing report.
+density-windows-bad:
+	@$(DENSITY_WINDOWS) $(DENSITY_BAD)/below.lyrdb; \
+	  if [ $$? -ne 1 ]; then echo "the density check passed a window below its limit"; exit 1; fi
+	@$(DENSITY_WINDOWS) $(DENSITY_BAD)/unread.lyrdb; \
+	  if [ $$? -ne 2 ]; then echo "the density check did not stop on a marker it cannot read"; exit 1; fi
+	@$(DENSITY_WINDOWS) $(DENSITY_BAD)/missing.lyrdb; \
+	  if [ $$? -ne 2 ]; then echo "the density check did not stop on a missing report"; exit 1; fi
+	@echo "the density check fails on every bad case, as it must"
