@@ -205,19 +205,20 @@ own shift mode, against the 10 ns budget.
      - minimum period in the view
    * - ``tas_sector_slow.lib``
      - 1.08 V, 125 C
-     - 0.51, 1.11 ns
-     - 6.14 ns
+     - 0.69, 1.27 ns
+     - 6.09 ns
    * - ``tas_sector_typ.lib``
      - 1.20 V, 25 C
-     - 0.33, 0.76 ns
-     - 3.88 ns
+     - 0.45, 0.84 ns
+     - 3.84 ns
    * - ``tas_sector_fast.lib``
      - 1.32 V, -40 C (SRAM -55 C)
-     - 0.22, 0.55 ns
-     - 2.58 ns
+     - 0.31, 0.59 ns
+     - 2.55 ns
 
 The minimum latency is that of the SRAM clock pins and the maximum that of
-the latest register, both at the smallest clock slew of the tables. The
+the latest register, both at the smallest clock slew of the tables (views of
+run r09). The
 document "Clock trees" has the trees behind them.
 
 Checks

@@ -56,16 +56,17 @@ Sector
      - after the tree
      - routed
    * - 2,746 registers
-     - 1.198 to 1.317 ns, mean 1.272 ns
-     - 1.151 to 1.355 ns, mean 1.251 ns
+     - 1.260 to 1.368 ns, mean 1.320 ns
+     - 1.204 to 1.403 ns, mean 1.283 ns
    * - 4 SRAM clock pins
-     - 0.749 to 0.762 ns
-     - 0.771 to 0.788 ns
+     - 0.791 to 0.794 ns
+     - 0.792 to 0.809 ns
 
-The registers lie within 0.21 ns of each other, inside the 0.25 ns window. The
+The figures are run r09's, at the slow corner on the layout's own extraction.
+The registers lie within 0.2 ns of each other, inside the 0.25 ns window. The
 tree has 40 clock gates at its leaves and is balanced through them. The routed
 column is the layout's own extraction, on which the SRAM pins lead by only
-0.47 ns. The lead is set on the kit's via resistance instead, as described
+0.48 ns. The lead is set on the kit's via resistance instead, as described
 below.
 
 SRAM lead of the sector
@@ -90,50 +91,43 @@ We therefore trim the SRAM clock buffers on the routed sector, after detailed
 routing and before fill. The sector is extracted with the kit's cut
 resistances, and each SRAM's buffer is resized to the size from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16`` that brings its pins closest to the
-registers' mean less 0.5 ns, as long as the slew at the pins stays under
-0.12 ns. Only the resized buffers move, and only their nets are routed again.
-The layout's own extraction, which the views are written from, keeps the
-platform's cut resistances, since the top's tree and timing use them too.
+registers' mean less 0.5 ns, with the slew at the pins at most 0.16 ns at the
+slow corner (sign-off allows 0.15 ns at typical). A step of one size moves an
+SRAM by about 45 ps, and on the layout with the spare cells the size that
+reached the lead broke the slew limit. Where no size lands within 15 ps, a
+buffer of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` ahead of the SRAM's buffer adds
+the delay, so that the driver keeps a sharp edge. Only the new and resized
+buffers move, and only their nets are routed again. The layout's own
+extraction, which the views are written from, keeps the platform's cut
+resistances, since the top's tree and timing use them too.
 
-On the rebuilt sector both buffers went to ``sg13g2_buf_4``::
+On run r09 both SRAMs took a buffer ahead::
 
-    sram trim: registers' mean arrival 1.289 ns, SRAM target 0.789 ns
-    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_4, ... at 0.785 ns, slew 0.109 ns
-    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_4, ... at 0.774 ns, slew 0.087 ns
+    sram trim: registers' mean arrival 1.317 ns, SRAM target 0.817 ns
+    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 0.813 ns, slew 0.072 ns
+    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_16, ... at 0.824 ns, slew 0.078 ns
 
-On sign-off's parasitics the sector alone gives:
+On sign-off's parasitics, before (r04) and after (r09):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before the trim
-     - after the trim
-   * - SRAM lead, slow
+     - r04
+     - r09
+   * - SRAM lead in the flat clock report, slow
      - 0.559 ns
-     - 0.511 ns
-   * - SRAM lead, fast
-     - 0.263 ns
-     - 0.246 ns
-   * - registers, slow
-     - 1.235 to 1.532 ns, mean 1.326 ns
-     - 1.234 to 1.528 ns, mean 1.325 ns
-   * - SRAM pins, slow
-     - 0.766 to 0.768 ns
-     - 0.807 to 0.820 ns
+     - 0.500 ns
    * - SRAM read paths, setup slack, slow and fast
-     - +1.234, +5.154 ns
-     - +1.174, +5.132 ns
+     - +1.23, +5.15 ns
+     - +1.12, +5.10 ns
    * - SRAM inputs, hold slack, slow and fast
-     - +0.248, +0.094 ns
-     - +0.175, +0.067 ns
+     - +0.25, +0.09 ns
+     - +0.23, +0.06 ns
 
-A step from ``sg13g2_buf_8`` to ``sg13g2_buf_4`` moves an SRAM by about 45 ps
-at the slow corner, which bounds how closely the trim can aim. With
-``sg13g2_buf_4``, ``g_sram[1]`` still lands 15 ps early, and the smaller sizes
-are over the slew limit or no closer. The sector's sign-off slack goes from
-+0.667 to +0.664 ns for setup and from +0.063 to +0.064 ns for hold, and
-neither worst path runs through an SRAM.
+The SRAM read paths paid about 0.1 ns at the slow corner, within the sector's
+setup slack (+0.667 ns on r04, +0.851 ns on r09), and neither level's worst
+path runs through an SRAM.
 
 Sector views
 ~~~~~~~~~~~~
@@ -151,18 +145,18 @@ extraction, without derates, at the smallest clock slew of the tables.
      - minimum latency (SRAMs)
      - maximum latency (latest register)
    * - slow, 1.08 V, 125 C
-     - 0.55 ns
-     - 1.11 ns
+     - 0.69 ns
+     - 1.27 ns
    * - typical, 1.20 V, 25 C
-     - 0.35 ns
-     - 0.76 ns
+     - 0.45 ns
+     - 0.84 ns
    * - fast, 1.32 V, -40 C
-     - 0.23 ns
-     - 0.55 ns
+     - 0.31 ns
+     - 0.59 ns
 
-The trim made the minimum 40 ps later at the slow corner (24 ps typical, 16 ps
-fast). The maximum, which the top's tree balances the sector pins on, moved by
-less than 5 ps.
+These are run r09's views. On r04 they stated 0.51 to 1.11 ns at the slow
+corner. The sector's tree is later by about 0.16 ns since the rebuild with the
+spare cells, and the SRAM minimum follows it with the trim.
 
 The views are written in functional mode for the reset (``test_mode`` at 0).
 With ``test_mode`` free, the scan bypass of the sector's reset synchronizer
@@ -234,29 +228,32 @@ Flat timing across both levels (document "Flat timing", run r08) gives:
      - flat, slow corner
    * - insertion delay, latest register
      - 5.1 ns at most
-     - 2.775 ns (a register of ``u_sector0``)
+     - 2.581 ns (a register of ``u_sector0``)
    * - earliest SRAM clock pin
      - 
-     - 1.995 ns (``u_sector2``)
+     - 1.805 ns (a top SRAM of ``u_track_buffer``)
    * - flat skew, registers and SRAM clock pins
      - 0.8 ns at most
-     - 0.780 ns
+     - 0.776 ns
    * - registers, all levels
      - 
-     - 2.379 to 2.775 ns (0.396 ns)
+     - 2.154 to 2.581 ns (0.427 ns)
    * - SRAM pins ahead of the registers' mean
      - 0.5 ns
-     - 0.512 ns (top), 0.559 ns (sectors)
+     - 0.519 ns (top), 0.500 ns (sectors)
 
-The skew is set inside the sector: its SRAM pins lead its own registers' mean
-by 0.559 ns, and its latest register lies 0.206 ns after that mean. The top
-adds only the 14 ps between its sector pins.
-
-These figures are from r08, on the sector before its SRAM trim. With the
-trimmed sector, its earliest SRAM pin moves about 41 ps later and its latest
-register 4 ps earlier. The earliest pin of the chip then becomes a top SRAM
-pin (2.003 ns), so we expect a flat skew of about 0.768 ns once both levels
-are built again.
+These figures are run r09's. With the sector's SRAM pins at the planned lead,
+the earliest pin of the chip is a top SRAM: the top's twenty SRAM pins spread
+over 0.102 ns (1.805 to 1.907 ns) around a lead of 0.519 ns. The latest is a
+sector register, 0.223 ns after its sector's mean, since the sector's
+registers spread over 0.304 ns on sign-off's parasitics. So the skew fell
+only from 0.780 to 0.776 ns, and its margin is 24 ps. A trial of the
+sector's trim on the top's SRAM clock buffers, in the top's ECO, found the
+earliest top SRAM at 1.815 ns on the extraction with the kit's via
+resistance, within 15 ps of its target of 1.828 ns, while the later ones could
+only be made faster. It was left out. More margin must come from the sector's
+register spread, which is 0.1 ns wider on sign-off's parasitics than on the
+layout's own extraction.
 
 Reset trees
 -----------
@@ -300,17 +297,17 @@ Hold buffers
      - share of cell area
      - limit
    * - sector
-     - 6,354 um2
-     - 2.1%
+     - 5,888 um2
+     - 1.92%
      - 8%
    * - top
-     - 5,215 um2
-     - 0.79%
+     - 5,665 um2
+     - 0.89%
      - 10%
 
 Delay and hold cells are the cells that hold repair added, and every
 ``sg13g2_dlygate*`` cell, since delay cells serve hold alone. The figures are
-the flat clock report's on r08.
+the flat clock report's on r09.
 
 Open
 ----
@@ -318,8 +315,8 @@ Open
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.
-* The flat skew has 20 ps left on r08. The trimmed sector should give about
-  32 ps, and the top's own SRAM pins (0.512 ns ahead of its registers) then
-  set the earliest arrival.
+* The flat skew has 24 ps left on r09. The earliest pin is a top SRAM and
+  the latest a sector register, whose spread inside the sector is 0.304 ns
+  on sign-off's parasitics.
 * Both levels extract with the platform's 2 ohm via cuts. Only the sector's
-  SRAM trim uses the kit's values.
+  SRAM trim and the top's ECO repairs use the kit's values.

@@ -215,7 +215,10 @@ are named by their plusarg (``+test=NAME``).
        states for a transfer in that cycle. The interface's rule that address
        phases are taken from the second edge is gone. The only RTL change after
        the freeze.
-     - FIRST_TRANSFER_TEST
+     - ``resets`` (both seeds): a read and a write in the first cycle after
+       ``ahb_resetn`` rises, released at twelve times after the clock edge,
+       alone, inside a core reset and with both, held to two wait states; the
+       runs fail on the RTL before the fix
    * - R20
      - The notch was 923.04 x 907.20 um, 35% of the width and 31% of the
        height. A track-interface block built to a third of each side
@@ -226,7 +229,7 @@ are named by their plusarg (``+test=NAME``).
        876.96 x 963.90 um, in the same bounding box. Its height comes from the
        SRAM back gaps and the band under the notch. The check holds it to a
        third plus at most one grid step, and fails on the old notch.
-     - ``make floorplan-check`` and its bad case ``notch.def``; NOTCH_RUN
+     - ``make floorplan-check`` and its bad case ``notch.def``; run r09
    * - R21
      - The flat skew was 0.780 ns against 0.8 ns, and the sector's SRAM clock
        pins led its registers by 0.559 ns against the planned 0.5 ns. The
@@ -235,19 +238,27 @@ are named by their plusarg (``+test=NAME``).
      - medium
      - The routed sector is extracted with the kit's cut resistances and each
        SRAM clock buffer is resized to the planned lead.
-     - LEAD_RUN
+     - flat clock report of run r09: the sector's SRAM lead 0.559 to
+       0.500 ns, flat skew 0.780 to 0.776 ns, insertion 2.775 to 2.581 ns,
+       worst SRAM read path +1.23 to +1.12 ns (slow)
    * - R22
      - Mutant 9, a counter clock-gate enable stuck at 1, changed no port and
        survived.
      - low
-     - MUTANT_FIX
-     - MUTANT_RUN
+     - Open. A checker bound to the kit's clock-gate cell, which fails a run
+       when a counter's gate never closes, caught it in a scratch copy (30 of
+       30). The sign-off command's design check refuses a bench that reaches
+       inside the design, and the RTL is frozen, so no test in the project
+       can see it.
+     - sign-off ``mutants`` (survivor 9)
    * - R23
      - The reset runs started from the simulator's initial values, where the
        requirements ask for resets from a random start state.
      - medium
-     - RANDOM_FIX
-     - RANDOM_RUN
+     - The ``resets`` runs start from a seeded random value in every register
+       and memory word of the RTL, with the simulator's run-time options for
+       random initial values and the run's own seed.
+     - ``resets`` with ``+seed=1`` and ``+seed=2``
    * - R24
      - The specification planned the top at about 11,000 placed cells. It
        synthesized to about 19,000 and placed 29,671 (33,315 after global
@@ -260,11 +271,11 @@ are named by their plusarg (``+test=NAME``).
        from timing-driven buffering, the reset tree is cut into whole
        subtrees, and diodes stand only where the abstract states no gate
        area. The planned size is corrected, with its derivation.
-     - ``scripts/cell_table.py`` (Specification, section Top size); SIZE_RUN
+     - ``scripts/cell_table.py`` (Specification, section Top size); run r09
    * - R25
      - Neither level had spare cells for a metal-only change after tape-out.
      - low
      - About 1% of each level's cells are spares (inverters, NAND, NOR, mux
        and scan flops), named ``spare_<kind>_<n>``, tied low, spread evenly
        before routing and held from repair.
-     - the floorplan check's spare-flop item; SPARE_RUN
+     - the floorplan check's spare-flop item; run r09

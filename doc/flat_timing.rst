@@ -112,8 +112,8 @@ and the cell areas by level.
 Results
 -------
 
-The figures below come from run r08: the routed sector of r04 and the top
-after its ECO, each with the parasitics of its own whole sign-off run.
+The figures below come from run r09: both levels as ``make signoff`` rebuilt
+them, each with the parasitics of its own whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -125,29 +125,26 @@ after its ECO, each with the parasitics of its own whole sign-off run.
      - failing endpoints
    * - func
      - slow
-     - +0.438
-     - +0.105
+     - +0.451
+     - +0.115
      - none
    * - func
      - fast
-     - +2.255
-     - +0.021
+     - +2.264
+     - +0.033
      - none
    * - shift
      - slow
-     - +5.883
-     - +0.105
+     - +5.856
+     - +0.115
      - none
    * - shift
      - fast
-     - +6.914
-     - +0.021
+     - +6.910
+     - +0.033
      - none
 
-The worst setup path runs from the ``pho_ready`` port into the clock gate of
-the first output queue, and the worst hold path from a track-input register
-into a track-buffer SRAM's data pin, both inside the top. The top's own
-sign-off run on the same layout gives +0.437 ns and +0.021 ns.
+The top's own sign-off run on the same layout gives +0.436 ns and +0.033 ns.
 
 .. list-table::
    :header-rows: 1
@@ -157,61 +154,61 @@ sign-off run on the same layout gives +0.437 ns and +0.021 ns.
      - hold, slow (ns)
      - hold, fast (ns)
    * - ``window_broadcast``
-     - 4.034
-     - 0.859
-     - 0.252
+     - 4.233
+     - 0.682
+     - 0.205
    * - ``list_read_request``
-     - 4.754
-     - 0.638
-     - 0.237
+     - 4.937
+     - 0.723
+     - 0.228
    * - ``list_read_data``
-     - 4.757
-     - 0.546
-     - 0.194
+     - 4.537
+     - 0.645
+     - 0.255
    * - ``close_report``
-     - 3.882
-     - 0.627
-     - 0.210
+     - 3.695
+     - 0.700
+     - 0.246
    * - ``merge_front``
-     - 3.340
-     - 1.087
-     - 0.405
+     - 3.174
+     - 0.870
+     - 0.356
    * - ``configuration``
-     - 3.350
-     - 0.692
-     - 0.242
+     - 2.797
+     - 0.773
+     - 0.271
    * - ``link_events``
-     - 4.122
-     - 0.595
-     - 0.194
+     - 4.117
+     - 0.787
+     - 0.264
    * - ``hit_input``
-     - 1.881
-     - 0.334
-     - 0.076
+     - 1.921
+     - 0.384
+     - 0.103
    * - ``hit_ready``
-     - 2.852
-     - 0.575
-     - 0.189
+     - 2.794
+     - 0.777
+     - 0.253
    * - ``reset_and_test``
-     - 1.081
-     - 0.543
-     - 0.171
+     - 1.662
+     - 0.520
+     - 0.159
    * - ``scan_out``
-     - 1.019
-     - 0.929
-     - 0.251
+     - 0.961
+     - 0.892
+     - 0.279
    * - ``store_read``
-     - 1.233
-     - 4.516
-     - 1.577
+     - 1.121
+     - 4.518
+     - 1.582
    * - ``track_buffer_read``
-     - 0.900
-     - 4.387
-     - 1.534
+     - 0.981
+     - 4.452
+     - 1.562
 
-Flop-to-flop boundary paths keep at least 0.171 ns of hold at the fast
+Flop-to-flop boundary paths keep at least 0.159 ns of hold at the fast
 corner, where the plan had allowed for -0.09 ns. The hit inputs, which run
-from the chip's pins through the west strip into a sector, keep 0.076 ns.
+from the chip's pins through the west strip into a sector, keep 0.103 ns.
 
 .. list-table::
    :header-rows: 1
@@ -221,40 +218,39 @@ from the chip's pins through the west strip into a sector, keep 0.076 ns.
      - fast
      - limit
    * - insertion delay
-     - 2.775 ns
-     - 1.259 ns
+     - 2.581 ns
+     - 1.137 ns
      - 5.1 ns at slow
    * - flat skew
-     - 0.780 ns
-     - 0.436 ns
+     - 0.776 ns
+     - 0.375 ns
      - 0.8 ns at slow
    * - top flops (5,519)
-     - 2.379 to 2.710 ns, mean 2.561 ns
-     - 1.007 to 1.137 ns
+     - 2.154 to 2.525 ns, mean 2.378 ns
+     - 0.920 to 1.064 ns
      -
    * - top SRAM pins (20)
-     - 2.003 to 2.095 ns
-     - 0.835 to 0.894 ns
+     - 1.805 to 1.907 ns
+     - 0.763 to 0.807 ns
      -
    * - sector flops, mean of ``u_sector0`` to ``u_sector3``
-     - 2.569, 2.561, 2.555, 2.560 ns
-     - 1.094, 1.088, 1.102, 1.105 ns
+     - 2.358, 2.332, 2.341, 2.340 ns
+     - 0.997, 0.992, 0.999, 1.000 ns
      -
    * - sector flops, spread within a sector
-     - 0.297 ns
-     - 0.200 ns
+     - 0.304 ns
+     - 0.186 ns
      -
    * - sector SRAM pins ahead of their flops' mean
-     - 0.559 ns
-     - 0.263 ns
+     - 0.500 ns
+     - 0.208 ns
      -
 
-The earliest pin is a ``B_CLK`` of ``u_sector2`` (1.995 ns) and the latest a
-flop of ``u_sector0`` (2.775 ns). Within one sector the SRAM pins and the
-latest flop lie 0.766 ns apart, so the four sector pins must stay within
-about 30 ps of each other. Before the ECO trimmed them (r07), ``u_sector0``
-and ``u_sector1`` arrived 0.06 ns ahead of the other two and the flat skew was
-0.820 ns.
+The earliest pin is an ``A_CLK`` of a top SRAM in ``u_track_buffer``
+(1.805 ns) and the latest a flop of ``u_sector0`` (2.581 ns). On r08, before
+the sector's SRAM trim, the earliest was a sector SRAM (1.995 ns) and the flat
+skew 0.780 ns. The four sector pins lie within 10 ps of each other after the
+ECO's clock trim.
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +323,19 @@ modelled, nor is crosstalk.
      - TopMetal1, TopMetal2
      - wire capacitance, total
      - median per net
-   * - current
+   * - r09
      - sector
      - 196,797
      - 12,909
      - +15.7%
      - +9.4%
-   * - current
+   * - r09
+     - top
+     - 706,728
+     - 70,517
+     - 
+     - 
+   * - r09, before the top's Metal5 fill over blocks
      - top
      - 508,148
      - 45,795
@@ -352,9 +354,11 @@ modelled, nor is crosstalk.
      - +11.1%
      - +7.9%
 
-The current layout is the sector and the top after its ECO as filled by the
-GDS step now. The r08 layout is that of the results above, filled by the same
-step for this check.
+The r09 layout is that of the results above. Before its rebuild the top was
+filled without Metal5 and TopMetal1 over its blocks, and its ECO had no setup
+margin for the fill; those rows are marked. The r08 layout was filled by the
+same step for this check. The capacitance that r09's final top fill adds was
+not tabled.
 
 .. list-table:: Worst slack in functional mode, without and with fill (ns)
    :header-rows: 1
@@ -365,24 +369,30 @@ step for this check.
      - setup, fast
      - hold, slow
      - hold, fast
-   * - current
+   * - r09
      - sector
      - +0.749 / +0.648
      - +2.206 / +2.183
      - +0.234 / +0.298
      - +0.065 / +0.056
-   * - current
+   * - r09
+     - top
+     - +0.339 / +0.067
+     - +2.248 / +2.209
+     - +0.137 / +0.179
+     - +0.040 / +0.053
+   * - r09
+     - flat
+     - +0.339 / +0.067
+     - +2.258 / +2.219
+     - +0.137 / +0.179
+     - +0.040 / +0.053
+   * - r09, before the ECO's setup margin
      - top
      - +0.028 / **-0.278**
      - +2.163 / +2.107
      - +0.216 / +0.233
      - +0.054 / +0.055
-   * - current
-     - flat
-     - +0.028 / **-0.278**
-     - +2.173 / +2.115
-     - +0.208 / +0.199
-     - +0.053 / +0.048
    * - r08
      - sector
      - +0.615 / +0.462
@@ -407,21 +417,15 @@ functional mode. Fill costs up to 0.32 ns of setup at the slow corner and
 0.10 ns at the fast one (both in the sector's shift mode), and moves hold by
 less than 0.07 ns either way.
 
-On the current layout the top misses setup with fill at the slow corner, at
-18 endpoints (TNS -1.727 ns). The worst path runs from
+Before the rebuild's last step the top missed setup with fill at the slow
+corner, at 18 endpoints (TNS -1.727 ns). The worst path ran from
 ``u_track_buffer.head_bank[1]`` to ``u_broadcast.gen_sector[3].next[1]``,
-through a chain of ``sg13g2_buf_1`` buffers. Its data path grows from 6.65 ns
-to 6.93 ns, and the later launch clock (+0.21 ns) is mostly taken back by the
-later capture clock (+0.19 ns)::
-
-    -0.277   slack (VIOLATED)
-
-The same path keeps only 0.028 ns without fill. With sign-off's parasitics
-``make flat-timing`` gives it +0.167 ns, and its data path is 0.14 ns shorter
-there, since it is long and the wire loads of its ``sg13g2_buf_1`` stages
-carry the 4% difference between the two extractions. Taking the fill's cost
-from this check, the path still misses by about 0.14 ns. On r08 the worst setup with fill is still the ``pho_ready`` port into
-the first output queue's clock gate, at +0.138 ns.
+through a chain of ``sg13g2_buf_1`` buffers, and its data path grew from
+6.65 ns to 6.93 ns with the fill. The top's ECO now repairs setup to a margin
+of 0.45 ns on an extraction with the kit's via resistance, and on r09 the
+timing with fill passes with +0.067 ns of setup and +0.053 ns of hold at its
+worst (``FILL TIMING PASS``). The fill costs up to 0.27 ns of setup on the top
+and moves hold by less than 0.07 ns.
 
 ``make fill-timing`` takes about 1.5 minutes on four threads. It prints the
 fill placed, the slack of every block, mode and corner without and with fill,

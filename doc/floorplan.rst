@@ -276,7 +276,11 @@ Power grid
 * Metal1 rails along the rows.
 * TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, as in the sectors.
   They stop at the sectors, whose TopMetal1 holds their own straps.
-* TopMetal2 straps, 5 um wide at a pitch of 75.6 um, across the whole die.
+* TopMetal2 straps, 5 um wide at a pitch of 76.0 um, across the whole die.
+  Half the pitch goes 19 times into the sector pitch of 721.98 um within
+  0.02 um, so the straps cross every sector at one offset, which the sector's
+  own TopMetal2 fill keeps clear of (document "Integration notes", section
+  Fill and density).
   They are the top's supply pins, since the chip joins the top there, and the
   grid has no ring.
 * Over each SRAM, Metal5 straps 2 um wide at a pitch of 20 um cross its Metal4

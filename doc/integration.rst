@@ -51,9 +51,10 @@ content, checksum and the layout or sign-off run it was written from.
        level
 
 The timing views are written from constraints without a driving cell on the
-clock ports, since the model would add its delay to every arc. The function
-and shift SDC files source the sign-off command's port-budget procedures, which
-the chip's own timing must provide or replace.
+clock ports, since the model would add its delay to every arc. The hand-off SDC
+of each mode is written from the routed layout, so the port budgets that count
+from the mean clock arrival name the register clock pin nearest that mean
+(``-reference_pin``) and need no procedure of the project's own.
 
 Clocks
 ------
@@ -67,6 +68,11 @@ the top's flops and its SRAM pins about 0.5 ns earlier (Specification,
 section Sector latency and balancing). The four sectors are one layout, so
 the same pin arrival serves all four, and the top adds delay to the taps
 nearer the clock entry.
+
+The block's own timing drives every input, the clock ports included, from a
+``sg13g2_buf_4``. At the slow corner that gives a transition of about 0.07 ns
+at ``core_clk`` and 0.055 ns at ``ahb_clk``, and the chip's tree should deliver
+no slower an edge. The stated latencies assume that edge.
 
 Port budgets count from the mean clock arrival at the registers, at each
 corner, not from the clock port. The chip's timing of the block's ports must
@@ -117,6 +123,63 @@ The latencies are those of the flow's nominal extraction. The flat clock
 report, on sign-off's corner extractions with derates, gives 2.775 ns as the
 latest arrival at the slow corner.
 
+Resets
+------
+
+Both resets are active low and asserted asynchronously, with both clocks
+running. Each is released through a two-stage synchronizer of its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - release
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - at any time; the core leaves reset on the third ``core_clk`` edge after
+       it
+   * - ``ahb_resetn``
+     - 4 ``ahb_clk`` cycles
+     - synchronous to ``ahb_clk``, within the 10 ns input delay of the port
+
+A master released by the same ``ahb_resetn`` may start a transfer in the first
+cycle after the reset. The block takes its address phase and answers with two
+wait states (``ahb_readyout`` low, OKAY) before the transfer completes as any
+other does (document "Interface", section Resets). While ``ahb_resetn`` is low,
+``ahb_readyout`` is high and the response is OKAY. In test mode
+(``test_mode`` high) both reset pins reach the registers directly.
+
+Scan and test mode
+------------------
+
+The top has 21 scan chains, ``scan_in[N]`` to ``scan_out[N]`` on the south
+edge. Chains 0 to 15 run through the sectors, four a sector (chains 4s to
+4s+3 are those of ``u_sector<s>``). Chains 16 to 19 hold the top's
+``core_clk`` flops and chain 20 its ``ahb_clk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+   * - 0 to 15
+     - 686 or 687 each, 2,746 a sector
+     - ``core_clk``
+   * - 16 to 19
+     - 1,379 or 1,380 each, 5,519 in all
+     - ``core_clk``
+   * - 20
+     - 169
+     - ``ahb_clk``
+
+For shift, ``test_mode`` and ``scan_en`` are held high and both clock ports
+take the tester clock, timed at 25 MHz (the ``shift`` mode's constraints).
+``test_mode`` also opens every clock gate's test input and bypasses the reset
+synchronizers. In functional mode both must be held low. The spare flops
+(``spare_flop_<n>``) are on no chain.
+
 Supplies and layers
 -------------------
 
@@ -136,10 +199,12 @@ Supplies and layers
      - TopMetal1 and TopMetal2, joined to the sectors' TopMetal1 pins
      - Metal1 to TopMetal1
 
-There is one supply. The SRAMs' array supply joins VDD inside the block.
-The block's static IR drop stays within 3% per rail (2.0% in a sector and
-1.0% on the top grid), so the drop from the chip's pads to the block's
-TopMetal2 pins is the chip's own budget.
+There is one supply, VDD and VSS, joined on the top's TopMetal2 straps. The
+SRAMs' array supply joins VDD inside the block. The block's share of the
+static IR-drop limit is 3% per rail, 2.0% inside a sector and 1.0% on the top
+grid, since their drops add. Sign-off measured 0.069% in a sector and 0.086% on the top grid, 0.156% together (run r09). The drop from the
+chip's pads to the block's TopMetal2 pins is not part of that share and is the
+chip's own budget, with the block's pins taken as its sinks.
 
 Pin sides
 ---------
@@ -168,7 +233,11 @@ Pin sides
      - every other pin, ``core_clk`` included
 
 The notch in the top's north-east corner is left for the track-interface
-block, which drives ``trk_*`` from there. The abstract blocks every layer over
+block, which drives ``trk_*`` from there. It is 876.96 um wide and 963.90 um
+tall, a third of each side of the 2,629.92 x 2,884.14 um bounding box rounded
+up to the site and row grid, and its inner corner is at (1,752.96, 1,920.24)
+um from the die origin. A block of up to that size fits, with its pins on
+its south and west edges facing the block's ``trk_*`` pins. The abstract blocks every layer over
 the L only, so the notch stays free. The ``trk_*`` pins stop 0.21 um short of
 the notch's edges, and their layer is kept clear from each pin to the edge.
 
@@ -201,3 +270,138 @@ The link deserializers must keep every enabled link time-ordered and send a
 time marker (pixel 4095) at least every 256 cycles in which the link has no
 hits. A disabled link keeps ``hit_ready`` high and its items are dropped, so
 it never backs up into the deserializer.
+
+A link that sends no item for ``LINK_TIMEOUT`` cycles (1,024 after reset) is
+taken as silent and left out of the merge, so a link that breaks the marker
+rule holds its sector's merge until then.
+
+Spare cells
+-----------
+
+Each level carries about 1% of its cells as spares for metal-only changes:
+inverters, NAND, NOR, mux and scan flops, named ``spare_<kind>_<n>``, with
+every input tied low by a ``sg13g2_tielo`` named ``tie_spare_<kind>_<n>``
+(document "Floorplan", section Spare cells). The sector has 152 and the top
+296.
+
+Fill and density
+----------------
+
+Both GDS files carry the kit's fill, so the chip must not fill over the
+block again. We fill in the top cell of each level, after the DEF has been
+streamed: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Sizes,
+spaces and keep-outs are the kit's, read from its rule decks at every run
+(``flow/common/fill.py``). Each layer takes the kit's tile first and then
+narrower tiles in what is left.
+
+Every fill shape keeps its rule's distance from the drawn shapes of its own
+layer (0.42 um on Metal1 to Metal5, 3 um on the top metals), and Activ and
+GatPoly also keep theirs from contacts, gates, wells and implants. Activ and
+GatPoly never lie over a cell, filler cells included, so they only fill the
+core margins and the gaps around the macros. The fill also keeps its
+distance from the die edge, so it never comes close to a neighbour's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kept clear
+     - filled over them
+   * - sector
+     - the two SRAMs, on the layers that they draw; the top's TopMetal2 straps
+     - Metal5, TopMetal1 and TopMetal2 (the SRAM ends on Metal4)
+   * - top
+     - the four sectors and ten SRAMs, the notch
+     - TopMetal2, clear of the sectors' own TopMetal2 fill
+
+The top's TopMetal2 supply straps (5 um wide, VDD and VSS 38 um apart at a
+pitch of 76.0 um) cross the sectors. Half the pitch goes 19 times into the
+sector pitch of 721.98 um within 0.02 um, so the straps cross all four sectors
+at one offset. ``scripts/strap_lanes.py`` reads the straps from the top's
+floorplan and gives their place over the sector, and the sector's TopMetal2
+fill keeps 3 um from them, as from drawn metal. The sector's GDS is therefore
+made after the top's floorplan. A change of the top's strap pitch or of the
+sector pitch must keep that ratio. Density at the top is measured over the L,
+since the top's GDS carries the outline on the kit's prBoundary layer.
+
+Metal2 and Metal3 of the sector stay under 35% with the kit's tile space of
+1.2 um, so they take the kit's tile at the least space of 0.42 um.
+
+Densities from the kit's density deck, as sign-off ran it on run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit's limits
+     - sector
+     - top, over the L
+   * - Activ
+     - 35 to 55%
+     - 36.3%
+     - 36.8%
+   * - GatPoly
+     - at least 15%
+     - 22.3%
+     - 20.8%
+   * - Metal1
+     - 35 to 60%
+     - 43.1%
+     - 43.4%
+   * - Metal2
+     - 35 to 60%
+     - 40.9%
+     - 38.5%
+   * - Metal3
+     - 35 to 60%
+     - 39.9%
+     - 38.7%
+   * - Metal4
+     - 35 to 60%
+     - 38.6%
+     - 38.8%
+   * - Metal5
+     - 35 to 60%
+     - 39.8%
+     - 47.1%
+   * - TopMetal1
+     - 25 to 70%
+     - 45.3%
+     - 48.0%
+   * - TopMetal2
+     - 25 to 70%
+     - 30.6%
+     - 51.6%
+
+The top also meets the kit's local rules (at least 25% in any 800 um window)
+inside the L, but the deck flags the windows that reach into the notch, since
+it counts them at their whole area. Those rules (AFil.g2, M1Fil.h to M5Fil.h)
+stand in ``signoff/pending`` with a ``tool:`` reason, and ``make
+density-windows`` holds each flagged window to its limit over the part inside
+the L, as the deck's own report gives it (29 to 44% on run r09).
+
+Sign-off extracts its parasitics from the DEF, which holds no fill, so its
+timing is that of the unfilled layout. ``make fill-timing`` times both levels
+and the flat design again with each level's fill added to its extraction as
+shapes of the ground net, which bounds the effect of the floating fill from
+above (document "Flat timing", section Timing with metal fill). On run r09 the
+fill costs up to 0.27 ns of setup at the slow corner, and the worst
+slack with fill is +0.067 ns for setup and +0.053 ns for hold. The top's
+ECO repairs setup to a margin of 0.45 ns on its extracted wires for this
+reason. The chip must not add fill over the block, since its timing was closed
+with this fill.
+
+Known weaknesses
+----------------
+
+* Mutant 9 of the sign-off draw (a counter clock-gate enable stuck at 1)
+  survives. It changes no port, and the only test that sees it needs to watch
+  the clock gate inside the design, which the sign-off command's bench rules
+  forbid (document "Verification").
+* The latency assertion of the ``latency`` run checks only hits whose path
+  is empty.
+* The top is larger than its first plan: about 30,000 placed cells against
+  11,000 (document "Specification", section Top size).
+* The flow's own extraction uses the platform's via resistance of 2 ohm a
+  cut, where the kit's LEF and sign-off use 20. The sector's SRAM clock trim
+  corrects for it; the rest of both layouts is timed on it until sign-off.

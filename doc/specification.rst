@@ -33,10 +33,11 @@ The chip is a top level holding four placements of one hardened partition.
    * - sector partition
      - ``tas_sector``
      - ``u_sector0`` to ``u_sector3``
-     - about 15,000 each *(estimate)*
+     - about 15,700 each (run r09)
      - 2 each
 
-The whole chip is then about 90,000 placed cells and 18 macros. A sector
+The whole chip is then about 93,000 placed cells (30,387 and four times 15,674
+on run r09) and 18 macros. A sector
 serves eight links (sector s takes links 8s to 8s+7) and has only
 ``core_clk``. The top holds the track buffer, the window control, the
 broadcast to the sectors, list assembly, the output buffer, the register port
@@ -46,151 +47,133 @@ Top size
 ~~~~~~~~
 
 The plan of about 11,000 top cells counted the units' logic alone. Synthesis
-gives 19,067 cells (405,337 um2), 5,687 of them registers, and the layout
-adds buffers, ties and trees that a plan must count too. We count the top's
-standard cells without fill, as the flow's reports do, from the baseline build
-of the frozen RTL and from the same netlist placed and globally routed with the
-flow settings of this section. The table is printed by
-``scripts/cell_table.py``, which stops on any cell it cannot class.
+gives 19,045 cells (405,027 um2), 5,688 of them registers, and the layout
+adds buffers, ties, trees and spares that a plan must count too. We count the
+top's standard cells without fill, as the flow's reports do. The table comes
+from run r09 (the layouts of the closure rebuild) and is printed by
+``scripts/cell_table.py``, which stops on any cell it cannot class. Units are
+attributed by the registers' names and, for other synthesized cells, by the
+cells they drive.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - synthesis
-     - placed, before
-     - placed, now
-     - global route, before
-     - global route, now
+     - placed
+     - global route
+     - routed
    * - counter bank (``u_counter_bank``)
-     - 7,790
-     - 7,789
-     - 7,789
-     - 7,789
-     - 7,789
+     - 7,700
+     - 7,699
+     - 7,699
+     - 7,699
    * - list assembly
-     - 5,056
-     - 4,789
-     - 4,789
-     - 4,788
-     - 4,788
-   * - snapshot transfer
-     - 1,737
-     - 1,429
-     - 1,429
-     - 1,429
-     - 1,428
+     - 5,069
+     - 4,801
+     - 4,799
+     - 4,799
+   * - snapshot, command and configuration transfers, register port
+     - 2,729
+     - 2,086
+     - 2,084
+     - 2,084
    * - top module's own logic
-     - 1,021
-     - 960
-     - 960
-     - 936
-     - 934
+     - 999
+     - 937
+     - 937
+     - 937
    * - output buffer, track buffer, broadcast
-     - 2,097
-     - 2,037
-     - 2,037
-     - 2,017
-     - 2,024
-   * - other units (window control, track input, register port)
-     - 1,366
-     - 1,031
-     - 1,031
-     - 1,030
-     - 1,028
+     - 2,128
+     - 2,062
+     - 2,038
+     - 2,038
+   * - other units (window control, track input, reset synchronizers)
+     - 420
+     - 419
+     - 419
+     - 419
    * - timing-driven placement buffers
-     - 
-     - 6,870
-     - 6,033
-     - 5,675
-     - 4,829
+     -
+     - 5,946
+     - 4,850
+     - 4,850
    * - repair for slew, load, fanout and long wires
-     - 
-     - 890
-     - 2,000
-     - 944
-     - 1,819
+     -
+     - 1,971
+     - 1,844
+     - 1,852
    * - port buffers
-     - 
-     - 1,334
-     - 302
-     - 1,334
-     - 302
+     -
+     - 1,331
+     - 1,331
+     - 1,331
    * - tie cells
-     - 
+     -
      - 2,540
-     - 2,540
-     - 2,560
-     - 2,558
+     - 2,594
+     - 2,594
+   * - spare cells and their ties
+     -
+     - 592
+     - 560
+     - 560
    * - clock tree, SRAM clocks and balance buffers
-     - 
-     - 
-     - 
-     - 1,206
-     - 1,180
+     -
+     -
+     - 1,192
+     - 1,192
    * - reset trees
-     - 
-     - 
-     - 
-     - 1,558
-     - 894
+     -
+     -
+     - 896
+     - 896
    * - hold repair
-     - 
-     - 
-     - 
-     - 448
-     - 238
-   * - antenna diodes
-     - 
-     - 
-     - 
-     - 1,600
-     - 1
-   * - strip feed buffers
-     - 
+     -
+     -
+     - 537
+     - 561
+   * - antenna diodes and strip feed buffers
+     -
      - 2
-     - 2
-     - 1
-     - 1
+     - 4
+     - 4
    * - total
-     - 19,067
-     - 29,671
-     - 28,912
-     - 33,315
-     - 29,813
+     - 19,045
+     - 30,387
+     - 31,785
+     - 31,817
 
-Registers keep their cells, and the scan swap adds 82,548 um2 to them without
-adding cells. Four causes made the top larger than its function needs:
+Registers keep their cells, and the scan swap adds 82,562 um2 to them without
+adding cells. Three causes made the top larger than its function needs, and
+each is now fixed where it arose:
 
-* Every top port had a buffer, also the 1,024 hit inputs and the scan ports
-  that are wired straight to a sector pin, where the sector buffers its own
-  ports. Such ports now take none.
 * Timing-driven placement buffered ``scan_en`` and ``test_mode`` as if they
-  switched (about 1,300 buffers at five loads each). They are now held from it,
-  and repair builds their trees, with the case analysis lifted as after the
-  clock tree.
+  switched. They are now held from it, and repair builds their trees, with
+  the case analysis lifted as after the clock tree.
 * The reset tree split its loads into halves of equal count, so many leaves
   held five loads and many inner buffers drove two. It now cuts each node into
   whole subtrees, which took the core reset tree from 1,532 to 878 buffers and
-  its latest load from 10.0 ns to 7.4 ns.
-* Each sector input had a diode, since the abstract of a placed sector states no
-  gate area. The routed sector's abstract states it on every input, so the
-  diodes are placed only for an abstract without it, and antenna repair sees
-  the rest.
+  its latest load from 10.0 ns to 7.4 ns (on the baseline netlist).
+* Each sector input had a diode (1,600 in all), since the abstract of a placed
+  sector states no gate area. The routed sector's abstract states it on every
+  input, so the diodes are placed only for an abstract without it, and antenna
+  repair sees the rest.
 
-The counter bank is the largest unit, with 57 counters of 32 bits, their
-clock gates and the snapshot select (1,824 registers). The tie cells are one
-for each tied SRAM pin (byte masks, BIST inputs, read-port data). The repair
-splits shared ties again, so they stay.
+Every switching port keeps its buffer, as sign-off asks, also the 1,024 hit
+inputs wired straight to a sector pin, which the sector buffers again. The
+counter bank is the largest unit, with 57 counters of 32 bits, their clock
+gates and the snapshot select (1,824 registers). The link counters already
+stand in the east with their select, and only the 32 link event registers are
+held in the west strip, so no counter read crosses the die. The tie cells are
+one for each tied SRAM pin (byte masks, BIST inputs, read-port data), and
+repair splits shared ties again.
 
-With these settings the top has 28,912 cells (581,221 um2) at placement and
-29,813 (617,564 um2) after global routing, with setup slack +0.672 ns and hold
-slack +0.105 ns (slow) and +0.059 ns (fast) on the global routes. We plan the
-top at about 30,000 placed cells, counted the same way. The layout adds 56% to
-the synthesized cells, against 33% in the sector (12,128 cells from synthesis,
-16,189 after global routing), because the top holds the chip's long nets: the
-resets, ``scan_en`` and the clock trunk that reach all 5,687 registers across
-the die.
+We plan the top at about 30,000 placed cells (31,800 routed), counted the same
+way. The layout adds 60% to the synthesized cells, against about 35% in the
+sector, because the top holds the chip's long nets (the resets, ``scan_en``
+and the clock trunk that reach all 5,688 registers across the die) and the
+ten SRAMs' tie cells.
 
 Data flow
 ---------
@@ -962,10 +945,17 @@ The derivation of the floorplan is in the document "Floorplan". In short:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``58bacb9``, the last change under ``rtl/``, once
-both levels had been taken to GDS and through sign-off. From here on a change
-to the function is made as an ECO on the routed databases, and coverage joins
-the bench and mutants in CI.
+The RTL was frozen at commit ``58bacb9``, once both levels had been taken to
+GDS and through sign-off. From there on a change to the function is made as
+an ECO on the routed databases, and coverage joins the bench and mutants in
+CI.
+
+One change was made to the frozen RTL, for design review R19 (document
+"Design review"): the register port lost the first AHB-Lite transfer after
+``ahb_resetn``. Its transfer flag is now cleared by the reset pin itself, and
+a release flop one cycle after the synchronized reset holds that transfer's
+data phase in wait states (``tas_ahb_slave``, commits ``e2270d7`` and
+``47c2c3b``). Both levels were rebuilt from synthesis with it (run r09).
 
 The outlines that the first full pass gave are fixed with the RTL:
 
@@ -981,15 +971,16 @@ The outlines that the first full pass gave are fixed with the RTL:
        at the north-east
    * - core
      - 875,063 um2
-     - 6,513,923 um2 (the L)
+     - 6,506,003 um2 (the L)
    * - utilization at the floorplan
      - 52.0%
-     - 78.7%
+     - 78.9%
    * - utilization after routing
-     - 56.6%
-     - 81.3%
+     - 57.1%
+     - 81.0%
 
-The sector's figures come from its sign-off run r04, the top's from r08, with
-the top's cell area of 658,943 um2 and the four sectors and ten SRAMs counted
-as macros. The notch is a third of each side, rounded up to whole sites and
-rows.
+The utilization after routing comes from run r09, with the four sectors and
+ten SRAMs counted as macros at the top. The notch is a third of each side,
+rounded up to whole sites and rows (document "Floorplan"), and the die-area
+goals of the limits (919,200 um2 for the sector, 7,585,100 um2 for the top's
+bounding box) hold these outlines.

@@ -109,3 +109,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 658,999
      - ``r08_top_signoff.rst``
+   * - r09
+     - both
+     - closure rebuild from synthesis to filled GDS from a clean checkout, whole sign-off and own checks
+     - +0.851 (sector), +0.436 (top)
+     - 0
+     - +0.064 (sector), +0.033 (top)
+     - 
+     - 0
+     - 307,379 (sector), 633,962 (top)
+     - ``r09_closure_rebuild.rst``
