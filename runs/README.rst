@@ -119,3 +119,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 307,379 (sector), 633,962 (top)
      - ``r09_closure_rebuild.rst``
+   * - r10
+     - both
+     - release 1.0: ``make signoff`` from a clean checkout of ``5a06414`` (the layouts of r09 again), then the release bars of both levels
+     - +0.851 (sector), +0.436 (top)
+     - 0
+     - +0.064 (sector), +0.033 (top)
+     - 
+     - 0
+     - 307,379 (sector), 633,962 (top)
+     - ``r10_release.rst``

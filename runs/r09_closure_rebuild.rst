@@ -7,7 +7,8 @@ to R25 (document "Design review"): the register port's first transfer after
 each side, the sector's SRAM clock trim, the top's size, spare cells in both
 levels, metal and active fill with density at sign-off, and the hand-off views
 of the top. The layouts below are those that ``make signoff`` built from a
-clean checkout of commit ``f7eb5cf`` (run r10 is its release run).
+clean checkout of commit ``f7eb5cf`` (run r10 rebuilt the same layouts from
+commit ``5a06414`` and made the release runs on them).
 
 The first rebuild brought the following misses, each mended where it arose.
 
