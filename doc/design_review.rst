@@ -267,10 +267,11 @@ are named by their plusarg (``+test=NAME``).
        ``test_mode``; the reset tree split its loads into halves and left
        leaves half full; and every sector input had a diode.
      - medium
-     - Ports wired to a sector pin take no buffer, the mode nets are held
-       from timing-driven buffering, the reset tree is cut into whole
+     - The mode nets are held from timing-driven buffering, the reset tree is cut into whole
        subtrees, and diodes stand only where the abstract states no gate
-       area. The planned size is corrected, with its derivation.
+       area. The port buffers stay, since sign-off asks for a buffer at
+       every port that switches. The planned size is corrected, with its
+       derivation.
      - ``scripts/cell_table.py`` (Specification, section Top size); run r09
    * - R25
      - Neither level had spare cells for a metal-only change after tape-out.
@@ -279,3 +280,17 @@ are named by their plusarg (``+test=NAME``).
        and scan flops), named ``spare_<kind>_<n>``, tied low, spread evenly
        before routing and held from repair.
      - the floorplan check's spare-flop item; run r09
+   * - R26
+     - The sector's mutant draw, simulated through the top's bench, left five
+       survivors (26 of 30 over all modules, 19 of 20 in control logic), all
+       in idle sectors and silent links: situations no run reached. The
+       reference model also kept an idle sector's merge front at its last
+       item, where the Interface has it follow the global front.
+     - medium
+     - The ``sectors`` run puts sector 1 idle while windows are written, and
+       the ``links`` run disables a silent link as it sends again, at 16
+       delays. The model follows the global front. Mutant 109 (the silence
+       count where it holds at its top) changes no port and stays listed
+       (document "Verification", section Mutants of the sector).
+     - sign-off ``mutants`` of the sector, run r11: 30 of 30 and 19 of 20;
+       the model's pytest case for the idle front

@@ -70,9 +70,10 @@ cycles ahead of its first hit. The stimulus is built to make this hold:
 * A register write that changes a link's state is made while that link has
   nothing in flight, or sends only items that are dropped in either state,
   and the bench polls ``STATUS`` until the core holds the configuration. The
-  one exception is a link disabled while it sends a marker every cycle. How
-  many of those markers are merged depends on the cycle the disable acts in,
-  so they lie in no window and the counters are cleared before any is read.
+  exceptions are a link disabled while it sends a marker every cycle, and a
+  silent link disabled as it starts to send one every cycle. How many of
+  those markers are merged depends on the cycle the disable acts in, so they
+  lie in no window and the counters are cleared before any is read.
 * Items on a waiting or silent link follow a point where every other link of
   the sector ends on a marker at the same time and the sector has settled, so
   the merge front is exactly that time. A busy link sending while it is
@@ -184,14 +185,23 @@ Runs
        front and makes it live, so the merge waits 40 cycles for its next
        hit. A core reset while no link is live (even link numbers waiting,
        odd ones silent), after which each link number in turn holds the merge
-       while the other seven links of its sector hold later items. Link 30
-       disabled while it keeps sending.
+       while the other seven links of its sector hold later items. Link 3 of
+       every sector silent, then disabled as it starts to send a marker every
+       cycle, 0 to 15 cycles after the write (four rounds of four sectors),
+       followed by a window that every sector must merge past the disabled
+       link to close. Link 30 disabled while it keeps sending.
      - R1, R8, R17
    * - ``+test=sectors``
      - Sector 3 disabled from the start (an idle sector). Sector 1 disabled in
        mid-traffic and enabled again. The eight links of sector 2 stop
        without markers and go silent one after another, and the chip goes on.
-       A timeout of 0 never makes a link silent.
+       Sector 1 idle twice while windows are written. A window opened before
+       it fell idle stays open there and keeps its later photons from sector
+       1, with bit 16 of the global front at 0. Windows written while it is
+       idle (the second time one in every table entry) close there at once,
+       so its later hits in them are unassigned. Markers that sector 1 sends
+       behind the global front when enabled again are dropped. A timeout of 0
+       never makes a link silent.
      - R1, R15
    * - ``+test=overflow``
      - Sectors with 0 to 60 photons in one slot: the 33rd is dropped and
@@ -349,28 +359,47 @@ first, so there these two runs start from the random state of their own seed.
 Results
 -------
 
-We ran the sign-off command's function checks on the current RTL, without its
-gate-level simulation (``--only lock,design,bench,coverage,mutants``):
+We ran the sign-off command's function checks of both levels on the current
+RTL, without its gate-level simulation
+(``signoff run -j 4 signoff/tas_top.toml --only
+lock,design,bench,coverage,mutants``, and the same for
+``signoff/tas_sector.toml``). The sector's bench is this bench, run through
+the top.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-   * - design, bench
-     - 14 of 14 and 16 of 16 items passed. The 12 runs take 12.0 s in all
-       (9.5 s before these changes).
+     - ``tas_top``
+     - ``tas_sector``
+   * - design
+     - 14 of 14 items passed
+     - 14 of 14 items passed
+   * - bench
+     - 16 of 16 items passed
+     - 15 of 15 items passed
    * - coverage
      - 99.81% of lines, 99.18% of branches
-   * - mutants
-     - 29 of 30 caught over all modules and 20 of 20 in control logic, one
-       set aside by rule. Mutant 9 survives (see below).
+     - 100% of lines, 97.33% of branches
+   * - mutants, all modules
+     - 29 of 30 caught, one set aside by rule. Mutant 9 survives.
+     - 30 of 30 caught (26 of 30 before these cases)
+   * - mutants, control logic
+     - 20 of 20 caught
+     - 19 of 20 caught, one proved equivalent. Mutant 109 survives.
    * - lock
      - not applicable in a working copy without the shared lock
+     - not applicable
 
-The same bench on the register port and registers of commit ``2c8da6e``
-fails both ``resets`` runs and passes the other ten. The gate-level
-simulation was not run.
+The 12 runs take 8.5 s in all, against 8.0 s for the runs before the idle
+sector and silent link cases, both timed one after the other on the same
+machine. The ``links`` run grew from 171 us to 220 us of simulated time and
+``sectors`` from 62 us to 74 us. The top's draw did not move, and its
+coverage is the same as before.
+
+On the register port and registers of commit ``2c8da6e`` the bench failed
+both ``resets`` runs and passed the other ten. That was not repeated with
+the new cases. The gate-level simulation was not run.
 
 Not checked
 -----------
@@ -396,13 +425,89 @@ Not checked
 * Throughput appears only in the ``FIGURE`` lines. No run fails on a lower
   rate, so a change that only slows the design is not caught by the bench.
 
+Mutants of the sector
+---------------------
+
+The sector's mutants are drawn from ``tas_sector`` and simulated through this
+bench, with all four copies mutated. Before the cases below were added, five
+of its draw survived. Four changed what an idle sector or a silent link does
+in a situation that no run reached, and we added stimulus for each from the
+Interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what the ports show
+     - run
+   * - 7
+     - the time gate's idle input inverted, so an idle sector's merge front
+       stays at its last item
+     - markers sent by a sector enabled again, behind the global front, are
+       merged instead of dropped (``SECTOR_DROPPED[1]`` too low)
+     - ``sectors``
+   * - 13
+     - a window written into an idle sector is not closed at once (one table
+       entry)
+     - the window keeps the sector's later hits, so its list has too many
+       photons
+     - ``sectors``
+   * - 25
+     - bit 16 of an idle sector's front stuck at 1
+     - a window open when the sector fell idle closes before the global front
+       has passed its end, and loses the sector's later photons
+     - ``sectors``
+   * - 17
+     - a silent link keeps its silent state when it is disabled
+     - a silent link disabled in the cycle that takes its first new item goes
+       live while disabled and holds its sector's merge for as long as it
+       stays disabled, so no list closes and the watchdog fires
+     - ``links``
+
+Mutant 13 acts on one table entry only. The Interface does not say which
+entry a window takes, so the second idle round writes a window into every
+entry. Mutant 17 needs the first item in exactly the cycle that the disable
+acts, which the Interface leaves open. Link 3 of each sector therefore starts
+0 to 15 cycles after the write, in four rounds of four sectors, and with the
+bench's register-clock phase the mutant shows at 7 cycles. The markers merged
+before the disable and dropped after it lie in no window, and the counters are
+cleared once the rounds are done.
+
+Mutant 7 also showed a gap in the model. It kept an idle sector's merge front
+at the sector's last item, while the Interface has it follow the global front.
+The model now follows the global front, and the pytest case
+``test_idle_sector_merge_front_follows_global_front`` checks it (on the old
+model it fails with no item dropped). No earlier case changed with the fix.
+
 Mutants that no test can catch
 ------------------------------
 
 * The clock-gate enable of an event counter (``tas_event_counter``) stuck
-  at 1 (mutant 9 of the sign-off draw). In a cycle with no step and no clear
+  at 1 (mutant 9 of the top's draw). In a cycle with no step and no clear
   the counter loads its own value plus 0, so a clock that is never gated
   changes no register and no port.
+* Bit 1 of the silence count of link 7 of a sector stuck at 0 where the count
+  holds at its top (mutant 109 of the sector's draw). The count holds only
+  once it has reached 65,535. That needs a live link with nothing buffered
+  for 65,535 cycles under a ``LINK_TIMEOUT`` of 0, since any timeout from 1
+  to 65,535 makes the link silent first. The mutant count then runs 65,533,
+  65,534, 65,535 instead of holding. A timeout written after that makes the
+  link silent at once in both designs for every value up to 65,534. For
+  65,535 the mutant can go silent one cycle later, which is what a
+  configuration write that takes effect one cycle later does, and the
+  Interface leaves that cycle open. An item taken in that cycle is merged in
+  either case, because a live link with an empty skid buffer holds the merge,
+  so the merge front has not passed the link's last item.
+
+We ran that situation once on the mutant bench of the sign-off command, with
+a case that is not kept: link 31 idle for 70,000 cycles under a timeout of 0,
+then a timeout of 65,535 and a poll of ``LINK_SILENT``. The design and mutant
+109 both pass. The case would add about 6 s to the runs and catch nothing, so
+mutant 109 stays a survivor. The branch where the count holds
+(``rtl/tas_skid.sv``, line 90) is one of the two branches of the sector that
+the runs do not reach. The other is the test bypass of the reset
+synchronizer.
 
 We tried a checker of our own in a bench file, bound to the kit's clock-gate
 cell (``sg13g2_slgcp_1``), which fails a run when the gate of a counter in

@@ -631,6 +631,7 @@ class Chip:
             sector.front_valid = front is not None
             if front is not None:
                 sector.front = front
+                sector.merge_front = front
             self.close_passed(sector)
             return
         merging = [(number, link) for number, link in enumerate(self.sector_links(sector))

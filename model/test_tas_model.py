@@ -321,6 +321,25 @@ def test_resumed_link_holds_the_merge():
     assert photons(chip.lists()[0]) == [m.hit_word(2, 20100)]
 
 
+def test_idle_sector_merge_front_follows_global_front():
+    chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)})
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~0x0000FF00)
+    chip.run(60)
+    for link in range(m.LINKS):
+        if not 8 <= link < 16:
+            chip.offer_items(link, [(m.marker_word(15000), 0)])
+    chip.settle()
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    chip.offer_items(9, [(m.hit_word(1, 12000), 0), (m.hit_word(2, 21000), 0)])
+    chip.run(10)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(31000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 21000)]
+    assert chip.counters["dropped"][1] == 1
+
+
 def test_silent_link():
     chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)},
                timeout=50)

@@ -898,6 +898,55 @@ def disable_in_stream(case, rng, tags, time, items=160):
     return front
 
 
+def disable_on_first_item(case, rng, tags, time, delays=range(16)):
+    """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
+
+    Each sector's link 3 starts a marker every cycle a different number of cycles after the write that disables
+    it, so that in one sector the first marker is taken in the cycle the disable acts. Markers taken before the
+    disable are merged and later ones dropped. They lie in no window, and the counters are cleared afterwards.
+    The other links then fill a window, whose list needs every sector to merge past the disabled link.
+    """
+    flow = functools.partial(traffic, spacing=2400)
+    chosen = position_links(3)
+    mask = link_mask(chosen)
+    for first in range(0, len(delays), len(chosen)):
+        case.links(markers(ALL, time))
+        case.settle()
+        case.write(m.CONTROL, 2)
+        case.wait(40)
+        case.write(m.LINK_TIMEOUT, 300)
+        case.config_sync()
+        case.poll(m.LINK_SILENT, 0xFFFFFFFF, 0xFFFFFFFF)
+        case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
+        case.config_sync()
+
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+        case.links({link: [(m.marker_word(time + 1 + k), delay if k == 0 else 0) for k in range(40)]
+                    for link, delay in zip(chosen, delays[first:first + len(chosen)])})
+        case.config_sync()
+        case.ready_high(mask)
+        case.sync()
+
+        case.links(markers(except_links(*chosen), time + 1000))
+        case.sync()
+        case.wait(20)
+        case.tracks([track(tags, rng, time + 2000, time + 3000)])
+        case.links(flow(rng, except_links(*chosen), time + 1000, time + 5000))
+        case.settle()
+        case.read(m.LISTS_SENT)
+
+        case.ready_high(0)
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+        case.config_sync()
+        case.links(markers(chosen, time + 5000))
+        case.sync()
+        case.wait(20)
+        time += 6000
+    case.write(m.CONTROL, 3)
+    case.wait(40)
+    return time
+
+
 def case_links():
     flow = functools.partial(traffic, spacing=2400)
     case = Case("links", "link disable and re-enable, a busy link re-enabled, a silent link")
@@ -1023,6 +1072,9 @@ def case_links():
     case.comment("every link is live again and holds the merge while it is empty")
     time = held_rounds(case, rng, tags, time + 1000)
 
+    case.comment("a silent link disabled as it sends again")
+    time = disable_on_first_item(case, rng, tags, time + 1000)
+
     case.comment("link 30 disabled while it keeps sending")
     case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 30))
     case.config_sync()
@@ -1031,6 +1083,46 @@ def case_links():
     case.paced(windows(time, end), flow(rng, ALL, time, end))
     finish(case)
     return case
+
+
+def idle_windows(case, rng, tags, time, kept):
+    """Sector 1 idle while windows are written, then sending again into every one of them.
+
+    A window written while sector 1 is idle closes there at once, so its hits from sector 1 are unassigned. With
+    kept, one window is written before sector 1 falls idle and stays open in it until the global front passes its
+    end, so the hits that sector 1 sends into it later are stored, while bit 16 of the global front is 0. Otherwise
+    every entry of the table gets a window written while sector 1 is idle. Once enabled again, sector 1 first gets
+    markers older than the global front, which its merge front follows while idle, so they are dropped.
+    """
+    if kept and ((time >> 16) & 1 or ((time + 5000) >> 16) & 1):
+        raise m.ModelError("idle_windows at %d: bit 16 of the global front would be set" % time)
+    flow = functools.partial(traffic, spacing=2400)
+    sector = 0x0000FF00
+    if kept:
+        case.tracks([track(tags, rng, time + 10_000, time + 16_000)])
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~sector)
+    case.config_sync()
+    case.ready_high(sector)
+    case.links(markers(sector_links(0, 2, 3), time + 5000))
+    case.settle()
+    written = m.OPEN_WINDOWS - (1 if kept else 0)
+    case.tracks([track(tags, rng, time + 20_000 + 2000 * k, time + 21_500 + 2000 * k) for k in range(written)])
+    case.read(m.TRACKS_OPENED, m.SECTOR_BASE + 32 + 16)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(sector_links(1), time + 2000))
+    case.sync()
+    case.wait(20)
+    case.read(m.SECTOR_BASE + 32 + 16, m.SECTOR_BASE + 32 + 12)
+    case.links(markers(sector_links(1), time + 6000))
+    case.sync()
+    case.wait(20)
+    end = time + 50_000
+    case.links(flow(rng, ALL, time + 6000, end))
+    case.settle()
+    case.read(m.SECTOR_BASE + 32, m.SECTOR_BASE + 32 + 4, m.SECTOR_BASE + 32 + 16, m.LISTS_SENT, m.TRACKS_LATE)
+    return end
 
 
 def case_sectors():
@@ -1112,6 +1204,11 @@ def case_sectors():
     case.wait(40)
     case.read(m.LINK_SILENT)
     time = end
+
+    case.comment("sector 1 idle: a window open in it and others written while idle, then older and newer items")
+    time = idle_windows(case, rng, tags, time, kept=True)
+    case.comment("sector 1 idle again while a window is written into every entry")
+    time = idle_windows(case, rng, tags, time, kept=False)
 
     case.comment("a timeout of 0 never makes a link silent")
     case.write(m.LINK_TIMEOUT, 0)
