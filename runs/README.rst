@@ -129,3 +129,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 307,379 (sector), 633,962 (top)
      - ``r10_release.rst``
+   * - r11
+     - both
+     - function checks of the bench's new idle-sector and silent-link cases, gate-level simulation on the release build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r11_sector_mutants.rst``
