@@ -398,6 +398,10 @@ Known weaknesses
   survives. It changes no port, and the only test that sees it needs to watch
   the clock gate inside the design, which the sign-off command's bench rules
   forbid (document "Verification").
+* Mutant 109 of the sector's draw (bit 1 of a link's silence count where it
+  holds at its top) survives. It can change only the cycle in which a
+  timeout written after 65,535 idle cycles takes effect, which the Interface
+  leaves open.
 * The latency assertion of the ``latency`` run checks only hits whose path
   is empty.
 * The top is larger than its first plan: about 30,000 placed cells against
