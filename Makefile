@@ -523,6 +523,28 @@ clean-sector:
 clean-top:
 	rm -rf $(TOP)
 
+# RELEASE 1.1
+# A metal-only change of the released top. Its sources are those of release 1.0, patched
+# in a copy, whose bench cases the patched generator writes again.
+R11 := $(BUILD)/release_1_1
+R11_SRC := $(R11)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+
+.PHONY: eco-sources
+
+eco-sources: $(R11_SRC)/applied
+
+$(R11)/sources.inputs: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py FORCE
+	$(call stamp,$(inputs))
+
+$(R11_SRC)/applied: $(R11)/sources.inputs
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)/tests
+	cp -r rtl tb model $(R11_SRC)/
+	cp -r tests/gen_cases.py tests/cases $(R11_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -d $(R11_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(R11_SRC) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	touch $@
+
 # SIMULATION CHECKS
 include tools/sim.mk
 include tools/flat.mk

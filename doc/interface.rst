@@ -442,6 +442,58 @@ Where requests meet
    * - ``LINK_ENABLE`` written while the core is in reset
      - taken by the core with the rest of the configuration after the reset
 
+Release 1.1
+-----------
+
+Release 1.1 changes three registers of the top, and nothing else that is seen at
+the ports. The sector is the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - 0x7A50_0100
+     - 0x7A50_0101
+   * - ``LINK_TIMEOUT`` reset value
+     - 1024 (7.7 us)
+     - 4096 (30.8 us)
+   * - ``TRACK_LEVEL`` bit 31
+     - 0
+     - full flag, sticky
+
+The new ``LINK_TIMEOUT`` default applies wherever the old one did. ``ahb_resetn``
+returns the register to 4096 and sends it to the core, and ``core_rst_n`` gives
+the core 4096 until the AHB side sends its configuration again. A write still
+sets any value. A link whose items are at most 30 us apart is therefore not
+marked silent, and its items are not dropped, before the register port has
+been configured.
+
+The full flag is set at the end of every ``core_clk`` cycle in which the track
+buffer holds 1,024 tracks, which are the cycles in which ``trk_ready`` is low
+for a full buffer. It stays set until a core reset, or until a ``CONTROL`` write
+with bit 0 acts in the core. In the cycle of that clear, a full buffer sets the
+flag all the same, so the flag reads 1 after the clear. A snapshot of
+``TRACK_LEVEL`` takes the level and the flag from the same cycle, so a read that
+shows 1,024 tracks always shows the flag set. Bits 30:11 read 0, and bits 10:0
+are the level as before. ``ahb_resetn`` leaves the flag as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in release 1.1
+   * - a full buffer between two reads of ``TRACK_LEVEL``
+     - the second read shows bit 31 set, whatever the level then
+   * - the flag's set and its clear by ``CONTROL`` bit 0 in one core cycle
+     - the set wins and the flag reads 1
+   * - ``CONTROL`` bit 0 with the buffer no longer full
+     - the flag reads 0 from the next snapshot on
+   * - ``CONTROL`` bit 1 alone
+     - the flag is kept
+
 Sector partition ports
 ----------------------
 
