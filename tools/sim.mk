@@ -35,15 +35,22 @@ scan-sector: $(SECTOR)/place.odb
 	$(call sim_files,$(DFT)/scan_sector,$(SECTOR)/place.v $(SCAN_SECTOR_BENCH))
 	@$(call simulate,$(DFT)/scan_sector,scan_sector_tb,)
 
-scan-top: $(TOP)/place.odb $(SECTOR)/place.odb
-	$(SCAN_SETUP) --report $(TOP)/logs/place.log --netlist $(TOP)/place.v --top tas_top \
-	  --partition $(SECTOR)/place.v --out $(DFT)/scan_top > /dev/null
-	$(call sim_files,$(DFT)/scan_top,$(TOP)/place.v $(DFT)/scan_top/tas_sector.v $(SCAN_TOP_BENCH))
+# The placed top by default. A build that this flow does not lay out names its own chain
+# report and netlist, and no layouts, so that nothing is laid out again for it.
+SCAN_TOP_LAYOUTS := $(TOP)/place.odb $(SECTOR)/place.odb
+SCAN_TOP_REPORT := $(TOP)/logs/place.log
+SCAN_TOP_NETLIST := $(TOP)/place.v
+SCAN_PARTITION := $(SECTOR)/place.v
+
+scan-top: $(SCAN_TOP_LAYOUTS)
+	$(SCAN_SETUP) --report $(SCAN_TOP_REPORT) --netlist $(SCAN_TOP_NETLIST) --top tas_top \
+	  --partition $(SCAN_PARTITION) --out $(DFT)/scan_top > /dev/null
+	$(call sim_files,$(DFT)/scan_top,$(SCAN_TOP_NETLIST) $(DFT)/scan_top/tas_sector.v $(SCAN_TOP_BENCH))
 	@$(call simulate,$(DFT)/scan_top,scan_top_tb,)
 
 # Netlist copies with the last flop of sector chain 2 and of top chain 20 left without a
 # scan input, and the scan inputs of u_sector1 reversed. Exactly those chains must fail.
-scan-bad: $(TOP)/place.odb $(SECTOR)/place.odb
+scan-bad: $(SCAN_TOP_LAYOUTS)
 	$(SCAN_SETUP) --report $(SECTOR)/logs/place.log --netlist $(SECTOR)/place.v --top tas_sector \
 	  --break 2 --out $(DFT)/scan_bad/sector > /dev/null
 	$(call sim_files,$(DFT)/scan_bad/sector,$(DFT)/scan_bad/sector/netlist.v $(SCAN_SECTOR_BENCH))
@@ -51,8 +58,8 @@ scan-bad: $(TOP)/place.odb $(SECTOR)/place.odb
 	  echo "the sector shift check passed a broken chain"; exit 1; fi
 	@grep -q '^FAIL  chain 2 ' $(DFT)/scan_bad/sector/sim.log && grep -q '^3 passed, 1 failed' $(DFT)/scan_bad/sector/sim.log \
 	  || { echo "the sector shift check did not fail on chain 2 alone"; exit 1; }
-	$(SCAN_SETUP) --report $(TOP)/logs/place.log --netlist $(TOP)/place.v --top tas_top \
-	  --partition $(SECTOR)/place.v --break 20 --cross u_sector1 --out $(DFT)/scan_bad/top > /dev/null
+	$(SCAN_SETUP) --report $(SCAN_TOP_REPORT) --netlist $(SCAN_TOP_NETLIST) --top tas_top \
+	  --partition $(SCAN_PARTITION) --break 20 --cross u_sector1 --out $(DFT)/scan_bad/top > /dev/null
 	$(call sim_files,$(DFT)/scan_bad/top,$(DFT)/scan_bad/top/netlist.v $(DFT)/scan_bad/top/tas_sector.v $(SCAN_TOP_BENCH))
 	@if $(call simulate,$(DFT)/scan_bad/top,scan_top_tb,); then \
 	  echo "the top shift check passed a broken chain"; exit 1; fi
