@@ -530,7 +530,7 @@ R11 := $(BUILD)/release_1_1
 R11_SRC := $(R11)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 
-.PHONY: eco-sources
+.PHONY: eco-sources synth-top-1-1 eco-top-1-1
 
 eco-sources: $(R11_SRC)/applied
 
@@ -545,7 +545,41 @@ $(R11_SRC)/applied: $(R11)/sources.inputs
 	cd $(R11_SRC) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	touch $@
 
+# The patched RTL synthesized as release 1.0's was, for the equivalence of the changed
+# netlist.
+R11_RTL := $(call design_files,eco/design.json)
+
+synth-top-1-1: $(R11)/synth/tas_top.v
+
+$(R11)/synth.inputs: $(R11_SRC)/applied constraints/tas_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(inputs) $(R11_RTL) $(SLOW_LIBS))
+
+$(R11)/synth/tas_top.v: $(R11)/synth.inputs
+	rm -rf $(R11)/synth
+	$(call synthesize,tas_top,$(R11)/synth,constraints/tas_top_func.sdc,$(R11_RTL),tas_sector)
+
+# The change itself, made on the released routed top by reconnecting spare cells and a few
+# pins, and routed again.
+# The 1.1 tree shares the sector of release 1.0 through a link.
+R11_TOP := $(R11)/tas_top
+$(R11_TOP)/eco/%: export ECO_START := $(TOP)/eco/final.odb
+$(R11_TOP)/eco/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
+$(R11_TOP)/eco/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
+
+eco-top-1-1: $(R11_TOP)/eco/final.odb
+
+$(R11)/eco.inputs: $(TOP)/eco/final.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/release_1_1.tcl FORCE
+	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
+
+$(R11_TOP)/eco/final.odb: $(R11)/eco.inputs
+	mkdir -p $(R11) && ln -sfn ../tas_sector $(R11)/tas_sector
+	$(call layout,flow/top/release_1_1.tcl,$(R11_TOP)/logs/eco.log)
+	grep "^release 1.1:" $(R11_TOP)/logs/eco.log
+	python3 scripts/eco_chains.py --report $(TOP)/logs/place.log --netlist $(R11_TOP)/eco/final.v \
+	  --out $(R11_TOP)/reports/eco_chains.txt
+
 # SIMULATION CHECKS
 include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
+include eco/checks.mk

@@ -5,13 +5,17 @@ import sys
 from pathlib import Path
 
 USAGE = """usage: handoff.py BUILD HANDOFF_FOLDER
+       handoff.py --release NAME --base BASE_NAME BASE_BUILD BUILD HANDOFF_FOLDER
 copies the views of both levels, the GDS and the flat clock report into the folder and
-writes manifest.txt there; exits 2, copying nothing and removing an earlier manifest, when an
-input is missing or empty"""
+writes manifest.txt there; with --release, copies the top's views and GDS of a metal-only
+release built in BUILD, with the abstract of the base release built in BASE_BUILD, once the
+outline and pins of both layouts are found equal; exits 2, copying nothing and removing an earlier
+manifest, when an input is missing or empty or the outline or pins differ"""
 
 CORNERS = {"slow": "1.08 V, 125 C", "typ": "1.20 V, 25 C", "fast": "1.32 V, -40 C"}
 SECTOR_LAYOUT = "tas_sector/final.odb"
 TOP_LAYOUT = "tas_top/eco/final.odb"
+BASE_LAYOUT = "base"
 
 
 def deliverables():
@@ -63,6 +67,38 @@ def deliverables():
     return files
 
 
+def release_deliverables(base, build):
+    """The top's files of a metal-only release, with the abstract and pin list of the base
+    release."""
+    kept = ("tas_top/tas_top.lef", "tas_top/tas_top_pins.txt")
+    files = []
+    for name, source, content, layout in deliverables():
+        if name in kept:
+            files.append((name, base / source, content, BASE_LAYOUT))
+        elif name.startswith("tas_top/"):
+            files.append((name, build / source, content, layout))
+    return files
+
+
+def outline_and_pins(path):
+    """The DIEAREA statement and the PINS section of a DEF file."""
+    kept = []
+    inside = False
+    with path.open() as lines:
+        for line in lines:
+            if line.startswith("DIEAREA"):
+                kept.append(line)
+            elif line.startswith("PINS "):
+                inside = True
+            if inside:
+                kept.append(line)
+                if line.startswith("END PINS"):
+                    break
+    if len(kept) < 3:
+        return None
+    return kept
+
+
 def git(*arguments):
     result = subprocess.run(["git", *arguments], capture_output=True, text=True)
     return result.stdout.strip() if result.returncode == 0 else None
@@ -97,43 +133,76 @@ def flat_runs(build):
     return ", ".join(f"{level} {source}" for level, source in sorted(runs.items()))
 
 
+def fail(out, messages):
+    for message in messages:
+        print(f"ERROR {message}")
+    # A folder left from an earlier hand-off loses its manifest, so that it is not taken as complete.
+    (out / "manifest.txt").unlink(missing_ok=True)
+    print("HAND-OFF FAIL: nothing copied")
+    return 2
+
+
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    release = None
+    if len(arguments) == 7 and arguments[0] == "--release" and arguments[2] == "--base":
+        release, base_release, base = arguments[1], arguments[3], Path(arguments[4])
+        arguments = arguments[5:]
+    if len(arguments) != 2 or arguments[0].startswith("-"):
         print(USAGE)
         return 2
-    build, out = Path(sys.argv[1]), Path(sys.argv[2])
-    files = deliverables()
-    needed = [build / source for _, source, _, _ in files] + [build / SECTOR_LAYOUT, build / TOP_LAYOUT]
-    missing = [str(path) for path in needed if not path.is_file() or not path.stat().st_size]
+    build, out = Path(arguments[0]), Path(arguments[1])
+    if release:
+        files = release_deliverables(base, build)
+        layout_files = {f"release {release} {TOP_LAYOUT}": build / TOP_LAYOUT,
+                        f"release {base_release} {TOP_LAYOUT}": base / TOP_LAYOUT}
+        keys = {TOP_LAYOUT: f"release {release} {TOP_LAYOUT}", BASE_LAYOUT: f"release {base_release} {TOP_LAYOUT}"}
+        routed = [base / "tas_top/eco/final.def", build / "tas_top/eco/final.def"]
+    else:
+        files = [(name, build / source, content, layout) for name, source, content, layout in deliverables()]
+        layout_files = {name: build / name for name in (SECTOR_LAYOUT, TOP_LAYOUT)}
+        keys = {name: name for name in layout_files}
+        routed = []
+    needed = [source for _, source, _, _ in files] + list(layout_files.values()) + routed
+    missing = [path for path in needed if not path.is_file() or not path.stat().st_size]
     if missing:
-        for path in missing:
-            print(f"ERROR {path} is missing or empty")
-        # A folder left from an earlier hand-off loses its manifest, so that it is not taken as complete.
-        (out / "manifest.txt").unlink(missing_ok=True)
-        print("HAND-OFF FAIL: nothing copied")
-        return 2
+        return fail(out, [f"{path} is missing or empty" for path in missing])
+    # The base release's abstract stands only for a layout with the same outline and pins.
+    if routed:
+        base_pins = outline_and_pins(routed[0])
+        if base_pins is None or base_pins != outline_and_pins(routed[1]):
+            return fail(out, [f"the outline or pins of {routed[1]} differ from those of {routed[0]}"])
 
     commit = git("rev-parse", "--short=12", "HEAD") or "unknown"
     changed = git("status", "--porcelain", "--untracked-files=no")
-    layouts = {name: digest(build / name)[:16] for name in (SECTOR_LAYOUT, TOP_LAYOUT)}
-    flat = flat_runs(build)
+    layouts = {name: digest(path)[:16] for name, path in layout_files.items()}
+    flat = flat_runs(build) if not release else None
 
     rows = []
     for name, source, content, layout in files:
-        sha = copy(build / source, out / name)
+        sha = copy(source, out / name)
         if layout == "flat":
             origin = f"flat sessions on {flat}"
         elif layout:
-            origin = f"{layout} (sha256 {layouts[layout]})"
+            origin = f"{keys[layout]} (sha256 {layouts[keys[layout]]})"
         else:
-            origin = f"constraints/{Path(source).name} at {commit}"
+            origin = f"constraints/{source.name} at {commit}"
         rows.append((name, str((out / name).stat().st_size), sha[:16], content, origin))
 
     header = ("file", "bytes", "sha256", "content", "from")
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(4)]
+    if release:
+        title = [f"Kannur-TAS release {release} hand-off of tas_top, written by make handoff-{release.replace('.', '-')}"
+                 f" at commit {commit}" + (" with uncommitted changes" if changed else ""),
+                 "",
+                 f"Release {release} changes the metal of tas_top alone. The abstract and the pin list are those",
+                 f"of release {base_release}, since both layouts have the same outline and pins. The sector is that",
+                 f"of release {base_release}, and its views are in that release's hand-off."]
+    else:
+        title = [f"Kannur-TAS hand-off, written by make handoff at commit {commit}"
+                 + (" with uncommitted changes" if changed else "")]
     lines = [
-        f"Kannur-TAS hand-off, written by make handoff at commit {commit}"
-        + (" with uncommitted changes" if changed else ""),
+        *title,
         "",
         "layouts",
         *(f"  {name}  sha256 {sha}" for name, sha in layouts.items()),

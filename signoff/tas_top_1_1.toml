@@ -7,6 +7,37 @@ synth = "build/release_1_1/synth/tas_top.v"
 def = "build/release_1_1/tas_top/eco/final.def"
 gds = "build/release_1_1/tas_top/eco/final.gds"
 
+# METAL-ONLY CHANGE
+# Release 1.1 starts from the routed database of release 1.0 and may change only metal and
+# via layers.
+[frozen]
+start = "build/tas_top/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_flop_8"]
+reason = "spare_flop_8 becomes the full flag of TRACK_LEVEL (Interface, section Release 1.1): it joins a leaf of the core clock tree as a new sink, with the tree's buffers, wires and other sinks unchanged"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edits connect 43 nets and leave 18 spare tie nets without a load, which is every net
+# that the change may route again.
+[[goal]]
+figure = "nets_rerouted"
+max = 61
+
 [decks]
 density = true
 
