@@ -39,6 +39,12 @@ OUTLINE = (189, 0)
 TRANS = (26, 0)
 
 
+def stop(message):
+    # KLayout ends a script with status 0 on a SystemExit that carries a message.
+    print(message)
+    sys.exit(1)
+
+
 def words(name):
     return globals().get(name, "").split()
 
@@ -54,7 +60,7 @@ def read_rules(paths):
 def deck_rule(deck, name, kind):
     found = re.search(rf'"Min\. {name}:filler {kind} = ([\d.]+)"', deck)
     if not found:
-        raise SystemExit(f"fill: the extra deck gives no {kind} for {name}:filler")
+        stop(f"fill: the extra deck gives no {kind} for {name}:filler")
     return float(found[1])
 
 
@@ -69,7 +75,7 @@ def read_above(path):
             if not fields or fields[0].startswith("#"):
                 continue
             if len(fields) != 5:
-                raise SystemExit(f"fill: {path}:{number}: expected a layer and four coordinates")
+                stop(f"fill: {path}:{number}: expected a layer and four coordinates")
             box = [float(value) for value in fields[1:]]
             shapes.setdefault(fields[0], []).append(box)
     return shapes
@@ -83,6 +89,7 @@ def main():
     over_blocks = words("over_blocks")
     dense = words("dense")
     above = read_above(globals().get("above", ""))
+    base_fill = globals().get("base_fill", "")
     layout = pya.Layout()
     layout.read(gds)  # noqa: F821
     top_cell = layout.cell(top)  # noqa: F821
@@ -132,9 +139,36 @@ def main():
             region.insert(shapes)
         return region.merged()
 
+    # Base layers of an earlier release
+    # A metal-only change must keep the masks below Metal1, so the Activ and GatPoly fill
+    # is copied from the earlier GDS's top cell instead of being placed again.
+    copied = {}
+    if base_fill:
+        base = pya.Layout()
+        base.read(base_fill)
+        # KLayout ends a script quietly and with status 0 on a SystemExit with a message,
+        # so these stops print and return instead.
+        if not base.has_cell(top) or base.dbu != dbu:  # noqa: F821
+            print(f"fill: {base_fill} has no cell {top} at a grid of {dbu} um")  # noqa: F821
+            return 1
+        base_top = base.cell(top)  # noqa: F821
+        for name, layer, *_ in LAYERS:
+            if name in DEVICE_LAYERS and name not in skipped:
+                index = base.find_layer(layer[0], FILL)
+                if index is None or base_top.shapes(index).is_empty():
+                    print(f"fill: {base_fill} holds no {name} fill in {top}")  # noqa: F821
+                    return 1
+                copied[name] = base_top.shapes(index)
+
     total = 0
     for name, layer, direction, (size_x, size_y, space_name), keeps in LAYERS:
         if name in skipped:
+            continue
+        if name in copied:
+            top_cell.shapes(layout.layer(layer[0], FILL)).insert(copied[name])
+            placed = copied[name].size()
+            print(f"fill: {name} {placed} shapes, copied from {base_fill}")
+            total += placed
             continue
         width, height, space = units(rules[size_x]), units(rules[size_y]), units(rules[space_name])
         least, gap = units(deck_rule(deck, name, "width")), units(deck_rule(deck, name, "space"))
