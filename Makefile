@@ -582,4 +582,5 @@ $(R11_TOP)/eco/final.odb: $(R11)/eco.inputs
 include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
+include eco/layout.mk
 include eco/checks.mk

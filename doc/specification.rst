@@ -984,3 +984,68 @@ ten SRAMs counted as macros at the top. The notch is a third of each side,
 rounded up to whole sites and rows (document "Floorplan"), and the die-area
 goals of the limits (919,200 um2 for the sector, 7,585,100 um2 for the top's
 bounding box) hold these outlines.
+
+Release 1.1
+-----------
+
+Release 1.0 is the build of commit ``5a06414``, and its base layers are fixed.
+Release 1.1 changes three registers of the top (document "Interface", section
+Release 1.1) in the metal and via layers alone, with the spare cells that the
+floorplan placed for it (document "Floorplan", section Spare cells). The
+sector is not changed. The RTL of 1.1 is release 1.0's with the patch
+``eco/rtl.patch``, and ``make eco-sources`` applies it, with the bench's and
+the model's patches, to a copy of the sources. The design description of 1.1
+is ``eco/design.json``.
+
+The stage ``flow/top/release_1_1.tcl`` (``make eco-top-1-1``) starts from the
+released routed top and writes the changed one under
+``build/release_1_1/tas_top``. It moves 64 pins between nets, creates 18 nets,
+routes again the 61 nets that it touched, and adds, removes, moves or resizes
+no cell. It takes 18 of the top's 296 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+     - what they do
+   * - ``ID`` bit 0
+     - ``spare_nand2_1``, ``spare_inv_1``, ``spare_nor2_1``,
+       ``spare_nor2_0``, ``spare_inv_3``
+     - the first three decode a read of ``ID`` from the decode terms that
+       the other ``ID`` bits use, and the last two OR it into
+       ``ahb_rdata[0]`` ahead of its port buffer
+   * - ``LINK_TIMEOUT`` bit 10, register port
+     - ``spare_inv_5``, ``spare_inv_2``
+     - the flop held the bit inverted, to reset to 1. An inverter at its D
+       and one at its Q make it hold the bit itself, so it resets to 0
+   * - ``LINK_TIMEOUT`` bit 12, register port
+     - ``spare_inv_7``
+     - the flop now takes the inverted next value, which an existing
+       inverter had restored before, and ``spare_inv_7`` restores its output,
+       so the bit resets to 1. The bypassed inverter keeps its input and
+       drives nothing
+   * - ``LINK_TIMEOUT`` bit 10, core copy
+     - none
+     - the flop's D and Q lose the inverters around them, which keep their
+       inputs and drive nothing, so the bit resets to 0
+   * - ``LINK_TIMEOUT`` bit 12, core copy
+     - ``spare_inv_8``, ``spare_inv_9``
+     - as for bit 10 of the register port, the other way round
+   * - ``TRACK_LEVEL`` bit 31
+     - ``spare_flop_8``, ``spare_inv_25``, ``spare_nor2_15``,
+       ``spare_nor2_18``, ``spare_inv_24``, ``spare_nand2_15``,
+       ``spare_inv_6``, ``spare_nand2_4``
+     - the flop is the flag ``full_seen``. The next four form
+       ``track_level[10] | (full_seen & ~clear_counters)`` at its D, and
+       the last three OR ``full_seen``, selected by the snapshot address of
+       ``TRACK_LEVEL``, into bit 31 of the snapshot's holding register
+
+The flag's flop is clocked from the leaf ``clknet_leaf_195_core_clk``, which
+clocks ``level[10]`` of the same register and had four loads. Its reset comes
+from ``net16530`` of the core reset tree, its scan enable from ``net16818`` of
+the scan-enable tree, and it is stitched into core chain 17 between
+``link_select[7]`` and ``link_select[6]``, which lengthens that chain from
+1,380 to 1,381 flops. Every step of the change could be made in metal, and
+no flop is left off the chains. The track level never exceeds 1,024, so its
+bit 10 is the full condition, and the RTL of 1.1 reads that bit too.

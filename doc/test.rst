@@ -207,6 +207,39 @@ current RTL:
      - 178
      - 21
 
+Release 1.1
+-----------
+
+Release 1.1 adds one ``core_clk`` flop to the top, the full flag of
+``TRACK_LEVEL`` in ``tas_counter_bank``, and changes two reset values and a
+constant. The new flop is reset by ``core_rst_n`` and becomes a scan flop of
+a top core chain like any other. No layout of 1.1 was built, and the shift
+and reset checks were not run on it, so the chain figures above are those of
+release 1.0.
+
+The function tests of 1.1 run the bench on the patched copy of the sources
+(Verification, section Release 1.1). Each new case is folded into an
+existing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - ``ID`` of 0x7A50_0101 on every read
+     - ``workload``, ``resets``, ``latency``
+   * - ``LINK_TIMEOUT`` of 4096 after ``ahb_resetn`` and after both resets,
+       and a link with 1,600-cycle gaps kept live by it
+     - ``resets`` (both seeds)
+   * - the full flag set by a full buffer, held after the drain and through
+       ``CONTROL`` bit 1, set in the cycle of its clear, cleared by bit 0
+     - ``latency``
+   * - the full flag cleared by a core reset
+     - ``wrap``
+
+All 12 runs pass (``build/function_11``), and the sign-off command's mutant
+check catches 29 of 30 and 20 of 20 (``build/mutants_11``).
+
 Not checked
 -----------
 

@@ -529,3 +529,159 @@ The bench may see only the ports, and an assertion in the RTL is no way out
 either. The RTL is frozen, and the mutants are drawn from the RTL as Yosys
 reads it, without assertions. So mutant 9 stays a survivor, and the checker
 is not part of the bench.
+
+Release 1.1
+-----------
+
+Release 1.1 changes three registers of the top (Interface, section Release
+1.1). The bench and model of 1.0 stay in the repository as they are, and the
+change is carried by patches in ``eco/``: ``model.patch`` for the model and
+its pytest cases, and ``bench.patch`` for the bench and the generator.
+``make eco-sources`` applies them after the RTL patch to a copy of the
+sources in ``build/release_1_1/src`` and writes the cases again there. The
+1.1 bench reads its cases from that copy (``tas_tb_pkg``), since it runs from
+the project's root, where ``tests/cases`` holds those of 1.0.
+
+The model returns ``ID`` 0x7A50_0101 and takes 4096 as the reset value of
+``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag,
+which is set at the end of every cycle in which the track buffer holds 1,024
+tracks, after any clear in that cycle, and is cleared by a core reset and by
+``CONTROL`` bit 0. Six pytest cases cover the ID, the default after each
+reset and after a write, a link with 2,000-cycle gaps that is kept live by
+the new default and goes silent and loses a hit under 1024, the flag set and
+held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set winning over a
+clear in the same cycle, and the clear by a core reset.
+
+The new cases are folded into existing runs. The design check allows twelve
+runs, and the bench already has twelve, so no run was added and
+``eco/design.json`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - what the ports show
+     - run
+   * - ``ID`` read at the start, in the register map, during a core reset
+       and as the first transfer after both resets
+     - 0x7A50_0101 (the reads of 1.0, with the new expected value)
+     - ``workload``, ``latency``, ``resets``
+   * - ``LINK_TIMEOUT`` read after ``ahb_resetn`` alone and after both
+       resets, and as the first transfer after ``ahb_resetn``
+     - 4096 after each, and the written value (3,000, 2,500, the first
+       transfer writes) otherwise
+     - ``resets`` (both seeds), ``workload``
+   * - one link sends three hits 1,600 cycles apart while the other links of
+       its sector hold later markers, after ``ahb_resetn`` alone (link 13 or
+       22) and after both resets (link 5 or 30), with no write of
+       ``LINK_TIMEOUT`` since
+     - the link is not in ``LINK_SILENT``, ``SECTOR_DROPPED`` does not move
+       and all three hits are in the list. Under 1024 the link goes silent
+       and its later hits are dropped
+     - ``resets`` (both seeds)
+   * - ``TRACK_LEVEL`` read before the track buffer fills, at 1,024 tracks,
+       and after the buffer has drained
+     - 0, then 0x8000_0400, then 0x8000_0000
+     - ``latency``
+   * - ``CONTROL`` bit 0 written while the buffer stays full, with a read of
+       ``TRACK_LEVEL`` back to back (its address phase in the write's data
+       phase)
+     - 0x8000_0400. The snapshot is taken in the cycle after the clear, so
+       a flag that the clear wins over shows as 0x0000_0400
+     - ``latency``
+   * - ``CONTROL`` bit 1 alone after the drain, then bit 0
+     - 0x8000_0000, then 0
+     - ``latency``
+   * - a full buffer of tracks 2^18 ahead of the front, then a core reset
+     - 0x8000_0400 before the reset, 0 after it
+     - ``wrap``
+
+The bench got one command for this, ``write_read``, which makes a write and a
+read back to back and checks the read data. A ``CONTROL`` write takes no wait
+state, so the command request and the snapshot request leave the register
+clock domain at the same edge.
+
+Results of 1.1
+~~~~~~~~~~~~~~
+
+We ran ``make eco-sources`` and then the sign-off command's function checks
+on the copy, from the worktree's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - folder
+   * - design, bench, coverage before the patches of the model and bench
+     - bench fails 4 of 12 runs, on ``ID`` (``workload``, both ``resets``)
+       and ``TRACK_LEVEL`` (``latency``)
+     - ``build/function_11_before``
+   * - design, bench, coverage
+     - 14 of 14, 16 of 16, 3 of 3 items passed. 9.8 s of simulation for the
+       12 runs
+     - ``build/function_11``
+   * - mutants, all modules
+     - 29 of 30 caught, one set aside by rule. Mutant 9 (the event counter's
+       clock-gate enable) survives, as in 1.0
+     - ``build/mutants_11``
+   * - mutants, control logic
+     - 20 of 20 caught
+     - ``build/mutants_11``
+   * - pytest of the patched model
+     - 36 passed
+     - 
+   * - bench of 1.0 on the unpatched files
+     - 14 of 14 and 16 of 16 items passed
+     - ``build/function_10``
+
+No mutant of the draw lies on the changed lines (the ID constant, the two
+reset values of ``LINK_TIMEOUT`` and ``full_seen``), so we made our own and
+applied each on top of the 1.1 RTL in a scratch copy, with the bench check
+run once for each. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - change
+     - first failure
+     - runs that fail
+   * - ``ID`` of 1.0 (0x7A50_0100), the same as bit 0 stuck at 0
+     - ``ID`` read 7a500100 at core cycle 50
+     - ``workload``, both ``resets``, ``latency``
+   * - ``LINK_TIMEOUT_RESET`` of 1024 in the package
+     - ``LINK_TIMEOUT`` read 00000400
+     - ``workload``, both ``resets``
+   * - 1024 in the AHB register only
+     - ``LINK_TIMEOUT`` read 00000400
+     - ``workload``, both ``resets``
+   * - 1024 in the core register only
+     - none
+     - none (see below)
+   * - the core takes 1024 whenever 4096 is sent, so every read shows 4096
+     - a list of the gap case with 1 photon instead of 3
+     - both ``resets``
+   * - ``full_seen`` stuck at 0
+     - ``TRACK_LEVEL`` read 00000400 at 1,024 tracks
+     - ``latency``, ``wrap``
+   * - the flag without its hold (the level's bit 10 only)
+     - ``TRACK_LEVEL`` read 00000000 after the drain
+     - ``latency``
+   * - the clear wins over the set
+     - ``TRACK_LEVEL`` read 00000400 right after the ``CONTROL`` write
+     - ``latency``
+   * - ``CONTROL`` bit 1 clears the flag too
+     - ``TRACK_LEVEL`` read 00000000 after bit 1
+     - ``latency``
+   * - the flag keeps its value through a core reset
+     - ``TRACK_LEVEL`` read 80000000 after the core reset
+     - ``wrap``, ``resets`` seed 2
+
+The core's own reset value of ``LINK_TIMEOUT`` cannot be seen at any port.
+The core holds it during a core reset and replaces it in the cycle
+that it takes the configuration that the AHB side sends, which is also the
+cycle from which ``hit_ready`` and ``trk_ready`` may rise. No link can
+therefore idle under it. ``ahb_resetn`` leaving the flag is checked in the
+model's pytest case only, and the gate-level simulation of 1.1 was not run.
