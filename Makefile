@@ -493,7 +493,8 @@ ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
 ci-stages: floorplan-check-bad ir-split-bad density-windows-bad reset-x reset-x-bad function-sector place-sector early-sector \
-  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
+  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top \
+  function-top-1-1
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
@@ -510,12 +511,26 @@ signoff:
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows
 	$(MAKE) handoff
 	$(MAKE) handoff-check
+	$(MAKE) signoff-1-1
+
+# Release 1.1 made on that build: the change, its GDS and mask comparison, a whole
+# sign-off run, the own checks and the hand-off of 1.1.
+signoff-1-1:
+	$(MAKE) eco-sources synth-top-1-1 gds-top-1-1 mask-diff
+	signoff run -j $(THREADS) signoff/tas_top_1_1.toml $(SIGNOFF_RECORD) --out $(R11_TOP)/signoff/full
+	$(MAKE) -k checks-1-1 scan-bad-1-1 eco-chains-bad mask-diff-bad
+	$(MAKE) handoff-1-1
+	$(MAKE) handoff-check-1-1
 
 # RELEASE
-# The release bars of both levels, on the build that make signoff left.
+# The release bars of both levels and of release 1.1, on the build that make signoff left.
 release:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release
 	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release
+	$(MAKE) release-1-1
+
+release-1-1:
+	signoff run -j $(THREADS) signoff/tas_top_1_1.toml --release --out $(R11_TOP)/signoff/release
 
 clean-sector:
 	rm -rf $(SECTOR)
@@ -530,7 +545,7 @@ R11 := $(BUILD)/release_1_1
 R11_SRC := $(R11)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 
-.PHONY: eco-sources synth-top-1-1 eco-top-1-1
+.PHONY: eco-sources synth-top-1-1 eco-top-1-1 eco-chains-bad function-top-1-1 signoff-1-1 release-1-1
 
 eco-sources: $(R11_SRC)/applied
 
@@ -577,6 +592,21 @@ $(R11_TOP)/eco/final.odb: $(R11)/eco.inputs
 	grep "^release 1.1:" $(R11_TOP)/logs/eco.log
 	python3 scripts/eco_chains.py --report $(TOP)/logs/place.log --netlist $(R11_TOP)/eco/final.v \
 	  --out $(R11_TOP)/reports/eco_chains.txt
+
+# The chain count must stop on a netlist whose chain is cut after the new flop.
+R11_CHAINS_BAD := $(R11)/chains_bad
+
+eco-chains-bad: $(R11_TOP)/eco/final.odb
+	@rm -rf $(R11_CHAINS_BAD) && mkdir -p $(R11_CHAINS_BAD)
+	@sed 's/\.SCD(\\u_registers\.u_counter_bank\.full_seen )/.SCD()/' $(R11_TOP)/eco/final.v > $(R11_CHAINS_BAD)/netlist.v
+	@if python3 scripts/eco_chains.py --report $(TOP)/logs/place.log --netlist $(R11_CHAINS_BAD)/netlist.v \
+	  --out $(R11_CHAINS_BAD)/chains.txt; then echo "the chain count passed a cut chain"; exit 1; fi
+	@echo "the chain count stops on a cut chain, as it must"
+
+# The patched model's own tests and the patched bench, which need no layout.
+function-top-1-1: eco-sources
+	python3 -m pytest -q $(R11_SRC)/model
+	signoff run -j $(THREADS) signoff/tas_top_1_1.toml --only lock,design,bench,coverage --out $(R11)/signoff/function
 
 # SIMULATION CHECKS
 include tools/sim.mk

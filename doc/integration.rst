@@ -282,7 +282,50 @@ Each level carries about 1% of its cells as spares for metal-only changes:
 inverters, NAND, NOR, mux and scan flops, named ``spare_<kind>_<n>``, with
 every input tied low by a ``sg13g2_tielo`` named ``tie_spare_<kind>_<n>``
 (document "Floorplan", section Spare cells). The sector has 152 and the top
-296.
+296, of which release 1.1 uses 18.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top in its metal and via layers only (document
+"Interface", section Release 1.1, and document "Specification", section
+Release 1.1). Eighteen of the top's spares are taken, so 278 remain, and the
+sector keeps all of its 152. The outline, the pins and their order, every
+cell's place and the Activ and GatPoly masks are those of release 1.0, and
+so is the abstract. Chip integration takes the following from
+``build/handoff/release_1_1``, which ``make handoff-1-1`` fills with a
+manifest of its own, and everything else from release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - from
+     - why
+   * - GDS, top and flat
+     - 1.1
+     - Metal1 to Metal5, Via1 to Via4 and the metal fill changed
+   * - netlists, with and without fill cells and diodes
+     - 1.1
+     - 18 spares reconnected, four timeout flops inverted or un-inverted
+   * - SPEF
+     - 1.1
+     - 61 nets routed again
+   * - Liberty of the top, three corners
+     - 1.1
+     - ``ahb_rdata[0]`` passes two more gates
+   * - SDC of each mode
+     - 1.1
+     - written from the changed netlist
+   * - LEF of the top
+     - 1.0
+     - outline, pins and obstructions unchanged
+   * - every sector view
+     - 1.0
+     - the sector is not changed
+
+Core chain 17 is one flop longer in 1.1 (1,381 flops), so test patterns of
+1.0 must be generated again for it.
 
 Fill and density
 ----------------

@@ -30,3 +30,19 @@ tas_top,setup_slack_ns,0.4364
 tas_top,synth_cells,19045
 tas_top,timed_endpoints,38786
 tas_top,wire_length_um,3.21032e+06
+tas_top_1_1,bench_cycles,6183
+tas_top_1_1,bench_hits_per_cycle,4
+tas_top_1_1,bench_photons_per_cycle,1.8453
+tas_top_1_1,cell_area_um2,633962
+tas_top_1_1,core_area_um2,7.3513e+06
+tas_top_1_1,die_area_um2,7.58506e+06
+tas_top_1_1,excepted_endpoints,388
+tas_top_1_1,exceptions,12
+tas_top_1_1,hold_slack_ns,0.032764
+tas_top_1_1,max_delays_ns,7.52
+tas_top_1_1,period_ns,7.52
+tas_top_1_1,power_mw,77.4201
+tas_top_1_1,setup_slack_ns,0.43631
+tas_top_1_1,synth_cells,19091
+tas_top_1_1,timed_endpoints,38792
+tas_top_1_1,wire_length_um,3.21506e+06
