@@ -606,7 +606,9 @@ Results of 1.1
 ~~~~~~~~~~~~~~
 
 We ran ``make eco-sources`` and then the sign-off command's function checks
-on the copy, from the worktree's build folder.
+on the copy, each with an out folder of its own under ``build/``. The whole
+sign-off run of 1.1 in run r12 repeated the bench, coverage and mutant
+checks with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -684,4 +686,5 @@ The core holds it during a core reset and replaces it in the cycle
 that it takes the configuration that the AHB side sends, which is also the
 cycle from which ``hit_ready`` and ``trk_ready`` may rise. No link can
 therefore idle under it. ``ahb_resetn`` leaving the flag is checked in the
-model's pytest case only, and the gate-level simulation of 1.1 was not run.
+model's pytest case only. The gate-level simulation of the patched bench on
+the changed netlist passes 24 of 24 runs (run r12).

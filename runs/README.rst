@@ -139,3 +139,13 @@ route of the placed layout. DRC is the router's own count.
      - 
      - 
      - ``r11_sector_mutants.rst``
+   * - r12
+     - top
+     - release 1.1: metal-only change with 18 spares, whole sign-off and own checks
+     - +0.436
+     - 0
+     - +0.033
+     - 
+     - 0
+     - 633,962
+     - ``r12_release_1_1.rst``

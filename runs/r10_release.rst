@@ -1,7 +1,7 @@
 r10: release 1.0
 ================
 
-Release 1.0 is the build of commit ``5a06414`` (tag ``v1.0``). Its design
+Release 1.0 is the build of commit ``5a06414``. Its design
 inputs are those of ``f7eb5cf`` (run r09): the commits in between changed only
 documents, layout pictures and ``runs/signoff.csv``.
 
