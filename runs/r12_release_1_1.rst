@@ -7,8 +7,9 @@ changes three of its registers (document "Interface", section Release 1.1):
 ``TRACK_LEVEL`` is a sticky full flag. The change is made on the released
 routed top by ``flow/top/release_1_1.tcl`` (``make eco-top-1-1``), which only
 moves pins between nets and routes the touched nets again. The sector is not
-changed. Everything below was run on the main build, from the release 1.0
-layouts of run r10, at commit ``af21ec9``. The clean run is at the end.
+changed. The runs below were made on the main build, from the release 1.0
+layouts of run r10, at commit ``af21ec9``, and again by ``make signoff`` from
+a clean checkout of that commit (at the end).
 
 Spares used
 -----------
@@ -254,6 +255,17 @@ were recorded from runs of the groups function, logic, timing and layout
 and of power with levels, on the same layout, and this run held all 18 to
 them.
 
+The release bars (``make release-1-1``, four threads, 47 minutes) then ran
+on the same build and failed only on those rows, which a release does not
+accept, so release 1.1 holds the top without sign-off as 1.0 does:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 9 items passed, 2829 s
+           fail rule/AFil.g2: 6 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' ...
+           fail rule/M1Fil.h to rule/M5Fil.h: 4 windows each
+   SIGNOFF FAIL tas_top_1_1 (not signed off): 31 passed; failed: drc; not applicable: rebuilt, faults
+
 Own checks of 1.1
 -----------------
 
@@ -287,7 +299,23 @@ three corners (1,362 signal pins, ``READ VIEWS PASS`` at each).
 The clean run
 -------------
 
-RESULTS_CLEAN
+``make signoff`` ran from a clean checkout of ``af21ec9`` with eight threads
+and took 2 hours 28 minutes (7.5 GB at most), beside the runs above. It
+rebuilt release 1.0 from synthesis and made release 1.1 on it. The DEF files
+of both releases equal those of the main build byte for byte (release 1.0's
+also equals run r10's), and the mask comparison passed again.
+
+.. code-block:: text
+
+   SIGNOFF PASS tas_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN tas_top (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN tas_top_1_1 (not signed off): 31 passed; open: drc; not applicable: rebuilt, faults
+   PASS  record       17 of 17, 18 of 18 and 18 of 18 items passed
+
+Every own check of both releases passed there, with the bad cases of 1.1,
+and both hand-offs were written and read back at three corners. The release
+bars of 1.1 were not run again on that build; they ran on the main build
+above, whose layouts are the same.
 
 Not checked
 -----------
