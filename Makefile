@@ -493,8 +493,7 @@ ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
 ci-stages: floorplan-check-bad ir-split-bad density-windows-bad reset-x reset-x-bad function-sector place-sector early-sector \
-  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top \
-  function-top-1-1
+  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views,
@@ -511,26 +510,12 @@ signoff:
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows
 	$(MAKE) handoff
 	$(MAKE) handoff-check
-	$(MAKE) signoff-1-1
-
-# Release 1.1 made on that build: the change, its GDS and mask comparison, a whole
-# sign-off run, the own checks and the hand-off of 1.1.
-signoff-1-1:
-	$(MAKE) eco-sources synth-top-1-1 gds-top-1-1 mask-diff
-	signoff run -j $(THREADS) signoff/tas_top_1_1.toml $(SIGNOFF_RECORD) --out $(R11_TOP)/signoff/full
-	$(MAKE) -k checks-1-1 scan-bad-1-1 eco-chains-bad mask-diff-bad
-	$(MAKE) handoff-1-1
-	$(MAKE) handoff-check-1-1
 
 # RELEASE
-# The release bars of both levels and of release 1.1, on the build that make signoff left.
+# The release bars of both levels, on the build that make signoff left.
 release:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release
 	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release
-	$(MAKE) release-1-1
-
-release-1-1:
-	signoff run -j $(THREADS) signoff/tas_top_1_1.toml --release --out $(R11_TOP)/signoff/release
 
 clean-sector:
 	rm -rf $(SECTOR)
@@ -538,79 +523,7 @@ clean-sector:
 clean-top:
 	rm -rf $(TOP)
 
-# RELEASE 1.1
-# A metal-only change of the released top. Its sources are those of release 1.0, patched
-# in a copy, whose bench cases the patched generator writes again.
-R11 := $(BUILD)/release_1_1
-R11_SRC := $(R11)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-
-.PHONY: eco-sources synth-top-1-1 eco-top-1-1 eco-chains-bad function-top-1-1 signoff-1-1 release-1-1
-
-eco-sources: $(R11_SRC)/applied
-
-$(R11)/sources.inputs: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py FORCE
-	$(call stamp,$(inputs))
-
-$(R11_SRC)/applied: $(R11)/sources.inputs
-	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)/tests
-	cp -r rtl tb model $(R11_SRC)/
-	cp -r tests/gen_cases.py tests/cases $(R11_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -d $(R11_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(R11_SRC) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
-	touch $@
-
-# The patched RTL synthesized as release 1.0's was, for the equivalence of the changed
-# netlist.
-R11_RTL := $(call design_files,eco/design.json)
-
-synth-top-1-1: $(R11)/synth/tas_top.v
-
-$(R11)/synth.inputs: $(R11_SRC)/applied constraints/tas_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(inputs) $(R11_RTL) $(SLOW_LIBS))
-
-$(R11)/synth/tas_top.v: $(R11)/synth.inputs
-	rm -rf $(R11)/synth
-	$(call synthesize,tas_top,$(R11)/synth,constraints/tas_top_func.sdc,$(R11_RTL),tas_sector)
-
-# The change itself, made on the released routed top by reconnecting spare cells and a few
-# pins, and routed again.
-# The 1.1 tree shares the sector of release 1.0 through a link.
-R11_TOP := $(R11)/tas_top
-$(R11_TOP)/eco/%: export ECO_START := $(TOP)/eco/final.odb
-$(R11_TOP)/eco/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
-$(R11_TOP)/eco/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
-
-eco-top-1-1: $(R11_TOP)/eco/final.odb
-
-$(R11)/eco.inputs: $(TOP)/eco/final.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/release_1_1.tcl FORCE
-	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
-
-$(R11_TOP)/eco/final.odb: $(R11)/eco.inputs
-	mkdir -p $(R11) && ln -sfn ../tas_sector $(R11)/tas_sector
-	$(call layout,flow/top/release_1_1.tcl,$(R11_TOP)/logs/eco.log)
-	grep "^release 1.1:" $(R11_TOP)/logs/eco.log
-	python3 scripts/eco_chains.py --report $(TOP)/logs/place.log --netlist $(R11_TOP)/eco/final.v \
-	  --out $(R11_TOP)/reports/eco_chains.txt
-
-# The chain count must stop on a netlist whose chain is cut after the new flop.
-R11_CHAINS_BAD := $(R11)/chains_bad
-
-eco-chains-bad: $(R11_TOP)/eco/final.odb
-	@rm -rf $(R11_CHAINS_BAD) && mkdir -p $(R11_CHAINS_BAD)
-	@sed 's/\.SCD(\\u_registers\.u_counter_bank\.full_seen )/.SCD()/' $(R11_TOP)/eco/final.v > $(R11_CHAINS_BAD)/netlist.v
-	@if python3 scripts/eco_chains.py --report $(TOP)/logs/place.log --netlist $(R11_CHAINS_BAD)/netlist.v \
-	  --out $(R11_CHAINS_BAD)/chains.txt; then echo "the chain count passed a cut chain"; exit 1; fi
-	@echo "the chain count stops on a cut chain, as it must"
-
-# The patched model's own tests and the patched bench, which need no layout.
-function-top-1-1: eco-sources
-	python3 -m pytest -q $(R11_SRC)/model
-	signoff run -j $(THREADS) signoff/tas_top_1_1.toml --only lock,design,bench,coverage --out $(R11)/signoff/function
-
 # SIMULATION CHECKS
 include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
-include eco/layout.mk
-include eco/checks.mk

@@ -132,7 +132,8 @@ the transfer, on any enabled link, of the first hit at or after its window start
 track is then in the track buffer before that hit reaches the time gate. A window holds every time t with ``(t - start) mod 2^20 <=
 (end - start) mod 2^20``. Its center is ``start + floor((end - start) / 2)``.
 The track buffer holds 1,024 tracks, and ``trk_ready`` is low while it is full,
-while the core is in reset, and until the core holds its configuration.
+while the core is in reset, and until the core holds its configuration. A full
+buffer also sets the full flag of ``TRACK_LEVEL`` (see Register port).
 
 Window release
 ~~~~~~~~~~~~~~
@@ -265,7 +266,7 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0100
+     - 0x7A50_0102
      - constant
    * - 0x004
      - ``LINK_ENABLE``
@@ -277,7 +278,7 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - ``LINK_TIMEOUT``
      - RW
      - ahb
-     - 1024
+     - 4096
      - bits 15:0, cycles without an item before a link is silent; 0 never
    * - 0x00C
      - ``CONTROL``
@@ -302,7 +303,7 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - RO
      - core
      - 0
-     - tracks in the track buffer
+     - bit 31 the full flag, bits 10:0 tracks in the track buffer
    * - 0x100 + 4k
      - ``LINK_HITS[k]``
      - RO
@@ -373,8 +374,28 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
 Counters are 32 bits and wrap. ``LINK_ENABLE`` and ``LINK_TIMEOUT`` live in the
 ``ahb_clk`` domain and are carried to the core by a request/acknowledge
 handshake, so a write takes effect in the core a few cycles after it completes.
-A write of ``CONTROL`` completes at once and acts in the core a few cycles
-later.
+The core keeps its own copy of both, which a core reset returns to the same
+reset values. A write of ``CONTROL`` completes at once and acts in the core a
+few cycles later.
+
+The reset value of ``LINK_TIMEOUT``, 4096 cycles, is 30.8 us. A link whose
+items are at most 30 us apart is therefore neither marked silent nor loses
+items before the register port has been configured.
+
+Full flag
+~~~~~~~~~
+
+Bit 31 of ``TRACK_LEVEL`` is set at the end of every ``core_clk`` cycle in
+which the track buffer holds 1,024 tracks, which are the cycles in which
+``trk_ready`` is low for a full buffer. The flag stays set after the buffer
+drains, until a core reset or until a ``CONTROL`` write with bit 0 acts in the
+core, after which it reads 0 from the next snapshot on. A full buffer in the
+cycle of that clear sets the flag all the same, so it then reads 1.
+``CONTROL`` bit 1 and ``ahb_resetn`` leave the flag as it is.
+
+A snapshot of ``TRACK_LEVEL`` takes the level and the flag from the same
+cycle, so a read that shows 1,024 tracks always shows the flag set, and a read
+after a full buffer shows it set whatever the level then. Bits 30:11 read 0.
 
 Resets
 ------
@@ -402,16 +423,18 @@ the reset ends, which clears counters that the reset has already cleared.
      - what it does alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - clears the core: track buffer, windows, lists, counters and
-       ``LINK_SILENT``. The AHB side then sends its configuration again, and
-       ``hit_ready`` and ``trk_ready`` stay low until the core holds it.
+     - clears the core: track buffer, windows, lists, counters, the full
+       flag and ``LINK_SILENT``, and returns the core's copy of the
+       configuration to its reset values. The AHB side then sends its
+       configuration again, and ``hit_ready`` and ``trk_ready`` stay low until
+       the core holds it.
        Accesses to core-domain registers get ERROR until the core is out of
        reset.
    * - ``ahb_resetn``
      - 4 ``ahb_clk`` cycles
      - returns ``LINK_ENABLE`` and ``LINK_TIMEOUT`` to their reset values and
-       sends them to the core. The core keeps running, and its counters are
-       kept.
+       sends them to the core. The core keeps running, and its counters and
+       the full flag are kept.
 
 Where requests meet
 -------------------
@@ -427,6 +450,9 @@ Where requests meet
      - cannot meet: a slot is read only after every sector has closed it
    * - a counter increment and its clear in one core cycle
      - the clear wins and the counter reads 0
+   * - the full flag's set and its clear by ``CONTROL`` bit 0 in one core
+       cycle
+     - the set wins and the flag reads 1
    * - an AHB-Lite access during a core reset
      - core-domain registers: ERROR. ``ahb_clk``-domain registers: as usual
    * - a track written and read in one cycle
@@ -441,58 +467,6 @@ Where requests meet
      - those items are merged, later ones are dropped
    * - ``LINK_ENABLE`` written while the core is in reset
      - taken by the core with the rest of the configuration after the reset
-
-Release 1.1
------------
-
-Release 1.1 changes three registers of the top, and nothing else that is seen at
-the ports. The sector is the same in both releases.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - release 1.0
-     - release 1.1
-   * - ``ID``
-     - 0x7A50_0100
-     - 0x7A50_0101
-   * - ``LINK_TIMEOUT`` reset value
-     - 1024 (7.7 us)
-     - 4096 (30.8 us)
-   * - ``TRACK_LEVEL`` bit 31
-     - 0
-     - full flag, sticky
-
-The new ``LINK_TIMEOUT`` default applies wherever the old one did. ``ahb_resetn``
-returns the register to 4096 and sends it to the core, and ``core_rst_n`` gives
-the core 4096 until the AHB side sends its configuration again. A write still
-sets any value. A link whose items are at most 30 us apart is therefore not
-marked silent, and its items are not dropped, before the register port has
-been configured.
-
-The full flag is set at the end of every ``core_clk`` cycle in which the track
-buffer holds 1,024 tracks, which are the cycles in which ``trk_ready`` is low
-for a full buffer. It stays set until a core reset, or until a ``CONTROL`` write
-with bit 0 acts in the core. In the cycle of that clear, a full buffer sets the
-flag all the same, so the flag reads 1 after the clear. A snapshot of
-``TRACK_LEVEL`` takes the level and the flag from the same cycle, so a read that
-shows 1,024 tracks always shows the flag set. Bits 30:11 read 0, and bits 10:0
-are the level as before. ``ahb_resetn`` leaves the flag as it is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - outcome in release 1.1
-   * - a full buffer between two reads of ``TRACK_LEVEL``
-     - the second read shows bit 31 set, whatever the level then
-   * - the flag's set and its clear by ``CONTROL`` bit 0 in one core cycle
-     - the set wins and the flag reads 1
-   * - ``CONTROL`` bit 0 with the buffer no longer full
-     - the flag reads 0 from the next snapshot on
-   * - ``CONTROL`` bit 1 alone
-     - the flag is kept
 
 Sector partition ports
 ----------------------
@@ -580,3 +554,27 @@ slot's count are undefined, and the top does not use them. ``front_live`` is 0
 exactly when the sector is idle. ``front_valid`` is 0 from reset until the
 first item leaves the store stage, and in an idle sector it follows
 ``win_front_valid``.
+
+Revisions
+---------
+
+The ``ID`` register tells the releases apart. Release 1.1 was a metal-only
+change of 1.0, and release 1.2 is a base-layer revision with the function of
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - change seen at the ports
+   * - 1.0
+     - 0x7A50_0100
+     - first release
+   * - 1.1
+     - 0x7A50_0101
+     - new ``ID``, ``LINK_TIMEOUT`` reset value 4096 instead of 1024 (7.7 us)
+       in the register and in the core, full flag in ``TRACK_LEVEL`` bit 31
+   * - 1.2
+     - 0x7A50_0102
+     - new ``ID`` and every mask new, otherwise the function of 1.1

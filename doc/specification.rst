@@ -524,19 +524,22 @@ Targets and skew plan
 
 The insertion delay from the ``core_clk`` port to any flop or SRAM clock pin
 is at most 5.1 ns, and the flat skew over all of them is at most 0.8 ns, both
-at the slow corner. We plan for:
+at the slow corner. Release 1.2 aims at a flat skew of 0.70 ns at most, on
+sign-off's parasitics, to keep 0.1 ns of the limit in hand. We plan for:
 
 * one flop target T for every flop of every level, with every flop within
-  T - 0.125 ns to T + 0.125 ns,
+  T - 0.2 ns to T + 0.2 ns on sign-off's parasitics,
+* inside each sector, flops within 0.15 ns of the sector's mean, and the
+  four sector means within 0.05 ns of T,
 * every SRAM clock pin (``A_CLK`` and ``B_CLK`` of all 18 macros) at
-  T - 0.5 ns, within 0.05 ns,
-* T of about 2.8 ns, 1.6 ns for the longest top branch to a sector's pin and
-  1.2 ns inside the sector *(estimate)*.
+  T - 0.3 ns, within 0.05 ns,
+* T of about 2.4 ns, 1.3 ns for the longest top branch to a sector's pin and
+  1.1 ns inside the sector (run r09's tree).
 
-The spread is then T + 0.125 - (T - 0.55) = 0.675 ns, which leaves 0.125 ns of
-the 0.8 ns for the difference between the tree as built and as extracted
-after routing. The insertion delay, T + 0.125 = 2.9 ns *(estimate)*, leaves
-about 2.2 ns, which pays for the delay added to the nearer sector taps.
+The spread is then T + 0.2 - (T - 0.35) = 0.55 ns, which leaves 0.15 ns of the
+0.70 ns aim for the tree as extracted after routing and fill. The lead of
+0.3 ns is derived in document "Clock trees", section SRAM lead. Releases 1.0
+and 1.1 placed the SRAM pins at T - 0.5 ns and reached a flat skew of 0.776 ns.
 
 Sector latency and balancing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,8 +547,8 @@ Sector latency and balancing
 The sector's timing model states the minimum and maximum clock latency from
 its ``core_clk`` pin, Lmin and Lmax, at each corner. Lmin belongs to its SRAM
 clock pins and Lmax to its latest flop. Inside the sector, the flops lie
-within 0.25 ns of each other and the SRAM pins sit 0.5 ns before the flops'
-mean, as at the top.
+within 0.15 ns of their mean and the SRAM pins sit 0.3 ns before it, as at
+the top.
 
 The L-shaped outline puts the clock entry at the south and the sectors in one
 column above it, so the four taps are at unequal distances from the entry.
@@ -553,8 +556,8 @@ Sector 3's tap is about 2.1 mm further up the trunk than sector 0's, which is
 about 0.6 ns later at 0.3 ns a millimetre of buffered trunk *(estimate)*. The
 top delays each sector's pin to an arrival P chosen so that
 
-* P + Lmax is at most T + 0.125 ns,
-* P + Lmin is at least T - 0.55 ns,
+* P + Lmax is at most T + 0.2 ns,
+* P + Lmin is at least T - 0.35 ns,
 
 aiming at the middle of that range. Since all four sectors are the same
 layout, all four get the same P.
@@ -604,7 +607,7 @@ standard-cell views, with the same slews.
      - 0.13, -0.09
 
 The read path from an SRAM clock pin to the flop that takes its data is the
-tightest path of the design. At the slow corner, with the SRAM clocked 0.5 ns
+tightest path of the design. At the slow corner, with the SRAM clocked 0.3 ns
 before the flop:
 
 .. list-table::
@@ -617,8 +620,8 @@ before the flop:
      - 7.295
      - 7.295
    * - SRAM clock ahead of the capture flop
-     - +0.500
-     - +0.325
+     - +0.300
+     - +0.050
    * - clock to ``DOUT`` with 5% late derate (5.31 x 1.05)
      - -5.576
      - -5.576
@@ -626,8 +629,8 @@ before the flop:
      - -0.330
      - -0.330
    * - left for the wire to the flop and the clock derate
-     - 1.889
-     - 1.714
+     - 1.689
+     - 1.439
 
 The worst band takes the SRAM pin at the late end of its band and the flop at
 the early end of the flop window. Without the early clock only 1.39 ns would
@@ -636,8 +639,8 @@ with no logic in between, in every SRAM user (track buffer, photon store and
 output buffer). Hold on the read data is not a concern, since the data change
 at least 1.87 ns after the SRAM clock at the fast corner.
 
-The early clock takes 0.5 ns from the paths into the SRAMs. From a flop to
-``MEN``, which has the largest setup, 7.295 - 0.5 - 0.37 - 0.41 = 6.0 ns
+The early clock takes 0.3 ns from the paths into the SRAMs. From a flop to
+``MEN``, which has the largest setup, 7.295 - 0.3 - 0.37 - 0.41 = 6.2 ns
 remain, so these paths are not critical.
 
 SRAM input hold
@@ -645,8 +648,8 @@ SRAM input hold
 
 The early SRAM clock also helps hold at the SRAM inputs. A flop at the flop
 target drives each data, address and enable pin. Cell and tree delays at the
-fast corner are about 0.55 times those at the slow corner, so the 0.5 ns
-offset becomes about 0.27 ns there *(estimate)*. The branches that differ
+fast corner are about 0.55 times those at the slow corner, so the 0.3 ns
+offset becomes about 0.17 ns there *(estimate)*. The branches that differ
 between a macro and its flops are about 0.8 ns long at the slow corner, which
 costs about 0.04 ns of derate (0.02 ns at the fast corner). Every slack below
 rests on these estimates.
@@ -660,26 +663,28 @@ rests on these estimates.
      - slow, no offset
      - fast, no offset
    * - ``DIN``
-     - -0.27
-     - -0.02
+     - -0.47
+     - -0.13
      - -0.77
      - -0.29
    * - ``ADDR``
-     - -0.14
-     - 0.00
+     - -0.34
+     - -0.11
      - -0.64
      - -0.27
    * - ``MEN``, ``WEN``, ``REN``
-     - +0.30
-     - +0.15
+     - +0.10
+     - +0.05
      - -0.20
      - -0.12
 
 Each slack is flop clock-to-output plus the offset, less the hold
 uncertainty, the derate and the SRAM hold. The enables pass with the early
-clock. Each data and address pin still needs about one delay cell (for
-example ``sg13g2_dlygate4sd3_1``, 16.3 um2, 0.61 ns at slow and 0.28 ns at
-fast), where it would need two without the offset. Byte masks, the read
+clock, though inside the flow's 0.1 ns hold margin. Each data and address pin
+still needs about one delay cell (for example ``sg13g2_dlygate4sd3_1``,
+16.3 um2, 0.61 ns at slow and 0.28 ns at fast), which covers ``DIN`` with
+0.14 ns to spare at the slow corner, where it would need two without the
+offset. A lead below 0.3 ns would need a second cell on ``DIN``. Byte masks, the read
 port's ``DIN`` and the BIST inputs are tied off, which leaves 48 pins a macro
 (``A_DIN``, ``A_ADDR``, ``B_ADDR``) to repair.
 
@@ -985,67 +990,33 @@ rounded up to whole sites and rows (document "Floorplan"), and the die-area
 goals of the limits (919,200 um2 for the sector, 7,585,100 um2 for the top's
 bounding box) hold these outlines.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.0 is the build of commit ``5a06414``, and its base layers are fixed.
-Release 1.1 changes three registers of the top (document "Interface", section
-Release 1.1) in the metal and via layers alone, with the spare cells that the
-floorplan placed for it (document "Floorplan", section Spare cells). The
-sector is not changed. The RTL of 1.1 is release 1.0's with the patch
-``eco/rtl.patch``, and ``make eco-sources`` applies it, with the bench's and
-the model's patches, to a copy of the sources. The design description of 1.1
-is ``eco/design.json``.
-
-The stage ``flow/top/release_1_1.tcl`` (``make eco-top-1-1``) starts from the
-released routed top and writes the changed one under
-``build/release_1_1/tas_top``. It moves 64 pins between nets, creates 18 nets,
-routes again the 61 nets that it touched, and adds, removes, moves or resizes
-no cell. It takes 18 of the top's 296 spares:
+Release 1.0 is the build of commit ``5a06414``. Release 1.1 changed three
+registers of the top in the metal and via layers of 1.0's routed top, and
+both stay buildable from commit ``af21ec9``. Release 1.2 is a base-layer
+revision that carries the function of 1.1 in the RTL, with ``ID`` 0x7A50_0102
+(document "Interface", section Revisions). Both levels are built from the RTL
+again. The sector's modules are those of 1.0 and use none of the changed
+constants, so its function is unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - cells
-     - what they do
-   * - ``ID`` bit 0
-     - ``spare_nand2_1``, ``spare_inv_1``, ``spare_nor2_1``,
-       ``spare_nor2_0``, ``spare_inv_3``
-     - the first three decode a read of ``ID`` from the decode terms that
-       the other ``ID`` bits use, and the last two OR it into
-       ``ahb_rdata[0]`` ahead of its port buffer
-   * - ``LINK_TIMEOUT`` bit 10, register port
-     - ``spare_inv_5``, ``spare_inv_2``
-     - the flop held the bit inverted, to reset to 1. An inverter at its D
-       and one at its Q make it hold the bit itself, so it resets to 0
-   * - ``LINK_TIMEOUT`` bit 12, register port
-     - ``spare_inv_7``
-     - the flop now takes the inverted next value, which an existing
-       inverter had restored before, and ``spare_inv_7`` restores its output,
-       so the bit resets to 1. The bypassed inverter keeps its input and
-       drives nothing
-   * - ``LINK_TIMEOUT`` bit 10, core copy
-     - none
-     - the flop's D and Q lose the inverters around them, which keep their
-       inputs and drive nothing, so the bit resets to 0
-   * - ``LINK_TIMEOUT`` bit 12, core copy
-     - ``spare_inv_8``, ``spare_inv_9``
-     - as for bit 10 of the register port, the other way round
-   * - ``TRACK_LEVEL`` bit 31
-     - ``spare_flop_8``, ``spare_inv_25``, ``spare_nor2_15``,
-       ``spare_nor2_18``, ``spare_inv_24``, ``spare_nand2_15``,
-       ``spare_inv_6``, ``spare_nand2_4``
-     - the flop is the flag ``full_seen``. The next four form
-       ``track_level[10] | (full_seen & ~clear_counters)`` at its D, and
-       the last three OR ``full_seen``, selected by the snapshot address of
-       ``TRACK_LEVEL``, into bit 31 of the snapshot's holding register
+     - RTL
+   * - ``ID`` 0x7A50_0102
+     - ``ID_VALUE`` in ``tas_ahb_slave``
+   * - ``LINK_TIMEOUT`` reset value 4096, register port and core copy
+     - ``LINK_TIMEOUT_RESET`` in ``tas_pkg``, which resets the register in
+       ``tas_ahb_slave`` and the core copy in ``tas_config_transfer``
+   * - ``TRACK_LEVEL`` bit 31, the full flag
+     - the flop ``full_seen`` in ``tas_counter_bank``, set from bit 10 of
+       the track level (the level never exceeds 1,024) and read into bit 31
+       of the ``TRACK_LEVEL`` snapshot
 
-The flag's flop is clocked from the leaf ``clknet_leaf_195_core_clk``, which
-clocks ``level[10]`` of the same register and had four loads. Its reset comes
-from ``net16530`` of the core reset tree, its scan enable from ``net16818`` of
-the scan-enable tree, and it is stitched into core chain 17 between
-``link_select[7]`` and ``link_select[6]``, which lengthens that chain from
-1,380 to 1,381 flops. Every step of the change could be made in metal, and
-no flop is left off the chains. The track level never exceeds 1,024, so its
-bit 10 is the full condition, and the RTL of 1.1 reads that bit too.
+The full flag adds one ``core_clk`` flop to the top, which is scanned and
+stitched like any other. No spare cell carries any of the changes, so the
+spares are placed and tied off again at their planned count, 152 in each
+sector and 296 at the top (document "Floorplan", section Spare cells).

@@ -15,8 +15,11 @@ Scan chains
 
 The sector has four ``core_clk`` chains. The top has four ``core_clk`` chains
 and one ``ahb_clk`` chain of its own, and passes the sectors' chains straight
-from its ports to the sector pins. The figures are those of the current
-placement of each level.
+from its ports to the sector pins. The figures are those of release 1.0's
+placement of each level. Release 1.2 adds one ``core_clk`` flop to the top,
+the full flag of ``TRACK_LEVEL`` in ``tas_counter_bank``. It is reset by
+``core_rst_n`` and becomes a scan flop of a top core chain like any other, so
+the top's core chains hold one flop more once 1.2 is placed.
 
 .. list-table:: Sector
    :header-rows: 1
@@ -146,6 +149,8 @@ is no proof.
 Results
 -------
 
+These are the results on release 1.0's RTL and placement.
+
 .. list-table::
    :header-rows: 1
 
@@ -181,7 +186,7 @@ first cycle after the reset (Interface, section Resets). The pin is released
 synchronously to ``ahb_clk``, and its recovery to this flop is timed from the
 pin's input delay. ``phase_write``, ``phase_word`` and ``phase_word_access`` need no
 reset, since ``phase_valid`` qualifies them. All three segments pass on the
-current RTL:
+RTL of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -207,39 +212,6 @@ current RTL:
      - 178
      - 21
 
-Release 1.1
------------
-
-Release 1.1 adds one ``core_clk`` flop to the top, the full flag of
-``TRACK_LEVEL`` in ``tas_counter_bank``, and changes two reset values and a
-constant. The new flop is reset by ``core_rst_n`` and becomes a scan flop of
-a top core chain like any other. No layout of 1.1 was built, and the shift
-and reset checks were not run on it, so the chain figures above are those of
-release 1.0.
-
-The function tests of 1.1 run the bench on the patched copy of the sources
-(Verification, section Release 1.1). Each new case is folded into an
-existing run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - run
-   * - ``ID`` of 0x7A50_0101 on every read
-     - ``workload``, ``resets``, ``latency``
-   * - ``LINK_TIMEOUT`` of 4096 after ``ahb_resetn`` and after both resets,
-       and a link with 1,600-cycle gaps kept live by it
-     - ``resets`` (both seeds)
-   * - the full flag set by a full buffer, held after the drain and through
-       ``CONTROL`` bit 1, set in the cycle of its clear, cleared by bit 0
-     - ``latency``
-   * - the full flag cleared by a core reset
-     - ``wrap``
-
-All 12 runs pass (``build/function_11``), and the sign-off command's mutant
-check catches 29 of 30 and 20 of 20 (``build/mutants_11``).
-
 Not checked
 -----------
 
@@ -251,3 +223,7 @@ Not checked
   the shift mode.
 * The routed netlists. Both levels are checked after placement, and the check
   must be repeated once they are routed.
+* Release 1.2. Neither the shift check nor the reset check has been run on
+  its RTL or layout yet, so every figure above is that of release 1.0. The
+  function of its changed registers is tested by the main bench
+  (Verification, section Runs).

@@ -17,6 +17,16 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
+The model returns ``ID`` 0x7A50_0102 and takes 4096 as the reset value of
+``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
+``TRACK_LEVEL``, which is set at the end of every cycle in which the track
+buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
+core reset and by ``CONTROL`` bit 0. Six pytest cases cover the ``ID``, the
+default after each reset and after a write, a link with 2,000-cycle gaps that
+is kept live by the default and goes silent and loses a hit under 1024, the
+flag set and held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set
+winning over a clear in the same cycle, and the clear by a core reset.
+
 ``tests/gen_cases.py`` builds each run as a list of operations (offer tracks,
 offer items on links, register accesses, resets, output stalls) and executes
 it on the model. From that it writes four files per run into ``tests/cases/``:
@@ -170,8 +180,9 @@ Runs
        the first cycle after each reset. Core registers give ERROR during a
        core reset. The seeds take the phases in opposite orders. Then a
        transfer in the first cycle after ``ahb_resetn`` rises (see First
-       transfer after reset). Both runs start from a random state (see Random
-       start state).
+       transfer after reset). ``LINK_TIMEOUT`` at 4096 after each reset, and
+       a link kept live by it (see Timeout default and full flag). Both runs
+       start from a random state (see Random start state).
      - R6
    * - ``+test=links``
      - Link 3 disabled with two hits in its skid buffer, which are merged, and
@@ -241,17 +252,19 @@ Runs
        sector 0 jumps from 9,000 to 32,000. Tracks after a core reset at
        700,000 and 300,000 are neither late nor held. A track 2^18 ahead of
        the front waits (``TRACK_LEVEL`` 1) and opens once the front comes
-       near.
+       near. A full buffer of such tracks sets the full flag, and a core reset
+       clears it.
      - R13, R16
    * - ``+test=latency``
      - One hit on the last link of each sector while the other seven already
        hold later items, with no backpressure, for the port-to-store bound
        that the sector RTL asserts. A full track buffer holds ``trk_ready``
-       low with ``TRACK_LEVEL`` 1,024. The register map: every register,
-       ERROR for other addresses and sizes, ignored writes to read-only
-       registers, IDLE and unselected transfers, back-to-back transfers
-       (core registers too), and accesses whose address phase waits while
-       another slave holds ``ahb_ready`` low.
+       low with ``TRACK_LEVEL`` 1,024 and sets the full flag, which outlasts
+       the drain and ``CONTROL`` bit 1 and is cleared by bit 0. The register
+       map: every register, ERROR for other addresses and sizes, ignored
+       writes to read-only registers, IDLE and unselected transfers,
+       back-to-back transfers (core registers too), and accesses whose
+       address phase waits while another slave holds ``ahb_ready`` low.
      - R5
 
 R10, R11 and R12 concern hold at the SRAMs, port budgets and the floorplan.
@@ -274,7 +287,7 @@ made three ways:
 For every way and release time the bench makes one write of ``LINK_TIMEOUT``
 with a new value, reads it back with an ordinary read, and then makes one read
 as the first transfer. The first read is of ``LINK_TIMEOUT`` (its reset value,
-0x400) after the reset alone, of ``ID`` after both resets, and of
+0x1000) after the reset alone, of ``ID`` after both resets, and of
 ``LINK_ENABLE`` or ``LISTS_SENT`` inside a core reset. ``LISTS_SENT`` must give
 ERROR there, because the core is still in reset.
 
@@ -317,7 +330,103 @@ failure, in which the check still allowed one wait state. The register port's
 release then moved to a flop one cycle after its synchronized reset, so that
 no output depends on ``ahb_resetn`` through logic, and the check was held to
 the two wait states that this gives. Every first transfer of both runs now
-sees two (``signoff run --only design,bench`` on commit FIRST_COMMIT).
+sees two (``signoff run --only design,bench`` on commit ``47c2c3b``).
+
+Timeout default and full flag
+-----------------------------
+
+The ``ID`` value, the reset value of ``LINK_TIMEOUT`` and the full flag of
+``TRACK_LEVEL`` (Interface, section Register port) are tested in existing
+runs, since the design check allows twelve runs and the bench has twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - what the ports show
+     - run
+   * - ``ID`` read at the start, in the register map, during a core reset
+       and as the first transfer after both resets
+     - 0x7A50_0102
+     - ``workload``, ``latency``, ``resets``
+   * - ``LINK_TIMEOUT`` read after ``ahb_resetn`` alone and after both
+       resets, and as the first transfer after ``ahb_resetn``
+     - 4096 after each, and the written value (3,000, 2,500, the first
+       transfer writes) otherwise
+     - ``resets`` (both seeds), ``workload``
+   * - one link sends three hits 1,600 cycles apart while the other links of
+       its sector hold later markers, after ``ahb_resetn`` alone (link 13 or
+       22) and after both resets (link 5 or 30), with no write of
+       ``LINK_TIMEOUT`` since
+     - the link is not in ``LINK_SILENT``, ``SECTOR_DROPPED`` does not move
+       and all three hits are in the list. Under 1024 the link goes silent
+       and its later hits are dropped
+     - ``resets`` (both seeds)
+   * - ``TRACK_LEVEL`` read before the track buffer fills, at 1,024 tracks,
+       and after the buffer has drained
+     - 0, then 0x8000_0400, then 0x8000_0000
+     - ``latency``
+   * - ``CONTROL`` bit 0 written while the buffer stays full, with a read of
+       ``TRACK_LEVEL`` back to back (its address phase in the write's data
+       phase)
+     - 0x8000_0400. The snapshot is taken in the cycle after the clear, so
+       a flag that the clear wins over shows as 0x0000_0400
+     - ``latency``
+   * - ``CONTROL`` bit 1 alone after the drain, then bit 0
+     - 0x8000_0000, then 0
+     - ``latency``
+   * - a full buffer of tracks 2^18 ahead of the front, then a core reset
+     - 0x8000_0400 before the reset, 0 after it
+     - ``wrap``
+
+The bench command ``write_read`` makes a write and a read back to back and
+checks the read data. A ``CONTROL`` write takes no wait state, so the command
+request and the snapshot request leave the register clock domain at the same
+edge.
+
+No mutant of the sign-off command's draw lies on the RTL lines of these
+changes (the ``ID`` constant, the two reset values of ``LINK_TIMEOUT`` and
+``full_seen``), so we made our own, applied each to the RTL of release 1.1 in
+a scratch copy and ran the bench check once for each. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - change
+     - first failure
+     - runs that fail
+   * - ``ID`` of 1.0 (0x7A50_0100), on 1.1 the same as bit 0 stuck at 0
+     - ``ID`` read 7a500100 at core cycle 50
+     - ``workload``, both ``resets``, ``latency``
+   * - ``LINK_TIMEOUT_RESET`` of 1024 in the package
+     - ``LINK_TIMEOUT`` read 00000400
+     - ``workload``, both ``resets``
+   * - 1024 in the AHB register only
+     - ``LINK_TIMEOUT`` read 00000400
+     - ``workload``, both ``resets``
+   * - 1024 in the core register only
+     - none
+     - none (see Not checked)
+   * - the core takes 1024 whenever 4096 is sent, so every read shows 4096
+     - a list of the gap case with 1 photon instead of 3
+     - both ``resets``
+   * - ``full_seen`` stuck at 0
+     - ``TRACK_LEVEL`` read 00000400 at 1,024 tracks
+     - ``latency``, ``wrap``
+   * - the flag without its hold (the level's bit 10 only)
+     - ``TRACK_LEVEL`` read 00000000 after the drain
+     - ``latency``
+   * - the clear wins over the set
+     - ``TRACK_LEVEL`` read 00000400 right after the ``CONTROL`` write
+     - ``latency``
+   * - ``CONTROL`` bit 1 clears the flag too
+     - ``TRACK_LEVEL`` read 00000000 after bit 1
+     - ``latency``
+   * - the flag keeps its value through a core reset
+     - ``TRACK_LEVEL`` read 80000000 after the core reset
+     - ``wrap``, ``resets`` seed 2
 
 Random start state
 ------------------
@@ -359,8 +468,8 @@ first, so there these two runs start from the random state of their own seed.
 Results
 -------
 
-We ran the sign-off command's function checks of both levels on the current
-RTL, without its gate-level simulation
+We ran the sign-off command's function checks of both levels on the RTL of
+release 1.0, without its gate-level simulation
 (``signoff run -j 4 signoff/tas_top.toml --only
 lock,design,bench,coverage,mutants``, and the same for
 ``signoff/tas_sector.toml``). The sector's bench is this bench, run through
@@ -401,6 +510,33 @@ On the register port and registers of commit ``2c8da6e`` the bench failed
 both ``resets`` runs and passed the other ten. That was not repeated with
 the new cases. The gate-level simulation was not run.
 
+The same checks of the top ran on the sources of release 1.1, which are those
+of 1.2 with ``ID`` 0x7A50_0101, each with an out folder of its own under
+``build/``. The whole sign-off run of 1.1 in run r12 repeated the bench,
+coverage and mutant checks with the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - folder
+   * - design, bench, coverage
+     - 14 of 14, 16 of 16, 3 of 3 items passed. 9.8 s of simulation for the
+       12 runs
+     - ``build/function_11``
+   * - mutants, all modules
+     - 29 of 30 caught, one set aside by rule. Mutant 9 (the event counter's
+       clock-gate enable) survives, as in 1.0
+     - ``build/mutants_11``
+   * - mutants, control logic
+     - 20 of 20 caught
+     - ``build/mutants_11``
+
+No run of the bench, coverage or mutants on the sources of 1.2 is recorded
+yet. The model's pytest cases pass on them (``python3 -m pytest -q model``,
+36 passed).
+
 Not checked
 -----------
 
@@ -424,6 +560,13 @@ Not checked
   they pass, since they are dropped at the port.
 * Throughput appears only in the ``FIGURE`` lines. No run fails on a lower
   rate, so a change that only slows the design is not caught by the bench.
+* The core's own reset value of ``LINK_TIMEOUT``, which no port shows. The
+  core holds it during a core reset and replaces it in the cycle that it
+  takes the configuration that the AHB side sends, which is also the cycle
+  from which ``hit_ready`` and ``trk_ready`` may rise. No link can therefore
+  idle under it.
+* ``ahb_resetn`` leaving the full flag as it is, which only the model's
+  pytest case checks.
 
 Mutants of the sector
 ---------------------
@@ -529,162 +672,3 @@ The bench may see only the ports, and an assertion in the RTL is no way out
 either. The RTL is frozen, and the mutants are drawn from the RTL as Yosys
 reads it, without assertions. So mutant 9 stays a survivor, and the checker
 is not part of the bench.
-
-Release 1.1
------------
-
-Release 1.1 changes three registers of the top (Interface, section Release
-1.1). The bench and model of 1.0 stay in the repository as they are, and the
-change is carried by patches in ``eco/``: ``model.patch`` for the model and
-its pytest cases, and ``bench.patch`` for the bench and the generator.
-``make eco-sources`` applies them after the RTL patch to a copy of the
-sources in ``build/release_1_1/src`` and writes the cases again there. The
-1.1 bench reads its cases from that copy (``tas_tb_pkg``), since it runs from
-the project's root, where ``tests/cases`` holds those of 1.0.
-
-The model returns ``ID`` 0x7A50_0101 and takes 4096 as the reset value of
-``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag,
-which is set at the end of every cycle in which the track buffer holds 1,024
-tracks, after any clear in that cycle, and is cleared by a core reset and by
-``CONTROL`` bit 0. Six pytest cases cover the ID, the default after each
-reset and after a write, a link with 2,000-cycle gaps that is kept live by
-the new default and goes silent and loses a hit under 1024, the flag set and
-held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set winning over a
-clear in the same cycle, and the clear by a core reset.
-
-The new cases are folded into existing runs. The design check allows twelve
-runs, and the bench already has twelve, so no run was added and
-``eco/design.json`` is unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - case
-     - what the ports show
-     - run
-   * - ``ID`` read at the start, in the register map, during a core reset
-       and as the first transfer after both resets
-     - 0x7A50_0101 (the reads of 1.0, with the new expected value)
-     - ``workload``, ``latency``, ``resets``
-   * - ``LINK_TIMEOUT`` read after ``ahb_resetn`` alone and after both
-       resets, and as the first transfer after ``ahb_resetn``
-     - 4096 after each, and the written value (3,000, 2,500, the first
-       transfer writes) otherwise
-     - ``resets`` (both seeds), ``workload``
-   * - one link sends three hits 1,600 cycles apart while the other links of
-       its sector hold later markers, after ``ahb_resetn`` alone (link 13 or
-       22) and after both resets (link 5 or 30), with no write of
-       ``LINK_TIMEOUT`` since
-     - the link is not in ``LINK_SILENT``, ``SECTOR_DROPPED`` does not move
-       and all three hits are in the list. Under 1024 the link goes silent
-       and its later hits are dropped
-     - ``resets`` (both seeds)
-   * - ``TRACK_LEVEL`` read before the track buffer fills, at 1,024 tracks,
-       and after the buffer has drained
-     - 0, then 0x8000_0400, then 0x8000_0000
-     - ``latency``
-   * - ``CONTROL`` bit 0 written while the buffer stays full, with a read of
-       ``TRACK_LEVEL`` back to back (its address phase in the write's data
-       phase)
-     - 0x8000_0400. The snapshot is taken in the cycle after the clear, so
-       a flag that the clear wins over shows as 0x0000_0400
-     - ``latency``
-   * - ``CONTROL`` bit 1 alone after the drain, then bit 0
-     - 0x8000_0000, then 0
-     - ``latency``
-   * - a full buffer of tracks 2^18 ahead of the front, then a core reset
-     - 0x8000_0400 before the reset, 0 after it
-     - ``wrap``
-
-The bench got one command for this, ``write_read``, which makes a write and a
-read back to back and checks the read data. A ``CONTROL`` write takes no wait
-state, so the command request and the snapshot request leave the register
-clock domain at the same edge.
-
-Results of 1.1
-~~~~~~~~~~~~~~
-
-We ran ``make eco-sources`` and then the sign-off command's function checks
-on the copy, each with an out folder of its own under ``build/``. The whole
-sign-off run of 1.1 in run r12 repeated the bench, coverage and mutant
-checks with the same results.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - folder
-   * - design, bench, coverage before the patches of the model and bench
-     - bench fails 4 of 12 runs, on ``ID`` (``workload``, both ``resets``)
-       and ``TRACK_LEVEL`` (``latency``)
-     - ``build/function_11_before``
-   * - design, bench, coverage
-     - 14 of 14, 16 of 16, 3 of 3 items passed. 9.8 s of simulation for the
-       12 runs
-     - ``build/function_11``
-   * - mutants, all modules
-     - 29 of 30 caught, one set aside by rule. Mutant 9 (the event counter's
-       clock-gate enable) survives, as in 1.0
-     - ``build/mutants_11``
-   * - mutants, control logic
-     - 20 of 20 caught
-     - ``build/mutants_11``
-   * - pytest of the patched model
-     - 36 passed
-     - 
-   * - bench of 1.0 on the unpatched files
-     - 14 of 14 and 16 of 16 items passed
-     - ``build/function_10``
-
-No mutant of the draw lies on the changed lines (the ID constant, the two
-reset values of ``LINK_TIMEOUT`` and ``full_seen``), so we made our own and
-applied each on top of the 1.1 RTL in a scratch copy, with the bench check
-run once for each. None of them is kept.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 35 25
-
-   * - change
-     - first failure
-     - runs that fail
-   * - ``ID`` of 1.0 (0x7A50_0100), the same as bit 0 stuck at 0
-     - ``ID`` read 7a500100 at core cycle 50
-     - ``workload``, both ``resets``, ``latency``
-   * - ``LINK_TIMEOUT_RESET`` of 1024 in the package
-     - ``LINK_TIMEOUT`` read 00000400
-     - ``workload``, both ``resets``
-   * - 1024 in the AHB register only
-     - ``LINK_TIMEOUT`` read 00000400
-     - ``workload``, both ``resets``
-   * - 1024 in the core register only
-     - none
-     - none (see below)
-   * - the core takes 1024 whenever 4096 is sent, so every read shows 4096
-     - a list of the gap case with 1 photon instead of 3
-     - both ``resets``
-   * - ``full_seen`` stuck at 0
-     - ``TRACK_LEVEL`` read 00000400 at 1,024 tracks
-     - ``latency``, ``wrap``
-   * - the flag without its hold (the level's bit 10 only)
-     - ``TRACK_LEVEL`` read 00000000 after the drain
-     - ``latency``
-   * - the clear wins over the set
-     - ``TRACK_LEVEL`` read 00000400 right after the ``CONTROL`` write
-     - ``latency``
-   * - ``CONTROL`` bit 1 clears the flag too
-     - ``TRACK_LEVEL`` read 00000000 after bit 1
-     - ``latency``
-   * - the flag keeps its value through a core reset
-     - ``TRACK_LEVEL`` read 80000000 after the core reset
-     - ``wrap``, ``resets`` seed 2
-
-The core's own reset value of ``LINK_TIMEOUT`` cannot be seen at any port.
-The core holds it during a core reset and replaces it in the cycle
-that it takes the configuration that the AHB side sends, which is also the
-cycle from which ``hit_ready`` and ``trk_ready`` may rise. No link can
-therefore idle under it. ``ahb_resetn`` leaving the flag is checked in the
-model's pytest case only. The gate-level simulation of the patched bench on
-the changed netlist passes 24 of 24 runs (run r12).

@@ -40,9 +40,10 @@ MARKER_PIXEL = 0xFFF
 EMPTY_PHOTON = MARKER_PIXEL << TIME_BITS
 
 # REGISTERS
-ID_VALUE = 0x7A500100
+ID_VALUE = 0x7A500102
 LINK_ENABLE_RESET = 0xFFFFFFFF
-LINK_TIMEOUT_RESET = 1024
+LINK_TIMEOUT_RESET = 4096
+FULL_FLAG = 1 << 31
 
 ID = 0x000
 LINK_ENABLE = 0x004
@@ -281,6 +282,7 @@ class Chip:
         self.output_header = True
         self.counters = self.zero_counters()
         self.silent = 0
+        self.full_seen = False
         self.core_enable = None
         self.core_timeout = LINK_TIMEOUT_RESET
         self.configured = False
@@ -346,6 +348,7 @@ class Chip:
 
     def clear_counters(self):
         self.counters = self.zero_counters()
+        self.full_seen = False
 
     def clear_silent(self):
         self.silent = 0
@@ -419,6 +422,8 @@ class Chip:
         self.output_step()
         self.track_input()
         self.link_inputs()
+        if len(self.track_buffer) >= TRACK_DEPTH:
+            self.full_seen = True
 
     # LINKS
     def link_inputs(self):
@@ -752,7 +757,7 @@ class Chip:
         if address == LINK_SILENT:
             return self.silent
         if address == TRACK_LEVEL:
-            return len(self.track_buffer)
+            return len(self.track_buffer) | (FULL_FLAG if self.full_seen else 0)
         counters = self.counters
         if LINK_HITS <= address < SECTOR_BASE:
             return counters["link_hits"][(address - LINK_HITS) // 4] & 0xFFFFFFFF

@@ -248,6 +248,19 @@ module tas_counter_bank
     end
   end
 
+  // TRACK-BUFFER FULL FLAG
+  // The level never exceeds the buffer's 1,024 tracks, so its bit 10 is set exactly while
+  // the buffer is full. A full buffer in the cycle of a clear sets the flag all the same.
+  logic full_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      full_seen <= 1'b0;
+    end else begin
+      full_seen <= track_level[10] | (full_seen & ~clear_counters);
+    end
+  end
+
   // LINK COUNTER SELECT
   // The link counters sit in the strip by the hit ports, so their select is registered there
   // and only one word crosses the die. The snapshot waits a cycle for it.
@@ -290,7 +303,7 @@ module tas_counter_bank
       read_data = read_data | silent;
     end
     if (read_address == TRACK_LEVEL_WORD) begin
-      read_data = read_data | 32'(level);
+      read_data = read_data | {full_seen, 20'd0, level};
     end
   end
 

@@ -32,7 +32,7 @@ package tas_pkg;
 
   // REGISTER DEFAULTS
   localparam logic [31:0] LINK_ENABLE_RESET = '1;
-  localparam logic [15:0] LINK_TIMEOUT_RESET = 16'd1024;
+  localparam logic [15:0] LINK_TIMEOUT_RESET = 16'd4096;
 
   typedef logic [TIME_BITS-1:0] time_t;
 

@@ -329,7 +329,8 @@ module tas_tb;
   endtask
 
   // Two transfers back to back: the second address phase overlaps the first data phase.
-  task automatic ahb_pair(input logic write, input logic [11:0] first_address, input logic [31:0] first_data,
+  task automatic ahb_pair(input logic write, input logic second_write, input logic [11:0] first_address,
+                          input logic [31:0] first_data,
                           input logic [11:0] second_address, input logic [31:0] second_data,
                           output logic [31:0] first_read, output logic [31:0] second_read);
     logic resp;
@@ -338,7 +339,7 @@ module tas_tb;
     #0.1;
     address_phase(1'b1, TRANS_NONSEQ, write, first_address, 3'd2);
     wait_ready(resp, ignored);
-    address_phase(1'b1, TRANS_NONSEQ, write, second_address, 3'd2);
+    address_phase(1'b1, TRANS_NONSEQ, second_write, second_address, 3'd2);
     ahb_wdata <= first_data;
     data_phase = 1'b1;
     wait_ready(resp, first_read);
@@ -702,14 +703,22 @@ module tas_tb;
         end
         "pair_write": begin
           code = $fscanf(script, "%h %h %h %h", address, value, second_address, second_value);
-          ahb_pair(1'b1, address[11:0], value, second_address[11:0], second_value, rdata, second_rdata);
+          ahb_pair(1'b1, 1'b1, address[11:0], value, second_address[11:0], second_value, rdata, second_rdata);
         end
         "pair_read": begin
           code = $fscanf(script, "%h %h %h %h", address, value, second_address, second_value);
-          ahb_pair(1'b0, address[11:0], 32'd0, second_address[11:0], 32'd0, rdata, second_rdata);
+          ahb_pair(1'b0, 1'b0, address[11:0], 32'd0, second_address[11:0], 32'd0, rdata, second_rdata);
           if (rdata !== value || second_rdata !== second_value) begin
             fail($sformatf("back-to-back reads %08h %08h, expected %08h %08h", rdata, second_rdata, value,
                            second_value));
+          end
+        end
+        "write_read": begin
+          code = $fscanf(script, "%h %h %h %h", address, value, second_address, second_value);
+          ahb_pair(1'b1, 1'b0, address[11:0], value, second_address[11:0], 32'd0, rdata, second_rdata);
+          if (second_rdata !== second_value) begin
+            fail($sformatf("register %03h: read %08h after a write of %03h, expected %08h", second_address,
+                           second_rdata, address, second_value));
           end
         end
         "foreign_read", "foreign_write": begin

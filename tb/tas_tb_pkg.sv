@@ -12,7 +12,10 @@ package tas_tb_pkg;
   localparam int BEAT_WORDS = 1 << 15;
   localparam int SEGMENTS = 64;
 
-  // Runs with a seed read tests/cases/NAME_SEED.*, others tests/cases/NAME.*.
+  // The bench runs from the project's root.
+  localparam string CASES = "tests/cases";
+
+  // Runs with a seed read CASES/NAME_SEED.*, others CASES/NAME.*.
   function automatic string case_prefix();
     string test;
     string name;
@@ -24,10 +27,10 @@ package tas_tb_pkg;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    name = $sformatf("tests/cases/%s_%0d", test, seed);
+    name = $sformatf("%s/%s_%0d", CASES, test, seed);
     handle = $fopen({name, ".script"}, "r");
     if (handle == 0) begin
-      return $sformatf("tests/cases/%s", test);
+      return $sformatf("%s/%s", CASES, test);
     end
     $fclose(handle);
     return name;
