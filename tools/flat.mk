@@ -54,6 +54,13 @@ flat-bad: flat-sessions
 	  status=$$?; grep -E "^(pass|FAIL)  flat skew" $(FLAT_BAD)/late_sector.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  flat skew" $(FLAT_BAD)/late_sector.txt; then \
 	    echo "the clock report did not fail on a late sector"; exit 1; fi
+	@awk -F '\t' -v OFS='\t' '$$2 == "u_sector2" { $$5 += 0.75; $$6 += 0.75 } { print }' $(FLAT_BAD)/even.tsv \
+	  > $(FLAT_BAD)/aim_sector.tsv
+	@$(CLOCK_REPORT) $(FLAT_BAD)/aim_sector.tsv $(FLAT_OTHER_INPUTS) > $(FLAT_BAD)/aim_sector.txt; \
+	  status=$$?; grep -E "^(pass|FAIL)  flat skew" $(FLAT_BAD)/aim_sector.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  flat skew aim" $(FLAT_BAD)/aim_sector.txt \
+	    || ! grep -q "^pass  flat skew [0-9]" $(FLAT_BAD)/aim_sector.txt; then \
+	    echo "the clock report did not fail a skew between the aim and the limit"; exit 1; fi
 	@$(CLOCK_REPORT) $(FLAT_BAD)/missing.tsv $(FLAT_OTHER_INPUTS); \
 	  if [ $$? -ne 2 ]; then echo "the clock report did not stop on a missing file"; exit 1; fi
 	@sed '2s/\t[^\t]*$$/\tlate/' $(FLAT)/func_slow/clock_arrivals.tsv > $(FLAT_BAD)/unparsed.tsv
