@@ -83,7 +83,7 @@ $(TOP)/synth/tas_top.v: $(TOP)/synth.inputs
 	$(call synthesize,tas_top,$(TOP)/synth,constraints/tas_top_func.sdc,$(TOP_RTL),tas_sector)
 
 # SECTOR LAYOUT
-SECTOR_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/sector/settings.tcl
+SECTOR_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/sector/settings.tcl
 
 floorplan-sector: $(SECTOR)/floorplan.odb
 
@@ -194,7 +194,7 @@ $(SECTOR)/views/tas_sector_%.lib: export VIEW_LIBS = $(LIBS_$*)
 views-sector: $(SECTOR_LEF) $(SECTOR_LIBS)
 
 $(SECTOR)/views.inputs: $(SECTOR)/$(SECTOR_VIEW_STAGE).odb constraints/tas_sector_views.sdc flow/sector/settings.tcl \
-  flow/sector/abstract.tcl flow/sector/timing_view.tcl FORCE
+  flow/sector/abstract.tcl flow/sector/timing_view.tcl flow/common/parasitics.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
 
 $(SECTOR_LEF): $(SECTOR)/views.inputs
@@ -228,7 +228,7 @@ $(SECTOR)/views/tas_sector_%.sdc: constraints/tas_sector_%.sdc $(SECTOR)/final.o
 # TOP LAYOUT
 # The sectors are placed as hard macros by their abstract, and timed by their slow view
 # until the clock tree, and by the slow and fast views after it.
-TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/top/settings.tcl flow/top/checks.tcl
+TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/top/settings.tcl flow/top/checks.tcl
 $(TOP)/%: export SECTOR_LEF := $(SECTOR_LEF)
 $(TOP)/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
 $(TOP)/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
@@ -322,7 +322,7 @@ $(TOP_VIEWS)/tas_top_%.lib: export VIEW_LIBS = $(LIBS_$*) $(SECTOR)/views/tas_se
 views-top: $(TOP_LEF) $(TOP_LIBS)
 
 $(TOP)/views.inputs: $(TOP)/eco/final.odb $(SECTOR_LEF) $(SECTOR_LIBS) constraints/tas_top_views.sdc \
-  flow/top/settings.tcl flow/top/abstract.tcl flow/top/netlist.tcl flow/top/timing_view.tcl FORCE
+  flow/top/settings.tcl flow/top/abstract.tcl flow/top/netlist.tcl flow/top/timing_view.tcl flow/common/parasitics.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
 
 $(TOP_LEF): $(TOP)/views.inputs
@@ -457,6 +457,39 @@ floorplan-check-bad:
 	@$(TOP_CHECK) $(BUILD)/floorplan_bad/unparsed.def $(TOP_BAD_CASE)/place.txt $(LEFS) $(TOP_BAD_CASE)/tas_sector.lef; \
 	  if [ $$? -ne 2 ]; then echo "the top check did not stop on a line it cannot read"; exit 1; fi
 	@echo "both checks fail on the bad cases, as they must"
+
+# EXTRACTION AGAINST SIGN-OFF
+# Each level's routed database timed at each corner on the platform's RC, on the kit's cut
+# resistances with sign-off's corner factor, and on the parasitics of its last whole
+# sign-off run. The rows go to $(RC_COMPARE)/rc_compare.tsv.
+RC_COMPARE := $(BUILD)/rc_compare
+RC_DB_tas_sector := $(SECTOR)/final.odb
+RC_DB_tas_top := $(TOP)/eco/final.odb
+RC_SPEF_slow := slow_1p08V_125C
+RC_SPEF_fast := fast_1p32V_m40C
+
+RC_TABLES := $(foreach level,tas_sector tas_top,$(foreach corner,slow fast,$(RC_COMPARE)/$(level)_$(corner).tsv))
+$(RC_COMPARE)/tas_sector_%.tsv: export RC_LEVEL := tas_sector
+$(RC_COMPARE)/tas_top_%.tsv: export RC_LEVEL := tas_top
+$(RC_COMPARE)/%.tsv: export RC_CORNER = $(lastword $(subst _, ,$*))
+$(RC_COMPARE)/%.tsv: export RC_OUT := $(RC_COMPARE)
+$(RC_COMPARE)/%.tsv: export RC_DB = $(RC_DB_$(RC_LEVEL))
+$(RC_COMPARE)/%.tsv: export RC_SDC = constraints/$(RC_LEVEL)_func.sdc
+$(RC_COMPARE)/%.tsv: export RC_LIBS = $(LIBS_$(RC_CORNER))
+$(RC_COMPARE)/%.tsv: export RC_SECTOR_LIB = $(SECTOR)/views/tas_sector_$(RC_CORNER).lib
+$(RC_COMPARE)/%.tsv: export RC_SIGNOFF_SPEF = $(BUILD)/$(RC_LEVEL)/signoff/full/parasitics/$(RC_SPEF_$(RC_CORNER)).spef
+$(RC_COMPARE)/%.tsv: export SECTOR_LEF := $(SECTOR_LEF)
+
+$(RC_COMPARE)/%.tsv: FORCE
+	$(call layout,flow/common/rc_compare.tcl,$(RC_COMPARE)/logs/$*.log)
+
+.PHONY: rc-compare
+rc-compare:
+	rm -rf $(RC_COMPARE)
+	$(MAKE) $(RC_TABLES)
+	head -n 1 $(RC_COMPARE)/tas_sector_slow.tsv > $(RC_COMPARE)/rc_compare.tsv
+	for file in $(RC_TABLES); do tail -n +2 $$file; done >> $(RC_COMPARE)/rc_compare.tsv
+	column -t -s "$$(printf '\t')" $(RC_COMPARE)/rc_compare.tsv
 
 # PICTURES
 picture-sector: doc/tas_sector_place.png

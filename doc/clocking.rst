@@ -10,7 +10,85 @@ targets, which this note holds the layouts to.
 
 All arrivals below are late ones at the slow corner (1.08 V, 125 C), with the
 5% derate, from the router's own extraction of the routed layout unless a line
-says otherwise.
+says otherwise. From release 1.2 on, every stage of both levels estimates and
+extracts wires as sign-off does: with the kit's cut resistances (20 ohm a cut
+on ``Via1`` to ``Via4``, 4 and 2.2 ohm on ``TopVia1`` and ``TopVia2``) and
+with the capacitance raised by 12% at the slow corner and lowered by 12% at
+the fast one. Releases 1.0 and 1.1 used the platform's 2 ohm a cut and one set
+of values for both corners.
+
+SRAM lead
+---------
+
+The SRAM clock pins are clocked ahead of the registers' mean arrival at the
+slow corner, by the lead L. A larger lead gives the SRAM read paths more time
+and the SRAM inputs more hold, and costs the flat skew the same amount. L was
+0.5 ns up to release 1.1. For release 1.2 we derive it again from the SRAM
+paths of run r09 (flat timing on sign-off's parasitics, release 1.0's layout),
+at both levels. Every slack moves by the change of L at the slow corner, and
+by about 0.42 times that at the fast corner (the sector's lead of 0.500 ns
+slow was 0.208 ns fast on r09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM paths on r09
+     - slack at L = 0.5 ns
+     - change per 0.1 ns less L
+     - slack at L = 0.3 ns *(estimate)*
+   * - sector store reads (``store_read``), setup slow
+     - +1.121
+     - -0.10
+     - +0.92
+   * - top track-buffer reads to the window broadcast
+       (``track_buffer_read``), setup slow
+     - +0.981
+     - -0.10
+     - +0.71 to +0.78
+   * - store and track-buffer reads, hold fast
+     - +1.582, +1.562
+     - +0.04
+     - +1.67, +1.65
+   * - SRAM inputs of the sector, hold slow and fast
+     - +0.23, +0.06
+     - -0.10, -0.04
+     - +0.03, -0.02, before repair
+   * - SRAM inputs, setup slow
+     - about 6 ns
+     - +0.10
+     - about 6.2 ns
+
+The lead is bounded from three sides:
+
+* Skew. The flat skew is the latest register less the earliest SRAM pin. On
+  r09 the skew was 0.776 ns at a lead of 0.5 ns: the latest register stood
+  0.226 ns after the mean of all registers (2.581 against 2.355 ns), and the
+  top's SRAM pins led by 0.519 ns on average, their earliest 0.031 ns more.
+  With those spreads the skew is L + 0.276 ns. To meet the 0.70 ns aim with
+  0.1 ns of it left for a layout that differs from r09, L must be 0.32 ns or
+  less.
+* Read paths. They lose what L loses. The earliest top SRAM led by 0.573 ns
+  on r09, so at L = 0.3 ns the track-buffer reads keep +0.71 ns or more at
+  the slow corner, more than the 0.31 ns that the metal fill adds to the
+  longest wires (``make fill-timing``).
+* SRAM input hold. By the Specification's estimate (section SRAM input hold)
+  ``DIN`` needs 1.02 ns of hold at the slow corner and one
+  ``sg13g2_dlygate4sd3_1`` gives 0.61 ns. At L = 0.3 ns a ``DIN`` pin at the
+  nominal clock positions lacks 0.47 ns, which one delay cell covers. At the
+  ends of the SRAM band and the register window it takes two, whatever the
+  lead below 0.5 ns, so the lead is not bounded from this side. Up to two
+  cells on each of about 48 pins a macro cost about 2.5% of the top's cell
+  area, within its 10%.
+
+We take L = 0.3 ns at both levels (``sram_clock_lead`` in each level's
+settings). It meets the skew bound with 0.02 ns to spare at r09's spreads, and
+keeps 0.4 ns of setup on every SRAM read path beyond what the fill takes. The
+registers are then held to T - 0.2 to T + 0.2 ns on sign-off's parasitics,
+each sector's to 0.15 ns of its mean, and the SRAM pins to T - 0.3 ns within
+0.05 ns (document "Specification", section Targets and skew plan), which
+gives 0.60 ns of skew by plan. The lead costs the SRAM inputs 0.2 ns of hold
+at the slow corner and about 0.08 ns at the fast one, and hold repair adds it
+back. The hold cells that this takes are in section Hold buffers.
 
 How the trees are built
 -----------------------
@@ -33,8 +111,8 @@ Both levels build their trees the same way, after global placement:
   The buffer stands beside a tap of the clock's own tree, never behind a
   clock gate, and drives the wire to the SRAM. Of the taps within 700 um that
   can take one more load, the twelve nearest by a first guess are tried and
-  the one that brings the SRAM closest to the registers' mean less 0.5 ns is
-  kept. In the sector this is only a first aim, which the routed sector
+  the one that brings the SRAM closest to the registers' mean less the lead
+  is kept. In the sector this is only a first aim, which the routed sector
   corrects (section SRAM lead of the sector).
 * The constraints are read again with the tree built, so that the port
   budgets count from the registers' mean arrival. Design rules, setup and
@@ -72,7 +150,7 @@ below.
 SRAM lead of the sector
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sector's SRAM pins must lead its registers' mean arrival by 0.5 ns, as
+The sector's SRAM pins must lead its registers' mean arrival by the lead, as
 measured by the flat clock report on sign-off's parasitics at the slow corner.
 Aiming at it on the clock tree alone left the routed sector at 0.559 ns, for
 three reasons:
@@ -91,7 +169,7 @@ We therefore trim the SRAM clock buffers on the routed sector, after detailed
 routing and before fill. The sector is extracted with the kit's cut
 resistances, and each SRAM's buffer is resized to the size from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16`` that brings its pins closest to the
-registers' mean less 0.5 ns, with the slew at the pins at most 0.16 ns at the
+registers' mean less the lead, with the slew at the pins at most 0.16 ns at the
 slow corner (sign-off allows 0.15 ns at typical). A step of one size moves an
 SRAM by about 45 ps, and on the layout with the spare cells the size that
 reached the lead broke the slew limit. Where no size lands within 15 ps, a
@@ -194,7 +272,7 @@ parasitics of sign-off.
 The sector pins drift apart through global routing and its repairs, so they are
 balanced again on the global routes. Each pin earlier than the latest one gets
 a buffer in front of it, of the size that brings it closest to the latest, and
-each SRAM whose pins arrive more than 0.5 ns ahead of the ``core_clk``
+each SRAM whose pins arrive more than the lead ahead of the ``core_clk``
 registers' mean gets one ahead of its own clock buffer. Every size from
 ``sg13g2_buf_1`` to ``sg13g2_buf_16`` is tried on the global routes and taken
 out again, and the chosen buffers are then routed in one incremental round.

@@ -536,8 +536,10 @@ sign-off's parasitics, to keep 0.1 ns of the limit in hand. We plan for:
 * T of about 2.4 ns, 1.3 ns for the longest top branch to a sector's pin and
   1.1 ns inside the sector (run r09's tree).
 
-The spread is then T + 0.2 - (T - 0.35) = 0.55 ns, which leaves 0.15 ns of the
-0.70 ns aim for the tree as extracted after routing and fill. The lead of
+A sector's SRAM pins follow its own mean, which may sit 0.05 ns before T, so
+the earliest SRAM pin may come at T - 0.40 ns. The spread is then
+T + 0.2 - (T - 0.40) = 0.60 ns, which leaves 0.10 ns of the 0.70 ns aim for
+the tree as extracted after routing and fill. The lead of
 0.3 ns is derived in document "Clock trees", section SRAM lead. Releases 1.0
 and 1.1 placed the SRAM pins at T - 0.5 ns and reached a flat skew of 0.776 ns.
 
@@ -682,9 +684,12 @@ Each slack is flop clock-to-output plus the offset, less the hold
 uncertainty, the derate and the SRAM hold. The enables pass with the early
 clock, though inside the flow's 0.1 ns hold margin. Each data and address pin
 still needs about one delay cell (for example ``sg13g2_dlygate4sd3_1``,
-16.3 um2, 0.61 ns at slow and 0.28 ns at fast), which covers ``DIN`` with
-0.14 ns to spare at the slow corner, where it would need two without the
-offset. A lead below 0.3 ns would need a second cell on ``DIN``. Byte masks, the read
+16.3 um2, 0.61 ns at slow and 0.28 ns at fast), which covers ``DIN`` at the
+nominal clock positions. A ``DIN`` pin whose SRAM sits at the late end of its
+band and whose flop at the early end of the window takes a second cell, and we
+budget up to two cells on every ``DIN`` and ``ADDR`` pin (about 2.5% of the
+top's cell area and 1.0% of a sector's). The hold buffers measured on each
+layout are in document "Clock trees", section Hold buffers. Byte masks, the read
 port's ``DIN`` and the BIST inputs are tied off, which leaves 48 pins a macro
 (``A_DIN``, ``A_ADDR``, ``B_ADDR``) to repair.
 
@@ -751,7 +756,7 @@ inputs of one sector that is about 21,500 um2, the whole of its 8%.
 
 Counting from the mean puts a condition on the layout instead. Every register
 on a port path must sit near the mean arrival, which the flop window
-(T - 0.125 ns to T + 0.125 ns) provides.
+(T - 0.2 ns to T + 0.2 ns) provides.
 
 Sector budgets
 ~~~~~~~~~~~~~~
@@ -808,10 +813,11 @@ parasitics, at the slow and the fast corner. The exposed paths are:
 
 At the fast corner a short boundary path has 0.16 ns of clock-to-output and
 about 0.05 ns of wire, against a capture flop hold of -0.09 ns and 0.05 ns of
-uncertainty. The worst adverse skew is 0.14 ns (the flop window scaled to the
-fast corner) plus 0.1 ns of drift, and the derate on about 1 ns of differing
-branch on each side costs 0.1 ns. The worst slack is then about -0.09 ns, so
-short boundary paths may need one delay cell each *(estimate)*.
+uncertainty. The worst adverse skew is 0.17 ns (the 0.4 ns flop window scaled
+to the fast corner by 0.42, as measured on run r09) plus 0.1 ns of drift, and
+the derate on about 1 ns of differing branch on each side costs 0.1 ns. The
+worst slack is then about -0.12 ns, so short boundary paths may need one delay
+cell each *(estimate)*.
 
 Each level repairs the side that captures. If every boundary net needed a
 cell, the top would add about 490 cells (8,000 um2, 4.0%) and each sector

@@ -5,11 +5,12 @@ import sys
 from pathlib import Path
 
 USAGE = """usage: clock_report.py SLOW_ARRIVALS FAST_ARRIVALS CELLS
-exits 0 when every clock and hold-buffer limit is met, 1 when one is missed and 2 when an
+exits 0 when every clock and hold-buffer limit and the skew aim are met, 1 when one is missed and 2 when an
 input is missing, empty or cannot be read"""
 
 INSERTION_LIMIT = 5.1     # ns, latest late arrival at the slow corner
 SKEW_LIMIT = 0.8          # ns, spread of the late arrivals at the slow corner
+SKEW_AIM = 0.70           # ns, release 1.2's aim, with 0.1 ns of the limit in hand
 HOLD_SHARE_LIMIT = {"top": 10.0, "sector": 8.0}   # % of the level's cell area
 LEVELS = ["top", "u_sector0", "u_sector1", "u_sector2", "u_sector3"]
 # Two clock pins on each SRAM: ten macros at the top and two in each sector.
@@ -172,6 +173,7 @@ def main():
          f"{sum(sram_pins.values())} of {SRAM_PINS['top'] + 4 * SRAM_PINS['sector']}"),
         ("insertion delay", insertion <= INSERTION_LIMIT, f"{insertion:.3f} ns, limit {INSERTION_LIMIT} at slow"),
         ("flat skew", skew <= SKEW_LIMIT, f"{skew:.3f} ns, limit {SKEW_LIMIT} at slow"),
+        ("flat skew aim", skew <= SKEW_AIM, f"{skew:.3f} ns, aim {SKEW_AIM:.2f} at slow"),
     ]
     for level in LEVELS:
         limit = HOLD_SHARE_LIMIT["top" if level == "top" else "sector"]

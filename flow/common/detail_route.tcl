@@ -16,7 +16,5 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+# Nominal RC with the kit's cut resistances, read back scaled for each corner.
+extract_kit $results/final.spef

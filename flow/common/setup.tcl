@@ -1,5 +1,8 @@
 # PARASITICS
+# The platform's wire values, with the kit's cut resistances and sign-off's corner factors.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/parasitics.tcl
+set_kit_rc
 
 # CELLS
 # Scan flops, latches and clock gates come only from the netlist and the scan swap, and

@@ -47,10 +47,11 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# The top's ahb_clk registers are left out, since the SRAMs are clocked by core_clk.
 proc register_mean_arrival {} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -clock_pins -edge_triggered] {
+  foreach pin [all_registers -clock_pins -edge_triggered -clock core_clk] {
     if {[get_property [get_property $pin instance] is_macro]} {
       continue
     }

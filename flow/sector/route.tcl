@@ -16,19 +16,32 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
 
 # SRAM CLOCK TRIM
-# The kit's cut resistances are set only once the sector is routed. Set before detailed
-# routing, they changed the routes of about half the nets.
-foreach {layer ohms} $cut_resistances {
-  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+# On the routed wires, extracted as sign-off extracts them.
+extract_kit $results/trim.spef
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/trim.spef
-read_spef $results/trim.spef
-set resized [trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew \
-  $sram_clock_delay_buffers $sram_clock_tolerance]
+trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew $sram_clock_delay_buffers \
+  $sram_clock_tolerance
 
-# Only the resized buffers may move, and only their nets are routed again.
+# DESIGN RULES ON THE ROUTED WIRES
+# Global routes had put a long wire behind a small scan-enable buffer whose routed slew
+# broke the limit at two clock gates, so the rules are repaired once more on the
+# extraction, with the mode ports free.
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $mode_ports]
+
+# Only the new and resized cells may move, and only their nets are routed again.
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+puts "route: [llength $resized] new or resized cells after the trim and the design rules"
 if {[llength $resized]} {
   set held {}
   foreach inst [$block getInsts] {
@@ -69,12 +82,9 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # EXTRACTION
-# The layout's own extraction keeps the platform's cut resistances, on which the top's
-# tree and its timing are built too, so that the sector's views stay on that basis.
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+# Nominal RC with the kit's cut resistances, and a copy for each corner, from which the
+# sector's views are written.
+extract_kit $results/final.spef
 
 set parasitics extracted
 source flow/common/reports.tcl

@@ -11,16 +11,21 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $results/$stage.odb
 read_sdc constraints/tas_sector_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # A placed sector has no tree and its wires are estimated. A routed one has its tree
-# propagated and its wires extracted, so the view states the real clock latency.
+# propagated and its wires extracted, so the view states the real clock latency. Both
+# are the kit's cut resistances with sign-off's capacitance factor for the view's corner,
+# and the routed one reads the extraction's copy for that corner.
+source flow/sector/settings.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/parasitics.tcl
+set_kit_rc $corner
 if {$stage eq "place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  read_spef $results/$stage.spef
+  read_kit_spef $results/$stage.spef $corner
 }
 
 # VIEW

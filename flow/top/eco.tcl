@@ -9,7 +9,7 @@ read_db $results/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/tas_top_func.sdc
 source flow/common/setup.tcl
-read_spef $results/final.spef
+read_kit_spef $results/final.spef
 set block [ord::get_db_block]
 
 # EDITS
@@ -23,15 +23,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The routed wires extracted once more with the kit's via resistance, closer to sign-off
-# than the flow's extraction, before any edit leaves wires short of their pins. The clock
-# trim keeps the flow's extraction, on which the sectors' views are written.
-foreach {layer ohms} $cut_resistances {
-  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco/repair.spef
+# The routed wires extracted once more before any edit leaves wires short of their pins,
+# for the repairs below. The clock trim times the route stage's extraction, which is the
+# same.
+extract_kit $results/eco/repair.spef
+read_kit_spef $results/final.spef
 
 # The sector clock pins, brought to the latest of them on the extracted wires.
 source flow/top/clock_trim.tcl
@@ -39,11 +35,10 @@ set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are le
 set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follows its slew
 trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew
 
-# The repairs below time the routed wires as extracted with the kit's via resistance,
-# since the routing is the same.
-read_spef $results/eco/repair.spef
+# The repairs below time the routed wires as extracted before the trim; only the resized
+# clock buffers' wires differ.
+read_kit_spef $results/eco/repair.spef
 
-# Slew at the slow corner with sign-off's 12% more capacitance lies above this extraction.
 set eco_slew_margin 20            ;# percent
 unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $eco_slew_margin

@@ -30,7 +30,8 @@ puts "netlist: left out of tas_top_logic.v: $physical"
 
 # EXTRACTION
 # The ECO stage writes no parasitics, so the routed and mended top is extracted here,
-# as the route stage extracts, at nominal RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/views/tas_top.spef
+# as the route stage extracts: nominal RC with the kit's cut resistances, and a copy for
+# each corner, from which the top's views are written.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/parasitics.tcl
+write_kit_spef $results/views/tas_top.spef

@@ -83,7 +83,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8          ;# the library's fanout limit
 set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
-set sram_clock_lead 0.5           ;# SRAM clock pins ahead of the registers' mean arrival
+set sram_clock_lead 0.3           ;# SRAM clock pins ahead of the registers' mean arrival, slow corner (Clock trees, SRAM lead)
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

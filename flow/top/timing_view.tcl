@@ -14,9 +14,12 @@ read_sdc constraints/tas_top_views.sdc
 
 # PARASITICS
 # The trees are propagated and the wires extracted, so each view states the latency of
-# both clocks through the top's tree and, by its timing view, the sector's.
+# both clocks through the top's tree and, by its timing view, the sector's. The extraction's
+# copy for the view's corner carries sign-off's capacitance factor.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
-read_spef $results/views/tas_top.spef
+read_spef [corner_spef $results/views/tas_top.spef $corner]
 
 # VIEW
 # One corner a session: with several corners loaded, every view would get the slow
