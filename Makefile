@@ -540,7 +540,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
 	$(MAKE) gds-top
 	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
-	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 

@@ -9,7 +9,11 @@ the design's own hazards), recomputed its budgets and reported only faults
 they could show with a failing case. R1 to R12 are their findings. R13 to R18
 come from a second reading of the plan and the requirements, in which nothing
 was run. R19 to R25 come from a reading of the first full sign-off pass (run
-r08) against the requirements.
+r08) against the requirements. R27 to R32 come from a reading of release 1.2's
+clock plan (the 0.3 ns SRAM lead and the extraction with the kit's cut
+resistances) before its layout was routed, by a reviewer who had no part in
+it, with the requirements and the Specification; they were worked from the
+figures of run r09, by hand, and no flow was run for them.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -294,3 +298,66 @@ are named by their plusarg (``+test=NAME``).
        (document "Verification", section Mutants of the sector).
      - sign-off ``mutants`` of the sector, run r11: 30 of 30 and 19 of 20;
        the model's pytest case for the idle front
+   * - R27
+     - The top's tree gives each sector pin the latency of the slow view's
+       latest register, so a sector's mean lands about half its register
+       spread before the top's mean, where the plan asks for the means within
+       0.05 ns of T. With the view now on the kit's cuts and 12% more
+       capacitance, the shift grows by about 0.1 ns *(estimate)*, and a
+       sector SRAM may become the earliest pin.
+     - medium
+     - Not changed in release 1.2: the measured skew meets its aim with the
+       sector pins as built, and the balance on the global routes and the
+       ECO's trim bring the four pins together. The offset of each sector's
+       mean from the top's is reported by the flat clock report and stated
+       in document "Clock trees".
+     - ``make clock-report``, run r13
+   * - R28
+     - At the top, the SRAM clock target averaged the 168 ``ahb_clk``
+       registers (0.44 ns) into the ``core_clk`` mean (2.625 ns), so the
+       target was 0.065 ns early and the top's SRAM pins came out early.
+     - medium
+     - The target counts only ``core_clk`` registers.
+     - the clock tree stage's report of the registers' mean; ``make
+       clock-report`` (top SRAM lead), run r13
+   * - R29
+     - The derivation claimed that one delay cell still covers every SRAM
+       data input at a lead of 0.3 ns. At the ends of the SRAM band and the
+       register window, ``DIN`` lacks 0.11 ns with one cell at the slow
+       corner, and the fast corner's offset is 0.42, not 0.55, times the
+       slow one.
+     - low
+     - The Specification budgets up to two cells on every data and address
+       pin (2.5% of the top's cell area), and the lead is no longer said to
+       be bounded by the hold cells.
+     - the hold-buffer shares of ``make clock-report``, run r13
+   * - R30
+     - Several figures of the derivation were off: the skew is L + 0.276 ns
+       on r09's spreads, not L + 0.26; the skew bound counted the 0.1 ns of
+       margin twice; the track-buffer reads lose up to 0.273 ns at the
+       earliest top SRAM; a sector SRAM may sit 0.05 ns before T, so the plan
+       spread is 0.60 ns; and the port window and the boundary hold estimate
+       still used the 0.25 ns flop window.
+     - low
+     - Each figure corrected in document "Clock trees", section SRAM lead,
+       and in the Specification's clocking and port budget sections.
+     - the flat clock report and flat timing, run r13
+   * - R31
+     - With the kit's cut resistances set before routing, the routes change,
+       so r09's spreads, on which the projection rests, do not describe the
+       new layout.
+     - low
+     - The projection is checked on the routed layout of release 1.2, and
+       the layout's own figures are compared with sign-off's on the same
+       routed database (``make rc-compare``).
+     - ``make clock-report`` and ``make rc-compare``, run r13
+   * - R32
+     - ``make clock-report`` exits 1 above the 0.70 ns aim, so a layout that
+       meets the 0.8 ns limit but misses the aim fails ``make signoff``'s
+       own checks.
+     - low
+     - Kept: the revision holds release 1.2 to the aim. A miss after three
+       well-founded attempts stands in ``signoff/pending`` under a key
+       without a colon, with its best figure.
+     - ``make flat-bad`` (a skew between the aim and the limit fails the aim
+       alone)

@@ -89,3 +89,37 @@ density-windows-bad:
 	@$(DENSITY_WINDOWS) $(DENSITY_BAD)/missing.lyrdb; \
 	  if [ $$? -ne 2 ]; then echo "the density check did not stop on a missing report"; exit 1; fi
 	@echo "the density check fails on every bad case, as it must"
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck counts a driver that only a higher metal joins, so it passes a net
+# into a sector whose gate area the top's abstract does not state. A copy edited at run time
+# stops counting such drivers. It reports, and stops when an edit does not apply or the
+# deck writes no report.
+ANTENNA_STRICT := $(BUILD)/antenna_strict
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict antenna-strict-sector antenna-strict-top
+
+antenna-strict: antenna-strict-sector antenna-strict-top
+
+$(ANTENNA_STRICT)/strict.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@if cmp -s $< $@.new || ! grep -q '"d" => diode' $@.new || ! grep -q 'area(d) > 0.16 ? 0 : area(' $@.new; then \
+	  echo "the stricter antenna deck: an edit did not apply to $<"; exit 2; fi
+	mv $@.new $@
+
+# $(call antenna_strict,LEVEL,GDS)
+define antenna_strict
+	rm -f $(ANTENNA_STRICT)/$(1).lyrdb
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(2) -rd topcell=$(1) -rd report=$(ANTENNA_STRICT)/$(1).lyrdb \
+	  > $(ANTENNA_STRICT)/$(1).log 2>&1 || { tail -20 $(ANTENNA_STRICT)/$(1).log; exit 2; }
+	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/$(1).lyrdb | tee $(ANTENNA_STRICT)/$(1).txt
+endef
+
+antenna-strict-sector: $(ANTENNA_STRICT)/strict.drc
+	$(call antenna_strict,tas_sector,$(SECTOR)/final.gds)
+
+antenna-strict-top: $(ANTENNA_STRICT)/strict.drc
+	$(call antenna_strict,tas_top,$(TOP)/eco/final.gds)
