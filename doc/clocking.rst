@@ -134,78 +134,51 @@ Sector
      - after the tree
      - routed
    * - 2,746 registers
-     - 1.260 to 1.368 ns, mean 1.320 ns
-     - 1.204 to 1.403 ns, mean 1.283 ns
+     - 1.305 to 1.450 ns, mean 1.372 ns
+     - 1.241 to 1.477 ns, mean 1.331 ns
    * - 4 SRAM clock pins
-     - 0.791 to 0.794 ns
-     - 0.792 to 0.809 ns
+     - 1.048 to 1.068 ns
+     - 1.076 to 1.096 ns
 
-The figures are run r09's, at the slow corner on the layout's own extraction.
-The registers lie within 0.2 ns of each other, inside the 0.25 ns window. The
-tree has 40 clock gates at its leaves and is balanced through them. The routed
-column is the layout's own extraction, on which the SRAM pins lead by only
-0.48 ns. The lead is set on the kit's via resistance instead, as described
-below.
+The figures are run r13's, at the slow corner on the layout's own extraction,
+which from release 1.2 on is sign-off's (kit cut resistances, capacitance
+times 1.12). The registers lie within 0.15 ns of their mean after the tree and
+within 0.24 ns of each other once routed. The tree has 40 clock gates at its
+leaves and is balanced through them.
 
 SRAM lead of the sector
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sector's SRAM pins must lead its registers' mean arrival by the lead, as
 measured by the flat clock report on sign-off's parasitics at the slow corner.
-Aiming at it on the clock tree alone left the routed sector at 0.559 ns, for
-three reasons:
-
-* The tap is chosen on placement estimates, and the best tap landed the two
-  SRAMs 14 and 23 ps early (a lead of 0.52 ns).
-* The platform's RC file sets 2 ohm per via cut, where the kit's LEF and
-  sign-off's extraction have 20 ohm (4 and 2.2 ohm on the top vias). The
-  registers' leaf nets reach their pins through many more vias than the one
-  SRAM clock net does, so the kit's cuts put 35 ps more on the registers than
-  on the SRAM pins, which the layout's own extraction misses.
-* Sign-off times the slow corner with the capacitance of its extraction
-  raised by 12%, which adds about 8 ps.
-
-We therefore trim the SRAM clock buffers on the routed sector, after detailed
-routing and before fill. The sector is extracted with the kit's cut
-resistances, and each SRAM's buffer is resized to the size from
+The tap of each SRAM's clock buffer is chosen on placement estimates, and the
+registers' mean falls by about 0.04 ns from the tree to the routed sector, so
+we trim the SRAM clock buffers on the routed sector, after detailed routing
+and before fill. Each SRAM's buffer is resized to the size from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16`` that brings its pins closest to the
-registers' mean less the lead, with the slew at the pins at most 0.16 ns at the
-slow corner (sign-off allows 0.15 ns at typical). A step of one size moves an
-SRAM by about 45 ps, and on the layout with the spare cells the size that
-reached the lead broke the slew limit. Where no size lands within 15 ps, a
-buffer of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` ahead of the SRAM's buffer adds
-the delay, so that the driver keeps a sharp edge. Only the new and resized
-buffers move, and only their nets are routed again. The layout's own
-extraction, which the views are written from, keeps the platform's cut
-resistances, since the top's tree and timing use them too.
+registers' mean less the lead, with the slew at the pins at most 0.16 ns at
+the slow corner (sign-off allows 0.15 ns at typical). Where no size lands
+within 15 ps, a buffer of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` ahead of the
+SRAM's buffer is tried as well. Only the new and resized buffers move, and
+only their nets are routed again. Up to release 1.1 the trim was the only
+step that timed the sector on the kit's cut resistances, which put 35 ps more
+on the registers than the platform's 2 ohm a cut.
 
-On run r09 both SRAMs took a buffer ahead::
+On run r13 the tap left both SRAMs late, and the fastest driver still left
+them 26 to 31 ps after their target::
 
-    sram trim: registers' mean arrival 1.317 ns, SRAM target 0.817 ns
-    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 0.813 ns, slew 0.072 ns
-    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_16, ... at 0.824 ns, slew 0.078 ns
+    sram trim: registers' mean arrival 1.330 ns, SRAM target 1.030 ns
+    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.061 ns, slew 0.154 ns
+    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.056 ns, slew 0.146 ns
 
-On sign-off's parasitics, before (r04) and after (r09):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - r04
-     - r09
-   * - SRAM lead in the flat clock report, slow
-     - 0.559 ns
-     - 0.500 ns
-   * - SRAM read paths, setup slack, slow and fast
-     - +1.23, +5.15 ns
-     - +1.12, +5.10 ns
-   * - SRAM inputs, hold slack, slow and fast
-     - +0.25, +0.09 ns
-     - +0.23, +0.06 ns
-
-The SRAM read paths paid about 0.1 ns at the slow corner, within the sector's
-setup slack (+0.667 ns on r04, +0.851 ns on r09), and neither level's worst
-path runs through an SRAM.
+The same pass then repairs the design rules on the extraction, with the mode
+ports free. On the first layout of release 1.2 a ``sg13g2_buf_1`` on the
+scan enable of two clock gates drove 0.13 pF of wire, and sign-off found
+0.854 ns of slew at their ``SCE`` pins against 0.75 ns. The repair added 10
+cells and resized 2, and the SRAM pins came out at 1.076 to 1.096 ns, a lead
+of 0.245 ns on the layout's extraction. The flat clock report gives 0.241 ns.
+A smaller lead only narrows the skew, and it costs the SRAM inputs hold,
+which sign-off finds at +0.038 ns on the sector.
 
 Sector views
 ~~~~~~~~~~~~
@@ -213,8 +186,10 @@ Sector views
 The views are written from the routed sector with its clock propagated and its
 extracted wires, each corner in its own session, so they state the clock
 latency from the ``core_clk`` pin. The minimum belongs to the SRAM clock pins
-and the maximum to the latest register. Both are the router's nominal
-extraction, without derates, at the smallest clock slew of the tables.
+and the maximum to the latest register. From release 1.2 on each view reads
+the extraction scaled for its corner as sign-off scales it (1.12 at slow,
+0.88 at fast), with the kit's cut resistances, without derates, at the
+smallest clock slew of the tables.
 
 .. list-table::
    :header-rows: 1
@@ -222,19 +197,24 @@ extraction, without derates, at the smallest clock slew of the tables.
    * - view
      - minimum latency (SRAMs)
      - maximum latency (latest register)
+     - release 1.1 (r09)
    * - slow, 1.08 V, 125 C
-     - 0.69 ns
-     - 1.27 ns
+     - 0.96 ns
+     - 1.34 ns
+     - 0.69 to 1.27 ns
    * - typical, 1.20 V, 25 C
-     - 0.45 ns
-     - 0.84 ns
+     - 0.62 ns
+     - 0.85 ns
+     - 0.45 to 0.84 ns
    * - fast, 1.32 V, -40 C
-     - 0.31 ns
-     - 0.59 ns
+     - 0.43 ns
+     - 0.58 ns
+     - 0.31 to 0.59 ns
 
-These are run r09's views. On r04 they stated 0.51 to 1.11 ns at the slow
-corner. The sector's tree is later by about 0.16 ns since the rebuild with the
-spare cells, and the SRAM minimum follows it with the trim.
+These are run r13's views. The minimum rose by 0.27 ns at the slow corner with
+the smaller lead, and the maximum by 0.07 ns with the kit's cuts and the
+corner factor. Chip integration must take them again (document "Integration
+notes").
 
 The views are written in functional mode for the reset (``test_mode`` at 0).
 With ``test_mode`` free, the scan bypass of the sector's reset synchronizer
@@ -251,23 +231,22 @@ Top
 
    * - sinks
      - after the tree
-     - routed, after the ECO (flat, r08)
-   * - 5,519 ``core_clk`` registers
-     - 2.538 to 2.733 ns, mean 2.625 ns
-     - 2.379 to 2.710 ns, mean 2.561 ns
+     - routed, before the ECO
+   * - 5,520 ``core_clk`` registers
+     - 2.567 to 2.706 ns, mean 2.640 ns
+     - 2.224 to 2.698 ns, mean 2.555 ns
    * - 20 SRAM clock pins
-     - 2.015 to 2.087 ns
-     - 2.003 to 2.095 ns
-   * - sector clock pins 0 to 3
-     - 
-     - 1.355, 1.355, 1.361, 1.363 ns
-   * - 168 ``ahb_clk`` registers
-     - 0.437 to 0.443 ns
-     - mean 0.419 ns (sign-off)
+     - 2.301 to 2.376 ns
+     - 2.142 to 2.373 ns
+   * - sector clock pins 0 to 3, after the ECO's trim
+     -
+     - 1.114 to 1.134 ns
 
-The sector pins' figures in the last column are the router's nominal
-extraction, as the ECO saw them; the others come from flat timing on the
-parasitics of sign-off.
+The figures are run r13's, on the layout's own extraction. Each sector's clock
+pin is a sink whose latency is the sector's slow view's maximum, and the SRAM
+target counts only the ``core_clk`` registers. Up to release 1.1 it averaged
+in the 168 ``ahb_clk`` registers as well and came out 0.065 ns early
+(document "Design review", R28).
 
 The sector pins drift apart through global routing and its repairs, so they are
 balanced again on the global routes. Each pin earlier than the latest one gets
@@ -276,62 +255,97 @@ each SRAM whose pins arrive more than the lead ahead of the ``core_clk``
 registers' mean gets one ahead of its own clock buffer. Every size from
 ``sg13g2_buf_1`` to ``sg13g2_buf_16`` is tried on the global routes and taken
 out again, and the chosen buffers are then routed in one incremental round.
+On r13 ``u_sector2`` and ``u_sector3`` took a ``sg13g2_buf_16`` each, and
+eight of the ten SRAMs a buffer. ``u_output_buffer.u_memory_low``, 41 ps
+early, took none, since the smallest buffer would have put it 59 ps late,
+and it is the earliest pin of the chip.
 
-A whole buffer adds about 0.1 ns at the slow corner, which is coarser than the
-spread it is meant to remove, and the global routes misjudge the sector pins by
-up to 0.08 ns. On r07, ``u_sector2`` and ``u_sector3`` took a buffer each and
-then arrived 0.06 ns after the other two. The ECO on the routed top therefore
-trims the pins once more on the extracted wires. Every buffer whose fanout cone
-holds nothing but sector clock pins is a candidate (two shared buffers and a
-leaf buffer each above ``u_sector0`` and ``u_sector1``, the leaf buffer of
-each of the other two), and every combination of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` on them is
-timed. The one that brings the group closest to the latest pin is kept, as
-long as the slew at a sector pin stays under 0.12 ns, since the sector's
-latency follows that slew. On r08 the buffer two levels above ``u_sector0``
-and ``u_sector1`` went from ``sg13g2_buf_16`` to ``sg13g2_buf_4`` and the one
-below it from ``sg13g2_buf_8`` to ``sg13g2_buf_16``, which moved both pins from
-1.300 to 1.355 ns. Only the resized cells moved, and only their nets were
-routed again.
+A whole buffer adds about 0.1 ns at the slow corner, and the global routes
+read the top's registers 0.17 ns earlier than the extraction does, and the
+sector pins 0.1 ns earlier. The ECO on the routed top therefore trims the
+sector pins once more on the extracted wires. Every buffer whose fanout cone
+holds nothing but sector clock pins is a candidate, and every combination of
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` on them is timed. The one that brings
+the group closest to the latest pin is kept, as long as the slew at a sector
+pin stays under 0.12 ns, since the sector's latency follows that slew. Only
+the resized cells move, and only their nets are routed again.
 
 Flat figures
 ~~~~~~~~~~~~
 
-Flat timing across both levels (document "Flat timing", run r08) gives:
+Flat timing across both levels on sign-off's parasitics (document "Flat
+timing", run r13) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - flat, slow corner
+     - r13, slow
+     - r13, fast
+     - r09, slow
    * - insertion delay, latest register
      - 5.1 ns at most
-     - 2.581 ns (a register of ``u_sector0``)
-   * - earliest SRAM clock pin
-     - 
-     - 1.805 ns (a top SRAM of ``u_track_buffer``)
+     - 2.576 ns
+     - 1.068 ns
+     - 2.581 ns
    * - flat skew, registers and SRAM clock pins
-     - 0.8 ns at most
+     - 0.8 ns limit, 0.70 ns aim
+     - 0.534 ns
+     - 0.210 ns
      - 0.776 ns
-   * - registers, all levels
-     - 
-     - 2.154 to 2.581 ns (0.427 ns)
-   * - SRAM pins ahead of the registers' mean
-     - 0.5 ns
-     - 0.519 ns (top), 0.500 ns (sectors)
+   * - earliest pin
+     -
+     - 2.042 ns, a top SRAM of ``u_output_buffer``
+     - 0.858 ns
+     - 1.805 ns, a top SRAM
+   * - top registers (5,520)
+     - T +- 0.2 ns
+     - 2.158 to 2.576 ns, mean 2.431 ns
+     - 0.908 to 1.047 ns
+     - 2.154 to 2.525 ns
+   * - top SRAM pins (20)
+     - T - 0.3 ns +- 0.05 ns
+     - 2.042 to 2.243 ns, lead 0.254 ns
+     - 0.858 to 0.915 ns
+     - 1.805 to 1.907 ns, lead 0.519 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - 2.354, 2.329, 2.335, 2.347 ns
+     - 1.006, 1.002, 1.008, 1.013 ns
+     - 2.358, 2.332, 2.341, 2.340 ns
+   * - sector registers, spread within a sector
+     - 0.3 ns
+     - 0.231 ns
+     - 0.089 ns
+     - 0.304 ns
+   * - sector SRAM pins ahead of their registers' mean
+     - 0.3 ns
+     - 0.241 ns
+     - 0.086 ns
+     - 0.500 ns
 
-These figures are run r09's. With the sector's SRAM pins at the planned lead,
-the earliest pin of the chip is a top SRAM: the top's twenty SRAM pins spread
-over 0.102 ns (1.805 to 1.907 ns) around a lead of 0.519 ns. The latest is a
-sector register, 0.223 ns after its sector's mean, since the sector's
-registers spread over 0.304 ns on sign-off's parasitics. So the skew fell
-only from 0.780 to 0.776 ns, and its margin is 24 ps. A trial of the
-sector's trim on the top's SRAM clock buffers, in the top's ECO, found the
-earliest top SRAM at 1.815 ns on the extraction with the kit's via
-resistance, within 15 ps of its target of 1.828 ns, while the later ones could
-only be made faster. It was left out. More margin must come from the sector's
-register spread, which is 0.1 ns wider on sign-off's parasitics than on the
-layout's own extraction.
+The skew fell from 0.776 to 0.534 ns, which leaves 0.166 ns to the aim and
+0.266 ns to the limit. The earliest pin is still a top SRAM and the latest a
+top register (2.576 ns), and the smaller lead accounts for 0.25 ns of the
+gain. The sectors' registers spread over 0.231 ns on sign-off's parasitics,
+against 0.304 ns on r09, now that their tree is built and repaired on the
+same cut resistances.
+
+Three figures miss the plan of document "Specification", section Targets and
+skew plan, without touching the skew aim:
+
+* The top's twenty SRAM pins spread over 0.201 ns, where the plan allows
+  0.1 ns. The balance on the global routes takes whole buffers, and the top
+  has no trim of its SRAM clocks on the routed layout. Bringing the earliest
+  top SRAM to its target would narrow the skew by about 0.04 ns.
+* A few top registers arrive up to 0.273 ns before the top's mean, beyond the
+  window's 0.2 ns. An early register widens no skew here, since every SRAM
+  pin is earlier still, and its paths are timed and pass at both corners.
+* The sectors' means lie 0.077 to 0.102 ns before the top's mean, where the
+  plan allows 0.05 ns (document "Design review", R27). Moving the sector pins
+  later would bring a sector register to 2.585 ns, past the top's latest, and
+  widen the skew by about 0.01 ns, so we leave them.
 
 Reset trees
 -----------
@@ -371,21 +385,26 @@ Hold buffers
    :header-rows: 1
 
    * - level
-     - delay and hold cells
-     - share of cell area
+     - delay and hold cells, r13
+     - share of cell area, r13
+     - r09
      - limit
    * - sector
-     - 5,888 um2
+     - 6,223 um2
+     - 1.98%
      - 1.92%
      - 8%
    * - top
-     - 5,665 um2
+     - 7,141 um2
+     - 1.11%
      - 0.89%
      - 10%
 
 Delay and hold cells are the cells that hold repair added, and every
 ``sg13g2_dlygate*`` cell, since delay cells serve hold alone. The figures are
-the flat clock report's on r09.
+the flat clock report's. The smaller lead cost the top 1,476 um2 more
+(0.22 points), well inside the two cells an SRAM data pin that the
+Specification budgets.
 
 Open
 ----
@@ -393,8 +412,6 @@ Open
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.
-* The flat skew has 24 ps left on r09. The earliest pin is a top SRAM and
-  the latest a sector register, whose spread inside the sector is 0.304 ns
-  on sign-off's parasitics.
-* Both levels extract with the platform's 2 ohm via cuts. Only the sector's
-  SRAM trim and the top's ECO repairs use the kit's values.
+* The top's SRAM clocks are balanced with whole buffers on the global routes
+  and not trimmed on the routed top, so they spread over 0.201 ns.
+* The sectors' means sit up to 0.102 ns before the top's (R27).

@@ -22,7 +22,7 @@ def main():
     if root.tag != "report-database" or root.find("categories") is None:
         print(f"ANTENNA REPORT FAIL: {path} is not a report database")
         return 2
-    rules = [category.findtext("name") for category in root.iter("category")]
+    rules = [category.findtext("name") for category in root.find("categories").iter("category")]
     markers = Counter()
     for item in root.iter("item"):
         markers[item.findtext("category", "").strip("'")] += 1

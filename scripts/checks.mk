@@ -98,7 +98,7 @@ density-windows-bad:
 ANTENNA_STRICT := $(BUILD)/antenna_strict
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
-.PHONY: antenna-strict antenna-strict-sector antenna-strict-top
+.PHONY: antenna-strict antenna-strict-sector antenna-strict-top antenna-report-bad
 
 antenna-strict: antenna-strict-sector antenna-strict-top
 
@@ -113,9 +113,10 @@ $(ANTENNA_STRICT)/strict.drc: $(KIT_DECKS)/antenna.drc
 # $(call antenna_strict,LEVEL,GDS)
 define antenna_strict
 	rm -f $(ANTENNA_STRICT)/$(1).lyrdb
-	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(2) -rd topcell=$(1) -rd report=$(ANTENNA_STRICT)/$(1).lyrdb \
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(2) -rd topcell=$(1) -rd report=$(abspath $(ANTENNA_STRICT))/$(1).lyrdb \
 	  > $(ANTENNA_STRICT)/$(1).log 2>&1 || { tail -20 $(ANTENNA_STRICT)/$(1).log; exit 2; }
-	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/$(1).lyrdb | tee $(ANTENNA_STRICT)/$(1).txt
+	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/$(1).lyrdb > $(ANTENNA_STRICT)/$(1).txt; \
+	  status=$$?; cat $(ANTENNA_STRICT)/$(1).txt; exit $$status
 endef
 
 antenna-strict-sector: $(ANTENNA_STRICT)/strict.drc
@@ -123,3 +124,15 @@ antenna-strict-sector: $(ANTENNA_STRICT)/strict.drc
 
 antenna-strict-top: $(ANTENNA_STRICT)/strict.drc
 	$(call antenna_strict,tas_top,$(TOP)/eco/final.gds)
+
+# The report must fail on a marker, and stop on a missing or cut report.
+ANTENNA_BAD := tests/cases/antenna_bad
+
+antenna-report-bad:
+	@python3 scripts/antenna_report.py $(ANTENNA_BAD)/marker.lyrdb; \
+	  if [ $$? -ne 1 ]; then echo "the antenna report passed a marker"; exit 1; fi
+	@python3 scripts/antenna_report.py $(ANTENNA_BAD)/missing.lyrdb; \
+	  if [ $$? -ne 2 ]; then echo "the antenna report did not stop on a missing report"; exit 1; fi
+	@python3 scripts/antenna_report.py $(ANTENNA_BAD)/cut_short.lyrdb; \
+	  if [ $$? -ne 2 ]; then echo "the antenna report did not stop on a cut report"; exit 1; fi
+	@echo "the antenna report fails on a marker and stops on a missing or cut report, as it must"
