@@ -293,12 +293,12 @@ $(TOP)/final.odb: $(TOP)/route.inputs
 eco-top: $(TOP)/eco/final.odb
 
 $(TOP)/eco.inputs: $(TOP)/final.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/eco.tcl \
-  flow/top/clock_trim.tcl FORCE
+  flow/top/clock_trim.tcl flow/common/sram_clocks.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/eco/final.odb: $(TOP)/eco.inputs
 	$(call layout,flow/top/eco.tcl,$(TOP)/logs/eco.log)
-	grep "^clock trim" $(TOP)/logs/eco.log
+	grep "^clock trim\|^sram trim" $(TOP)/logs/eco.log
 
 # The sector comes from its own GDS. The flat copy has no hierarchy at all.
 gds-top: $(TOP)/eco/final.gds

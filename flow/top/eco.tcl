@@ -13,8 +13,9 @@ read_kit_spef $results/final.spef
 set block [ord::get_db_block]
 
 # EDITS
-# The sector clock pins are trimmed to one arrival, and then the design rules and hold are
-# repaired on the extracted wires, with margins for what sign-off's corners add to them.
+# The sector clock pins are trimmed to one arrival and the SRAM clock pins to the lead, and
+# then the design rules and hold are repaired on the extracted wires, with margins for
+# what the fill adds to them.
 remove_fillers
 file mkdir $results/eco
 set touched {}
@@ -23,11 +24,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The routed wires extracted once more before any edit leaves wires short of their pins,
-# for the repairs below. The clock trim times the route stage's extraction, which is the
-# same.
+# The routed wires extracted once more before any edit leaves wires short of their pins.
 extract_kit $results/eco/repair.spef
-read_kit_spef $results/final.spef
 
 # The sector clock pins, brought to the latest of them on the extracted wires.
 source flow/top/clock_trim.tcl
@@ -35,9 +33,14 @@ set clock_trim_tolerance 0.01     ;# sector pins this close to the latest are le
 set clock_trim_max_slew 0.12      ;# at a sector clock pin, whose latency follows its slew
 trim_sector_clocks $block $sector_master $clock_buffers $clock_trim_tolerance $clock_trim_max_slew
 
-# The repairs below time the routed wires as extracted before the trim; only the resized
+# The SRAM clock pins, as on the routed sector. The balance on the global routes takes
+# whole buffers, and left the top's SRAM pins spread over 0.2 ns.
+source flow/common/sram_clocks.tcl
+trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew $clock_delay_buffers \
+  $sram_clock_tolerance
+
+# The repairs below time the wires as extracted before the trims; only the trimmed
 # clock buffers' wires differ.
-read_kit_spef $results/eco/repair.spef
 
 set eco_slew_margin 20            ;# percent
 unset_case_analysis [get_ports $mode_ports]

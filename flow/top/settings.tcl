@@ -87,6 +87,8 @@ set sram_clock_lead 0.3           ;# SRAM clock pins ahead of the registers' mea
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_max_slew 0.16      ;# slow corner, at the routed trim of the SRAM clock buffers
+set sram_clock_tolerance 0.015    ;# from the planned lead, before a delay buffer is tried
 
 # RESET TREES
 set reset_synchronizers {u_core_reset.synced* u_registers.u_ahb_reset_sync.synced*}
