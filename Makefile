@@ -1,4 +1,5 @@
 THREADS := 8
+export THREADS
 BUILD := build
 SECTOR := $(BUILD)/tas_sector
 TOP := $(BUILD)/tas_top
@@ -83,7 +84,7 @@ $(TOP)/synth/tas_top.v: $(TOP)/synth.inputs
 	$(call synthesize,tas_top,$(TOP)/synth,constraints/tas_top_func.sdc,$(TOP_RTL),tas_sector)
 
 # SECTOR LAYOUT
-SECTOR_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/sector/settings.tcl
+SECTOR_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/sector/settings.tcl
 
 floorplan-sector: $(SECTOR)/floorplan.odb
 
@@ -186,6 +187,7 @@ $(SECTOR)/final.gds: $(SECTOR)/final.odb flow/common/gds.py flow/common/fill.py 
 SECTOR_VIEW_STAGE := final
 SECTOR_CORNERS := slow typ fast
 SECTOR_LEF := $(SECTOR)/views/tas_sector.lef
+export SECTOR_LEF
 SECTOR_LIBS := $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/views/tas_sector_$(corner).lib)
 $(SECTOR)/views/%: export VIEW_STAGE := $(SECTOR_VIEW_STAGE)
 $(SECTOR)/views/tas_sector_%.lib: export VIEW_CORNER = $*
@@ -194,7 +196,7 @@ $(SECTOR)/views/tas_sector_%.lib: export VIEW_LIBS = $(LIBS_$*)
 views-sector: $(SECTOR_LEF) $(SECTOR_LIBS)
 
 $(SECTOR)/views.inputs: $(SECTOR)/$(SECTOR_VIEW_STAGE).odb constraints/tas_sector_views.sdc flow/sector/settings.tcl \
-  flow/sector/abstract.tcl flow/sector/timing_view.tcl flow/common/parasitics.tcl FORCE
+  flow/sector/abstract.tcl flow/sector/timing_view.tcl flow/common/parasitics.tcl flow/common/extract.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
 
 $(SECTOR_LEF): $(SECTOR)/views.inputs
@@ -228,7 +230,7 @@ $(SECTOR)/views/tas_sector_%.sdc: constraints/tas_sector_%.sdc $(SECTOR)/final.o
 # TOP LAYOUT
 # The sectors are placed as hard macros by their abstract, and timed by their slow view
 # until the clock tree, and by the slow and fast views after it.
-TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/top/settings.tcl flow/top/checks.tcl
+TOP_FLOW := flow/common/read.tcl flow/common/setup.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/top/settings.tcl flow/top/checks.tcl
 $(TOP)/%: export SECTOR_LEF := $(SECTOR_LEF)
 $(TOP)/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
 $(TOP)/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
@@ -322,7 +324,7 @@ $(TOP_VIEWS)/tas_top_%.lib: export VIEW_LIBS = $(LIBS_$*) $(SECTOR)/views/tas_se
 views-top: $(TOP_LEF) $(TOP_LIBS)
 
 $(TOP)/views.inputs: $(TOP)/eco/final.odb $(SECTOR_LEF) $(SECTOR_LIBS) constraints/tas_top_views.sdc \
-  flow/top/settings.tcl flow/top/abstract.tcl flow/top/netlist.tcl flow/top/timing_view.tcl flow/common/parasitics.tcl FORCE
+  flow/top/settings.tcl flow/top/abstract.tcl flow/top/netlist.tcl flow/top/timing_view.tcl flow/common/parasitics.tcl flow/common/extract.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
 
 $(TOP_LEF): $(TOP)/views.inputs

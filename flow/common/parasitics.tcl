@@ -1,11 +1,12 @@
 # PARASITICS AS SIGN-OFF SEES THEM
-# Sign-off extracts the routed layout with the platform's rules and the kit's cut
-# resistances (the technology LEF's 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and
+# Sign-off extracts the routed layout in OpenROAD with the platform's rules and the kit's
+# cut resistances (22 ohm a contact, 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and
 # 2.2 ohm on TopVia2), and times the slow corner with the capacitance raised by 12% and
 # the fast corner with it lowered by 12%. The platform's RC file gives 2 ohm a cut and one
 # set of values for every corner. Every stage therefore estimates with the platform's wire
 # values scaled for each corner and the kit's cut resistances, and every extraction is
-# written at nominal RC and read back scaled for each corner.
+# made as sign-off's (flow/common/extract.tcl), written at nominal RC and read back scaled
+# for each corner.
 #
 # Each level's settings give cut_resistances. Sourced after the platform's RC file; a
 # session with one corner names it as the default corner's key, slow unless it says otherwise.
@@ -68,7 +69,9 @@ proc set_kit_rc {{default_key slow}} {
     }
   }
   foreach {layer ohms} $cut_resistances {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
   }
   puts "parasitics: corners [join $corners {, }], capacitance factors $corner_capacitance, cuts $cut_resistances ohm"
 }
@@ -122,16 +125,34 @@ proc read_kit_spef {nominal {default_key slow}} {
   }
 }
 
-# Extracts the routed wires at nominal RC with the kit's cut resistances and writes NOMINAL
-# and a copy for each corner.
+# Extracts the routed wires as sign-off does, at nominal RC, in a session of OpenROAD on a
+# DEF of the layout as it stands, and writes NOMINAL and a copy for each corner. A block
+# other than the SRAM is read from SECTOR_LEF.
 proc write_kit_spef {nominal} {
   global cut_resistances corner_capacitance
-  foreach {layer ohms} $cut_resistances {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  set block [ord::get_db_block]
+  set lefs [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)]
+  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[[[ord::get_db] findMaster $master] isBlock] && $master ne $::env(SRAM)} {
+      lappend lefs $::env(SECTOR_LEF)
+      break
+    }
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $nominal
+  set base [file rootname $nominal]_extract
+  write_def $base.def
+  file delete -force $nominal
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $base.def
+  set ::env(EXTRACT_CUTS) $cut_resistances
+  set ::env(EXTRACT_SPEF) $nominal
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+  if {[catch {exec openroad -exit -no_splash -threads $threads flow/common/extract.tcl >& $base.log} error]} {
+    error "parasitics: the extraction of $base.def failed, see $base.log: $error"
+  }
+  if {![file exists $nominal] || [file size $nominal] == 0} {
+    error "parasitics: the extraction of $base.def wrote no $nominal"
+  }
+  file delete $base.def
   dict for {corner factor} $corner_capacitance {
     scaled_spef $nominal $factor [corner_spef $nominal $corner]
   }

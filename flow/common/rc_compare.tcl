@@ -1,8 +1,10 @@
 # EXTRACTION AGAINST SIGN-OFF
-# One level's routed database at one corner, timed three ways: on the platform's own RC
-# (2 ohm a cut, one set of values for every corner), on the kit's cut resistances with
-# sign-off's corner factor, and on sign-off's own parasitics of the same layout. Each row
-# holds the worst slacks, the registers' clock arrivals and the SRAM lead.
+# One level's routed database at one corner, timed four ways: by the router's extractor on
+# the platform's RC (2 ohm a cut, one set of values for every corner), as releases 1.0 and
+# 1.1 were; by the router's extractor on the kit's cut resistances with sign-off's corner
+# factor; by the flow's extraction of release 1.2 (OpenRCX as sign-off runs it, with the
+# corner factor); and on sign-off's own parasitics of the same layout. Each row holds the
+# worst slacks, the registers' clock arrivals and the SRAM lead.
 set level $::env(RC_LEVEL)
 set corner $::env(RC_CORNER)
 set out $::env(RC_OUT)
@@ -75,11 +77,19 @@ write_spef $out/${level}_platform.spef
 read_spef $out/${level}_platform.spef
 figures platform
 
-# KIT CUTS AND CORNER FACTOR
+# KIT CUTS AND CORNER FACTOR, ROUTER'S EXTRACTOR
 set_kit_rc $corner
-write_kit_spef $out/${level}_kit.spef
-read_spef [corner_spef $out/${level}_kit.spef $corner]
-figures kit
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/${level}_router.spef
+scaled_spef $out/${level}_router.spef [dict get $corner_capacitance $corner] \
+  [corner_spef $out/${level}_router.spef $corner]
+read_spef [corner_spef $out/${level}_router.spef $corner]
+figures router
+
+# THE FLOW'S EXTRACTION
+write_kit_spef $out/${level}_flow.spef
+read_spef [corner_spef $out/${level}_flow.spef $corner]
+figures flow
 
 # SIGN-OFF'S PARASITICS
 read_spef $::env(RC_SIGNOFF_SPEF)

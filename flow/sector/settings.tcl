@@ -32,9 +32,8 @@ set sram_strap_pitch 20.0
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 # The platform's RC file gives 2 ohm a via cut, where the kit's LEF and sign-off's
-# extraction give 20. The SRAM clock trim extracts with the kit's values, which put
-# about 35 ps more on the registers than on the SRAM clock pins.
-set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
+# extraction give 20. Every stage estimates and extracts with the kit's values.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
 
 # PLACEMENT
 set place_density 0.62

@@ -51,8 +51,8 @@ set sram_strap_offset 4.0
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 # The platform's RC file gives 2 ohm a via cut, where the kit's LEF and sign-off's
-# extraction give 20. The ECO's repairs extract with the kit's values.
-set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
+# extraction give 20. Every stage estimates and extracts with the kit's values.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set max_overflow 0.001            ;# share of gcell edges over capacity at global routing
 
