@@ -135,24 +135,23 @@ Sector
      - routed
    * - 2,746 registers
      - 1.305 to 1.450 ns, mean 1.372 ns
-     - 1.241 to 1.477 ns, mean 1.331 ns
+     - 1.234 to 1.465 ns, mean 1.324 ns
    * - 4 SRAM clock pins
      - 1.048 to 1.068 ns
-     - 1.076 to 1.096 ns
+     - 1.073 to 1.092 ns
 
-The figures are run r13's, at the slow corner on the layout's own extraction,
-which from release 1.2 on is sign-off's (kit cut resistances, capacitance
-times 1.12). The registers lie within 0.15 ns of their mean after the tree and
-within 0.24 ns of each other once routed. The tree has 40 clock gates at its
-leaves and is balanced through them.
+The figures are run r13's at the slow corner. The routed column is the
+layout's own extraction, which from release 1.2 on is sign-off's, so the flat
+clock report gives the same figures. The registers lie within 0.15 ns of
+their mean after the tree and within 0.23 ns of each other once routed. The
+tree has 40 clock gates at its leaves and is balanced through them.
 
 SRAM lead of the sector
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sector's SRAM pins must lead its registers' mean arrival by the lead, as
-measured by the flat clock report on sign-off's parasitics at the slow corner.
+The sector's SRAM pins must lead its registers' mean arrival by the lead.
 The tap of each SRAM's clock buffer is chosen on placement estimates, and the
-registers' mean falls by about 0.04 ns from the tree to the routed sector, so
+registers' mean falls by about 0.05 ns from the tree to the routed sector, so
 we trim the SRAM clock buffers on the routed sector, after detailed routing
 and before fill. Each SRAM's buffer is resized to the size from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16`` that brings its pins closest to the
@@ -165,20 +164,19 @@ step that timed the sector on the kit's cut resistances, which put 35 ps more
 on the registers than the platform's 2 ohm a cut.
 
 On run r13 the tap left both SRAMs late, and the fastest driver still left
-them 26 to 31 ps after their target::
+them 29 to 36 ps after their target::
 
-    sram trim: registers' mean arrival 1.330 ns, SRAM target 1.030 ns
-    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.061 ns, slew 0.154 ns
-    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.056 ns, slew 0.146 ns
+    sram trim: registers' mean arrival 1.322 ns, SRAM target 1.022 ns
+    sram trim: sram_clock_u_photon_store_g_sram_0_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.058 ns, slew 0.156 ns
+    sram trim: sram_clock_u_photon_store_g_sram_1_u_sram_u_macro sg13g2_buf_8 -> sg13g2_buf_16 after a sg13g2_buf_8, ... at 1.051 ns, slew 0.144 ns
 
 The same pass then repairs the design rules on the extraction, with the mode
 ports free. On the first layout of release 1.2 a ``sg13g2_buf_1`` on the
 scan enable of two clock gates drove 0.13 pF of wire, and sign-off found
-0.854 ns of slew at their ``SCE`` pins against 0.75 ns. The repair added 10
-cells and resized 2, and the SRAM pins came out at 1.076 to 1.096 ns, a lead
-of 0.245 ns on the layout's extraction. The flat clock report gives 0.241 ns.
-A smaller lead only narrows the skew, and it costs the SRAM inputs hold,
-which sign-off finds at +0.038 ns on the sector.
+0.854 ns of slew at their ``SCE`` pins against 0.75 ns. On r13 the trim and
+the repair changed 11 cells, and the SRAM pins came out at 1.073 to
+1.092 ns, a lead of 0.241 ns. A smaller lead only narrows the skew, and it
+costs the SRAM inputs hold, which sign-off finds at +0.038 ns on the sector.
 
 Sector views
 ~~~~~~~~~~~~
@@ -197,22 +195,22 @@ smallest clock slew of the tables.
    * - view
      - minimum latency (SRAMs)
      - maximum latency (latest register)
-     - release 1.1 (r09)
+     - release 1.0 and 1.1 (r09)
    * - slow, 1.08 V, 125 C
      - 0.96 ns
-     - 1.34 ns
+     - 1.33 ns
      - 0.69 to 1.27 ns
    * - typical, 1.20 V, 25 C
      - 0.62 ns
-     - 0.85 ns
+     - 0.84 ns
      - 0.45 to 0.84 ns
    * - fast, 1.32 V, -40 C
      - 0.43 ns
-     - 0.58 ns
+     - 0.57 ns
      - 0.31 to 0.59 ns
 
 These are run r13's views. The minimum rose by 0.27 ns at the slow corner with
-the smaller lead, and the maximum by 0.07 ns with the kit's cuts and the
+the smaller lead, and the maximum by 0.06 ns with the kit's cuts and the
 corner factor. Chip integration must take them again (document "Integration
 notes").
 
@@ -231,22 +229,24 @@ Top
 
    * - sinks
      - after the tree
+     - on the global routes
      - routed, before the ECO
    * - 5,520 ``core_clk`` registers
-     - 2.567 to 2.706 ns, mean 2.640 ns
-     - 2.224 to 2.698 ns, mean 2.555 ns
+     - 2.407 to 2.576 ns, mean 2.488 ns
+     - 2.035 to 2.407 ns, mean 2.180 ns
+     - 2.118 to 2.461 ns, mean 2.252 ns
    * - 20 SRAM clock pins
-     - 2.301 to 2.376 ns
-     - 2.142 to 2.373 ns
-   * - sector clock pins 0 to 3, after the ECO's trim
-     -
-     - 1.114 to 1.134 ns
+     - 2.102 to 2.213 ns
+     - 1.837 to 1.924 ns
+     - 1.924 to 2.019 ns
 
-The figures are run r13's, on the layout's own extraction. Each sector's clock
-pin is a sink whose latency is the sector's slow view's maximum, and the SRAM
-target counts only the ``core_clk`` registers. Up to release 1.1 it averaged
-in the 168 ``ahb_clk`` registers as well and came out 0.065 ns early
-(document "Design review", R28).
+The figures are run r13's, on the layout's own estimates and extraction. Each
+sector's clock pin is a sink whose latency is the sector's slow view's
+maximum, and the SRAM target counts only the ``core_clk`` registers. Up to
+release 1.1 it averaged in the 168 ``ahb_clk`` registers as well and came out
+0.065 ns early (document "Design review", R28). The placement estimates read
+the tree 0.3 ns later than the global routes, and these 0.07 ns earlier than
+the extraction.
 
 The sector pins drift apart through global routing and its repairs, so they are
 balanced again on the global routes. Each pin earlier than the latest one gets
@@ -255,20 +255,22 @@ each SRAM whose pins arrive more than the lead ahead of the ``core_clk``
 registers' mean gets one ahead of its own clock buffer. Every size from
 ``sg13g2_buf_1`` to ``sg13g2_buf_16`` is tried on the global routes and taken
 out again, and the chosen buffers are then routed in one incremental round.
-On r13 ``u_sector2`` and ``u_sector3`` took a ``sg13g2_buf_16`` each, and
-eight of the ten SRAMs a buffer. ``u_output_buffer.u_memory_low``, 41 ps
-early, took none, since the smallest buffer would have put it 59 ps late,
-and it is the earliest pin of the chip.
+On r13 no sector pin took a buffer, and six of the ten SRAMs took one.
 
-A whole buffer adds about 0.1 ns at the slow corner, and the global routes
-read the top's registers 0.17 ns earlier than the extraction does, and the
-sector pins 0.1 ns earlier. The ECO on the routed top therefore trims the
-sector pins once more on the extracted wires. Every buffer whose fanout cone
-holds nothing but sector clock pins is a candidate, and every combination of
-``sg13g2_buf_2`` to ``sg13g2_buf_16`` on them is timed. The one that brings
-the group closest to the latest pin is kept, as long as the slew at a sector
-pin stays under 0.12 ns, since the sector's latency follows that slew. Only
-the resized cells move, and only their nets are routed again.
+A whole buffer adds about 0.1 ns at the slow corner, which is coarser than
+the spread it is meant to remove. The ECO on the routed top therefore trims
+both kinds of pin once more on the extraction:
+
+* the sector pins, by resizing every buffer whose fanout cone holds nothing
+  but sector clock pins, to the combination of ``sg13g2_buf_2`` to
+  ``sg13g2_buf_16`` that brings the group closest to the latest pin, with the
+  slew at a sector pin under 0.12 ns, since the sector's latency follows that
+  slew. On r13 the pins went from 0.888 to 0.931 ns to 0.895 to 0.931 ns;
+* the SRAM pins, from release 1.2 on, by the sector's trim above. On r13 it
+  took the twenty pins to 1.925 to 1.999 ns, against a target of 1.950 ns,
+  resizing four buffers.
+
+Only the resized and new cells move, and only their nets are routed again.
 
 Flat figures
 ~~~~~~~~~~~~
@@ -286,33 +288,33 @@ timing", run r13) gives:
      - r09, slow
    * - insertion delay, latest register
      - 5.1 ns at most
-     - 2.576 ns
-     - 1.068 ns
+     - 2.460 ns
+     - 1.044 ns
      - 2.581 ns
    * - flat skew, registers and SRAM clock pins
      - 0.8 ns limit, 0.70 ns aim
-     - 0.534 ns
-     - 0.210 ns
+     - 0.535 ns
+     - 0.256 ns
      - 0.776 ns
    * - earliest pin
      -
-     - 2.042 ns, a top SRAM of ``u_output_buffer``
-     - 0.858 ns
+     - 1.925 ns, a top SRAM of ``u_track_buffer``
+     - 0.788 ns
      - 1.805 ns, a top SRAM
    * - top registers (5,520)
      - T +- 0.2 ns
-     - 2.158 to 2.576 ns, mean 2.431 ns
-     - 0.908 to 1.047 ns
+     - 2.118 to 2.460 ns, mean 2.252 ns
+     - 0.877 to 1.044 ns
      - 2.154 to 2.525 ns
    * - top SRAM pins (20)
      - T - 0.3 ns +- 0.05 ns
-     - 2.042 to 2.243 ns, lead 0.254 ns
-     - 0.858 to 0.915 ns
+     - 1.925 to 1.995 ns, lead 0.299 ns
+     - 0.788 to 0.846 ns
      - 1.805 to 1.907 ns, lead 0.519 ns
    * - sector registers, mean of ``u_sector0`` to ``u_sector3``
      - T +- 0.05 ns
-     - 2.354, 2.329, 2.335, 2.347 ns
-     - 1.006, 1.002, 1.008, 1.013 ns
+     - 2.216, 2.211, 2.192, 2.204 ns
+     - 0.947, 0.944, 0.941, 0.941 ns
      - 2.358, 2.332, 2.341, 2.340 ns
    * - sector registers, spread within a sector
      - 0.3 ns
@@ -325,27 +327,13 @@ timing", run r13) gives:
      - 0.086 ns
      - 0.500 ns
 
-The skew fell from 0.776 to 0.534 ns, which leaves 0.166 ns to the aim and
-0.266 ns to the limit. The earliest pin is still a top SRAM and the latest a
-top register (2.576 ns), and the smaller lead accounts for 0.25 ns of the
-gain. The sectors' registers spread over 0.231 ns on sign-off's parasitics,
-against 0.304 ns on r09, now that their tree is built and repaired on the
-same cut resistances.
-
-Three figures miss the plan of document "Specification", section Targets and
-skew plan, without touching the skew aim:
-
-* The top's twenty SRAM pins spread over 0.201 ns, where the plan allows
-  0.1 ns. The balance on the global routes takes whole buffers, and the top
-  has no trim of its SRAM clocks on the routed layout. Bringing the earliest
-  top SRAM to its target would narrow the skew by about 0.04 ns.
-* A few top registers arrive up to 0.273 ns before the top's mean, beyond the
-  window's 0.2 ns. An early register widens no skew here, since every SRAM
-  pin is earlier still, and its paths are timed and pass at both corners.
-* The sectors' means lie 0.077 to 0.102 ns before the top's mean, where the
-  plan allows 0.05 ns (document "Design review", R27). Moving the sector pins
-  later would bring a sector register to 2.585 ns, past the top's latest, and
-  widen the skew by about 0.01 ns, so we leave them.
+The skew fell from 0.776 to 0.535 ns, which leaves 0.165 ns to the aim and
+0.265 ns to the limit. The earliest pin is a top SRAM at the planned lead and
+the latest a top register, 0.208 ns after the top's mean, so the skew is the
+plan's upper register bound plus the lead. The sectors' registers spread over
+0.231 ns on sign-off's parasitics, against 0.304 ns on r09, now that their
+tree is built and repaired on the same parasitics, and their means lie 0.036
+to 0.060 ns before the top's (document "Design review", R27).
 
 Reset trees
 -----------
@@ -390,20 +378,20 @@ Hold buffers
      - r09
      - limit
    * - sector
-     - 6,223 um2
-     - 1.98%
+     - 6,238 um2
+     - 1.99%
      - 1.92%
      - 8%
    * - top
-     - 7,141 um2
-     - 1.11%
+     - 7,544 um2
+     - 1.16%
      - 0.89%
      - 10%
 
 Delay and hold cells are the cells that hold repair added, and every
 ``sg13g2_dlygate*`` cell, since delay cells serve hold alone. The figures are
-the flat clock report's. The smaller lead cost the top 1,476 um2 more
-(0.22 points), well inside the two cells an SRAM data pin that the
+the flat clock report's. The smaller lead cost the top 1,879 um2 more
+(0.27 points), well inside the two cells an SRAM data pin that the
 Specification budgets.
 
 Open
@@ -412,6 +400,5 @@ Open
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.
-* The top's SRAM clocks are balanced with whole buffers on the global routes
-  and not trimmed on the routed top, so they spread over 0.201 ns.
-* The sectors' means sit up to 0.102 ns before the top's (R27).
+* The latest top register stands 0.208 ns after the top's mean, 8 ps past the
+  plan's window.

@@ -306,11 +306,11 @@ are named by their plusarg (``+test=NAME``).
        capacitance, the shift grows by about 0.1 ns *(estimate)*, and a
        sector SRAM may become the earliest pin.
      - medium
-     - Not changed in release 1.2: the measured skew meets its aim with the
-       sector pins as built, and the balance on the global routes and the
-       ECO's trim bring the four pins together. The offset of each sector's
-       mean from the top's is reported by the flat clock report and stated
-       in document "Clock trees".
+     - Not changed in release 1.2. Once the flow extracted as sign-off does,
+       the sectors' means came 0.036 to 0.060 ns before the top's, the
+       latest pin is a top register and the earliest a top SRAM, so the
+       offset does not reach the skew. The flat clock report states it
+       (document "Clock trees", section Flat figures).
      - ``make clock-report``, run r13
    * - R28
      - At the top, the SRAM clock target averaged the 168 ``ahb_clk``
@@ -350,7 +350,9 @@ are named by their plusarg (``+test=NAME``).
      - The projection is checked on the routed layout of release 1.2, and
        the layout's own figures are compared with sign-off's on the same
        routed database (``make rc-compare``).
-     - ``make clock-report`` and ``make rc-compare``, run r13
+     - ``make clock-report`` and ``make rc-compare``, run r13; the
+       comparison also showed the router's extractor 20% to 25% high on the
+       top's clock trunk, and the flow moved to sign-off's extraction
    * - R32
      - ``make clock-report`` exits 1 above the 0.70 ns aim, so a layout that
        meets the 0.8 ns limit but misses the aim fails ``make signoff``'s

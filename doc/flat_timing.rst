@@ -101,7 +101,9 @@ hold-buffer limits. Both print their report, end on a line that gives PASS or
 FAIL for each limit, and exit 1 when a limit is missed and 2 when an input is
 missing, empty or cannot be read. ``make flat-bad`` feeds the clock report an
 even tree (every pin at 2 ns), which must pass the skew, the same tree with
-``u_sector2`` 1 ns late, which must fail it, a missing file, a line that
+``u_sector2`` 1 ns late, which must fail it, the tree with ``u_sector2``
+0.75 ns late, which must fail release 1.2's 0.70 ns aim and pass the 0.8 ns
+limit, a missing file, a line that
 cannot be read and a fast-corner list without its last pin.
 
 Everything is written to ``build/flat``: for each session, its summary, the
@@ -112,8 +114,9 @@ and the cell areas by level.
 Results
 -------
 
-The figures below come from run r09: both levels as ``make signoff`` rebuilt
-them, each with the parasitics of its own whole sign-off run.
+The figures below come from run r13, release 1.2: both levels as ``make
+signoff`` rebuilt them from a clean checkout, each with the parasitics of its
+own whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -125,26 +128,27 @@ them, each with the parasitics of its own whole sign-off run.
      - failing endpoints
    * - func
      - slow
-     - +0.451
-     - +0.115
+     - +0.700
+     - +0.248
      - none
    * - func
      - fast
-     - +2.264
-     - +0.033
+     - +2.370
+     - +0.076
      - none
    * - shift
      - slow
-     - +5.856
-     - +0.115
+     - +5.864
+     - +0.248
      - none
    * - shift
      - fast
-     - +6.910
-     - +0.033
+     - +6.907
+     - +0.076
      - none
 
-The top's own sign-off run on the same layout gives +0.436 ns and +0.033 ns.
+The top's own sign-off run on the same layout gives +0.673 ns and +0.083 ns.
+Release 1.0 (r09) gave +0.451 ns and +0.033 ns flat.
 
 .. list-table::
    :header-rows: 1
@@ -154,61 +158,64 @@ The top's own sign-off run on the same layout gives +0.436 ns and +0.033 ns.
      - hold, slow (ns)
      - hold, fast (ns)
    * - ``window_broadcast``
-     - 4.233
-     - 0.682
-     - 0.205
+     - 4.331
+     - 0.580
+     - 0.182
    * - ``list_read_request``
-     - 4.937
-     - 0.723
-     - 0.228
+     - 4.739
+     - 0.705
+     - 0.247
    * - ``list_read_data``
-     - 4.537
-     - 0.645
-     - 0.255
+     - 4.697
+     - 0.559
+     - 0.203
    * - ``close_report``
-     - 3.695
-     - 0.700
-     - 0.246
+     - 3.746
+     - 0.618
+     - 0.209
    * - ``merge_front``
-     - 3.174
-     - 0.870
-     - 0.356
+     - 3.170
+     - 0.836
+     - 0.300
    * - ``configuration``
-     - 2.797
-     - 0.773
-     - 0.271
+     - 3.479
+     - 0.623
+     - 0.192
    * - ``link_events``
-     - 4.117
-     - 0.787
-     - 0.264
+     - 4.296
+     - 0.550
+     - 0.217
    * - ``hit_input``
-     - 1.921
-     - 0.384
-     - 0.103
+     - 1.966
+     - 0.354
+     - 0.076
    * - ``hit_ready``
-     - 2.794
-     - 0.777
-     - 0.253
+     - 2.804
+     - 0.618
+     - 0.214
    * - ``reset_and_test``
-     - 1.662
-     - 0.520
-     - 0.159
+     - 1.172
+     - 0.588
+     - 0.165
    * - ``scan_out``
-     - 0.961
-     - 0.892
-     - 0.279
+     - 1.235
+     - 1.068
+     - 0.343
    * - ``store_read``
-     - 1.121
-     - 4.518
-     - 1.582
+     - 1.050
+     - 4.803
+     - 1.720
    * - ``track_buffer_read``
-     - 0.981
-     - 4.452
-     - 1.562
+     - 0.880
+     - 4.547
+     - 1.569
 
-Flop-to-flop boundary paths keep at least 0.159 ns of hold at the fast
-corner, where the plan had allowed for -0.09 ns. The hit inputs, which run
-from the chip's pins through the west strip into a sector, keep 0.103 ns.
+Flop-to-flop boundary paths keep at least 0.165 ns of hold at the fast
+corner, where the plan had allowed for -0.12 ns. The hit inputs, which run
+from the chip's pins through the west strip into a sector, keep 0.076 ns. The
+SRAM reads lost 0.07 and 0.10 ns of setup against r09 with the smaller lead
+(+1.121 and +0.981 ns there), less than the 0.26 ns and 0.22 ns by which the
+lead fell. The paths were not compared one by one between the two layouts.
 
 .. list-table::
    :header-rows: 1
@@ -218,39 +225,39 @@ from the chip's pins through the west strip into a sector, keep 0.103 ns.
      - fast
      - limit
    * - insertion delay
-     - 2.581 ns
-     - 1.137 ns
+     - 2.460 ns
+     - 1.044 ns
      - 5.1 ns at slow
    * - flat skew
-     - 0.776 ns
-     - 0.375 ns
-     - 0.8 ns at slow
-   * - top flops (5,519)
-     - 2.154 to 2.525 ns, mean 2.378 ns
-     - 0.920 to 1.064 ns
+     - 0.535 ns
+     - 0.256 ns
+     - 0.8 ns at slow, 0.70 ns aim
+   * - top flops (5,520)
+     - 2.118 to 2.460 ns, mean 2.252 ns
+     - 0.877 to 1.044 ns
      -
    * - top SRAM pins (20)
-     - 1.805 to 1.907 ns
-     - 0.763 to 0.807 ns
+     - 1.925 to 1.995 ns
+     - 0.788 to 0.846 ns
      -
    * - sector flops, mean of ``u_sector0`` to ``u_sector3``
-     - 2.358, 2.332, 2.341, 2.340 ns
-     - 0.997, 0.992, 0.999, 1.000 ns
+     - 2.216, 2.211, 2.192, 2.204 ns
+     - 0.947, 0.944, 0.941, 0.941 ns
      -
    * - sector flops, spread within a sector
-     - 0.304 ns
-     - 0.186 ns
+     - 0.231 ns
+     - 0.089 ns
      -
    * - sector SRAM pins ahead of their flops' mean
-     - 0.500 ns
-     - 0.208 ns
+     - 0.241 ns
+     - 0.086 ns
      -
 
-The earliest pin is an ``A_CLK`` of a top SRAM in ``u_track_buffer``
-(1.805 ns) and the latest a flop of ``u_sector0`` (2.581 ns). On r08, before
-the sector's SRAM trim, the earliest was a sector SRAM (1.995 ns) and the flat
-skew 0.780 ns. The four sector pins lie within 10 ps of each other after the
-ECO's clock trim.
+The earliest pin is a ``B_CLK`` of a top SRAM in ``u_track_buffer``
+(1.925 ns) and the latest a top flop of ``u_track_buffer`` (2.460 ns). On r09
+the earliest was a top SRAM at 1.805 ns, the latest a sector flop at
+2.581 ns, and the flat skew 0.776 ns (document "Clock trees", section Flat
+figures).
 
 .. list-table::
    :header-rows: 1
@@ -261,17 +268,17 @@ ECO's clock trim.
      - share
      - limit
    * - top
-     - 658,943 um2
-     - 5,215 um2 (448 ``holdN``, 57 other delay cells)
-     - 0.79%
+     - 648,552 um2
+     - 7,544 um2 (680 ``holdN``, 71 other delay cells)
+     - 1.16%
      - 10%
    * - each sector
-     - 302,832 um2
-     - 6,354 um2 (296 ``holdN``, 233 other delay cells)
-     - 2.10%
+     - 314,197 um2
+     - 6,238 um2 (212 ``holdN``, 260 other delay cells)
+     - 1.99%
      - 8%
 
-Of the sector's other delay cells, 227 are input port buffers and 6 are repair
+These are run r13's. Most of the sector's other delay cells are input port
 buffers, which became delay cells once those were allowed after the clock
 tree.
 
@@ -307,10 +314,12 @@ flat design again with the fill in the parasitics.
 
 The extraction is the router's, not sign-off's. Without fill it gives 4% to 5%
 more capacitance per net (median) than sign-off's files of the same layout,
-and the same resistance within 1%. The setup slack without fill is therefore a
-little below sign-off's (0.615 ns against 0.667 ns in the sector, 0.376 ns
-against 0.437 ns at the top, on the layout of the results above). Sign-off
-also sets 22 ohm on ``Cont``, which no routed wire uses. Fill of one level
+and on the top's clock trunk 20% to 25% more (document "Clock trees"), with
+the same resistance within 1%. The setup slack without fill is therefore
+below sign-off's (0.770 ns against 0.833 ns in the sector, 0.591 ns against
+0.673 ns at the top, on r13), which makes the check pessimistic. The layout
+flow's own extraction has been sign-off's since release 1.2; this check keeps
+the router's, since it adds the fill as wires of the routed database. Fill of one level
 seen from the other (the top's TopMetal2 fill over the sectors) is not
 modelled, nor is crosstalk.
 
@@ -323,6 +332,18 @@ modelled, nor is crosstalk.
      - TopMetal1, TopMetal2
      - wire capacitance, total
      - median per net
+   * - r13
+     - sector
+     - 191,520
+     - 12,909
+     - 
+     - 
+   * - r13
+     - top
+     - 697,028
+     - 70,795
+     - 
+     - 
    * - r09
      - sector
      - 196,797
@@ -354,7 +375,7 @@ modelled, nor is crosstalk.
      - +11.1%
      - +7.9%
 
-The r09 layout is that of the results above. Before its rebuild the top was
+The r13 rows are release 1.2's, whose added capacitance was not tabled. Before the r09 rebuild the top was
 filled without Metal5 and TopMetal1 over its blocks, and its ECO had no setup
 margin for the fill; those rows are marked. The r08 layout was filled by the
 same step for this check. The capacitance that r09's final top fill adds was
@@ -369,6 +390,24 @@ not tabled.
      - setup, fast
      - hold, slow
      - hold, fast
+   * - r13
+     - sector
+     - +0.770 / +0.548
+     - +2.260 / +2.249
+     - +0.183 / +0.198
+     - +0.038 / +0.041
+   * - r13
+     - top
+     - +0.591 / +0.409
+     - +2.341 / +2.296
+     - +0.248 / +0.214
+     - +0.087 / +0.079
+   * - r13
+     - flat
+     - +0.603 / +0.484
+     - +2.354 / +2.313
+     - +0.248 / +0.214
+     - +0.078 / +0.079
    * - r09
      - sector
      - +0.749 / +0.648
@@ -412,8 +451,11 @@ not tabled.
      - +0.090 / +0.092
      - +0.018 / +0.024
 
-Shift mode keeps at least 5.76 ns of setup with fill, and its hold is that of
-functional mode. Fill costs up to 0.32 ns of setup at the slow corner and
+On r13 the timing with fill passes with +0.409 ns of setup and +0.041 ns of
+hold at its worst (``FILL TIMING PASS``), and the fill costs up to 0.30 ns of
+setup (the sector's shift mode at the slow corner) and moves hold by less than
+0.04 ns. The rows below are the earlier layouts'. On r09 shift mode kept at
+least 5.76 ns of setup with fill, and its hold is that of functional mode. Fill costs up to 0.32 ns of setup at the slow corner and
 0.10 ns at the fast one (both in the sector's shift mode), and moves hold by
 less than 0.07 ns either way.
 

@@ -64,7 +64,7 @@ port to every flop and SRAM clock pin. The sector's Liberty gives its
 minimum latency (its SRAM clock pins) and maximum latency (its latest flop)
 from its clock pin. The top's tree delays the clock pin of each sector so
 that, with the sector's stated latency, its flops land in the same window as
-the top's flops and its SRAM pins about 0.5 ns earlier (Specification,
+the top's flops and its SRAM pins about 0.3 ns earlier (Specification,
 section Sector latency and balancing). The four sectors are one layout, so
 the same pin arrival serves all four, and the top adds delay to the taps
 nearer the clock entry.
@@ -104,23 +104,24 @@ stated latency, every port passes at every corner.
      - worst setup (ns)
      - worst hold (ns)
    * - slow
-     - 1.757 to 2.426
-     - 0.344 to 0.352
-     - 5.070
-     - 0.782
+     - 1.776 to 2.286
+     - 0.367 to 0.382
+     - 5.058
+     - 0.758
    * - typ
-     - 1.106 to 1.554
-     - 0.220 to 0.225
-     - 5.993
-     - 0.492
+     - 1.103 to 1.450
+     - 0.236 to 0.250
+     - 6.032
+     - 0.474
    * - fast
-     - 0.740 to 1.083
-     - 0.153 to 0.157
-     - 6.505
-     - 0.326
+     - 0.730 to 0.974
+     - 0.164 to 0.177
+     - 6.564
+     - 0.315
 
-The latencies are those of the flow's nominal extraction. The flat clock
-report, on sign-off's corner extractions with derates, gives 2.775 ns as the
+These are release 1.2's views (run r13). From release 1.2 on the latencies
+are those of sign-off's extraction, scaled for each view's corner, without
+derates. The flat clock report, with the derates, gives 2.460 ns as the
 latest arrival at the slow corner.
 
 Resets
@@ -168,7 +169,7 @@ edge. Chains 0 to 15 run through the sectors, four a sector (chains 4s to
      - 686 or 687 each, 2,746 a sector
      - ``core_clk``
    * - 16 to 19
-     - 1,379 or 1,380 each, 5,519 in all
+     - 1,380 each, 5,520 in all
      - ``core_clk``
    * - 20
      - 169
@@ -282,50 +283,57 @@ Each level carries about 1% of its cells as spares for metal-only changes:
 inverters, NAND, NOR, mux and scan flops, named ``spare_<kind>_<n>``, with
 every input tied low by a ``sg13g2_tielo`` named ``tie_spare_<kind>_<n>``
 (document "Floorplan", section Spare cells). The sector has 152 and the top
-296, of which release 1.1 uses 18.
+296, every one of them tied off in release 1.2.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes the top in its metal and via layers only (document
-"Interface", section Release 1.1, and document "Specification", section
-Release 1.1). Eighteen of the top's spares are taken, so 278 remain, and the
-sector keeps all of its 152. The outline, the pins and their order, every
-cell's place and the Activ and GatPoly masks are those of release 1.0, and
-so is the abstract. Chip integration takes the following from
-``build/handoff/release_1_1``, which ``make handoff-1-1`` fills with a
-manifest of its own, and everything else from release 1.0:
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed for chip integration
+   * - 1.0
+     - ``5a06414``
+     - first release
+   * - 1.1
+     - ``af21ec9``
+     - the top's metal and via layers: three registers (document
+       "Interface", section Revisions), 18 spares used, core chain 17 one flop
+       longer
+   * - 1.2
+     - the README names it
+     - every mask of both levels, with 1.1's function in the RTL
+
+Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
+``af21ec9``. Release 1.2 is rebuilt from scratch, so chip integration takes
+every view again from ``build/handoff`` of release 1.2, none from 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - from
-     - why
-   * - GDS, top and flat
-     - 1.1
-     - Metal1 to Metal5, Via1 to Via4 and the metal fill changed
-   * - netlists, with and without fill cells and diodes
-     - 1.1
-     - 18 spares reconnected, four timeout flops inverted or un-inverted
-   * - SPEF
-     - 1.1
-     - 61 nets routed again
-   * - Liberty of the top, three corners
-     - 1.1
-     - ``ahb_rdata[0]`` passes two more gates
-   * - SDC of each mode
-     - 1.1
-     - written from the changed netlist
-   * - LEF of the top
-     - 1.0
-     - outline, pins and obstructions unchanged
-   * - every sector view
-     - 1.0
-     - the sector is not changed
-
-Core chain 17 is one flop longer in 1.1 (1,381 flops), so test patterns of
-1.0 must be generated again for it.
+     - why it changed
+   * - sector abstract and Liberty, three corners
+     - the sector's clock latency is 0.96 to 1.33 ns at the slow corner
+       (0.69 to 1.27 ns in 1.0 and 1.1), 0.62 to 0.84 ns typical and 0.43 to
+       0.57 ns fast, since its SRAM pins now lead by 0.3 ns and its views are
+       written on sign-off's extraction (document "Clock trees", section
+       Sector views)
+   * - top abstract
+     - written again from the new layout; the outline, notch, pins and pin
+       order come from the same floorplan scripts and settings as in 1.0,
+       but the file was not compared with 1.0's
+   * - top Liberty, three corners
+     - ``core_clk`` latency 1.776 to 2.286 ns at the slow corner (table
+       above), with new port timing
+   * - netlists, SPEF, SDC of each mode, top and flat GDS
+     - new placement, clock trees and routing on both levels; the spares are
+       tied off again and the full flag is an ordinary register
+   * - scan chains
+     - the top's core chains 16 to 19 hold 1,380 flops each and its
+       register-port chain 169, so test patterns are generated again
 
 Fill and density
 ----------------

@@ -15,11 +15,9 @@ Scan chains
 
 The sector has four ``core_clk`` chains. The top has four ``core_clk`` chains
 and one ``ahb_clk`` chain of its own, and passes the sectors' chains straight
-from its ports to the sector pins. The figures are those of release 1.0's
-placement of each level. Release 1.2 adds one ``core_clk`` flop to the top,
-the full flag of ``TRACK_LEVEL`` in ``tas_counter_bank``. It is reset by
-``core_rst_n`` and becomes a scan flop of a top core chain like any other, so
-the top's core chains hold one flop more once 1.2 is placed.
+from its ports to the sector pins. Release 1.2 adds one ``core_clk`` flop to
+the top, the full flag of ``TRACK_LEVEL`` in ``tas_counter_bank``. It is reset
+by ``core_rst_n`` and is a scan flop of a top core chain like any other.
 
 .. list-table:: Sector
    :header-rows: 1
@@ -48,14 +46,15 @@ the top's core chains hold one flop more once 1.2 is placed.
    * - 16 to 19
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
-     - 1,379, 1,380, 1,380, 1,380
+     - 1,380 each
    * - 20
      - ``scan_in[20]``, ``scan_out[20]``
      - ``ahb_clk``
-     - 168
+     - 169
 
-The chip holds 16,671 scan flops in 21 chains (4 x 2,746 in the sectors and
-5,687 in the top). The top's core chains are twice as long as the sector
+These are release 1.2's chains, as the shift check of run r13 counted them.
+The chip holds 16,673 scan flops in 21 chains (4 x 2,746 in the sectors and
+5,689 in the top). The top's core chains are twice as long as the sector
 chains, so they set the shift time: 1,380 shifts, or 55.2 us at 25 MHz, for
 each load.
 
@@ -223,7 +222,6 @@ Not checked
   the shift mode.
 * The routed netlists. Both levels are checked after placement, and the check
   must be repeated once they are routed.
-* Release 1.2. Neither the shift check nor the reset check has been run on
-  its RTL or layout yet, so every figure above is that of release 1.0. The
-  function of its changed registers is tested by the main bench
-  (Verification, section Runs).
+
+Both checks ran on release 1.2 in run r13, with the results above: 4 and 21
+chains shift, and the three resets leave every control output known.

@@ -533,9 +533,16 @@ coverage and mutant checks with the same results.
      - 20 of 20 caught
      - ``build/mutants_11``
 
-No run of the bench, coverage or mutants on the sources of 1.2 is recorded
-yet. The model's pytest cases pass on them (``python3 -m pytest -q model``,
-36 passed).
+The whole sign-off runs of release 1.2 in run r13 ran the bench, coverage,
+mutant and gate-level checks of both levels on its RTL and netlists, with the
+mutant draw on the new RTL. Both benches passed every run (16 of 16 and 15 of
+15 items), and the gate-level simulation 24 of 24 on each level. Coverage is
+99.81% of lines and 99.19% of branches at the top, 100% and 97.33% in the
+sector. The top's draw caught 29 of 30, one set aside by rule, and 20 of 20
+in control logic, with mutant 9 surviving; the sector's caught 30 of 30 and
+19 of 20, with mutant 109 surviving, as in 1.0. No mutant of the draw falls on
+the lines that carry the 1.1 function. The model's pytest cases pass
+(``python3 -m pytest -q model``, 36 passed).
 
 Not checked
 -----------

@@ -149,3 +149,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 633,962
      - ``r12_release_1_1.rst``
+   * - r13
+     - both
+     - release 1.2: base-layer revision from RTL to filled GDS with sign-off's extraction at every stage and a 0.3 ns SRAM lead, ``make signoff`` from a clean checkout, whole sign-off, own checks and release bars
+     - +0.833 (sector), +0.673 (top)
+     - 0
+     - +0.038 (sector), +0.083 (top)
+     - 
+     - 0
+     - 314,171 (sector), 648,615 (top)
+     - ``r13_release_1_2.rst``
