@@ -297,4 +297,21 @@ not at hand in any build on this machine, so the deck was not run on it.
 Release bars
 ------------
 
-See the section below, added when ``make release`` ended.
+``make release THREADS=8`` ran on the same build in 25 minutes 49 seconds::
+
+   signoff run signoff/tas_sector.toml --release
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tas_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/tas_top.toml --release
+   FAIL  drc          3 of 9 items passed, 1302 s
+           fail rule/AFil.g2: 6 of '5.6. AFil.g2: Min. Activ coverage ratio ...' ...
+           (M1Fil.h to M5Fil.h, 4 windows each)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL tas_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+The sector is released signed off. The top is released without sign-off, as
+in 1.0 and 1.1: a release does not accept the pending density rows, and they
+are its only failures. The record check held every figure of both levels to
+``runs/signoff.csv`` as this run's ``make signoff`` wrote it.
