@@ -968,6 +968,11 @@ a release flop one cycle after the synchronized reset holds that transfer's
 data phase in wait states (``tas_ahb_slave``, commits ``e2270d7`` and
 ``47c2c3b``). Both levels were rebuilt from synthesis with it (run r09).
 
+Release 1.1 changed the function as such an ECO. Release 1.2 is a new
+base-layer revision, so its RTL carries 1.1's function (section Release 1.2)
+and both levels were rebuilt from synthesis (run r13). Its RTL is frozen in
+turn, and a later change to its function is again an ECO.
+
 The outlines that the first full pass gave are fixed with the RTL:
 
 .. list-table::

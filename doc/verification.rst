@@ -676,6 +676,6 @@ bench file, however:
    tb/tas_tb_gate_check.sv:42 bind sg13g2_slgcp_1
 
 The bench may see only the ports, and an assertion in the RTL is no way out
-either. The RTL is frozen, and the mutants are drawn from the RTL as Yosys
+either. The RTL of each release is frozen, and the mutants are drawn from the RTL as Yosys
 reads it, without assertions. So mutant 9 stays a survivor, and the checker
 is not part of the bench.
