@@ -497,7 +497,7 @@ the top.
      - 20 of 20 caught
      - 19 of 20 caught, one proved equivalent. Mutant 109 survives.
    * - lock
-     - not applicable in a working copy without the shared lock
+     - not applicable in a working copy
      - not applicable
 
 The 12 runs take 8.5 s in all, against 8.0 s for the runs before the idle
