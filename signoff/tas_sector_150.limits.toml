@@ -1,0 +1,26 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 6.66
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 919200
