@@ -1,5 +1,10 @@
 THREADS := 8
 export THREADS
+# GRADE
+# The layout closes at 150 MHz. CORE_PERIOD names core_clk's period to every session that
+# reads the constraints; the 133 MHz grade signs the same layout off at 7.52 ns.
+CORE_PERIOD := 6.66
+export CORE_PERIOD
 BUILD := build
 SECTOR := $(BUILD)/tas_sector
 TOP := $(BUILD)/tas_top

@@ -1,5 +1,11 @@
+# GRADE
+# core_clk's period names the grade: 6.66 ns for 150 MHz and 7.52 ns for 133 MHz, on the
+# same layout. Each session names it in CORE_PERIOD (a variable of the sign-off mode, or
+# the layout flow's environment), and these constraints stop without it.
+if {[info exists ::CORE_PERIOD]} { set core_period $::CORE_PERIOD } else { set core_period $::env(CORE_PERIOD) }
+
 # CLOCK
-create_clock -name core_clk -period 7.52 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # MODE
 # Functional reset path: with test_mode free, the view would also carry the scan bypass

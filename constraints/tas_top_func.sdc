@@ -1,5 +1,11 @@
+# GRADE
+# core_clk's period names the grade: 6.66 ns for 150 MHz and 7.52 ns for 133 MHz, on the
+# same layout. Each session names it in CORE_PERIOD (a variable of the sign-off mode, or
+# the layout flow's environment), and these constraints stop without it.
+if {[info exists ::CORE_PERIOD]} { set core_period $::CORE_PERIOD } else { set core_period $::env(CORE_PERIOD) }
+
 # CLOCKS
-create_clock -name core_clk -period 7.52 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_clk -period 20 [get_ports ahb_clk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -8,11 +14,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # ahb_clk and core_clk are asynchronous. Every path between them ends in a synchronizer or
 # in data that a request/acknowledge handshake holds still, so each crossing is bounded to
 # one core_clk period from the launching register, and its hold check does not apply.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # Asynchronous crossing: no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # Asynchronous crossing, bounded as above.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 # Asynchronous crossing: no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 

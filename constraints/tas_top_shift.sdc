@@ -1,3 +1,9 @@
+# GRADE
+# core_clk's period names the grade: 6.66 ns for 150 MHz and 7.52 ns for 133 MHz, on the
+# same layout. Each session names it in CORE_PERIOD (a variable of the sign-off mode, or
+# the layout flow's environment), and these constraints stop without it.
+if {[info exists ::CORE_PERIOD]} { set core_period $::CORE_PERIOD } else { set core_period $::env(CORE_PERIOD) }
+
 # CLOCKS
 # Both clock pins carry the tester clock of scan shift.
 create_clock -name core_clk -period 40 [get_ports core_clk]
@@ -8,11 +14,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # CLOCK CROSSINGS
 # The two trees are built apart and no chain crosses between them, so the functional
 # crossings keep the bound and the missing hold relation that they have in functional mode.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # Crossing between separately built trees: no hold relation.
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # Crossing between separately built trees, bounded as above.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 # Crossing between separately built trees: no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 

@@ -1,74 +1,15 @@
-include = "signoff/tas_top.limits.toml"
-design = "design.json"
-patience = 3
+include = ["signoff/tas_top.limits.toml", "signoff/common/tas_top.toml"]
 
-[files]
-synth = "build/tas_top/synth/tas_top.v"
-def = "build/tas_top/eco/final.def"
-gds = "build/tas_top/eco/final.gds"
-
-[decks]
-density = true
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "tas_sector"
-lef = "build/tas_sector/views/tas_sector.lef"
-gds = "build/tas_sector/final.gds"
-lib = { slow = "build/tas_sector/views/tas_sector_slow.lib", typical = "build/tas_sector/views/tas_sector_typ.lib", fast = "build/tas_sector/views/tas_sector_fast.lib" }
-report = "build/tas_sector/signoff/full/report.json"
+# The 133 MHz grade: core_clk at 7.52 ns, on the layout that the flow closes at 6.66 ns.
+[vars]
+sector_run = "full_133"   # the sector's whole sign-off run of the same grade
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tas_top_func.sdc"]
+vars = { CORE_PERIOD = "7.52" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tas_top_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "every flop becomes a scan flop after the floorplan, and the top's chains are stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
-reason = "the register port serves single word transfers: burst and protection attributes carry nothing it needs, and it treats SEQ as NONSEQ and BUSY as IDLE, so the low bit of ahb_trans is not read"
-
-# CLOCK-DOMAIN CROSSINGS
-# ahb_clk and core_clk are asynchronous (the register block's handshakes, doc/interface.rst).
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.core_running",
-        "u_registers.u_config_transfer.request", "u_registers.u_config_transfer.acknowledge",
-        "u_registers.u_command_transfer.request", "u_registers.u_command_transfer.acknowledge",
-        "u_registers.u_snapshot_transfer.request", "u_registers.u_snapshot_transfer.acknowledge"]
-reason = "single control bits, each into a two-stage synchronizer of the other clock: the core's running state, and the request and acknowledge of the configuration, command and snapshot handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_config_transfer.bundle_enable", "u_registers.u_config_transfer.bundle_timeout"]
-to = ["u_registers.u_config_transfer.cfg_link_enable", "u_registers.u_config_transfer.cfg_link_timeout"]
-reason = "the configuration bundle is held by the AHB side from its request until the acknowledge returns; the core takes it through a clock gate enabled by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_command_transfer.command"]
-to = ["u_registers.u_command_transfer.clear_counters", "u_registers.u_command_transfer.clear_silent"]
-reason = "the command bits are held by the AHB side from its request until the acknowledge returns; the core samples them only on the cycle that the synchronized request is taken"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_snapshot_transfer.request_word"]
-to = ["u_registers.u_snapshot_transfer.read_address"]
-reason = "the word address is held by the AHB side from its request until the acknowledge returns; the core samples it only on the cycle that the synchronized request is taken"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_snapshot_transfer.holding"]
-to = ["u_registers.u_snapshot_transfer.snapshot_data"]
-reason = "the holding register is written by the core on the edge that raises its acknowledge, and stays still until the next request; the AHB side copies it only once that acknowledge has passed its two synchronizer stages"
+vars = { CORE_PERIOD = "7.52" }

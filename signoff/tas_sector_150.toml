@@ -1,0 +1,12 @@
+include = ["signoff/tas_sector_150.limits.toml", "signoff/common/tas_sector.toml"]
+
+# The 150 MHz grade: core_clk at 6.66 ns, on the layout that the flow closes at 6.66 ns.
+[[mode]]
+name = "func"
+sdc = ["constraints/tas_sector_func.sdc"]
+vars = { CORE_PERIOD = "6.66" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tas_sector_shift.sdc"]
+vars = { CORE_PERIOD = "6.66" }
