@@ -11,6 +11,7 @@ module tas_event_counter #(
 );
 
   logic gated_clk;
+  logic [31:0] increment;
 
   tas_clock_gate u_gate (
     .clk(clk),
@@ -19,13 +20,23 @@ module tas_event_counter #(
     .gated_clk(gated_clk)
   );
 
+  // STEP
+  // The gate opens only for a clear or a nonzero step, so a one-bit step is 1 whenever the
+  // counter is clocked without a clear. A constant increment keeps the event register off
+  // the carry chain: the link events start at the hit links, across the sector column.
+  if (STEP_BITS == 1) begin : g_unit_step
+    assign increment = 32'd1;
+  end else begin : g_wide_step
+    assign increment = 32'(step);
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (clear) begin
       count <= '0;
     end else begin
-      count <= count + 32'(step);
+      count <= count + increment;
     end
   end
 
