@@ -136,3 +136,36 @@ antenna-report-bad:
 	@python3 scripts/antenna_report.py $(ANTENNA_BAD)/cut_short.lyrdb; \
 	  if [ $$? -ne 2 ]; then echo "the antenna report did not stop on a cut report"; exit 1; fi
 	@echo "the antenna report fails on a marker and stops on a missing or cut report, as it must"
+
+# WORST PATHS BY CLASS
+# Each level's endpoints within PATHS_SLACK of failing at the slow corner, sorted into the
+# path classes of scripts/paths/classes.py: at placement (ideal clocks, estimated wires) and
+# on the routed layout (propagated tree, the flow's extraction).
+PATHS := $(BUILD)/paths
+PATHS_SLACK := 1.0
+PATHS_DB_tas_sector_place := $(SECTOR)/place.odb
+PATHS_DB_tas_sector_final := $(SECTOR)/final.odb
+PATHS_DB_tas_top_place := $(TOP)/place.odb
+PATHS_DB_tas_top_final := $(TOP)/final.odb
+PATHS_SPEF_tas_sector := $(SECTOR)/final.spef
+PATHS_SPEF_tas_top := $(TOP)/final.spef
+
+.PHONY: paths-place paths-final
+
+paths-place: $(PATHS)/tas_sector_place.txt $(PATHS)/tas_top_place.txt
+	cat $^
+
+paths-final: $(PATHS)/tas_sector_final.txt $(PATHS)/tas_top_final.txt
+	cat $^
+
+$(PATHS)/%.txt: export PATHS_LEVEL = $(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*))
+$(PATHS)/%.txt: export PATHS_STAGE = $(lastword $(subst _, ,$*))
+$(PATHS)/%.txt: export PATHS_DB = $(PATHS_DB_$*)
+$(PATHS)/%.txt: export PATHS_SPEF = $(PATHS_SPEF_$(PATHS_LEVEL))
+$(PATHS)/%.txt: export PATHS_OUT = $(PATHS)/$*.tsv
+$(PATHS)/%.txt: export PATHS_SLACK := $(PATHS_SLACK)
+$(PATHS)/%.txt: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
+$(PATHS)/%.txt: FORCE
+	$(call layout,scripts/paths/endpoints.tcl,$(PATHS)/logs/$*.log)
+	grep "^endpoints:" $(PATHS)/logs/$*.log
+	python3 scripts/paths/classes.py $(PATHS_LEVEL) $(PATHS)/$*.tsv > $@
