@@ -1,4 +1,5 @@
 include = ["signoff/tas_sector.limits.toml", "signoff/common/tas_sector.toml"]
+design = "designs/tas_sector.json"
 
 # The 133 MHz grade: core_clk at 7.52 ns, on the layout that the flow closes at 6.66 ns.
 [[mode]]

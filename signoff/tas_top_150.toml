@@ -1,4 +1,5 @@
 include = ["signoff/tas_top_150.limits.toml", "signoff/common/tas_top.toml"]
+design = "designs/tas_top_150.json"
 
 # The 150 MHz grade: core_clk at 6.66 ns, on the layout that the flow closes at 6.66 ns.
 [vars]

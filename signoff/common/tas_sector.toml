@@ -1,7 +1,5 @@
 # The layout, macros, budgets and crossings of tas_sector, shared by its two grades:
 # signoff/tas_sector_150.toml (core_clk at 6.66 ns) and signoff/tas_sector.toml (7.52 ns).
-design = "designs/tas_sector.json"
-
 [files]
 synth = "build/tas_sector/synth/tas_sector.v"
 def = "build/tas_sector/final.def"
