@@ -90,6 +90,64 @@ gives 0.60 ns of skew by plan. The lead costs the SRAM inputs 0.2 ns of hold
 at the slow corner and about 0.08 ns at the fast one, and hold repair adds it
 back. The hold cells that this takes are in section Hold buffers.
 
+SRAM lead at 6.66 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 closes the same layouts at 6.66 ns, so every setup slack of run
+r13 falls by 0.86 ns. We derive L again from r13's sign-off figures before
+layout, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r13, L at the top 0.299 ns, in the sector 0.241 ns
+     - at 7.52 ns
+     - at 6.66 ns, same L
+     - at 6.66 ns, top L = 0.4 ns
+   * - top track-buffer and output-buffer reads
+     - +0.880
+     - +0.020
+     - +0.12
+   * - sector store reads
+     - +1.050
+     - +0.190
+     - +0.19 (sector L unchanged)
+   * - flat skew (aim 0.70, limit 0.8 ns)
+     - 0.535
+     - 0.535
+     - about 0.64
+
+* Skew. On r13 the flat skew was the top's lead plus 0.236 ns: the latest
+  register stood 0.208 ns after the top's mean and the earliest top SRAM
+  0.028 ns ahead of the others. The 0.70 ns aim therefore bounds the top's
+  lead at 0.46 ns. We keep 0.06 ns of that for a layout that differs from
+  r13, which gives L = 0.40 ns at the top and a skew of about 0.64 ns.
+* Read paths. The track-buffer and output-buffer reads are bound by the
+  macro's clock to output (about 5.6 ns with its derate) and land in flops
+  beside the pins, so the lead is their only lever in layout. At L = 0.40 ns
+  they keep about +0.12 ns before fill. Release 1.2's rule, a reserve of
+  0.31 ns for the fill on the longest wires, would need L = 0.59 ns and a
+  skew of about 0.83 ns, over the limit. We give up that rule for these
+  paths: the read lands within a few tens of microns of the macro's pins,
+  and the fill's cost is measured on the path itself (``make fill-timing``)
+  instead of taken from the longest wires. If the measured cost exceeds the
+  slack, the read moves to two cycles in the RTL, since each bank is read at
+  most every fourth cycle.
+* Sector. The store reads keep +0.19 ns at the sector's present lead, and a
+  larger lead would put the sector's SRAMs ahead of the top's and widen the
+  skew, so the sector keeps L = 0.3 ns.
+* SRAM input hold. A larger lead gives the SRAM inputs more hold, so the top's
+  SRAM inputs need fewer hold cells than at 0.3 ns. The inputs' setup keeps
+  about 5 ns.
+
+The plan at 6.66 ns is then: the registers within T - 0.2 to T + 0.25 ns of
+the top's mean T, since the latest register of r13 stood 0.208 ns after it
+with the trees unchanged; each sector's registers within 0.15 ns of their own
+mean; the top's SRAM pins at T - 0.4 ns within 0.05 ns, and the sector's at
+their mean less 0.3 ns. This gives 0.70 ns of skew by plan, the aim. The
+sector's minimum and maximum latency in its views do not change with the
+period, since the sector's tree is unchanged.
+
 How the trees are built
 -----------------------
 

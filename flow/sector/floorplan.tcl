@@ -10,7 +10,8 @@ read_sdc constraints/tas_sector_func.sdc
 source flow/common/setup.tcl
 
 # CORE SIZE
-# The core is sized for the cells as they will be once every flop is its scan twin.
+# The core keeps release 1.2's width, which the top's outline is built around. The
+# utilization is counted for the cells as they will be once every flop is its scan twin.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -37,10 +38,10 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set rows [expr {round($core_height / $row_height)}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / ($rows * $row_height)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set sites [expr {round($core_width / $site_width)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
 set core_x2 [expr {$core_margin_x + $sites * $site_width}]
 set core_y2 [expr {$core_margin_y + $rows * $row_height}]
 initialize_floorplan -site $site \

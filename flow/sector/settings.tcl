@@ -1,5 +1,6 @@
 # FLOORPLAN
 set utilization 0.52              ;# (standard cells + macros) / core, with the scan flops swapped in
+set core_width 1345.92            ;# um, release 1.2's core at that utilization, fixed since the top is built around it
 set core_height 650.16            ;# 172 rows, one quarter of the top's sector column
 set core_margin_x 10.08           ;# whole sites and tracks
 set core_margin_y 11.34           ;# whole rows and tracks
@@ -62,7 +63,7 @@ set sram_clock_tolerance 0.015    ;# from the planned lead, before a delay buffe
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
 set slew_margin 20                 ;# percent, for sign-off's 12% more capacitance at the slow corner and its via resistance
-set setup_margin 0.05
+set setup_margin 0.25              ;# ns, the sector's cost of the metal fill on release 1.2 (0.22 ns)
 set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp

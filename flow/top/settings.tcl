@@ -83,7 +83,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8          ;# the library's fanout limit
 set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
-set sram_clock_lead 0.3           ;# SRAM clock pins ahead of the registers' mean arrival, slow corner (Clock trees, SRAM lead)
+set sram_clock_lead 0.4           ;# SRAM clock pins ahead of the registers' mean arrival, slow corner (Clock trees, SRAM lead)
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -105,7 +105,7 @@ set reset_root_levels 8
 # REPAIR
 set mode_ports {scan_en test_mode}   ;# held by case analysis in functional mode
 set slew_margin 20                 ;# percent, for what routing adds to slew after the last repair
-set setup_margin 0.05
+set setup_margin 0.20              ;# ns, the top's cost of the metal fill on release 1.2 (0.18 ns)
 set hold_margin 0.1               ;# SRAM input hold needs it at sign-off
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10             ;# percent below the allowed ratios at global routing
