@@ -213,7 +213,7 @@ $(SECTOR)/views/tas_sector_%.lib: $(SECTOR)/views.inputs
 # SECTOR HAND-OFF
 # The routed sector's netlist, its extraction by the layout flow (nominal RC) and its
 # constraints, beside the abstract and the timing views.
-SECTOR_HANDOFF := $(addprefix $(SECTOR)/views/tas_sector,.v .spef _func.sdc _shift.sdc)
+SECTOR_HANDOFF := $(addprefix $(SECTOR)/views/tas_sector,.v .spef _func.sdc _shift.sdc _func_133.sdc _shift_133.sdc)
 
 handoff-sector: $(SECTOR_LEF) $(SECTOR_LIBS) $(SECTOR_HANDOFF)
 
@@ -223,9 +223,21 @@ $(SECTOR)/views/tas_sector.v: $(SECTOR)/final.odb
 $(SECTOR)/views/tas_sector.spef: $(SECTOR)/final.odb
 	cp $(SECTOR)/final.spef $@
 
-# Each mode's constraints as the routed sector resolves them, at the slow corner.
+# Each mode's constraints as the routed sector resolves them, at the slow corner, with
+# core_clk at 6.66 ns, and at 7.52 ns in the files named _133.
+$(SECTOR)/views/tas_sector_%_133.sdc: export CORE_PERIOD := 7.52
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_MODE = $*
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_OUT = $@
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_DESIGN := tas_sector
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_LIBS := $(LIBS_slow)
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_DB := $(SECTOR)/final.odb
+$(SECTOR)/views/tas_sector_%_133.sdc: export SDC_SPEF := $(SECTOR)/final.spef
+$(SECTOR)/views/tas_sector_%_133.sdc: constraints/tas_sector_%.sdc $(SECTOR)/final.odb flow/common/write_sdc.tcl
+	$(call layout,flow/common/write_sdc.tcl,$(SECTOR)/logs/write_sdc_$*_133.log)
+
 $(SECTOR)/views/tas_sector_%.sdc: export SDC_DESIGN := tas_sector
 $(SECTOR)/views/tas_sector_%.sdc: export SDC_MODE = $*
+$(SECTOR)/views/tas_sector_%.sdc: export SDC_OUT = $@
 $(SECTOR)/views/tas_sector_%.sdc: export SDC_LIBS := $(LIBS_slow)
 $(SECTOR)/views/tas_sector_%.sdc: export SDC_DB := $(SECTOR)/final.odb
 $(SECTOR)/views/tas_sector_%.sdc: export SDC_SPEF := $(SECTOR)/final.spef
@@ -344,13 +356,27 @@ $(TOP_VIEWS)/tas_top_%.lib: $(TOP)/views.inputs $(TOP_VIEWS)/tas_top.spef
 	$(call layout,flow/top/timing_view.tcl,$(TOP)/logs/timing_view_$*.log)
 
 # TOP HAND-OFF
-TOP_HANDOFF := $(TOP_NETLISTS) $(TOP_VIEWS)/tas_top_func.sdc $(TOP_VIEWS)/tas_top_shift.sdc
+TOP_HANDOFF := $(TOP_NETLISTS) $(addprefix $(TOP_VIEWS)/tas_top,_func.sdc _shift.sdc _func_133.sdc _shift_133.sdc)
 
 handoff-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_HANDOFF)
 
-# Each mode's constraints as the routed top resolves them, at the slow corner.
+# Each mode's constraints as the routed top resolves them, at the slow corner, with
+# core_clk at 6.66 ns, and at 7.52 ns in the files named _133.
+$(TOP_VIEWS)/tas_top_%_133.sdc: export CORE_PERIOD := 7.52
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_MODE = $*
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_OUT = $@
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_DESIGN := tas_top
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_LIBS := $(LIBS_slow) $(SECTOR)/views/tas_sector_slow.lib
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_BLOCK_LEF := $(SECTOR_LEF)
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_DB := $(TOP)/eco/final.odb
+$(TOP_VIEWS)/tas_top_%_133.sdc: export SDC_SPEF := $(TOP_VIEWS)/tas_top.spef
+$(TOP_VIEWS)/tas_top_%_133.sdc: constraints/tas_top_%.sdc $(TOP)/eco/final.odb $(TOP_VIEWS)/tas_top.spef \
+  flow/common/write_sdc.tcl
+	$(call layout,flow/common/write_sdc.tcl,$(TOP)/logs/write_sdc_$*_133.log)
+
 $(TOP_VIEWS)/tas_top_%.sdc: export SDC_DESIGN := tas_top
 $(TOP_VIEWS)/tas_top_%.sdc: export SDC_MODE = $*
+$(TOP_VIEWS)/tas_top_%.sdc: export SDC_OUT = $@
 $(TOP_VIEWS)/tas_top_%.sdc: export SDC_LIBS := $(LIBS_slow) $(SECTOR)/views/tas_sector_slow.lib
 $(TOP_VIEWS)/tas_top_%.sdc: export SDC_BLOCK_LEF := $(SECTOR_LEF)
 $(TOP_VIEWS)/tas_top_%.sdc: export SDC_DB := $(TOP)/eco/final.odb
@@ -416,18 +442,20 @@ equiv-sector: $(SECTOR)/place.odb
 # folder.
 function-sector:
 	signoff run -j $(THREADS) signoff/tas_sector.toml --only lock,design,bench --out $(SECTOR)/signoff/function
+	signoff run -j $(THREADS) signoff/tas_sector_150.toml --only lock,design,bench --out $(SECTOR)/signoff/function_150
 
 function-top:
 	signoff run -j $(THREADS) signoff/tas_top.toml --only lock,design,bench,coverage,mutants --out $(TOP)/signoff/function
+	signoff run -j $(THREADS) signoff/tas_top_150.toml --only lock,design,bench --out $(TOP)/signoff/function_150
 
 # EARLY SIGN-OFF
 # Constraints and exceptions of each level in every mode, before routing, on its placed
 # layout with the scan chains stitched.
 early-sector: $(SECTOR)/place.odb
-	signoff run -j $(THREADS) signoff/tas_sector.toml --early $(SECTOR)/place.def --out $(SECTOR)/signoff/early
+	signoff run -j $(THREADS) signoff/tas_sector_150.toml --early $(SECTOR)/place.def --out $(SECTOR)/signoff/early
 
 early-top: $(TOP)/place.odb
-	signoff run -j $(THREADS) signoff/tas_top.toml --early $(TOP)/place.def --out $(TOP)/signoff/early
+	signoff run -j $(THREADS) signoff/tas_top_150.toml --early $(TOP)/place.def --out $(TOP)/signoff/early
 
 # FLOORPLAN CHECK
 # Each level's placed layout and flow settings against the floorplan and scan targets.
@@ -532,30 +560,48 @@ doc/tas_top_routed.png: $(TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl 
 ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
-ci-stages: floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad reset-x reset-x-bad function-sector place-sector early-sector \
+ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad reset-x reset-x-bad function-sector place-sector early-sector \
   equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
+# GRADE DESIGNS
+# The design descriptions of the 150 MHz grade are copies of the 133 MHz ones with
+# core_clk at 6.66 ns, written by scripts/grade_designs.py.
+.PHONY: grade-designs grade-designs-check
+
+grade-designs:
+	python3 scripts/grade_designs.py
+
+grade-designs-check:
+	python3 scripts/grade_designs.py --check
+
 # SIGN-OFF
-# Both levels rebuilt to GDS, the sector first, since the top is built on its views,
-# a whole sign-off run of each level, the project's own checks and the hand-off.
-# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv instead of
+# Both levels rebuilt to GDS, the sector first, since the top is built on its views, and
+# a whole sign-off run of each level in each grade: the 150 MHz grade into signoff/full,
+# which the own checks read, and the 133 MHz grade into signoff/full_133. Then the own
+# checks, flat and fill timing at both periods, and the hand-off.
+# SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv instead of
 # comparing them with it.
 SIGNOFF_RECORD :=
 
 signoff:
 	$(MAKE) gds-sector views-sector handoff-sector
-	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
+	signoff run -j $(THREADS) signoff/tas_sector_150.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
+	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full_133
 	$(MAKE) gds-top
-	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
+	signoff run -j $(THREADS) signoff/tas_top_150.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
+	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full_133
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
+	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52 FLAT=$(BUILD)/flat_133 FILL_TIMING=$(BUILD)/fill_timing_133
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 
 # RELEASE
-# The release bars of both levels, on the build that make signoff left.
+# The release bars of both levels in both grades, on the build that make signoff left.
 release:
-	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release
-	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release
+	signoff run -j $(THREADS) signoff/tas_sector_150.toml --release --out $(SECTOR)/signoff/release
+	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release_133
+	signoff run -j $(THREADS) signoff/tas_top_150.toml --release --out $(TOP)/signoff/release
+	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release_133
 
 clean-sector:
 	rm -rf $(SECTOR)

@@ -33,9 +33,13 @@ def deliverables():
         ("tas_sector/tas_sector.spef", "tas_sector/views/tas_sector.spef",
          "extraction of the routed tas_sector by the layout flow, nominal RC", SECTOR_LAYOUT),
         ("tas_sector/tas_sector_func.sdc", "tas_sector/views/tas_sector_func.sdc",
-         "constraints of tas_sector, functional mode", None),
+         "constraints of tas_sector, functional mode, core_clk at 6.66 ns (150 MHz)", None),
+        ("tas_sector/tas_sector_func_133.sdc", "tas_sector/views/tas_sector_func_133.sdc",
+         "constraints of tas_sector, functional mode, core_clk at 7.52 ns (133 MHz)", None),
         ("tas_sector/tas_sector_shift.sdc", "tas_sector/views/tas_sector_shift.sdc",
-         "constraints of tas_sector, scan shift", None),
+         "constraints of tas_sector, scan shift, core_clk at 6.66 ns (150 MHz)", None),
+        ("tas_sector/tas_sector_shift_133.sdc", "tas_sector/views/tas_sector_shift_133.sdc",
+         "constraints of tas_sector, scan shift, core_clk at 7.52 ns (133 MHz)", None),
         ("tas_top/tas_top.lef", "tas_top/views/tas_top.lef",
          "abstract of tas_top: L outline on OVERLAP, pins, obstructions over the L by layer", TOP_LAYOUT),
         ("tas_top/tas_top_pins.txt", "tas_top/views/tas_top_pins.txt",
@@ -52,9 +56,13 @@ def deliverables():
         ("tas_top/tas_top.spef", "tas_top/views/tas_top.spef",
          "extraction of the routed tas_top by the layout flow, nominal RC", TOP_LAYOUT),
         ("tas_top/tas_top_func.sdc", "tas_top/views/tas_top_func.sdc",
-         "constraints of tas_top, functional mode", None),
+         "constraints of tas_top, functional mode, core_clk at 6.66 ns (150 MHz)", None),
+        ("tas_top/tas_top_func_133.sdc", "tas_top/views/tas_top_func_133.sdc",
+         "constraints of tas_top, functional mode, core_clk at 7.52 ns (133 MHz)", None),
         ("tas_top/tas_top_shift.sdc", "tas_top/views/tas_top_shift.sdc",
-         "constraints of tas_top, scan shift", None),
+         "constraints of tas_top, scan shift, core_clk at 6.66 ns (150 MHz)", None),
+        ("tas_top/tas_top_shift_133.sdc", "tas_top/views/tas_top_shift_133.sdc",
+         "constraints of tas_top, scan shift, core_clk at 7.52 ns (133 MHz)", None),
         ("tas_top/tas_top.gds", "tas_top/eco/final.gds",
          "GDS of tas_top, the sectors as cell references", TOP_LAYOUT),
         ("tas_top/tas_top_flat.gds", "tas_top/eco/final_flat.gds",
@@ -186,7 +194,8 @@ def main():
         elif layout:
             origin = f"{keys[layout]} (sha256 {layouts[keys[layout]]})"
         else:
-            origin = f"constraints/{source.name} at {commit}"
+            grade = "7.52 ns" if source.stem.endswith("_133") else "6.66 ns"
+            origin = f"constraints/{source.name.replace('_133.sdc', '.sdc')} at {commit}, CORE_PERIOD {grade}"
         rows.append((name, str((out / name).stat().st_size), sha[:16], content, origin))
 
     header = ("file", "bytes", "sha256", "content", "from")

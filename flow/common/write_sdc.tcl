@@ -20,4 +20,4 @@ read_spef $::env(SDC_SPEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
-write_sdc -no_timestamp $results/views/${design}_$mode.sdc
+write_sdc -no_timestamp $::env(SDC_OUT)
