@@ -2,7 +2,11 @@
 # Both levels linked flat in the router's timer, one session for each mode and corner,
 # run one after another. Each sector is read from its routed netlist, with its own
 # parasitics under its instance path.
-FLAT := $(BUILD)/flat
+# Each grade is timed into folders of its own: the layout's 150 MHz grade (CORE_PERIOD
+# 6.66) into flat and fill_timing, the 133 MHz grade (7.52) into flat_133 and
+# fill_timing_133, and any other period into folders named after it.
+FLAT_GRADE := $(if $(filter 6.66,$(CORE_PERIOD)),,$(if $(filter 7.52,$(CORE_PERIOD)),_133,_$(CORE_PERIOD)ns))
+FLAT := $(BUILD)/flat$(FLAT_GRADE)
 FLAT_THREADS := 4
 
 # $(call flat_session,MODE,CORNER[,FOLDER])
@@ -72,15 +76,18 @@ flat-bad: flat-sessions
 	@echo "the clock report passes the even tree and fails every bad case, as it must"
 
 # FILL TIMING
-# Each level is extracted from its routed database as it stands and again with the metal
-# fill of its GDS on the ground net, then timed alone and flat with each extraction.
-FILL_TIMING := $(BUILD)/fill_timing
+# Each level's routed database is written as DEF as it stands and again with the metal fill
+# of its GDS on the ground net, extracted by openroad as sign-off extracts, and timed alone
+# and flat with each extraction.
+FILL_TIMING := $(BUILD)/fill_timing$(FLAT_GRADE)
 FILL_DATABASE_tas_sector := $(SECTOR)/final.odb
 FILL_DATABASE_tas_top := $(TOP)/eco/final.odb
+FILL_LEFS_tas_sector := $(LEFS)
+FILL_LEFS_tas_top := $(LEFS) $(SECTOR_LEF)
 
 # $(call fill_extraction,LEVEL,VARIANT,SHAPES)
 define fill_extraction
-	FILL_DB=$(FILL_DATABASE_$(1)) FILL_SHAPES=$(3) FILL_SPEF=$(FILL_TIMING)/$(1)_$(2).spef \
+	FILL_DB=$(FILL_DATABASE_$(1)) FILL_LEFS='$(FILL_LEFS_$(1))' FILL_SHAPES=$(3) FILL_SPEF=$(FILL_TIMING)/$(1)_$(2).spef \
 	  laypnr -exit -no_splash -threads $(FLAT_THREADS) -log $(FILL_TIMING)/logs/extract_$(1)_$(2).log \
 	  flow/common/fill_extract.tcl > /dev/null 2>&1 || { tail -20 $(FILL_TIMING)/logs/extract_$(1)_$(2).log; exit 1; }
 	grep "^fill extraction:" $(FILL_TIMING)/logs/extract_$(1)_$(2).log
@@ -107,7 +114,7 @@ endef
 .PHONY: fill-sessions fill-timing
 
 fill-sessions: fill-shapes
-	rm -rf $(FILL_TIMING)/nofill $(FILL_TIMING)/fill $(FILL_TIMING)/*.spef
+	rm -rf $(FILL_TIMING)/nofill $(FILL_TIMING)/fill $(FILL_TIMING)/*.spef $(FILL_TIMING)/*_extract.*
 	$(call fill_extraction,tas_sector,nofill,none)
 	$(call fill_extraction,tas_sector,fill,$(FILL_TIMING)/tas_sector_shapes.tsv)
 	$(call fill_extraction,tas_top,nofill,none)
