@@ -591,7 +591,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/tas_top_150.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
 	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full_133
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
-	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52 FLAT=$(BUILD)/flat_133 FILL_TIMING=$(BUILD)/fill_timing_133
+	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 

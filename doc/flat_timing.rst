@@ -106,10 +106,31 @@ even tree (every pin at 2 ns), which must pass the skew, the same tree with
 limit, a missing file, a line that
 cannot be read and a fast-corner list without its last pin.
 
-Everything is written to ``build/flat``: for each session, its summary, the
-worst paths, the boundary paths and the parasitic annotation, and for the
-functional sessions the arrival of every clock pin (``clock_arrivals.tsv``)
-and the cell areas by level.
+Each session takes ``core_clk``'s period from ``CORE_PERIOD``, as the layout
+flow does, and records the period that its constraints set. The timing report
+names that period in its first line and stops when a session lacks it or the
+sessions of one mode disagree. Each grade has its own folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - command
+     - folders
+   * - 150 MHz, the layout's own
+     - ``make flat-timing``, ``make fill-timing``
+     - ``build/flat``, ``build/fill_timing``
+   * - 133 MHz
+     - ``make flat-timing CORE_PERIOD=7.52``, and the same for ``fill-timing``
+     - ``build/flat_133``, ``build/fill_timing_133``
+
+``make clock-report`` runs at the default period alone, since none of its
+figures depends on the period.
+
+The folder holds, for each session, its summary, the worst paths, the
+boundary paths and the parasitic annotation, and for the functional sessions
+the arrival of every clock pin (``clock_arrivals.tsv``) and the cell areas by
+level.
 
 Results
 -------
@@ -294,34 +315,39 @@ flat design again with the fill in the parasitics.
   (datatype 22 on Metal1 to TopMetal2). Activ and GatPoly fill carry no
   signal and are left out. A sector's fill reaches the flat design through the
   sector's parasitics under each instance path.
-* Each shape is added as a special wire of ``VSS`` to the level's routed
-  database as read into the extraction session, which writes no database, and
-  the layout is extracted with the route stage's rules file.
+* Each shape is added as a special wire of ``VSS``, of shape ``FILLWIRE``, to
+  the level's routed database in a layout session, which writes no database.
   We ground the fill on purpose. Floating fill couples a wire to its neighbours
   through two capacitances in series, so grounded fill is the pessimistic
   model, and the real change will be smaller.
-* The extraction matches sign-off's own: the same rules (the platform's file is
-  the kit's), the kit's cut resistances on the cut layers (20 ohm on Via1 to
-  Via4, 4 and 2.2 ohm on TopVia1 and TopVia2, where the platform's RC file
-  gives 2 ohm), and a nominal extraction whose capacitance unit is scaled by
-  1.12 at the slow corner and 0.88 at the fast one, resistance unscaled.
+* The session writes a DEF of the database and stops unless the DEF carries
+  as many ``FILLWIRE`` shapes as were added, and none without fill.
+* The DEF is extracted by OpenRCX in a session of OpenROAD, as sign-off and
+  every routed stage of the layout flow extract, with the platform's rules
+  (which are the kit's) and the kit's cut resistances (20 ohm on Via1 to Via4,
+  4 and 2.2 ohm on TopVia1 and TopVia2, where the platform's RC file gives
+  2 ohm), at nominal RC. The sessions read copies of the nominal file whose
+  capacitance unit is scaled by 1.12 at the slow corner and 0.88 at the fast
+  one, resistance unscaled.
 * Each level is extracted twice, without and with fill, so that the change in
-  slack is that of the fill alone.
+  slack is that of the fill alone. The report gives the total and median wire
+  capacitance of both, and the run stops when the fill adds none.
 * Each level is timed with its own sign-off constraints of each mode, at both
   corners, port budgets included. The top alone sees the sectors through
   their timing views, which hold no fill. The flat sessions are those of
   ``make flat-timing``.
 
-The extraction is the router's, not sign-off's. Without fill it gives 4% to 5%
-more capacitance per net (median) than sign-off's files of the same layout,
-and on the top's clock trunk 20% to 25% more (document "Clock trees"), with
-the same resistance within 1%. The setup slack without fill is therefore
-below sign-off's (0.770 ns against 0.833 ns in the sector, 0.591 ns against
-0.673 ns at the top, on r13), which makes the check pessimistic. The layout
-flow's own extraction has been sign-off's since release 1.2; this check keeps
-the router's, since it adds the fill as wires of the routed database. Fill of one level
-seen from the other (the top's TopMetal2 fill over the sectors) is not
-modelled, nor is crosstalk.
+Without fill the extraction is sign-off's. On r13 both corner files of both
+levels equal sign-off's own line for line apart from the header's date, so the
+slack without fill is sign-off's. No ``VSS`` net appears in the SPEF files,
+so the fill shows only as more capacitance on the signal nets, counted to
+ground. Fill of one level seen from the other (the top's TopMetal2 fill over
+the sectors) is not modelled, nor is crosstalk.
+
+Rows marked "router" come from an earlier version of this check, which
+extracted with the router's own extractor. Without fill that extractor reads
+4% to 5% more capacitance per net (median) than sign-off, and 20% to 25% more
+on the top's clock trunk (document "Clock trees").
 
 .. list-table:: Fill placed (shapes) and the wire capacitance that it adds
    :header-rows: 1
@@ -336,14 +362,14 @@ modelled, nor is crosstalk.
      - sector
      - 191,520
      - 12,909
-     - 
-     - 
+     - +14.9%
+     - +8.9%
    * - r13
      - top
      - 697,028
      - 70,795
-     - 
-     - 
+     - +12.3%
+     - +13.2%
    * - r09
      - sector
      - 196,797
@@ -375,13 +401,14 @@ modelled, nor is crosstalk.
      - +11.1%
      - +7.9%
 
-The r13 rows are release 1.2's, whose added capacitance was not tabled. Before the r09 rebuild the top was
-filled without Metal5 and TopMetal1 over its blocks, and its ECO had no setup
-margin for the fill; those rows are marked. The r08 layout was filled by the
-same step for this check. The capacitance that r09's final top fill adds was
-not tabled.
+The r13 figures are from sign-off's extraction (149.1 pF without fill and
+171.4 pF with it in the sector, 490.1 pF and 550.5 pF at the top), the earlier
+ones from the router's. Before the r09 rebuild the top was filled without
+Metal5 and TopMetal1 over its blocks, and its ECO had no setup margin for the
+fill. Those rows are marked. The r08 layout was filled by the same step for
+this check. The capacitance that r09's final top fill adds was not tabled.
 
-.. list-table:: Worst slack in functional mode, without and with fill (ns)
+.. list-table:: Worst slack in functional mode at 7.52 ns, without and with fill (ns)
    :header-rows: 1
 
    * - layout
@@ -392,71 +419,99 @@ not tabled.
      - hold, fast
    * - r13
      - sector
+     - +0.833 / +0.627
+     - +2.256 / +2.241
+     - +0.183 / +0.196
+     - +0.038 / +0.041
+   * - r13
+     - top
+     - +0.673 / +0.476
+     - +2.367 / +2.330
+     - +0.248 / +0.216
+     - +0.083 / +0.080
+   * - r13
+     - flat
+     - +0.700 / +0.524
+     - +2.370 / +2.340
+     - +0.248 / +0.216
+     - +0.076 / +0.080
+   * - r13, router
+     - sector
      - +0.770 / +0.548
      - +2.260 / +2.249
      - +0.183 / +0.198
      - +0.038 / +0.041
-   * - r13
+   * - r13, router
      - top
      - +0.591 / +0.409
      - +2.341 / +2.296
      - +0.248 / +0.214
      - +0.087 / +0.079
-   * - r13
+   * - r13, router
      - flat
      - +0.603 / +0.484
      - +2.354 / +2.313
      - +0.248 / +0.214
      - +0.078 / +0.079
-   * - r09
+   * - r09, router
      - sector
      - +0.749 / +0.648
      - +2.206 / +2.183
      - +0.234 / +0.298
      - +0.065 / +0.056
-   * - r09
+   * - r09, router
      - top
      - +0.339 / +0.067
      - +2.248 / +2.209
      - +0.137 / +0.179
      - +0.040 / +0.053
-   * - r09
+   * - r09, router
      - flat
      - +0.339 / +0.067
      - +2.258 / +2.219
      - +0.137 / +0.179
      - +0.040 / +0.053
-   * - r09, before the ECO's setup margin
+   * - r09, router, before the ECO's setup margin
      - top
      - +0.028 / **-0.278**
      - +2.163 / +2.107
      - +0.216 / +0.233
      - +0.054 / +0.055
-   * - r08
+   * - r08, router
      - sector
      - +0.615 / +0.462
      - +2.254 / +2.176
      - +0.254 / +0.254
      - +0.065 / +0.086
-   * - r08
+   * - r08, router
      - top
      - +0.376 / +0.138
      - +2.247 / +2.166
      - +0.090 / +0.092
      - +0.018 / +0.024
-   * - r08
+   * - r08, router
      - flat
      - +0.376 / +0.147
      - +2.242 / +2.157
      - +0.090 / +0.092
      - +0.018 / +0.024
 
-On r13 the timing with fill passes with +0.409 ns of setup and +0.041 ns of
-hold at its worst (``FILL TIMING PASS``), and the fill costs up to 0.30 ns of
-setup (the sector's shift mode at the slow corner) and moves hold by less than
-0.04 ns. The rows below are the earlier layouts'. On r09 shift mode kept at
-least 5.76 ns of setup with fill, and its hold is that of functional mode. Fill costs up to 0.32 ns of setup at the slow corner and
-0.10 ns at the fast one (both in the sector's shift mode), and moves hold by
+On r13 at 7.52 ns the timing with fill passes with +0.476 ns of setup and
+with +0.041 ns of hold at its worst (``FILL TIMING PASS``). The fill costs
+0.205 ns of setup in the sector, 0.198 ns at the top and 0.175 ns flat in
+functional mode at the slow corner, up to 0.29 ns in the sector's shift mode,
+and moves hold by less than 0.04 ns. The router's extraction had put the cost
+at 0.222 ns in the sector and 0.181 ns at the top.
+
+At 6.66 ns the same layouts, which were closed at 7.52 ns, miss setup at the
+slow corner already without fill. The sector reads -0.027 ns, the top reads
+-0.186 ns and the flat design reads -0.160 ns, and with fill they read
+-0.233, -0.384 and -0.336 ns. The fill costs the same at both periods.
+
+On r09 shift mode kept at least 5.76 ns of setup with fill, and its hold is
+that of functional mode. On the earlier layouts, with the router's
+extraction, the fill cost up to 0.32 ns of setup at the slow corner and
+0.10 ns at the fast one (both in the sector's shift mode), and moved hold by
 less than 0.07 ns either way.
 
 Before the rebuild's last step the top missed setup with fill at the slow
@@ -469,14 +524,17 @@ timing with fill passes with +0.067 ns of setup and +0.053 ns of hold at its
 worst (``FILL TIMING PASS``). The fill costs up to 0.27 ns of setup on the top
 and moves hold by less than 0.07 ns.
 
-``make fill-timing`` takes about 1.5 minutes on four threads. It prints the
-fill placed, the slack of every block, mode and corner without and with fill,
-and the worst paths, and ends on a PASS or FAIL line. It exits 1 on any
-negative slack, and 2 when a GDS, an extraction, a summary or a report is
-missing or cannot be read, or a level has no metal fill. ``make fill-bad``
-feeds it a cell without fill, a missing GDS, a missing summary, a path without
-slack and an empty list of shapes, which must all stop it, and a negative
-slack, which must fail it. Everything is written to ``build/fill_timing``.
+``make fill-timing`` takes about 2 minutes on four threads. It prints the
+period, the fill placed, the wire capacitance without and with fill, the
+slack of every block, mode and corner without and with fill, and the worst
+paths, and ends on a PASS or FAIL line. It exits 1 on any negative slack, and
+2 when a GDS, an extraction, a summary, a period or a report is missing or
+cannot be read, when a level has no metal fill or its DEF lacks fill shapes,
+and when the fill adds no capacitance. ``make fill-bad`` feeds it a cell
+without fill, a missing GDS, a missing summary, a summary without the period,
+a path without slack and an empty list of shapes, which must all stop it, and
+a negative slack, which must fail it. Everything is written to
+``build/fill_timing``, or to ``build/fill_timing_133`` at 7.52 ns.
 
 Notes
 -----

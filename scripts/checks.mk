@@ -35,9 +35,10 @@ fill-shapes:
 	tail -n 1 $(FILL_TIMING)/logs/shapes_tas_sector.log $(FILL_TIMING)/logs/shapes_tas_top.log
 
 # The fill timing must stop on a level without fill, a missing GDS, a missing summary, a
-# report whose path has lost its slack and an empty list of shapes, and fail on a negative
-# slack. The bad cases are edited copies of the last run, without its parasitics, and a
-# standard cell of the sector's GDS stands in for a level without fill.
+# summary without the period, a report whose path has lost its slack and an empty list of
+# shapes, and fail on a negative slack. The bad cases are edited copies of the last run,
+# without its parasitics, and a standard cell of the sector's GDS stands in for a level
+# without fill.
 FILL_BAD := $(FILL_TIMING)/bad
 FILL_REPORT := python3 scripts/flat/fill_report.py
 # $(call fill_copy,CASE)
@@ -55,6 +56,9 @@ fill-bad: fill-sessions
 	@$(call fill_copy,no_summary) && rm $(FILL_BAD)/no_summary/fill/tas_top_shift_fast/summary.tsv
 	@$(FILL_REPORT) $(FILL_BAD)/no_summary > $(FILL_BAD)/no_summary.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_summary.txt; \
 	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a missing summary"; exit 1; fi
+	@$(call fill_copy,no_period) && sed -i '/^core_period_ns\t/d' $(FILL_BAD)/no_period/fill/func_slow/summary.tsv
+	@$(FILL_REPORT) $(FILL_BAD)/no_period > $(FILL_BAD)/no_period.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_period.txt; \
+	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a summary without the period"; exit 1; fi
 	@$(call fill_copy,no_slack) && sed -i '/slack (MET)/d' $(FILL_BAD)/no_slack/fill/tas_sector_func_slow/setup.rpt
 	@$(FILL_REPORT) $(FILL_BAD)/no_slack > $(FILL_BAD)/no_slack.txt; status=$$?; tail -n 2 $(FILL_BAD)/no_slack.txt; \
 	  if [ $$status -ne 2 ]; then echo "the fill report did not stop on a path without slack"; exit 1; fi

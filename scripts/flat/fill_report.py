@@ -2,7 +2,8 @@
 import sys
 from pathlib import Path
 
-from timing_report import SESSIONS, CannotRun, number, read_session, read_tsv, table, worst_paths
+from timing_report import (SESSIONS, CannotRun, core_periods, number, period_line, read_session, read_tsv, table,
+                           worst_paths)
 
 USAGE = """usage: fill_report.py FILL_FOLDER
 exits 0 when setup and hold are met in every block, mode and corner with and without fill, 1
@@ -12,8 +13,8 @@ LEVELS = ["tas_sector", "tas_top"]
 BLOCKS = LEVELS + ["flat"]
 VARIANTS = ["nofill", "fill"]
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-LEVEL_SUMMARY = ["setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints", "setup_registers_ns", "setup_outputs_ns",
-                 "hold_wns_ns", "hold_tns_ns", "hold_failing_endpoints", "unannotated_loaded_drivers",
+LEVEL_SUMMARY = ["core_period_ns", "setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints", "setup_registers_ns",
+                 "setup_outputs_ns", "hold_wns_ns", "hold_tns_ns", "hold_failing_endpoints", "unannotated_loaded_drivers",
                  "partially_annotated_drivers"]
 
 
@@ -28,6 +29,18 @@ def read_shapes(fill):
                 raise CannotRun(f"{path}: fill on an unknown layer {row['layer']}")
             counts[level][row["layer"]] += 1
     return counts
+
+
+def read_capacitance(fill):
+    path = fill / "capacitance.tsv"
+    totals = {}
+    for row in read_tsv(path, ["level", "variant", "nets", "total_pf", "median_ff"]):
+        where = f"{path} {row['level']} {row['variant']}"
+        totals[(row["level"], row["variant"])] = (number(row["total_pf"], where), number(row["median_ff"], where))
+    missing = [f"{level} {variant}" for level in LEVELS for variant in VARIANTS if (level, variant) not in totals]
+    if missing:
+        raise CannotRun(f"{path} lacks {', '.join(missing)}")
+    return totals
 
 
 def read_level(folder):
@@ -58,10 +71,12 @@ def main():
     fill = Path(sys.argv[1])
     try:
         shapes = read_shapes(fill)
+        capacitance = read_capacitance(fill)
         for variant in VARIANTS:
             read_tsv(fill / variant / "inputs.tsv", ["level", "corner", "netlist", "parasitics", "source"])
         results = {(variant, block, mode, corner): read_block(fill, variant, block, mode, corner)
                    for variant in VARIANTS for block in BLOCKS for mode, corner in SESSIONS}
+        periods = core_periods([(key[2], figures) for key, (figures, _) in results.items()])
     except CannotRun as error:
         print(f"ERROR {error}")
         print("FILL TIMING FAIL: cannot run")
@@ -72,10 +87,20 @@ def main():
         print("FILL TIMING FAIL: cannot run")
         return 2
 
-    print("Metal fill on the ground net (shapes)")
+    print(period_line(periods))
+
+    print("\nMetal fill on the ground net (shapes)")
     print(table(["level"] + METALS + ["all"],
                 [[level] + [f"{shapes[level][metal]:,}" for metal in METALS] + [f"{sum(shapes[level].values()):,}"]
                  for level in LEVELS]))
+
+    print("\nWire capacitance at nominal RC, sign-off's extraction")
+    rows = []
+    for level in LEVELS:
+        (total, median), (total_fill, median_fill) = (capacitance[(level, variant)] for variant in VARIANTS)
+        rows.append([level, f"{total:.3f} pF", f"{total_fill:.3f} pF", f"{100 * (total_fill / total - 1):+.1f}%",
+                     f"{median:.3f} fF", f"{median_fill:.3f} fF", f"{100 * (median_fill / median - 1):+.1f}%"])
+    print(table(["level", "total", "with fill", "change", "median net", "with fill", "change"], rows))
 
     print("\nSlack without and with fill (ns)")
     rows = []

@@ -29,6 +29,7 @@ read_spef $parasitics($level,$corner)
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
+set core_period [get_property [get_clocks core_clk] period]
 
 # ANNOTATION
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -84,7 +85,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 # SUMMARY
 set file [open $out/summary.tsv w]
 puts $file "item\tvalue"
-foreach {item value} [list level $level mode $mode corner $corner setup_wns_ns $setup_wns setup_tns_ns $setup_tns \
+foreach {item value} [list level $level mode $mode corner $corner core_period_ns $core_period \
+  setup_wns_ns $setup_wns setup_tns_ns $setup_tns \
   setup_failing_endpoints $setup_failing setup_registers_ns $setup_registers setup_outputs_ns $setup_outputs \
   hold_wns_ns $hold_wns hold_tns_ns $hold_tns hold_failing_endpoints $hold_failing \
   unannotated_drivers [llength $unannotated] unannotated_loaded_drivers $loaded \

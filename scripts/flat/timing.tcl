@@ -52,6 +52,7 @@ foreach sector $sectors {
 set ::clock_tree_built 1
 read_sdc constraints/tas_top_$mode.sdc
 set_propagated_clock [all_clocks]
+set core_period [get_property [get_clocks core_clk] period]
 
 # ANNOTATION
 # The SRAMs' write-port read data are left open, so a driver without parasitics counts
@@ -165,7 +166,7 @@ if {$mode eq "func"} {
 
 # SUMMARY
 write_tsv $out/summary.tsv {item value} [list \
-  [list mode $mode] [list corner $corner] \
+  [list mode $mode] [list corner $corner] [list core_period_ns $core_period] \
   [list setup_wns_ns $setup_wns] [list setup_tns_ns $setup_tns] [list setup_failing_endpoints $setup_failing] \
   [list hold_wns_ns $hold_wns] [list hold_tns_ns $hold_tns] [list hold_failing_endpoints $hold_failing] \
   [list unannotated_drivers [llength $unannotated]] [list unannotated_loaded_drivers [llength $loaded]] \

@@ -12,7 +12,7 @@ SECTORS = ["u_sector0", "u_sector1", "u_sector2", "u_sector3"]
 # Sector pin groups, then the SRAM reads on either side of the boundary.
 GROUPS = ["window_broadcast", "list_read_request", "list_read_data", "close_report", "merge_front", "configuration",
           "link_events", "hit_input", "hit_ready", "reset_and_test", "scan_out", "store_read", "track_buffer_read"]
-SUMMARY = ["setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints", "hold_wns_ns", "hold_tns_ns",
+SUMMARY = ["core_period_ns", "setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints", "hold_wns_ns", "hold_tns_ns",
            "hold_failing_endpoints", "unannotated_loaded_drivers", "partially_annotated_drivers", "sectors"]
 
 
@@ -88,6 +88,28 @@ def worst_paths(path):
     return sorted(paths)
 
 
+def core_periods(sessions):
+    """The core_clk period of each mode, from (mode, summary) pairs, which must agree within a mode."""
+    periods = {}
+    for mode, summary in sessions:
+        periods.setdefault(mode, set()).add(summary["core_period_ns"])
+    for mode, found in periods.items():
+        if len(found) != 1:
+            listed = ", ".join(f"{period:.3f}" for period in sorted(found))
+            raise CannotRun(f"{mode} sessions timed at core_clk periods of {listed} ns")
+    periods = {mode: found.pop() for mode, found in periods.items()}
+    if any(period <= 0 for period in periods.values()):
+        raise CannotRun(f"core_clk periods {periods}")
+    return periods
+
+
+def period_line(periods):
+    """The grade that the report judges, named first in it."""
+    func = periods["func"]
+    return (f"core_clk period {func:.3f} ns ({1000 / func:.0f} MHz) in func mode, {periods['shift']:.3f} ns in shift"
+            f" mode, as the constraints of every session set it")
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
@@ -103,12 +125,14 @@ def main():
     try:
         inputs = read_tsv(flat / "inputs.tsv", ["level", "corner", "netlist", "parasitics", "source"])
         sessions = {session: read_session(flat / "_".join(session)) for session in SESSIONS}
+        periods = core_periods([(mode, figures) for (mode, _), (figures, _, _) in sessions.items()])
     except CannotRun as error:
         print(f"ERROR {error}")
         print("FLAT TIMING FAIL: cannot run")
         return 2
 
-    print("Inputs")
+    print(period_line(periods))
+    print("\nInputs")
     print(table(["level", "corner", "source", "parasitics"],
                 [[row["level"], row["corner"], row["source"], row["parasitics"]] for row in inputs]))
 

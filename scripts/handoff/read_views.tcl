@@ -46,9 +46,11 @@ if {[llength $only_lef] || [llength $only_lib]} {
 }
 
 # WRAPPER
+# core_clk runs at the grade's period, which CORE_PERIOD names as it does to the constraints.
+set core_period $::env(CORE_PERIOD)
 read_verilog $::env(CHECK_WRAPPER)
 link_design tas_top_wrapper
-create_clock -name core_clk -period 7.52 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_clk -period 20 [get_ports ahb_clk]
 
 # CLOCK BALANCE
@@ -116,7 +118,8 @@ foreach {port from to} $ports {
 
 # SUMMARY
 set summary [open $out/summary_$corner.txt w]
-puts $summary "corner $corner, abstract $::env(CHECK_LEF), timing view $::env(CHECK_LIB)"
+puts $summary "corner $corner, core_clk period $core_period ns, abstract $::env(CHECK_LEF),\
+  timing view $::env(CHECK_LIB)"
 puts $summary "[llength $lef_pins] signal pins in both views"
 dict for {clock bounds} $latency {
   puts $summary [format "%-8s latency %.3f to %.3f ns stated, wrapper registers at %.3f ns" $clock {*}$bounds \
