@@ -57,7 +57,7 @@ standard-cell Liberty and the platform's wire values.
    * - late derate
      - 5%
    * - period less setup uncertainty
-     - 7.52 - 0.225 = 7.295 ns
+     - 6.66 - 0.225 = 6.435 ns (150 MHz), 7.52 - 0.225 = 7.295 ns (133 MHz)
 
 One millimetre of repeated wire costs 0.27 ns of ``sg13g2_buf_8`` driving
 0.18 pF and 0.19 ns of wire (Elmore delay at 2.07 ohm/um and 0.173 fF/um),
@@ -69,8 +69,8 @@ with the 5% derate. Where the far end is a top register we give the top about
 twice that, so that its repeaters, detours and channel crowding do not eat
 into the sector's share. Where the chip's own budget is part of the path (the
 hit, reset, test and scan ports) we add the top's wire and buffer to it and
-round up to the next half nanosecond. The sector's share is 7.295 ns less the
-budget.
+round up to the next half nanosecond. The sector's share is 6.435 ns less the
+budget at 150 MHz, and 0.86 ns more at 133 MHz.
 
 Budgets
 -------
@@ -84,70 +84,70 @@ Budgets
      - longest wire
      - outside need
      - budget
-     - sector share
+     - sector share at 150 and 133 MHz
    * - ``hit_data``, ``hit_valid``
      - in
      - chip pins, through the west strip
      - 0.15 mm
      - 3.0 + 0.3 ns
      - 3.5 ns
-     - 3.8 ns
+     - 2.9, 3.8 ns
    * - ``hit_ready``
      - out
      - chip pins, through the west strip
      - 0.15 mm
      - 3.0 + 0.3 ns
      - 3.5 ns
-     - 3.8 ns
+     - 2.9, 3.8 ns
    * - ``win_*``
      - in
      - broadcast registers in the channel
      - 1.6 mm
      - 1.23 ns
      - 2.5 ns
-     - 4.8 ns
+     - 3.9, 4.8 ns
    * - ``close_*``, ``front_*``
      - out
      - close-report registers in the channel
      - 1.6 mm
      - 1.19 ns
      - 2.5 ns
-     - 4.8 ns
+     - 3.9, 4.8 ns
    * - ``rd_valid``, ``rd_slot``, ``rd_beat``
      - in
      - list-read multiplexers in the channel
      - 1.6 mm
      - 1.23 ns
      - 2.5 ns
-     - 4.8 ns
+     - 3.9, 4.8 ns
    * - ``rd_data``, ``rd_data_valid``
      - out
      - list-read registers in the channel
      - 1.6 mm
      - 1.19 ns
      - 2.5 ns
-     - 4.8 ns
+     - 3.9, 4.8 ns
    * - ``cfg_*``
      - in
      - register block, south of the east column
      - 2.75 mm
      - 1.83 ns
      - 3.5 ns
-     - 3.8 ns
+     - 2.9, 3.8 ns
    * - ``evt_*``
      - out
      - counters, south of the east column
      - 2.75 mm
      - 1.79 ns
      - 3.5 ns
-     - 3.8 ns
+     - 2.9, 3.8 ns
    * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, out
      - chip pins at the south edge
      - 2.3 mm
      - 3.0 + 1.42 ns
      - 4.5 ns
-     - 2.8 ns
+     - 1.9, 2.8 ns
 
 The longest wire of the channel groups assumes one set of registers at the
 middle of the channel for all four sectors, which reaches the far end of sector
@@ -158,9 +158,14 @@ to the register block, across the channel and half the east column. The
 reset, test and scan ports carry the chip's own 3.0 ns budget, the port buffer
 and the wire up the channel to the south end of sector 3.
 
-The sector's share is ample for flops placed near their pins. The tightest is
-the reset group, where 2.8 ns must cover the input buffer and the wire to the
-reset synchronizer, or to the first flop of a chain.
+The budgets keep their values in nanoseconds in the 150 MHz grade, since the
+top's share is set by its wires and flops, which do not change with the
+period, and the chip's own budgets stay in nanoseconds. The sector's share is
+ample for flops placed near their pins. The tightest is the reset group, where
+1.9 ns at 150 MHz must cover the input buffer and the wire to the reset
+synchronizer, or to the first flop of a chain. On the sector's first routed
+layout at 6.66 ns its worst port path (``scan_in[2]`` to a scan input) kept
++0.48 ns (run r14).
 
 Scan shift
 ----------

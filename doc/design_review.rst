@@ -13,7 +13,12 @@ r08) against the requirements. R27 to R32 come from a reading of release 1.2's
 clock plan (the 0.3 ns SRAM lead and the extraction with the kit's cut
 resistances) before its layout was routed, by a reviewer who had no part in
 it, with the requirements and the Specification; they were worked from the
-figures of run r09, by hand, and no flow was run for them.
+figures of run r09, by hand, and no flow was run for them. R33 to R36 come
+from a reading of release 1.3's plan, the 150 MHz grade, against its budgets
+and mode changes before its layout, worked by hand from the figures of run
+r13. R37 to R44 come from a reading of the same plan by a reviewer who had
+no part in it, before the layout work, with the Specification, document
+"Clock trees", the budgets and run r13's reports.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -363,3 +368,116 @@ are named by their plusarg (``+test=NAME``).
        without a colon, with its best figure.
      - ``make flat-bad`` (a skew between the aim and the limit fails the aim
        alone)
+   * - R33
+     - At 6.66 ns every setup slack of release 1.2 falls by 0.86 ns: sector
+       +0.833 to -0.027, top +0.673 to -0.187, flat +0.700 to -0.160 ns. With
+       the fill the worst would be -0.312, -0.451 and -0.376 ns, so the cut is
+       about twice the top's margin with fill (+0.409 ns).
+     - high
+     - Both levels are laid out again from synthesis at 6.66 ns and signed
+       off under both grades' limits. The one-bit event counters add a
+       constant 1, which takes the link event registers off the carry chain.
+     - the path classes of run r14 (``make paths-place``). Sign-off of both
+       grades and ``make fill-timing``, run r15
+   * - R34
+     - The ``LINK_TIMEOUT`` default of 4096 cycles spans 27.3 us at 6.66 ns,
+       where the Interface promised that items 30 us apart are safe before
+       configuration. A link with 28 us gaps goes silent and loses items.
+     - medium
+     - The default stays 4096, since one GDS serves both grades and the
+       frozen cases read 0x00001000 after reset. The Interface gives its span
+       in each grade, and software writes ``LINK_TIMEOUT`` for longer gaps
+       (at least 4,505 cycles for 30 us).
+     - the Interface text. No test, since the frozen bench reads the default
+   * - R35
+     - At 6.66 ns the track-buffer reads keep about +0.02 ns at 1.2's lead.
+       1.2's fill reserve of 0.31 ns would need a lead of 0.59 ns and a skew
+       of about 0.83 ns, over the limit, while the 0.70 ns aim bounds the
+       lead at 0.46 ns.
+     - medium
+     - The reserve is dropped for these reads, and the fill's cost is
+       measured on them. The lead is derived again (document "Clock trees",
+       section SRAM lead at 6.66 ns), and a read that still fails moves to
+       two cycles.
+     - the flat clock report and ``make fill-timing``, run r15
+   * - R36
+     - The core reset's minimum of 8 cycles rested on any 60 ns holding three
+       ``ahb_clk`` edges. At 6.66 ns, 8 cycles are 53.28 ns, which may hold
+       only two.
+     - low
+     - The minimum stays 8 cycles. It rests on ``core_running``, which stays
+       low for more than 10 cycles (66.6 ns), and the comment in
+       ``tas_config_transfer`` gives 53.28 ns.
+     - the derivation (Specification, section Resets). The ``resets`` runs
+       with ``+period_ns=6.66``, which exercise it only at the bench's reset
+       lengths and phases, with no metastability
+   * - R37
+     - The plan derives only the SRAM lead. The worst paths at 6.66 ns are
+       logic and port paths (``pho_ready`` into the output queues, the track
+       buffer's head into the broadcast, the counters), which 1.2's figures
+       show at -0.03 to -0.19 ns and which the plan does not measure.
+     - high
+     - The paths are sorted into classes at placement and on the routed
+       layouts before any fix, and each class is fixed at its cause.
+     - ``make paths-place`` and ``make paths-final``, run r14
+   * - R38
+     - The lead table of the plan gave the output-buffer reads 1.2's
+       track-buffer figure (+0.880 ns) where r13 had +1.30 ns, and the output
+       buffer is read every cycle, so a two-cycle read cannot serve it. The
+       track-buffer reads spread by 0.55 ns over the banks, so the capture
+       flops' clock matters as much as the SRAM pins'. The plan lands on the
+       skew aim with no margin.
+     - medium
+     - The two-cycle read is named for the track buffer only. The reads are
+       measured per class on the routed layout and with the fill.
+     - ``make paths-final`` (run r14), ``make fill-timing`` and the flat clock
+       report, run r15
+   * - R39
+     - The sector's share of each port path in document "Sector port budgets"
+       and in the Specification was worked at 7.295 ns and is 0.86 ns less at
+       6.66 ns.
+     - low
+     - Both documents give the share at both periods. The budgets keep their
+       values in nanoseconds.
+     - the sector's port paths in sign-off of ``tas_sector_150``, run r15
+   * - R40
+     - The event counter adds 1 where it added its step. In scan shift every
+       gate is open and the RTL now adds 1 where it added 0, which is
+       invisible only because every count flop takes its scan input. A gate
+       stuck open now miscounts, so mutant 9 may be caught. The tightest
+       counter paths (``u_dropped`` and ``u_photons_sent``, wider steps) do
+       not change.
+     - low
+     - Kept: the counts are equal at the ports in every mode. The change is
+       named in the Specification, section Release 1.3.
+     - sign-off's equivalence check of the RTL against each netlist, ``make
+       scan-top``, and the mutant draw of run r15
+   * - R41
+     - At 6.66 ns the core reset's handshake holds by only about 2 ns: the
+       synchronizer's release plus one cycle, less the reset tree, is about
+       62 ns against the 60 ns that three ``ahb_clk`` edges need.
+     - low
+     - The minimum stays 8 cycles, derived from ``core_running`` (R36).
+     - the derivation in the Specification, section Resets
+   * - R42
+     - The marker rule, a marker every 256 cycles of a link without hits, is
+       1.70 us at 6.66 ns against 1.93 us at 7.52 ns, a stricter demand on the
+       links' deserializers.
+     - low
+     - The rule stays in cycles. The Interface states the grade's period, and
+       chip integration takes it from the integration notes.
+     - the ``links`` and ``lagging`` runs of the frozen bench at 6.66 ns
+   * - R43
+     - ``make signoff`` ran only the 133 MHz configurations, and the 133 MHz
+       top read the sector's report of the other grade.
+     - high
+     - ``make signoff`` runs all four configurations, each grade into its own
+       folder, and each top reads its own grade's sector report.
+     - ``make signoff`` of run r15
+   * - R44
+     - The SRAM's Liberty has a minimum pulse width of 0.4 ns and no minimum
+       period, and its datasheet gives no cycle time, so the macro's cycle at
+       6.66 ns is not checked by any tool.
+     - medium
+     - Not fixed. It is listed as unchecked in the README.
+     - none

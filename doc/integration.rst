@@ -76,9 +76,11 @@ no slower an edge. The stated latencies assume that edge.
 
 Port budgets count from the mean clock arrival at the registers, at each
 corner, not from the clock port. The chip's timing of the block's ports must
-use the same reference, which the clock report gives per corner. ``ahb_clk``
-is asynchronous to ``core_clk``. In the ``shift`` mode both clock ports take
-the 25 MHz tester clock.
+use the same reference, which the clock report gives per corner. ``core_clk``
+runs at 7.52 ns, or at 6.66 ns in the 150 MHz grade of release 1.3, with the
+same port budgets in nanoseconds. ``ahb_clk`` is asynchronous to
+``core_clk``. In the ``shift`` mode both clock ports take the 25 MHz tester
+clock.
 
 Reading the views
 -----------------
@@ -254,7 +256,7 @@ After power-up, software and the surrounding logic must:
 #. Poll ``STATUS`` until bit 0 is set (the core is out of reset). Core-domain
    registers answer ERROR until then, and ``STATUS`` itself does not.
 #. Write ``LINK_ENABLE`` and ``LINK_TIMEOUT`` if the reset values (all links
-   on, 1,024 cycles) do not suit.
+   on, 4,096 cycles) do not suit.
 #. Poll ``STATUS`` until bit 1 is set (the core holds the current
    configuration). ``hit_ready`` and ``trk_ready`` stay low until then.
 #. Send tracks ahead of hits. Each track must be transferred at least 16
@@ -272,9 +274,12 @@ time marker (pixel 4095) at least every 256 cycles in which the link has no
 hits. A disabled link keeps ``hit_ready`` high and its items are dropped, so
 it never backs up into the deserializer.
 
-A link that sends no item for ``LINK_TIMEOUT`` cycles (1,024 after reset) is
-taken as silent and left out of the merge, so a link that breaks the marker
-rule holds its sector's merge until then.
+A link that sends no item for ``LINK_TIMEOUT`` cycles (4,096 after reset,
+30.8 us at 133 MHz and 27.3 us at 150 MHz) is taken as silent and left out of
+the merge, so a link that breaks the marker rule holds its sector's merge
+until then. Software must write ``LINK_TIMEOUT`` for a link whose gaps are
+longer than the default's span (document "Interface", section Register
+port).
 
 Spare cells
 -----------
@@ -305,6 +310,10 @@ Releases
    * - 1.2
      - the README names it
      - every mask of both levels, with 1.1's function in the RTL
+   * - 1.3
+     - the README names it
+     - both levels laid out again at 6.66 ns, with a 150 MHz grade beside
+       133 MHz on the same GDS
 
 Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
 ``af21ec9``. Release 1.2 is rebuilt from scratch, so chip integration takes
@@ -334,6 +343,40 @@ every view again from ``build/handoff`` of release 1.2, none from 1.1:
    * - scan chains
      - the top's core chains 16 to 19 hold 1,380 flops each and its
        register-port chain 169, so test patterns are generated again
+
+Release 1.3 is built again from synthesis and closed at 6.66 ns, and one GDS
+serves both grades. Function, ports and outline are those of 1.2, but every
+view comes from the new layout, so chip integration takes them all again from
+``build/handoff`` of release 1.3. Figures that come from the final run
+are given as "see run r15".
+
+.. list-table::
+   :header-rows: 1
+
+   * - what chip integration takes again
+     - why
+   * - the sector's clock latency at each corner
+     - the sector is laid out again at 6.66 ns. Its minimum and maximum
+       latency: see run r15
+   * - sector and top abstracts
+     - written again from the new layouts, on 1.2's outlines and notch. Pins
+       and obstructions against 1.2's: see run r15
+   * - sector and top Liberty, three corners
+     - ``core_clk`` latency and port timing of the new layouts: see run r15
+   * - SDC of each mode, ``func`` and ``shift``, at both periods
+     - the constraints take ``core_clk``'s period from the grade, 6.66 ns or
+       7.52 ns. ``ahb_clk`` (20 ns), the shift clock (40 ns) and every port
+       budget are the same in both. The chip is timed with the set of the
+       grade it uses. Files: see run r15
+   * - netlists, SPEF, top and flat GDS, scan patterns
+     - new synthesis, placement, clock trees and routing on both levels
+   * - the ``LINK_TIMEOUT`` default
+     - still 4,096 cycles, which is 27.3 us at 150 MHz against 30.8 us at
+       133 MHz. Software writes ``LINK_TIMEOUT`` where a link's gaps are
+       longer (at least 4,505 cycles for 30 us at 150 MHz)
+   * - latency at the ports
+     - no change is planned. Every bound in cycles (hit port to photon-store
+       write, window path, track lead) holds in both grades. See run r15
 
 Fill and density
 ----------------

@@ -29,7 +29,8 @@ Top ports
    * - ``core_clk``
      - in
      - 1
-     - core clock, 133 MHz (7.52 ns)
+     - core clock, 133 MHz (7.52 ns), or 150 MHz (6.66 ns) in the faster
+       grade of release 1.3
    * - ``core_rst_n``
      - in
      - 1
@@ -378,9 +379,12 @@ The core keeps its own copy of both, which a core reset returns to the same
 reset values. A write of ``CONTROL`` completes at once and acts in the core a
 few cycles later.
 
-The reset value of ``LINK_TIMEOUT``, 4096 cycles, is 30.8 us. A link whose
-items are at most 30 us apart is therefore neither marked silent nor loses
-items before the register port has been configured.
+The reset value of ``LINK_TIMEOUT`` is 4096 cycles in both grades. That is
+30.8 us at 7.52 ns and 27.3 us at 6.66 ns, so a link whose items are at most
+30 us apart at 133 MHz, or at most 27 us apart at 150 MHz, is neither marked
+silent nor loses items before the register port has been configured. Where a
+link's gaps are longer, software must write ``LINK_TIMEOUT`` to cover them.
+At 6.66 ns, 30 us take at least 4,505 cycles.
 
 Full flag
 ~~~~~~~~~
@@ -558,9 +562,11 @@ first item leaves the store stage, and in an idle sector it follows
 Revisions
 ---------
 
-The ``ID`` register tells the releases apart. Release 1.1 was a metal-only
-change of 1.0, and release 1.2 is a base-layer revision with the function of
-1.1.
+The ``ID`` register tells releases 1.0, 1.1 and 1.2 apart. Release 1.1 was a
+metal-only change of 1.0, and release 1.2 is a base-layer revision with the
+function of 1.1. Release 1.3 is a new layout of 1.2's function that also runs
+at 150 MHz. It keeps 1.2's ``ID``, so ``ID`` tells neither 1.3 from 1.2 nor
+one grade from the other.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +584,8 @@ change of 1.0, and release 1.2 is a base-layer revision with the function of
    * - 1.2
      - 0x7A50_0102
      - new ``ID`` and every mask new, otherwise the function of 1.1
+   * - 1.3
+     - 0x7A50_0102
+     - a 150 MHz grade: ``core_clk`` at 6.66 ns beside 7.52 ns on one layout,
+       otherwise the ports and registers of 1.2. The ``LINK_TIMEOUT`` reset
+       value of 4096 spans 27.3 us at 6.66 ns

@@ -2,7 +2,8 @@ Specification
 =============
 
 Kannur-TAS is the track-association sorter of a DIRC readout concentrator, one
-chip per bar box, built in IHP SG13G2 for a 133 MHz core clock. It takes
+chip per bar box, built in IHP SG13G2 for a core clock of 133 MHz and, from
+release 1.3, of 150 MHz on the same layout. It takes
 time-ordered photon hits from 32 TDC links and tracks from the track
 interface, assigns each hit to the open track window whose center is nearest,
 and sends the photons of each track out as one list. The ports, the registers
@@ -468,7 +469,8 @@ Clocks and modes
      - shift period
      - tree
    * - ``core_clk``
-     - 7.52 ns (133 MHz)
+     - 7.52 ns (133 MHz), or 6.66 ns (150 MHz) in the faster grade (section
+       Release 1.3)
      - 40 ns
      - top trunk with one tap per sector, then the sector's own tree
    * - ``ahb_clk``
@@ -865,24 +867,31 @@ do during it, is in the Interface, section Resets.
      - what it must clear
      - why that is enough
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles (60.16 ns)
+     - 8 ``core_clk`` cycles (60.16 ns at 7.52 ns, 53.28 ns at 6.66 ns)
      - every core flop (asynchronously), the core halves of both handshakes,
        and the AHB side's view of the core
-     - The AHB side learns of the reset through a two-flop synchronizer on
-       ``ahb_clk``. Any 60 ns interval contains three ``ahb_clk`` rising
+     - The AHB side learns of the reset from the flop ``core_running`` in
+       ``tas_registers``, through a two-flop synchronizer on ``ahb_clk``. The
+       top's reset synchronizer clears ``core_running`` as soon as the pin
+       falls, and releases the core on the second ``core_clk`` edge after the
+       pin rises. ``core_running`` rises on the third edge, so it is low for
+       more than 10 cycles, 66.6 ns at 6.66 ns and 75.2 ns at 7.52 ns.
+       Any interval longer than 60 ns contains three ``ahb_clk`` rising
        edges, so at least two sample the reset cleanly even when one falls in
-       the first flop's setup and hold window. The AHB side then ends a
-       pending snapshot read with ERROR and sends the configuration again.
-       Seven cycles (52.6 ns) could hold only two edges.
+       the first flop's setup and hold window. One low cycle at the
+       synchronizer's output is enough for the AHB side to end a pending
+       snapshot read with ERROR and to send the configuration again. Seven
+       cycles could give 9 x 6.66 = 59.94 ns, which may hold only two edges.
    * - ``ahb_resetn``
      - 4 ``ahb_clk`` cycles (80 ns)
      - every ``ahb_clk`` flop (asynchronously), and the core's acknowledge of
        a request in flight
      - The AHB side's request falls at once. The core sees it through its
        two-flop synchronizer and drops its acknowledge within 4 ``core_clk``
-       cycles (30.1 ns), so the acknowledge is low before the AHB side leaves
-       reset and raises the request that carries the reset values. A stale
-       acknowledge can therefore never be read as the answer to it.
+       cycles (30.1 ns at 7.52 ns), so the acknowledge is low before the AHB
+       side leaves reset and raises the request that carries the reset
+       values. A stale acknowledge can therefore never be read as the answer
+       to it.
 
 The SRAMs need no reset, because every valid bit, count and pointer that
 decides what their contents mean is a flop. With ``test_mode`` at 1 each
@@ -971,7 +980,8 @@ data phase in wait states (``tas_ahb_slave``, commits ``e2270d7`` and
 Release 1.1 changed the function as such an ECO. Release 1.2 is a new
 base-layer revision, so its RTL carries 1.1's function (section Release 1.2)
 and both levels were rebuilt from synthesis (run r13). Its RTL is frozen in
-turn, and a later change to its function is again an ECO.
+turn, and a later change to its function is again an ECO. Release 1.3 changes
+one module of the top without changing the function (section Release 1.3).
 
 The outlines that the first full pass gave are fixed with the RTL:
 
@@ -1031,3 +1041,102 @@ The full flag adds one ``core_clk`` flop to the top, which is scanned and
 stitched like any other. No spare cell carries any of the changes, so the
 spares are placed and tied off again at their planned count, 152 in each
 sector and 296 at the top (document "Floorplan", section Spare cells).
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 150 MHz grade. ``core_clk`` runs at 6.66 ns (150 MHz) in
+it and at 7.52 ns (133 MHz) in the grade of the earlier releases, on one
+layout and one GDS. The layout is closed at 6.66 ns and signed off under the
+limits of both grades. Function, ports, registers, outline, partitions and
+SRAMs are those of release 1.2, and ``ID`` still reads 0x7A50_0102 (document
+"Interface", section Revisions).
+
+Everything else about the clocks is unchanged: ``ahb_clk`` at 20 ns, scan
+shift at 40 ns, and 225 ps of setup and 50 ps of hold uncertainty. The port
+budgets keep their values in nanoseconds (hit links 3.0 ns, track input
+3.4 ns, photon output 3.8 ns, register port 10 ns of 20), because the TDC
+deserializers, the track interface and the output's receiver are the same
+parts in both grades. The goals per cycle stay as they are: 4.0 hits and at
+least 1.8 photons a cycle, at most 10 cycles from the hit port to the
+photon-store write, and at most 5 cycles from the track-buffer read to a
+window that is live in all four window tables. These bounds and the 16-cycle
+track lead are counted in cycles, so they hold in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.3
+     - limit
+   * - setup and hold in ``func`` (``core_clk`` at 6.66 ns) and ``shift``,
+       slow and fast corners, sector, top and flat, without and with the
+       metal fill
+     - 0 ns
+   * - insertion delay to any flop or SRAM clock pin
+     - 5.1 ns
+   * - flat skew over flops and SRAM clock pins
+     - 0.8 ns, with an aim of 0.70 ns
+   * - hold buffers, share of cell area
+     - 8% sector, 10% top
+   * - static IR drop
+     - 2.0% sector, 1.0% top, 3.0% together
+   * - die area
+     - 919,200 um2 sector, 7,585,100 um2 top (bounding box of the L)
+
+The measured figures are in run r15.
+
+Every ``core_clk`` path has 0.86 ns less at 6.66 ns. The derivations of this
+document are made at 7.52 ns, and those that bind give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns, slow corner)
+     - at 7.52 ns
+     - at 6.66 ns
+   * - period less setup uncertainty
+     - 7.295
+     - 6.435
+   * - merge node loop, before derate (section Merge node loop)
+     - 6.60
+     - 5.74
+   * - SRAM read path at a 0.3 ns lead, left for wire and clock derate,
+       nominal and worst band (section SRAM read path)
+     - 1.689, 1.439
+     - 0.829, 0.579
+   * - left inside, hit links, input and output
+     - 3.97, 3.93
+     - 3.11, 3.07
+   * - left inside, track input, input and output
+     - 3.57, 3.53
+     - 2.71, 2.67
+   * - left inside, photon output, input and output
+     - 3.17, 3.13
+     - 2.31, 2.27
+   * - the sector's share of a channel port path (section Sector budgets)
+     - 4.8
+     - 3.9
+
+The register port keeps 9.45 ns and 9.41 ns, since ``ahb_clk`` does not
+change. The SRAM read path decides the lead. It is derived again for 6.66 ns
+in document "Clock trees", section SRAM lead at 6.66 ns, which sets the top's
+lead and register window for this release in place of those in section
+Targets and skew plan. Should the track-buffer read move to two cycles there,
+the window path takes its spare stage and stays within 5 cycles.
+
+The RTL changes in one module of the top. An event counter with a one-bit
+step (``tas_event_counter``) now adds a constant 1 instead of its step. At
+placement at 6.66 ns (run r14), the path from the link event register
+``u_registers.u_counter_bank.link_hit[25]`` into the carry chain of
+``g_link[25].u_hits.count[31]`` failed by 1.728 ns, with 3.8 ns of wire and
+buffers across the sector column and then 4.0 ns of carry chain. The
+counter's clock gate opens only for a step or a clear, so a counter clocked
+without a clear always has a step of 1, and the counts are unchanged. The
+counters with a wider step (``SECTOR_DROPPED`` and ``PHOTONS_SENT``) still add
+it. The sector's RTL is that of release 1.2.
+
+The core reset keeps its minimum of 8 ``core_clk`` cycles. At 6.66 ns these
+are 53.28 ns, which by themselves may hold only two ``ahb_clk`` edges, so the
+minimum now rests on how long ``core_running`` stays low (section Resets).
+The reset value of ``LINK_TIMEOUT`` stays 4096 cycles, which is 27.3 us at
+6.66 ns (document "Interface", section Register port).

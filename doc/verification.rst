@@ -544,6 +544,45 @@ in control logic, with mutant 9 surviving; the sector's caught 30 of 30 and
 the lines that carry the 1.1 function. The model's pytest cases pass
 (``python3 -m pytest -q model``, 36 passed).
 
+Release 1.3
+-----------
+
+The bench and the cases are frozen for release 1.3 as they stood at commit
+``a89e274``, and ``tb/`` and ``tests/cases/`` do not change in it. The RTL
+changes only in ``tas_event_counter``, whose one-bit counters now add a
+constant 1 (Specification, section Release 1.3).
+
+The bench takes ``core_clk``'s period from ``+period_ns``, which the sign-off
+command sets from the design description's first clock. The 150 MHz
+configurations read their own design descriptions
+(``designs/tas_top_150.json`` and ``designs/tas_sector_150.json``, written by
+``scripts/grade_designs.py``), which differ from the 133 MHz ones only in
+``core_clk``'s period, so the same runs, plusargs and time limits run at
+6.66 ns there and at 7.52 ns in the 133 MHz configurations. Results at both
+periods are in run r15.
+
+The frozen bench has these weaknesses at 6.66 ns. They are to be fixed after
+this release.
+
+* Its power-up reset holds ``ahb_resetn`` low for 12 core periods
+  (``#(core_period * 12.0)`` before ``ahb_resetn`` rises, in the initial
+  block of ``tas_tb``). That is 90.24 ns at 7.52 ns but 79.92 ns at 6.66 ns,
+  80 ps under the minimum of 4 ``ahb_clk`` cycles (80 ns). With the register
+  clock's phase of seeds 1 and 2 it still spans four rising edges of
+  ``ahb_clk``. The power-up core reset, 12.43 periods, stays above its
+  minimum.
+* The ``resets`` runs hold the core reset for its minimum of 8 cycles, which
+  is 53.28 ns at 6.66 ns. They show that the transfers recover at that length
+  and at the phases that the seeds give, but the simulator has no
+  metastability, so they cannot show an ``ahb_clk`` edge lost in a
+  synchronizer's window. The minimum rests on the derivation in the
+  Specification, section Resets.
+
+Mutant 9 (section Mutants that no test can catch) survived because a counter
+without a step added 0. A one-bit counter of release 1.3 adds 1 whenever it
+is clocked, so that argument no longer holds for it. The mutant draw of run
+r15 gives the result.
+
 Not checked
 -----------
 

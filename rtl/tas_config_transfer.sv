@@ -70,7 +70,7 @@ module tas_config_transfer
   // CORE SIDE
   // Reset with the core, so that its first sample comes after a core reset. The request only falls on an
   // acknowledge seen before the core reset began, so within 40 ns of its start, and the shortest core reset
-  // (eight cycles, 60 ns) ends later. The core therefore never takes a request that is already falling.
+  // (eight cycles, 53.28 ns at 6.66 ns) ends later. The core therefore never takes a request that is already falling.
   tas_sync u_request_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
