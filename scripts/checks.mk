@@ -173,3 +173,24 @@ $(PATHS)/%.txt: FORCE
 	$(call layout,scripts/paths/endpoints.tcl,$(PATHS)/logs/$*.log)
 	grep "^endpoints:" $(PATHS)/logs/$*.log
 	python3 scripts/paths/classes.py $(PATHS_LEVEL) $(PATHS)/$*.tsv > $@
+
+# NAMED FLAT PATHS
+# The worst path into each pin of FLAT_PINS in the flat layout, in FLAT_MODE at FLAT_CORNER,
+# min or max by FLAT_DELAY, on the inputs of the last flat sessions.
+FLAT_PINS :=
+FLAT_MODE := func
+FLAT_CORNER := fast
+FLAT_DELAY := min
+
+.PHONY: flat-paths
+
+flat-paths: export FLAT_PINS := $(FLAT_PINS)
+flat-paths: export FLAT_MODE := $(FLAT_MODE)
+flat-paths: export FLAT_CORNER := $(FLAT_CORNER)
+flat-paths: export FLAT_DELAY := $(FLAT_DELAY)
+flat-paths: export FLAT_INPUTS := $(FLAT)/inputs.tcl
+flat-paths: export FLAT_LIBS = $(LIBS_$(FLAT_CORNER))
+flat-paths:
+	@test -n "$(FLAT_PINS)" || { echo "flat-paths: name the pins in FLAT_PINS"; exit 2; }
+	$(call layout,scripts/flat/path_report.tcl,$(FLAT)/paths/$(FLAT_MODE)_$(FLAT_CORNER)_$(FLAT_DELAY).log)
+	sed -n '/^Startpoint/,/slack/p' $(FLAT)/paths/$(FLAT_MODE)_$(FLAT_CORNER)_$(FLAT_DELAY).log
