@@ -47,9 +47,9 @@ unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
 
-# The metal fill, added to the GDS after the layout, lengthens long wires by up to 0.31 ns
-# at the slow corner (make fill-timing, with the fill grounded). Setup is repaired to that
-# margin and to sign-off's 12% more capacitance at the slow corner, then hold.
+# The metal fill, added to the GDS after the layout, lengthens the top's long wires by 0.2
+# to 0.4 ns at the slow corner (make fill-timing, with the fill grounded). Setup is repaired
+# to that margin, then hold.
 set eco_setup_margin 0.45         ;# ns
 set eco_hold_margin 0.02          ;# ns, at both corners
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

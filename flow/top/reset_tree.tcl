@@ -217,17 +217,33 @@ proc build_reset_tree {block flop_pattern prefix} {
     $prefix [llength $loads] [llength $buffers] [llength $reset_tree(insts)] $reset_tree(depth)]
 }
 
+# Design-rule repair puts its repeaters on the tree's long wires at the smallest size that
+# meets the slew limit, down to an sg13g2_buf_2 behind an sg13g2_buf_16 on 0.2 pF of wire.
+# Each repeater weaker than the leaf buffer is resized to it before the tree is kept: on
+# release 1.3's first layout such repeaters brought the reset to sector 0 0.43 ns later
+# once the metal fill was in, and the router found ten of their nets open to crosstalk
+# ahead of the reset pins.
 proc keep_reset_tree {block flop_pattern} {
+  global reset_leaf_buffer
   set root [reset_root_net $block $flop_pattern]
   set buffers {}
   reset_loads $root buffers
+  regexp {_([0-9]+)$} $reset_leaf_buffer -> leaf_drive
+  set resized 0
+  foreach buffer $buffers {
+    regexp {_([0-9]+)$} [[$buffer getMaster] getName] -> drive
+    if {$drive < $leaf_drive} {
+      replace_cell [get_cells [$buffer getName]] $reset_leaf_buffer
+      incr resized
+    }
+  }
   set nets [list [$root getName]]
   foreach buffer $buffers {
     lappend nets [[[$buffer findITerm X] getNet] getName]
   }
   set_dont_touch [get_cells [lmap buffer $buffers {$buffer getName}]]
   set_dont_touch [get_nets $nets]
-  puts "reset tree: [llength $buffers] buffers behind $flop_pattern kept from repair"
+  puts "reset tree: [llength $buffers] buffers behind $flop_pattern kept from repair, $resized resized to $reset_leaf_buffer"
 }
 
 # Worst slew and the spread of late arrivals over the loads of the tree's last level.
