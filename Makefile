@@ -585,23 +585,40 @@ SIGNOFF_RECORD :=
 
 signoff:
 	$(MAKE) gds-sector views-sector handoff-sector
-	signoff run -j $(THREADS) signoff/tas_sector_150.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full
-	signoff run -j $(THREADS) signoff/tas_sector.toml $(SIGNOFF_RECORD) --out $(SECTOR)/signoff/full_133
+	$(MAKE) -j2 signoff-tas_sector_150 signoff-tas_sector
 	$(MAKE) gds-top
-	signoff run -j $(THREADS) signoff/tas_top_150.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full
-	signoff run -j $(THREADS) signoff/tas_top.toml $(SIGNOFF_RECORD) --out $(TOP)/signoff/full_133
+	$(MAKE) -j2 signoff-tas_top_150 signoff-tas_top
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
 	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 
+# The two grades of a level are signed off side by side, each on half the threads.
+PAIR_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 + 2 )))
+SIGNOFF_OUT_tas_sector_150 := $(SECTOR)/signoff/full
+SIGNOFF_OUT_tas_sector := $(SECTOR)/signoff/full_133
+SIGNOFF_OUT_tas_top_150 := $(TOP)/signoff/full
+SIGNOFF_OUT_tas_top := $(TOP)/signoff/full_133
+
+signoff-%:
+	signoff run -j $(PAIR_THREADS) signoff/$*.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT_$*) > $(BUILD)/signoff_$*.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
+
 # RELEASE
-# The release bars of both levels in both grades, on the build that make signoff left.
+# The release bars of both levels in both grades, on the build that make signoff left,
+# four runs side by side.
+RELEASE_OUT_tas_sector_150 := $(SECTOR)/signoff/release
+RELEASE_OUT_tas_sector := $(SECTOR)/signoff/release_133
+RELEASE_OUT_tas_top_150 := $(TOP)/signoff/release
+RELEASE_OUT_tas_top := $(TOP)/signoff/release_133
+RELEASE_THREADS := $(shell echo $$(( ($(THREADS) + 3) / 4 + 1 )))
+
 release:
-	signoff run -j $(THREADS) signoff/tas_sector_150.toml --release --out $(SECTOR)/signoff/release
-	signoff run -j $(THREADS) signoff/tas_sector.toml --release --out $(SECTOR)/signoff/release_133
-	signoff run -j $(THREADS) signoff/tas_top_150.toml --release --out $(TOP)/signoff/release
-	signoff run -j $(THREADS) signoff/tas_top.toml --release --out $(TOP)/signoff/release_133
+	$(MAKE) -k -j4 release-tas_sector_150 release-tas_sector release-tas_top_150 release-tas_top
+
+release-%:
+	signoff run -j $(RELEASE_THREADS) signoff/$*.toml --release --out $(RELEASE_OUT_$*) > $(BUILD)/release_$*.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/release_$*.log; exit $$status
 
 clean-sector:
 	rm -rf $(SECTOR)
