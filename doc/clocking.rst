@@ -67,72 +67,19 @@ The lead is bounded from three sides:
   With those spreads the skew is L + 0.276 ns. To meet the 0.70 ns aim with
   0.1 ns of it left for a layout that differs from r09, L must be 0.32 ns or
   less.
-* Read paths. They lose what L loses. The earliest top SRAM led by 0.573 ns
-  on r09, so at L = 0.3 ns the track-buffer reads keep +0.71 ns or more at
-  the slow corner, more than the 0.31 ns that the metal fill adds to the
-  longest wires (``make fill-timing``).
-* SRAM input hold. By the Specification's estimate (section SRAM input hold)
-  ``DIN`` needs 1.02 ns of hold at the slow corner and one
-  ``sg13g2_dlygate4sd3_1`` gives 0.61 ns. At L = 0.3 ns a ``DIN`` pin at the
-  nominal clock positions lacks 0.47 ns, which one delay cell covers. At the
-  ends of the SRAM band and the register window it takes two, whatever the
-  lead below 0.5 ns, so the lead is not bounded from this side. Up to two
-  cells on each of about 48 pins a macro cost about 2.5% of the top's cell
-  area, within its 10%.
-
-We take L = 0.3 ns at both levels (``sram_clock_lead`` in each level's
-settings). It meets the skew bound with 0.02 ns to spare at r09's spreads, and
-keeps 0.4 ns of setup on every SRAM read path beyond what the fill takes. The
-registers are then held to T - 0.2 to T + 0.2 ns on sign-off's parasitics,
-each sector's to 0.15 ns of its mean, and the SRAM pins to T - 0.3 ns within
-0.05 ns (document "Specification", section Targets and skew plan), which
-gives 0.60 ns of skew by plan. The lead costs the SRAM inputs 0.2 ns of hold
-at the slow corner and about 0.08 ns at the fast one, and hold repair adds it
-back. The hold cells that this takes are in section Hold buffers.
-
-SRAM lead at 6.66 ns
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 closes the same layouts at 6.66 ns, so every setup slack of run
-r13 falls by 0.86 ns. We derive L again from r13's sign-off figures before
-layout, at the slow corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - r13, L at the top 0.299 ns, in the sector 0.241 ns
-     - at 7.52 ns
-     - at 6.66 ns, same L
-     - at 6.66 ns, top L = 0.4 ns
-   * - top track-buffer and output-buffer reads
-     - +0.880
-     - +0.020
-     - +0.12
-   * - sector store reads
-     - +1.050
-     - +0.190
-     - +0.19 (sector L unchanged)
-   * - flat skew (aim 0.70, limit 0.8 ns)
-     - 0.535
-     - 0.535
-     - about 0.64
-
-* Skew. On r13 the flat skew was the top's lead plus 0.236 ns: the latest
-  register stood 0.208 ns after the top's mean and the earliest top SRAM
-  0.028 ns ahead of the others. The 0.70 ns aim therefore bounds the top's
-  lead at 0.46 ns. We keep 0.06 ns of that for a layout that differs from
-  r13, which gives L = 0.40 ns at the top and a skew of about 0.64 ns.
-* Read paths. The track-buffer and output-buffer reads are bound by the
-  macro's clock to output (about 5.6 ns with its derate) and land in flops
-  beside the pins, so the lead is their only lever in layout. At L = 0.40 ns
-  they keep about +0.12 ns before fill. Release 1.2's rule, a reserve of
-  0.31 ns for the fill on the longest wires, would need L = 0.59 ns and a
-  skew of about 0.83 ns, over the limit. We give up that rule for these
-  paths: the read lands within a few tens of microns of the macro's pins,
-  and the fill's cost is measured on the path itself (``make fill-timing``)
-  instead of taken from the longest wires. If the measured cost exceeds the
-  slack, the read moves to two cycles in the RTL, since each bank is read at
-  most every fourth cycle.
+* Read paths. The track-buffer reads are bound by the macro's clock to
+  output (about 5.6 ns with its derate) and land in flops beside the pins, so
+  the SRAM pins' lead and the capture flops' own arrival are their levers in
+  layout. At L = 0.40 ns they keep about +0.12 ns before fill by r13's
+  figures. Release 1.2's rule, a reserve of 0.31 ns for the fill on the
+  longest wires, would need L = 0.59 ns and a skew of about 0.83 ns, over
+  the limit. We give up that rule for these paths, since the read lands
+  within a few tens of microns of the macro's pins, and measure the fill's
+  cost on the paths themselves (``make fill-timing``). Were it to exceed
+  their slack, the track-buffer read would move to two cycles in the RTL,
+  since each bank is read at most every fourth cycle. The output buffer is
+  read every cycle, so that way is closed to it, but its reads had +1.30 ns
+  on r13, 0.42 ns more than the track buffer's.
 * Sector. The store reads keep +0.19 ns at the sector's present lead, and a
   larger lead would put the sector's SRAMs ahead of the top's and widen the
   skew, so the sector keeps L = 0.3 ns.
@@ -140,13 +87,48 @@ layout, at the slow corner:
   SRAM inputs need fewer hold cells than at 0.3 ns. The inputs' setup keeps
   about 5 ns.
 
-The plan at 6.66 ns is then: the registers within T - 0.2 to T + 0.25 ns of
-the top's mean T, since the latest register of r13 stood 0.208 ns after it
-with the trees unchanged; each sector's registers within 0.15 ns of their own
-mean; the top's SRAM pins at T - 0.4 ns within 0.05 ns, and the sector's at
-their mean less 0.3 ns. This gives 0.70 ns of skew by plan, the aim. The
-sector's minimum and maximum latency in its views do not change with the
-period, since the sector's tree is unchanged.
+The plan at 6.66 ns was then: the registers within T - 0.2 to T + 0.25 ns of
+the top's mean T, since the latest register of r13 stood 0.208 ns after it;
+each sector's registers within 0.15 ns of their own mean; the top's SRAM pins
+at T - 0.4 ns within 0.05 ns, and the sector's at their mean less 0.3 ns.
+This gives 0.70 ns of skew by plan, the aim.
+
+The layout of release 1.3 (run r15, flat clock report on sign-off's
+parasitics) meets the register window and the skew aim but not the SRAM
+windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, slow corner
+     - plan
+     - r15
+   * - top registers, from T = 2.499 ns
+     - -0.2 to +0.25 ns
+     - -0.156 to +0.145 ns
+   * - sector registers, from T
+     - -0.2 to +0.25 ns, each sector within 0.15 ns of its mean
+     - -0.152 to +0.096 ns, each within 0.104 ns of its mean
+   * - top SRAM pins, from T
+     - -0.45 to -0.35 ns
+     - -0.422 to -0.348 ns
+   * - sector SRAM pins, from the sector's mean
+     - -0.3 ns
+     - -0.272 ns
+   * - flat skew
+     - at most 0.70 ns
+     - 0.567 ns
+
+The sector's SRAM buffers are already the strongest that the trim may use,
+as on r13, and the latest top SRAM pin stands 2 ps past its window after the
+top's trim. We widen the plan instead of the trim: the top's SRAM pins lie
+within T - 0.45 to T - 0.34 ns, and the sector's within 0.05 ns after their
+mean less 0.3 ns. The SRAM pins set the earliest arrival and the read paths'
+slack, and both stand well inside their bounds at the widened windows. The
+flat skew is 0.133 ns under the aim, and at 6.66 ns on sign-off's parasitics
+the track-buffer reads keep +0.703 ns, the output-buffer reads +0.794 ns and
+the sector's store reads +0.676 ns (flat, slow corner, ``make flat-paths``),
+far more than the fill's cost on any path of either level.
 
 How the trees are built
 -----------------------
@@ -334,95 +316,66 @@ Flat figures
 ~~~~~~~~~~~~
 
 Flat timing across both levels on sign-off's parasitics (document "Flat
-timing", run r13) gives:
+timing") gives, for release 1.3 (run r15) beside releases 1.2 (r13) and 1.0
+(r09):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - target
+     - target of 1.3
+     - r15, slow
+     - r15, fast
      - r13, slow
-     - r13, fast
      - r09, slow
    * - insertion delay, latest register
      - 5.1 ns at most
+     - 2.644 ns
+     - 1.139 ns
      - 2.460 ns
-     - 1.044 ns
      - 2.581 ns
    * - flat skew, registers and SRAM clock pins
      - 0.8 ns limit, 0.70 ns aim
+     - 0.567 ns
+     - 0.275 ns
      - 0.535 ns
-     - 0.256 ns
      - 0.776 ns
-   * - earliest pin
+   * - earliest pin, a top SRAM of ``u_track_buffer``
      -
-     - 1.925 ns, a top SRAM of ``u_track_buffer``
-     - 0.788 ns
-     - 1.805 ns, a top SRAM
+     - 2.077 ns
+     - 0.864 ns
+     - 1.925 ns
+     - 1.805 ns
    * - top registers (5,520)
-     - T +- 0.2 ns
-     - 2.118 to 2.460 ns, mean 2.252 ns
-     - 0.877 to 1.044 ns
+     - T - 0.2 to T + 0.25 ns
+     - 2.343 to 2.644 ns, mean T = 2.499 ns
+     - 0.996 to 1.109 ns
+     - 2.118 to 2.460 ns
      - 2.154 to 2.525 ns
    * - top SRAM pins (20)
-     - T - 0.3 ns +- 0.05 ns
+     - T - 0.45 to T - 0.34 ns
+     - 2.077 to 2.151 ns, lead 0.379 ns
+     - 0.864 to 0.906 ns
      - 1.925 to 1.995 ns, lead 0.299 ns
-     - 0.788 to 0.846 ns
      - 1.805 to 1.907 ns, lead 0.519 ns
    * - sector registers, mean of ``u_sector0`` to ``u_sector3``
      - T +- 0.05 ns
+     - 2.490, 2.477, 2.450, 2.466 ns
+     - 1.087, 1.082, 1.065, 1.083 ns
      - 2.216, 2.211, 2.192, 2.204 ns
-     - 0.947, 0.944, 0.941, 0.941 ns
      - 2.358, 2.332, 2.341, 2.340 ns
    * - sector registers, spread within a sector
      - 0.3 ns
+     - 0.208 ns
+     - 0.108 ns
      - 0.231 ns
-     - 0.089 ns
      - 0.304 ns
-   * - sector SRAM pins ahead of their registers' mean
-     - 0.3 ns
-     - 0.241 ns
-     - 0.086 ns
-     - 0.500 ns
 
-The skew fell from 0.776 to 0.535 ns, which leaves 0.165 ns to the aim and
-0.265 ns to the limit. The earliest pin is a top SRAM at the planned lead and
-the latest a top register, 0.208 ns after the top's mean, so the skew is the
-plan's upper register bound plus the lead. The sectors' registers spread over
-0.231 ns on sign-off's parasitics, against 0.304 ns on r09, now that their
-tree is built and repaired on the same parasitics, and their means lie 0.036
-to 0.060 ns before the top's (document "Design review", R27).
-
-Reset trees
------------
-
-The core reset behind ``u_core_reset`` and the register-port reset behind
-``u_ahb_reset_sync`` are not clocks, but each reaches every register of its
-domain, so they get a tree of their own right after the clock tree. The
-buffers that placement repair had put on them are removed and their loads
-are split in halves by place, two ways above 3,000 um of half-perimeter, four
-ways down to 600 um and eight ways below, with ``sg13g2_buf_16`` at the nodes
-and ``sg13g2_buf_8`` at the leaves. Design-rule repair then puts repeaters on
-the long wires across the sector column, and the whole tree is set
-dont-touch, so that timing repair leaves it alone. Without that, timing repair
-had strung chains of up to six ``sg13g2_buf_1`` on the reset of the far
-registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - loads
-     - buffers
-     - worst recovery slack, slow corner
-   * - core
-     - 5,489
-     - 1,625
-     - +2.09 ns (was +1.43 ns)
-   * - register port
-     - 89
-     - 27
-     - 
+The trees are built as in release 1.2, with the top's SRAM lead at 0.4 ns.
+The insertion is 0.18 ns longer than on r13, and the sectors' means 0.25 to
+0.27 ns later, so most of it lies ahead of the sectors' pins; its cause was
+not traced further. The latest register, a counter of
+``u_counter_bank``, stands 0.145 ns after the top's mean.
 
 Hold buffers
 ------------
@@ -431,26 +384,29 @@ Hold buffers
    :header-rows: 1
 
    * - level
-     - delay and hold cells, r13
-     - share of cell area, r13
+     - delay and hold cells, r15
+     - share of cell area, r15
+     - r13
      - r09
      - limit
    * - sector
-     - 6,238 um2
+     - 7,479 um2
+     - 2.34%
      - 1.99%
      - 1.92%
      - 8%
    * - top
-     - 7,544 um2
+     - 4,868 um2
+     - 0.76%
      - 1.16%
      - 0.89%
      - 10%
 
 Delay and hold cells are the cells that hold repair added, and every
 ``sg13g2_dlygate*`` cell, since delay cells serve hold alone. The figures are
-the flat clock report's. The smaller lead cost the top 1,879 um2 more
-(0.27 points), well inside the two cells an SRAM data pin that the
-Specification budgets.
+the flat clock report's. The smaller lead of 1.2 cost the top 1,879 um2
+more (0.27 points); the lead of 0.4 ns in 1.3 gave 2,676 um2 of it back,
+as the derivation expected.
 
 Open
 ----
