@@ -1121,8 +1121,8 @@ The register port keeps 9.45 ns and 9.41 ns, since ``ahb_clk`` does not
 change. The SRAM read path decides the lead. It is derived again for 6.66 ns
 in document "Clock trees", section SRAM lead at 6.66 ns, which sets the top's
 lead and register window for this release in place of those in section
-Targets and skew plan. Should the track-buffer read move to two cycles there,
-the window path takes its spare stage and stays within 5 cycles.
+Targets and skew plan. At that lead the reads keep +0.70 ns or more at
+6.66 ns (run r15), so the track-buffer read stays within one cycle.
 
 The RTL changes in one module of the top. An event counter with a one-bit
 step (``tas_event_counter``) now adds a constant 1 instead of its step. At
