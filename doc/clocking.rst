@@ -396,8 +396,8 @@ Hold buffers
      - 1.92%
      - 8%
    * - top
-     - 4,868 um2
-     - 0.76%
+     - 5,610 um2
+     - 0.87%
      - 1.16%
      - 0.89%
      - 10%
@@ -405,7 +405,7 @@ Hold buffers
 Delay and hold cells are the cells that hold repair added, and every
 ``sg13g2_dlygate*`` cell, since delay cells serve hold alone. The figures are
 the flat clock report's. The smaller lead of 1.2 cost the top 1,879 um2
-more (0.27 points); the lead of 0.4 ns in 1.3 gave 2,676 um2 of it back,
+more (0.27 points); the lead of 0.4 ns in 1.3 gave 1,934 um2 of it back,
 as the derivation expected.
 
 Open

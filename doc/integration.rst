@@ -347,8 +347,7 @@ every view again from ``build/handoff`` of release 1.2, none from 1.1:
 Release 1.3 is built again from synthesis and closed at 6.66 ns, and one GDS
 serves both grades. Function, ports and outline are those of 1.2, but every
 view comes from the new layout, so chip integration takes them all again from
-``build/handoff`` of release 1.3. Figures that come from the final run
-are given as "see run r15".
+``build/handoff`` of release 1.3. The figures are run r15's.
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +355,25 @@ are given as "see run r15".
    * - what chip integration takes again
      - why
    * - the sector's clock latency at each corner
-     - the sector is laid out again at 6.66 ns. Its minimum and maximum
-       latency: see run r15
+     - the sector is laid out again at 6.66 ns. Its views state 0.99 to
+       1.36 ns at slow, 0.67 to 0.88 ns at typical and 0.48 to 0.62 ns at
+       fast (1.2: 0.96 to 1.33 ns at slow)
    * - sector and top abstracts
-     - written again from the new layouts, on 1.2's outlines and notch. Pins
-       and obstructions against 1.2's: see run r15
+     - written again from the new layouts, on 1.2's outlines and notch. The
+       sector's 539 pins are where they were in 1.2. At the top, 143 of the
+       1,364 pins moved within their groups' windows on the south edge (the
+       register port, the photon output, ``core_rst_n``, ``scan_en`` and
+       ``test_mode``), by up to 142 um, since the pin placer orders them by
+       the new placement
    * - sector and top Liberty, three corners
-     - ``core_clk`` latency and port timing of the new layouts: see run r15
+     - ``core_clk`` latency and port timing of the new layouts
    * - SDC of each mode, ``func`` and ``shift``, at both periods
      - the constraints take ``core_clk``'s period from the grade, 6.66 ns or
        7.52 ns. ``ahb_clk`` (20 ns), the shift clock (40 ns) and every port
        budget are the same in both. The chip is timed with the set of the
-       grade it uses. Files: see run r15
+       grade it uses. The hand-off holds ``tas_top_func.sdc`` and
+       ``tas_top_shift.sdc`` at 6.66 ns, and ``tas_top_func_133.sdc`` and
+       ``tas_top_shift_133.sdc`` at 7.52 ns, and the same for the sector
    * - netlists, SPEF, top and flat GDS, scan patterns
      - new synthesis, placement, clock trees and routing on both levels
    * - the ``LINK_TIMEOUT`` default
@@ -375,8 +381,9 @@ are given as "see run r15".
        133 MHz. Software writes ``LINK_TIMEOUT`` where a link's gaps are
        longer (at least 4,505 cycles for 30 us at 150 MHz)
    * - latency at the ports
-     - no change is planned. Every bound in cycles (hit port to photon-store
-       write, window path, track lead) holds in both grades. See run r15
+     - none. Every bound in cycles (hit port to photon-store write, window
+       path, track lead) holds in both grades, and the bench's latency
+       assertion holds at both periods (run r15)
 
 Fill and density
 ----------------
@@ -488,10 +495,12 @@ with this fill.
 Known weaknesses
 ----------------
 
-* Mutant 9 of the sign-off draw (a counter clock-gate enable stuck at 1)
-  survives. It changes no port, and the only test that sees it needs to watch
-  the clock gate inside the design, which the sign-off command's bench rules
-  forbid (document "Verification").
+* Mutant 109 of the sector's sign-off draw (bit 1 of a link's silence count
+  where it holds at its top) survives; it changes no port (document
+  "Verification"). Mutant 9 of the top's draw survived up to release 1.2 and
+  is caught from 1.3 on.
+* The SRAM macro's cycle time at 6.66 ns is checked by no tool, since its
+  Liberty gives no minimum period.
 * Mutant 109 of the sector's draw (bit 1 of a link's silence count where it
   holds at its top) survives. It can change only the cycle in which a
   timeout written after 65,535 idle cycles takes effect, which the Interface

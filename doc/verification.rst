@@ -580,8 +580,12 @@ this release.
 
 Mutant 9 (section Mutants that no test can catch) survived because a counter
 without a step added 0. A one-bit counter of release 1.3 adds 1 whenever it
-is clocked, so that argument no longer holds for it. The mutant draw of run
-r15 gives the result.
+is clocked, so that argument no longer holds for it. In the draw of run r15
+the ``overflow`` run catches it, and the top's draw is caught in full (30 of
+30, control 20 of 20). The sector's draw is unchanged, with mutant 109
+surviving (19 of 20 control). Every bench run passes at 6.66 ns in the
+150 MHz configurations and at 7.52 ns in the others, gate-level runs
+included.
 
 Not checked
 -----------
@@ -673,9 +677,11 @@ Mutants that no test can catch
 ------------------------------
 
 * The clock-gate enable of an event counter (``tas_event_counter``) stuck
-  at 1 (mutant 9 of the top's draw). In a cycle with no step and no clear
-  the counter loads its own value plus 0, so a clock that is never gated
-  changes no register and no port.
+  at 1 (mutant 9 of the top's draw), up to release 1.2. In a cycle with no
+  step and no clear the counter loaded its own value plus 0, so a clock that
+  is never gated changed no register and no port. From release 1.3 a one-bit
+  counter adds a constant 1, so the mutant miscounts and the ``overflow`` run
+  catches it (section Release 1.3).
 * Bit 1 of the silence count of link 7 of a sector stuck at 0 where the count
   holds at its top (mutant 109 of the sector's draw). The count holds only
   once it has reached 65,535. That needs a live link with nothing buffered
@@ -716,5 +722,5 @@ bench file, however:
 
 The bench may see only the ports, and an assertion in the RTL is no way out
 either. The RTL of each release is frozen, and the mutants are drawn from the RTL as Yosys
-reads it, without assertions. So mutant 9 stays a survivor, and the checker
-is not part of the bench.
+reads it, without assertions. So mutant 9 stayed a survivor up to release
+1.2, and the checker is not part of the bench.
