@@ -397,8 +397,8 @@ are named by their plusarg (``+test=NAME``).
      - medium
      - The reserve is dropped for these reads, and the fill's cost is
        measured on them. The lead is derived again (document "Clock trees",
-       section SRAM lead at 6.66 ns), and a read that still fails moves to
-       two cycles.
+       section SRAM lead at 6.66 ns) at 0.4 ns. The reads kept +0.68 ns or
+       more at 6.66 ns, so none moved to two cycles.
      - the flat clock report and ``make fill-timing``, run r15
    * - R36
      - The core reset's minimum of 8 cycles rested on any 60 ns holding three
