@@ -159,3 +159,23 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 314,171 (sector), 648,615 (top)
      - ``r13_release_1_2.rst``
+   * - r14
+     - both
+     - first pass at 6.66 ns: global placement with 1.2's flow, path classes, then both levels routed after the counter, margin and lead fixes
+     - -1.728 (top, placement); +0.483 (sector), +0.433 (top), routed
+     - 
+     - not run at placement
+     - 
+     - not run
+     - 294,640 (sector, placement)
+     - ``r14_first_pass_150.rst``
+   * - r15
+     - both
+     - release 1.3: both levels closed at 6.66 ns, ``make signoff`` from a clean checkout signing one layout off at 6.66 and 7.52 ns, own checks at both periods and release bars of four configurations
+     - +0.494 (sector), +0.466 (top) at 6.66 ns
+     - 0
+     - +0.049 (sector), +0.074 (top)
+     - 
+     - 0
+     - 319,458 (sector), 645,930 (top)
+     - ``r15_release_1_3.rst``

@@ -148,6 +148,8 @@ What failed or was not run
 
 * The first sector was built at 1,352.16 um; its top run was stopped at the
   clock tree, where the reset into the link event registers read -0.100 ns
-  and the stage's worst -2.392 ns, and both levels were built again at the
-  fixed width.
+  on placement estimates (the stage's report gave -2.392 ns as its worst,
+  on a path that was not traced), and both levels were built again at the
+  fixed width. The clock-tree stage of the final top reads -1.7 ns on the
+  same estimates and recovers by global route (+0.17 ns).
 * No class was measured with the fill in this run.
