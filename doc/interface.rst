@@ -267,8 +267,8 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0102
-     - constant
+     - 0x7A50_0104
+     - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
      - RW
@@ -562,11 +562,16 @@ first item leaves the store stage, and in an idle sector it follows
 Revisions
 ---------
 
-The ``ID`` register tells releases 1.0, 1.1 and 1.2 apart. Release 1.1 was a
-metal-only change of 1.0, and release 1.2 is a base-layer revision with the
-function of 1.1. Release 1.3 is a new layout of 1.2's function that also runs
-at 150 MHz. It keeps 1.2's ``ID``, so ``ID`` tells neither 1.3 from 1.2 nor
-one grade from the other.
+The ``ID`` register tells releases apart. Release 1.1 was a metal-only change
+of 1.0, and release 1.2 is a base-layer revision with the function of 1.1.
+Release 1.3 is a new layout of 1.2's function that also runs at 150 MHz. It
+kept 1.2's ``ID``, so 1.2 and 1.3 both read 0x7A50_0102 and software cannot
+tell them apart. Release 1.4 is a metal-only change of 1.3 and reads
+0x7A50_0104. No part reads 0x7A50_0103.
+
+From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
+included. ``ID`` does not tell one grade from the other, since both grades
+are the same part.
 
 .. list-table::
    :header-rows: 1
@@ -589,3 +594,7 @@ one grade from the other.
      - a 150 MHz grade: ``core_clk`` at 6.66 ns beside 7.52 ns on one layout,
        otherwise the ports and registers of 1.2. The ``LINK_TIMEOUT`` reset
        value of 4096 spans 27.3 us at 6.66 ns
+   * - 1.4
+     - 0x7A50_0104
+     - new ``ID``, metal and via masks only, otherwise the ports, registers
+       and both grades of 1.3

@@ -4,6 +4,7 @@ design = "design.json"
 # The 133 MHz grade: core_clk at 7.52 ns, on the layout that the flow closes at 6.66 ns.
 [vars]
 sector_run = "full_133"   # the sector's whole sign-off run of the same grade
+top_build = "build/tas_top"
 
 [[mode]]
 name = "func"

@@ -1,11 +1,12 @@
 # The layout, macros, budgets and crossings of tas_top, shared by its two grades:
-# signoff/tas_top_150.toml (core_clk at 6.66 ns) and signoff/tas_top.toml (7.52 ns).
+# signoff/tas_top_150.toml (core_clk at 6.66 ns) and signoff/tas_top.toml (7.52 ns), and by
+# those of release 1.4 (signoff/tas_top_150_1_4.toml and signoff/tas_top_1_4.toml).
 patience = 3
 
 [files]
-synth = "build/tas_top/synth/tas_top.v"
-def = "build/tas_top/eco/final.def"
-gds = "build/tas_top/eco/final.gds"
+synth = "$top_build/synth/tas_top.v"
+def = "$top_build/eco/final.def"
+gds = "$top_build/eco/final.gds"
 
 [decks]
 density = true
