@@ -418,7 +418,14 @@ module tas_tb;
       #0.1;
     end
     ahb_resetn = 1'b0;
-    repeat (4) @(posedge ahb_clk);
+    if (mode == "both") begin
+      // Asserted with the core reset at a core-clock phase, so that the fourth register-clock edge can come
+      // just over 60 ns later. The reset is held for 80 ns instead and released after the next edge.
+      #(AHB_PERIOD * 4.0);
+      @(posedge ahb_clk);
+    end else begin
+      repeat (4) @(posedge ahb_clk);
+    end
     #(0.1 * real'(tenths));
     ahb_resetn = 1'b1;
     if (mode == "both") begin
@@ -591,10 +598,15 @@ module tas_tb;
       fail({"cannot open ", prefix, ".script"});
     end
 
-    // Both resets from time 0, longer than their minimum, before any output is judged.
-    #(core_period * 12.0);
+    // Both resets from time 0, longer than their minimum, before any output is judged. The register port's
+    // reset is timed in register-clock periods, so that it lasts 90 ns at any core period. The core reset ends
+    // after it, and not before 12.43 core periods.
+    #(AHB_PERIOD * 4.5);
     ahb_resetn = 1'b1;
     #(core_period * 0.43);
+    if ($realtime < core_period * 12.43) begin
+      #(core_period * 12.43 - $realtime);
+    end
     core_rst_n = 1'b1;
     core_cycles(4);
     checking = 1'b1;

@@ -131,6 +131,10 @@ class Case:
     def poll(self, address, mask, value):
         self.add("poll", address, mask, value)
 
+    def expect_silent(self, mask, value):
+        """Stop the generator unless the model's LINK_SILENT under mask is value here."""
+        self.add("expect_silent", mask, value)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -417,6 +421,11 @@ class Execution:
         chip.run(ahb_to_core(4))
         self.emit("poll %03x %08x %08x" % (address, mask, value))
 
+    def op_expect_silent(self, mask, value):
+        if (self.chip.silent & mask) != value:
+            raise m.ModelError("%s: LINK_SILENT %08x under %08x at cycle %d, expected %08x"
+                               % (self.case.name, self.chip.silent & mask, mask, self.chip.cycle, value))
+
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
         self.chip.write_register(first, first_value)
@@ -546,6 +555,8 @@ def pixel(rng):
 
 ALL = range(m.LINKS)
 LONG_TIMEOUT = 4000
+SLOW_GAP = 4505         # 30 us at 6.66 ns, beyond the 4,096 cycles of the default timeout
+SLOW_TIMEOUT = 8000     # a written timeout that covers SLOW_GAP within TIMEOUT_MARGIN
 
 
 def sector_links(*sectors):
@@ -710,6 +721,37 @@ def gapped_link(case, rng, tags, time, link):
     return time + 4000
 
 
+def slow_link(case, rng, tags, time, link, silent):
+    """Link link sends two hits SLOW_GAP cycles apart while the rest of its sector holds later items.
+
+    Under the default timeout the link goes silent before its second hit. The other links then carry the merge
+    front past that hit, which is dropped. Under SLOW_TIMEOUT the link stays live and holds its sector's merge, so
+    both hits are stored. The other links of its sector queue eight markers each, since a link whose items have all
+    moved on into the merge tree counts as empty and would time out with it. The links of the other sectors send a
+    marker every 1,000 cycles meanwhile.
+    """
+    sector = link // m.LINKS_PER_SECTOR
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    case.tracks([track(tags, rng, time + 1000, time + 3000)])
+    streams = {link: [(m.hit_word(pixel(rng), time + 1100), 0), (m.hit_word(pixel(rng), time + 1200), SLOW_GAP),
+                      (m.marker_word(time + 4000), 0)]}
+    for other in sector_links(sector):
+        if other != link:
+            streams[other] = [(m.marker_word(time + 1500 + k), 0) for k in range(8)] \
+                + [(m.marker_word(time + 4000), 0)]
+    for other in except_links(*sector_links(sector)):
+        streams[other] = [(m.marker_word(time + 100 * k), 999) for k in range(1, 6)] \
+            + [(m.marker_word(time + 4000), 0)]
+    case.links(streams)
+    case.settle()
+    case.expect_silent(0xFFFFFFFF, (1 << link) if silent else 0)
+    case.read(m.LINK_SILENT, m.LINK_HITS + 4 * link, m.SECTOR_BASE + 32 * sector + 16, m.SECTOR_BASE + 32 * sector)
+    return time + 4000
+
+
 # RUNS
 
 def case_workload():
@@ -850,6 +892,16 @@ def case_resets(seed):
 
     case.comment("hits 1,600 cycles apart on one link under the timeout that both resets set")
     time = gapped_link(case, rng, tags, time + 45_000, 5 if seed == 1 else 30)
+
+    case.comment("two hits 4,505 cycles apart on one link, which goes silent under the default timeout and stays live")
+    case.comment("once 8,000 is written")
+    slow = 19 if seed == 1 else 10
+    case.read(m.LINK_TIMEOUT)
+    time = slow_link(case, rng, tags, time, slow, silent=True)
+    case.write(m.LINK_TIMEOUT, SLOW_TIMEOUT)
+    case.config_sync()
+    case.read(m.LINK_TIMEOUT)
+    time = slow_link(case, rng, tags, time, slow, silent=False)
 
     case.comment("both resets in each phase of a configuration transfer")
     for offset in offsets[::3]:
