@@ -567,7 +567,8 @@ ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
 ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad reset-x reset-x-bad function-sector place-sector early-sector \
-  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
+  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top \
+  function-top-1-4
 
 # GRADE DESIGNS
 # The design descriptions of the 150 MHz grade are copies of the 133 MHz ones with

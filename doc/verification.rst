@@ -561,8 +561,8 @@ configurations read their own design descriptions
 6.66 ns there and at 7.52 ns in the 133 MHz configurations. Results at both
 periods are in run r15.
 
-The frozen bench has these weaknesses at 6.66 ns. They are to be fixed after
-this release.
+The frozen bench has these weaknesses at 6.66 ns. The first is mended for
+every later release (section Bench after release 1.3).
 
 * Its power-up reset holds ``ahb_resetn`` low for 12 core periods
   (``#(core_period * 12.0)`` before ``ahb_resetn`` rises, in the initial
@@ -586,6 +586,160 @@ the ``overflow`` run catches it, and the top's draw is caught in full (30 of
 surviving (19 of 20 control). Every bench run passes at 6.66 ns in the
 150 MHz configurations and at 7.52 ns in the others, gate-level runs
 included.
+
+Bench after release 1.3
+-----------------------
+
+The bench and the cases are no longer frozen. Two weaknesses of the frozen
+bench at 6.66 ns are mended, for every release that takes this bench.
+
+Register-port resets
+~~~~~~~~~~~~~~~~~~~~
+
+The power-up reset held ``ahb_resetn`` low for 12 core periods, which is
+79.92 ns at 6.66 ns, under the minimum of 4 ``ahb_clk`` cycles (80 ns). It is
+now timed in register-clock periods and lasts 90 ns (4.5 ``ahb_clk``
+periods) at any ``+period_ns``. The core reset still ends after it, 0.43 core
+periods later, and never before 12.43 core periods. That gives 93.47 ns at
+7.52 ns, as before, and 92.86 ns (13.94 periods) at 6.66 ns.
+
+We measured every reset that the bench drives with a probe in a copy of the
+bench, at both periods and both seeds of ``resets``. The first transfer after
+both resets fell short as well. Both resets were asserted together at a
+core-clock phase, and ``ahb_resetn`` was released after the fourth rising edge
+of ``ahb_clk``, which can come just over 60 ns later. In 42 of the 48 such
+releases it was low for less than 80 ns, the shortest 60.48 ns at 6.66 ns.
+That reset is now held for 80 ns and released after the next rising edge, at
+the same phase as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - low time, before
+     - low time, now
+   * - power-up ``ahb_resetn``
+     - 90.24 ns at 7.52 ns, 79.92 ns at 6.66 ns
+     - 90 ns
+   * - power-up ``core_rst_n``
+     - 12.43 periods
+     - 12.43 periods at 7.52 ns, 13.94 at 6.66 ns
+   * - ``ahb_reset 4``, ``both_reset 8 4``
+     - 80 ns, and 8 core periods
+     - unchanged
+   * - ``core_reset 8``, ``core_reset_end``
+     - 8 core periods
+     - unchanged
+   * - first transfer, register port alone or inside a core reset
+     - 80.0 to 89.9 ns
+     - unchanged
+   * - first transfer, both resets
+     - 60.48 to 86.77 ns
+     - 81.70 to 104.61 ns
+
+The power-up release and the ``ahb_reset`` command still release
+``ahb_resetn`` at any phase of ``ahb_clk``, not within its input delay.
+
+R34 in the ``resets`` runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run showed a link going silent under the default timeout, since every run
+that silences a link first writes ``LINK_TIMEOUT`` (300, 250 or 600 cycles).
+Both ``resets`` runs now carry both halves of R34, after the gap case that
+follows both resets, with no write of ``LINK_TIMEOUT`` since those resets.
+Gaps and timeouts are given in core cycles, so the case is the same at both
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - stimulus
+     - what the ports show
+   * - silent under the default
+     - ``LINK_TIMEOUT`` read 4096. Link 19 (seed 1) or 10 (seed 2) sends
+       two hits 4,505 cycles apart (30.0 us at 6.66 ns, 33.9 us at 7.52 ns)
+       while the other links of its sector hold later items
+     - the link's bit in ``LINK_SILENT``, ``SECTOR_DROPPED`` up by 1, and
+       the window's list holds 1 photon
+   * - live under a written timeout
+     - ``LINK_TIMEOUT`` written to 8,000 (53.3 us at 6.66 ns) and read
+       back, then the same stimulus on the same link
+     - ``LINK_SILENT`` 0, ``SECTOR_DROPPED`` unchanged, and both hits in
+       the list
+
+Every other link of the link's sector queues eight markers. In the RTL a
+link whose items have all moved on into the merge tree counts as empty, and
+with a single marker three of those links went silent with the slow link.
+The idle time under 8,000 is 56% of the timeout, inside the generator's
+margin of 60%. The generator also stops unless the model predicts the silent
+link in the first half and no silent link in the second.
+
+The new half fails the two ``resets`` runs, and only those, on these changes
+made in copies of the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure
+   * - the core takes 8192 whenever 4096 is sent (the register reads 4096)
+     - a list header with 2 photons, expected 1
+   * - the core caps its timeout at 4096
+     - a list header with 1 photon, expected 2
+   * - the model's core timing out after 8192 cycles under the default
+     - the generator stops at the silent half. With that check and the
+       margin removed, the bench fails with 1 photon, expected 2
+   * - the silent half's ``LINK_SILENT`` expected as 0
+     - ``register 014: read 00080000, expected 00000000``
+
+Both RTL changes passed all 12 runs of the bench before this change. The
+``ID`` register, the model and the other ten cases are unchanged.
+
+Results
+~~~~~~~
+
+The model's tests pass (36 passed). The function checks passed at both
+periods: design 14 of 14, bench 16 of 16 (top) and 15 of 15 (sector), and
+coverage 3 of 3 at the top. The top's draw caught 30 of 30, one set aside
+by rule, and 20 of 20 in control logic.
+
+The ``resets`` runs grew from 157 us to 239 us of simulated time at 7.52 ns
+(about 20,870 to 31,800 cycles) and from 143 us to 216 us at 6.66 ns. The
+other runs keep their cycles. Run times are the simulator's wall times of the
+12 runs, taken while other jobs shared the machine, so single runs vary by up
+to 40% between runs of the same case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``resets`` seeds 1 and 2, before
+     - after
+     - 12 runs, before
+     - after
+   * - ``tas_top`` (7.52 ns)
+     - 0.86 s, 0.70 s
+     - 1.07 s, 1.19 s
+     - 7.0 s
+     - 6.5 s
+   * - ``tas_top_150`` (6.66 ns)
+     - 0.56 s, 0.85 s
+     - 1.35 s, 1.35 s
+     - 5.8 s
+     - 7.7 s
+   * - ``tas_sector`` (7.52 ns)
+     - 0.81 s, 0.66 s
+     - 1.31 s, 1.21 s
+     - 5.3 s
+     - 7.2 s
+
+Three rounds of the 12 runs at 7.52 ns, old and new bench in turn, gave
+medians of 6.8 s and 7.5 s in all. Every configuration stays well under the
+40 s that the sign-off command allows.
+
+The gate-level runs of the new bench are part of the whole sign-off runs of
+release 1.4 (section Release 1.4).
 
 Not checked
 -----------
