@@ -595,7 +595,8 @@ signoff:
 	$(MAKE) -j2 signoff-tas_sector_150 signoff-tas_sector
 	$(MAKE) gds-top
 	$(MAKE) -j2 signoff-tas_top_150 signoff-tas_top
-	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare \
+	  reset-noise reset-noise-bad
 	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
 	$(MAKE) handoff
 	$(MAKE) handoff-check
@@ -725,5 +726,6 @@ function-top-1-4: eco-sources
 include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
+include scripts/si.mk
 include eco/layout.mk
 include eco/checks.mk

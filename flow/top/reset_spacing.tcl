@@ -4,7 +4,7 @@
 # release 1.4.
 set reset_spacing "*3"
 set reset_spaced_nets {
-  net17070  -
+  net17070  Metal4-Metal5
 }
 
 create_ndr -name reset_space -spacing $reset_spacing

@@ -1,0 +1,125 @@
+# RESET NOISE
+# Coupling noise on every net into a set or reset pin of the routed sector and top, from
+# a coupled extraction and the neighbours' slews at the fast corner, held to the bar that
+# the kit's cells give in ngspice (reset-noise-bar). Each input can be pointed at another
+# layout, and NOISE_OUT at another folder.
+NOISE_OUT := $(BUILD)/reset_noise
+NOISE_SECTOR_DEF := $(SECTOR)/final.def
+NOISE_SECTOR_NETLIST := $(SECTOR)/final.v
+NOISE_TOP_DEF := $(TOP)/eco/final.def
+NOISE_TOP_NETLIST := $(TOP)/eco/final.v
+NOISE_PARTITION_LEF := $(SECTOR)/views/tas_sector.lef
+NOISE_PARTITION_LIB := $(SECTOR)/views/tas_sector_fast.lib
+NOISE_LEFS := $(LEFS)
+NOISE_LIBS := $(LIBS_fast)
+NOISE_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+NOISE_BARS := scripts/si/bars.tsv
+NOISE_HOLDING := scripts/si/holding.tsv
+NOISE_REQUIRED_SECTOR := core_rst_n
+NOISE_REQUIRED_TOP := net17053 net17070
+# OpenRCX grounds a coupling capacitor below this, in fF, where sign-off keeps 0.1. This
+# version wrote the same sector SPEF for every threshold tried, from 1 to 0.0001 fF.
+NOISE_COUPLING_THRESHOLD := 0.01
+
+# The cut resistances, the mode ports and the ports' driving cell are read from the
+# level's settings and constraints, so that the check extracts and times as the flow does.
+noise_setting = $(shell sed -n 's/^set $(2) {\([^}]*\)}.*/\1/p' flow/$(1)/settings.tcl)
+noise_port_driver = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' constraints/$(1)_func.sdc)
+
+# $(call reset_noise,LEVEL,SETTINGS,DEF,NETLIST,LEFS,LIBS,REQUIRED,OUT,EXTRA OPTIONS,BARS)
+reset_noise = python3 scripts/si/reset_noise.py --level $(1) --def $(3) --netlist $(4) --lefs $(5) --libs $(6) \
+  --sdc constraints/$(1)_func.sdc --mode-ports "$(call noise_setting,$(2),mode_ports)" \
+  --cuts "$(call noise_setting,$(2),cut_resistances)" --rules $(NOISE_RULES) \
+  --coupling-threshold $(NOISE_COUPLING_THRESHOLD) --threads $(THREADS) \
+  --port-driver $(call noise_port_driver,$(1)) --bars $(or $(10),$(NOISE_BARS)) --holding $(NOISE_HOLDING) \
+  --require $(7) --out $(8) $(9)
+
+NOISE_SECTOR_CHECK = $(call reset_noise,tas_sector,sector,$(NOISE_SECTOR_DEF),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(NOISE_REQUIRED_SECTOR),$(NOISE_OUT))
+NOISE_TOP_CHECK = $(call reset_noise,tas_top,top,$(NOISE_TOP_DEF),$(NOISE_TOP_NETLIST),$(NOISE_LEFS) $(NOISE_PARTITION_LEF),$(NOISE_LIBS) $(NOISE_PARTITION_LIB),$(NOISE_REQUIRED_TOP),$(NOISE_OUT),--block tas_sector=$(NOISE_SECTOR_NETLIST))
+
+noise_summary = grep -h "^reset noise of\|^over \|^worst:\|^required\|^ERROR\|^RESET NOISE"
+
+.PHONY: reset-noise reset-noise-bad reset-noise-bar
+
+# Both levels run whatever the first gives, and the worse status is the target's.
+reset-noise:
+	@mkdir -p $(NOISE_OUT)
+	@$(NOISE_SECTOR_CHECK) > $(NOISE_OUT)/tas_sector.out 2>&1; sector=$$?; $(noise_summary) $(NOISE_OUT)/tas_sector.out; \
+	$(NOISE_TOP_CHECK) > $(NOISE_OUT)/tas_top.out 2>&1; top=$$?; $(noise_summary) $(NOISE_OUT)/tas_top.out; \
+	echo "reset noise: sector exit $$sector, top exit $$top, reports in $(NOISE_OUT)"; \
+	if [ $$sector -gt $$top ]; then exit $$sector; else exit $$top; fi
+
+# BAD INPUTS
+# Edited copies of the sector's last run: the check must fail (1) on a lowered bar and on
+# an inflated coupling, and stop (2) on a missing required net, a truncated or garbled
+# SPEF and a missing layout. The copies reuse the run's slews, so no tool session starts.
+NOISE_BAD := $(NOISE_OUT)/bad
+NOISE_SECTOR_SPEF := $(NOISE_OUT)/tas_sector.spef
+NOISE_SECTOR_SLEWS := $(NOISE_OUT)/tas_sector_slews.tsv
+# $(call noise_case,NAME,EXPECTED STATUS,DEF,REQUIRED,SPEF,BARS)
+noise_case = $(call reset_noise,tas_sector,sector,$(3),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(4),$(NOISE_BAD)/$(1),--spef $(5) --slews $(NOISE_SECTOR_SLEWS),$(6)) \
+  > $(NOISE_BAD)/$(1).txt 2>&1; status=$$?; grep -h "^ERROR\|^RESET NOISE" $(NOISE_BAD)/$(1).txt; \
+  if [ $$status -ne $(2) ]; then echo "reset noise, $(1): exit $$status where $(2) was expected"; exit 1; fi; \
+  echo "reset noise, $(1): exit $$status as expected"
+
+reset-noise-bad:
+	@test -s $(NOISE_SECTOR_SPEF) && test -s $(NOISE_SECTOR_SLEWS) || { echo "run make reset-noise first"; exit 2; }
+	@rm -rf $(NOISE_BAD) && mkdir -p $(NOISE_BAD)
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$3 = $$3 / 10 } { print }' $(NOISE_BARS) > $(NOISE_BAD)/low_bars.tsv
+	@$(call noise_case,lowered_bar,1,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BAD)/low_bars.tsv)
+	@awk '/^\*CAP/ { cap = 1 } /^\*RES/ { cap = 0 } cap && NF == 4 { $$4 = $$4 * 20 } { print }' $(NOISE_SECTOR_SPEF) \
+	  > $(NOISE_BAD)/inflated.spef
+	@$(call noise_case,inflated_coupling,1,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/inflated.spef,$(NOISE_BARS))
+	@$(call noise_case,missing_net,2,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR) no_such_reset_net,$(NOISE_SECTOR_SPEF),$(NOISE_BARS))
+	@head -c $$(( $$(stat -c %s $(NOISE_SECTOR_SPEF)) / 2 )) $(NOISE_SECTOR_SPEF) > $(NOISE_BAD)/truncated.spef
+	@$(call noise_case,truncated_spef,2,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/truncated.spef,$(NOISE_BARS))
+	@awk '/^\*RES/ && !done { print "*RES"; print "1 a resistor the reader cannot parse"; done = 1; next } { print }' \
+	  $(NOISE_SECTOR_SPEF) > $(NOISE_BAD)/garbled.spef
+	@$(call noise_case,garbled_spef,2,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/garbled.spef,$(NOISE_BARS))
+	@$(call noise_case,missing_layout,2,$(NOISE_BAD)/missing.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BARS))
+	@rm -f $(NOISE_BAD)/*.spef
+	@echo "the reset noise check fails or stops on every bad input, as it must"
+
+# BAR
+# ngspice on the kit's cell netlists at the three corners of the Liberty files: the
+# shallowest RESET_B glitch that flips a stored one, the shallowest input glitch that a
+# reset repeater passes on undiminished, and the tie cells' holding resistance. Each
+# corner runs in its own folder beside a copy of the kit's .spiceinit.
+NOISE_SPICE := $(NOISE_OUT)/bar
+NOISE_CORNER_slow := mos_ss 1.08 125
+NOISE_CORNER_typ := mos_tt 1.20 25
+NOISE_CORNER_fast := mos_ff 1.32 -40
+NOISE_DECKS := reset_glitch repeater_glitch tie_hold
+
+reset-noise-bar: $(foreach corner,slow typ fast,$(NOISE_SPICE)/$(corner)/results.txt)
+	python3 scripts/si/bar_table.py $^ > $(NOISE_SPICE)/table.txt
+	cat $(NOISE_SPICE)/table.txt
+
+$(NOISE_SPICE)/%/results.txt: $(foreach deck,$(NOISE_DECKS),scripts/si/$(deck).cir)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(@D)/
+	printf '.lib cornerMOSlv.lib %s\n.param supply=%s\n.temp %s\n' $(NOISE_CORNER_$*) > $(@D)/corner.inc
+	cd $(@D) && for deck in $(NOISE_DECKS); do \
+	  PDK=ihp-sg13g2 OMP_NUM_THREADS=1 ngspice -b $(abspath scripts/si)/$$deck.cir > $$deck.log 2>&1 \
+	    || { tail -n 5 $$deck.log; exit 1; }; done
+	grep -h "^flip\|^pass\|^hold" $(addprefix $(@D)/,$(addsuffix .log,$(NOISE_DECKS))) > $@.new
+	mv $@.new $@
+
+# CROSS-CHECK
+# One net simulated from its extraction at the fast corner, with its own driver cell and
+# each switching neighbour as an ideal ramp, beside the check's estimate for it.
+NOISE_NET := net17070
+NOISE_NET_LEVEL := tas_top
+NOISE_NET_DIR = $(NOISE_OUT)/net/$(NOISE_NET)
+
+.PHONY: reset-noise-net
+
+reset-noise-net: $(NOISE_SPICE)/fast/results.txt
+	rm -rf $(NOISE_NET_DIR) && mkdir -p $(NOISE_NET_DIR)
+	cp $(NOISE_SPICE)/fast/.spiceinit $(NOISE_SPICE)/fast/corner.inc $(NOISE_NET_DIR)/
+	python3 scripts/si/net_deck.py --spef $(NOISE_OUT)/$(NOISE_NET_LEVEL).spef \
+	  --slews $(NOISE_OUT)/$(NOISE_NET_LEVEL)_slews.tsv --libs $(NOISE_LIBS) $(NOISE_PARTITION_LIB) --net $(NOISE_NET) \
+	  --victims $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv --deck $(NOISE_NET_DIR)/net.cir
+	cd $(NOISE_NET_DIR) && PDK=ihp-sg13g2 OMP_NUM_THREADS=1 ngspice -b net.cir > net.log 2>&1 || { tail -n 5 net.log; exit 1; }
+	grep "^pin" $(NOISE_NET_DIR)/net.log
+	@awk -F'\t' '$$1 == "$(NOISE_NET)" { print "estimate: " $$14 " peak " $$16 " width_ps " $$17 }' $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv

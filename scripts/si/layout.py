@@ -1,0 +1,282 @@
+import re
+from collections import defaultdict
+from pathlib import Path
+
+from liberty import CannotRun
+
+
+def plain(name):
+    """A name as the netlist, the DEF and the SPEF all give it, without escapes."""
+    return name.replace("\\", "")
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+
+
+# LEF
+class Layer:
+    def __init__(self, name):
+        self.name = name
+        self.routing = False
+        self.width = 0.0
+        self.pitch = 0.0
+        self.spacing = 0.0
+
+
+def read_layers(paths):
+    layers = {}
+    order = []
+    for path in paths:
+        current = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and current is None:
+                current = layers.setdefault(words[1], Layer(words[1]))
+                if words[1] not in order:
+                    order.append(words[1])
+            elif current is not None and words[0] == "END" and len(words) >= 2 and words[1] == current.name:
+                current = None
+            elif current is not None and words[0] == "TYPE":
+                current.routing = len(words) > 1 and words[1] == "ROUTING"
+            elif current is not None and words[0] in ("WIDTH", "PITCH") and len(words) == 3 and words[2] == ";":
+                setattr(current, words[0].lower(), float(words[1]))
+            elif current is not None and words[0] == "SPACING" and len(words) == 3 and not current.spacing:
+                current.spacing = float(words[1])
+    return {name: layers[name] for name in order if layers[name].routing}
+
+
+# VERILOG
+IDENTIFIER = r'(?:\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)'
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.instances = {}
+        self.pins_of_net = defaultdict(list)
+        self.ports = {}
+        text = read_text(path)
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        modules = re.findall(r"\bmodule\s+(" + IDENTIFIER + r")\s*\((.*?)\);(.*?)\bendmodule\b", text, re.S)
+        if len(modules) != 1:
+            raise CannotRun(f"{path}: {len(modules)} modules, where the layout's netlist has one")
+        self.module = plain(modules[0][0].strip())
+        body = modules[0][2]
+        for statement in self.statements(body):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword in ("input", "output", "inout"):
+                self.declare_ports(keyword, statement[len(keyword):])
+            elif keyword in ("wire", "supply0", "supply1", "tri"):
+                continue
+            elif keyword == "assign":
+                raise CannotRun(f"{path}: an assign statement, which the check does not follow: {statement[:80]}")
+            else:
+                self.read_instance(statement)
+        if not self.instances:
+            raise CannotRun(f"{path}: no instances")
+
+    @staticmethod
+    def statements(body):
+        start = 0
+        index = 0
+        length = len(body)
+        while index < length:
+            character = body[index]
+            if character == "\\":
+                while index < length and not body[index].isspace():
+                    index += 1
+                continue
+            if character == ";":
+                yield body[start:index].strip()
+                start = index + 1
+            index += 1
+        if body[start:].strip():
+            raise CannotRun("a netlist statement without its semicolon")
+
+    def declare_ports(self, direction, text):
+        match = re.match(r"\s*(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", text, re.S)
+        names = [plain(name.strip()) for name in match.group(4).split(",") if name.strip()]
+        for name in names:
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction
+            else:
+                self.ports[name] = direction
+
+    def read_instance(self, statement):
+        match = re.match(r"(" + IDENTIFIER + r")\s*(" + IDENTIFIER + r")\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise CannotRun(f"{self.path}: unread statement: {statement[:80]}")
+        cell = plain(match.group(1).strip())
+        name = plain(match.group(2).strip())
+        connections = {}
+        for pin, value in re.findall(r"\.(" + IDENTIFIER + r")\s*\(\s*((?:\{[^{}]*\})|[^()]*?)\s*\)", match.group(3)):
+            pin = plain(pin.strip())
+            value = value.strip()
+            if value.startswith("{"):
+                nets = [plain(net.strip()) for net in value[1:-1].split(",")]
+                for bit, net in zip(range(len(nets) - 1, -1, -1), nets):
+                    connections[f"{pin}[{bit}]"] = net
+            elif value:
+                connections[pin] = plain(value)
+        self.instances[name] = (cell, connections)
+        for pin, net in connections.items():
+            self.pins_of_net[net].append((name, pin))
+
+
+# DEF
+class Segment:
+    __slots__ = ("layer", "x1", "y1", "x2", "y2", "width")
+
+    def __init__(self, layer, x1, y1, x2, y2, width):
+        self.layer = layer
+        self.x1, self.y1, self.x2, self.y2 = min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+        self.width = width
+
+    @property
+    def length(self):
+        return (self.x2 - self.x1) + (self.y2 - self.y1)
+
+    @property
+    def horizontal(self):
+        return self.y1 == self.y2 and self.x2 > self.x1
+
+
+class Design:
+    """Components, ports, connections and, for the nets asked for, the routed segments."""
+
+    def __init__(self, path, layers, wanted=None):
+        self.path = path
+        self.components = {}
+        self.connections = {}
+        self.rules = {}
+        self.segments = {}
+        self.units = 0
+        text = read_text(path)
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not units:
+            raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS")
+        self.units = int(units.group(1))
+        self.read_rules(self.section(text, "NONDEFAULTRULES"))
+        for statement in self.section(text, "COMPONENTS").split(";"):
+            words = statement.split()
+            if len(words) >= 3 and words[0] == "-":
+                self.components[plain(words[1])] = words[2]
+        nets = self.section(text, "NETS")
+        if not self.components or not nets:
+            raise CannotRun(f"{path}: no components or no nets")
+        for statement in nets.split(" ;\n"):
+            head = statement.lstrip()
+            if not head.startswith("- "):
+                continue
+            name = plain(head[2:].split(None, 1)[0])
+            route = head.find("+ ")
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[:route] if route >= 0 else head)
+            self.connections[name] = [(plain(owner), plain(pin)) for owner, pin in pins]
+            if wanted is not None and name in wanted:
+                self.segments[name] = self.read_route(name, head, layers)
+
+    @staticmethod
+    def section(text, keyword):
+        match = re.search(rf"^{keyword} \d+ ;\n(.*?)^END {keyword}\b", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    def read_rules(self, text):
+        for rule in re.finditer(r"-\s+(\S+)(.*?);", text, re.S):
+            widths = {layer: int(width) / 1000.0 for layer, width in
+                      re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule.group(2))}
+            self.rules[rule.group(1)] = widths
+
+    def read_route(self, name, statement, layers):
+        segments = []
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        widths = self.rules.get(rule.group(1), {}) if rule else {}
+        body = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement, maxsplit=1)
+        if len(body) < 2:
+            return segments
+        body = re.sub(r"\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\s+\S+", " ", body[1])
+        for piece in re.split(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", body):
+            tokens = re.findall(r"\(|\)|[^\s()]+", piece)
+            if not tokens:
+                continue
+            layer = tokens[0]
+            if layer not in layers:
+                raise CannotRun(f"{self.path}: net {name} routes on an unknown layer {layer}")
+            width = widths.get(layer, layers[layer].width)
+            index = 1
+            if index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
+                width = int(tokens[index]) / self.units
+                index += 1
+            previous = None
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    if len(values) not in (2, 3):
+                        raise CannotRun(f"{self.path}: net {name} has a point of {len(values)} values")
+                    x = previous[0] if values[0] == "*" else int(values[0])
+                    y = previous[1] if values[1] == "*" else int(values[1])
+                    if previous is not None and (x, y) != previous:
+                        segments.append(Segment(layer, previous[0] / self.units, previous[1] / self.units,
+                                                x / self.units, y / self.units, width))
+                    previous = (x, y)
+                    index = close + 1
+                elif token == "RECT":
+                    index = tokens.index(")", index) + 1
+                elif token in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
+                    index += 2
+                elif token in ("TAPER", "VIRTUAL", "+"):
+                    index += 1
+                elif re.fullmatch(r"[A-Za-z_][\w.\[\]$/-]*", token):
+                    index += 1
+                    if index < len(tokens) and re.fullmatch(r"[NSEW]|F[NSEW]", tokens[index]):
+                        index += 1
+                else:
+                    raise CannotRun(f"{self.path}: net {name}: unread route token {token}")
+        return segments
+
+
+def lengths_by_layer(segments):
+    lengths = defaultdict(float)
+    for segment in segments:
+        lengths[segment.layer] += segment.length
+    return dict(lengths)
+
+
+def parallel_runs(victim, neighbour, layers, tracks=2):
+    """Length that the two nets run side by side on each layer, within TRACKS pitches, and the
+    nearest edge-to-edge spacing found on that layer."""
+    runs = defaultdict(lambda: [0.0, None])
+    for mine in victim:
+        for theirs in neighbour:
+            if mine.layer != theirs.layer or mine.horizontal != theirs.horizontal or mine.length == 0:
+                continue
+            if theirs.length == 0:
+                continue
+            if mine.horizontal:
+                overlap = min(mine.x2, theirs.x2) - max(mine.x1, theirs.x1)
+                distance = abs(mine.y1 - theirs.y1)
+            else:
+                overlap = min(mine.y2, theirs.y2) - max(mine.y1, theirs.y1)
+                distance = abs(mine.x1 - theirs.x1)
+            if overlap <= 0:
+                continue
+            spacing = distance - (mine.width + theirs.width) / 2
+            if spacing < 0 or distance > tracks * layers[mine.layer].pitch + 1e-6:
+                continue
+            entry = runs[mine.layer]
+            entry[0] += overlap
+            entry[1] = spacing if entry[1] is None else min(entry[1], spacing)
+    return {layer: (run, spacing) for layer, (run, spacing) in runs.items()}

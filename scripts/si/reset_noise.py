@@ -1,0 +1,593 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import subprocess
+import sys
+import time
+import traceback
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from layout import Design, Netlist, lengths_by_layer, parallel_runs, read_layers
+from liberty import CannotRun, Libraries
+from spef import Parasitics, resistance_from
+
+USAGE = """exits 0 when every set and reset pin of the layout stays under its bar, 1 when one does
+not, and 2 when the check cannot run: an input missing, unreadable, truncated or empty, a
+SPEF line it does not understand, a required net it does not find, or a tool session that fails"""
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+SCRIPTS = Path(__file__).resolve().parent
+PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_")
+TOP_NEIGHBOURS = 3
+
+
+# INPUTS
+def arguments(argv):
+    parser = argparse.ArgumentParser(description="Coupling noise on the nets into set and reset pins.", epilog=USAGE)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--libs", nargs="+", required=True, help="fast corner, partition views included")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--mode-ports", default="scan_en test_mode")
+    parser.add_argument("--cuts", required=True, help="layer and ohm pairs")
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--coupling-threshold", default="0.01")
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--port-driver", required=True, help="cell that drives the level's input ports")
+    parser.add_argument("--bars", required=True)
+    parser.add_argument("--holding", required=True)
+    parser.add_argument("--require", nargs="*", default=[])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--spef", help="a coupled extraction to read instead of extracting")
+    parser.add_argument("--slews", help="a slew table to read instead of timing")
+    return parser.parse_args(argv)
+
+
+def readable(*paths):
+    for path in paths:
+        if not Path(path).is_file() or not os.access(path, os.R_OK):
+            raise CannotRun(f"cannot read {path}")
+        if Path(path).stat().st_size == 0:
+            raise CannotRun(f"{path} is empty")
+
+
+def read_table(path, columns):
+    readable(path)
+    rows = []
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != columns:
+        raise CannotRun(f"{path}: the header is not {' '.join(columns)}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise CannotRun(f"{path}:{number}: {len(fields)} fields where {len(columns)} were expected")
+        rows.append(dict(zip(columns, fields)))
+    return rows
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise CannotRun(f"{where}: '{text}' is not a number")
+    if not math.isfinite(value):
+        raise CannotRun(f"{where}: '{text}' is not finite")
+    return value
+
+
+def read_bars(path):
+    bars = {}
+    for row in read_table(path, ["cell", "pin", "bar", "width_ns", "source"]):
+        where = f"{path} {row['cell']}/{row['pin']}"
+        bars[(row["cell"], row["pin"])] = (number(row["bar"], where), number(row["width_ns"], where))
+    return bars
+
+
+def read_holding(path):
+    return {(row["cell"], row["pin"]): number(row["ohm"], f"{path} {row['cell']}")
+            for row in read_table(path, ["cell", "pin", "ohm", "source"])}
+
+
+def read_slews(path):
+    slews = {}
+    for row in read_table(path, ["net", "driver", "rise_ns", "fall_ns"]):
+        where = f"{path} {row['net']}"
+        rise, fall = number(row["rise_ns"], where), number(row["fall_ns"], where)
+        name = row["net"].replace("\\", "")
+        old = slews.get(name)
+        slews[name] = (rise, fall) if old is None else (min(old[0], rise), min(old[1], fall))
+    if not slews:
+        raise CannotRun(f"{path}: no slews")
+    return slews
+
+
+# TOOL SESSIONS
+def session(script, log, environment, threads):
+    command = ["openroad", "-exit", "-no_splash", "-threads", str(threads), str(script)]
+    started = time.time()
+    with open(log, "w") as handle:
+        status = subprocess.run(command, cwd=REPOSITORY, env={**os.environ, **environment}, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        tail = Path(log).read_text().splitlines()[-5:]
+        raise CannotRun(f"{script.name} exited {status}, see {log}: " + " | ".join(tail))
+    return time.time() - started
+
+
+# RESET CONES
+class Receiver:
+    def __init__(self, instance, cell, pin, kind):
+        self.instance = instance
+        self.cell = cell
+        self.pin = pin
+        self.kind = kind
+
+
+class Victim:
+    def __init__(self, net):
+        self.net = net
+        self.rest = None
+        self.receivers = []
+        self.driver = None
+        self.held = False
+
+
+def driver_of(net, netlist, libraries, blocks):
+    drivers = []
+    for instance, pin in netlist.pins_of_net.get(net, []):
+        cell = netlist.instances[instance][0]
+        master = libraries.cells.get(cell)
+        if master is None or pin not in master.pins:
+            continue
+        if master.pins[pin].direction == "output":
+            drivers.append((instance, cell, pin))
+    if netlist.ports.get(net) == "input":
+        drivers.append(("", "port", net))
+    if len(drivers) != 1:
+        raise CannotRun(f"{netlist.path}: net {net} has {len(drivers)} drivers")
+    return drivers[0]
+
+
+def block_reset_pins(netlist, libraries):
+    """The partition's input pins that reach a set or reset pin through buffers and inverters,
+    with the level at which each rests and the cells that first receive it inside."""
+    reset_pins = {}
+    for port, direction in netlist.ports.items():
+        if direction != "input":
+            continue
+        first = set()
+        rests = set()
+        frontier = [(port, 0, False)]
+        seen = set()
+        while frontier:
+            net, depth, inverted = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in netlist.pins_of_net.get(net, []):
+                cell = netlist.instances[instance][0]
+                master = libraries.cells.get(cell)
+                if master is None:
+                    continue
+                repeater = master.repeater()
+                if pin in master.asynchronous:
+                    rests.add(int(master.asynchronous[pin]) ^ int(inverted))
+                elif not repeater or repeater[0] != pin:
+                    continue
+                else:
+                    output = netlist.instances[instance][1].get(master.outputs()[0].name)
+                    frontier.append((output, depth + 1, inverted ^ repeater[1]))
+                if depth == 0:
+                    first.add((cell, pin))
+        if len(rests) > 1:
+            raise CannotRun(f"{netlist.path}: the pin {port} rests high for one set or reset pin and low for another")
+        if rests:
+            reset_pins[port] = (sorted(first), rests.pop())
+    return reset_pins
+
+
+def find_victims(netlist, libraries, blocks):
+    victims = {}
+
+    def add(net, receiver, rest):
+        victim = victims.setdefault(net, Victim(net))
+        if victim.rest is not None and victim.rest != rest:
+            raise CannotRun(f"net {net} rests high for one set or reset pin and low for another")
+        victim.rest = rest
+        victim.receivers.append(receiver)
+
+    for instance, (cell, connections) in netlist.instances.items():
+        master = libraries.cells.get(cell)
+        if master is None:
+            if connections and not cell.startswith(PHYSICAL):
+                raise CannotRun(f"{netlist.path}: {instance} is a {cell}, which no Liberty file describes")
+            continue
+        for pin, net in connections.items():
+            if pin in master.asynchronous:
+                add(net, Receiver(instance, cell, pin, "set/reset"), 1 if master.asynchronous[pin] else 0)
+            elif cell in blocks and pin in blocks[cell]:
+                add(net, Receiver(instance, cell, pin, "partition"), blocks[cell][pin][1])
+
+    pending = list(victims)
+    while pending:
+        net = pending.pop()
+        victim = victims[net]
+        victim.driver = driver_of(net, netlist, libraries, blocks)
+        instance, cell, pin = victim.driver
+        master = libraries.cells.get(cell)
+        if master is None:
+            continue
+        level = master.tie_level()
+        if level is not None:
+            victim.held = level != victim.rest
+            continue
+        repeater = master.repeater()
+        if repeater is None:
+            continue
+        upstream = netlist.instances[instance][1].get(repeater[0])
+        if upstream is None:
+            raise CannotRun(f"{netlist.path}: {instance} has its input unconnected")
+        known = upstream in victims
+        add(upstream, Receiver(instance, cell, repeater[0], "repeater"), 1 - victim.rest if repeater[1] else victim.rest)
+        if not known:
+            pending.append(upstream)
+    return victims
+
+
+# NOISE
+def glitch(parts, tau):
+    """Peak and width at half height of the sum of ramp responses of a resistively held node,
+    with the aggressors' peaks aligned. PARTS holds (share of total capacitance, ramp in ns)."""
+    def response(share, ramp, time_from_peak):
+        if time_from_peak < -ramp:
+            return 0.0
+        if ramp <= 1e-9 or tau <= 1e-9:
+            return share if time_from_peak <= 0 else share * math.exp(-time_from_peak / max(tau, 1e-12))
+        top = share * tau / ramp * (1 - math.exp(-ramp / tau))
+        if time_from_peak > 0:
+            return top * math.exp(-time_from_peak / tau)
+        return share * tau / ramp * (1 - math.exp(-(time_from_peak + ramp) / tau))
+
+    peak = sum(response(share, ramp, 0.0) for share, ramp in parts)
+    if peak <= 0:
+        return 0.0, 0.0
+    low = -max(ramp for _, ramp in parts)
+    high = 0.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if sum(response(share, ramp, middle) for share, ramp in parts) < peak / 2:
+            low = middle
+        else:
+            high = middle
+    return peak, tau * math.log(2) - high
+
+
+def evaluate(victim, net, context):
+    libraries, netlist, slews, bars, holding, block_bars, port_driver, victims, owner = context
+    instance, cell, pin = victim.driver
+    harmful = "fall" if victim.rest == 1 else "rise"
+    holding_edge = "rise" if victim.rest == 1 else "fall"
+
+    if cell == "port":
+        master = libraries.cells[port_driver]
+        drive = master.library.holding_resistance(master, master.outputs()[0].name, holding_edge)
+        driver_ohm = drive * 1000.0 if drive is not None else None
+        source = pin
+        driver_text = f"port {pin}"
+        driver_cell = f"port ({port_driver})"
+    else:
+        master = libraries.cells[cell]
+        if (cell, pin) in holding:
+            driver_ohm = holding[(cell, pin)]
+        else:
+            drive = master.library.holding_resistance(master, pin, holding_edge)
+            driver_ohm = drive * 1000.0 if drive is not None else None
+        source = f"{instance}:{pin}"
+        driver_text = f"{instance} ({cell})"
+        driver_cell = cell
+    if driver_ohm is None:
+        raise CannotRun(f"no holding resistance for {cell}/{pin}, which drives {victim.net}")
+
+    pin_caps = 0.0
+    for load_instance, load_pin in netlist.pins_of_net.get(victim.net, []):
+        load_cell = netlist.instances[load_instance][0]
+        load_master = libraries.cells.get(load_cell)
+        if load_master and load_pin in load_master.pins and load_master.pins[load_pin].direction == "input":
+            pin_caps += load_master.pins[load_pin].capacitance * 1000.0
+
+    neighbours = defaultdict(float)
+    for node, other, value in net.coupling:
+        theirs = other if owner(node) == victim.net else node
+        neighbour = owner(theirs)
+        if neighbour == victim.net:
+            raise CannotRun(f"{victim.net}: a coupling capacitor with both ends on the net")
+        neighbours[neighbour] += value
+    coupling = sum(neighbours.values())
+    total = net.ground + coupling + pin_caps
+    if total <= 0:
+        raise CannotRun(f"{victim.net}: no capacitance")
+
+    aggressors = []
+    for other, value in neighbours.items():
+        if other in victims:
+            continue
+        if other not in slews:
+            raise CannotRun(f"{victim.net}: the neighbour {other} has no slew in the timing session")
+        rise, fall = slews[other]
+        slew = fall if harmful == "fall" else rise
+        if slew <= 0:
+            continue
+        aggressors.append((other, value, slew))
+
+    share = libraries.first.slew_share[harmful]
+    parts = [(value / total, slew / share) for _, value, slew in aggressors]
+    distances = resistance_from(net, source) if net.resistors else {}
+    results = []
+    for receiver in victim.receivers:
+        node = f"{receiver.instance}:{receiver.pin}"
+        if net.resistors and node not in distances:
+            raise CannotRun(f"{victim.net}: the receiving pin {node} is not reached by the net's resistors")
+        wire_ohm = distances.get(node, 0.0)
+        tau = (driver_ohm + wire_ohm) * total * 1e-6
+        if receiver.kind == "partition":
+            bar, width_limit = block_bars[(receiver.cell, receiver.pin)]
+        else:
+            if (receiver.cell, receiver.pin) not in bars:
+                raise CannotRun(f"no bar for {receiver.cell}/{receiver.pin}, which {victim.net} reaches")
+            bar, width_limit = bars[(receiver.cell, receiver.pin)]
+        peak, width = glitch(parts, tau) if parts else (0.0, 0.0)
+        results.append((peak / bar if bar > 0 else math.inf, peak, width, bar, width_limit, receiver, wire_ohm, tau))
+    results.sort(key=lambda item: -item[0])
+    ratio, peak, width, bar, width_limit, receiver, wire_ohm, tau = results[0]
+    ranked = sorted(aggressors, key=lambda item: -item[1])
+
+    # Two cures, each estimated at the worst pin: the three worst neighbours' coupling
+    # halved (wider spacing) with the total kept, and a driver twice as strong.
+    closest = {other for other, _, _ in ranked[:TOP_NEIGHBOURS]}
+    spaced = [(value / total / (2 if other in closest else 1), slew / share) for other, value, slew in aggressors]
+    stronger_tau = (driver_ohm / 2 + wire_ohm) * total * 1e-6
+    spaced_peak = glitch(spaced, tau)[0] if parts else 0.0
+    stronger_peak = glitch(parts, stronger_tau)[0] if parts else 0.0
+    return {
+        "net": victim.net, "driver": driver_text, "driver_cell": driver_cell,
+        "spaced_peak": spaced_peak, "stronger_peak": stronger_peak, "rest": "high" if victim.rest == 1 else "low", "held": victim.held,
+        "ground_ff": net.ground + pin_caps, "coupling_ff": coupling, "total_ff": total, "driver_ohm": driver_ohm,
+        "wire_ohm": wire_ohm, "tau_ns": tau, "peak": peak, "width_ns": width, "bar": bar, "ratio": ratio,
+        "width_limit_ns": width_limit, "receiver": receiver, "receivers": len(victim.receivers),
+        "aggressors": ranked, "quiet_ff": coupling - sum(value for _, value, _ in aggressors),
+        "switching_ff": sum(value for _, value, _ in aggressors),
+    }
+
+
+# REPORT
+def layer_text(lengths):
+    return " ".join(f"{layer}:{length:.0f}" for layer, length in sorted(lengths.items(), key=lambda item: -item[1])
+                    if length >= 0.5) or "-"
+
+
+def cause(result, design, layers):
+    mine = design.segments.get(result["net"], [])
+    lines = []
+    for other, value, slew in result["aggressors"][:TOP_NEIGHBOURS]:
+        runs = parallel_runs(mine, design.segments.get(other, []), layers)
+        if runs:
+            layer, (run, spacing) = max(runs.items(), key=lambda item: item[1][0])
+            where = f"{run:.0f} um side by side on {layer} at {spacing:.2f} um"
+        else:
+            where = "no parallel run within two tracks (crossings and far tracks)"
+        lines.append(f"    {other}: {value:.2f} fF ({100 * value / result['total_ff']:.1f}%), "
+                     f"slew {slew * 1000:.0f} ps, {where}")
+    return lines
+
+
+def main(argv):
+    options = arguments(argv)
+    started = time.time()
+    out = Path(options.out)
+    (out / "logs").mkdir(parents=True, exist_ok=True)
+    readable(options.def_file, options.netlist, options.sdc, options.rules, *options.lefs, *options.libs)
+    bars = read_bars(options.bars)
+    holding = read_holding(options.holding)
+
+    libraries = Libraries(options.libs)
+    if options.port_driver not in libraries.cells:
+        raise CannotRun(f"the port driver {options.port_driver} is in no Liberty file")
+    netlist = Netlist(options.netlist)
+    blocks = {}
+    block_bars = {}
+    for entry in options.block:
+        master, _, path = entry.partition("=")
+        readable(path)
+        block_netlist = Netlist(path)
+        if master not in libraries.cells:
+            raise CannotRun(f"the partition {master} has no timing view among the libraries")
+        blocks[master] = block_reset_pins(block_netlist, libraries)
+        if not blocks[master]:
+            raise CannotRun(f"{path}: no input pin of {master} reaches a set or reset pin")
+        for port, (inner, _) in blocks[master].items():
+            missing = [f"{cell}/{pin}" for cell, pin in inner if (cell, pin) not in bars]
+            if missing or not inner:
+                raise CannotRun(f"{master}/{port}: no bar for the cells that receive it inside ({', '.join(missing)})")
+            block_bars[(master, port)] = min((bars[item] for item in inner), key=lambda bar: bar[0])
+
+    victims = find_victims(netlist, libraries, blocks)
+    if not victims:
+        raise CannotRun(f"{options.netlist}: no net reaches a set or reset pin")
+    missing = [net for net in options.require if net not in victims]
+    if missing:
+        raise CannotRun(f"required nets not found among the nets into set and reset pins: {' '.join(missing)}")
+
+    level = options.level
+    timings = {}
+    environment = {"NOISE_LEFS": " ".join(options.lefs), "NOISE_DEF": options.def_file}
+    spef_path = options.spef
+    if spef_path is None:
+        spef_path = str(out / f"{level}.spef")
+        Path(spef_path).unlink(missing_ok=True)
+        timings["extraction"] = session(SCRIPTS / "extract.tcl", out / "logs" / f"{level}_extract.log", {
+            **environment, "NOISE_CUTS": options.cuts, "NOISE_RULES": options.rules,
+            "NOISE_COUPLING_THRESHOLD": options.coupling_threshold, "NOISE_SPEF": spef_path}, options.threads)
+    readable(spef_path)
+    slews_path = options.slews
+    if slews_path is None:
+        slews_path = str(out / f"{level}_slews.tsv")
+        timings["timing"] = session(SCRIPTS / "slews.tcl", out / "logs" / f"{level}_slews.log", {
+            **environment, "NOISE_LIBS": " ".join(options.libs), "NOISE_SDC": options.sdc,
+            "NOISE_MODE_PORTS": options.mode_ports, "NOISE_SPEF": spef_path, "NOISE_SLEWS": slews_path},
+            options.threads)
+    slews = read_slews(slews_path)
+
+    parasitics = Parasitics(spef_path, set(victims))
+    unextracted = sorted(net for net in victims if net not in parasitics.nets)
+    if unextracted:
+        raise CannotRun(f"{spef_path}: {len(unextracted)} nets into set or reset pins are not extracted, such as "
+                        + " ".join(unextracted[:5]))
+
+    neighbours = set()
+    for net in parasitics.nets.values():
+        for node, other, _ in net.coupling:
+            neighbours.add(parasitics.owner(node))
+            neighbours.add(parasitics.owner(other))
+    layers = read_layers(options.lefs)
+    design = Design(options.def_file, layers, wanted=set(victims) | neighbours)
+    for net, victim in victims.items():
+        pins = set(design.connections.get(net, []))
+        if net not in design.connections:
+            raise CannotRun(f"{options.def_file}: no net {net}, which the netlist has")
+        absent = [f"{item.instance}/{item.pin}" for item in victim.receivers if (item.instance, item.pin) not in pins]
+        if absent:
+            raise CannotRun(f"{options.def_file}: net {net} does not reach {' '.join(absent)} as in the netlist")
+
+    context = (libraries, netlist, slews, bars, holding, block_bars, options.port_driver, victims, parasitics.owner)
+    results = [evaluate(victim, parasitics.nets[net], context) for net, victim in victims.items()]
+    for result in results:
+        result["lengths"] = lengths_by_layer(design.segments.get(result["net"], []))
+    results.sort(key=lambda result: -result["ratio"])
+    return report(options, results, victims, blocks, spef_path, slews_path, timings, time.time() - started, design,
+                  layers)
+
+
+def report(options, results, victims, blocks, spef_path, slews_path, timings, elapsed, design, layers):
+    level = options.level
+    out = Path(options.out)
+    judged = [result for result in results if not result["held"]]
+    held = [result for result in results if result["held"]]
+    over = [result for result in judged if result["ratio"] > 1.0]
+    half = [result for result in judged if result["ratio"] > 0.5]
+    drivers = Counter(result["driver_cell"] for result in results)
+    receivers = Counter()
+    for victim in victims.values():
+        for receiver in victim.receivers:
+            receivers[f"{receiver.cell}/{receiver.pin}"] += 1
+
+    with open(out / f"{level}.tsv", "w") as table:
+        table.write("net\tdriver\trest\theld\tlength_um\tlayers_um\tground_ff\tcoupling_ff\tswitching_ff\ttotal_ff\t"
+                    "driver_ohm\twire_ohm\ttau_ps\tworst_pin\tworst_cell\tpeak_vdd\twidth_ps\tbar_vdd\tpeak_over_bar\t"
+                    "neighbours\n")
+        for result in results:
+            receiver = result["receiver"]
+            neighbours = "; ".join(f"{other} {value:.2f} fF {slew * 1000:.0f} ps"
+                                   for other, value, slew in result["aggressors"][:TOP_NEIGHBOURS])
+            table.write(f"{result['net']}\t{result['driver']}\t{result['rest']}\t{int(result['held'])}\t"
+                        f"{sum(result['lengths'].values()):.1f}\t{layer_text(result['lengths'])}\t"
+                        f"{result['ground_ff']:.2f}\t{result['coupling_ff']:.2f}\t{result['switching_ff']:.2f}\t"
+                        f"{result['total_ff']:.2f}\t{result['driver_ohm']:.0f}\t{result['wire_ohm']:.0f}\t"
+                        f"{result['tau_ns'] * 1000:.1f}\t{receiver.instance}/{receiver.pin}\t{receiver.cell}\t"
+                        f"{result['peak']:.4f}\t{result['width_ns'] * 1000:.0f}\t{result['bar']:.3f}\t"
+                        f"{result['ratio']:.3f}\t{neighbours}\n")
+
+    lines = [f"reset noise of {level}",
+             f"layout   {options.def_file}",
+             f"netlist  {options.netlist}",
+             f"extraction {spef_path} (nominal RC, coupling kept, threshold {options.coupling_threshold} fF)",
+             f"slews    {slews_path} (fast corner, sharpest edge of each driver)",
+             f"bars     {options.bars}",
+             "model    each switching neighbour a full-supply ramp of its slew into its coupling, against the",
+             "         driver's and the wire's holding resistance and the net's total capacitance, peaks added",
+             ""]
+    for step, seconds in timings.items():
+        lines.append(f"{step} session: {seconds:.0f} s")
+    lines.append(f"whole check: {elapsed:.0f} s")
+    lines.append("")
+    lines.append(f"nets into set and reset pins: {len(results)}, of which {len(held)} are tied to the asserted "
+                 f"level (spare flops) and not held to the bar")
+    lines.append("drivers: " + ", ".join(f"{name} {count}" for name, count in drivers.most_common()))
+    lines.append("receiving pins: " + ", ".join(f"{name} {count}" for name, count in receivers.most_common()))
+    for master, pins in blocks.items():
+        for port, (inner, _) in pins.items():
+            lines.append(f"partition pin {master}/{port} is a reset: first received inside by "
+                         + ", ".join(f"{cell}/{pin}" for cell, pin in inner))
+    lines.append("")
+    lines.append(f"over the bar: {len(over)}")
+    lines.append(f"over half the bar: {len(half)}")
+    worst = judged[0] if judged else None
+    if worst:
+        lines.append(f"worst: {worst['net']} at {worst['peak']:.3f} of the supply against {worst['bar']:.3f} "
+                     f"({worst['ratio']:.2f} of the bar)")
+    lines.append("")
+    shown = half if half else judged[:10]
+    lines.append("nets over half the bar" if half else "no net over half the bar; the ten worst")
+    header = (f"{'net':28s} {'driver':36s} {'length um':>9s} {'Cg fF':>7s} {'Cc fF':>7s} {'R ohm':>6s} "
+              f"{'peak':>6s} {'width ps':>8s} {'bar':>5s} {'/bar':>5s}  worst pin")
+    lines.append(header)
+    for result in shown:
+        receiver = result["receiver"]
+        lines.append(f"{result['net'][:28]:28s} {result['driver'][:36]:36s} {sum(result['lengths'].values()):9.0f} "
+                     f"{result['ground_ff']:7.1f} {result['coupling_ff']:7.1f} "
+                     f"{result['driver_ohm'] + result['wire_ohm']:6.0f} {result['peak']:6.3f} "
+                     f"{result['width_ns'] * 1000:8.0f} {result['bar']:5.2f} {result['ratio']:5.2f}  "
+                     f"{receiver.instance}/{receiver.pin} ({receiver.cell}, {result['receivers']} pins)")
+        lines.append(f"    layers (um): {layer_text(result['lengths'])}; holding {result['driver_ohm']:.0f} ohm "
+                     f"driver + {result['wire_ohm']:.0f} ohm wire; switching neighbours "
+                     f"{result['switching_ff']:.1f} fF of {result['total_ff']:.1f} fF")
+        lines.extend(cause(result, design, layers))
+        lines.append(f"    worst three neighbours' coupling halved: {result['spaced_peak']:.3f}; "
+                     f"driver twice as strong: {result['stronger_peak']:.3f}")
+    lines.append("")
+    for net in options.require:
+        result = next(item for item in results if item["net"] == net)
+        rank = judged.index(result) + 1 if result in judged else 0
+        lines.append(f"required {net}: found, driven by {result['driver']}, {result['peak']:.3f} of the supply "
+                     f"({result['ratio']:.2f} of the bar, rank {rank} of {len(judged)})")
+    if held:
+        lines.append("tied to the asserted level: " + " ".join(result["net"] for result in held))
+    lines.append(f"every net: {out / f'{level}.tsv'}")
+    lines.append("")
+    wide = [result for result in judged if result["peak"] > 0 and result["width_ns"] > result["width_limit_ns"]]
+    if not judged:
+        lines.append("RESET NOISE FAIL: cannot run, no net into a set or reset pin rests deasserted")
+        status = 2
+    elif over:
+        lines.append(f"RESET NOISE FAIL: {len(over)} nets over the bar, worst {over[0]['net']} at "
+                     f"{over[0]['ratio']:.2f} of it")
+        status = 1
+    elif wide:
+        lines.append(f"RESET NOISE FAIL: cannot judge {len(wide)} glitches wider than their bar was measured for, "
+                     f"such as {wide[0]['net']} at {wide[0]['width_ns'] * 1000:.0f} ps")
+        status = 2
+    else:
+        lines.append(f"RESET NOISE PASS: {len(judged)} nets under the bar, worst at "
+                     f"{worst['ratio']:.2f} of it")
+        status = 0
+    text = "\n".join(lines) + "\n"
+    (out / f"{level}.txt").write_text(text)
+    print(text, end="")
+    return status
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv[1:]))
+    except CannotRun as error:
+        print(f"ERROR {error}")
+        print("RESET NOISE FAIL: cannot run")
+        sys.exit(2)
+    except Exception:
+        traceback.print_exc()
+        print("RESET NOISE FAIL: the check crashed")
+        sys.exit(2)
