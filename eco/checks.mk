@@ -71,7 +71,7 @@ checks-1-4: $(R14_VIEWS)/tas_top_logic.v
 	$(MAKE) $(R14_BUILD) -k flat-timing clock-report ir-split fill-timing density-windows reset-x scan-top \
 	  TOP_RTL="$(R14_RTL)" $(R14_SCAN)
 	$(MAKE) $(R14_BUILD) -k flat-timing fill-timing CORE_PERIOD=7.52
-	$(MAKE) $(R14_BUILD) reset-noise
+	$(MAKE) $(R14_BUILD) reset-noise reset-noise-bad NOISE_SPACED_NETS=net17070
 
 # The broken chains of scan-bad, cut in the same netlist.
 scan-bad-1-4: $(R14_VIEWS)/tas_top_logic.v

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--report", required=True, help="log with the stitcher's lines of the first layout")
     parser.add_argument("--netlist", required=True, help="netlist of the changed layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--same", action="store_true", help="fail when a chain's length differs from the report's")
     args = parser.parse_args()
     try:
         cells, drivers = read_netlist(args.netlist)
@@ -77,6 +78,7 @@ def main():
             raise CannotRun(f"cannot read the chain report: {error}")
         out = []
         chains = 0
+        changed = 0
         for line in lines:
             if PASS_LINE.match(line):
                 out.append(line)
@@ -90,6 +92,7 @@ def main():
                 raise CannotRun(f"chain {number} starts at net {port}, not at a scan input port")
             if count != int(length):
                 print(f"chain {number}: {length} flops in the first layout, {count} now")
+                changed += 1
             out.append(f"scan: chain {number} has {count} flops on {clock}, ends at {last}")
             chains += 1
         if not chains:
@@ -100,6 +103,9 @@ def main():
     with open(args.out, "w") as file:
         file.write("\n".join(out) + "\n")
     print(f"{chains} chains written to {args.out}")
+    if args.same and changed:
+        print(f"FAIL {changed} chains changed length, where none may")
+        return 1
     return 0
 
 

@@ -17,6 +17,11 @@ NOISE_BARS := scripts/si/bars.tsv
 NOISE_HOLDING := scripts/si/holding.tsv
 NOISE_REQUIRED_SECTOR := core_rst_n
 NOISE_REQUIRED_TOP := net17053 net17070
+# Top nets routed under a wider spacing rule, and the least spacing that any other net's
+# wire may keep beside them on each layer (release 1.4: NOISE_SPACED_NETS=net17070).
+NOISE_SPACED_NETS :=
+NOISE_SPACING := Metal2:0.63 Metal3:0.63 Metal4:0.63 Metal5:0.63
+noise_spaced = $(if $(NOISE_SPACED_NETS),--spaced-nets $(NOISE_SPACED_NETS) --spacing $(NOISE_SPACING))
 # OpenRCX grounds a coupling capacitor below this, in fF, where sign-off keeps 0.1. This
 # version wrote the same sector SPEF for every threshold tried, from 1 to 0.0001 fF.
 NOISE_COUPLING_THRESHOLD := 0.01
@@ -35,32 +40,53 @@ reset_noise = python3 scripts/si/reset_noise.py --level $(1) --def $(3) --netlis
   --require $(7) --out $(8) $(9)
 
 NOISE_SECTOR_CHECK = $(call reset_noise,tas_sector,sector,$(NOISE_SECTOR_DEF),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(NOISE_REQUIRED_SECTOR),$(NOISE_OUT))
-NOISE_TOP_CHECK = $(call reset_noise,tas_top,top,$(NOISE_TOP_DEF),$(NOISE_TOP_NETLIST),$(NOISE_LEFS) $(NOISE_PARTITION_LEF),$(NOISE_LIBS) $(NOISE_PARTITION_LIB),$(NOISE_REQUIRED_TOP),$(NOISE_OUT),--block tas_sector=$(NOISE_SECTOR_NETLIST))
+NOISE_TOP_CHECK = $(call reset_noise,tas_top,top,$(NOISE_TOP_DEF),$(NOISE_TOP_NETLIST),$(NOISE_LEFS) $(NOISE_PARTITION_LEF),$(NOISE_LIBS) $(NOISE_PARTITION_LIB),$(NOISE_REQUIRED_TOP),$(NOISE_OUT),--block tas_sector=$(NOISE_SECTOR_NETLIST) $(noise_spaced))
 
-noise_summary = grep -h "^reset noise of\|^over \|^worst:\|^required\|^ERROR\|^RESET NOISE"
+noise_summary = grep -h "^reset noise of\|^over \|^worst:\|^required\|^spacing \|^ERROR\|^RESET NOISE"
 
 .PHONY: reset-noise reset-noise-bad reset-noise-bar
 
 # Both levels run whatever the first gives, and the worse status is the target's.
 reset-noise:
-	@mkdir -p $(NOISE_OUT)
+	@mkdir -p $(NOISE_OUT) && rm -f $(NOISE_OUT)/status
 	@$(NOISE_SECTOR_CHECK) > $(NOISE_OUT)/tas_sector.out 2>&1; sector=$$?; $(noise_summary) $(NOISE_OUT)/tas_sector.out; \
 	$(NOISE_TOP_CHECK) > $(NOISE_OUT)/tas_top.out 2>&1; top=$$?; $(noise_summary) $(NOISE_OUT)/tas_top.out; \
 	echo "reset noise: sector exit $$sector, top exit $$top, reports in $(NOISE_OUT)"; \
-	if [ $$sector -gt $$top ]; then exit $$sector; else exit $$top; fi
+	if [ $$sector -gt $$top ]; then status=$$sector; else status=$$top; fi; echo $$status > $(NOISE_OUT)/status; \
+	exit $$status
+
+# A release whose known result is a net over the bar: the target passes on exit 0 or 1, and
+# fails when the check could not run (exit 2, or no status written).
+.PHONY: reset-noise-known
+reset-noise-known:
+	-@$(MAKE) --no-print-directory reset-noise
+	@status=$$(cat $(NOISE_OUT)/status 2>/dev/null); case "$$status" in \
+	  0|1) echo "reset noise: exit $$status, reported";; \
+	  *) echo "reset noise: the check did not run to its end"; exit 2;; esac
 
 # BAD INPUTS
-# Edited copies of the sector's last run: the check must fail (1) on a lowered bar and on
-# an inflated coupling, and stop (2) on a missing required net, a truncated or garbled
-# SPEF and a missing layout. The copies reuse the run's slews, so no tool session starts.
+# Edited copies of the sector's last run: the check must fail (1) on a lowered bar, on an
+# inflated coupling and on a switching wire laid one free track from the worst net, where
+# the extraction has no coupling, under a bar just above that net's peak (which the
+# unedited layout passes), and stop (2) on a missing required net, a truncated or garbled
+# SPEF and a missing layout. With spaced nets given, the top's last run must fail on a
+# neighbour's wire brought to the adjacent track beside the first of them. The copies
+# reuse the runs' slews, so no tool session starts.
 NOISE_BAD := $(NOISE_OUT)/bad
 NOISE_SECTOR_SPEF := $(NOISE_OUT)/tas_sector.spef
 NOISE_SECTOR_SLEWS := $(NOISE_OUT)/tas_sector_slews.tsv
-# $(call noise_case,NAME,EXPECTED STATUS,DEF,REQUIRED,SPEF,BARS)
-noise_case = $(call reset_noise,tas_sector,sector,$(3),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(4),$(NOISE_BAD)/$(1),--spef $(5) --slews $(NOISE_SECTOR_SLEWS),$(6)) \
-  > $(NOISE_BAD)/$(1).txt 2>&1; status=$$?; grep -h "^ERROR\|^RESET NOISE" $(NOISE_BAD)/$(1).txt; \
+NOISE_TOP_SPEF := $(NOISE_OUT)/tas_top.spef
+NOISE_TOP_SLEWS := $(NOISE_OUT)/tas_top_slews.tsv
+# $(call noise_status,NAME,EXPECTED STATUS), after the check's command
+noise_status = > $(NOISE_BAD)/$(1).txt 2>&1; status=$$?; grep -h "^ERROR\|^RESET NOISE" $(NOISE_BAD)/$(1).txt; \
   if [ $$status -ne $(2) ]; then echo "reset noise, $(1): exit $$status where $(2) was expected"; exit 1; fi; \
   echo "reset noise, $(1): exit $$status as expected"
+# $(call noise_case,NAME,EXPECTED STATUS,DEF,REQUIRED,SPEF,BARS)
+noise_case = $(call reset_noise,tas_sector,sector,$(3),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(4),$(NOISE_BAD)/$(1),--spef $(5) --slews $(NOISE_SECTOR_SLEWS),$(6)) \
+  $(call noise_status,$(1),$(2))
+# $(call noise_top_case,NAME,EXPECTED STATUS,DEF)
+noise_top_case = $(call reset_noise,tas_top,top,$(3),$(NOISE_TOP_NETLIST),$(NOISE_LEFS) $(NOISE_PARTITION_LEF),$(NOISE_LIBS) $(NOISE_PARTITION_LIB),$(NOISE_REQUIRED_TOP),$(NOISE_BAD)/$(1),--block tas_sector=$(NOISE_SECTOR_NETLIST) --spef $(NOISE_TOP_SPEF) --slews $(NOISE_TOP_SLEWS) $(noise_spaced)) \
+  $(call noise_status,$(1),$(2))
 
 reset-noise-bad:
 	@test -s $(NOISE_SECTOR_SPEF) && test -s $(NOISE_SECTOR_SLEWS) || { echo "run make reset-noise first"; exit 2; }
@@ -77,7 +103,19 @@ reset-noise-bad:
 	  $(NOISE_SECTOR_SPEF) > $(NOISE_BAD)/garbled.spef
 	@$(call noise_case,garbled_spef,2,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/garbled.spef,$(NOISE_BARS))
 	@$(call noise_case,missing_layout,2,$(NOISE_BAD)/missing.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BARS))
-	@rm -f $(NOISE_BAD)/*.spef
+	@python3 scripts/si/bad_layout.py beside --def $(NOISE_SECTOR_DEF) --lefs $(NOISE_LEFS) \
+	  --table $(NOISE_OUT)/tas_sector.tsv --slews $(NOISE_SECTOR_SLEWS) --bars $(NOISE_BARS) \
+	  --bars-out $(NOISE_BAD)/near_bars.tsv --out $(NOISE_BAD)/one_track_off.def
+	@$(call noise_case,near_bar,0,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BAD)/near_bars.tsv)
+	@$(call noise_case,one_track_off,1,$(NOISE_BAD)/one_track_off.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BAD)/near_bars.tsv)
+	@if [ -z "$(NOISE_SPACED_NETS)" ]; then echo "reset noise, spaced_net_crowded: not run, since no spaced net is given"; \
+	else test -s $(NOISE_TOP_SPEF) && test -s $(NOISE_TOP_SLEWS) || { echo "run make reset-noise first"; exit 2; }; \
+	  python3 scripts/si/bad_layout.py crowd --def $(NOISE_TOP_DEF) --lefs $(NOISE_LEFS) $(NOISE_PARTITION_LEF) \
+	    --net $(firstword $(NOISE_SPACED_NETS)) --out $(NOISE_BAD)/crowded.def || exit 1; \
+	  $(call noise_top_case,spaced_net_crowded,1,$(NOISE_BAD)/crowded.def); \
+	  grep -q "from the spaced net $(firstword $(NOISE_SPACED_NETS))" $(NOISE_BAD)/spaced_net_crowded.txt \
+	    || { echo "reset noise, spaced_net_crowded: failed, but not on the spacing"; exit 1; }; fi
+	@rm -f $(NOISE_BAD)/*.spef $(NOISE_BAD)/*.def
 	@echo "the reset noise check fails or stops on every bad input, as it must"
 
 # BAR
@@ -107,7 +145,9 @@ $(NOISE_SPICE)/%/results.txt: $(foreach deck,$(NOISE_DECKS),scripts/si/$(deck).c
 
 # CROSS-CHECK
 # One net simulated from its extraction at the fast corner, with its own driver cell and
-# each switching neighbour as an ideal ramp, beside the check's estimate for it.
+# each switching neighbour as an ideal ramp, beside the check's estimate for it. The
+# couplings beyond the minimum spacing are added as capacitors spread over the net's nodes
+# in proportion to their ground capacitance, which loses them the same amount.
 NOISE_NET := net17070
 NOISE_NET_LEVEL := tas_top
 NOISE_NET_DIR = $(NOISE_OUT)/net/$(NOISE_NET)
@@ -119,7 +159,10 @@ reset-noise-net: $(NOISE_SPICE)/fast/results.txt
 	cp $(NOISE_SPICE)/fast/.spiceinit $(NOISE_SPICE)/fast/corner.inc $(NOISE_NET_DIR)/
 	python3 scripts/si/net_deck.py --spef $(NOISE_OUT)/$(NOISE_NET_LEVEL).spef \
 	  --slews $(NOISE_OUT)/$(NOISE_NET_LEVEL)_slews.tsv --libs $(NOISE_LIBS) $(NOISE_PARTITION_LIB) --net $(NOISE_NET) \
-	  --victims $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv --deck $(NOISE_NET_DIR)/net.cir
+	  --victims $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv --beyond $(NOISE_OUT)/$(NOISE_NET_LEVEL)_beyond.tsv \
+	  --deck $(NOISE_NET_DIR)/net.cir
 	cd $(NOISE_NET_DIR) && PDK=ihp-sg13g2 OMP_NUM_THREADS=1 ngspice -b net.cir > net.log 2>&1 || { tail -n 5 net.log; exit 1; }
 	grep "^pin" $(NOISE_NET_DIR)/net.log
-	@awk -F'\t' '$$1 == "$(NOISE_NET)" { print "estimate: " $$14 " peak " $$16 " width_ps " $$17 }' $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv
+	@awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i } $$1 == "$(NOISE_NET)" { \
+	  print "estimate: " $$column["worst_pin"] " peak " $$column["peak_vdd"] " width_ps " $$column["width_ps"] \
+	    " (extraction alone " $$column["extracted_peak_vdd"] ")" }' $(NOISE_OUT)/$(NOISE_NET_LEVEL).tsv

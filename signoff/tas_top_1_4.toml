@@ -40,4 +40,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# NETS_REROUTED
+# The edits route 6 nets: the ID's four, the spare mux's tie net and net17070. The router
+# moved 27 neighbours of net17070 to clear the spacing of its new route (run r17 lists
+# them), which the change may route again and sign-off times as they stand.
+[[goal]]
+figure = "nets_rerouted"
+max = 33

@@ -32,9 +32,8 @@ foreach {inst_name pin_name net_name} $edits {
   if {$inst eq "NULL"} {
     error "release 1.4: no instance $inst_name"
   }
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "release 1.4: $inst_name has no pin $pin_name"
@@ -59,6 +58,7 @@ foreach {inst_name pin_name net_name} $edits {
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $held
+  $inst setDoNotTouch $inst_held
   dict set touched $net_name 1
 }
 

@@ -51,6 +51,64 @@ def read_layers(paths):
     return {name: layers[name] for name in order if layers[name].routing}
 
 
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.pins = {}
+
+
+def read_macros(paths):
+    """Each macro's size and the bounding box of each of its pins' shapes."""
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = macros.setdefault(words[1], Macro(words[1]))
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                macro.width, macro.height = float(words[1]), float(words[3].rstrip(";"))
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) == 2 and words[1] == macro.name:
+                macro = None
+            elif pin is not None and words[0] == "RECT":
+                values = [float(word) for word in words[1:] if word not in (";", "MASK") and not word.isalpha()][-4:]
+                box = (min(values[0], values[2]), min(values[1], values[3]),
+                       max(values[0], values[2]), max(values[1], values[3]))
+                old = macro.pins.get(pin)
+                macro.pins[pin] = box if old is None else (min(old[0], box[0]), min(old[1], box[1]),
+                                                           max(old[2], box[2]), max(old[3], box[3]))
+    return macros
+
+
+def placed(box, x, y, orient, width, height):
+    """A box of a macro, in the design's coordinates for the given placement."""
+    corners = [(box[0], box[1]), (box[2], box[3])]
+    turned = {
+        "N": lambda px, py: (px, py),
+        "S": lambda px, py: (width - px, height - py),
+        "FN": lambda px, py: (width - px, py),
+        "FS": lambda px, py: (px, height - py),
+        "W": lambda px, py: (height - py, px),
+        "E": lambda px, py: (py, width - px),
+        "FW": lambda px, py: (py, px),
+        "FE": lambda px, py: (height - py, width - px),
+    }[orient]
+    points = [turned(px, py) for px, py in corners]
+    return (x + min(point[0] for point in points), y + min(point[1] for point in points),
+            x + max(point[0] for point in points), y + max(point[1] for point in points))
+
+
 # VERILOG
 IDENTIFIER = r'(?:\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)'
 
@@ -136,6 +194,14 @@ class Netlist:
 
 
 # DEF
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+RULE = re.compile(r"\+ NONDEFAULTRULE (\S+)")
+ROUTED = re.compile(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b")
+ATTRIBUTE = re.compile(r"\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\s+\S+")
+PIECE = re.compile(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
 class Segment:
     __slots__ = ("layer", "x1", "y1", "x2", "y2", "width")
 
@@ -154,14 +220,18 @@ class Segment:
 
 
 class Design:
-    """Components, ports, connections and, for the nets asked for, the routed segments."""
+    """Components, ports, connections, the routed segments of every net (or of the nets
+    asked for) and the wires of the special nets."""
 
     def __init__(self, path, layers, wanted=None):
         self.path = path
         self.components = {}
+        self.placements = {}
+        self.ports = {}
         self.connections = {}
         self.rules = {}
         self.segments = {}
+        self.special = []
         self.units = 0
         text = read_text(path)
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -173,6 +243,13 @@ class Design:
             words = statement.split()
             if len(words) >= 3 and words[0] == "-":
                 self.components[plain(words[1])] = words[2]
+                for index in range(3, len(words) - 5):
+                    if words[index] in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                        self.placements[plain(words[1])] = (int(words[index + 2]) / self.units,
+                                                            int(words[index + 3]) / self.units, words[index + 5])
+                        break
+        self.read_ports(self.section(text, "PINS"))
+        self.read_special(self.section(text, "SPECIALNETS"), layers)
         nets = self.section(text, "NETS")
         if not self.components or not nets:
             raise CannotRun(f"{path}: no components or no nets")
@@ -182,9 +259,9 @@ class Design:
                 continue
             name = plain(head[2:].split(None, 1)[0])
             route = head.find("+ ")
-            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[:route] if route >= 0 else head)
+            pins = CONNECTION.findall(head[:route] if route >= 0 else head)
             self.connections[name] = [(plain(owner), plain(pin)) for owner, pin in pins]
-            if wanted is not None and name in wanted:
+            if wanted is None or name in wanted:
                 self.segments[name] = self.read_route(name, head, layers)
 
     @staticmethod
@@ -198,53 +275,96 @@ class Design:
                       re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule.group(2))}
             self.rules[rule.group(1)] = widths
 
+    def read_ports(self, text):
+        for statement in text.split(";"):
+            head = statement.split()
+            net = re.search(r"\+ NET (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if len(head) < 2 or head[0] != "-" or not net or not place:
+                continue
+            x, y = int(place.group(1)) / self.units, int(place.group(2)) / self.units
+            boxes = []
+            for values in re.findall(r"\+ LAYER \S+ (?:MASK \d+ )?(?:SPACING \d+ )?\( (-?\d+) (-?\d+) \) "
+                                     r"\( (-?\d+) (-?\d+) \)", statement):
+                low_x, low_y, high_x, high_y = (int(value) / self.units for value in values)
+                boxes.append(placed((low_x, low_y, high_x, high_y), 0.0, 0.0, place.group(3), 0.0, 0.0))
+            self.ports[plain(head[1])] = (plain(net.group(1)), [(x + box[0], y + box[1], x + box[2], y + box[3])
+                                                                 for box in boxes])
+
+    def read_special(self, text, layers):
+        """The special nets' wires (stripes, rails and fill), which shield like any other wire."""
+        for statement in text.split(";"):
+            head = statement.lstrip()
+            if not head.startswith("- "):
+                continue
+            name = plain(head[2:].split(None, 1)[0])
+            for piece in re.split(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\b", head)[1:]:
+                words = re.findall(r"\(|\)|[^\s()]+", piece)
+                if len(words) < 2 or words[0] not in layers or not words[1].isdigit() or int(words[1]) == 0:
+                    continue
+                width = int(words[1]) / self.units
+                points = []
+                index = 2
+                while index < len(words):
+                    if words[index] == "(":
+                        close = words.index(")", index)
+                        values = words[index + 1:close]
+                        previous = points[-1] if points else (0, 0)
+                        x = previous[0] if values[0] == "*" else int(values[0])
+                        y = previous[1] if values[1] == "*" else int(values[1])
+                        points.append((x, y))
+                        index = close + 1
+                    else:
+                        index += 1
+                for first, second in zip(points, points[1:]):
+                    if first != second:
+                        self.special.append((name, Segment(words[0], first[0] / self.units, first[1] / self.units,
+                                                           second[0] / self.units, second[1] / self.units, width)))
+
+    def pin_boxes(self, net, macros):
+        """The boxes of the pins that a net connects to, instance pins and ports."""
+        boxes = []
+        for owner, pin in self.connections.get(net, []):
+            if owner == "PIN":
+                if pin in self.ports:
+                    boxes.extend(self.ports[pin][1])
+                continue
+            master = macros.get(self.components.get(owner, ""))
+            if owner not in self.placements or master is None or pin not in master.pins:
+                raise CannotRun(f"{self.path}: no placed shape for the pin {owner}/{pin} of {net}")
+            x, y, orient = self.placements[owner]
+            boxes.append(placed(master.pins[pin], x, y, orient, master.width, master.height))
+        return boxes
+
     def read_route(self, name, statement, layers):
         segments = []
-        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        rule = RULE.search(statement) if "NONDEFAULTRULE" in statement else None
         widths = self.rules.get(rule.group(1), {}) if rule else {}
-        body = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement, maxsplit=1)
+        body = ROUTED.split(statement, maxsplit=1)
         if len(body) < 2:
             return segments
-        body = re.sub(r"\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\s+\S+", " ", body[1])
-        for piece in re.split(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", body):
-            tokens = re.findall(r"\(|\)|[^\s()]+", piece)
-            if not tokens:
+        body = ATTRIBUTE.sub(" ", body[1])
+        scale = 1.0 / self.units
+        for piece in PIECE.split(body):
+            words = piece.split(None, 2)
+            if not words:
                 continue
-            layer = tokens[0]
+            layer = words[0]
             if layer not in layers:
                 raise CannotRun(f"{self.path}: net {name} routes on an unknown layer {layer}")
             width = widths.get(layer, layers[layer].width)
-            index = 1
-            if index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
-                width = int(tokens[index]) / self.units
-                index += 1
+            if len(words) > 1 and words[1].isdigit():
+                width = int(words[1]) * scale
+            elif len(words) > 1 and words[1] == "TAPER":
+                width = layers[layer].width
             previous = None
-            while index < len(tokens):
-                token = tokens[index]
-                if token == "(":
-                    close = tokens.index(")", index)
-                    values = tokens[index + 1:close]
-                    if len(values) not in (2, 3):
-                        raise CannotRun(f"{self.path}: net {name} has a point of {len(values)} values")
-                    x = previous[0] if values[0] == "*" else int(values[0])
-                    y = previous[1] if values[1] == "*" else int(values[1])
-                    if previous is not None and (x, y) != previous:
-                        segments.append(Segment(layer, previous[0] / self.units, previous[1] / self.units,
-                                                x / self.units, y / self.units, width))
-                    previous = (x, y)
-                    index = close + 1
-                elif token == "RECT":
-                    index = tokens.index(")", index) + 1
-                elif token in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
-                    index += 2
-                elif token in ("TAPER", "VIRTUAL", "+"):
-                    index += 1
-                elif re.fullmatch(r"[A-Za-z_][\w.\[\]$/-]*", token):
-                    index += 1
-                    if index < len(tokens) and re.fullmatch(r"[NSEW]|F[NSEW]", tokens[index]):
-                        index += 1
-                else:
-                    raise CannotRun(f"{self.path}: net {name}: unread route token {token}")
+            for first, second in POINT.findall(piece):
+                x = previous[0] if first == "*" else int(first)
+                y = previous[1] if second == "*" else int(second)
+                if previous is not None and (x, y) != previous:
+                    segments.append(Segment(layer, previous[0] * scale, previous[1] * scale, x * scale, y * scale,
+                                            width))
+                previous = (x, y)
         return segments
 
 

@@ -11,7 +11,9 @@ from spef import Parasitics
 
 USAGE = """writes an ngspice deck of one extracted net: every resistor and capacitor of the SPEF, the
 driver as the kit's buffer or tie-high cell holding the net high, and each switching neighbour as an ideal ramp of
-its fast-corner slew on all of its coupling capacitors, the ramps ending together"""
+its fast-corner slew on all of its coupling capacitors, the ramps ending together. With --beyond, the check's
+couplings beyond the minimum spacing are added, spread over the net's nodes by their ground capacitance and taken
+out of it"""
 
 
 def main(argv):
@@ -21,6 +23,7 @@ def main(argv):
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--net", required=True)
     parser.add_argument("--victims", required=True, help="the check's table, whose nets are quiet neighbours")
+    parser.add_argument("--beyond", help="the check's couplings beyond the minimum spacing")
     parser.add_argument("--deck", required=True)
     options = parser.parse_args(argv)
 
@@ -82,7 +85,21 @@ def main(argv):
             grounded[mine] += value
         else:
             aggressors[other].append((mine, value))
-    for index, (name, value) in enumerate(sorted(net_ground(options.spef, options.net, parasitics).items()), 1):
+    ground = net_ground(options.spef, options.net, parasitics)
+    added = read_beyond(options.beyond, options.net) if options.beyond else {}
+    wire_ground = sum(ground.values())
+    moved = sum(added.values())
+    if moved and wire_ground <= 0:
+        raise CannotRun(f"{options.net}: couplings beyond the minimum spacing, but no wire ground to spread them over")
+    for other, value in sorted(added.items()):
+        if other in quiet or slews.get(other, (0.0, 0.0))[1] <= 0:
+            raise CannotRun(f"{options.net}: the neighbour {other} beyond the minimum spacing does not switch")
+        for name, capacitance in ground.items():
+            if capacitance > 0:
+                aggressors[other].append((name, value * capacitance / wire_ground))
+    if moved:
+        ground = {name: capacitance * max(1 - moved / wire_ground, 0.0) for name, capacitance in ground.items()}
+    for index, (name, value) in enumerate(sorted(ground.items()), 1):
         lines.append(f"Cg{index} {node(name)} 0 {value:.5f}f")
     for index, (name, value) in enumerate(sorted(grounded.items()), 1):
         lines.append(f"Cq{index} {node(name)} 0 {value:.5f}f")
@@ -113,9 +130,23 @@ def main(argv):
     Path(options.deck).write_text("\n".join(lines) + "\n")
     for index, pin in enumerate(receivers, 1):
         print(f"pin {index}: {pin}")
-    print(f"net_deck: {options.net} with {len(aggressors)} switching neighbours and {len(receivers)} receiving "
-          f"pins, driven by {driver_cell}, written to {options.deck}")
+    print(f"net_deck: {options.net} with {len(aggressors)} switching neighbours ({moved:.2f} fF of it beyond the "
+          f"minimum spacing, over {len(ground)} nodes) and {len(receivers)} receiving pins, driven by {driver_cell}, "
+          f"written to {options.deck}")
     return 0
+
+
+def read_beyond(path, name):
+    added = defaultdict(float)
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["net", "neighbour"]:
+        raise CannotRun(f"{path}: not a table of couplings beyond the minimum spacing")
+    columns = lines[0].split("\t")
+    for line in lines[1:]:
+        row = dict(zip(columns, line.split("\t")))
+        if row["net"] == name:
+            added[row["neighbour"]] += float(row["coupling_ff"])
+    return added
 
 
 def cells_of(path, pins):

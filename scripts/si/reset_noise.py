@@ -9,18 +9,23 @@ import traceback
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from layout import Design, Netlist, lengths_by_layer, parallel_runs, read_layers
+from layout import Design, Netlist, lengths_by_layer, parallel_runs, read_layers, read_macros
 from liberty import CannotRun, Libraries
+from neighbours import Wires, beyond_minimum, crowding
+from rules import LateralRules
 from spef import Parasitics, resistance_from
 
-USAGE = """exits 0 when every set and reset pin of the layout stays under its bar, 1 when one does
-not, and 2 when the check cannot run: an input missing, unreadable, truncated or empty, a
-SPEF line it does not understand, a required net it does not find, or a tool session that fails"""
+USAGE = """exits 0 when every set and reset pin of the layout stays under its bar and every spaced net
+keeps its spacing, 1 when one does not, and 2 when the check cannot run: an input missing,
+unreadable, truncated or empty, a SPEF line it does not understand, a required or spaced net it does
+not find, or a tool session that fails"""
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 SCRIPTS = Path(__file__).resolve().parent
 PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_")
 TOP_NEIGHBOURS = 3
+FREE_TRACKS = 2
+PIN_TAPER = 1.0
 
 
 # INPUTS
@@ -42,6 +47,9 @@ def arguments(argv):
     parser.add_argument("--bars", required=True)
     parser.add_argument("--holding", required=True)
     parser.add_argument("--require", nargs="*", default=[])
+    parser.add_argument("--spaced-nets", nargs="*", default=[], help="nets routed under a wider spacing rule")
+    parser.add_argument("--spacing", nargs="*", default=[], metavar="LAYER:UM",
+                        help="the least spacing allowed beside the spaced nets, by layer")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", help="a coupled extraction to read instead of extracting")
     parser.add_argument("--slews", help="a slew table to read instead of timing")
@@ -91,6 +99,14 @@ def read_bars(path):
 def read_holding(path):
     return {(row["cell"], row["pin"]): number(row["ohm"], f"{path} {row['cell']}")
             for row in read_table(path, ["cell", "pin", "ohm", "source"])}
+
+
+def read_spacing(pairs):
+    spacing = {}
+    for pair in pairs:
+        layer, _, value = pair.partition(":")
+        spacing[layer] = number(value, f"--spacing {pair}")
+    return spacing
 
 
 def read_slews(path):
@@ -240,7 +256,7 @@ def find_victims(netlist, libraries, blocks):
 
 
 # NOISE
-def glitch(parts, tau):
+def glitch(parts, tau, width=True):
     """Peak and width at half height of the sum of ramp responses of a resistively held node,
     with the aggressors' peaks aligned. PARTS holds (share of total capacitance, ramp in ns)."""
     def response(share, ramp, time_from_peak):
@@ -254,11 +270,11 @@ def glitch(parts, tau):
         return share * tau / ramp * (1 - math.exp(-(time_from_peak + ramp) / tau))
 
     peak = sum(response(share, ramp, 0.0) for share, ramp in parts)
-    if peak <= 0:
-        return 0.0, 0.0
+    if peak <= 0 or not width:
+        return max(peak, 0.0), 0.0
     low = -max(ramp for _, ramp in parts)
     high = 0.0
-    for _ in range(60):
+    for _ in range(40):
         middle = (low + high) / 2
         if sum(response(share, ramp, middle) for share, ramp in parts) < peak / 2:
             low = middle
@@ -267,7 +283,7 @@ def glitch(parts, tau):
     return peak, tau * math.log(2) - high
 
 
-def evaluate(victim, net, context):
+def evaluate(victim, net, beyond, context):
     libraries, netlist, slews, bars, holding, block_bars, port_driver, victims, owner = context
     instance, cell, pin = victim.driver
     harmful = "fall" if victim.rest == 1 else "rise"
@@ -312,55 +328,80 @@ def evaluate(victim, net, context):
     if total <= 0:
         raise CannotRun(f"{victim.net}: no capacitance")
 
+    def switching(other, where):
+        if other in victims:
+            return 0.0
+        if other not in slews:
+            raise CannotRun(f"{victim.net}: the neighbour {other}{where} has no slew in the timing session")
+        rise, fall = slews[other]
+        return fall if harmful == "fall" else rise
+
     aggressors = []
     for other, value in neighbours.items():
-        if other in victims:
-            continue
-        if other not in slews:
-            raise CannotRun(f"{victim.net}: the neighbour {other} has no slew in the timing session")
-        rise, fall = slews[other]
-        slew = fall if harmful == "fall" else rise
-        if slew <= 0:
-            continue
-        aggressors.append((other, value, slew))
+        slew = switching(other, "")
+        if slew > 0:
+            aggressors.append((other, value, slew))
+
+    # The coupling beyond the minimum spacing is taken out of the extraction's ground, so
+    # the total stays as extracted unless the ground runs out.
+    coupling_beyond, runs = beyond
+    added = {}
+    for other, value in coupling_beyond.items():
+        slew = switching(other, " beyond the minimum spacing")
+        if slew > 0:
+            added[other] = (value, slew)
+    moved = sum(value for value, _ in added.values())
+    ground = max(net.ground - moved, 0.0)
+    total_wide = ground + pin_caps + coupling + moved
+    combined = {other: [value, slew] for other, value, slew in aggressors}
+    for other, (value, slew) in added.items():
+        combined.setdefault(other, [0.0, slew])[0] += value
+    wide = [(other, value, slew) for other, (value, slew) in combined.items()]
 
     share = libraries.first.slew_share[harmful]
-    parts = [(value / total, slew / share) for _, value, slew in aggressors]
+    parts_extracted = [(value / total, slew / share) for _, value, slew in aggressors]
+    parts = [(value / total_wide, slew / share) for _, value, slew in wide]
     distances = resistance_from(net, source) if net.resistors else {}
     results = []
+    extracted = (0.0, 0.0)
     for receiver in victim.receivers:
         node = f"{receiver.instance}:{receiver.pin}"
         if net.resistors and node not in distances:
             raise CannotRun(f"{victim.net}: the receiving pin {node} is not reached by the net's resistors")
         wire_ohm = distances.get(node, 0.0)
-        tau = (driver_ohm + wire_ohm) * total * 1e-6
+        tau = (driver_ohm + wire_ohm) * total_wide * 1e-6
         if receiver.kind == "partition":
             bar, width_limit = block_bars[(receiver.cell, receiver.pin)]
         else:
             if (receiver.cell, receiver.pin) not in bars:
                 raise CannotRun(f"no bar for {receiver.cell}/{receiver.pin}, which {victim.net} reaches")
             bar, width_limit = bars[(receiver.cell, receiver.pin)]
-        peak, width = glitch(parts, tau) if parts else (0.0, 0.0)
-        results.append((peak / bar if bar > 0 else math.inf, peak, width, bar, width_limit, receiver, wire_ohm, tau))
+        peak = glitch(parts, tau, False)[0] if parts else 0.0
+        alone = glitch(parts_extracted, (driver_ohm + wire_ohm) * total * 1e-6, False)[0] if parts_extracted else 0.0
+        extracted = max(extracted, (alone / bar if bar > 0 else math.inf, alone))
+        results.append((peak / bar if bar > 0 else math.inf, peak, bar, width_limit, receiver, wire_ohm, tau))
     results.sort(key=lambda item: -item[0])
-    ratio, peak, width, bar, width_limit, receiver, wire_ohm, tau = results[0]
-    ranked = sorted(aggressors, key=lambda item: -item[1])
+    ratio, peak, bar, width_limit, receiver, wire_ohm, tau = results[0]
+    width = glitch(parts, tau)[1] if parts else 0.0
+    ranked = sorted(wide, key=lambda item: -item[1])
 
     # Two cures, each estimated at the worst pin: the three worst neighbours' coupling
     # halved (wider spacing) with the total kept, and a driver twice as strong.
     closest = {other for other, _, _ in ranked[:TOP_NEIGHBOURS]}
-    spaced = [(value / total / (2 if other in closest else 1), slew / share) for other, value, slew in aggressors]
-    stronger_tau = (driver_ohm / 2 + wire_ohm) * total * 1e-6
+    spaced = [(value / total_wide / (2 if other in closest else 1), slew / share) for other, value, slew in wide]
+    stronger_tau = (driver_ohm / 2 + wire_ohm) * total_wide * 1e-6
     spaced_peak = glitch(spaced, tau)[0] if parts else 0.0
     stronger_peak = glitch(parts, stronger_tau)[0] if parts else 0.0
     return {
         "net": victim.net, "driver": driver_text, "driver_cell": driver_cell,
-        "spaced_peak": spaced_peak, "stronger_peak": stronger_peak, "rest": "high" if victim.rest == 1 else "low", "held": victim.held,
-        "ground_ff": net.ground + pin_caps, "coupling_ff": coupling, "total_ff": total, "driver_ohm": driver_ohm,
-        "wire_ohm": wire_ohm, "tau_ns": tau, "peak": peak, "width_ns": width, "bar": bar, "ratio": ratio,
+        "spaced_peak": spaced_peak, "stronger_peak": stronger_peak, "rest": "high" if victim.rest == 1 else "low",
+        "held": victim.held, "ground_ff": net.ground + pin_caps, "coupling_ff": coupling, "beyond_ff": moved,
+        "total_ff": total_wide, "driver_ohm": driver_ohm, "wire_ohm": wire_ohm, "tau_ns": tau, "peak": peak,
+        "width_ns": width, "bar": bar, "ratio": ratio, "extracted_ratio": extracted[0], "extracted_peak": extracted[1],
         "width_limit_ns": width_limit, "receiver": receiver, "receivers": len(victim.receivers),
-        "aggressors": ranked, "quiet_ff": coupling - sum(value for _, value, _ in aggressors),
-        "switching_ff": sum(value for _, value, _ in aggressors),
+        "aggressors": ranked, "switching_ff": sum(value for _, value, _ in wide),
+        "extracted_ff": {other: value for other, value, _ in aggressors},
+        "runs": {key: run for key, run in runs.items() if key[0] in added},
     }
 
 
@@ -374,14 +415,20 @@ def cause(result, design, layers):
     mine = design.segments.get(result["net"], [])
     lines = []
     for other, value, slew in result["aggressors"][:TOP_NEIGHBOURS]:
-        runs = parallel_runs(mine, design.segments.get(other, []), layers)
-        if runs:
-            layer, (run, spacing) = max(runs.items(), key=lambda item: item[1][0])
-            where = f"{run:.0f} um side by side on {layer} at {spacing:.2f} um"
-        else:
-            where = "no parallel run within two tracks (crossings and far tracks)"
+        extracted = result["extracted_ff"].get(other, 0.0)
+        places = []
+        if extracted > 0:
+            runs = parallel_runs(mine, design.segments.get(other, []), layers)
+            if runs:
+                layer, (run, spacing) = max(runs.items(), key=lambda item: item[1][0])
+                places.append(f"{extracted:.2f} fF extracted, {run:.0f} um side by side on {layer} at {spacing:.2f} um")
+            else:
+                places.append(f"{extracted:.2f} fF extracted, no parallel run within two tracks")
+        for (neighbour, layer), (run, spacing, added) in sorted(result["runs"].items()):
+            if neighbour == other and run >= 0.5:
+                places.append(f"{added:.2f} fF beyond the minimum spacing, {run:.0f} um on {layer} at {spacing:.2f} um")
         lines.append(f"    {other}: {value:.2f} fF ({100 * value / result['total_ff']:.1f}%), "
-                     f"slew {slew * 1000:.0f} ps, {where}")
+                     f"slew {slew * 1000:.0f} ps: " + "; ".join(places))
     return lines
 
 
@@ -393,6 +440,9 @@ def main(argv):
     readable(options.def_file, options.netlist, options.sdc, options.rules, *options.lefs, *options.libs)
     bars = read_bars(options.bars)
     holding = read_holding(options.holding)
+    spacing = read_spacing(options.spacing)
+    if options.spaced_nets and not spacing:
+        raise CannotRun("spaced nets are given without the spacing that they must keep")
 
     libraries = Libraries(options.libs)
     if options.port_driver not in libraries.cells:
@@ -429,14 +479,14 @@ def main(argv):
     if spef_path is None:
         spef_path = str(out / f"{level}.spef")
         Path(spef_path).unlink(missing_ok=True)
-        timings["extraction"] = session(SCRIPTS / "extract.tcl", out / "logs" / f"{level}_extract.log", {
+        timings["extraction session"] = session(SCRIPTS / "extract.tcl", out / "logs" / f"{level}_extract.log", {
             **environment, "NOISE_CUTS": options.cuts, "NOISE_RULES": options.rules,
             "NOISE_COUPLING_THRESHOLD": options.coupling_threshold, "NOISE_SPEF": spef_path}, options.threads)
     readable(spef_path)
     slews_path = options.slews
     if slews_path is None:
         slews_path = str(out / f"{level}_slews.tsv")
-        timings["timing"] = session(SCRIPTS / "slews.tcl", out / "logs" / f"{level}_slews.log", {
+        timings["timing session"] = session(SCRIPTS / "slews.tcl", out / "logs" / f"{level}_slews.log", {
             **environment, "NOISE_LIBS": " ".join(options.libs), "NOISE_SDC": options.sdc,
             "NOISE_MODE_PORTS": options.mode_ports, "NOISE_SPEF": spef_path, "NOISE_SLEWS": slews_path},
             options.threads)
@@ -448,13 +498,15 @@ def main(argv):
         raise CannotRun(f"{spef_path}: {len(unextracted)} nets into set or reset pins are not extracted, such as "
                         + " ".join(unextracted[:5]))
 
-    neighbours = set()
-    for net in parasitics.nets.values():
-        for node, other, _ in net.coupling:
-            neighbours.add(parasitics.owner(node))
-            neighbours.add(parasitics.owner(other))
     layers = read_layers(options.lefs)
-    design = Design(options.def_file, layers, wanted=set(victims) | neighbours)
+    rules = LateralRules(options.rules, list(layers))
+    design = Design(options.def_file, layers)
+    for net in options.spaced_nets:
+        if net not in design.segments:
+            raise CannotRun(f"{options.def_file}: no spaced net {net}")
+    unknown = [layer for layer in spacing if layer not in layers]
+    if unknown:
+        raise CannotRun(f"--spacing names layers that the LEF has not: {' '.join(unknown)}")
     for net, victim in victims.items():
         pins = set(design.connections.get(net, []))
         if net not in design.connections:
@@ -463,22 +515,45 @@ def main(argv):
         if absent:
             raise CannotRun(f"{options.def_file}: net {net} does not reach {' '.join(absent)} as in the netlist")
 
+    # Out to two free tracks, on the layers whose rules stop coupling before that: a wire
+    # beyond those adds little and is mostly shielded.
+    counting = time.time()
+    reach = {}
+    for name, layer in layers.items():
+        distance = (FREE_TRACKS + 1) * layer.pitch - layer.width
+        if rules.coupled_up_to(name) < distance:
+            reach[name] = distance
+    wires = Wires(design, set(reach) | set(spacing))
+    beyond = {net: beyond_minimum(net, design.segments.get(net, []), wires, rules, reach) for net in victims}
+    timings["neighbours beyond the minimum spacing"] = time.time() - counting
+
     context = (libraries, netlist, slews, bars, holding, block_bars, options.port_driver, victims, parasitics.owner)
-    results = [evaluate(victim, parasitics.nets[net], context) for net, victim in victims.items()]
+    results = [evaluate(victim, parasitics.nets[net], beyond[net], context) for net, victim in victims.items()]
     for result in results:
         result["lengths"] = lengths_by_layer(design.segments.get(result["net"], []))
     results.sort(key=lambda result: -result["ratio"])
+
+    spaced = {}
+    if options.spaced_nets:
+        macros = read_macros(options.lefs)
+        search = max(spacing.values()) + 2.0
+        for net in options.spaced_nets:
+            pins = design.pin_boxes(net, macros)
+            spaced[net] = crowding(net, design.segments[net], wires, spacing, pins, PIN_TAPER, search)
     return report(options, results, victims, blocks, spef_path, slews_path, timings, time.time() - started, design,
-                  layers)
+                  layers, rules, reach, spaced, spacing)
 
 
-def report(options, results, victims, blocks, spef_path, slews_path, timings, elapsed, design, layers):
+def report(options, results, victims, blocks, spef_path, slews_path, timings, elapsed, design, layers, rules, reach,
+           spaced, spacing):
     level = options.level
     out = Path(options.out)
     judged = [result for result in results if not result["held"]]
     held = [result for result in results if result["held"]]
     over = [result for result in judged if result["ratio"] > 1.0]
     half = [result for result in judged if result["ratio"] > 0.5]
+    over_extracted = [result for result in judged if result["extracted_ratio"] > 1.0]
+    half_extracted = [result for result in judged if result["extracted_ratio"] > 0.5]
     drivers = Counter(result["driver_cell"] for result in results)
     receivers = Counter()
     for victim in victims.values():
@@ -486,20 +561,29 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
             receivers[f"{receiver.cell}/{receiver.pin}"] += 1
 
     with open(out / f"{level}.tsv", "w") as table:
-        table.write("net\tdriver\trest\theld\tlength_um\tlayers_um\tground_ff\tcoupling_ff\tswitching_ff\ttotal_ff\t"
-                    "driver_ohm\twire_ohm\ttau_ps\tworst_pin\tworst_cell\tpeak_vdd\twidth_ps\tbar_vdd\tpeak_over_bar\t"
-                    "neighbours\n")
+        table.write("net\tdriver\trest\theld\tlength_um\tlayers_um\tground_ff\tcoupling_ff\tbeyond_ff\t"
+                    "switching_ff\ttotal_ff\tdriver_ohm\twire_ohm\ttau_ps\tworst_pin\tworst_cell\textracted_peak_vdd\t"
+                    "extracted_over_bar\tpeak_vdd\twidth_ps\tbar_vdd\tpeak_over_bar\tneighbours\n")
         for result in results:
             receiver = result["receiver"]
             neighbours = "; ".join(f"{other} {value:.2f} fF {slew * 1000:.0f} ps"
                                    for other, value, slew in result["aggressors"][:TOP_NEIGHBOURS])
             table.write(f"{result['net']}\t{result['driver']}\t{result['rest']}\t{int(result['held'])}\t"
                         f"{sum(result['lengths'].values()):.1f}\t{layer_text(result['lengths'])}\t"
-                        f"{result['ground_ff']:.2f}\t{result['coupling_ff']:.2f}\t{result['switching_ff']:.2f}\t"
+                        f"{result['ground_ff']:.2f}\t{result['coupling_ff']:.2f}\t{result['beyond_ff']:.2f}\t"
+                        f"{result['switching_ff']:.2f}\t"
                         f"{result['total_ff']:.2f}\t{result['driver_ohm']:.0f}\t{result['wire_ohm']:.0f}\t"
                         f"{result['tau_ns'] * 1000:.1f}\t{receiver.instance}/{receiver.pin}\t{receiver.cell}\t"
+                        f"{result['extracted_peak']:.4f}\t{result['extracted_ratio']:.3f}\t"
                         f"{result['peak']:.4f}\t{result['width_ns'] * 1000:.0f}\t{result['bar']:.3f}\t"
                         f"{result['ratio']:.3f}\t{neighbours}\n")
+
+    # Couplings beyond the minimum spacing
+    with open(out / f"{level}_beyond.tsv", "w") as table:
+        table.write("net\tneighbour\tlayer\tlength_um\tspacing_um\tcoupling_ff\n")
+        for result in results:
+            for (other, layer), (run, gap, added) in sorted(result["runs"].items()):
+                table.write(f"{result['net']}\t{other}\t{layer}\t{run:.1f}\t{gap:.3f}\t{added:.4f}\n")
 
     lines = [f"reset noise of {level}",
              f"layout   {options.def_file}",
@@ -507,11 +591,22 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
              f"extraction {spef_path} (nominal RC, coupling kept, threshold {options.coupling_threshold} fF)",
              f"slews    {slews_path} (fast corner, sharpest edge of each driver)",
              f"bars     {options.bars}",
+             f"rules    {options.rules}",
              "model    each switching neighbour a full-supply ramp of its slew into its coupling, against the",
              "         driver's and the wire's holding resistance and the net's total capacitance, peaks added",
-             ""]
+             "judged   the peak with the neighbours beyond the minimum spacing counted: on each side of each",
+             "         wire, the nearest unshielded wire out to two free tracks, coupled by the rules' ground",
+             "         term at its spacing less that at the widest, taken out of the victim's ground. The",
+             "         extraction's own peak is shown beside it.",
+             "reach    " + ", ".join(f"{name} {value:.2f} um" for name, value in reach.items())]
+    beyond_reach = [name for name in layers if name not in reach]
+    if beyond_reach:
+        lines.append("         (the rules couple " + ", ".join(
+            f"{name} out to {rules.coupled_up_to(name):.2f} um" for name in beyond_reach)
+            + ", so the extraction has these)")
+    lines.append("")
     for step, seconds in timings.items():
-        lines.append(f"{step} session: {seconds:.0f} s")
+        lines.append(f"{step}: {seconds:.0f} s")
     lines.append(f"whole check: {elapsed:.0f} s")
     lines.append("")
     lines.append(f"nets into set and reset pins: {len(results)}, of which {len(held)} are tied to the asserted "
@@ -523,25 +618,26 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
             lines.append(f"partition pin {master}/{port} is a reset: first received inside by "
                          + ", ".join(f"{cell}/{pin}" for cell, pin in inner))
     lines.append("")
-    lines.append(f"over the bar: {len(over)}")
-    lines.append(f"over half the bar: {len(half)}")
+    lines.append(f"over the bar: {len(over)} ({len(over_extracted)} from the extraction alone)")
+    lines.append(f"over half the bar: {len(half)} ({len(half_extracted)} from the extraction alone)")
     worst = judged[0] if judged else None
     if worst:
         lines.append(f"worst: {worst['net']} at {worst['peak']:.3f} of the supply against {worst['bar']:.3f} "
-                     f"({worst['ratio']:.2f} of the bar)")
+                     f"({worst['ratio']:.2f} of the bar; {worst['extracted_peak']:.3f} from the extraction alone)")
     lines.append("")
-    shown = half if half else judged[:10]
-    lines.append("nets over half the bar" if half else "no net over half the bar; the ten worst")
-    header = (f"{'net':28s} {'driver':36s} {'length um':>9s} {'Cg fF':>7s} {'Cc fF':>7s} {'R ohm':>6s} "
-              f"{'peak':>6s} {'width ps':>8s} {'bar':>5s} {'/bar':>5s}  worst pin")
+    shown = half if len(half) >= 10 else judged[:10]
+    lines.append("nets over half the bar" if len(half) >= 10 else "the ten worst")
+    header = (f"{'net':28s} {'driver':36s} {'length um':>9s} {'Cg fF':>7s} {'Cc fF':>7s} {'+Cc fF':>7s} "
+              f"{'R ohm':>6s} {'extr':>6s} {'peak':>6s} {'width ps':>8s} {'bar':>5s} {'/bar':>5s}  worst pin")
     lines.append(header)
     for result in shown:
         receiver = result["receiver"]
         lines.append(f"{result['net'][:28]:28s} {result['driver'][:36]:36s} {sum(result['lengths'].values()):9.0f} "
-                     f"{result['ground_ff']:7.1f} {result['coupling_ff']:7.1f} "
-                     f"{result['driver_ohm'] + result['wire_ohm']:6.0f} {result['peak']:6.3f} "
-                     f"{result['width_ns'] * 1000:8.0f} {result['bar']:5.2f} {result['ratio']:5.2f}  "
-                     f"{receiver.instance}/{receiver.pin} ({receiver.cell}, {result['receivers']} pins)")
+                     f"{result['ground_ff']:7.1f} {result['coupling_ff']:7.1f} {result['beyond_ff']:7.1f} "
+                     f"{result['driver_ohm'] + result['wire_ohm']:6.0f} {result['extracted_peak']:6.3f} "
+                     f"{result['peak']:6.3f} {result['width_ns'] * 1000:8.0f} {result['bar']:5.2f} "
+                     f"{result['ratio']:5.2f}  {receiver.instance}/{receiver.pin} ({receiver.cell}, "
+                     f"{result['receivers']} pins)")
         lines.append(f"    layers (um): {layer_text(result['lengths'])}; holding {result['driver_ohm']:.0f} ohm "
                      f"driver + {result['wire_ohm']:.0f} ohm wire; switching neighbours "
                      f"{result['switching_ff']:.1f} fF of {result['total_ff']:.1f} fF")
@@ -553,26 +649,55 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
         result = next(item for item in results if item["net"] == net)
         rank = judged.index(result) + 1 if result in judged else 0
         lines.append(f"required {net}: found, driven by {result['driver']}, {result['peak']:.3f} of the supply "
-                     f"({result['ratio']:.2f} of the bar, rank {rank} of {len(judged)})")
+                     f"({result['ratio']:.2f} of the bar, rank {rank} of {len(judged)}; "
+                     f"{result['extracted_peak']:.3f} from the extraction alone)")
     if held:
         lines.append("tied to the asserted level: " + " ".join(result["net"] for result in held))
     lines.append(f"every net: {out / f'{level}.tsv'}")
     lines.append("")
+    crowded = []
+    for net, (checked, nearest, places) in spaced.items():
+        rule = ", ".join(f"{layer} {value:.2f}" for layer, value in spacing.items())
+        lines.append(f"spacing of {net}: at least {rule} um beside it, pin tapers within {PIN_TAPER:.0f} um of a "
+                     f"pin excepted")
+        for layer in spacing:
+            if layer not in checked:
+                continue
+            if layer in nearest:
+                gap, other = nearest[layer]
+                found = f"nearest {gap:.2f} um ({other})"
+            elif checked[layer] > 0:
+                found = f"no other wire within {max(spacing.values()) + 2.0:.2f} um"
+            else:
+                found = "all of it within the pin tapers"
+            lines.append(f"spacing {net} {layer}: {checked[layer]:.1f} um of wire checked, {found}")
+        for layer, gap, other, length, (x, y) in sorted(places, key=lambda item: item[1]):
+            lines.append(f"spacing {net} {layer}: {other} at {gap:.2f} um over {length:.1f} um from "
+                         f"({x:.2f}, {y:.2f}), under its {spacing[layer]:.2f} um")
+            crowded.append((net, layer, gap, other))
+    if spaced:
+        lines.append("")
+
     wide = [result for result in judged if result["peak"] > 0 and result["width_ns"] > result["width_limit_ns"]]
     if not judged:
         lines.append("RESET NOISE FAIL: cannot run, no net into a set or reset pin rests deasserted")
         status = 2
-    elif over:
-        lines.append(f"RESET NOISE FAIL: {len(over)} nets over the bar, worst {over[0]['net']} at "
-                     f"{over[0]['ratio']:.2f} of it")
+    elif over or crowded:
+        if over:
+            lines.append(f"RESET NOISE FAIL: {len(over)} nets over the bar, worst {over[0]['net']} at "
+                         f"{over[0]['ratio']:.2f} of it")
+        for net, layer, gap, other in crowded[:5]:
+            lines.append(f"RESET NOISE FAIL: {other} runs {gap:.2f} um from the spaced net {net} on {layer}, "
+                         f"under its {spacing[layer]:.2f} um")
         status = 1
     elif wide:
         lines.append(f"RESET NOISE FAIL: cannot judge {len(wide)} glitches wider than their bar was measured for, "
                      f"such as {wide[0]['net']} at {wide[0]['width_ns'] * 1000:.0f} ps")
         status = 2
     else:
+        kept = f"; spacing kept beside {' '.join(spaced)}" if spaced else ""
         lines.append(f"RESET NOISE PASS: {len(judged)} nets under the bar, worst at "
-                     f"{worst['ratio']:.2f} of it")
+                     f"{worst['ratio']:.2f} of it with the wider count{kept}")
         status = 0
     text = "\n".join(lines) + "\n"
     (out / f"{level}.txt").write_text(text)
