@@ -79,7 +79,7 @@ scan-bad-1-4: $(R14_VIEWS)/tas_top_logic.v
 
 # HAND-OFF
 # The top's views and GDS of 1.4 in a folder of their own, beside the abstract of 1.3.
-handoff-1-4: $(R14_LIBS) $(R14_NETLISTS) $(R14_SDC)
+handoff-1-4: $(TOP_LEF) $(R14_LIBS) $(R14_NETLISTS) $(R14_SDC)
 	python3 scripts/handoff.py --release 1.4 --base 1.3 $(BUILD) $(R14) $(R14_HANDOFF)
 
 # A hand-off that lost its manifest is incomplete, so its views are not read.
