@@ -135,6 +135,13 @@ class Case:
         """Stop the generator unless the model's LINK_SILENT under mask is value here."""
         self.add("expect_silent", mask, value)
 
+    def count_drops(self):
+        self.add("count_drops")
+
+    def expect_drops(self, sector, count):
+        """Stop the generator unless the model has dropped count items in sector since count_drops."""
+        self.add("expect_drops", sector, count)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -426,6 +433,15 @@ class Execution:
             raise m.ModelError("%s: LINK_SILENT %08x under %08x at cycle %d, expected %08x"
                                % (self.case.name, self.chip.silent & mask, mask, self.chip.cycle, value))
 
+    def op_count_drops(self):
+        self.drops = list(self.chip.counters["dropped"])
+
+    def op_expect_drops(self, sector, count):
+        dropped = self.chip.counters["dropped"][sector] - self.drops[sector]
+        if dropped != count:
+            raise m.ModelError("%s: %d items dropped in sector %d at cycle %d, expected %d"
+                               % (self.case.name, dropped, sector, self.chip.cycle, count))
+
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
         self.chip.write_register(first, first_value)
@@ -555,6 +571,7 @@ def pixel(rng):
 
 ALL = range(m.LINKS)
 LONG_TIMEOUT = 4000
+LIVE_GAP = 2460         # live under the default timeout, just inside TIMEOUT_MARGIN
 SLOW_GAP = 4505         # 30 us at 6.66 ns, beyond the 4,096 cycles of the default timeout
 SLOW_TIMEOUT = 8000     # a written timeout that covers SLOW_GAP within TIMEOUT_MARGIN
 
@@ -722,13 +739,19 @@ def gapped_link(case, rng, tags, time, link):
 
 
 def slow_link(case, rng, tags, time, link, silent):
-    """Link link sends two hits SLOW_GAP cycles apart while the rest of its sector holds later items.
+    """Link link sends three hits, LIVE_GAP and then SLOW_GAP cycles apart, while the rest of its sector holds later
+    items.
 
-    Under the default timeout the link goes silent before its second hit. The other links then carry the merge
-    front past that hit, which is dropped. Under SLOW_TIMEOUT the link stays live and holds its sector's merge, so
-    both hits are stored. The other links of its sector queue eight markers each, since a link whose items have all
-    moved on into the merge tree counts as empty and would time out with it. The links of the other sectors send a
-    marker every 1,000 cycles meanwhile.
+    Under the default timeout the link stays live through the first gap and holds its sector's merge, so the second
+    hit is stored. It goes silent before the third hit, the other links then carry the merge front past that hit, and
+    it is dropped. A core that silenced the link within LIVE_GAP would drop the second hit as well. Under SLOW_TIMEOUT
+    the link stays live through both gaps and all three hits are stored. The other links of its sector queue eight
+    markers each, since a link whose items have all moved on into the merge tree counts as empty and would time out
+    with it. The links of the other sectors send a marker every 1,000 cycles meanwhile.
+
+    Those markers go on for about 1,000 cycles after the third hit, which delays the read of LINK_SILENT. The other
+    links of the sector drain when the link goes silent, so a core that silences it too early also times them out
+    before that read.
     """
     sector = link // m.LINKS_PER_SECTOR
     case.links(markers(ALL, time))
@@ -736,18 +759,21 @@ def slow_link(case, rng, tags, time, link, silent):
     case.write(m.CONTROL, 2)
     case.wait(40)
     case.tracks([track(tags, rng, time + 1000, time + 3000)])
-    streams = {link: [(m.hit_word(pixel(rng), time + 1100), 0), (m.hit_word(pixel(rng), time + 1200), SLOW_GAP),
-                      (m.marker_word(time + 4000), 0)]}
+    streams = {link: [(m.hit_word(pixel(rng), time + 1100), 0), (m.hit_word(pixel(rng), time + 1150), LIVE_GAP),
+                      (m.hit_word(pixel(rng), time + 1200), SLOW_GAP), (m.marker_word(time + 4000), 0)]}
     for other in sector_links(sector):
         if other != link:
             streams[other] = [(m.marker_word(time + 1500 + k), 0) for k in range(8)] \
                 + [(m.marker_word(time + 4000), 0)]
+    count = (LIVE_GAP + SLOW_GAP) // 1000 + 2
     for other in except_links(*sector_links(sector)):
-        streams[other] = [(m.marker_word(time + 100 * k), 999) for k in range(1, 6)] \
+        streams[other] = [(m.marker_word(time + 100 * k), 999) for k in range(1, count + 1)] \
             + [(m.marker_word(time + 4000), 0)]
+    case.count_drops()
     case.links(streams)
     case.settle()
     case.expect_silent(0xFFFFFFFF, (1 << link) if silent else 0)
+    case.expect_drops(sector, 1 if silent else 0)
     case.read(m.LINK_SILENT, m.LINK_HITS + 4 * link, m.SECTOR_BASE + 32 * sector + 16, m.SECTOR_BASE + 32 * sector)
     return time + 4000
 
@@ -893,8 +919,8 @@ def case_resets(seed):
     case.comment("hits 1,600 cycles apart on one link under the timeout that both resets set")
     time = gapped_link(case, rng, tags, time + 45_000, 5 if seed == 1 else 30)
 
-    case.comment("two hits 4,505 cycles apart on one link, which goes silent under the default timeout and stays live")
-    case.comment("once 8,000 is written")
+    case.comment("hits 2,460 and 4,505 cycles apart on one link, which goes silent under the default timeout only in")
+    case.comment("the longer gap, and stays live once 8,000 is written")
     slow = 19 if seed == 1 else 10
     case.read(m.LINK_TIMEOUT)
     time = slow_link(case, rng, tags, time, slow, silent=True)
