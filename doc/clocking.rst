@@ -408,6 +408,182 @@ the flat clock report's. The smaller lead of 1.2 cost the top 1,879 um2
 more (0.27 points); the lead of 0.4 ns in 1.3 gave 1,934 um2 of it back,
 as the derivation expected.
 
+Coupling noise on the reset nets
+--------------------------------
+
+Every flop is a scan flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or
+``_2``, RESET_B active low), and the reset trees are built like the clock
+trees, of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` at the top and mostly
+``sg13g2_buf_1`` and ``_2`` in the sector. A deasserted reset rests high, so
+the harmful glitch pulls a reset net low while its neighbours fall. A glitch
+below a flop's threshold clears it, and one below a repeater's threshold
+passes down the tree. Sign-off makes no noise check, so ``make reset-noise``
+makes our own (``scripts/si/``).
+
+The check
+~~~~~~~~~
+
+* The victims are found from the ``clear`` and ``preset`` functions of the
+  cells' Liberty: every net into such a pin, and from there back through
+  buffers and delay cells to a synchronizer, a port or a tie cell. The
+  sector's ``core_rst_n`` counts as a reset pin at the top. No cell in the
+  layouts has a set pin.
+* The routed DEF is extracted by OpenRCX with the platform's rules and the
+  kit's cut resistances, as sign-off extracts, with the coupling capacitors
+  kept. The neighbours' slews come from a timing session on the same
+  extraction with the fast views, the sharpest edge of each driver.
+* For a victim held through R (its driver's output resistance from the fast
+  Liberty's delay-against-load slope, plus the extracted wire to the pin)
+  with total capacitance C, a neighbour whose full-supply ramp lasts t and
+  couples through Cc gives ``V/VDD = (Cc/C) (tau/t) (1 - exp(-t/tau))`` with
+  ``tau = R C``. The peaks of every switching neighbour are added as if they
+  fell together, and all of the coupling sits behind the whole wire.
+* The check fails on a peak over the bar, and stops (exit 2) on a required
+  net that it cannot find, an unreadable, truncated or unparsed file, a glitch
+  wider than the bar was measured for, or a receiving cell without a bar.
+  ``make reset-noise-bad`` shows each of these on edited copies.
+
+On five extracted nets, simulated in ngspice with their own driver cell and
+each neighbour as an ideal ramp (``make reset-noise-net``), the estimate was
+12 to 77% above the simulation.
+
+The bar
+~~~~~~~
+
+The kit's Liberty gives no noise immunity, so we measured it in ngspice on
+the kit's cell netlists at the three corners of the libraries (``make
+reset-noise-bar``). A low-going triangle is applied to RESET_B with a one
+stored, and to a repeater's input. The fast corner is the weakest everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, fast corner, shallowest harmful depth (share of the supply)
+     - 200 ps
+     - 400 ps
+     - 800 ps
+     - 1.6 ns
+   * - ``sg13g2_sdfrbpq_1`` and ``_2`` RESET_B, the stored one lost
+     - 0.793
+     - 0.684
+     - 0.617
+     - 0.578
+   * - ``sg13g2_buf_1`` to ``_16`` A, the glitch passed on undiminished
+     - 0.668 to 0.688
+     - 0.602 to 0.613
+     - 0.559 to 0.570
+     - 0.527 to 0.543
+
+The bar is 0.40 of the supply at every receiving pin, for glitches up to
+0.4 ns wide. It is the shallowest depth at 0.8 ns, 0.559, less 0.15. The
+depth is read at twice the widest allowed glitch, since the real glitch has
+an exponential tail. Of the margin, 0.06 is for the static drop on both rails
+(3% each at most), 0.05 for the smaller glitch that a repeater passes on
+below its threshold, and 0.04 for variation and the waveform's shape, which
+we did not simulate.
+
+Known blind spots
+~~~~~~~~~~~~~~~~~
+
+* The platform's extraction rules give Metal1 to Metal5 a coupling term only
+  at the minimum spacing, and put the lateral capacitance to a wire further
+  off into ground. The check counts it back. On each side of every part of a
+  reset wire, the nearest wire of the same layer and direction, out to two
+  free tracks (1.06 um on Metal3 and Metal5, 1.24 um on Metal2 and Metal4),
+  couples by the rules' ground term at its spacing less that at 2.52 um, and
+  the same amount leaves the victim's ground. A wire with another between it
+  and the victim is shielded. The bar is judged on this figure, and the
+  extraction's own is reported beside it.
+* The check cannot tell which layers above and below the extraction assumed
+  for a wire, so it takes the largest ground term over the rules' contexts,
+  an upper bound.
+* A wire beyond two free tracks is still ground. It adds at most
+  1.4e-5 pF/um (on Metal5), an eighth of a minimum-spaced neighbour.
+* Crossings and diagonals on adjacent layers are ground as well.
+* Timing windows are not used, so every neighbour falls at once. Other reset
+  nets count as quiet.
+* Each level sees the other as an abstract, so the sector's wires under a
+  top net are not counted. The metal fill is left out. On the ground net it
+  only raises C.
+* The spacing check of a rerouted net looks at parallel runs on its own
+  layer. Via pads and line ends of other nets are not checked, and the net's
+  own wire within 1 um of a pin is left out.
+* Only the fast corner is estimated.
+
+Results
+~~~~~~~
+
+Peaks as a share of the supply, judged on the count with the wider
+neighbours, the extraction's own figure in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - nets held to the bar
+     - worst
+     - ``net17070``
+     - ``net17053``
+     - over half the bar
+     - over the bar
+   * - release 1.3, top
+     - 1,190
+     - ``net17070``, 0.416 (1.04 of the bar)
+     - 0.416 (0.371)
+     - 0.308 (0.000)
+     - 8
+     - 1
+   * - release 1.3 and 1.4, sector
+     - 473
+     - ``net2568``, 0.139 (0.35 of the bar)
+     - 
+     - 
+     - 0
+     - 0
+   * - release 1.4, top
+     - 1,190
+     - ``net17053``, 0.308 (0.77 of the bar)
+     - 0.159 (0.000)
+     - 0.308 (0.000)
+     - 7
+     - 0
+
+Release 1.3's top is over the bar on ``net17070``, which carries the reset
+into ``u_sector1`` over 730 um of Metal4. Two signal nets run beside it at
+the minimum spacing for 235 and 222 um, and signal wires at 0.63 um on its
+other side add 11.2 fF. In ngspice with all these couplings (``make
+reset-noise-net``) the glitch reaches 0.354 of the supply, 0.88 of the bar,
+so the estimate stays 18% above the simulation. A driver twice as strong
+would bring the estimate only to about 0.39, since two thirds of the holding
+resistance is wire. The cause is the parallel run, so release 1.4 routes the
+net again at three times the minimum spacing on Metal4 and Metal5, a
+metal-only fix. It then reads 0.159, mostly from ``scan_in[12]`` at 0.63 um
+over 344 um, and no other wire runs closer than 0.63 um beside it.
+
+The router's warning named ``net17053`` at 0.64 of the supply. It runs
+1,387 um on Metal5 beside ``net9231`` at 0.64 um and 1,395 um beside
+``net16968`` at 1.06 um, both with edges near 20 ps, and reads 0.308 (0.287
+in ngspice). The other long Metal5 runs of the reset repeaters between the
+sectors (``net17071``, ``net17068``, ``net17064``, ``net16991``) lie between
+0.54 and 0.77 of the bar for the same reason. They are under the bar and
+stay as they are in 1.4, so seven nets remain over half of it. The figures
+are runs r16 and r17.
+
+Rule for the next base-layer release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every reset-tree net with more than 300 um of wire is routed under a rule
+  of three times the minimum spacing on Metal2 to Metal5, or has its long run
+  on TopMetal1. At release 1.3's top that is 59 nets, and it covers every net
+  above 0.1 of the supply. Twice the minimum spacing is not enough: at
+  0.42 um the rules leave 39% of a minimum-spaced neighbour's coupling, at
+  0.63 um 25%.
+* Every reset net stays under half the bar (0.20 of the supply) in ``make
+  reset-noise``, so that later changes keep a margin. Release 1.4 does not
+  meet this, with seven nets between 0.50 and 0.77 of the bar.
+* The spacing check of the rerouted nets (``NOISE_SPACED_NETS``) covers every
+  net under the rule.
+
 Open
 ----
 

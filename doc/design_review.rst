@@ -18,7 +18,11 @@ from a reading of release 1.3's plan, the 150 MHz grade, against its budgets
 and mode changes before its layout, worked by hand from the figures of run
 r13. R37 to R44 come from a reading of the same plan by a reviewer who had
 no part in it, before the layout work, with the Specification, document
-"Clock trees", the budgets and run r13's reports.
+"Clock trees", the budgets and run r13's reports. R45 to R51 are the faults
+that a reading of release 1.3 left for release 1.4. R52 to R59 come from a
+reading of release 1.4's change plan (run r16) by a reviewer who had no part
+in it, with the change script, its first routed trial and the check's
+reports, before the release was built.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -388,7 +392,9 @@ are named by their plusarg (``+test=NAME``).
        frozen cases read 0x00001000 after reset. The Interface gives its span
        in each grade, and software writes ``LINK_TIMEOUT`` for longer gaps
        (at least 4,505 cycles for 30 us).
-     - the Interface text. No test, since the frozen bench reads the default
+     - the Interface text, and from release 1.4 on the ``resets`` runs, which
+       show a link with 4,505-cycle gaps silenced by the default and kept
+       live under a written 8,000 (row R48)
    * - R35
      - At 6.66 ns the track-buffer reads keep about +0.02 ns at 1.2's lead.
        1.2's fill reserve of 0.31 ns would need a lead of 0.59 ns and a skew
@@ -481,3 +487,160 @@ are named by their plusarg (``+test=NAME``).
      - medium
      - Not fixed. It is listed as unchecked in the README.
      - none
+   * - R45
+     - ``ID`` reads 0x7A50_0102 on releases 1.2 and 1.3, although every mask
+       of 1.3 is new, so software and production test cannot tell them apart.
+     - medium
+     - Release 1.4 reads 0x7A50_0104 through two tied-off spares of the top
+       (a mux and a tie net). The Interface says that 1.2 and 1.3 share
+       0x7A50_0102, that no part reads 0x7A50_0103, and that each new mask
+       set reads a new ``ID`` from now on.
+     - the equivalence of 1.4's RTL with its netlist and the bench's reads of
+       ``ID`` (``workload``, ``resets``, ``latency``) in the whole sign-off
+       runs of 1.4 at both periods, run r17
+   * - R46
+     - The router's design repair warns of 4 top nets ahead of set or reset
+       pins that switching neighbours could move by a large share of the
+       supply, and names one. A glitch on an asynchronous reset loses state,
+       sign-off makes no noise check, and the nets were not traced.
+     - high
+     - ``make reset-noise`` traces every net into a set or reset pin of both
+       levels on a coupled extraction, against a bar of 0.40 of the supply
+       measured in ngspice (document "Clock trees", section Coupling noise on
+       the reset nets). On 1.3 ``net17070`` is over it, at 1.04 of the bar
+       (0.88 in ngspice), and 1.4 routes it again at three times the minimum
+       spacing (0.40 of the bar). The named net reads 0.77 of the bar and
+       stays as it is.
+     - ``make reset-noise`` and ``make reset-noise-bad`` on 1.3 and 1.4,
+       runs r16 and r17
+   * - R47
+     - The bench's power-up reset holds ``ahb_resetn`` for 12 core periods,
+       79.92 ns at 6.66 ns, under the Interface's 80 ns. The first transfer
+       after both resets held it for as little as 60.48 ns.
+     - medium
+     - Both are timed in register-clock periods: 90 ns at power-up, and at
+       least 80 ns before the first transfer after both resets, at any core
+       period.
+     - a probe of every reset the bench drives, at both periods (document
+       "Verification", section Bench after release 1.3)
+   * - R48
+     - R34 named no test: no run shows a link silenced by the default
+       ``LINK_TIMEOUT`` or the same link kept live under a longer written
+       timeout. Every run that silences a link first writes a short timeout.
+     - medium
+     - Both ``resets`` runs send two hits 4,505 cycles apart on one link with
+       the default in force (the link goes silent and one hit is dropped),
+       then again after 8,000 is written (both hits stored). Gaps and
+       timeouts are in cycles, so the case holds at both periods.
+     - the ``resets`` runs at both periods. A core that takes 8192 for 4096,
+       or one that caps the timeout at 4096, passes the old bench and fails
+       these runs
+   * - R49
+     - The latency assertion checks only hits whose path is empty. A held
+       hit has no bound, and a bound needs an assertion in the sector's RTL,
+       which a metal-only release cannot change.
+     - medium
+     - Kept for the next base-layer release: the Specification bounds a held
+       hit from the cycle its hold ends, the sector asserts it, and a copy
+       with the store's write one cycle late shows the assertion fail.
+     - none in release 1.4
+   * - R50
+     - The router's warning comes from design repair, which a metal-only
+       stage does not run, so its silence after the change proves nothing
+       about the reset nets.
+     - medium
+     - The nets are judged on a coupled extraction of each routed layout by
+       the project's own check, which runs on 1.3's and on 1.4's layout in
+       ``make signoff``, and not by the warning.
+     - ``make reset-noise`` on both releases, run r17
+   * - R51
+     - The function check allows twelve bench runs and each design
+       description has twelve, so a new stimulus cannot be a new run.
+     - low
+     - R34's stimulus is folded into the two ``resets`` runs, which take
+       1.1 to 1.4 s each. The twelve runs take 6.5 to 7.7 s against the
+       check's 40 s.
+     - the function check of all four configurations, run r17
+   * - R52
+     - The change script lists six nets to route, but the router moved 27
+       neighbours of ``net17070`` as well, to clear the spacing of its new
+       route: among them the reset nets ``net17069`` (four more vias) and
+       ``core_reset_tree_10_net``, ``scan_in[12]``, sector scan inputs, the
+       ``test_mode`` net into ``u_sector1`` and 14 sector port nets. The 1.4
+       configurations had no ``nets_rerouted`` goal, and the plan said every
+       other wire stays.
+     - medium
+     - The goal bounds ``nets_rerouted`` at 33 in both configurations, the
+       plan is corrected, and run r17 lists the nets. Their timing is read
+       from 1.4's own sign-off, flat and fill timing at both periods. The
+       reset into ``u_sector0`` loses 0.027 ns with the fill (+0.145 ns flat).
+     - sign-off's frozen check and goals, ``make fill-timing`` on 1.4, run
+       r17
+   * - R53
+     - The platform's extraction rules give coupling only at the minimum
+       spacing, so a neighbour one track off counts as ground.
+       ``net17053`` runs 1,386 um beside ``net9231`` at 0.64 um and read
+       0.000, and the choice of the net to fix followed from which neighbours
+       sat at exactly the minimum spacing.
+     - medium
+     - The check counts the nearest unshielded wire on each side out to two
+       free tracks by the rules' ground terms, judges the bar on that figure
+       and reports both. ``net17053`` reads 0.308 (0.77 of the bar), and seven
+       nets of 1.4 are over half the bar, none over it.
+     - ``make reset-noise`` on 1.3 and 1.4, and the ``one_track_off`` case of
+       ``make reset-noise-bad``
+   * - R54
+     - By the same count 1.3's ``net17070`` reaches 0.443 of the supply, over
+       the bar, so "no net of 1.3 over the bar" is not shown. The ngspice run
+       used the same blind extraction.
+     - medium
+     - The check now gives 0.416 (1.04 of the bar), and ngspice with the
+       added couplings 0.354 (0.88). Release 1.3 is recorded over the bar on
+       this net, and ``make signoff`` reports it as 1.3's known result.
+       Release 1.4 replaces it.
+     - ``make reset-noise`` and ``make reset-noise-net`` on 1.3
+   * - R55
+     - After the change the check gave ``net17070`` 0.000 whatever the
+       spacing, so it could not show that the rule held. 722 um of its run sit
+       at exactly 0.63 um, 333 um of them beside ``scan_in[12]``.
+     - low
+     - The check's spacing test holds every net under the rule at 0.63 um on
+       Metal2 to Metal5 from the DEF, and the wider count gives ``net17070``
+       0.159, mostly from ``scan_in[12]``.
+     - ``make reset-noise`` on 1.4 with ``NOISE_SPACED_NETS``, and the
+       ``spaced_net_crowded`` case of ``make reset-noise-bad``
+   * - R56
+     - The 1.4 GDS and mask comparison in the build were older than the
+       routed top and held the ID edit alone.
+     - low
+     - The GDS stages now run when their inputs' content changes, and run
+       r17 quotes only the comparison of the clean build.
+     - ``make mask-diff`` in ``make signoff``, run r17
+   * - R57
+     - ``scripts/eco_chains.py`` printed a changed chain length and exited 0,
+       so a chain that lost or gained a flop in the change would shift
+       through and pass.
+     - low
+     - With ``--same`` (release 1.4) it fails on any changed length, and
+       ``make eco-chains-bad`` adds a netlist whose chain skips a flop.
+     - ``make eco-top-1-4`` and ``make eco-chains-bad``
+   * - R58
+     - The change script cleared ``dont_touch`` on each edited instance and
+       never set it again, so ``spare_mux2_0`` lost it.
+     - low
+     - Each instance's flag is restored after its pins are reconnected.
+     - the change script of release 1.4
+   * - R59
+     - Under the default timeout the ``resets`` runs bracketed the silencing
+       between 1,600 cycles (live) and 4,505 (silent), and the generator's
+       margin keeps every live idle under 2,458 cycles, so a core that
+       silences a default link after 2,048 cycles might pass.
+     - low
+     - That core already failed, since the drained links of its sector also
+       timed out before the read. The silent half now sends a live gap of
+       2,460 cycles before the 4,505-cycle one, and the generator checks the
+       dropped items. A core whose default acts from 2,821 to 4,501 cycles
+       still passes, which is listed as not checked.
+     - the ``resets`` runs at both periods, and a sweep of the core's
+       default in copies (document "Verification", section Bench after
+       release 1.3)

@@ -288,7 +288,8 @@ Each level carries about 1% of its cells as spares for metal-only changes:
 inverters, NAND, NOR, mux and scan flops, named ``spare_<kind>_<n>``, with
 every input tied low by a ``sg13g2_tielo`` named ``tie_spare_<kind>_<n>``
 (document "Floorplan", section Spare cells). The sector has 152 and the top
-296, every one of them tied off in release 1.2.
+296, every one of them tied off in releases 1.2 and 1.3. Release 1.4 uses
+``spare_mux2_0`` and the tie-low net of ``spare_inv_1`` at the top.
 
 Releases
 --------
@@ -314,6 +315,10 @@ Releases
      - the README names it
      - both levels laid out again at 6.66 ns, with a 150 MHz grade beside
        133 MHz on the same GDS
+   * - 1.4
+     - the README names it
+     - the top's metal and via layers: ``ID`` 0x7A50_0104 and one reset net
+       of the core tree routed again at wider spacing
 
 Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
 ``af21ec9``. Release 1.2 is rebuilt from scratch, so chip integration takes
@@ -384,6 +389,38 @@ view comes from the new layout, so chip integration takes them all again from
      - none. Every bound in cycles (hit port to photon-store write, window
        path, track lead) holds in both grades, and the bench's latency
        assertion holds at both periods (run r15)
+
+Release 1.4 is a metal-only change of 1.3's top. The sector, its GDS and its
+views are 1.3's, and so are the top's cells, places, clock tree, outline, pins
+and port budgets. Its hand-off (``make handoff-1-4``) holds the top's views of
+1.4 beside 1.3's abstract and pin list, with a manifest. The figures are run
+r17's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what chip integration takes again
+     - why
+   * - ``ID``
+     - reads 0x7A50_0104 (0x7A50_0102 on 1.2 and 1.3)
+   * - top netlists and SPEF
+     - the ``ID`` read gates of ``ahb_rdata[1]`` and ``[2]`` use two spares,
+       and the wires of the changed nets and of the neighbours that the router
+       moved are new (run r17 lists them)
+   * - top Liberty, three corners
+     - written again from 1.4's layout. ``ahb_rdata[2]`` passes one more
+       cell, and the latencies are 1.3's within the figures of run r17
+   * - SDC of each mode at both periods
+     - written again from 1.4's database, from the same constraints
+   * - top and flat GDS
+     - metal and via layers only. The mask comparison finds every base layer,
+       instance and child cell unchanged
+   * - scan patterns
+     - the chains, their order and lengths are 1.3's, but the logic of the
+       two read-data bits changed, so patterns are generated again from 1.4's
+       netlist
+
+Chip integration keeps 1.3's sector views, top abstract and pin list.
 
 Fill and density
 ----------------

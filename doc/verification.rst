@@ -658,24 +658,32 @@ periods.
      - what the ports show
    * - silent under the default
      - ``LINK_TIMEOUT`` read 4096. Link 19 (seed 1) or 10 (seed 2) sends
-       two hits 4,505 cycles apart (30.0 us at 6.66 ns, 33.9 us at 7.52 ns)
-       while the other links of its sector hold later items
+       three hits, 2,460 and then 4,505 cycles apart (4,505 cycles are
+       30.0 us at 6.66 ns and 33.9 us at 7.52 ns), while the other links of
+       its sector hold later items
      - the link's bit in ``LINK_SILENT``, ``SECTOR_DROPPED`` up by 1, and
-       the window's list holds 1 photon
+       the window's list holds 2 photons
    * - live under a written timeout
      - ``LINK_TIMEOUT`` written to 8,000 (53.3 us at 6.66 ns) and read
        back, then the same stimulus on the same link
-     - ``LINK_SILENT`` 0, ``SECTOR_DROPPED`` unchanged, and both hits in
-       the list
+     - ``LINK_SILENT`` 0, ``SECTOR_DROPPED`` unchanged, and all three hits
+       in the list
+
+The first gap bounds the default from below. It is about the longest that the
+generator's margin of 60% leaves under 4096 cycles: the model's idle time
+reaches 2,451 cycles (59.8%) in its slowest timing variant. The idle time
+under 8,000 is 56%.
 
 Every other link of the link's sector queues eight markers. In the RTL a
 link whose items have all moved on into the merge tree counts as empty, and
 with a single marker three of those links went silent with the slow link.
-The idle time under 8,000 is 56% of the timeout, inside the generator's
-margin of 60%. The generator also stops unless the model predicts the silent
-link in the first half and no silent link in the second.
+The links of the other sectors send a marker every 1,000 cycles until about
+1,000 cycles after the third hit, so ``LINK_SILENT`` is read about 5,700
+cycles after the second hit. The generator stops unless the model predicts
+the silent link and one dropped item in the first half, and no silent link
+and no dropped item in the second.
 
-The new half fails the two ``resets`` runs, and only those, on these changes
+The new halves fail the two ``resets`` runs, and only those, on these changes
 made in copies of the repository:
 
 .. list-table::
@@ -684,17 +692,45 @@ made in copies of the repository:
    * - change
      - first failure
    * - the core takes 8192 whenever 4096 is sent (the register reads 4096)
-     - a list header with 2 photons, expected 1
+     - a list header with 2 photons, expected 1 (two-hit stimulus)
    * - the core caps its timeout at 4096
+     - a list header with 1 photon, expected 2 (two-hit stimulus)
+   * - the core silences a link after 2,048 cycles while ``LINK_TIMEOUT``
+       holds 4096
      - a list header with 1 photon, expected 2
    * - the model's core timing out after 8192 cycles under the default
-     - the generator stops at the silent half. With that check and the
-       margin removed, the bench fails with 1 photon, expected 2
+     - the generator stops at the silent half
    * - the silent half's ``LINK_SILENT`` expected as 0
-     - ``register 014: read 00080000, expected 00000000``
+     - ``register 014: read 00080000, expected 00000000`` (two-hit stimulus)
 
-Both RTL changes passed all 12 runs of the bench before this change. The
-``ID`` register, the model and the other ten cases are unchanged.
+A sweep of the core's default over N cycles (``tas_skid`` changed in copies,
+both ``resets`` runs at both periods) shows what the runs resolve. Values
+between the rows fail one seed only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the core silences under the default after N cycles
+     - two-hit stimulus
+     - three-hit stimulus
+   * - fails every run
+     - N up to 2,547
+     - N up to 2,818
+   * - passes every run
+     - 2,550 to 4,495
+     - 2,821 to 4,501
+   * - fails every run
+     - from 4,502
+     - from 4,502
+
+A core whose default acts anywhere from 2,821 to 4,501 cycles still passes,
+although the Interface's own figures (about 3,990 cycles for 30 us at
+7.52 ns, 4,054 for 27 us at 6.66 ns) lie in that span. The 60% margin caps
+the live side and the 4,505-cycle gap sets the silent side.
+
+The first two RTL changes passed all 12 runs of the bench before the two-hit
+stimulus. The ``ID`` register, the model and the other ten cases are
+unchanged.
 
 Results
 ~~~~~~~
@@ -704,48 +740,39 @@ periods: design 14 of 14, bench 16 of 16 (top) and 15 of 15 (sector), and
 coverage 3 of 3 at the top. The top's draw caught 30 of 30, one set aside
 by rule, and 20 of 20 in control logic.
 
-The ``resets`` runs grew from 157 us to 239 us of simulated time at 7.52 ns
-(about 20,870 to 31,800 cycles) and from 143 us to 216 us at 6.66 ns. The
-other runs keep their cycles. Run times are the simulator's wall times of the
-12 runs, taken while other jobs shared the machine, so single runs vary by up
-to 40% between runs of the same case:
+The ``resets`` runs grew from 157 us to 284 us of simulated time at 7.52 ns
+(about 20,870 to 37,807 cycles) and from 143 us to 256 us at 6.66 ns (38,445
+cycles). The other runs keep their cycles. Run times are the simulator's wall
+times of the 12 runs, taken while other jobs shared the machine, so single
+runs vary by up to 40% between runs of the same case:
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
-     - ``resets`` seeds 1 and 2, before
-     - after
-     - 12 runs, before
-     - after
+     - 12 runs, release 1.3's bench
+     - 12 runs, this bench
    * - ``tas_top`` (7.52 ns)
-     - 0.86 s, 0.70 s
-     - 1.07 s, 1.19 s
      - 7.0 s
-     - 6.5 s
+     - 7.8 s
    * - ``tas_top_150`` (6.66 ns)
-     - 0.56 s, 0.85 s
-     - 1.35 s, 1.35 s
      - 5.8 s
-     - 7.7 s
+     - 6.8 s
    * - ``tas_sector`` (7.52 ns)
-     - 0.81 s, 0.66 s
-     - 1.31 s, 1.21 s
      - 5.3 s
-     - 7.2 s
+     - 8.0 s
 
-Three rounds of the 12 runs at 7.52 ns, old and new bench in turn, gave
-medians of 6.8 s and 7.5 s in all. Every configuration stays well under the
-40 s that the sign-off command allows.
-
-The gate-level runs of the new bench are part of the whole sign-off runs of
-release 1.4 (section Release 1.4).
+Every configuration stays well under the 40 s that the sign-off command
+allows. The gate-level runs of this bench are part of the whole sign-off runs
+of release 1.4 (run r17).
 
 Not checked
 -----------
 
 * The release of ``ahb_resetn`` exactly at a rising edge of ``ahb_clk``, and
   a first transfer with two wait states, which no run gives.
+* A core whose ``LINK_TIMEOUT`` default acts anywhere from 2,821 to 4,501
+  cycles (section Bench after release 1.3).
 * ``scan_out``, which has no function in functional mode.
 * Cycle timing that the Interface leaves open: when a configuration write
   takes effect, when ``hit_ready`` rises after a reset beyond its first 3

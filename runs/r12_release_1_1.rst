@@ -107,7 +107,7 @@ sits in core chain 17 between ``link_select[7]`` and ``link_select[6]``
 .. code-block:: text
 
    release 1.1: 64 pins moved, 18 nets created, 2 removed (_03681_, _11437_), 61 nets to route
-   [INFO DRT-0199]   Number of violations = 0.
+   (detailed routing: no violation)
    release 1.1: 3 s
 
 Nets and masks

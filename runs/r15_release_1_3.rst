@@ -278,7 +278,7 @@ What failed on the way
   fixed at 1.2's (run r14).
 * The first top failed fill timing on the reset into sector 0 (above).
 * The router warns of nets ahead of set or reset pins that switching
-  neighbours could move by a large share of the supply (``RSZ-9971``): 4 nets
+  neighbours could move by a large share of the supply: 4 nets
   at the top's ECO, 10 before the reset repeaters were resized. Sign-off makes
   no such check, and the nets were not traced.
 * The SRAM macro's cycle time at 6.66 ns is checked by no tool: its Liberty
