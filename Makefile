@@ -638,8 +638,8 @@ RELEASE_OUT_tas_top_1_4 := $(BUILD)/release_1_4/tas_top/signoff/release_133
 RELEASE_THREADS := $(shell echo $$(( ($(THREADS) + 3) / 4 + 1 )))
 
 release:
-	$(MAKE) -k -j4 release-tas_sector_150 release-tas_sector release-tas_top_150 release-tas_top
-	$(MAKE) -k -j2 release-tas_top_150_1_4 release-tas_top_1_4
+	status=0; $(MAKE) -k -j4 release-tas_sector_150 release-tas_sector release-tas_top_150 release-tas_top || status=$$?; \
+	  $(MAKE) -k -j2 release-tas_top_150_1_4 release-tas_top_1_4 || status=$$?; exit $$status
 
 release-%:
 	signoff run -j $(RELEASE_THREADS) signoff/$*.toml --release --out $(RELEASE_OUT_$*) > $(BUILD)/release_$*.log 2>&1; \

@@ -57,3 +57,14 @@ mask-diff-bad: $(TOP)/eco/final.gds $(R14_TOP)/eco/final.gds scripts/mask_diff.p
 	  status=$$?; tail -n 1 $(MASK_BAD)/missing.txt; \
 	  if [ $$status -ne 2 ]; then echo "the mask comparison did not stop on a missing file"; exit 1; fi
 	@echo "the mask comparison fails or stops on every bad case, as it must"
+
+# PICTURE
+# The routed top of release 1.4, drawn as the main flow draws release 1.3's.
+.PHONY: picture-top-routed-1-4
+
+picture-top-routed-1-4: $(R14_TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl scripts/halve_picture.py
+	mkdir -p $(R14_TOP)/pictures $(R14_TOP)/logs
+	SECTOR_LEF=$(SECTOR_LEF) PICTURE_DEF=$(R14_TOP)/eco/final.def PICTURE_PNG=$(R14_TOP)/pictures/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/top/picture.tcl \
+	  > $(R14_TOP)/logs/picture_routed.log 2>&1
+	python3 scripts/halve_picture.py $(R14_TOP)/pictures/routed.png doc/tas_top_routed.png

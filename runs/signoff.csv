@@ -14,7 +14,7 @@ tas_sector,setup_slack_ns,1.35404
 tas_sector,synth_cells,12375
 tas_sector,timed_endpoints,12528
 tas_sector,wire_length_um,1.02036e+06
-tas_sector_150,bench_cycles,6388
+tas_sector_150,bench_cycles,6382
 tas_sector_150,bench_hits_per_cycle,4
 tas_sector_150,bench_photons_per_cycle,1.8453
 tas_sector_150,cell_area_um2,319458
@@ -24,7 +24,7 @@ tas_sector_150,excepted_endpoints,0
 tas_sector_150,exceptions,4
 tas_sector_150,hold_slack_ns,0.048621
 tas_sector_150,period_ns,6.66
-tas_sector_150,power_mw,14.4371
+tas_sector_150,power_mw,14.4452
 tas_sector_150,setup_slack_ns,0.494045
 tas_sector_150,synth_cells,12375
 tas_sector_150,timed_endpoints,12528
@@ -45,7 +45,7 @@ tas_top,setup_slack_ns,1.32612
 tas_top,synth_cells,19085
 tas_top,timed_endpoints,38792
 tas_top,wire_length_um,3.29811e+06
-tas_top_150,bench_cycles,6388
+tas_top_150,bench_cycles,6382
 tas_top_150,bench_hits_per_cycle,4
 tas_top_150,bench_photons_per_cycle,1.8453
 tas_top_150,cell_area_um2,645930
@@ -56,8 +56,40 @@ tas_top_150,exceptions,12
 tas_top_150,hold_slack_ns,0.074263
 tas_top_150,max_delays_ns,6.66
 tas_top_150,period_ns,6.66
-tas_top_150,power_mw,87.2947
+tas_top_150,power_mw,87.3497
 tas_top_150,setup_slack_ns,0.466118
 tas_top_150,synth_cells,19085
 tas_top_150,timed_endpoints,38792
 tas_top_150,wire_length_um,3.29811e+06
+tas_top_150_1_4,bench_cycles,6382
+tas_top_150_1_4,bench_hits_per_cycle,4
+tas_top_150_1_4,bench_photons_per_cycle,1.8453
+tas_top_150_1_4,cell_area_um2,645930
+tas_top_150_1_4,core_area_um2,7.3513e+06
+tas_top_150_1_4,die_area_um2,7.58506e+06
+tas_top_150_1_4,excepted_endpoints,388
+tas_top_150_1_4,exceptions,12
+tas_top_150_1_4,hold_slack_ns,0.074262
+tas_top_150_1_4,max_delays_ns,6.66
+tas_top_150_1_4,period_ns,6.66
+tas_top_150_1_4,power_mw,87.3498
+tas_top_150_1_4,setup_slack_ns,0.466112
+tas_top_150_1_4,synth_cells,18860
+tas_top_150_1_4,timed_endpoints,38792
+tas_top_150_1_4,wire_length_um,3.29838e+06
+tas_top_1_4,bench_cycles,6183
+tas_top_1_4,bench_hits_per_cycle,4
+tas_top_1_4,bench_photons_per_cycle,1.8453
+tas_top_1_4,cell_area_um2,645930
+tas_top_1_4,core_area_um2,7.3513e+06
+tas_top_1_4,die_area_um2,7.58506e+06
+tas_top_1_4,excepted_endpoints,388
+tas_top_1_4,exceptions,12
+tas_top_1_4,hold_slack_ns,0.074262
+tas_top_1_4,max_delays_ns,7.52
+tas_top_1_4,period_ns,7.52
+tas_top_1_4,power_mw,79.0761
+tas_top_1_4,setup_slack_ns,1.32611
+tas_top_1_4,synth_cells,18860
+tas_top_1_4,timed_endpoints,38792
+tas_top_1_4,wire_length_um,3.29838e+06
