@@ -179,3 +179,23 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 319,458 (sector), 645,930 (top)
      - ``r15_release_1_3.rst``
+   * - r16
+     - top
+     - reset-net trace of release 1.3 on a coupled extraction, and release 1.4's change plan
+     - +0.466 (top, 1.3)
+     - 0
+     - +0.074 (top)
+     - 
+     - 0
+     - 645,930 (top)
+     - ``r16_reset_trace_and_plan.rst``
+   * - r17
+     - top
+     - release 1.4: metal-only change of 1.3's top (``ID``, one reset net at triple spacing), ``make signoff`` from a clean checkout building 1.3 and 1.4, sign-off of six configurations, own checks at both periods
+     - +0.466 (top) at 6.66 ns
+     - 0
+     - +0.074 (top)
+     - 
+     - 0
+     - 645,930 (top)
+     - ``r17_release_1_4.rst``
