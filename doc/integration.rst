@@ -394,7 +394,9 @@ Release 1.4 is a metal-only change of 1.3's top. The sector, its GDS and its
 views are 1.3's, and so are the top's cells, places, clock tree, outline, pins
 and port budgets. Its hand-off (``make handoff-1-4``) holds the top's views of
 1.4 beside 1.3's abstract and pin list, with a manifest. The figures are run
-r17's.
+r17's. Run r18 wrote the hand-off again from one clean ``make signoff``:
+the same layout database, Liberty views and SDC, and a SPEF equal but for its
+date line; it was read back at three corners.
 
 .. list-table::
    :header-rows: 1

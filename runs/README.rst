@@ -199,3 +199,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 645,930 (top)
      - ``r17_release_1_4.rst``
+   * - r18
+     - both
+     - release 1.4 again: one uninterrupted ``make signoff`` from a clean checkout building 1.3 and 1.4 (layouts equal to r17's), and ``make release`` with the bars of all six configurations
+     - +0.466 (top) at 6.66 ns
+     - 0
+     - +0.074 (top)
+     - 
+     - 0
+     - 645,930 (top)
+     - ``r18_release_1_4_clean.rst``
