@@ -567,8 +567,7 @@ ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
 ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad reset-x reset-x-bad function-sector place-sector early-sector \
-  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top \
-  function-top-1-4
+  equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # GRADE DESIGNS
 # The design descriptions of the 150 MHz grade are copies of the 133 MHz ones with
@@ -585,9 +584,8 @@ grade-designs-check:
 # Both levels rebuilt to GDS, the sector first, since the top is built on its views, and
 # a whole sign-off run of each level in each grade: the 150 MHz grade into signoff/full,
 # which the own checks read, and the 133 MHz grade into signoff/full_133. Then the own
-# checks, flat and fill timing at both periods, and the hand-off. Release 1.3's top has
-# one reset net over the noise bar, which release 1.4 routes again, so the reset-noise
-# check of 1.3 reports its failure and does not stop the build.
+# checks, flat and fill timing at both periods, the reset-noise check and the hand-off.
+# A reset net over the noise bar stops the build before the hand-off.
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv instead of
 # comparing them with it.
 SIGNOFF_RECORD :=
@@ -599,19 +597,9 @@ signoff:
 	$(MAKE) -j2 signoff-tas_top_150 signoff-tas_top
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
 	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
-	$(MAKE) reset-noise-known reset-noise-bad
+	$(MAKE) reset-noise reset-noise-bad
 	$(MAKE) handoff
 	$(MAKE) handoff-check
-	$(MAKE) signoff-1-4
-
-# Release 1.4 made on that build: the change, its GDS and mask comparison, a whole
-# sign-off run in each grade, the own checks at both periods and the hand-off of 1.4.
-signoff-1-4:
-	$(MAKE) eco-sources synth-top-1-4 gds-top-1-4 mask-diff
-	$(MAKE) -j2 signoff-tas_top_150_1_4 signoff-tas_top_1_4
-	$(MAKE) -k checks-1-4 scan-bad-1-4 eco-chains-bad mask-diff-bad
-	$(MAKE) handoff-1-4
-	$(MAKE) handoff-check-1-4
 
 # The two grades of a level are signed off side by side, each on half the threads.
 PAIR_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 + 2 )))
@@ -619,8 +607,6 @@ SIGNOFF_OUT_tas_sector_150 := $(SECTOR)/signoff/full
 SIGNOFF_OUT_tas_sector := $(SECTOR)/signoff/full_133
 SIGNOFF_OUT_tas_top_150 := $(TOP)/signoff/full
 SIGNOFF_OUT_tas_top := $(TOP)/signoff/full_133
-SIGNOFF_OUT_tas_top_150_1_4 := $(BUILD)/release_1_4/tas_top/signoff/full
-SIGNOFF_OUT_tas_top_1_4 := $(BUILD)/release_1_4/tas_top/signoff/full_133
 
 signoff-%:
 	signoff run -j $(PAIR_THREADS) signoff/$*.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT_$*) > $(BUILD)/signoff_$*.log 2>&1; \
@@ -628,18 +614,15 @@ signoff-%:
 
 # RELEASE
 # The release bars of both levels in both grades, on the build that make signoff left,
-# four runs side by side, then release 1.4's top in both grades.
+# four runs side by side.
 RELEASE_OUT_tas_sector_150 := $(SECTOR)/signoff/release
 RELEASE_OUT_tas_sector := $(SECTOR)/signoff/release_133
 RELEASE_OUT_tas_top_150 := $(TOP)/signoff/release
 RELEASE_OUT_tas_top := $(TOP)/signoff/release_133
-RELEASE_OUT_tas_top_150_1_4 := $(BUILD)/release_1_4/tas_top/signoff/release
-RELEASE_OUT_tas_top_1_4 := $(BUILD)/release_1_4/tas_top/signoff/release_133
 RELEASE_THREADS := $(shell echo $$(( ($(THREADS) + 3) / 4 + 1 )))
 
 release:
-	status=0; $(MAKE) -k -j4 release-tas_sector_150 release-tas_sector release-tas_top_150 release-tas_top || status=$$?; \
-	  $(MAKE) -k -j2 release-tas_top_150_1_4 release-tas_top_1_4 || status=$$?; exit $$status
+	$(MAKE) -k -j4 release-tas_sector_150 release-tas_sector release-tas_top_150 release-tas_top
 
 release-%:
 	signoff run -j $(RELEASE_THREADS) signoff/$*.toml --release --out $(RELEASE_OUT_$*) > $(BUILD)/release_$*.log 2>&1; \
@@ -651,92 +634,8 @@ clean-sector:
 clean-top:
 	rm -rf $(TOP)
 
-# RELEASE 1.4
-# A metal-only change of release 1.3's top. Its sources are those of release 1.3, patched
-# in a copy, whose bench cases the patched generator writes again.
-R14 := $(BUILD)/release_1_4
-R14_SRC := $(R14)/src
-R14_TOP := $(R14)/tas_top
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-
-.PHONY: eco-sources synth-top-1-4 eco-top-1-4 eco-chains-bad function-top-1-4 signoff-1-4 release-1-4
-
-eco-sources: $(R14_SRC)/applied
-
-$(R14)/sources.inputs: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py FORCE
-	$(call stamp,$(inputs))
-
-$(R14_SRC)/applied: $(R14)/sources.inputs
-	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC)/tests
-	cp -r rtl tb model $(R14_SRC)/
-	cp -r tests/gen_cases.py $(R14_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -d $(R14_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(R14_SRC) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
-	touch $@
-
-# The patched RTL synthesized as release 1.3's was, for the equivalence of the changed
-# netlist.
-R14_RTL := $(call design_files,eco/design.json)
-
-synth-top-1-4: $(R14_TOP)/synth/tas_top.v
-
-$(R14)/synth.inputs: $(R14_SRC)/applied constraints/tas_top_func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(inputs) $(R14_RTL) $(SLOW_LIBS))
-
-$(R14_TOP)/synth/tas_top.v: $(R14)/synth.inputs
-	rm -rf $(R14_TOP)/synth
-	$(call synthesize,tas_top,$(R14_TOP)/synth,constraints/tas_top_func.sdc,$(R14_RTL),tas_sector)
-
-# The change itself, made on the released routed top by reconnecting spare cells and
-# routing reset nets again, with the sector of release 1.3 shared through a link.
-$(R14_TOP)/eco/%: export ECO_START := $(TOP)/eco/final.odb
-$(R14_TOP)/eco/%: export SECTOR_LIB := $(SECTOR)/views/tas_sector_slow.lib
-$(R14_TOP)/eco/%: export SECTOR_LIB_FAST := $(SECTOR)/views/tas_sector_fast.lib
-
-eco-top-1-4: $(R14_TOP)/eco/final.odb
-
-$(R14)/eco.inputs: $(TOP)/eco/final.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/release_1_4.tcl \
-  flow/top/reset_spacing.tcl FORCE
-	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
-
-$(R14_TOP)/eco/final.odb: $(R14)/eco.inputs
-	mkdir -p $(R14) && ln -sfn ../tas_sector $(R14)/tas_sector
-	$(call layout,flow/top/release_1_4.tcl,$(R14_TOP)/logs/eco.log)
-	grep "^release 1.4:" $(R14_TOP)/logs/eco.log
-	python3 scripts/eco_chains.py --same --report $(TOP)/logs/place.log --netlist $(R14_TOP)/eco/final.v \
-	  --out $(R14_TOP)/reports/eco_chains.txt
-
-# The chain count must stop on a netlist whose chain is cut, and fail on one whose chain
-# skips a flop, since no chain may change length in a metal-only change.
-R14_CHAINS_BAD := $(R14)/chains_bad
-SKIP_FLOP := import re, sys; text = open(sys.argv[1]).read(); \
-  skipped = re.search(r"link_timeout\[6\]\$$_DFFE_PP0P_\s*\((.*?)\);", text, re.S).group(1); \
-  before = re.search(r"\.SCD\((\S+\s?)\)", skipped).group(1); \
-  text = text.replace(".SCD(\\u_registers.u_ahb_slave.link_timeout[6] )", ".SCD(" + before + ")", 1); \
-  open(sys.argv[2], "w").write(text)
-
-eco-chains-bad: $(R14_TOP)/eco/final.odb
-	@rm -rf $(R14_CHAINS_BAD) && mkdir -p $(R14_CHAINS_BAD)
-	@sed '0,/\.SCD(\\u_registers\.u_ahb_slave\.link_timeout\[6\] )/s//.SCD()/' $(R14_TOP)/eco/final.v > $(R14_CHAINS_BAD)/cut.v
-	@if cmp -s $(R14_TOP)/eco/final.v $(R14_CHAINS_BAD)/cut.v; then echo "the chain was not cut"; exit 1; fi
-	@python3 scripts/eco_chains.py --same --report $(TOP)/logs/place.log --netlist $(R14_CHAINS_BAD)/cut.v \
-	  --out $(R14_CHAINS_BAD)/cut.txt; if [ $$? -ne 2 ]; then echo "the chain count did not stop on a cut chain"; exit 1; fi
-	@python3 -c '$(SKIP_FLOP)' $(R14_TOP)/eco/final.v $(R14_CHAINS_BAD)/skip.v
-	@python3 scripts/eco_chains.py --same --report $(TOP)/logs/place.log --netlist $(R14_CHAINS_BAD)/skip.v \
-	  --out $(R14_CHAINS_BAD)/skip.txt; if [ $$? -ne 1 ]; then echo "the chain count passed a chain one flop short"; exit 1; fi
-	@echo "the chain count stops on a cut chain and fails on a short one, as it must"
-
-# The patched model's own tests and the patched bench at both periods, which need no
-# layout.
-function-top-1-4: eco-sources
-	python3 -m pytest -q $(R14_SRC)/model
-	signoff run -j $(THREADS) signoff/tas_top_1_4.toml --only lock,design,bench,coverage --out $(R14)/signoff/function
-	signoff run -j $(THREADS) signoff/tas_top_150_1_4.toml --only lock,design,bench --out $(R14)/signoff/function_150
-
 # SIMULATION CHECKS
 include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
 include scripts/si.mk
-include eco/layout.mk
-include eco/checks.mk

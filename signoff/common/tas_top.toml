@@ -1,6 +1,5 @@
 # The layout, macros, budgets and crossings of tas_top, shared by its two grades:
-# signoff/tas_top_150.toml (core_clk at 6.66 ns) and signoff/tas_top.toml (7.52 ns), and by
-# those of release 1.4 (signoff/tas_top_150_1_4.toml and signoff/tas_top_1_4.toml).
+# signoff/tas_top_150.toml (core_clk at 6.66 ns) and signoff/tas_top.toml (7.52 ns).
 patience = 3
 
 [files]
