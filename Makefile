@@ -639,3 +639,4 @@ include tools/sim.mk
 include tools/flat.mk
 include scripts/checks.mk
 include scripts/si.mk
+include scripts/power.mk

@@ -22,7 +22,9 @@ no part in it, before the layout work, with the Specification, document
 that a reading of release 1.3 left for release 1.4. R52 to R59 come from a
 reading of release 1.4's change plan (run r16) by a reviewer who had no part
 in it, with the change script, its first routed trial and the check's
-reports, before the release was built.
+reports, before the release was built. R60 to R62 come from a reading of
+release 1.5's plan against the project at ``41941b5`` before the plan was
+filed.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -644,3 +646,32 @@ are named by their plusarg (``+test=NAME``).
      - the ``resets`` runs at both periods, and a sweep of the core's
        default in copies (document "Verification", section Bench after
        release 1.3)
+   * - R60
+     - Release 1.5's power goal was first set from the premise that the
+       registers were mostly ungated, while about 2,140 of a sector's 2,746
+       flops, every top counter and every SRAM port were already gated, so
+       gating alone at the leaves would have found little.
+     - medium
+     - Power is split by register group and by level of the clock tree before
+       any change, and the plan follows that split: the idle ungated groups,
+       the tree above the gates and the gates' own cost.
+     - ``make power-study``, run r19
+   * - R61
+     - A fault meant to show the held-hit latency assertion could not do it:
+       a late write of a hit that was never held trips ``a_latency`` first,
+       and a delay within the held bound's spare cycles trips neither.
+     - medium
+     - The fault delays only hits released from a hold, by more than the
+       bound's spare cycles, and its expected message names
+       ``a_held_latency``.
+     - sign-off's ``faults`` check of both sector configurations
+   * - R62
+     - An enable that only saves power adds mutants that no test at the
+       ports can catch, and the testbench is locked for release 1.5.
+     - medium
+     - Each new gate is the register's only hold, so a gate held open changes
+       state wherever the function allows it; the mutants of each enable are
+       counted against the limits before layout, and a survivor is listed in
+       the run record with the test it would need.
+     - sign-off's ``mutants`` check on release 1.5's RTL, run record of
+       release 1.5
