@@ -24,7 +24,10 @@ reading of release 1.4's change plan (run r16) by a reviewer who had no part
 in it, with the change script, its first routed trial and the check's
 reports, before the release was built. R60 to R62 come from a reading of
 release 1.5's plan against the project at ``41941b5`` before the plan was
-filed.
+filed. R63 to R69 come from a reading of that plan (run r19) against the RTL,
+constraints and tree settings by a reviewer who had no part in it, before the
+RTL or the tree changed; nothing was simulated for them but one elaboration.
+R70 comes from the first bench runs of 1.5's RTL.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -669,9 +672,89 @@ are named by their plusarg (``+test=NAME``).
      - An enable that only saves power adds mutants that no test at the
        ports can catch, and the testbench is locked for release 1.5.
      - medium
-     - Each new gate is the register's only hold, so a gate held open changes
-       state wherever the function allows it; the mutants of each enable are
-       counted against the limits before layout, and a survivor is listed in
-       the run record with the test it would need.
+     - Each new gate is the register's only hold. Where the register's next
+       value differs from its value (``empty_cycles``, the slot counts), a
+       gate held open changes state that the ports show; the configuration,
+       event, window and request-line enables only save power, and their
+       mutants are counted against the limits before layout. A survivor is
+       listed in the run record with the test it would need.
      - sign-off's ``mutants`` check on release 1.5's RTL, run record of
        release 1.5
+   * - R63
+     - ``win_next_start_q`` loads only on ``win_valid`` in the plan, but the
+       broadcast also moves ``win_next_start`` with no window write (a
+       retire, or a track that reaches the head after its predecessor left).
+       A sector would then hold items against a stale next start.
+     - high
+     - ``win_next_start_q`` has its own gate on ``win_next_hold``, the strobe
+       that qualifies it, so it loads at the same edge as
+       ``win_next_hold_q`` whenever that hold is set.
+     - ``lagging`` and ``stall`` runs; the bench at both periods on 1.5's RTL
+   * - R64
+     - The link-state enable listed the silence strobe but not the fall of
+       the drop strobe: after one drop ``dropped_q`` would stay set and the
+       drop counter count on every cycle.
+     - medium
+     - ``dropped_q``, ``went_silent_q`` and the drop backlog are terms of the
+       enable.
+     - ``links`` and ``sectors`` runs; a random comparison of the old and
+       new skid buffers over 3,000 cycles with link timeouts, disables and
+       drops (run r20)
+   * - R65
+     - One gate serves a slot's count and overflow flag and opens on a drop;
+       with the count's old next value (``count + 1``) a full slot would count
+       on and wrap to zero.
+     - medium
+     - The count adds one only below full, from the slot's own count, and the
+       overflow flag takes the full bit; a gate held open then changes the
+       count, which the headers show.
+     - ``overflow`` run
+   * - R66
+     - One root cell serves a whole level in the tree builder, so buf_8 roots
+       for the gates' trees would also replace the level's own root and the
+       240-flop matcher tree's, while the new gates must be balanced against
+       the ungated branches within the 0.15 ns bound.
+     - medium
+     - The first layout keeps buf_16 roots; buf_8 roots are a separate trial,
+       judged by the clock report and the cells above the gates.
+     - flat clock report (register window, skew aim, SRAM windows) and
+       ``make power-study`` on the routed layout
+   * - R67
+     - Only the ``win_valid`` enable was checked against its budget. The
+       sector's configuration enable starts at the ``cfg_*`` ports and a
+       25-bit compare, the link-state enable at ``hit_valid`` and the 20-bit
+       merge-front compare, and the top's event enables at a 64-input OR of
+       bits from four sectors.
+     - low
+     - The paths that end at the new gates' enable pins are reported by group
+       at both corners after placement and after routing.
+     - placement and global-route timing reports, sign-off timing
+   * - R68
+     - Every new enable has a stuck-at-one mutant that only changes power,
+       and the ceiling term of the ``empty_cycles`` enable would repeat
+       mutant 109 in each link.
+     - low
+     - ``empty_cycles`` saturates in its next value and its gate opens while
+       it counts, so no ceiling term is left in the enable; the mutants are
+       drawn on 1.5's RTL before layout.
+     - sign-off's ``mutants`` check of both levels on 1.5's RTL
+   * - R69
+     - The study's shares are per-bit toggle rates, not gate openings; the
+       request line is occupied on at least 61.7% of cycles and saves about
+       0.25 mW, not 0.64; the ``report`` gates cost 8.9 uW each, not more
+       than their flops; the top's table holds 271 flops.
+     - low
+     - Run r19 states these figures, and the estimate of the saving becomes
+       11.6 mW.
+     - ``make power-study`` on 1.5's routed layout
+   * - R70
+     - A flop with an asynchronous reset behind a closed gate took no reset
+       in simulation when the reset was low from time zero, with no falling
+       edge: the link state of every skid buffer started at random, and every
+       list of the first bench runs came out empty.
+     - high
+     - Every new gate that drives flops with a reset also opens while that
+       reset is asserted, so the flops take the reset at a clock edge as
+       well; in silicon the reset acts without it.
+     - every bench run at both periods, the random comparison of the skid
+       buffers, ``make reset-x`` (four-state reset)

@@ -64,8 +64,6 @@ module tas_counter_bank
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       link_hit <= '0;
-      link_dropped <= '0;
-      link_silent <= '0;
       assigned <= '0;
       unassigned <= '0;
       overflow <= '0;
@@ -78,8 +76,6 @@ module tas_counter_bank
       level <= '0;
     end else begin
       link_hit <= evt_link_hit;
-      link_dropped <= evt_link_dropped;
-      link_silent <= evt_link_silent;
       assigned <= evt_assigned;
       unassigned <= evt_unassigned;
       overflow <= evt_overflow;
@@ -90,6 +86,31 @@ module tas_counter_bank
       list_sent <= evt_list_sent;
       photons_sent <= evt_photons_sent;
       level <= track_level;
+    end
+  end
+
+  // Link drops and silences are rare: their registers load while one is set at the input
+  // or still held.
+  logic link_event_enable;
+  logic link_event_clk;
+
+  assign link_event_enable = (|evt_link_dropped) | (|evt_link_silent) | (|link_dropped) | (|link_silent)
+                           | ~core_rst_n;
+
+  tas_clock_gate u_link_event_gate (
+    .clk(core_clk),
+    .enable(link_event_enable),
+    .scan_en(scan_en),
+    .gated_clk(link_event_clk)
+  );
+
+  always_ff @(posedge link_event_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      link_dropped <= '0;
+      link_silent <= '0;
+    end else begin
+      link_dropped <= evt_link_dropped;
+      link_silent <= evt_link_silent;
     end
   end
 

@@ -447,7 +447,22 @@ module tas_list_assembly
   request_t request_line [READ_LATENCY+1];
   request_t arrival;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The line shifts while a request enters it or is still in it; an empty line holds.
+  logic [READ_LATENCY:0] line_valid;
+  logic line_clk;
+
+  for (genvar k = 0; k <= READ_LATENCY; k++) begin : gen_line_valid
+    assign line_valid[k] = request_line[k].valid;
+  end
+
+  tas_clock_gate u_line_gate (
+    .clk(core_clk),
+    .enable(current_active | (|line_valid) | ~core_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int k = 0; k <= READ_LATENCY; k++) begin
         request_line[k] <= '0;

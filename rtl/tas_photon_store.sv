@@ -51,22 +51,33 @@ module tas_photon_store
 
   // COUNTS AND OVERFLOW FLAGS
   // A window write clears its slot, and no item of the slot's previous list can still be in
-  // flight then, since the slot was read out after every sector closed it.
+  // flight then, since the slot was read out after every sector closed it. Each slot's gate
+  // is its only hold, opened by a clear or by a photon of the slot.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clear_here;
+    logic photon_here;
+    logic slot_clk;
+
+    assign clear_here = clear_valid && clear_slot == SLOT_BITS'(s);
+    assign photon_here = is_photon && item_slot == SLOT_BITS'(s);
+
+    tas_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(clear_here | photon_here | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_count[s] <= '0;
         slot_overflow[s] <= 1'b0;
-      end else if (clear_valid && clear_slot == SLOT_BITS'(s)) begin
+      end else if (clear_here) begin
         slot_count[s] <= '0;
         slot_overflow[s] <= 1'b0;
-      end else if (item_slot == SLOT_BITS'(s)) begin
-        if (store) begin
-          slot_count[s] <= count + COUNT_BITS'(1);
-        end
-        if (drop) begin
-          slot_overflow[s] <= 1'b1;
-        end
+      end else begin
+        slot_count[s] <= slot_count[s] + {{(COUNT_BITS-1){1'b0}}, ~slot_count[s][COUNT_BITS-1]};
+        slot_overflow[s] <= slot_overflow[s] | slot_count[s][COUNT_BITS-1];
       end
     end
   end

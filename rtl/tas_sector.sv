@@ -96,27 +96,69 @@ module tas_sector
       win_next_hold_q <= 1'b0;
       win_front_valid_q <= 1'b0;
       win_front_q <= '0;
-      cfg_valid_q <= 1'b0;
-      cfg_link_enable_q <= '0;
-      cfg_link_timeout_q <= '0;
     end else begin
       win_valid_q <= win_valid;
       win_next_hold_q <= win_next_hold;
       win_front_valid_q <= win_front_valid;
       win_front_q <= win_front;
-      cfg_valid_q <= cfg_valid;
-      cfg_link_enable_q <= cfg_link_enable;
-      cfg_link_timeout_q <= cfg_link_timeout;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A window's fields are read only in the cycle after its write strobe, and the next start
+  // only while the next hold is set, so each loads under its strobe alone.
+  logic window_clk;
+  logic next_clk;
+
+  tas_clock_gate u_window_gate (
+    .clk(core_clk),
+    .enable(win_valid),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  tas_clock_gate u_next_gate (
+    .clk(core_clk),
+    .enable(win_next_hold),
+    .scan_en(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     win_entry_q <= win_entry;
     win_slot_q <= win_slot;
     win_sequence_q <= win_sequence;
     win_start_q <= win_start;
     win_end_q <= win_end;
+  end
+
+  always_ff @(posedge next_clk) begin
     win_next_start_q <= win_next_start;
+  end
+
+  // The configuration loads only when an input differs from its copy.
+  logic cfg_enable;
+  logic cfg_clk;
+
+  assign cfg_enable = (cfg_valid != cfg_valid_q) | (cfg_link_enable != cfg_link_enable_q)
+                    | (cfg_link_timeout != cfg_link_timeout_q) | ~rst_n;
+
+  tas_clock_gate u_cfg_gate (
+    .clk(core_clk),
+    .enable(cfg_enable),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_valid_q <= 1'b0;
+      cfg_link_enable_q <= '0;
+      cfg_link_timeout_q <= '0;
+    end else begin
+      cfg_valid_q <= cfg_valid;
+      cfg_link_enable_q <= cfg_link_enable;
+      cfg_link_timeout_q <= cfg_link_timeout;
+    end
   end
 
   // LINKS

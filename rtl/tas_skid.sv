@@ -76,19 +76,33 @@ module tas_skid
   assign check_pass = head_unchecked & ~head_older;
 
   // TIMEOUT
+  // The count saturates at its ceiling. Its gate opens while it counts and to clear a count
+  // that is not zero. Every new gate also opens during reset, so that its flops take their
+  // reset value at a clock edge when the reset has no falling edge, as at the start of a
+  // simulation.
   logic [16:0] empty_next;
+  logic empty_clear;
+  logic empty_enable;
+  logic empty_clk;
   logic timed_out;
 
   assign empty_next = {1'b0, empty_cycles} + 17'd1;
+  assign empty_clear = !cfg_valid || !live_q || head_present;
+  assign empty_enable = ~empty_clear | (empty_cycles != 16'd0) | ~rst_n;
   assign timed_out = live_q & ~head_present & (link_timeout != 16'd0) & (empty_next >= {1'b0, link_timeout});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tas_clock_gate u_empty_gate (
+    .clk(clk),
+    .enable(empty_enable),
+    .scan_en(scan_en),
+    .gated_clk(empty_clk)
+  );
+
+  always_ff @(posedge empty_clk or negedge rst_n) begin
     if (!rst_n) begin
       empty_cycles <= '0;
-    end else if (!cfg_valid || !live_q || head_present) begin
-      empty_cycles <= '0;
-    end else if (!empty_next[16]) begin
-      empty_cycles <= empty_next[15:0];
+    end else begin
+      empty_cycles <= empty_clear ? 16'd0 : empty_next[15:0] | {16{empty_next[16]}};
     end
   end
 
@@ -107,7 +121,22 @@ module tas_skid
   assign live_next = (live_q & ~go_disabled & ~go_silent) | go_live;
   assign disabled_next = (disabled_q & ~go_waiting) | go_disabled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The link state and drop flags change only on these events, so their gate opens on them
+  // alone.
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = go_disabled | go_waiting | go_silent | go_live | went_silent_q
+                      | port_drop | check_drop | dropped_q | (drop_backlog != 2'd0) | ~rst_n;
+
+  tas_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(state_enable),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_q <= 1'b1;
       silent_q <= 1'b0;
@@ -186,7 +215,7 @@ module tas_skid
 
   assign drop_count = {2'b00, port_drop} + {2'b00, check_drop} + {1'b0, drop_backlog};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_q <= 1'b0;
       drop_backlog <= '0;

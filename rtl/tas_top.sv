@@ -74,7 +74,21 @@ module tas_top
   logic [LINKS-1:0] sector_link_enable;
   logic [15:0] sector_link_timeout;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // The copies load only when an input differs from them.
+  logic sector_cfg_enable;
+  logic sector_cfg_clk;
+
+  assign sector_cfg_enable = (cfg_valid != sector_cfg_valid) | (cfg_link_enable != sector_link_enable)
+                           | (cfg_link_timeout != sector_link_timeout) | ~core_reset_n;
+
+  tas_clock_gate u_sector_cfg_gate (
+    .clk(core_clk),
+    .enable(sector_cfg_enable),
+    .scan_en(scan_en),
+    .gated_clk(sector_cfg_clk)
+  );
+
+  always_ff @(posedge sector_cfg_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sector_cfg_valid <= 1'b0;
       sector_link_enable <= '0;
@@ -327,8 +341,6 @@ module tas_top
       evt_unassigned <= '0;
       evt_overflow <= '0;
       evt_marker <= '0;
-      evt_link_dropped <= '0;
-      evt_link_silent <= '0;
     end else begin
       close_valid <= sector_close_valid;
       close_entry <= sector_close_entry;
@@ -342,6 +354,29 @@ module tas_top
       evt_unassigned <= sector_unassigned;
       evt_overflow <= sector_overflow;
       evt_marker <= sector_marker;
+    end
+  end
+
+  // Link drops and silences are rare strobes: their registers load while one is set at the
+  // input or still held.
+  logic link_event_enable;
+  logic link_event_clk;
+
+  assign link_event_enable = (|sector_dropped) | (|sector_link_silent) | (|evt_link_dropped) | (|evt_link_silent)
+                           | ~core_reset_n;
+
+  tas_clock_gate u_link_event_gate (
+    .clk(core_clk),
+    .enable(link_event_enable),
+    .scan_en(scan_en),
+    .gated_clk(link_event_clk)
+  );
+
+  always_ff @(posedge link_event_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      evt_link_dropped <= '0;
+      evt_link_silent <= '0;
+    end else begin
       evt_link_dropped <= sector_dropped;
       evt_link_silent <= sector_link_silent;
     end

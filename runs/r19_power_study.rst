@@ -192,9 +192,9 @@ At the top, 4,560 flops are behind 171 gates and 1,129 are not; those take
 The top's largest gated groups (``u_output_buffer.gen_queue[*].beat``, 1.43 mW,
 clocked 62.8%) follow the photon rate. 64 gates of
 ``u_list_assembly...report`` serve seven flops each and are closed 99.8% of
-the time, yet take 571 uW, nearly all of it the gates' own clock pins and their
-share of the buffers above them: at that size a gate costs more than its flops
-would.
+the time; they take 571 uW, nearly all of it the gates' own clock pins and
+their share of the buffers above them, about 8.9 uW a gate against about
+66 uW for seven flops clocked on every cycle.
 
 Clock tree
 ----------
@@ -232,9 +232,9 @@ Capacitance driven by the sector's tree: 12.3 pF of wire, 4.4 pF of buffer
 inputs and 8.1 pF of sink pins; weighted by the share of cycles each net
 switches, 9.2 pF, of which the trunk and leaves above the gates switch 5.9 pF
 on every cycle. At 1.2 V and 150 MHz, 1 pF switched on every cycle costs
-216 uW. The tree builder starts a tree of its own below every gate with a
-buf_16 root (51 in a sector, 179 at the top), sized for the whole clock rather
-than for a gate's 7 to 240 flops. Sinks are clustered by eight, the kit's
+216 uW. Below the gates the tree builder uses 51 buf_16 in a sector and 179
+at the top, for 40 and 171 gates that drive 7 to 240 flops each: its one root
+cell is set for the whole level, not for each gate. Sinks are clustered by eight, the kit's
 fanout limit on clocks too, so the leaf level is set by the count of clocked
 pins: every flop that moves behind a gate takes one eighth of a leaf buffer
 out of the tree that runs on every cycle.
@@ -248,8 +248,9 @@ period, so the run lasts 42,508 ns (6,382 cycles) at 6.66 ns and 46,500 ns
 (6,184 cycles) at 7.52 ns. Its energy is nearly the same at both: 614.0 and
 606.2 nJ for a sector, 3,713 and 3,677 nJ for the chip. The 199 extra cycles at
 6.66 ns cost 7.9 nJ in a sector, 39.5 pJ for each cycle in which the sector
-does little, and 36 nJ or 181 pJ a cycle for the chip: 27 mW at 150 MHz, spent
-on clocking alone. A straight line through the two chip figures against
+does little, and 36 nJ or 181 pJ a cycle for the chip, 27 mW at 150 MHz. That
+marginal cycle holds the clock tree, the ungated flops and whatever else
+switches on every cycle of the run's quieter stretches. A straight line through the two chip figures against
 frequency leaves 15.0 mW at zero frequency; it is not leakage (0.03 mW in all)
 but the workload's events, which are the same in number at both periods and
 take a shorter time at 6.66 ns. Power that does not follow the clock is
@@ -260,13 +261,16 @@ Where the 7.0 mW can come from
 ------------------------------
 
 In the sector, the 401 ungated flops that change on fewer than 0.5% of cycles
-take 3.68 mW with their tree, 14.7 mW over four sectors; at the top, the 272
-in the first four rows of its table take 2.42 mW. Behind gates that open only
-when they change, these flops would take about 0.3 uW each, and each new gate
-about 8 uW with its clock pin and its share of the buffer above it. If the
-trunk above the new gates gives back only half of these groups' tree share, the
-sectors save about 2.6 mW each and the top about 1.9 mW, 12 mW in all against
-the 7.0 mW goal. The matcher's first stages (2.7 mW a sector) are already gated
+take 3.68 mW with their tree, 14.7 mW over four sectors; at the top, the 271
+in the first four rows of its table take 2.42 mW. The shares in the tables are
+per-bit toggle rates, a lower bound on how often a gate would open. Behind
+gates that open only when they change, these flops would take about 0.3 uW
+each, and each new gate about 8 uW with its clock pin and its share of the
+buffer above it. If the trunk above the new gates gives back only half of
+these groups' tree share, the sectors save about 2.6 mW each and the top about
+1.5 mW (the request line is occupied whenever the list's tail register loads,
+61.7% of cycles, so it gives about 0.25 mW of its 0.82), 11.6 mW in all
+against the 7.0 mW goal. The matcher's first stages (2.7 mW a sector) are already gated
 at their load and hold data that is needed when they load; the time fronts
 (0.66 mW) change on most cycles. Neither is a first step.
 
@@ -290,13 +294,18 @@ branch beneath the gate; their asynchronous resets and scan chains stay.
    * - ``slot_count`` and ``slot_overflow`` of each slot (7 flops)
      - 16 a sector
      - a photon of the slot is stored or dropped, or the slot is cleared
-   * - window input registers (73 flops)
+   * - window input registers (53 flops)
      - 1 a sector
      - ``win_valid``, the port strobe that makes them count
+   * - ``win_next_start_q`` (20 flops)
+     - 1 a sector
+     - ``win_next_hold``, the port strobe that qualifies it, since the
+       broadcast moves the next start without a window write
    * - link state of each skid buffer (8 flops)
      - 8 a sector
      - one of its state changes is pending (disable, wait, silence, going live,
-       the silence strobe, a drop or the drop backlog)
+       a drop or the drop backlog) or one of its strobes (silence, drop) must
+       fall
    * - configuration copies (``cfg_valid_q``, ``cfg_link_enable_q``,
        ``cfg_link_timeout_q``, 25 flops)
      - 1 a sector
@@ -307,7 +316,7 @@ branch beneath the gate; their asynchronous resets and scan chains stay.
      - an input differs from its register
    * - top: ``evt_link_dropped``, ``evt_link_silent`` and the counter bank's
        ``link_dropped``, ``link_silent`` (128 flops)
-     - 4
+     - 2
      - an event is set at the input or held in the register
    * - top: ``u_list_assembly.request_line`` (95 flops)
      - 1
@@ -317,9 +326,10 @@ The clock tree:
 
 - The trunk and leaves lose the sinks that move behind gates; the tree builder
   is run again on the new netlist with the same skew bound.
-- A gate's own tree is rooted on a buffer sized for its flops (buf_8 in place
-  of buf_16 at every root, ``core_clk``'s included, which drives only the first
-  level of its trunk).
+- The root cell stays buf_16 on the first layout, since one root cell serves
+  the whole level and the new gates must first be balanced against the
+  ungated branches; buf_8 roots are a separate trial, judged by the clock
+  report and the cells above the gates after the tree is built.
 - The clock plan of document "Clock trees" (register window, skew aim 0.70 ns,
   SRAM lead and insertion delay) is derived again from the new tree.
 
