@@ -267,7 +267,7 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0104
+     - 0x7A50_0105
      - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
@@ -567,7 +567,8 @@ of 1.0, and release 1.2 is a base-layer revision with the function of 1.1.
 Release 1.3 is a new layout of 1.2's function that also runs at 150 MHz. It
 kept 1.2's ``ID``, so 1.2 and 1.3 both read 0x7A50_0102 and software cannot
 tell them apart. Release 1.4 is a metal-only change of 1.3 and reads
-0x7A50_0104. No part reads 0x7A50_0103.
+0x7A50_0104. No part reads 0x7A50_0103. Release 1.5 is a base-layer revision
+of 1.4 with every mask new and the same function, and reads 0x7A50_0105.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -598,3 +599,7 @@ are the same part.
      - 0x7A50_0104
      - new ``ID``, metal and via masks only, otherwise the ports, registers
        and both grades of 1.3
+   * - 1.5
+     - 0x7A50_0105
+     - new ``ID`` and every mask new, otherwise the function, ports,
+       registers and both grades of 1.4

@@ -309,6 +309,23 @@ in the sector RTL, on a hit that is never held. Such a hit finds a later item
 already waiting on every other enabled link of its sector, and nothing is
 backpressured.
 
+A held hit is bounded from the edge that ends its hold, which is the edge that
+moves it out of the last stage where it waits. A hit taken while its link is
+not live waits one cycle in the skid buffer to be checked against the merge
+front. A hit in a skid buffer or a merge node waits while the other input of
+the node above holds an earlier item or none yet, or while that node is full
+and its own item does not move on. At the root it waits while the time gate
+holds it, and the tree behind a held root fills up. From the end of its hold
+the hit moves one stage a cycle, since the matcher and the store never stall.
+
+The bound for a held hit is 9 cycles, counted as above with the edge that
+ends the hold as the first. A hit released from its skid buffer uses edges 2
+to 9 of the table, eight cycles, so one is spare as on the hit path. Each
+level of the tree above the skid buffer takes one cycle off, down to five
+(edges 5 to 9) for a hit that the time gate releases at the root. A second
+assertion in the sector RTL checks this for every hit, from each level where
+its hold can end.
+
 Window path
 ~~~~~~~~~~~
 

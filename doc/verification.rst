@@ -17,7 +17,7 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
-The model returns ``ID`` 0x7A50_0102 and takes 4096 as the reset value of
+The model returns ``ID`` 0x7A50_0105 (release 1.5) and takes 4096 as the reset value of
 ``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
 ``TRACK_LEVEL``, which is set at the end of every cycle in which the track
 buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
@@ -270,6 +270,54 @@ Runs
 R10, R11 and R12 concern hold at the SRAMs, port budgets and the floorplan.
 They are checked on the layout, not by the bench.
 
+Assertions and faults
+---------------------
+
+The sector RTL holds four assertions, which every bench run checks in all
+four sectors. Cycles are counted from edge to edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - assertion
+     - what it checks
+   * - ``a_latency``
+     - A hit that is never held is written into its SRAM 8 cycles after its
+       port transfer.
+   * - ``a_latency_bound``
+     - Those 8 cycles lie within the hit path's bound of 10.
+   * - ``a_held_latency``
+     - A hit whose hold ends in its skid buffer, in a merge node of level 1
+       or 2, or at the time gate is written 7, 6, 5 or 4 cycles after the
+       edge that ends it, if it waits nowhere after that edge.
+   * - ``a_held_latency_bound``
+     - The 7 cycles from the skid buffer lie within the held hit's bound
+       of 9.
+
+``a_held_latency`` follows every item from each level where a hold can end,
+with the pops that the merge rule and the time gate allow. After the release
+it reads only the other input and the node above on the item's path, so an
+item that a node keeps too long still fails it. Every level is reached. In a
+copy with the match inverted, the ``latency`` run counted about 4,000 items
+that climb freely from a skid buffer, 9,800 from level 1 and 12,500 from
+level 2, and 12,500 that pass the gate, over the four sectors. The assertion
+makes a run about 45% longer (0.84 s before and 1.23 s after for ``links``,
+best of five). The 12 runs of each configuration took 14.5 to 16.8 s on a
+loaded machine, within the 40 s that the sign-off command allows.
+
+The sector's sign-off configurations plant one fault, ``held_hit_late``
+(``tests/faults/held_hit_late.patch``). A merge node takes an input that has
+had to wait three cycles after it could. A hit released from its skid buffer
+then takes 10 cycles to its write, more than the bound of 9. A hit that is
+never held never waits at a node input, so ``a_latency`` cannot see the
+fault. The fault's command, ``make function-sector``, passes without the
+patch and fails with it, naming ``a_held_latency``. Every run of the bench
+failed through that assertion, at 7.52 ns in the fault check and at 6.66 ns
+in a copy. In a copy whose runs went on past each failure, no other assertion
+fired. Eleven of the 12 runs still ended in ``BENCH PASS``, and ``sectors``
+failed later on a list header.
+
 First transfer after reset
 --------------------------
 
@@ -348,7 +396,7 @@ runs, since the design check allows twelve runs and the bench has twelve.
      - run
    * - ``ID`` read at the start, in the register map, during a core reset
        and as the first transfer after both resets
-     - 0x7A50_0102
+     - 0x7A50_0105
      - ``workload``, ``latency``, ``resets``
    * - ``LINK_TIMEOUT`` read after ``ahb_resetn`` alone and after both
        resets, and as the first transfer after ``ahb_resetn``

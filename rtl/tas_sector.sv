@@ -438,4 +438,101 @@ module tas_sector
 
   a_latency_bound: assert property (@(posedge core_clk) STORE_LATENCY <= 10);
 
+  // HELD LATENCY
+  // Cycles from the edge that takes a held hit out of its skid buffer to the edge that writes
+  // it into the SRAM, when it waits nowhere after that edge. A wait that ends higher up the
+  // tree leaves one cycle less for each level. The specification allows 9.
+  localparam int HELD_LATENCY = STORE_LATENCY - 1;
+  localparam int ROOT_LEVEL = NODE_BITS - 1;
+
+  // Tree and time gate in one cycle, with the pops their rules allow
+  typedef struct packed {
+    logic [2*LINKS_PER_SECTOR-1:1] valid;
+    logic [2*LINKS_PER_SECTOR-1:1] empty;
+    logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data;
+    logic [2*LINKS_PER_SECTOR-1:1] pop;
+    logic next_hold;
+    time_t next_start;
+    logic write_valid;
+    time_t write_start;
+  } tree_t;
+
+  function automatic logic gate_open(input tree_t tree, input time_t item_time);
+    return ~(tree.next_hold & ~time_before(item_time, tree.next_start))
+           & ~(tree.write_valid & ~time_before(item_time, tree.write_start));
+  endfunction
+
+  function automatic tree_t tree_view(
+    input logic [2*LINKS_PER_SECTOR-1:1] valid,
+    input logic [2*LINKS_PER_SECTOR-1:1] empty,
+    input logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data,
+    input logic next_hold,
+    input time_t next_start,
+    input logic write_valid,
+    input time_t write_start
+  );
+    tree_t tree;
+    tree.valid = valid;
+    tree.empty = empty;
+    tree.data = data;
+    tree.next_hold = next_hold;
+    tree.next_start = next_start;
+    tree.write_valid = write_valid;
+    tree.write_start = write_start;
+    tree.pop[1] = valid[1] & gate_open(tree, data[1][TIME_BITS-1:0]);
+    for (int n = 1; n < LINKS_PER_SECTOR; n++) begin
+      logic a_first = ~time_before(data[2*n+1][TIME_BITS-1:0], data[2*n][TIME_BITS-1:0]);
+      logic space = ~valid[n] | tree.pop[n];
+      tree.pop[2*n] = valid[2*n] & (empty[2*n+1] | (valid[2*n+1] & a_first)) & space;
+      tree.pop[2*n+1] = valid[2*n+1] & (empty[2*n] | (valid[2*n] & ~a_first)) & space;
+    end
+    return tree;
+  endfunction
+
+  // Only the other input and the node above are read, not the item's own node, so an item
+  // that a node keeps too long still counts as free to climb.
+  function automatic logic free_climb(input tree_t tree, input int node, input time_t item_time);
+    int other = node ^ 1;
+    time_t other_time = tree.data[other][TIME_BITS-1:0];
+    logic later = node[0] ? time_before(item_time, other_time) : ~time_before(other_time, item_time);
+    return (tree.empty[other] | (tree.valid[other] & later)) & (~tree.valid[node / 2] | tree.pop[node / 2]);
+  endfunction
+
+  // trees[level] is the cycle in which an item whose wait ends at that level leaves it.
+  function automatic logic held_written(
+    input tree_t [ROOT_LEVEL:0] trees,
+    input logic written,
+    input logic [HIT_BITS-1:0] write_data
+  );
+    logic match = 1'b1;
+    for (int level = 0; level <= ROOT_LEVEL; level++) begin
+      for (int k = 0; k < LINKS_PER_SECTOR; k++) begin
+        int node = (LINKS_PER_SECTOR + k) >> level;
+        logic [HIT_BITS-1:0] item = trees[level].data[node];
+        logic due = trees[level].pop[node];
+        for (int above = level + 1; above < ROOT_LEVEL; above++) begin
+          due &= free_climb(trees[above], (LINKS_PER_SECTOR + k) >> above, item[TIME_BITS-1:0]);
+        end
+        due &= (level == ROOT_LEVEL) | gate_open(trees[ROOT_LEVEL], item[TIME_BITS-1:0]);
+        match &= ~due | (written & (item == write_data));
+      end
+    end
+    return match;
+  endfunction
+
+  // verilator lint_off SYNCASYNCNET
+  a_held_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
+    held_written({$past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
+                                  win_valid_q, win_start_q), HELD_LATENCY - 3),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
+                                  win_valid_q, win_start_q), HELD_LATENCY - 2),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
+                                  win_valid_q, win_start_q), HELD_LATENCY - 1),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
+                                  win_valid_q, win_start_q), HELD_LATENCY)},
+                 evt_assigned || evt_unassigned || evt_overflow || evt_marker, leave_data));
+  // verilator lint_on SYNCASYNCNET
+
+  a_held_latency_bound: assert property (@(posedge core_clk) HELD_LATENCY <= 9);
+
 endmodule

@@ -97,3 +97,11 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in scan shift, so the pin drives the registers' resets directly"
+
+# A merge node that takes an input three cycles late once it has had to wait. Only the
+# held-hit assertion can see it, since a hit that is never held never waits at a node input.
+[[fault]]
+name = "held_hit_late"
+patch = "tests/faults/held_hit_late.patch"
+command = "make function-sector THREADS=4"
+says = "a_held_latency"
