@@ -125,7 +125,7 @@ $(SECTOR)/cts.odb: $(SECTOR)/cts.inputs
 grt-sector: $(SECTOR)/grt.odb
 
 $(SECTOR)/grt.inputs: $(SECTOR)/cts.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
-  flow/sector/grt.tcl flow/common/global_route.tcl flow/common/reports.tcl FORCE
+  flow/sector/grt.tcl flow/common/global_route.tcl flow/common/reset_rules.tcl flow/common/reports.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(SECTOR)/grt.odb: $(SECTOR)/grt.inputs
@@ -135,7 +135,7 @@ $(SECTOR)/grt.odb: $(SECTOR)/grt.inputs
 route-sector: $(SECTOR)/final.odb
 
 $(SECTOR)/route.inputs: $(SECTOR)/grt.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
-  flow/sector/route.tcl flow/common/sram_clocks.tcl flow/common/reports.tcl FORCE
+  flow/sector/route.tcl flow/common/sram_clocks.tcl flow/common/reset_rules.tcl flow/common/reports.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(SECTOR)/final.odb: $(SECTOR)/route.inputs
@@ -293,7 +293,7 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 grt-top: $(TOP)/grt.odb
 
 $(TOP)/grt.inputs: $(TOP)/cts.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/grt.tcl \
-  flow/common/global_route.tcl flow/top/clock_balance.tcl flow/top/sector_diodes.tcl FORCE
+  flow/common/global_route.tcl flow/common/reset_rules.tcl flow/top/clock_balance.tcl flow/top/sector_diodes.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/grt.odb: $(TOP)/grt.inputs
@@ -303,7 +303,7 @@ $(TOP)/grt.odb: $(TOP)/grt.inputs
 route-top: $(TOP)/final.odb
 
 $(TOP)/route.inputs: $(TOP)/grt.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/route.tcl \
-  flow/common/detail_route.tcl FORCE
+  flow/common/reset_rules.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/final.odb: $(TOP)/route.inputs
@@ -585,7 +585,7 @@ grade-designs-check:
 # a whole sign-off run of each level in each grade: the 150 MHz grade into signoff/full,
 # which the own checks read, and the 133 MHz grade into signoff/full_133. Then the own
 # checks, flat and fill timing at both periods, the reset-noise check and the hand-off.
-# A reset net over the noise bar stops the build before the hand-off.
+# A reset net over half the noise bar stops the build before the hand-off.
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv instead of
 # comparing them with it.
 SIGNOFF_RECORD :=

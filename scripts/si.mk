@@ -1,8 +1,8 @@
 # RESET NOISE
 # Coupling noise on every net into a set or reset pin of the routed sector and top, from
-# a coupled extraction and the neighbours' slews at the fast corner, held to the bar that
-# the kit's cells give in ngspice (reset-noise-bar). Each input can be pointed at another
-# layout, and NOISE_OUT at another folder.
+# a coupled extraction and the neighbours' slews at the fast corner, held to half the bar
+# that the kit's cells give in ngspice (reset-noise-bar). Each input can be pointed at
+# another layout, and NOISE_OUT at another folder.
 NOISE_OUT := $(BUILD)/reset_noise
 NOISE_SECTOR_DEF := $(SECTOR)/final.def
 NOISE_SECTOR_NETLIST := $(SECTOR)/final.v
@@ -15,13 +15,18 @@ NOISE_LIBS := $(LIBS_fast)
 NOISE_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 NOISE_BARS := scripts/si/bars.tsv
 NOISE_HOLDING := scripts/si/holding.tsv
+NOISE_LIMIT := 0.5
+# The reset ports and the roots of the top's reset trees, whose names the flow gives.
 NOISE_REQUIRED_SECTOR := core_rst_n
-NOISE_REQUIRED_TOP := net17053 net17070
-# Top nets routed under a wider spacing rule, and the least spacing that any other net's
-# wire may keep beside them on each layer (release 1.4: NOISE_SPACED_NETS=net17070).
+NOISE_REQUIRED_TOP := core_rst_n ahb_resetn core_reset_tree_root_net ahb_reset_tree_root_net
+# The reset nets of both levels carry these rules of wider spacing from global routing on,
+# and each net under one must keep that rule's spacing. Further top nets can be named with
+# the spacing that they must keep (NOISE_SPACED_NETS=net17070 NOISE_SPACING=Metal4:0.63).
+NOISE_SPACED_RULES := reset_space reset_space_long
 NOISE_SPACED_NETS :=
-NOISE_SPACING := Metal2:0.63 Metal3:0.63 Metal4:0.63 Metal5:0.63
-noise_spaced = $(if $(NOISE_SPACED_NETS),--spaced-nets $(NOISE_SPACED_NETS) --spacing $(NOISE_SPACING))
+NOISE_SPACING :=
+noise_rules = $(if $(NOISE_SPACED_RULES),--spaced-rules $(NOISE_SPACED_RULES))
+noise_spaced = $(noise_rules) $(if $(NOISE_SPACED_NETS),--spaced-nets $(NOISE_SPACED_NETS) --spacing $(NOISE_SPACING))
 # OpenRCX grounds a coupling capacitor below this, in fF, where sign-off keeps 0.1. This
 # version wrote the same sector SPEF for every threshold tried, from 1 to 0.0001 fF.
 NOISE_COUPLING_THRESHOLD := 0.01
@@ -36,13 +41,13 @@ reset_noise = python3 scripts/si/reset_noise.py --level $(1) --def $(3) --netlis
   --sdc constraints/$(1)_func.sdc --mode-ports "$(call noise_setting,$(2),mode_ports)" \
   --cuts "$(call noise_setting,$(2),cut_resistances)" --rules $(NOISE_RULES) \
   --coupling-threshold $(NOISE_COUPLING_THRESHOLD) --threads $(THREADS) \
-  --port-driver $(call noise_port_driver,$(1)) --bars $(or $(10),$(NOISE_BARS)) --holding $(NOISE_HOLDING) \
-  --require $(7) --out $(8) $(9)
+  --port-driver $(call noise_port_driver,$(1)) --bars $(or $(10),$(NOISE_BARS)) --limit $(NOISE_LIMIT) \
+  --holding $(NOISE_HOLDING) --require $(7) --out $(8) $(9)
 
-NOISE_SECTOR_CHECK = $(call reset_noise,tas_sector,sector,$(NOISE_SECTOR_DEF),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(NOISE_REQUIRED_SECTOR),$(NOISE_OUT))
+NOISE_SECTOR_CHECK = $(call reset_noise,tas_sector,sector,$(NOISE_SECTOR_DEF),$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(NOISE_REQUIRED_SECTOR),$(NOISE_OUT),$(noise_rules))
 NOISE_TOP_CHECK = $(call reset_noise,tas_top,top,$(NOISE_TOP_DEF),$(NOISE_TOP_NETLIST),$(NOISE_LEFS) $(NOISE_PARTITION_LEF),$(NOISE_LIBS) $(NOISE_PARTITION_LIB),$(NOISE_REQUIRED_TOP),$(NOISE_OUT),--block tas_sector=$(NOISE_SECTOR_NETLIST) $(noise_spaced))
 
-noise_summary = grep -h "^reset noise of\|^over \|^worst:\|^required\|^spacing \|^ERROR\|^RESET NOISE"
+noise_summary = grep -h "^reset noise of\|^over \|^worst:\|^required\|^spacing under\|^reset nets under\|^ERROR\|^RESET NOISE"
 
 .PHONY: reset-noise reset-noise-bad reset-noise-bar
 
@@ -55,23 +60,14 @@ reset-noise:
 	if [ $$sector -gt $$top ]; then status=$$sector; else status=$$top; fi; echo $$status > $(NOISE_OUT)/status; \
 	exit $$status
 
-# A release whose known result is a net over the bar: the target passes on exit 0 or 1, and
-# fails when the check could not run (exit 2, or no status written).
-.PHONY: reset-noise-known
-reset-noise-known:
-	-@$(MAKE) --no-print-directory reset-noise
-	@status=$$(cat $(NOISE_OUT)/status 2>/dev/null); case "$$status" in \
-	  0|1) echo "reset noise: exit $$status, reported";; \
-	  *) echo "reset noise: the check did not run to its end"; exit 2;; esac
-
 # BAD INPUTS
 # Edited copies of the sector's last run: the check must fail (1) on a lowered bar, on an
 # inflated coupling and on a switching wire laid one free track from the worst net, where
-# the extraction has no coupling, under a bar just above that net's peak (which the
-# unedited layout passes), and stop (2) on a missing required net, a truncated or garbled
-# SPEF and a missing layout. With spaced nets given, the top's last run must fail on a
-# neighbour's wire brought to the adjacent track beside the first of them. The copies
-# reuse the runs' slews, so no tool session starts.
+# the extraction has no coupling, under a bar that puts that net's peak just within the
+# limit (which the unedited layout passes), and stop (2) on a missing required net, a
+# truncated or garbled SPEF and a missing layout. The top's last run must fail on a
+# neighbour's wire brought to the adjacent track beside the longest wire under a spacing
+# rule. The copies reuse the runs' slews, so no tool session starts.
 NOISE_BAD := $(NOISE_OUT)/bad
 NOISE_SECTOR_SPEF := $(NOISE_OUT)/tas_sector.spef
 NOISE_SECTOR_SLEWS := $(NOISE_OUT)/tas_sector_slews.tsv
@@ -105,16 +101,17 @@ reset-noise-bad:
 	@$(call noise_case,missing_layout,2,$(NOISE_BAD)/missing.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BARS))
 	@python3 scripts/si/bad_layout.py beside --def $(NOISE_SECTOR_DEF) --lefs $(NOISE_LEFS) \
 	  --table $(NOISE_OUT)/tas_sector.tsv --slews $(NOISE_SECTOR_SLEWS) --bars $(NOISE_BARS) \
-	  --bars-out $(NOISE_BAD)/near_bars.tsv --out $(NOISE_BAD)/one_track_off.def
+	  --limit $(NOISE_LIMIT) --bars-out $(NOISE_BAD)/near_bars.tsv --out $(NOISE_BAD)/one_track_off.def
 	@$(call noise_case,near_bar,0,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BAD)/near_bars.tsv)
 	@$(call noise_case,one_track_off,1,$(NOISE_BAD)/one_track_off.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BAD)/near_bars.tsv)
-	@if [ -z "$(NOISE_SPACED_NETS)" ]; then echo "reset noise, spaced_net_crowded: not run, since no spaced net is given"; \
-	else test -s $(NOISE_TOP_SPEF) && test -s $(NOISE_TOP_SLEWS) || { echo "run make reset-noise first"; exit 2; }; \
-	  python3 scripts/si/bad_layout.py crowd --def $(NOISE_TOP_DEF) --lefs $(NOISE_LEFS) $(NOISE_PARTITION_LEF) \
-	    --net $(firstword $(NOISE_SPACED_NETS)) --out $(NOISE_BAD)/crowded.def || exit 1; \
-	  $(call noise_top_case,spaced_net_crowded,1,$(NOISE_BAD)/crowded.def); \
-	  grep -q "from the spaced net $(firstword $(NOISE_SPACED_NETS))" $(NOISE_BAD)/spaced_net_crowded.txt \
-	    || { echo "reset noise, spaced_net_crowded: failed, but not on the spacing"; exit 1; }; fi
+	@test -s $(NOISE_TOP_SPEF) && test -s $(NOISE_TOP_SLEWS) || { echo "run make reset-noise first"; exit 2; }
+	@python3 scripts/si/bad_layout.py crowd --def $(NOISE_TOP_DEF) --lefs $(NOISE_LEFS) $(NOISE_PARTITION_LEF) \
+	  --rules $(NOISE_SPACED_RULES) --out $(NOISE_BAD)/crowded.def > $(NOISE_BAD)/crowd.txt || { cat $(NOISE_BAD)/crowd.txt; exit 1; }
+	@cat $(NOISE_BAD)/crowd.txt
+	@$(call noise_top_case,spaced_net_crowded,1,$(NOISE_BAD)/crowded.def)
+	@net=$$(sed -n 's/.* the spaced net \([^ ]*\) .*/\1/p' $(NOISE_BAD)/crowd.txt); \
+	  grep -q "from the spaced net $$net " $(NOISE_BAD)/spaced_net_crowded.txt \
+	    || { echo "reset noise, spaced_net_crowded: failed, but not on the spacing"; exit 1; }
 	@rm -f $(NOISE_BAD)/*.spef $(NOISE_BAD)/*.def
 	@echo "the reset noise check fails or stops on every bad input, as it must"
 

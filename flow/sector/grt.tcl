@@ -9,8 +9,17 @@ set ::clock_tree_built 1
 read_sdc constraints/tas_sector_func.sdc
 source flow/common/setup.tcl
 unset_dont_use sg13g2_dlygate*
+set block [ord::get_db_block]
+
+# RESET NET RULES
+# Given again after the repairs, for the nets of any repeater that they add.
+source flow/common/reset_rules.tcl
+set reset_receivers {*/RESET_B */SET_B}
+create_reset_rules
+rule_reset_nets $block $reset_receivers
 
 source flow/common/global_route.tcl
+rule_reset_nets $block $reset_receivers
 
 # SAVE
 write_db $results/grt.odb

@@ -32,6 +32,10 @@ trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew $sr
 unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
+# New repeaters on the reset nets take the rule before they are routed.
+source flow/common/reset_rules.tcl
+set reset_receivers {*/RESET_B */SET_B}
+rule_reset_nets $block $reset_receivers
 
 # Only the new and resized cells may move, and only their nets are routed again.
 set resized {}
@@ -67,6 +71,9 @@ if {[llength $resized]} {
   detailed_route -output_drc $results/reports/route_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -droute_end_iter 64 -verbose 1
 }
+
+# RESET NETS
+reroute_tapered_reset_nets $block $reset_receivers $results/reports/route_drc.rpt
 check_antennas -report_file $results/reports/route_antennas.txt
 
 # FILL

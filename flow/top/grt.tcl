@@ -13,6 +13,15 @@ unset_dont_use sg13g2_dlygate*
 
 set block [ord::get_db_block]
 source flow/top/sector_diodes.tcl
+
+# RESET NET RULES
+# The sectors' reset pin counts as a set or reset pin. The rules are given again after the
+# repairs, for the nets of any repeater that they add.
+source flow/common/reset_rules.tcl
+set reset_receivers [list */RESET_B */SET_B $sector_master/core_rst_n]
+create_reset_rules
+rule_reset_nets $block $reset_receivers
+
 source flow/common/global_route.tcl
 
 # CLOCK BALANCE
@@ -28,6 +37,7 @@ unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
+rule_reset_nets $block $reset_receivers
 global_route -end_incremental -congestion_report_file $results/reports/${stage}_congestion.txt
 check_placement
 estimate_parasitics -global_routing

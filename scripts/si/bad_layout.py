@@ -11,9 +11,10 @@ from reset_noise import read_slews
 
 USAGE = """writes an edited copy of a routed DEF for the bad cases of the reset-noise check. beside: a
 switching net's wire is laid one free track from the worst reset net of a finished run, on each
-side where that track and the one between are empty, and a bar file is written just above that run's worst
-peak. crowd: a piece of the nearest neighbour's wire is brought to the adjacent track beside a
-spaced net, away from its pins"""
+side where that track and the one between are empty, and a bar file is written that puts that run's
+worst peak just within the limit. crowd: a piece of the nearest neighbour's wire is brought to the
+adjacent track beside a spaced net, or beside the longest straight wire under the rules given, away
+from its pins"""
 
 SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
 ROUTED_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
@@ -30,7 +31,9 @@ def arguments(argv):
     parser.add_argument("--bars", help="beside: the bar file to copy")
     parser.add_argument("--bars-out", help="beside: the bar file to write")
     parser.add_argument("--margin", type=float, default=1.03, help="beside: the new bar over the worst peak")
+    parser.add_argument("--limit", type=float, default=1.0, help="beside: the check's limit, a share of the bar")
     parser.add_argument("--net", help="crowd: the spaced net")
+    parser.add_argument("--rules", nargs="*", default=[], help="crowd: non-default rules whose nets are spaced")
     parser.add_argument("--length", type=float, default=20.0, help="crowd: um of wire brought closer")
     return parser.parse_args(argv)
 
@@ -90,7 +93,7 @@ def beside(options, design, layers, wires, text):
         raise CannotRun(f"no wire of {victim} has a free track one track off")
     Path(options.out).write_text(insert(text, aggressor, pieces, design.units))
 
-    bar = peak * options.margin
+    bar = peak * options.margin / options.limit
     lines = read_text(options.bars).splitlines()
     header = lines[0].split("\t")
     written = [lines[0]]
@@ -105,13 +108,19 @@ def beside(options, design, layers, wires, text):
 
 
 def crowd(options, design, layers, wires, text):
-    net = options.net
-    if not design.segments.get(net):
-        raise CannotRun(f"no routed net {net} in the DEF")
-    longest = max((wire for wire in merged(net, design.segments[net]) if wire.layer in ROUTED_LAYERS),
-                  key=lambda wire: wire.high - wire.low, default=None)
+    if options.net:
+        nets = [options.net]
+        if not design.segments.get(options.net):
+            raise CannotRun(f"no routed net {options.net} in the DEF")
+    else:
+        nets = [name for name, rule in design.net_rules.items() if rule in options.rules and SIMPLE.match(name)]
+        if not nets:
+            raise CannotRun(f"no net under the rules {' '.join(options.rules)} in the DEF")
+    longest = max((wire for name in nets for wire in merged(name, design.segments.get(name, []))
+                   if wire.layer in ROUTED_LAYERS), key=lambda wire: wire.high - wire.low, default=None)
     if longest is None or longest.high - longest.low < options.length + 4.0:
-        raise CannotRun(f"{net} has no straight wire of {options.length + 4.0:.0f} um on Metal2 to Metal5")
+        raise CannotRun(f"no straight wire of {options.length + 4.0:.0f} um on Metal2 to Metal5 under the rule")
+    net = longest.net
     middle = (longest.low + longest.high) / 2
     low, high = middle - options.length / 2, middle + options.length / 2
     found = []
@@ -126,8 +135,8 @@ def crowd(options, design, layers, wires, text):
     cross = longest.cross + side * layers[longest.layer].pitch
     Path(options.out).write_text(insert(text, neighbour, [piece(longest, cross, low, high)], design.units))
     spacing = layers[longest.layer].pitch - longest.width
-    print(f"crowd: {options.length:.0f} um of {neighbour}, nearest to {net} at {gap:.2f} um on {longest.layer}, "
-          f"brought to {spacing:.2f} um")
+    print(f"crowd: {options.length:.0f} um of {neighbour}, nearest to the spaced net {net} at {gap:.2f} um on "
+          f"{longest.layer}, brought to {spacing:.2f} um")
 
 
 def main(argv):
@@ -141,8 +150,8 @@ def main(argv):
             raise CannotRun("beside needs --table, --slews, --bars and --bars-out")
         beside(options, design, layers, wires, text)
     else:
-        if not options.net:
-            raise CannotRun("crowd needs --net")
+        if not options.net and not options.rules:
+            raise CannotRun("crowd needs --net or --rules")
         crowd(options, design, layers, wires, text)
     return 0
 

@@ -203,12 +203,13 @@ POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
 class Segment:
-    __slots__ = ("layer", "x1", "y1", "x2", "y2", "width")
+    __slots__ = ("layer", "x1", "y1", "x2", "y2", "width", "taper")
 
-    def __init__(self, layer, x1, y1, x2, y2, width):
+    def __init__(self, layer, x1, y1, x2, y2, width, taper=False):
         self.layer = layer
         self.x1, self.y1, self.x2, self.y2 = min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
         self.width = width
+        self.taper = taper  # written under the default rule where the net has a non-default one
 
     @property
     def length(self):
@@ -230,6 +231,8 @@ class Design:
         self.ports = {}
         self.connections = {}
         self.rules = {}
+        self.rule_spacing = {}
+        self.net_rules = {}
         self.segments = {}
         self.special = []
         self.units = 0
@@ -261,6 +264,9 @@ class Design:
             route = head.find("+ ")
             pins = CONNECTION.findall(head[:route] if route >= 0 else head)
             self.connections[name] = [(plain(owner), plain(pin)) for owner, pin in pins]
+            rule = RULE.search(head) if "NONDEFAULTRULE" in head else None
+            if rule:
+                self.net_rules[name] = rule.group(1)
             if wanted is None or name in wanted:
                 self.segments[name] = self.read_route(name, head, layers)
 
@@ -271,9 +277,14 @@ class Design:
 
     def read_rules(self, text):
         for rule in re.finditer(r"-\s+(\S+)(.*?);", text, re.S):
-            widths = {layer: int(width) / 1000.0 for layer, width in
-                      re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule.group(2))}
+            widths = {}
+            spacing = {}
+            for layer, width, gap in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)(?: SPACING (\d+))?", rule.group(2)):
+                widths[layer] = int(width) / self.units
+                if gap:
+                    spacing[layer] = int(gap) / self.units
             self.rules[rule.group(1)] = widths
+            self.rule_spacing[rule.group(1)] = spacing
 
     def read_ports(self, text):
         for statement in text.split(";"):
@@ -353,9 +364,10 @@ class Design:
             if layer not in layers:
                 raise CannotRun(f"{self.path}: net {name} routes on an unknown layer {layer}")
             width = widths.get(layer, layers[layer].width)
+            taper = len(words) > 1 and words[1] == "TAPER"
             if len(words) > 1 and words[1].isdigit():
                 width = int(words[1]) * scale
-            elif len(words) > 1 and words[1] == "TAPER":
+            elif taper:
                 width = layers[layer].width
             previous = None
             for first, second in POINT.findall(piece):
@@ -363,7 +375,7 @@ class Design:
                 y = previous[1] if second == "*" else int(second)
                 if previous is not None and (x, y) != previous:
                     segments.append(Segment(layer, previous[0] * scale, previous[1] * scale, x * scale, y * scale,
-                                            width))
+                                            width, taper))
                 previous = (x, y)
         return segments
 

@@ -15,16 +15,15 @@ from neighbours import Wires, beyond_minimum, crowding
 from rules import LateralRules
 from spef import Parasitics, resistance_from
 
-USAGE = """exits 0 when every set and reset pin of the layout stays under its bar and every spaced net
-keeps its spacing, 1 when one does not, and 2 when the check cannot run: an input missing,
-unreadable, truncated or empty, a SPEF line it does not understand, a required or spaced net it does
-not find, or a tool session that fails"""
+USAGE = """exits 0 when every set and reset pin of the layout stays within its limit (a share of its
+bar) and every spaced net keeps its spacing, 1 when one does not, and 2 when the check cannot run: an
+input missing, unreadable, truncated or empty, a SPEF line it does not understand, a required or
+spaced net or a spacing rule it does not find, or a tool session that fails"""
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 SCRIPTS = Path(__file__).resolve().parent
 PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_")
 TOP_NEIGHBOURS = 3
-FREE_TRACKS = 2
 PIN_TAPER = 1.0
 
 
@@ -45,11 +44,14 @@ def arguments(argv):
     parser.add_argument("--threads", default="4")
     parser.add_argument("--port-driver", required=True, help="cell that drives the level's input ports")
     parser.add_argument("--bars", required=True)
+    parser.add_argument("--limit", type=float, default=1.0, help="largest peak allowed, as a share of each pin's bar")
     parser.add_argument("--holding", required=True)
     parser.add_argument("--require", nargs="*", default=[])
     parser.add_argument("--spaced-nets", nargs="*", default=[], help="nets routed under a wider spacing rule")
     parser.add_argument("--spacing", nargs="*", default=[], metavar="LAYER:UM",
                         help="the least spacing allowed beside the spaced nets, by layer")
+    parser.add_argument("--spaced-rules", nargs="*", default=[], metavar="RULE",
+                        help="non-default rules of the DEF whose nets are spaced nets, each held to its own spacing")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", help="a coupled extraction to read instead of extracting")
     parser.add_argument("--slews", help="a slew table to read instead of timing")
@@ -89,11 +91,30 @@ def number(text, where):
 
 
 def read_bars(path):
-    bars = {}
+    """Each pin's bars, widest glitch first: a pin may have one row for each width up to which its
+    bar holds."""
+    bars = defaultdict(list)
     for row in read_table(path, ["cell", "pin", "bar", "width_ns", "source"]):
         where = f"{path} {row['cell']}/{row['pin']}"
-        bars[(row["cell"], row["pin"])] = (number(row["bar"], where), number(row["width_ns"], where))
-    return bars
+        bars[(row["cell"], row["pin"])].append((number(row["width_ns"], where), number(row["bar"], where)))
+    return {pin: sorted(rows, reverse=True) for pin, rows in bars.items()}
+
+
+def bar_for(rows, width):
+    """The bar that holds for a glitch of WIDTH ns, and the width up to which it holds. A glitch
+    wider than every row gets the widest row, which the caller reports as beyond it."""
+    chosen = rows[0]
+    for limit, bar in rows:
+        if width <= limit:
+            chosen = (limit, bar)
+    return chosen[1], chosen[0]
+
+
+def partition_bars(rows):
+    """The lowest bar of the cells inside, at each width that one of them gives."""
+    widths = sorted({limit for cell_rows in rows for limit, _ in cell_rows}, reverse=True)
+    widest = min(cell_rows[0][0] for cell_rows in rows)
+    return [(limit, min(bar_for(cell_rows, limit)[0] for cell_rows in rows)) for limit in widths if limit <= widest]
 
 
 def read_holding(path):
@@ -371,18 +392,18 @@ def evaluate(victim, net, beyond, context):
         wire_ohm = distances.get(node, 0.0)
         tau = (driver_ohm + wire_ohm) * total_wide * 1e-6
         if receiver.kind == "partition":
-            bar, width_limit = block_bars[(receiver.cell, receiver.pin)]
+            rows = block_bars[(receiver.cell, receiver.pin)]
         else:
             if (receiver.cell, receiver.pin) not in bars:
                 raise CannotRun(f"no bar for {receiver.cell}/{receiver.pin}, which {victim.net} reaches")
-            bar, width_limit = bars[(receiver.cell, receiver.pin)]
-        peak = glitch(parts, tau, False)[0] if parts else 0.0
+            rows = bars[(receiver.cell, receiver.pin)]
+        peak, width = glitch(parts, tau) if parts else (0.0, 0.0)
+        bar, width_limit = bar_for(rows, width)
         alone = glitch(parts_extracted, (driver_ohm + wire_ohm) * total * 1e-6, False)[0] if parts_extracted else 0.0
         extracted = max(extracted, (alone / bar if bar > 0 else math.inf, alone))
-        results.append((peak / bar if bar > 0 else math.inf, peak, bar, width_limit, receiver, wire_ohm, tau))
+        results.append((peak / bar if bar > 0 else math.inf, peak, bar, width_limit, receiver, wire_ohm, tau, width))
     results.sort(key=lambda item: -item[0])
-    ratio, peak, bar, width_limit, receiver, wire_ohm, tau = results[0]
-    width = glitch(parts, tau)[1] if parts else 0.0
+    ratio, peak, bar, width_limit, receiver, wire_ohm, tau, width = results[0]
     ranked = sorted(wide, key=lambda item: -item[1])
 
     # Two cures, each estimated at the worst pin: the three worst neighbours' coupling
@@ -443,6 +464,8 @@ def main(argv):
     spacing = read_spacing(options.spacing)
     if options.spaced_nets and not spacing:
         raise CannotRun("spaced nets are given without the spacing that they must keep")
+    if not 0 < options.limit <= 1:
+        raise CannotRun(f"--limit {options.limit} is not a share of the bar")
 
     libraries = Libraries(options.libs)
     if options.port_driver not in libraries.cells:
@@ -463,7 +486,7 @@ def main(argv):
             missing = [f"{cell}/{pin}" for cell, pin in inner if (cell, pin) not in bars]
             if missing or not inner:
                 raise CannotRun(f"{master}/{port}: no bar for the cells that receive it inside ({', '.join(missing)})")
-            block_bars[(master, port)] = min((bars[item] for item in inner), key=lambda bar: bar[0])
+            block_bars[(master, port)] = partition_bars([bars[item] for item in inner])
 
     victims = find_victims(netlist, libraries, blocks)
     if not victims:
@@ -501,12 +524,23 @@ def main(argv):
     layers = read_layers(options.lefs)
     rules = LateralRules(options.rules, list(layers))
     design = Design(options.def_file, layers)
-    for net in options.spaced_nets:
-        if net not in design.segments:
-            raise CannotRun(f"{options.def_file}: no spaced net {net}")
     unknown = [layer for layer in spacing if layer not in layers]
     if unknown:
         raise CannotRun(f"--spacing names layers that the LEF has not: {' '.join(unknown)}")
+    spaced_nets = {}
+    for net in options.spaced_nets:
+        if net not in design.segments:
+            raise CannotRun(f"{options.def_file}: no spaced net {net}")
+        spaced_nets[net] = ("--spacing", spacing)
+    for rule in options.spaced_rules:
+        rule_spacing = design.rule_spacing.get(rule)
+        if not rule_spacing:
+            raise CannotRun(f"{options.def_file}: no non-default rule {rule} with a spacing")
+        ruled = [net for net, name in design.net_rules.items() if name == rule]
+        if not ruled:
+            raise CannotRun(f"{options.def_file}: no net is routed under the rule {rule}")
+        for net in ruled:
+            spaced_nets.setdefault(net, (rule, rule_spacing))
     for net, victim in victims.items():
         pins = set(design.connections.get(net, []))
         if net not in design.connections:
@@ -515,15 +549,19 @@ def main(argv):
         if absent:
             raise CannotRun(f"{options.def_file}: net {net} does not reach {' '.join(absent)} as in the netlist")
 
-    # Out to two free tracks, on the layers whose rules stop coupling before that: a wire
-    # beyond those adds little and is mostly shielded.
+    # Out to the widest spacing of the rules' tables, where their ground term stops falling. A
+    # net under a wider spacing rule has its nearest neighbour out there, unshielded.
     counting = time.time()
     reach = {}
-    for name, layer in layers.items():
-        distance = (FREE_TRACKS + 1) * layer.pitch - layer.width
+    for name in layers:
+        distance = rules.widest(name)
         if rules.coupled_up_to(name) < distance:
             reach[name] = distance
-    wires = Wires(design, set(reach) | set(spacing))
+    spaced_layers = {layer for _, rule_spacing in spaced_nets.values() for layer in rule_spacing}
+    unknown = sorted(spaced_layers - set(layers))
+    if unknown:
+        raise CannotRun(f"the spacing rules name layers that the LEF has not: {' '.join(unknown)}")
+    wires = Wires(design, set(reach) | spaced_layers)
     beyond = {net: beyond_minimum(net, design.segments.get(net, []), wires, rules, reach) for net in victims}
     timings["neighbours beyond the minimum spacing"] = time.time() - counting
 
@@ -534,18 +572,32 @@ def main(argv):
     results.sort(key=lambda result: -result["ratio"])
 
     spaced = {}
-    if options.spaced_nets:
+    if spaced_nets:
         macros = read_macros(options.lefs)
-        search = max(spacing.values()) + 2.0
-        for net in options.spaced_nets:
+        search = max(value for _, rule_spacing in spaced_nets.values() for value in rule_spacing.values()) + 2.0
+        # Wire that the router wrote as taper keeps only the default spacing, so it is
+        # reported apart and left to the noise figure.
+        for net, (rule, rule_spacing) in spaced_nets.items():
             pins = design.pin_boxes(net, macros)
-            spaced[net] = crowding(net, design.segments[net], wires, spacing, pins, PIN_TAPER, search)
+            segments = design.segments.get(net, [])
+            kept = crowding(net, [item for item in segments if not item.taper], wires, rule_spacing, pins, PIN_TAPER,
+                            search)
+            relaxed = crowding(net, [item for item in segments if item.taper], wires, rule_spacing, [], 0.0, search)
+            spaced[net] = (rule, rule_spacing, kept, relaxed)
+
+    # Reset nets left out of every rule, beside those behind a tie cell
+    unruled = []
+    if options.spaced_rules:
+        for net, victim in victims.items():
+            master = libraries.cells.get(victim.driver[1])
+            if net not in spaced_nets and not (master and master.tie_level() is not None):
+                unruled.append(net)
     return report(options, results, victims, blocks, spef_path, slews_path, timings, time.time() - started, design,
-                  layers, rules, reach, spaced, spacing)
+                  layers, rules, reach, spaced, sorted(unruled))
 
 
 def report(options, results, victims, blocks, spef_path, slews_path, timings, elapsed, design, layers, rules, reach,
-           spaced, spacing):
+           spaced, unruled):
     level = options.level
     out = Path(options.out)
     judged = [result for result in results if not result["held"]]
@@ -554,6 +606,8 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
     half = [result for result in judged if result["ratio"] > 0.5]
     over_extracted = [result for result in judged if result["extracted_ratio"] > 1.0]
     half_extracted = [result for result in judged if result["extracted_ratio"] > 0.5]
+    limit = options.limit
+    beyond_limit = [result for result in judged if result["ratio"] > limit]
     drivers = Counter(result["driver_cell"] for result in results)
     receivers = Counter()
     for victim in victims.values():
@@ -595,9 +649,10 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
              "model    each switching neighbour a full-supply ramp of its slew into its coupling, against the",
              "         driver's and the wire's holding resistance and the net's total capacitance, peaks added",
              "judged   the peak with the neighbours beyond the minimum spacing counted: on each side of each",
-             "         wire, the nearest unshielded wire out to two free tracks, coupled by the rules' ground",
-             "         term at its spacing less that at the widest, taken out of the victim's ground. The",
+             "         wire, the nearest unshielded wire out to the rules' widest spacing, coupled by the rules'",
+             "         ground term at its spacing less that at the widest, taken out of the victim's ground. The",
              "         extraction's own peak is shown beside it.",
+             f"limit    {limit:.2f} of each pin's bar",
              "reach    " + ", ".join(f"{name} {value:.2f} um" for name, value in reach.items())]
     beyond_reach = [name for name in layers if name not in reach]
     if beyond_reach:
@@ -620,6 +675,8 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
     lines.append("")
     lines.append(f"over the bar: {len(over)} ({len(over_extracted)} from the extraction alone)")
     lines.append(f"over half the bar: {len(half)} ({len(half_extracted)} from the extraction alone)")
+    if limit not in (0.5, 1.0):
+        lines.append(f"over the limit of {limit:.2f} of the bar: {len(beyond_limit)}")
     worst = judged[0] if judged else None
     if worst:
         lines.append(f"worst: {worst['net']} at {worst['peak']:.3f} of the supply against {worst['bar']:.3f} "
@@ -656,25 +713,47 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
     lines.append(f"every net: {out / f'{level}.tsv'}")
     lines.append("")
     crowded = []
-    for net, (checked, nearest, places) in spaced.items():
-        rule = ", ".join(f"{layer} {value:.2f}" for layer, value in spacing.items())
-        lines.append(f"spacing of {net}: at least {rule} um beside it, pin tapers within {PIN_TAPER:.0f} um of a "
-                     f"pin excepted")
-        for layer in spacing:
-            if layer not in checked:
-                continue
-            if layer in nearest:
-                gap, other = nearest[layer]
-                found = f"nearest {gap:.2f} um ({other})"
-            elif checked[layer] > 0:
-                found = f"no other wire within {max(spacing.values()) + 2.0:.2f} um"
+    groups = defaultdict(list)
+    for net, (rule, rule_spacing, found, relaxed) in spaced.items():
+        groups[(rule, tuple(rule_spacing.items()))].append((net, found, relaxed))
+    for (rule, rule_spacing), members in groups.items():
+        rule_spacing = dict(rule_spacing)
+        text = ", ".join(f"{layer} {value:.2f}" for layer, value in rule_spacing.items())
+        lines.append(f"spacing under {rule}: {len(members)} nets, at least {text} um beside them, pin tapers within "
+                     f"{PIN_TAPER:.0f} um of a pin excepted")
+        for layer in rule_spacing:
+            length = sum(checked.get(layer, 0.0) for _, (checked, _, _), _ in members)
+            closest = min(((nearest[layer][0], net, nearest[layer][1]) for net, (_, nearest, _), _ in members
+                           if layer in nearest), default=None)
+            if closest:
+                found = f"nearest {closest[0]:.2f} um ({closest[2]} beside {closest[1]})"
+            elif length > 0:
+                found = f"no other wire within {max(rule_spacing.values()) + 2.0:.2f} um"
             else:
-                found = "all of it within the pin tapers"
-            lines.append(f"spacing {net} {layer}: {checked[layer]:.1f} um of wire checked, {found}")
-        for layer, gap, other, length, (x, y) in sorted(places, key=lambda item: item[1]):
-            lines.append(f"spacing {net} {layer}: {other} at {gap:.2f} um over {length:.1f} um from "
-                         f"({x:.2f}, {y:.2f}), under its {spacing[layer]:.2f} um")
-            crowded.append((net, layer, gap, other))
+                found = "no wire outside the pin tapers"
+            lines.append(f"spacing under {rule} {layer}: {length:.1f} um of wire checked, {found}")
+        tapers = sum(sum(checked.values()) for _, _, (checked, _, _) in members)
+        nearer = [place for _, _, (_, _, places) in members for place in places]
+        lines.append(f"spacing under {rule}, taper: {tapers:.1f} um of wire written as taper, with other wires nearer "
+                     f"than the rule at {len(nearer)} places over {sum(place[3] for place in nearer):.1f} um")
+        longest = sorted(((place, net) for net, _, (_, _, places) in members for place in places),
+                         key=lambda item: -item[0][3])
+        for (layer, gap, other, length, (x, y)), net in longest[:5]:
+            if length >= 10.0:
+                lines.append(f"    taper of {net} on {layer}: {other} at {gap:.2f} um over {length:.1f} um from "
+                             f"({x:.2f}, {y:.2f})")
+        for net, (_, _, places), _ in members:
+            for layer, gap, other, length, point in places:
+                crowded.append((gap, net, layer, other, length, point, rule_spacing[layer]))
+    crowded.sort(key=lambda item: item[:2])
+    for gap, net, layer, other, length, (x, y), least in crowded[:20]:
+        lines.append(f"spacing {net} {layer}: {other} at {gap:.2f} um over {length:.1f} um from ({x:.2f}, {y:.2f}), "
+                     f"under its {least:.2f} um")
+    if len(crowded) > 20:
+        lines.append(f"spacing: {len(crowded) - 20} more places under the rule")
+    if options.spaced_rules:
+        lines.append(f"reset nets under no spacing rule, those behind tie cells left out: {len(unruled)}"
+                     + (" (" + " ".join(unruled[:5]) + (" ..." if len(unruled) > 5 else "") + ")" if unruled else ""))
     if spaced:
         lines.append("")
 
@@ -682,21 +761,22 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
     if not judged:
         lines.append("RESET NOISE FAIL: cannot run, no net into a set or reset pin rests deasserted")
         status = 2
-    elif over or crowded:
-        if over:
-            lines.append(f"RESET NOISE FAIL: {len(over)} nets over the bar, worst {over[0]['net']} at "
-                         f"{over[0]['ratio']:.2f} of it")
-        for net, layer, gap, other in crowded[:5]:
+    elif beyond_limit or crowded:
+        if beyond_limit:
+            lines.append(f"RESET NOISE FAIL: {len(beyond_limit)} nets over {limit:.2f} of the bar, worst "
+                         f"{beyond_limit[0]['net']} at {beyond_limit[0]['ratio']:.2f} of it")
+        for gap, net, layer, other, _, _, least in crowded[:5]:
             lines.append(f"RESET NOISE FAIL: {other} runs {gap:.2f} um from the spaced net {net} on {layer}, "
-                         f"under its {spacing[layer]:.2f} um")
+                         f"under its {least:.2f} um")
         status = 1
     elif wide:
         lines.append(f"RESET NOISE FAIL: cannot judge {len(wide)} glitches wider than their bar was measured for, "
                      f"such as {wide[0]['net']} at {wide[0]['width_ns'] * 1000:.0f} ps")
         status = 2
     else:
-        kept = f"; spacing kept beside {' '.join(spaced)}" if spaced else ""
-        lines.append(f"RESET NOISE PASS: {len(judged)} nets under the bar, worst at "
+        kept = f"; spacing kept beside {len(spaced)} spaced nets" if spaced else ""
+        within = "the bar" if limit == 1.0 else f"{limit:.2f} of the bar"
+        lines.append(f"RESET NOISE PASS: {len(judged)} nets within {within}, worst at "
                      f"{worst['ratio']:.2f} of it with the wider count{kept}")
         status = 0
     text = "\n".join(lines) + "\n"

@@ -81,6 +81,10 @@ class LateralRules:
             largest = max(largest, ground - rows[-1][2])
         return largest
 
+    def widest(self, layer):
+        """The widest spacing of the layer's tables, beyond which the rules add nothing."""
+        return max(rows[-1][0] for _, _, rows in self.tables[layer])
+
     def coupled_up_to(self, layer):
         """The widest spacing at which any table of the layer still gives a coupling term."""
         return max(max((row[0] for row in rows if row[1] > 0), default=0.0) for _, _, rows in self.tables[layer])
