@@ -39,3 +39,21 @@ power-study-bad:
 	  $(POWER_STUDY_RUN_tas_sector)/parasitics/typ_1p20V_25C.spef $(CELL_LIB_TYP) > $(POWER_STUDY_BAD)/activity.txt 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "the study passed an activity line that it can't read"; exit 1; fi
 	@echo "the power study stops on a short power table and on an unread activity line, as it must"
+
+# IDLE POWER
+# The power check alone over the workload's quiet stretch (links enabled and live, no hits,
+# tracks or photons), the sector first. The top takes the sector's idle figure from its
+# configuration, so the target stops when the two differ.
+IDLE_THREADS := 3
+IDLE_CHECK := import json, sys, tomllib; run = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+  given = tomllib.load(open(sys.argv[2], "rb"))["power"]["macro_mw"]["tas_sector"]; \
+  sys.exit(None if abs(run - given) <= 1e-3 * run else f"the sector idles at {run:.4f} mW, and {sys.argv[2]} gives {given}")
+
+.PHONY: power-idle
+
+power-idle:
+	signoff run -j $(IDLE_THREADS) signoff/idle/tas_sector_150_idle.toml --only power --out $(SECTOR)/signoff/idle \
+	  > $(BUILD)/power_idle_sector.log 2>&1; status=$$?; tail -n 2 $(BUILD)/power_idle_sector.log; exit $$status
+	python3 -c '$(IDLE_CHECK)' $(SECTOR)/signoff/idle/report.json signoff/idle/tas_top_150_idle.toml
+	signoff run -j $(IDLE_THREADS) signoff/idle/tas_top_150_idle.toml --only power --out $(TOP)/signoff/idle \
+	  > $(BUILD)/power_idle_top.log 2>&1; status=$$?; tail -n 2 $(BUILD)/power_idle_top.log; exit $$status
