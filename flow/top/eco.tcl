@@ -55,6 +55,80 @@ set eco_hold_margin 0.02          ;# ns, at both corners
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# PORT BUFFERS
+# The timing repairs after placement may take out the buffer behind an input port (release
+# 1.5 lost that of trk_valid at global routing), and sign-off wants a buffer at every port
+# that switches. Each input port whose net reaches a cell other than a buffer or delay
+# cell gets one again.
+set port_buffer sg13g2_buf_4
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[lsearch -exact $mode_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} { continue }
+    set iterm
+  }]
+  if {![llength $loads]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffer_count -net_name port_net_$port_buffer_count
+  lappend touched [$net getName]
+  incr port_buffer_count
+}
+puts "eco: $port_buffer_count input ports buffered again"
+
+# SECTOR INPUTS BEHIND METAL5
+# Where the sector's abstract puts an input's gate behind Metal5, the top's wire on the
+# lower layers counts against that small gate alone in sign-off's antenna check, which
+# the router's own check did not flag (release 1.5: two such nets at 2.6 and 1.1 times the
+# limit). Each such input gets a diode beside its pin.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set high_gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sector_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [$net isDoNotTouch]} {
+      continue
+    }
+    set model [[$iterm getMTerm] getDefaultAntennaModel]
+    if {$model eq "NULL"} {
+      continue
+    }
+    set low 0
+    foreach entry [$model getGateArea] {
+      if {[[lindex $entry 1] getRoutingLevel] < 5} {
+        set low 1
+      }
+    }
+    if {$low || ![llength [$model getGateArea]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "sector_high_diode_$high_gate_count"]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend touched [$net getName]
+    incr high_gate_count
+  }
+}
+global_connect
+puts "eco: $high_gate_count sector inputs behind Metal5 given a diode"
+
 # Every new or resized cell, and each of its nets, is placed and routed again.
 set movable {}
 foreach inst [$block getInsts] {
