@@ -45,7 +45,11 @@ def free(wires, wire, side, offset):
 
 def insert(text, net, pieces, units):
     """The DEF text with PIECES (layer, x1, y1, x2, y2 in um) added to NET's routing."""
-    start = re.search(rf"^\s*- {re.escape(net)} ", text, re.M)
+    # A port's entry in PINS starts the same way, so the search starts at NETS.
+    nets = re.search(r"^NETS ", text, re.M)
+    if not nets:
+        raise CannotRun("no NETS section in the DEF")
+    start = re.compile(rf"^\s*- {re.escape(net)} ", re.M).search(text, nets.start())
     if not start:
         raise CannotRun(f"no net {net} in the DEF")
     end = text.index(" ;\n", start.start())
