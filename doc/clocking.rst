@@ -377,6 +377,68 @@ The insertion is 0.18 ns longer than on r13, and the sectors' means 0.25 to
 not traced further. The latest register, a counter of
 ``u_counter_bank``, stands 0.145 ns after the top's mean.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 moves the idle register groups behind new clock gates (run r19):
+a sector has 75 gates where 1.4 had 40, the top 175 where it had 171. The
+trees are built with 1.4's settings, and the plan's figures were derived again
+from the routed layouts of run r20 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.5, slow
+     - 1.5, fast
+     - 1.4, slow
+   * - insertion delay, latest register
+     - 5.1 ns at most
+     - 2.706 ns
+     - 1.137 ns
+     - 2.644 ns
+   * - flat skew, registers and SRAM clock pins
+     - 0.8 ns limit, 0.70 ns aim
+     - 0.575 ns
+     - 0.270 ns
+     - 0.567 ns
+   * - top registers (5,520)
+     - T - 0.2 to T + 0.25 ns
+     - 2.441 to 2.706 ns, mean T = 2.571 ns
+     - 1.012 to 1.124 ns
+     - 2.343 to 2.644 ns
+   * - top SRAM pins (20)
+     - T - 0.45 to T - 0.34 ns
+     - 2.131 to 2.235 ns, lead 0.398 ns
+     - 0.867 to 0.940 ns
+     - 2.077 to 2.151 ns, lead 0.379 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - 2.495, 2.535, 2.563, 2.589 ns
+     - 1.067, 1.082, 1.103, 1.096 ns
+     - 2.490, 2.477, 2.450, 2.466 ns
+   * - sector registers, spread within a sector
+     - 0.3 ns
+     - 0.153 ns
+     - 0.069 ns
+     - 0.208 ns
+   * - sector SRAM pins, lead on the sector's registers
+     - 0.3 ns
+     - 0.292 ns
+     - 0.126 ns
+     - 
+
+The latest register is again a counter of ``u_counter_bank``, now 0.135 ns
+after the top's mean. The sectors' means lie 0.076 ns before to 0.018 ns
+after it, so ``u_sector0`` misses the plan's window by 26 ps; the clock report
+does not judge that window, the flat skew keeps its aim and every crossing
+between the top and the sectors holds in sign-off (hold +0.085 ns). It is
+listed as open. The cells above the gates of a sector fall from 230 to 110 as the
+ungated flops move behind gates, while the trees below the gates keep their
+``sg13g2_buf_16`` roots, since one root cell serves a whole level (design
+review R66). ``runs/r20_clock_report_excerpt.txt`` holds the report.
+
 Hold buffers
 ------------
 
@@ -488,17 +550,18 @@ Known blind spots
 * The platform's extraction rules give Metal1 to Metal5 a coupling term only
   at the minimum spacing, and put the lateral capacitance to a wire further
   off into ground. The check counts it back. On each side of every part of a
-  reset wire, the nearest wire of the same layer and direction, out to two
-  free tracks (1.06 um on Metal3 and Metal5, 1.24 um on Metal2 and Metal4),
-  couples by the rules' ground term at its spacing less that at 2.52 um, and
+  reset wire, the nearest wire of the same layer and direction, out to
+  2.52 um (two free tracks, 1.06 um on Metal3 and Metal5 and 1.24 um on
+  Metal2 and Metal4, up to release 1.4), couples by the rules' ground term at
+  its spacing less that at 2.52 um, and
   the same amount leaves the victim's ground. A wire with another between it
   and the victim is shielded. The bar is judged on this figure, and the
   extraction's own is reported beside it.
 * The check cannot tell which layers above and below the extraction assumed
   for a wire, so it takes the largest ground term over the rules' contexts,
   an upper bound.
-* A wire beyond two free tracks is still ground. It adds at most
-  1.4e-5 pF/um (on Metal5), an eighth of a minimum-spaced neighbour.
+* A wire beyond 2.52 um is still ground, where the rules' ground term no
+  longer changes with spacing.
 * Crossings and diagonals on adjacent layers are ground as well.
 * Timing windows are not used, so every neighbour falls at once. Other reset
   nets count as quiet.
@@ -569,24 +632,46 @@ sectors (``net17071``, ``net17068``, ``net17064``, ``net16991``) lie between
 stay as they are in 1.4, so seven nets remain over half of it. The figures
 are runs r16 and r17.
 
-Rule for the next base-layer release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset rules of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Every reset-tree net with more than 300 um of wire is routed under a rule
-  of three times the minimum spacing on Metal2 to Metal5, or has its long run
-  on TopMetal1. At release 1.3's top that is 59 nets, and it covers every net
-  above 0.1 of the supply. Twice the minimum spacing is not enough: at
-  0.42 um the rules leave 39% of a minimum-spaced neighbour's coupling, at
-  0.63 um 25%.
-* Every reset net stays under half the bar (0.20 of the supply) in ``make
-  reset-noise``, so that later changes keep a margin. Release 1.4 does not
-  meet this, with seven nets between 0.50 and 0.77 of the bar.
-* The spacing check of the rerouted nets (``NOISE_SPACED_NETS``) covers every
-  net under the rule.
+Release 1.5 is a new mask set, so the rule that release 1.4 left for it
+applies from the first route: every reset net at most half the bar (0.20 of
+the supply). Both levels set it before global routing
+(``flow/common/reset_rules.tcl``):
+
+* Every net from a reset port or synchronizer through buffers and inverters
+  to a RESET_B pin (and at the top to a sector's ``core_rst_n``) is found
+  from the netlist as the check finds its victims. Nets driven by tie cells
+  are left out.
+* A net whose pins span 300 um or more takes ``reset_space_long``: 1.24 um on
+  Metal2 and Metal4 and 1.48 um on Metal3 and Metal5, two free tracks beside
+  vertical runs and three beside horizontal ones. Every other reset net takes
+  ``reset_space``, one free track (0.76 um and 0.64 um). The layers are not
+  restricted: the worst nets of 1.4 were horizontal Metal5 runs between the
+  sectors, and TopMetal1 runs vertically.
+* Two free tracks on Metal5 would leave the long nets at an estimated 0.45 to
+  0.55 of the bar, so the long rule takes three there.
+* The router writes the odd ruled net almost whole at the default spacing
+  (``TAPER``); the route stage of each level routes such nets again on their
+  own. The check counts any taper wire that is left in the net's figure.
+
+With the rule the check holds every net to half the bar (``NOISE_LIMIT``),
+looks for neighbours out to 2.52 um, the widest spacing of the extraction
+rules, so that a wire just outside a rule is still seen, and checks the
+spacing of every ruled net from the DEF (``NOISE_SPACED_RULES``). The top's
+``core_rst_n`` now reaches a delay cell, ``sg13g2_dlygate4sd1_1``, whose bar
+was measured like the others (0.594 of the supply at 0.8 ns, so 0.40 holds),
+and a second bar of 0.37 covers glitches up to 0.8 ns wide (0.527 at 1.6 ns,
+less 0.15). Release 1.4's top reads 0.77 of the bar under the wider search,
+with ten nets over half of it. The results on release 1.5 are in the run
+record of release 1.5.
 
 Open
 ----
 
+* ``u_sector0``'s registers lie 0.076 ns before the top's mean in release
+  1.5, outside the plan's window of 0.05 ns (section Release 1.5).
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.

@@ -319,9 +319,14 @@ Releases
      - the README names it
      - the top's metal and via layers: ``ID`` 0x7A50_0104 and one reset net
        of the core tree routed again at wider spacing
+   * - 1.5
+     - the README names it
+     - every mask of both levels: idle registers behind new clock gates,
+       ``ID`` 0x7A50_0105, reset nets under spacing rules, the function of
+       1.4
 
 Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
-``af21ec9``. Release 1.2 is rebuilt from scratch, so chip integration takes
+``af21ec9``, releases 1.3 and 1.4 from a checkout of ``41941b5``. Release 1.2 is rebuilt from scratch, so chip integration takes
 every view again from ``build/handoff`` of release 1.2, none from 1.1:
 
 .. list-table::
@@ -423,6 +428,37 @@ date line; it was read back at three corners.
        netlist
 
 Chip integration keeps 1.3's sector views, top abstract and pin list.
+
+Release 1.5 is laid out again at both levels from new RTL with the function,
+ports, registers, outline and notch of 1.4, so chip integration takes every
+view again from ``build/handoff`` of release 1.5. The figures are run r20's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what chip integration takes again
+     - why
+   * - ``ID``
+     - reads 0x7A50_0105
+   * - the sector's clock latency at each corner
+     - 75 clock gates where 1.4 had 40, and a new tree. Its views state 1.03
+       to 1.40 ns at slow, 0.65 to 0.89 ns at typical and 0.44 to 0.61 ns at
+       fast (1.4: 0.99 to 1.36, 0.67 to 0.88 and 0.48 to 0.62 ns)
+   * - the sector's latency figures in cycles
+     - unchanged for a hit that is never held (8 of 10 cycles, hit port to
+       store write); a held hit is now bounded at 9 cycles from the edge that
+       ends its hold (Specification, section Hit path)
+   * - sector and top abstracts
+     - written again from the new layouts, on the same floorplan scripts,
+       outlines and notch
+   * - sector and top Liberty, three corners
+     - ``core_clk`` latency and port timing of the new layouts
+   * - netlists, SPEF, SDC of each mode at both periods, top and flat GDS
+     - new synthesis, placement, clock trees and routing on both levels
+   * - scan patterns
+     - the chains hold as many flops as in 1.4, stitched again by place.
+       The 75 gates of each sector and 175 of the top open in shift through
+       ``scan_en``, and the netlists are new, so patterns are generated again
 
 Fill and density
 ----------------

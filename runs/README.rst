@@ -209,3 +209,23 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 645,930 (top)
      - ``r18_release_1_4_clean.rst``
+   * - r19
+     - both
+     - power study of release 1.4 by register group and clock-tree level, and release 1.5's plan
+     - +0.494 (sector), +0.466 (top) at 6.66 ns
+     - 0
+     - +0.049 (sector), +0.074 (top)
+     - 
+     - 0
+     - 645,930 (top)
+     - ``r19_power_study.rst``
+   * - r20
+     - both
+     - release 1.5: idle registers behind new clock gates, reset nets under spacing rules; ``make signoff`` from a clean checkout, continued after a mended bad-case builder, and ``make release``; 73.60 mW on the workload
+     - +0.322 (sector), +0.313 (top) at 6.66 ns
+     - 0
+     - +0.087 (sector), +0.085 (top)
+     - 
+     - 0
+     - 656,961 (top)
+     - ``r20_release_1_5.rst``

@@ -15,3 +15,9 @@ vars = { CORE_PERIOD = "6.66" }
 name = "shift"
 sdc = ["constraints/tas_top_shift.sdc"]
 vars = { CORE_PERIOD = "6.66" }
+
+# Release 1.5's power goal: chip power on the workload at 6.66 ns, 8% below release 1.4's
+# 87.35 mW.
+[[goal]]
+figure = "power_mw"
+max = 80.4
