@@ -229,3 +229,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 656,961 (top)
      - ``r20_release_1_5.rst``
+   * - r21
+     - both
+     - release 1.5's final run: one uninterrupted ``make signoff`` from a clean checkout of ``0f8cf4b`` and ``make release``; layouts equal to r20's byte for byte
+     - +0.322 (sector), +0.313 (top) at 6.66 ns
+     - 0
+     - +0.087 (sector), +0.085 (top)
+     - 
+     - 0
+     - 656,961 (top)
+     - ``r21_release_1_5_final.rst``
