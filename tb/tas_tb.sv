@@ -818,6 +818,10 @@ module tas_tb;
                      real'(photons - measure_photons) / real'(cycle - measure_cycle));
           end
         end
+        "mark": begin
+          code = $fscanf(script, "%s", mode);
+          $display("FIGURE %s_ns %0.1f", mode, $realtime);
+        end
         "track_stall": begin
           number = 0;
           started = cycle;

@@ -125,6 +125,10 @@ class Case:
     def track_stall(self):
         self.add("track_stall")
 
+    def mark(self, name):
+        """The bench prints the simulation time here as figure NAME_ns, which a power window can name."""
+        self.add("mark", name)
+
     def bench(self, line):
         self.add("bench", line)
 
@@ -476,6 +480,9 @@ class Execution:
         self.chip.write_register(address, value)
         self.emit("foreign_write %03x %08x %d" % (address, value, waits))
 
+    def op_mark(self, name):
+        self.emit("mark %s" % name)
+
     def op_track_stall(self):
         chip = self.chip
         chip.run_until(lambda: len(chip.track_buffer) >= m.TRACK_DEPTH, 400000, "full track buffer")
@@ -574,6 +581,7 @@ LONG_TIMEOUT = 4000
 LIVE_GAP = 2460         # live under the default timeout, just inside TIMEOUT_MARGIN
 SLOW_GAP = 4505         # 30 us at 6.66 ns, beyond the 4,096 cycles of the default timeout
 SLOW_TIMEOUT = 8000     # a written timeout that covers SLOW_GAP within TIMEOUT_MARGIN
+SILENT_IDLE = 1500      # cycles of the silent idle stretch in the links run, which the idle power check reads
 
 
 def sector_links(*sectors):
@@ -1040,6 +1048,11 @@ def disable_on_first_item(case, rng, tags, time, delays=range(16)):
         case.write(m.LINK_TIMEOUT, 300)
         case.config_sync()
         case.poll(m.LINK_SILENT, 0xFFFFFFFF, 0xFFFFFFFF)
+        if first == 0:
+            case.comment("every link enabled and silent, with no item anywhere: the silent idle stretch")
+            case.mark("silent_from")
+            case.wait(SILENT_IDLE)
+            case.mark("silent_to")
         case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
         case.config_sync()
 
