@@ -256,6 +256,9 @@ class Chip:
         self.beats = []
         self.closest_timeout = 0.0      # longest idle of a live link that later resumed, over its timeout
         self.silenced = []              # links in the order they went silent
+        self.boundary_links = set()     # links of a named timeout boundary, judged by their reads alone
+        self.boundary_silenced = []     # (boundary name, link) of those that went silent
+        self.boundary_name = None
         self.total_transfers = 0        # hit transfers since the start, across core resets
         self.late_by_design = set()     # tags of tracks sent behind their hits on purpose
         self.lead_violations = []       # (tag, item time, cycle) of hits that came too soon after their track
@@ -475,7 +478,7 @@ class Chip:
 
     def link_timeout(self, number, link):
         if link.state != "live" or link.pending:
-            if link.idle and self.core_timeout:
+            if link.idle and self.core_timeout and number not in self.boundary_links:
                 self.closest_timeout = max(self.closest_timeout, link.idle / self.core_timeout)
             link.idle = 0
             return
@@ -483,7 +486,10 @@ class Chip:
         if self.core_timeout and link.idle >= self.core_timeout:
             link.idle = 0
             link.state = "silent"
-            self.silenced.append(number)
+            if number in self.boundary_links:
+                self.boundary_silenced.append((self.boundary_name, number))
+            else:
+                self.silenced.append(number)
             self.silent |= 1 << number
             self.activity += 1
 

@@ -454,6 +454,33 @@ def test_gaps_over_1024_cycles_keep_a_link_live_by_default():
         assert len(photons(chip.lists()[0])) == 2 - dropped
 
 
+@pytest.mark.parametrize("timeout", [m.LINK_TIMEOUT_RESET, 1500])
+def test_timeout_boundary_from_the_last_transfer(timeout):
+    """Under the reference timing a link is live for an item taken LINK_TIMEOUT cycles after its last one, and
+    silent for one taken a cycle later, while the other links of its sector hold later items."""
+    for silent in (0, 1):
+        chip = m.Chip()
+        if timeout != m.LINK_TIMEOUT_RESET:
+            chip.write_register(m.LINK_TIMEOUT, timeout)
+        chip.run(40)
+        for link in range(1, m.LINKS):
+            chip.offer_items(link, [(m.marker_word(1000 + k), 0) for k in range(8)])
+        chip.run(40)
+        chip.offer_items(0, [(m.marker_word(100), 0), (m.marker_word(2000), timeout - 1 + silent)])
+        taken = []
+        while len(taken) < 2:
+            before = chip.counters["link_hits"][0]
+            chip.step()
+            if chip.counters["link_hits"][0] != before:
+                taken.append(chip.cycle)
+        assert taken[1] - taken[0] == timeout + silent
+        assert chip.silent & 1 == silent
+        for link in range(1, m.LINKS):
+            chip.offer_items(link, [(m.marker_word(2000), 0)])
+        chip.settle()
+        assert chip.counters["dropped"][0] == 0
+
+
 def test_full_flag_set_by_a_full_buffer_and_held():
     chip = m.Chip()
     chip.run(40)

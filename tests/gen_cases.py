@@ -139,6 +139,21 @@ class Case:
         """Stop the generator unless the model's LINK_SILENT under mask is value here."""
         self.add("expect_silent", mask, value)
 
+    def boundary(self, name, links):
+        """Links whose next item comes exactly at the edge of their timeout, up to boundary_end.
+
+        They are exempt from TIMEOUT_MARGIN and from the agreement of the timing variants, and the reads of the
+        section are compared under the reference timing alone.
+        """
+        self.add("boundary", name, tuple(links))
+
+    def boundary_end(self):
+        self.add("boundary_end")
+
+    def expect_boundary(self, mask, value):
+        """Stop the generator unless LINK_SILENT under mask is value here under the reference timing."""
+        self.add("expect_boundary", mask, value)
+
     def count_drops(self):
         self.add("count_drops")
 
@@ -200,6 +215,8 @@ class Execution:
         self.link_segment = [0] * m.LINKS
         self.track_segment = 0
         self.items_offered = 0
+        self.canonical = timing == m.Timing()
+        self.boundaries = []            # (name, first script line, end script line)
 
     def emit(self, line):
         self.script.append(line)
@@ -437,6 +454,23 @@ class Execution:
             raise m.ModelError("%s: LINK_SILENT %08x under %08x at cycle %d, expected %08x"
                                % (self.case.name, self.chip.silent & mask, mask, self.chip.cycle, value))
 
+    def op_boundary(self, name, links):
+        self.chip.boundary_name = name
+        self.chip.boundary_links = set(links)
+        self.boundaries.append((name, len(self.script), None))
+        self.emit("# timeout boundary: " + name)
+
+    def op_boundary_end(self):
+        name, first, _ = self.boundaries[-1]
+        self.boundaries[-1] = (name, first, len(self.script))
+        self.chip.boundary_links = set()
+        self.chip.boundary_name = None
+
+    def op_expect_boundary(self, mask, value):
+        if self.canonical and (self.chip.silent & mask) != value:
+            raise m.ModelError("%s: LINK_SILENT %08x under %08x at cycle %d, expected %08x"
+                               % (self.case.name, self.chip.silent & mask, mask, self.chip.cycle, value))
+
     def op_count_drops(self):
         self.drops = list(self.chip.counters["dropped"])
 
@@ -491,12 +525,18 @@ class Execution:
 
 
 def compare(reference, other, name, seed):
+    if reference.boundaries != other.boundaries:
+        raise m.ModelError("%s: timing variant %d places the timeout boundaries elsewhere in the script" % (name, seed))
+    exempt = set()
+    for _, first, end in reference.boundaries:
+        exempt.update(range(first, end))
     if reference.script != other.script:
         for index, (a, b) in enumerate(zip(reference.script, other.script)):
-            if a != b:
+            if a != b and index not in exempt:
                 raise m.ModelError("%s: timing variant %d differs at script line %d: %r against %r"
                                    % (name, seed, index, a, b))
-        raise m.ModelError("%s: timing variant %d gives a script of another length" % (name, seed))
+        if len(reference.script) != len(other.script):
+            raise m.ModelError("%s: timing variant %d gives a script of another length" % (name, seed))
     if other.chip.lead_violations:
         tag, time, cycle = other.chip.lead_violations[0]
         raise m.ModelError("%s: timing variant %d sends a hit at %d only %d cycles after track %04x or before it"
@@ -581,6 +621,8 @@ LONG_TIMEOUT = 4000
 LIVE_GAP = 2460         # live under the default timeout, just inside TIMEOUT_MARGIN
 SLOW_GAP = 4505         # 30 us at 6.66 ns, beyond the 4,096 cycles of the default timeout
 SLOW_TIMEOUT = 8000     # a written timeout that covers SLOW_GAP within TIMEOUT_MARGIN
+DEFAULT_IDLE_GAP = 2300  # idle cycles of every link under the default timeout, inside TIMEOUT_MARGIN
+WRITTEN_TIMEOUT = 1500  # the written timeout of the links run's boundary pair
 SILENT_IDLE = 1500      # cycles of the silent idle stretch in the links run, which the idle power check reads
 
 
@@ -784,6 +826,68 @@ def slow_link(case, rng, tags, time, link, silent):
     case.expect_drops(sector, 1 if silent else 0)
     case.read(m.LINK_SILENT, m.LINK_HITS + 4 * link, m.SECTOR_BASE + 32 * sector + 16, m.SECTOR_BASE + 32 * sector)
     return time + 4000
+
+
+def idle_gap(case, time, gap):
+    """Every link idles for gap cycles between two markers, while live under the default timeout.
+
+    With every link of a sector idle, the merge waits for them all and moves nothing, so a link that times out
+    early shows only in LINK_SILENT, which is read as 0. The gap lies between 2,049 cycles, where a silence count
+    that runs two steps a cycle (the saturation term's low bit stuck at 1) reaches 4096, and the margin of 60% of
+    4096 that the generator allows a live link.
+    """
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    case.links({link: [(m.marker_word(time + 100), 0), (m.marker_word(time + 200), gap)] for link in ALL})
+    case.settle()
+    case.read(m.LINK_SILENT)
+    case.expect_silent(0xFFFFFFFF, 0)
+    return time + 1000
+
+
+def timeout_boundary(case, time, position, timeout, name):
+    """Link number position of every sector sends its next item exactly one cycle before and at its timeout.
+
+    The Interface's boundary: a live, enabled link whose last item was taken at its port in cycle t is silent
+    for an item taken in cycle t + LINK_TIMEOUT + 1 or later, and live for one taken by t + LINK_TIMEOUT. The
+    other seven links of each sector first queue eight later markers, while the chosen link sends one between
+    those and what the sector still holds. The merge then has taken everything older and waits for the chosen
+    link, whose next item leaves its skid buffer in the cycle after its transfer, and no other link of the sector
+    counts as empty. No track is waiting, so the
+    time gate holds nothing. The second item is not older than anything the sector merges meanwhile, so it is
+    merged whether or not the link went silent, and no item is dropped. Each half is judged only by its reads of
+    LINK_SILENT and SECTOR_DROPPED, expected from the reference timing: the timing variants move the transfers by
+    a cycle or more, so the section is exempt from their agreement and from the 60% margin.
+    """
+    chosen = position_links(position)
+    mask = link_mask(chosen)
+    dropped = [m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)]
+    for silent in (False, True):
+        gap = timeout if silent else timeout - 1
+        case.links(markers(ALL, time))
+        case.settle()
+        case.write(m.CONTROL, 2)
+        case.wait(40)
+        case.count_drops()
+        streams = {link: [(m.marker_word(time + 1000 + k), 0) for k in range(8)] + [(m.marker_word(time + 2000), 0)]
+                   for link in except_links(*chosen)}
+        streams.update(markers(chosen, time + 50))
+        case.links(streams)
+        case.wait(40)
+        case.boundary("%s, %s" % (name, "first silent" if silent else "last live"), chosen)
+        case.links({link: [(m.marker_word(time + 100), 0), (m.marker_word(time + 2000), gap)] for link in chosen})
+        case.settle()
+        case.read(m.LINK_SILENT, *dropped)
+        case.boundary_end()
+        case.expect_boundary(0xFFFFFFFF, mask if silent else 0)
+        for sector in range(m.SECTORS):
+            case.expect_drops(sector, 0)
+        time += 3000
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    return time
 
 
 # RUNS
@@ -1029,6 +1133,41 @@ def disable_in_stream(case, rng, tags, time, items=160):
     return front
 
 
+def drop_while_waiting(case, rng, tags, time):
+    """Each link number in turn disabled and enabled again, then sending a marker older than the merge front, one
+    equal to it, and a hit 40 cycles after the other links have sent later items.
+
+    The chosen link's last marker before the disable is older than the others', so its skid buffer is empty when
+    it is disabled, and the merge front is the others' marker once it is left out of the merge. The older marker
+    is then dropped at the head of the skid buffer while the link is waiting, and the link stays
+    waiting, so the equal marker makes it live. A live link with an empty skid buffer holds the merge, so the hit
+    is merged and stored in its window. A link that left the waiting state with the drop would be neither live nor
+    waiting: the merge would pass it, and its hit would be dropped as older than the merge front.
+    """
+    for position in range(m.LINKS_PER_SECTOR):
+        chosen = position_links(position)
+        mask = link_mask(chosen)
+        case.links(merge_streams(markers(chosen, time - 10), markers(except_links(*chosen), time)))
+        case.settle()
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+        case.config_sync()
+        case.settle()
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+        case.config_sync()
+        case.tracks([track(tags, rng, time + 50, time + 450)])
+        case.links({link: [(m.marker_word(time - 500), 0), (m.marker_word(time), 0)] for link in chosen})
+        case.sync()
+        case.wait(20)
+        streams = markers(except_links(*chosen), time + 500)
+        for link in chosen:
+            streams[link] = [(m.hit_word(pixel(rng), time + 100 + 10 * (link // 8)), 40), (m.marker_word(time + 500), 0)]
+        case.links(streams)
+        case.settle()
+        time += 1000
+    case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    return time
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1089,6 +1228,17 @@ def case_links():
     rng = random.Random(3)
     tags = Tags(0x300)
     case.ready("on")
+
+    case.comment("every link idle for %d cycles under the default timeout, and still live" % DEFAULT_IDLE_GAP)
+    time = idle_gap(case, 20_000, DEFAULT_IDLE_GAP)
+    case.comment("the timeout boundary under the default of %d cycles, link number 7 of every sector"
+                 % m.LINK_TIMEOUT_RESET)
+    time = timeout_boundary(case, time, 7, m.LINK_TIMEOUT_RESET, "default")
+    case.comment("the timeout boundary under a written %d cycles, link number 2 of every sector" % WRITTEN_TIMEOUT)
+    case.write(m.LINK_TIMEOUT, WRITTEN_TIMEOUT)
+    case.config_sync()
+    time = timeout_boundary(case, time, 2, WRITTEN_TIMEOUT, "written")
+
     case.comment("a long timeout, so that only the link under test goes silent")
     case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
     case.config_sync()
@@ -1191,6 +1341,9 @@ def case_links():
 
     case.comment("every link disabled while it sends a marker every cycle, then enabled again")
     time = disable_in_stream(case, rng, tags, time + 1000)
+
+    case.comment("every link number in turn enabled again, dropping an older marker while it waits")
+    time = drop_while_waiting(case, rng, tags, time + 1000)
 
     case.comment("a core reset with no link live: even link numbers waiting, odd ones silent")
     waiting = link_mask(link for position in range(0, 8, 2) for link in position_links(position))
