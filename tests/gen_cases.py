@@ -161,6 +161,15 @@ class Case:
         """Stop the generator unless the model has dropped count items in sector since count_drops."""
         self.add("expect_drops", sector, count)
 
+    def expect_slot(self, entry, slot, retired=False):
+        """Stop the generator unless the model has released track entry in position slot of the RTL's slot order.
+
+        The RTL hands out list slots round robin, from slot 0 at every core reset, so a track's slot is the number
+        of tracks released before it since the last core reset, modulo 16. The model keeps no slot numbers, so its
+        release index stands in for them.
+        """
+        self.add("expect_slot", entry.tag, slot, retired)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -479,6 +488,17 @@ class Execution:
         if dropped != count:
             raise m.ModelError("%s: %d items dropped in sector %d at cycle %d, expected %d"
                                % (self.case.name, dropped, sector, self.chip.cycle, count))
+
+    def op_expect_slot(self, tag, slot, retired):
+        found = [window for window in self.chip.released if window.track.tag == tag]
+        if len(found) != 1:
+            raise m.ModelError("%s: track %04x released %d times since the core reset"
+                               % (self.case.name, tag, len(found)))
+        window = found[0]
+        if window.index % m.SLOTS != slot or window.retired != retired:
+            raise m.ModelError("%s: track %04x released in slot %d %s, expected slot %d %s"
+                               % (self.case.name, tag, window.index % m.SLOTS,
+                                  "retired" if window.retired else "opened", slot, "retired" if retired else "opened"))
 
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
@@ -1553,8 +1573,84 @@ def case_overflow():
     case.tracks(tracks)
     case.wait(10)
     case.links(streams.build())
+    case.settle()
+
+    case.comment("slot 3 keeps its count through a window write to slot 1, and clears it on its own write")
+    slot_clears(case, rng, tags, time, len(tracks))
     finish(case)
     return case
+
+
+def retired_tracks(tags, rng, first, count):
+    """Short tracks 10 LSB apart from first on, which retire if the front has passed first + 10 * count + 100."""
+    return [track(tags, rng, first + 10 * k, first + 10 * k + 100) for k in range(count)]
+
+
+def sector_hits(streams, rng, start, spacing, count):
+    """count hits in every sector, spacing LSB apart from start, each on a link of the sector drawn at random."""
+    for sector in range(m.SECTORS):
+        for k in range(count):
+            streams.hit(m.LINKS_PER_SECTOR * sector + rng.randrange(m.LINKS_PER_SECTOR),
+                        start + spacing * k + 7 * sector, rng)
+
+
+def slot_clears(case, rng, tags, time, released):
+    """A window write clears the count of its own slot and of no other, over two rotations of the slots.
+
+    Every link has reached time with a marker, no earlier track starts after time - 2000, and released tracks
+    have been released since the core reset. Which track takes slot 3 or slot 1 follows from the RTL's slot order
+    (see Case.expect_slot), which the model does not keep, so each such track is checked there.
+
+    Slot 3's window stays open in every sector, with photons stored before and after slot 1's window is written.
+    The 13 releases in between retire behind the front, so that they take no table entry. The later photons are
+    not earlier than slot 1's start, so they wait at the gate until that write. In the second rotation slot 3
+    holds a list of photons, slot 1's release is retired and writes no window, and slot 3 then takes a new list.
+    """
+    fillers = retired_tracks(tags, rng, time - 2000, (3 - released) % m.SLOTS)
+    held = track(tags, rng, time + 1000, time + 9000)
+    case.late_tracks(fillers)
+    case.tracks(fillers + [held])
+    streams = Streams()
+    sector_hits(streams, rng, time + 1500, 400, 4)
+    streams.close(ALL, time + 4000)
+    case.links(streams.build())
+    case.settle()
+    case.expect_slot(held, 3)
+
+    between = retired_tracks(tags, rng, time + 1000, m.SLOTS - 3)
+    writer = track(tags, rng, time + 5000, time + 6000)
+    case.late_tracks(between)
+    case.tracks(between + [writer])
+    streams = Streams()
+    sector_hits(streams, rng, time + 6500, 500, 3)
+    streams.close(ALL, time + 10_000)
+    case.links(streams.build())
+    case.settle()
+    case.expect_slot(between[-1], 0, retired=True)
+    case.expect_slot(writer, 1)
+
+    time += 11_000
+    filler = retired_tracks(tags, rng, time - 6000, 1)
+    reused = track(tags, rng, time + 1000, time + 3000)
+    case.late_tracks(filler)
+    case.tracks(filler + [reused])
+    streams = Streams()
+    sector_hits(streams, rng, time + 1200, 500, 3)
+    streams.close(ALL, time + 4000)
+    case.links(streams.build())
+    case.settle()
+    case.expect_slot(reused, 3)
+
+    skipped = retired_tracks(tags, rng, time + 1000, m.SLOTS - 1)
+    last = track(tags, rng, time + 5000, time + 7000)
+    case.late_tracks(skipped)
+    case.tracks(skipped + [last])
+    streams = Streams()
+    sector_hits(streams, rng, time + 5500, 600, 2)
+    streams.close(ALL, time + 8000)
+    case.links(streams.build())
+    case.expect_slot(skipped[-2], 1, retired=True)
+    case.expect_slot(last, 3)
 
 
 def entry_ties(case, rng, tags, time, lowest, gaps):
