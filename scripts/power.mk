@@ -41,19 +41,38 @@ power-study-bad:
 	@echo "the power study stops on a short power table and on an unread activity line, as it must"
 
 # IDLE POWER
-# The power check alone over the workload's quiet stretch (links enabled and live, no hits,
-# tracks or photons), the sector first. The top takes the sector's idle figure from its
-# configuration, so the target stops when the two differ.
-IDLE_THREADS := 3
+# The power check alone over a stretch in which every link is enabled and nothing moves on
+# the hit, track or photon ports, in two states at both grades: the workload's quiet
+# stretch with the links live, and the links run's stretch with every link silent past its
+# timeout. Each pair runs the sector first. The top takes the sector's idle figure from its
+# own configuration, so a pair stops when the two differ. IDLE_PAIRS pairs run side by
+# side, with IDLE_THREADS cores each.
+IDLE_RUNS := live_150 live_133 silent_150 silent_133
+IDLE_PAIRS := 2
+IDLE_THREADS := 4
 IDLE_CHECK := import json, sys, tomllib; run = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
   given = tomllib.load(open(sys.argv[2], "rb"))["power"]["macro_mw"]["tas_sector"]; \
   sys.exit(None if abs(run - given) <= 1e-3 * run else f"the sector idles at {run:.4f} mW, and {sys.argv[2]} gives {given}")
+IDLE_TABLE := import json, sys; periods = {"150": "6.66", "133": "7.52"}; \
+  power = lambda report: json.load(open(report))["figures"]["power_mw"]; \
+  print("%-8s%10s%11s%9s" % ("state", "period ns", "sector mW", "chip mW")); \
+  [print("%-8s%10s%11.4f%9.3f" % (state, periods[grade], power(sector), power(top))) \
+   for state, grade, sector, top in zip(*[iter(sys.argv[1:])] * 4)]
 
-.PHONY: power-idle
+idle_out = $(1)/signoff/idle/$(2)
+IDLE_PAIR_TARGETS := $(addprefix power-idle-,$(IDLE_RUNS))
+
+.PHONY: power-idle $(IDLE_PAIR_TARGETS)
 
 power-idle:
-	signoff run -j $(IDLE_THREADS) signoff/idle/tas_sector_150_idle.toml --only power --out $(SECTOR)/signoff/idle \
-	  > $(BUILD)/power_idle_sector.log 2>&1; status=$$?; tail -n 2 $(BUILD)/power_idle_sector.log; exit $$status
-	python3 -c '$(IDLE_CHECK)' $(SECTOR)/signoff/idle/report.json signoff/idle/tas_top_150_idle.toml
-	signoff run -j $(IDLE_THREADS) signoff/idle/tas_top_150_idle.toml --only power --out $(TOP)/signoff/idle \
-	  > $(BUILD)/power_idle_top.log 2>&1; status=$$?; tail -n 2 $(BUILD)/power_idle_top.log; exit $$status
+	@$(MAKE) --no-print-directory --output-sync=target -j $(IDLE_PAIRS) $(IDLE_PAIR_TARGETS)
+	@python3 -c '$(IDLE_TABLE)' $(foreach run,$(IDLE_RUNS),$(subst _, ,$(run)) \
+	  $(call idle_out,$(SECTOR),$(run))/report.json $(call idle_out,$(TOP),$(run))/report.json)
+
+$(IDLE_PAIR_TARGETS): power-idle-%:
+	@mkdir -p $(SECTOR)/signoff/idle $(TOP)/signoff/idle
+	signoff run -j $(IDLE_THREADS) signoff/idle/tas_sector_$*.toml --only power --out $(call idle_out,$(SECTOR),$*) \
+	  > $(call idle_out,$(SECTOR),$*).log 2>&1; status=$$?; tail -n 2 $(call idle_out,$(SECTOR),$*).log; exit $$status
+	python3 -c '$(IDLE_CHECK)' $(call idle_out,$(SECTOR),$*)/report.json signoff/idle/tas_top_$*.toml
+	signoff run -j $(IDLE_THREADS) signoff/idle/tas_top_$*.toml --only power --out $(call idle_out,$(TOP),$*) \
+	  > $(call idle_out,$(TOP),$*).log 2>&1; status=$$?; tail -n 2 $(call idle_out,$(TOP),$*).log; exit $$status

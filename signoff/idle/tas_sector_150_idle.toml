@@ -1,1 +1,0 @@
-include = ["signoff/tas_sector_150.toml", "signoff/idle/idle_window_150.toml"]

@@ -1,0 +1,1 @@
+include = ["signoff/tas_sector_150.toml", "signoff/idle/window_silent.toml"]
