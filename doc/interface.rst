@@ -121,6 +121,39 @@ when it was disabled is merged first. Silent, disabled and waiting links with
 empty skid buffers are left out of the merge, so no merge node waits for them.
 A link that becomes silent sets its bit in ``LINK_SILENT``.
 
+Timeout
+~~~~~~~
+
+A live, enabled link counts the cycles in which its skid buffer is empty. With
+``LINK_TIMEOUT`` at N (1 to 65,535), take a link whose last item was taken at
+its port in cycle t, while the other links of its sector hold later items and
+the time gate holds nothing, so that the item leaves the skid buffer in cycle
+t + 1. An item taken in cycle t + N or earlier finds the link live. The link is
+silent from cycle t + N + 1 on, and an item taken then finds it silent and sets
+its bit in ``LINK_SILENT``. In stream terms, N - 1 idle cycles between two
+items keep the link live and N idle cycles make it silent.
+
+The Interface leaves these cycles open:
+
+* When the last item cannot leave the skid buffer at once (the merge waits on
+  another link, the time gate holds an item or the merge tree is full), the
+  count starts when it leaves, later by as many cycles as it waited.
+* An item taken by a link that has just become silent is dropped only once
+  the merge front has passed it. How many cycles the front takes to move on
+  the sector's other links depends on the merge tree, so the cycle from which
+  such an item is dropped is not specified.
+* ``SECTOR_DROPPED`` and ``LINK_SILENT`` are read through the register port,
+  so no ``core_clk`` edge is promised for either, and the sector's event
+  strobes are internal.
+* A ``LINK_TIMEOUT`` write acts a few cycles after it completes (see Register
+  port), and a link that is counting then compares its count so far with
+  the new value.
+
+The core takes its copy of ``LINK_TIMEOUT`` from the register port in the
+cycle in which it first holds the configuration after a reset, and the count
+compares only with that copy, so the core's own reset value of the copy never
+acts and no port shows it.
+
 ``hit_ready`` is low while the core is in reset and until the core holds the
 whole configuration after a reset.
 
