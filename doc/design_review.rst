@@ -27,7 +27,12 @@ release 1.5's plan against the project at ``41941b5`` before the plan was
 filed. R63 to R69 come from a reading of that plan (run r19) against the RTL,
 constraints and tree settings by a reviewer who had no part in it, before the
 RTL or the tree changed; nothing was simulated for them but one elaboration.
-R70 comes from the first bench runs of 1.5's RTL.
+R70 comes from the first bench runs of 1.5's RTL. R71 to R75 come from a
+reading of the plan for a regression of release 1.5 with no mask change (new
+stimulus for the sector's surviving mutants, the ``LINK_TIMEOUT`` compare to
+its cycle, idle power with silent links) against the project at ``3badd2e``,
+by a reviewer who had no part in it, before the bench changed; nothing was
+run for them.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -758,3 +763,61 @@ are named by their plusarg (``+test=NAME``).
        well; in silicon the reset acts without it.
      - every bench run at both periods, the random comparison of the skid
        buffers, ``make reset-x`` (four-state reset)
+   * - R71
+     - A new bench run fails the design check in all four configurations
+       and in CI, since the sign-off command takes twelve runs at most and
+       every design description already lists twelve. An extra bench does
+       not count at a release.
+     - high
+     - Every new stimulus goes into a run that is already listed
+       (``links`` and ``overflow``).
+     - sign-off's ``design`` and ``bench`` checks of all four
+       configurations, run r22
+   * - R72
+     - A silence count that jumps to its ceiling after one idle cycle would
+       fail ``workload`` and ``links`` already, so mutant 1 changes less than
+       run r20 says.
+     - high
+     - The mutant table gives bit 0 of the saturation term stuck at 1, so
+       the count runs two steps a cycle and a link goes silent after 2,049
+       idle cycles under 4096. Every link idles 2,300 cycles and
+       ``LINK_SILENT`` is read.
+     - ``links``; sign-off's ``mutants`` check of both sector
+       configurations, run r22
+   * - R73
+     - A write to slot 1 after slot 3 has closed changes no port, since a
+       clear writes no SRAM word and the count has left with the close
+       report, so a test with slot 3 closed passes on mutant 3.
+     - high
+     - Slot 3's window stays open across slot 1's write, with photons
+       before and after it, and a second rotation gives slot 1 a retired
+       track. The dependence on the RTL's slot order is written beside the
+       stimulus, and the generator checks it against the model's release
+       count.
+     - ``overflow``; sign-off's ``mutants`` check of both sector
+       configurations, run r22
+   * - R74
+     - The core's reset copy of ``LINK_TIMEOUT`` never acts, and the
+       generator refuses a case whose live link idles beyond 60% of its
+       timeout or whose timing variants disagree, so a last-live and
+       first-silent pair cannot be written as the cases stood.
+     - high
+     - The Interface states the boundary from the port transfer of the
+       link's last item, and the model's reference timing takes it. The pair
+       is named in the generator, exempt from the margin and from the
+       variants' agreement, and judged by ``LINK_SILENT`` and
+       ``SECTOR_DROPPED`` reads. Copies with the compare one cycle early or
+       late fail. The reset copy stays listed as visible at no port.
+     - ``links`` at both periods, the pytest case
+       ``test_timeout_boundary_from_the_last_transfer``, the two copies
+       (document "Verification", Regression of release 1.5)
+   * - R75
+     - The idle window holds about 141 cycles of the workload with every
+       link live, and the top's idle configuration gives one sector figure,
+       so silent links and the 133 MHz grade cannot be measured, and a
+       longer workload would move the power goal's figure.
+     - medium
+     - The workload is left alone. The ``links`` run marks a silent stretch
+       of 1,500 cycles, and separate idle configurations for each state and
+       period name their own window and sector figure.
+     - ``make power-idle`` at both periods, run r22

@@ -185,7 +185,11 @@ Runs
        start from a random state (see Random start state).
      - R6
    * - ``+test=links``
-     - Link 3 disabled with two hits in its skid buffer, which are merged, and
+     - Every link idle for 2,300 cycles under the default timeout, and still
+       live. The timeout boundary to the cycle: link number 7 of every
+       sector sends its next item after 4,095 and after 4,096 idle cycles
+       under the default, and link number 2 after 1,499 and 1,500 under a
+       written 1500 (see Regression of release 1.5). Link 3 disabled with two hits in its skid buffer, which are merged, and
        enabled again 30 us later: older items dropped, merged again from the
        first item not older than the merge front. Link 12 enabled again while
        it sends a hit every 50 cycles without markers. Link 21 goes silent
@@ -194,7 +198,11 @@ Runs
        while it sends a marker every cycle, so that it takes one in the cycle
        the disable acts, then enabled again: its first marker equals the merge
        front and makes it live, so the merge waits 40 cycles for its next
-       hit. A core reset while no link is live (even link numbers waiting,
+       hit. Each link number enabled again with an empty skid buffer drops
+       an older marker while it waits, goes live on one equal to the merge
+       front and holds the merge for its next hit. Every link enabled and
+       silent for 1,500 cycles between two marks, the idle power window. A
+       core reset while no link is live (even link numbers waiting,
        odd ones silent), after which each link number in turn holds the merge
        while the other seven links of its sector hold later items. Link 3 of
        every sector silent, then disabled as it starts to send a marker every
@@ -217,7 +225,11 @@ Runs
    * - ``+test=overflow``
      - Sectors with 0 to 60 photons in one slot: the 33rd is dropped and
        flagged, lists of 128 photons, and a full nearer window that does not
-       pass its photon to the farther one.
+       pass its photon to the farther one. Two rotations of the 16 list
+       slots: slot 3's window open across slot 1's write with photons before
+       and after it, and slot 3 taken again after slot 1's release retired.
+       This relies on slots being handed out round robin from 0 after a core
+       reset, as the RTL does.
      - overflow
    * - ``+test=ties +seed=1``, ``+seed=2``
      - Pairs of windows with hits at equal distance, under two idle patterns
@@ -774,7 +786,9 @@ between the rows fail one seed only.
 A core whose default acts anywhere from 2,821 to 4,501 cycles still passes,
 although the Interface's own figures (about 3,990 cycles for 30 us at
 7.52 ns, 4,054 for 27 us at 6.66 ns) lie in that span. The 60% margin caps
-the live side and the 4,505-cycle gap sets the silent side.
+the live side and the 4,505-cycle gap sets the silent side. The ``links``
+run now resolves the compare to the cycle (section Regression of release
+1.5).
 
 The first two RTL changes passed all 12 runs of the bench before the two-hit
 stimulus. The ``ID`` register, the model and the other ten cases are
@@ -819,8 +833,9 @@ Not checked
 
 * The release of ``ahb_resetn`` exactly at a rising edge of ``ahb_clk``, and
   a first transfer with two wait states, which no run gives.
-* A core whose ``LINK_TIMEOUT`` default acts anywhere from 2,821 to 4,501
-  cycles (section Bench after release 1.3).
+* The cycles that the Interface's Timeout section leaves open: a count that
+  starts late because the last item waited in the skid buffer, and the first
+  cycle from which an item on a link that has just gone silent is dropped.
 * ``scan_out``, which has no function in functional mode.
 * Cycle timing that the Interface leaves open: when a configuration write
   takes effect, when ``hit_ready`` rises after a reset beyond its first 3
@@ -912,7 +927,8 @@ Mutants that no test can catch
   counter adds a constant 1, so the mutant miscounts and the ``overflow`` run
   catches it (section Release 1.3).
 * Bit 1 of the silence count of link 7 of a sector stuck at 0 where the count
-  holds at its top (mutant 109 of the sector's draw). The count holds only
+  holds at its top (mutant 109 of the sector's draw before release 1.5, whose
+  RTL changed the count). The count holds only
   once it has reached 65,535. That needs a live link with nothing buffered
   for 65,535 cycles under a ``LINK_TIMEOUT`` of 0, since any timeout from 1
   to 65,535 makes the link silent first. The mutant count then runs 65,533,
@@ -953,3 +969,159 @@ The bench may see only the ports, and an assertion in the RTL is no way out
 either. The RTL of each release is frozen, and the mutants are drawn from the RTL as Yosys
 reads it, without assertions. So mutant 9 stayed a survivor up to release
 1.2, and the checker is not part of the bench.
+
+Regression of release 1.5
+-------------------------
+
+Release 1.5's RTL, constraints and layouts are unchanged here. Only the
+bench's cases, the generator, the model and the documents changed. The
+sector's draw of release 1.5 (run r20, the same in run r21) left three
+mutants alive, plus a control copy of one of them, and the ``LINK_TIMEOUT``
+boundary was resolved only to a span of cycles. Every new stimulus went into
+a run that the four design descriptions already list, so the bench keeps its
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 36 20
+
+   * - mutant
+     - change
+     - what the ports show now
+     - run
+   * - 1
+     - bit 0 of the saturation term of link 7's silence count stuck at 1, so
+       the count runs 1, 3, 5 and reaches 4096 after 2,049 idle cycles
+     - every link idles 2,300 cycles under the default and ``LINK_SILENT``
+       reads 0x8080_8080 instead of 0
+     - ``links``
+   * - 3
+     - slot 3's count cleared by a window write to slot 1 and not by its
+       own (bit 1 of the compared slot number inverted)
+     - the list of slot 3, open across slot 1's write, has 12 photons
+       instead of 28
+     - ``overflow``
+   * - 18, 97
+     - link 5's (18) or link 7's (97) waiting state lost at any state
+       change that is not a move to live
+     - a waiting link that drops an older item is neither waiting nor live
+       afterwards, so the merge passes it and its next hit is dropped (list
+       header mismatch)
+     - ``links``
+
+Mutant 1 changes one bit of the term that holds the count at its ceiling,
+not the ceiling alone. The idle stretch lies between the mutant's 2,049
+cycles and the margin of 60% of 4096 that the generator allows a live link,
+and all links of a sector idle together, so the merge moves nothing and only
+``LINK_SILENT`` shows the early silence.
+
+For mutant 3 the RTL gives each release the slot that follows its release
+count since the last core reset, modulo 16, and retired tracks take a slot
+without writing a window. Retired tracks bring the count round to slot 3,
+whose window is opened with four photons in each sector, and the 13 releases
+after it retire behind the front, so slot 1 opens a window while slot 3's is
+still open in every sector. Three more photons in each sector then reach slot
+3, held at the time gate until slot 1's window is written. In a second
+rotation slot 3 takes a list of 12 photons, slot 1's release is retired, and
+slot 3 then takes 8 photons. The model keeps no slot numbers, so the generator
+stops if its release count puts any of these tracks in another slot. In a
+copy in which slot 3's first window closes before slot 1's write, the second
+rotation alone fails the mutant (20 photons instead of 8). The copy is not
+kept.
+
+Mutants 18 and 97 act only on a waiting link, since a live link approves
+every buffered item and never goes live again while it is live. The ``links``
+run had this case for link 3 alone. Each link number of every sector is now
+disabled with an empty skid buffer, enabled again, and sent a marker older
+than the merge front, one equal to it, and a hit 40 cycles after the other
+links have sent later items.
+
+Timeout boundary
+~~~~~~~~~~~~~~~~
+
+The Interface now states the boundary from the port transfer of a link's
+last item (section Timeout): N - 1 idle cycles keep a link live under
+``LINK_TIMEOUT`` N, and N idle cycles make it silent, when the other links of
+its sector hold later items and the time gate holds nothing. The model's
+reference timing takes the same latency, which the pytest case
+``test_timeout_boundary_from_the_last_transfer`` checks at 4096 and 1500
+cycles. On a model that times out one cycle later the case fails at both.
+
+The ``links`` run sends both items of the pair on link number 7 of every
+sector under the default of 4096 and on link number 2 under a written 1500,
+at both periods. The second item is never older than what the sector merges
+meanwhile, so no item is dropped, and each half is judged by its reads of
+``LINK_SILENT`` and ``SECTOR_DROPPED``. Each half is named in the generator
+as a timeout boundary, and its links are exempt from the 60% margin and from
+the agreement of the timing variants, whose stalls move the transfers by a
+cycle or more. The variants must still agree on the rest of the run.
+
+Copies of the repository in which the skid buffer's compare acts one cycle
+early (``empty_next + 1 >= LINK_TIMEOUT``) or one cycle late
+(``empty_next > LINK_TIMEOUT``) fail the ``links`` run at 6.66 ns and at
+7.52 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first failure, default 4096
+     - first failure with only the written 1500
+   * - one cycle early
+     - ``register 014: read 80808080, expected 00000000``
+     - ``register 014: read 04040404, expected 00000000``
+   * - one cycle late
+     - ``register 014: read 00000000, expected 80808080``
+     - ``register 014: read 00000000, expected 04040404``
+
+The second column comes from copies whose ``links`` case was generated
+without the default pair and the idle stretch. The span of 2,821 to 4,501
+cycles that section Bench after release 1.3 gives is therefore closed. The
+core's reset value of its own copy of ``LINK_TIMEOUT`` is still visible at no
+port, since the copy is loaded from the register port on the edge that makes
+the core hold its configuration, before any link counts.
+
+Idle stretch with silent links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``links`` run marks a stretch of 1,500 cycles in which every link is
+enabled and silent past a timeout of 300 and nothing moves on the ports. The
+bench prints its ends as ``FIGURE silent_from_ns`` and ``silent_to_ns``,
+which the idle power configurations name as their window.
+
+Results
+~~~~~~~
+
+We ran the sign-off command's function checks of all four configurations on
+commit ``6703977`` (``signoff run -j 4 CONFIG --only
+design,bench,coverage,mutants``). The draws are the same as in run r21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants, all and control
+     - coverage, lines and branches
+     - 12 runs, before and after
+   * - ``tas_sector_150`` (6.66 ns)
+     - 30 of 30 and 20 of 20 (27 and 19 before)
+     - 100% and 98.6%, as before
+     - 15.4 s, 21.1 s
+   * - ``tas_sector`` (7.52 ns)
+     - 30 of 30 and 20 of 20 (27 and 19 before)
+     - 100% and 98.6%, as before
+     - 14.5 s, 19.7 s
+   * - ``tas_top_150`` (6.66 ns)
+     - 30 of 30 and 20 of 20, as before
+     - 99.8% and 99.5%, as before
+     - 15.3 s, 17.4 s
+   * - ``tas_top`` (7.52 ns)
+     - 30 of 30 and 20 of 20, as before
+     - 99.8% and 99.5%, as before
+     - 14.9 s, 19.5 s
+
+Run times are the simulator's wall times of the 12 runs in those checks and
+in run r21, taken while other jobs shared the machine. The ``links`` run grew
+from 37,943 to 62,417 model cycles and ``overflow`` from 2,367 to 3,419. The
+other ten cases are unchanged. The gate-level runs and the whole sign-off
+runs of this bench are in the run record of the job's clean run.
