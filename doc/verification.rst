@@ -1123,5 +1123,9 @@ design,bench,coverage,mutants``). The draws are the same as in run r21.
 Run times are the simulator's wall times of the 12 runs in those checks and
 in run r21, taken while other jobs shared the machine. The ``links`` run grew
 from 37,943 to 62,417 model cycles and ``overflow`` from 2,367 to 3,419. The
-other ten cases are unchanged. The gate-level runs and the whole sign-off
-runs of this bench are in the run record of the job's clean run.
+other ten cases are unchanged. Run r22, one ``make signoff`` from a clean
+checkout of ``54007a5``, repeated these checks with the gate-level runs in the
+whole sign-off runs of all four configurations, with the same results. Its
+sign-off bench took 32.4 s (6.66 ns) and 31.7 s (7.52 ns) of the 40 s while
+other jobs shared the machine, and the same binaries took about 20 s at
+either period on a quiet one.

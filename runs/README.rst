@@ -239,3 +239,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 656,961 (top)
      - ``r21_release_1_5_final.rst``
+   * - r22
+     - both
+     - release 1.5's bench regression with no mask change: ``make signoff`` from a clean checkout of ``54007a5``, ``make release`` and ``make power-idle``; sector mutants 30 of 30 and 20 of 20, the timeout boundary to the cycle, idle power with silent links; layouts equal to r21's
+     - +0.322 (sector), +0.313 (top) at 6.66 ns
+     - 0
+     - +0.087 (sector), +0.085 (top)
+     - 
+     - 0
+     - 656,961 (top)
+     - ``r22_regression_1_5.rst``

@@ -2,6 +2,8 @@ name,figure,value
 tas_sector,bench_cycles,6183
 tas_sector,bench_hits_per_cycle,4
 tas_sector,bench_photons_per_cycle,1.8453
+tas_sector,bench_silent_from_ns,314294
+tas_sector,bench_silent_to_ns,325567
 tas_sector,cell_area_um2,321708
 tas_sector,core_area_um2,875063
 tas_sector,die_area_um2,919153
@@ -17,6 +19,8 @@ tas_sector,wire_length_um,1.08376e+06
 tas_sector_150,bench_cycles,6382
 tas_sector_150,bench_hits_per_cycle,4
 tas_sector_150,bench_photons_per_cycle,1.8453
+tas_sector_150,bench_silent_from_ns,279914
+tas_sector_150,bench_silent_to_ns,289900
 tas_sector_150,cell_area_um2,321708
 tas_sector_150,core_area_um2,875063
 tas_sector_150,die_area_um2,919153
@@ -32,6 +36,8 @@ tas_sector_150,wire_length_um,1.08376e+06
 tas_top,bench_cycles,6183
 tas_top,bench_hits_per_cycle,4
 tas_top,bench_photons_per_cycle,1.8453
+tas_top,bench_silent_from_ns,314294
+tas_top,bench_silent_to_ns,325567
 tas_top,cell_area_um2,657011
 tas_top,core_area_um2,7.3513e+06
 tas_top,die_area_um2,7.58506e+06
@@ -48,6 +54,8 @@ tas_top,wire_length_um,3.40418e+06
 tas_top_150,bench_cycles,6382
 tas_top_150,bench_hits_per_cycle,4
 tas_top_150,bench_photons_per_cycle,1.8453
+tas_top_150,bench_silent_from_ns,279914
+tas_top_150,bench_silent_to_ns,289900
 tas_top_150,cell_area_um2,657011
 tas_top_150,core_area_um2,7.3513e+06
 tas_top_150,die_area_um2,7.58506e+06
