@@ -11,3 +11,9 @@ vars = { CORE_PERIOD = "6.66" }
 name = "shift"
 sdc = ["constraints/tas_sector_shift.sdc"]
 vars = { CORE_PERIOD = "6.66" }
+
+# Release 1.6's area goal: the sector's die at 65% utilization at the floorplan, 19% under
+# release 1.5's 919,153 um2 (Specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 745000

@@ -15,3 +15,9 @@ vars = { CORE_PERIOD = "7.52" }
 name = "shift"
 sdc = ["constraints/tas_top_shift.sdc"]
 vars = { CORE_PERIOD = "7.52" }
+
+# Release 1.6's area goal: the bounding box of the L around the narrower sectors, 9.7% under
+# release 1.5's 7,585,057 um2 (Specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 6850000

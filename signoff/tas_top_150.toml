@@ -21,3 +21,9 @@ vars = { CORE_PERIOD = "6.66" }
 [[goal]]
 figure = "power_mw"
 max = 80.4
+
+# Release 1.6's area goal: the bounding box of the L around the narrower sectors, 9.7% under
+# release 1.5's 7,585,057 um2 (Specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 6850000
