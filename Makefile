@@ -640,3 +640,4 @@ include tools/flat.mk
 include scripts/checks.mk
 include scripts/si.mk
 include scripts/power.mk
+include scripts/study.mk
