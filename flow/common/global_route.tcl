@@ -3,6 +3,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $results/reports
+# The router writes its congestion report only when some edge is over capacity, so the
+# report of an earlier run is removed first.
+file delete -force $results/reports/${stage}_congestion.txt
 global_route -congestion_report_file $results/reports/${stage}_congestion.txt
 estimate_parasitics -global_routing
 
@@ -21,6 +24,7 @@ unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
+file delete -force $results/reports/${stage}_congestion.txt
 global_route -end_incremental -congestion_report_file $results/reports/${stage}_congestion.txt
 
 set grid [[ord::get_db_block] getGCellGrid]

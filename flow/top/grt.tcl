@@ -38,6 +38,7 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
 rule_reset_nets $block $reset_receivers
+file delete -force $results/reports/${stage}_congestion.txt
 global_route -end_incremental -congestion_report_file $results/reports/${stage}_congestion.txt
 check_placement
 estimate_parasitics -global_routing

@@ -240,6 +240,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $results/reports
+file delete -force $results/reports/place_congestion.txt
 global_route -allow_congestion -congestion_report_file $results/reports/place_congestion.txt
 set grid [$block getGCellGrid]
 set gcell_edges [expr {2 * [llength [$grid getGridX]] * [llength [$grid getGridY]]}]
