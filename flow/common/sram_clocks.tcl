@@ -66,6 +66,30 @@ proc register_mean_arrival {} {
   return [expr {$total / $count}]
 }
 
+# Whether a macro stands across the straight upright or level line between a tap and the
+# SRAM's clock pins, which lie on the SRAM's own pin edge. Boxes are taken 1 um in from
+# their edges, so that the pins' own macro counts only from beyond them.
+proc behind_macro {block x y pin_x pin_y} {
+  set inset [[ord::get_db_block] getDefUnits]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] + $inset}]
+    set y1 [expr {[$box yMin] + $inset}]
+    set x2 [expr {[$box xMax] - $inset}]
+    set y2 [expr {[$box yMax] - $inset}]
+    if {$x > $x1 && $x < $x2 && max($y, $pin_y) > $y1 && min($y, $pin_y) < $y2} {
+      return 1
+    }
+    if {$y > $y1 && $y < $y2 && max($x, $pin_x) > $x1 && min($x, $pin_x) < $x2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hang_sram_clocks {block lead buffer_master max_reach} {
   set dbu [$block getDefUnits]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -120,11 +144,16 @@ proc hang_sram_clocks {block lead buffer_master max_reach} {
     }
 
     # Candidates by a first guess of buffer and wire delay, then the nearest few measured.
+    # A tap behind a macro, seen from the pins, is left out: its wire would run round the
+    # macro, at several times the distance that the reach counts.
     set root $::sram_clock_roots($name)
     set ranked {}
     foreach tap $taps {
       lassign $tap tap_net arrival x y
       if {![on_tree [$tap_net getName] $root]} {
+        continue
+      }
+      if {[behind_macro $block $x $y $pin_x $pin_y]} {
         continue
       }
       set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]

@@ -1,6 +1,6 @@
 # SRAM STACK
-# The two photon-store SRAMs sit at the east edge of the core, the south one mirrored,
-# so that both pin edges face one channel that opens onto the east edge.
+# The two photon-store SRAMs sit in the south-east and north-east corners of the core, the
+# south one mirrored, so that both pin edges face the logic between them and the east ports.
 set core [$block getCoreArea]
 set core_x1 [expr {double([$core xMin]) / $dbu}]
 set core_y1 [expr {double([$core yMin]) / $dbu}]
@@ -22,9 +22,8 @@ set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_x [expr {$core_x1 + floor(($core_x2 - $sram_width - $core_x1) / $site_width) * $site_width}]
-set middle [expr {($core_y1 + $core_y2) / 2}]
-set south_y [expr {$core_y1 + round(($middle - $sram_channel / 2 - $sram_height - $core_y1) / $row_height) * $row_height}]
-set north_y [expr {$south_y + $sram_height + $sram_channel}]
+set south_y $core_y1
+set north_y [expr {$core_y1 + floor(($core_y2 - $sram_height - $core_y1) / $row_height) * $row_height}]
 
 place_macro -macro_name [lindex $srams 0 0] -location [list $sram_x $south_y] -orientation $sram_south_orient -exact
 place_macro -macro_name [lindex $srams 1 0] -location [list $sram_x $north_y] -orientation $sram_north_orient -exact

@@ -52,25 +52,15 @@ foreach valid [ports_matching $block {hit_valid*}] {
 place_edge $links west $core_y1 $core_y2
 
 # EAST EDGE
-# The SRAMs take the middle of the east edge, so the ports go below, between and above them.
+# The SRAMs stand in the north-east and south-east corners, so every east port goes
+# between them, facing the logic between their pin edges.
 set gap 5.0
-set south_top [expr {$south_y - $gap}]
-set channel_bottom [expr {$south_y + $sram_height + $gap}]
-set channel_top [expr {$north_y - $gap}]
-set north_bottom [expr {$north_y + $sram_height + $gap}]
-
-# Configuration, events, close reports, the front, reset and test go below the SRAMs,
-# toward the register block and the chip's south pins.
-set south_ports [concat [ports_matching $block {evt_* cfg_* close_* front_*}] core_rst_n test_mode scan_en \
-  [ports_matching $block {scan_in* scan_out*}]]
-place_edge $south_ports east [expr {$core_y1 + $gap}] $south_top
-
-# List reads and the clock leave and enter beside the SRAM channel.
-place_edge [concat [ports_matching $block {rd_valid rd_slot* rd_beat*}] core_clk rd_data_valid] east \
-  $channel_bottom [expr {($channel_bottom + $channel_top) / 2}]
-place_edge [ports_matching $block {rd_data*}] east [expr {($channel_bottom + $channel_top) / 2}] $channel_top
-
-place_edge [ports_matching $block {win_*}] east $north_bottom [expr {$core_y2 - $gap}]
+set low [expr {$south_y + $sram_height + $gap}]
+set high [expr {$north_y - $gap}]
+set east [concat [ports_matching $block {evt_* cfg_* close_* front_*}] core_rst_n test_mode scan_en \
+  [ports_matching $block {scan_in* scan_out*}] [ports_matching $block {rd_valid rd_slot* rd_beat*}] core_clk rd_data_valid \
+  [ports_matching $block {rd_data*}] [ports_matching $block {win_*}]]
+place_edge $east east $low $high
 
 set missing [ports_matching $block {*}]
 if {[llength $missing]} {

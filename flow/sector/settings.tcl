@@ -1,13 +1,13 @@
 # FLOORPLAN
-set utilization 0.52              ;# (standard cells + macros) / core, with the scan flops swapped in
-set core_width 1345.92            ;# um, release 1.2's core at that utilization, fixed since the top is built around it
+set utilization 0.65              ;# (standard cells + macros) / core, with the scan flops swapped in (Floorplan, release 1.6)
+set core_width 1086.72            ;# um, 2,264 sites: the widest core whose die meets the area goal of 745,000 um2
 set core_height 650.16            ;# 172 rows, one quarter of the top's sector column
 set core_margin_x 10.08           ;# whole sites and tracks
 set core_margin_y 11.34           ;# whole rows and tracks
 set site CoreSite
 
 # MACROS
-set sram_channel 120.0            ;# between the two pin edges
+set sram_channel 373.33           ;# between the two pin edges: the core's height less both SRAMs, on whole rows
 set sram_halo 10.0
 set sram_south_orient MX
 set sram_north_orient R0
@@ -37,7 +37,7 @@ set max_signal_layer Metal5
 set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohm
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.70
 
 # SCAN
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}   ;# chain and the clock port of its flops
@@ -55,7 +55,7 @@ set clock_cluster_size 8          ;# the library's fanout limit
 set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
 set sram_clock_lead 0.3           ;# SRAM clock pins ahead of the registers' mean arrival, slow corner (Clock trees, SRAM lead)
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_reach 700.0        ;# farthest tap of an SRAM's clock buffer
+set sram_clock_reach 500.0        ;# farthest tap of an SRAM's clock buffer, by the straight way to its pins
 set sram_clock_max_slew 0.16      ;# slow corner, about 0.11 ns at typical, where sign-off allows 0.15
 set sram_clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# ahead of an SRAM clock buffer
 set sram_clock_tolerance 0.015    ;# from the planned lead, before a delay buffer is tried
