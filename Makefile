@@ -113,7 +113,7 @@ $(SECTOR)/place.odb: $(SECTOR)/place.inputs
 
 cts-sector: $(SECTOR)/cts.odb
 
-$(SECTOR)/cts.inputs: $(SECTOR)/place.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl \
+$(SECTOR)/cts.inputs: $(SECTOR)/place.odb constraints/tas_sector_func.sdc $(SECTOR_FLOW) flow/common/corners.tcl flow/common/gate_roots.tcl \
   flow/sector/cts.tcl flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl flow/common/reports.tcl \
   tools/hooks.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
@@ -283,7 +283,7 @@ TOP_ROUTE_FLOW := $(TOP_FLOW) flow/common/corners.tcl flow/top/read.tcl flow/com
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/cts.inputs: $(TOP)/place.odb constraints/tas_top_func.sdc $(TOP_ROUTE_FLOW) flow/top/cts.tcl \
-  flow/top/reset_tree.tcl flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/post_cts.tcl tools/hooks.tcl FORCE
+  flow/top/reset_tree.tcl flow/common/sram_clocks.tcl flow/common/ties.tcl flow/common/gate_roots.tcl flow/common/post_cts.tcl tools/hooks.tcl FORCE
 	$(call stamp,$(inputs) $(LEFS) $(LIBS_slow) $(LIBS_fast))
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs

@@ -53,6 +53,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8          ;# the library's fanout limit
 set clock_skew_bound 0.15         ;# registers of the tree, at the slow corner
+set gate_root_max_slew 0.12       ;# at the loads of a clock gate's tree root, slow corner; the tree leaves up to 0.10 at registers
 set sram_clock_lead 0.3           ;# SRAM clock pins ahead of the registers' mean arrival, slow corner (Clock trees, SRAM lead)
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 500.0        ;# farthest tap of an SRAM's clock buffer, by the straight way to its pins

@@ -3,6 +3,7 @@ source flow/common/corners.tcl
 source flow/top/read.tcl
 source flow/common/sram_clocks.tcl
 source flow/common/ties.tcl
+source flow/common/gate_roots.tcl
 source flow/top/reset_tree.tcl
 set results $::env(RESULTS)
 set start [clock seconds]
@@ -23,6 +24,7 @@ disconnect_sram_clocks $block
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
   -root_buf $clock_root_buffer {*}[tool_options clock_tree]
+shrink_gate_roots $block $clock_buffers $gate_root_max_slew
 hang_sram_clocks $block $sram_clock_lead $sram_clock_buffer $sram_clock_reach
 
 # RESET TREES
