@@ -147,13 +147,25 @@ Both levels build their trees the same way, after global placement:
   ``sg13g2_buf_2`` to ``sg13g2_buf_16`` with a ``sg13g2_buf_16`` at the root.
   Its skew is bounded to 0.15 ns, since without a bound it spends skew on
   timing.
+* From release 1.6 the root of each clock gate's tree is then cut down. The
+  tree builder roots every tree of a level in one cell, so the small trees
+  behind the gates got the ``sg13g2_buf_16`` of the level's own root (design
+  review R66). Each gate's root now takes the smallest of ``sg13g2_buf_2``,
+  ``_4``, ``_8`` and ``_16`` that keeps the slew at the root's loads at most
+  0.12 ns and keeps the tree's registers inside the window that the
+  registers of their clock spanned before, both at the slow corner. The
+  level's own root and the ungated trees are left as built.
 * Each SRAM then gets an ``sg13g2_buf_8`` that drives both of its clock pins.
   The buffer stands beside a tap of the clock's own tree, never behind a
-  clock gate, and drives the wire to the SRAM. Of the taps within 700 um that
+  clock gate, and drives the wire to the SRAM. Of the taps within reach that
   can take one more load, the twelve nearest by a first guess are tried and
   the one that brings the SRAM closest to the registers' mean less the lead
-  is kept. In the sector this is only a first aim, which the routed sector
-  corrects (section SRAM lead of the sector).
+  is kept. The reach is 500 um in the sector (700 um up to release 1.5) and
+  700 um at the top, counted along x and y to the SRAM's clock pins. From
+  release 1.6 a tap behind a macro, seen from the SRAM's pins, is not taken,
+  since its wire would run round the macro at several times the distance
+  that the reach counts. In the sector this is only a first aim, which the
+  routed sector corrects (section SRAM lead of the sector).
 * The constraints are read again with the tree built, so that the port
   budgets count from the registers' mean arrival. Design rules, setup and
   hold (0.1 ns margin) are repaired with slow and fast views loaded together.
@@ -438,6 +450,33 @@ listed as open. The cells above the gates of a sector fall from 230 to 110 as th
 ungated flops move behind gates, while the trees below the gates keep their
 ``sg13g2_buf_16`` roots, since one root cell serves a whole level (design
 review R66). ``runs/r20_clock_report_excerpt.txt`` holds the report.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 keeps the plan and its windows and changes two steps of the tree
+(section How the trees are built). The gates' roots come down in 59 of 69
+trees in the sector and 148 of 168 at the top. The SRAM clock buffers take no
+tap behind a macro, and the sector's reach is 500 um. With the SRAMs in the
+sector's corners (document "Floorplan", section Sector) the flow's routed
+sector reads, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, the flow's routed sector
+     - release 1.6
+   * - registers
+     - 1.113 to 1.278 ns, mean 1.207 ns
+   * - SRAM clock pins
+     - 0.904 to 0.935 ns, a lead of about 0.3 ns
+
+The sector's registers are reached earlier than in 1.5, at a mean of about
+1.21 ns from the sector's clock port in the flow against about 1.46 ns. Since
+the top's tree treats each sector pin as a sink with the sector's stated
+latency, it now reaches the sector pins about that much later, so as to put
+the sector's registers in the top's window. The top's and the flat figures of
+the release are left to its run record.
 
 Hold buffers
 ------------

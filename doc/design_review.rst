@@ -32,6 +32,8 @@ reading of the plan for a regression of release 1.5 with no mask change (new
 stimulus for the sector's surviving mutants, the ``LINK_TIMEOUT`` compare to
 its cycle, idle power with silent links) against the project at ``3badd2e``,
 by a reviewer who had no part in it, before the bench changed; nothing was
+run for them. R76 to R80 come from a reading of the plan of release 1.6
+(area recovery) against the project before work on it started; nothing was
 run for them.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
@@ -821,3 +823,60 @@ are named by their plusarg (``+test=NAME``).
        of 1,500 cycles, and separate idle configurations for each state and
        period name their own window and sector figure.
      - ``make power-idle`` at both periods, run r22
+   * - R76
+     - The requirements give 52% as the starting utilization, and the
+       floorplan check holds the sector to its setting, so a start at 65%
+       reads as a departure from the requirements unless it is stated as a
+       later revision's start with its reason.
+     - medium
+     - The Specification gives both starts: 52% from the requirements for
+       releases 1.0 to 1.5, and 65% for release 1.6 as area recovery. The
+       setting is 0.65, and the check holds the floorplan within 2 points
+       of it.
+     - the derivation in document "Floorplan", section Sector; the floorplan
+       check of both levels
+   * - R77
+     - Raising ``utilization`` alone leaves the sector as it is, since the
+       core's width is the fixed ``core_width`` and only the floorplan check
+       reads ``utilization``. The goal of 745,000 um2 allows 2,264 sites at
+       most (2,265 give 745,076 um2).
+     - high
+     - ``core_width`` is derived from the goal: 1,086.72 um (2,264 sites), a
+       die of 744,753 um2. ``utilization`` states what that core gives
+       (65.0%).
+     - the derivation; sign-off's ``die_area_um2`` goal in the sector
+       configurations
+   * - R78
+     - A sector that misses its area goal is ``OPEN``, and with it the
+       ``levels`` check of both tops, which the plan's own condition for done
+       forbade.
+     - high
+     - Both outlines meet their goals by derivation before layout (744,753
+       against 745,000 um2, 6,837,488 against 6,850,000 um2). The run record
+       must give the verdict of every configuration with its goals, and
+       ``signoff/pending`` may take no row for a goal.
+     - the sign-off and release section of the run record;
+       ``signoff/pending``
+   * - R79
+     - "No overflow" was undefined in the plan, while release 1.5's sector
+       and top already held gcell edges over the adjusted capacity.
+     - medium
+     - No overflow means that the router's own report ends with no gcell
+       edge over its capacity; the router stops with an error otherwise.
+       Edges over the adjusted capacity, which it reports apart, are counted
+       by region and layer beside release 1.5's before and after each
+       change. The router writes its congestion report only when an edge is
+       over the adjusted capacity, so global routing now removes the old
+       report first.
+     - the router's own report and the flow's count by region in ``make
+       study``, before and after
+   * - R80
+     - ``make signoff`` runs both grades side by side, so the locked bench's
+       40 s is shared by two benches on one machine. Run r22's bench took
+       32 s at both periods on a loaded machine.
+     - medium
+     - The release run records each bench's seconds, and ``make signoff
+       SIGNOFF_SERIAL=1`` runs the grades one after the other, for a release
+       build whose bench passes 30 s.
+     - the benches' seconds in the release run; a release build that runs
+       the grades one after the other when a bench passes 30 s

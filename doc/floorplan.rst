@@ -9,14 +9,150 @@ below follows from the sector's abstract, the SRAM's LEF and a few settings of
 the top's flow. The flow derives the outline again on every run, so a new
 sector abstract moves the outline with it.
 
-The outline is fixed with the RTL freeze (Specification, section RTL freeze).
-The sector's abstract from its routed layout has the same outline as the one
+Releases 1.0 to 1.5 kept the outlines fixed with the RTL freeze
+(Specification, section RTL freeze). Release 1.6 narrows the sector for area
+(section Sector), and the top's outline follows from the new abstract. The
+sector's abstract from its routed layout has the same outline as the one
 from its placement, on which these figures were first derived. Figures marked
 *(estimate)* come from placement and are followed by the routed ones where
-those differ.
+those differ. The sizes of the outline are release 1.6's. The figures of the
+first layouts (sections Area and utilization, West strip, Placement, Routing)
+were measured on the outline of releases 1.0 to 1.5.
 
 .. image:: tas_top_place.png
    :width: 360
+
+The picture shows the top of release 1.5.
+
+Sector
+------
+
+The sector's core is 172 rows tall (650.16 um), a quarter of the top's sector
+column less the gaps. The die adds 10.08 um each side in x and 11.34 um in y,
+whole sites and tracks. The hit links enter on the west edge, and every other
+port is on the east edge, where the two photon-store SRAMs (702.83 um by
+136.97 um each) stand.
+
+Derivation
+~~~~~~~~~~
+
+The requirements give 52% as the starting utilization, and releases 1.0 to
+1.5 started there. At 52% about half the sector's rows stayed empty: release
+1.5's routed sector held 321,708 um2 of standard cells and 192,533 um2 of SRAM
+in an 875,063 um2 core (58.8%), and the cells took 49.6% of the 648,583 um2
+of rows. Release 1.6 is a later revision that starts the sector at 65% to
+recover that area, under two goals of the sign-off configurations: a sector
+die of at most 745,000 um2 and a bounding box of the top of at most
+6,850,000 um2.
+
+The flow does not size the core from ``utilization``. The width is the
+setting ``core_width`` and the height is fixed by the top, and only the
+floorplan check reads ``utilization`` (within 2 points). We therefore take the
+width from the area goal and set ``utilization`` to what that core gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.5
+   * - die height, 650.16 + 2 x 11.34 um
+     - 672.84 um
+     - 672.84 um
+   * - widest die within the goal, 745,000 / 672.84
+     - 1,107.24 um
+     - 
+   * - core width, whole sites of 0.48 um
+     - 1,086.72 um (2,264 sites, where 2,265 give 745,076 um2)
+     - 1,345.92 um (2,804 sites)
+   * - die
+     - 1,106.88 um by 672.84 um, 744,753 um2
+     - 1,366.08 um by 672.84 um, 919,153 um2
+   * - core
+     - 706,542 um2
+     - 875,063 um2
+   * - cells with their scan twins, SRAMs, at the floorplan
+     - 266,610 um2, 192,533 um2
+     - 
+   * - utilization at the floorplan (``utilization``)
+     - 65.0% (0.65)
+     - 52% (0.52)
+   * - placement density (``place_density``)
+     - 0.70
+     - 0.62
+
+The placer's average density is about 0.60 after scan stitching.
+
+SRAMs
+~~~~~
+
+The two SRAMs stand in the core's south-east and north-east corners, flush
+with the south, north and east core edges. The south one is mirrored (MX) and
+the north one in R0, so that both pin edges face the 373.33 um between them
+(``sram_channel``: the core's height less both SRAMs, the north one on whole
+rows). The logic at the SRAM pins then has the whole space between them,
+beside the east ports, and the rows west of the SRAMs run the full height of
+the core.
+
+Release 1.5 held the SRAMs at the east edge around a 120 um channel between
+their pin edges, with bands of about 118 um above and below. At 65% we tried
+that stack first. Its channel was congested, the SRAM clock wires ran round
+the SRAMs, and the register arrivals spread over 0.31 ns after routing where
+the tree had left 0.15 ns (section Results in the flow). A partial placement
+blockage over the channel (at most 40%) pushed the cells into the north band,
+where global routing failed with 877 nets across an edge of 466 tracks. The
+corners replaced the stack.
+
+Ports
+~~~~~
+
+The hit links keep 1.5's places on the west edge, in link order from the
+south, each link's data, valid and ready together. Every east port lies
+between the two SRAMs, from 5 um above the south one to 5 um below the north
+one (y = 153.31 um to 516.64 um), spread evenly in this order from the south:
+
+#. configuration, close reports, events and front (``cfg_*``, ``close_*``,
+   ``evt_*``, ``front_*``);
+#. ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``;
+#. list-read control (``rd_beat``, ``rd_slot``, ``rd_valid``), ``core_clk``,
+   ``rd_data_valid``, ``rd_data``;
+#. the window broadcast (``win_*``).
+
+In 1.5 the first two groups stood below the SRAMs, the list reads and the
+clock beside their channel, and the window broadcast above them.
+
+Results in the flow
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - after routing, the flow's own figures
+     - corners (release 1.6)
+     - 1.5's stack at 65%
+   * - gcell edges over the adjusted capacity, router's report
+     - 0
+     - 228
+   * - setup WNS
+     - +0.372 ns
+     - +0.069 ns
+   * - hold WNS, fast corner
+     - +0.090 ns
+     - 
+   * - register clock arrivals
+     - 1.113 to 1.278 ns, mean 1.207 ns
+     - spread over 0.31 ns
+   * - SRAM clock pins
+     - 0.904 to 0.935 ns, a lead of about 0.3 ns
+     - wires of 1,000 to 1,200 um, 0.23 to 0.30 ns of slew
+   * - standard-cell area
+     - 317,549 um2 (1.5: 321,708 um2)
+     - 
+   * - utilization
+     - 72.2%
+     - 
+
+Sign-off's figures of the release are left to its run record.
 
 Settings
 --------
@@ -92,7 +228,7 @@ The width is set by the sector, the SRAM and the strips:
    * - west strip
      - 100.32
    * - sector
-     - 1,366.08
+     - 1,106.88
    * - central channel
      - 200.16
    * - east column (east strip 180, SRAM 702.83, east passage 40, on the
@@ -101,7 +237,10 @@ The width is set by the sector, the SRAM and the strips:
    * - core margin
      - 20.16
    * - die
-     - 2,629.92
+     - 2,370.72
+
+The sector is 259.20 um narrower than in release 1.5 (1,366.08 um), and the
+die with it (2,629.92 um in 1.5). The strips and channels keep their widths.
 
 The height is set by the sector column:
 
@@ -132,10 +271,10 @@ size:
      - notch
      - inner corner
    * - width
-     - 2,629.92 um (5,479 sites)
-     - 876.64 um
-     - 876.96 um (1,827 sites)
-     - x = 1,752.96 um
+     - 2,370.72 um (4,939 sites)
+     - 790.24 um
+     - 790.56 um (1,647 sites)
+     - x = 1,580.16 um
    * - height
      - 2,884.14 um (763 rows)
      - 961.38 um
@@ -143,9 +282,16 @@ size:
      - y = 1,920.24 um
 
 The core keeps its margin along the notch's inner edges, so its own inner corner
-is at 1,732.80 um by 1,897.56 um. The flow derives the notch from the die and
+is at 1,560.00 um by 1,897.56 um. The flow derives the notch from the die and
 stops if the SRAM column and the band over it do not fit below it, or if the
-notch would cut into the east strip.
+notch would cut into the east strip. Neither happens: the height and the SRAM
+column are as in 1.5, and the notch's core edge stands 132.48 um east of the
+east strip's west edge. Release 1.5's notch was 876.96 um wide, with its inner
+corner at x = 1,752.96 um.
+
+The die's bounding box is 6,837,488 um2 (7,585,057 um2 in 1.5), under the
+goal of 6,850,000 um2. The track-interface block must fit 790.56 um by
+963.90 um.
 
 Below the notch the SRAM column is the south band (41.58 um on the row grid),
 five pairs of two 136.97 um macros around an 82.27 um channel, four back gaps
@@ -156,14 +302,16 @@ carry no pins and the gaps hold no rows, so their halos may overlap. The pin
 channels stay at 82.27 um, because ten SRAMs stacked with 40 um channels have
 failed global routing on this kit where 80 um channels passed.
 
-The notch is 46.08 um narrower than the east column, whose strip, SRAMs and
+The notch is 132.48 um narrower than the east column, whose strip, SRAMs and
 passage keep their widths. The core thus gains a strip of that width west of
-the notch, above the SRAM column, where the central channel is 246.24 um wide
+the notch, above the SRAM column, where the central channel is 332.64 um wide
 and faces ``u_sector3``. The high track-input pins enter there from the notch's
-west edge. Of the handshake and low data pins on its south edge, the twelve
-furthest from the corner are above the SRAM column's halo and are wired west
-along the margin and the band to the east strip. Global routing found no
-gcell edge over capacity near the notch.
+west edge. The handshake and low data pins on its south edge start 20 um east
+of the inner corner (x = 1,600.16 um), beyond the west edge of the SRAM
+column's halo (x = 1,597.52 um), so all 34 of them stand above the SRAM
+column. In 1.5 only the twelve furthest from the corner stood there. They
+were wired west along the margin and the band to the east strip, and global
+routing found no gcell edge over capacity near the notch.
 
 The die is the L polygon itself, not a rectangle with a blocked corner. Rows,
 the power grid, global placement and the global router all keep out of the
@@ -174,7 +322,9 @@ Area and utilization
 --------------------
 
 Utilization is (standard-cell area + macro area) / core area, the core being
-the L, not its bounding box.
+the L, not its bounding box. In release 1.6 the L's core is 5,853,472 um2 with
+four sectors of 744,753 um2, and the top's utilization at the floorplan is
+75.7%. The table below is that of the first layout, on 1.5's outline.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +370,7 @@ Macros
      - x = 120.48 um, sector k at y = 22.68 + 721.98 k um
    * - output buffer, then track-buffer banks 0 to 3
      - MX, R0 in each pair
-     - x = 1,866.72 um, from y = 64.26 um
+     - x = 1,607.52 um (1,866.72 um in 1.5), from y = 64.26 um
 
 Each pair is the two halves of one memory wrapper, sorted by name. The lower
 macro is mirrored, so both pin edges (every signal pin is on the bottom edge in
@@ -473,13 +623,18 @@ unchanged.
 
 The spares stand on a grid over the core, made finer until enough of its
 points fall on a row and at least the clearance away from every macro (60 um
-in the sector, 45 um in the top). The grid ends at a pitch of 52.6 um in the
-sector and 54.3 um in the top. The kinds are interleaved along the
-grid, so neighbouring spares differ. Legalization then moves each spare to the
-nearest free sites. The clearance is past the middle of the SRAM channels,
-which stay free for the logic at the SRAM pins, and in the top it also keeps
-spares out of the 50 um gaps between sectors. The notch has no rows and
-therefore no spares.
+in the sector, 45 um in the top). On 1.5's layouts the grid ended at a pitch
+of 52.6 um in the sector and 54.3 um in the top. The kinds are interleaved
+along the grid, so neighbouring spares differ. Legalization then moves each
+spare to the nearest free sites. At the top the clearance is past the middle
+of the SRAM pin channels, which stay free for the logic at the SRAM pins, and
+it also keeps spares out of the 50 um gaps between sectors. The notch has no
+rows and therefore no spares.
+
+The regions below are those of release 1.5. In release 1.6 the sector has no
+bands south and north of its SRAMs, and its SRAM channel of 373.33 um is more
+than twice the clearance, so spares also stand in the middle of that channel.
+Only the 60 um around each SRAM stays free of them.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +687,8 @@ A script holds the placed layouts and the flows' settings to the floorplan
 and scan targets, and fails on a bad case of each level kept under
 tests/cases/:
 
-* sector: utilization at the start, SRAM orientations, channel and keep-out,
+* sector: utilization at the start (within 2 points of the setting), SRAM
+  orientations, channel and keep-out,
   pin edges and layers, supply pins, routing and grid layers, scan chains,
   and the spare flops, which must be as many as the settings give and lie on
   no chain and no clock;

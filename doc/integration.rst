@@ -233,16 +233,21 @@ Pin sides
      - ``hit_*``, link 0 at the south end
    * - sector
      - east
-     - every other pin, ``core_clk`` included
+     - every other pin, ``core_clk`` included, between the two SRAMs from
+       release 1.6
 
 The notch in the top's north-east corner is left for the track-interface
-block, which drives ``trk_*`` from there. It is 876.96 um wide and 963.90 um
-tall, a third of each side of the 2,629.92 x 2,884.14 um bounding box rounded
-up to the site and row grid, and its inner corner is at (1,752.96, 1,920.24)
-um from the die origin. A block of up to that size fits, with its pins on
-its south and west edges facing the block's ``trk_*`` pins. The abstract blocks every layer over
-the L only, so the notch stays free. The ``trk_*`` pins stop 0.21 um short of
-the notch's edges, and their layer is kept clear from each pin to the edge.
+block, which drives ``trk_*`` from there. In release 1.6 it is 790.56 um wide
+and 963.90 um tall, a third of each side of the 2,370.72 x 2,884.14 um
+bounding box rounded up to the site and row grid, and its inner corner is at
+(1,580.16, 1,920.24) um from the die origin. The track-interface block must
+fit 790.56 um by 963.90 um, with its pins on its south and west edges facing
+the block's ``trk_*`` pins. Up to release 1.5 the notch was 876.96 um wide in
+a 2,629.92 um bounding box, with its inner corner at (1,752.96, 1,920.24) um,
+so a block built to that width no longer fits. The abstract blocks every
+layer over the L only, so the notch stays free. The ``trk_*`` pins stop
+0.21 um short of the notch's edges, and their layer is kept clear from each
+pin to the edge.
 
 Start-up sequence
 -----------------
@@ -324,6 +329,10 @@ Releases
      - every mask of both levels: idle registers behind new clock gates,
        ``ID`` 0x7A50_0105, reset nets under spacing rules, the function of
        1.4
+   * - 1.6
+     - the README names it
+     - every mask of both levels for area: a narrower sector, a smaller top
+       outline and notch, ``ID`` 0x7A50_0106, the function of 1.5
 
 Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
 ``af21ec9``, releases 1.3 and 1.4 from a checkout of ``41941b5``. Release 1.2 is rebuilt from scratch, so chip integration takes
@@ -459,6 +468,44 @@ view again from ``build/handoff`` of release 1.5. The figures are run r20's.
      - the chains hold as many flops as in 1.4, stitched again by place.
        The 75 gates of each sector and 175 of the top open in shift through
        ``scan_en``, and the netlists are new, so patterns are generated again
+
+Release 1.6 is laid out again at both levels for area, with the function,
+ports, registers, port budgets and both grades of 1.5, the same sector height
+and pitch and the same heights of the hit pins. The outlines are smaller, so
+chip integration takes every view again from ``build/handoff`` of release 1.6.
+Its measured figures go into the release's run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what chip integration takes again
+     - why
+   * - ``ID``
+     - reads 0x7A50_0106
+   * - the block's outline and the notch
+     - the bounding box is 2,370.72 um by 2,884.14 um (2,629.92 um wide in
+       1.5), and the notch 790.56 um by 963.90 um with its inner corner at
+       (1,580.16, 1,920.24) um. The track-interface block must fit
+       790.56 um by 963.90 um (section Pin sides)
+   * - pin coordinates
+     - the sector's east pins moved, all of them now between its two SRAMs.
+       The top's pins are derived again from the new outline: the hit pins
+       keep their heights on the west edge, the track-input pins follow the
+       notch's inner corner, and the south pins are placed again on the
+       narrower edge. Every coordinate comes from the abstract of 1.6's
+       hand-off, not from 1.5's pin list
+   * - sector and top abstracts
+     - written from the new layouts, with the new outlines, pins and
+       obstructions
+   * - sector and top Liberty, three corners
+     - ``core_clk`` latency and port timing of the new layouts. The sector's
+       latency is shorter than in 1.5 (document "Clock trees", section
+       Release 1.6)
+   * - netlists, SPEF, SDC of each mode at both periods, top and flat GDS
+     - new synthesis, placement, clock trees and routing on both levels
+   * - scan patterns
+     - the chains are stitched again by place on the new layouts, so patterns
+       are generated again
 
 Fill and density
 ----------------

@@ -602,6 +602,9 @@ kept 1.2's ``ID``, so 1.2 and 1.3 both read 0x7A50_0102 and software cannot
 tell them apart. Release 1.4 is a metal-only change of 1.3 and reads
 0x7A50_0104. No part reads 0x7A50_0103. Release 1.5 is a base-layer revision
 of 1.4 with every mask new and the same function, and reads 0x7A50_0105.
+Release 1.6 is a base-layer revision of 1.5 for area, with every mask new
+and smaller outlines, and reads 0x7A50_0106. Nothing else changes at the
+ports.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -636,3 +639,7 @@ are the same part.
      - 0x7A50_0105
      - new ``ID`` and every mask new, otherwise the function, ports,
        registers and both grades of 1.4
+   * - 1.6
+     - 0x7A50_0106
+     - new ``ID`` and every mask new, otherwise the function, ports,
+       registers and both grades of 1.5

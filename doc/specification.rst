@@ -961,11 +961,13 @@ The derivation of the floorplan is in the document "Floorplan". In short:
 
 * The outline is an L, about 2,650 um by 2,800 um, with its north-east corner
   notched by a third of each side (883 um by 933 um) for the track-interface
-  block *(estimate)*.
+  block *(estimate)*. From release 1.6 it is 2,370.72 um by 2,884.14 um, with
+  a 790.56 um by 963.90 um notch.
 * The four sectors stand in one column along the west edge, ``u_sector0`` at
   the south, all in R0, 50 um apart. Each is about 1,400 um by 650 um. About
   270,000 um2 of cells and 192,533 um2 of SRAM at 52% utilization need
-  889,000 um2 of core *(estimate)*.
+  889,000 um2 of core *(estimate)*. From release 1.6 each sector is
+  1,106.88 um by 672.84 um.
 * Every hit link runs straight east into its sector through a west strip
   about 100 um wide, which also holds the port buffers and the per-link
   counters. No hit crosses to a sector behind the notch, and the hit ports
@@ -978,6 +980,55 @@ The derivation of the floorplan is in the document "Floorplan". In short:
   track buffer's eight macros under the notch. The track input is on the
   notch's inner edges.
 * Utilization means (standard-cell area + macro area) / core area.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The starting utilization is the sector's utilization at the floorplan, with
+every flop counted as its scan twin. The top has no such figure of its own,
+since its outline follows from the sector's abstract and the strips around
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - releases
+     - sector at the floorplan
+     - reason
+   * - 1.0 to 1.5
+     - 52%
+     - the requirements' starting figure. The outline was fixed with the RTL
+       (section RTL freeze)
+   * - 1.6
+     - 65%
+     - area recovery in a later base-layer revision (section Release 1.6)
+
+At 52% about half of the sector's rows stayed empty (release 1.5's routed
+cells took 49.6% of them), so release 1.6 sets two area goals in the four
+sign-off configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal of release 1.6
+     - limit
+     - release 1.5
+   * - sector die area
+     - at most 745,000 um2
+     - 919,153 um2 (the goal is 19% less)
+   * - top, bounding box of the L
+     - at most 6,850,000 um2
+     - 7,585,057 um2 (the goal is 9.7% less)
+
+The flow does not size the core from ``utilization``: the width is the
+setting ``core_width``, the height is 172 rows, and only the floorplan check
+reads ``utilization``, within 2 points. The width is therefore taken from the
+sector's goal, which allows 2,264 sites of 0.48 um (2,265 give 745,076 um2).
+That gives a core of 1,086.72 um by 650.16 um and a die of 1,106.88 um by
+672.84 um (744,753 um2), and the cells with their scan twins and the SRAMs
+fill 65.0% of the core, which is the figure ``utilization`` states. The top's
+bounding box follows at 6,837,488 um2. The full derivation, the SRAM places
+and the pins are in the document "Floorplan", section Sector.
 
 RTL freeze
 ----------
@@ -999,34 +1050,53 @@ base-layer revision, so its RTL carries 1.1's function (section Release 1.2)
 and both levels were rebuilt from synthesis (run r13). Its RTL is frozen in
 turn, and a later change to its function is again an ECO. Release 1.3 changes
 one module of the top without changing the function (section Release 1.3).
+Release 1.6 keeps 1.5's RTL apart from ``ID`` and is built again from
+synthesis on new outlines (section Release 1.6).
 
-The outlines that the first full pass gave are fixed with the RTL:
+The outlines that the first full pass gave were fixed with the RTL and kept
+through release 1.5. Release 1.6 is a later base-layer revision that narrows
+the sector for area (sections Starting utilization and Release 1.6), and the
+top's outline follows from the narrower sector:
 
 .. list-table::
    :header-rows: 1
 
    * - outline
-     - sector ``tas_sector``
-     - top ``tas_top``
+     - sector, 1.0 to 1.5
+     - sector, 1.6
+     - top, 1.0 to 1.5
+     - top, 1.6
    * - die
-     - 1,366.08 um by 672.84 um
-     - an L in 2,629.92 um by 2,884.14 um, with a 876.96 um by 963.90 um notch
-       at the north-east
+     - 1,366.08 um by 672.84 um, 919,153 um2
+     - 1,106.88 um by 672.84 um, 744,753 um2
+     - an L in 2,629.92 um by 2,884.14 um (7,585,057 um2), with a 876.96 um
+       by 963.90 um notch at the north-east
+     - an L in 2,370.72 um by 2,884.14 um (6,837,488 um2), with a 790.56 um
+       by 963.90 um notch at the north-east
    * - core
-     - 875,063 um2
+     - 1,345.92 um by 650.16 um, 875,063 um2
+     - 1,086.72 um by 650.16 um, 706,542 um2
      - 6,506,003 um2 (the L)
+     - 5,853,472 um2 (the L)
    * - utilization at the floorplan
      - 52.0%
+     - 65.0%
      - 78.9%
+     - 75.7%
    * - utilization after routing
-     - 57.1%
-     - 81.0%
+     - 58.8% (release 1.5)
+     - 72.2% (the flow's route)
+     - 81.0% (run r09)
+     - 
 
-The utilization after routing comes from run r09, with the four sectors and
-ten SRAMs counted as macros at the top. The notch is a third of each side,
-rounded up to whole sites and rows (document "Floorplan"), and the die-area
-goals of the limits (919,200 um2 for the sector, 7,585,100 um2 for the top's
-bounding box) hold these outlines.
+The sectors and SRAMs count as macros at the top. The top's figures of 1.0
+to 1.5 are run r09's, on the same outline. Release 1.6's sector after routing
+holds 317,549 um2 of cells and 192,533 um2 of SRAM in its 706,542 um2 core on
+the flow's own route. The release's sign-off figures and the top's
+utilization after routing are left to its run record. The notch is a third of each side, rounded up
+to whole sites and rows (document "Floorplan"). The die-area limits of
+919,200 um2 for the sector and 7,585,100 um2 for the top's bounding box hold
+the outlines of 1.0 to 1.5, and the goals of release 1.6 hold its own.
 
 Release 1.2
 -----------
@@ -1157,3 +1227,39 @@ are 53.28 ns, which by themselves may hold only two ``ahb_clk`` edges, so the
 minimum now rests on how long ``core_running`` stays low (section Resets).
 The reset value of ``LINK_TIMEOUT`` stays 4096 cycles, which is 27.3 us at
 6.66 ns (document "Interface", section Register port).
+
+Release 1.6
+-----------
+
+Release 1.6 is a base-layer revision of release 1.5 for area, with every mask
+new. Function, ports, registers, the sector's height and pitch, the heights of
+the hit pins, the four sectors and 18 SRAMs, the layers and the power grid
+are those of 1.5, and every target of both grades is kept. ``ID`` reads
+0x7A50_0106 (document "Interface", section Revisions), which is the only
+change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is derived
+   * - the sector starts at 65% utilization, with a core 1,086.72 um wide
+       (2,264 sites), for a die of 744,753 um2 against the goal of
+       745,000 um2
+     - section Starting utilization; document "Floorplan", section Sector
+   * - the sector's two SRAMs stand in the core's south-east and north-east
+       corners, and every east port lies between them
+     - document "Floorplan", section Sector
+   * - the top's outline, derived from the narrower sector: 2,370.72 um by
+       2,884.14 um with a 790.56 um by 963.90 um notch, 6,837,488 um2
+       against the goal of 6,850,000 um2
+     - document "Floorplan", section Outline
+   * - the trees behind clock gates take the smallest root that holds their
+       slew and window (design review R66), and an SRAM clock buffer takes
+       no tap behind a macro
+     - document "Clock trees", section How the trees are built
+
+The area goals stand in the four sign-off configurations beside the limits of
+the earlier releases. The sector's clock latency is shorter than in 1.5, so
+the top's tree reaches the sector pins later (document "Clock trees", section
+Release 1.6). The measured figures go into the release's run record.
