@@ -10,8 +10,9 @@ read_sdc constraints/tas_sector_func.sdc
 source flow/common/setup.tcl
 
 # CORE SIZE
-# The core keeps release 1.2's width, which the top's outline is built around. The
-# utilization is counted for the cells as they will be once every flop is its scan twin.
+# The core width is a setting, from the die-area goal (Floorplan, Sector), and the top's
+# outline is built around it. The utilization is counted for the cells as they will be once
+# every flop is its scan twin.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

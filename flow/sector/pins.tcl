@@ -59,7 +59,7 @@ set low [expr {$south_y + $sram_height + $gap}]
 set high [expr {$north_y - $gap}]
 set east [concat [ports_matching $block {evt_* cfg_* close_* front_*}] core_rst_n test_mode scan_en \
   [ports_matching $block {scan_in* scan_out*}] [ports_matching $block {rd_valid rd_slot* rd_beat*}] core_clk rd_data_valid \
-  [ports_matching $block {rd_data*}] [ports_matching $block {win_*}]]
+  [ports_matching $block {rd_data[[]*}] [ports_matching $block {win_*}]]
 place_edge $east east $low $high
 
 set missing [ports_matching $block {*}]

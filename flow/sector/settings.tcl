@@ -46,7 +46,7 @@ set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp
 # SPARES
 set spare_cells {inv sg13g2_inv_2 32 inv sg13g2_inv_4 16 nand2 sg13g2_nand2_2 32 nor2 sg13g2_nor2_2 32 mux2 sg13g2_mux2_1 24 flop sg13g2_sdfrbpq_1 16}   ;# kind, cell and count, 1% of the placed cells
 set spare_prefix spare_
-set spare_macro_clearance 60.0    ;# SRAM edge to the nearest spare, past the middle of the SRAM channel
+set spare_macro_clearance 60.0    ;# SRAM edge to the nearest spare, clear of the wires into the SRAM pins
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
