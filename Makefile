@@ -592,9 +592,9 @@ SIGNOFF_RECORD :=
 
 signoff:
 	$(MAKE) gds-sector views-sector handoff-sector
-	$(MAKE) -j2 signoff-tas_sector_150 signoff-tas_sector
+	$(MAKE) -j$(PAIR_JOBS) signoff-tas_sector_150 signoff-tas_sector
 	$(MAKE) gds-top
-	$(MAKE) -j2 signoff-tas_top_150 signoff-tas_top
+	$(MAKE) -j$(PAIR_JOBS) signoff-tas_top_150 signoff-tas_top
 	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
 	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
 	$(MAKE) reset-noise reset-noise-bad
@@ -602,7 +602,11 @@ signoff:
 	$(MAKE) handoff-check
 
 # The two grades of a level are signed off side by side, each on half the threads.
-PAIR_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 + 2 )))
+# SIGNOFF_SERIAL=1 runs them one after the other on all of them, for a build whose bench
+# comes near the sign-off command's 40 s when it shares the machine.
+SIGNOFF_SERIAL :=
+PAIR_JOBS := $(if $(SIGNOFF_SERIAL),1,2)
+PAIR_THREADS := $(if $(SIGNOFF_SERIAL),$(THREADS),$(shell echo $$(( ($(THREADS) + 1) / 2 + 2 ))))
 SIGNOFF_OUT_tas_sector_150 := $(SECTOR)/signoff/full
 SIGNOFF_OUT_tas_sector := $(SECTOR)/signoff/full_133
 SIGNOFF_OUT_tas_top_150 := $(TOP)/signoff/full
