@@ -65,7 +65,7 @@ reset-noise:
 # inflated coupling and on a switching wire laid one free track from the worst net, where
 # the extraction has no coupling, under a bar that puts that net's peak just within the
 # limit (which the unedited layout passes), and stop (2) on a missing required net, a
-# truncated or garbled SPEF and a missing layout. The top's last run must fail on a
+# truncated or garbled SPEF, a missing layout and a layout with no net under a spacing rule. The top's last run must fail on a
 # neighbour's wire brought to the adjacent track beside the longest wire under a spacing
 # rule. The copies reuse the runs' slews, so no tool session starts.
 NOISE_BAD := $(NOISE_OUT)/bad
@@ -99,6 +99,9 @@ reset-noise-bad:
 	  $(NOISE_SECTOR_SPEF) > $(NOISE_BAD)/garbled.spef
 	@$(call noise_case,garbled_spef,2,$(NOISE_SECTOR_DEF),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/garbled.spef,$(NOISE_BARS))
 	@$(call noise_case,missing_layout,2,$(NOISE_BAD)/missing.def,$(NOISE_REQUIRED_SECTOR),$(NOISE_SECTOR_SPEF),$(NOISE_BARS))
+	@sed 's/ + NONDEFAULTRULE reset_space[a-z_]*//' $(NOISE_SECTOR_DEF) > $(NOISE_BAD)/unruled.def
+	@$(call reset_noise,tas_sector,sector,$(NOISE_BAD)/unruled.def,$(NOISE_SECTOR_NETLIST),$(NOISE_LEFS),$(NOISE_LIBS),$(NOISE_REQUIRED_SECTOR),$(NOISE_BAD)/unruled,--spef $(NOISE_SECTOR_SPEF) --slews $(NOISE_SECTOR_SLEWS) $(noise_rules)) \
+	  $(call noise_status,unruled,2)
 	@python3 scripts/si/bad_layout.py beside --def $(NOISE_SECTOR_DEF) --lefs $(NOISE_LEFS) \
 	  --table $(NOISE_OUT)/tas_sector.tsv --slews $(NOISE_SECTOR_SLEWS) --bars $(NOISE_BARS) \
 	  --limit $(NOISE_LIMIT) --bars-out $(NOISE_BAD)/near_bars.tsv --out $(NOISE_BAD)/one_track_off.def

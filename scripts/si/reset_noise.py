@@ -532,15 +532,21 @@ def main(argv):
         if net not in design.segments:
             raise CannotRun(f"{options.def_file}: no spaced net {net}")
         spaced_nets[net] = ("--spacing", spacing)
+    # A rule may go unused where no reset net spans far enough for it, as the long rule in
+    # the narrower sector of release 1.6, but a layout with none of them routed is not read.
+    options.unused_rules = []
     for rule in options.spaced_rules:
         rule_spacing = design.rule_spacing.get(rule)
         if not rule_spacing:
             raise CannotRun(f"{options.def_file}: no non-default rule {rule} with a spacing")
         ruled = [net for net, name in design.net_rules.items() if name == rule]
         if not ruled:
-            raise CannotRun(f"{options.def_file}: no net is routed under the rule {rule}")
+            options.unused_rules.append(rule)
         for net in ruled:
             spaced_nets.setdefault(net, (rule, rule_spacing))
+    if options.spaced_rules and len(options.unused_rules) == len(options.spaced_rules):
+        raise CannotRun(f"{options.def_file}: no net is routed under any of the rules "
+                        + " ".join(options.spaced_rules))
     for net, victim in victims.items():
         pins = set(design.connections.get(net, []))
         if net not in design.connections:
@@ -745,6 +751,8 @@ def report(options, results, victims, blocks, spef_path, slews_path, timings, el
         for net, (_, _, places), _ in members:
             for layer, gap, other, length, point in places:
                 crowded.append((gap, net, layer, other, length, point, rule_spacing[layer]))
+    for rule in getattr(options, "unused_rules", []):
+        lines.append(f"spacing under {rule}: no net is routed under it")
     crowded.sort(key=lambda item: item[:2])
     for gap, net, layer, other, length, (x, y), least in crowded[:20]:
         lines.append(f"spacing {net} {layer}: {other} at {gap:.2f} um over {length:.1f} um from ({x:.2f}, {y:.2f}), "
