@@ -325,12 +325,14 @@ $(TOP)/eco/final.odb: $(TOP)/eco.inputs
 # The sector comes from its own GDS. The flat copy has no hierarchy at all.
 gds-top: $(TOP)/eco/final.gds
 
-$(TOP)/gds.inputs: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py flow/common/fill.py FORCE
+include flow/top/fill.mk
+
+$(TOP)/gds.inputs: $(TOP)/eco/final.odb $(SECTOR)/final.gds flow/common/gds.py flow/common/fill.py flow/top/fill.mk FORCE
 	$(call stamp,$(inputs))
 
 $(TOP)/eco/final.gds: $(TOP)/gds.inputs
 	$(call stream,tas_top,$(TOP)/eco/final.def,$(LEFS) $(SECTOR_LEF),$(SECTOR)/final.gds,$@)
-	$(call fill,tas_top,$@,^(RM_IHPSG13_|tas_sector$$),,Metal5 TopMetal1 TopMetal2,,$(TOP)/eco/final_flat.gds)
+	$(call fill,tas_top,$@,^(RM_IHPSG13_|tas_sector$$),,Metal5 TopMetal1 TopMetal2,$(TOP_FILL_DENSE),$(TOP)/eco/final_flat.gds)
 
 # TOP VIEWS
 # The abstract, the netlists, an extraction and one timing view for each corner, written
