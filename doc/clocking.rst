@@ -455,11 +455,11 @@ Release 1.6
 ~~~~~~~~~~~
 
 Release 1.6 keeps the plan and its windows and changes two steps of the tree
-(section How the trees are built). The gates' roots come down in 59 of 69
-trees in the sector and 148 of 168 at the top. The SRAM clock buffers take no
-tap behind a macro, and the sector's reach is 500 um. With the SRAMs in the
-sector's corners (document "Floorplan", section Sector) the flow's routed
-sector reads, at the slow corner:
+(section How the trees are built). In run r23 the gates' roots come down in
+40 of the sector's 46 gate trees with a root buffer and in 145 of the top's 175.
+The SRAM clock buffers take no tap behind a macro, and the sector's reach is
+500 um. With the SRAMs in the sector's corners (document "Floorplan", section
+Sector) the flow's routed sector of run r23 reads, at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -467,16 +467,26 @@ sector reads, at the slow corner:
    * - sinks, the flow's routed sector
      - release 1.6
    * - registers
-     - 1.113 to 1.278 ns, mean 1.207 ns
+     - 1.207 to 1.375 ns, mean 1.304 ns
    * - SRAM clock pins
-     - 0.904 to 0.935 ns, a lead of about 0.3 ns
+     - 1.000 to 1.003 ns, a lead of 0.30 ns
 
-The sector's registers are reached earlier than in 1.5, at a mean of about
-1.21 ns from the sector's clock port in the flow against about 1.46 ns. Since
-the top's tree treats each sector pin as a sink with the sector's stated
-latency, it now reaches the sector pins about that much later, so as to put
-the sector's registers in the top's window. The top's and the flat figures of
-the release are left to its run record.
+The sector's registers are reached earlier than in 1.5, at a mean of
+1.30 ns from the sector's clock port in the flow against 1.46 ns. Since the
+top's tree treats each sector pin as a sink with the sector's stated latency,
+it now reaches the sector pins later, which puts the sector's registers in the
+top's window. In run r23's flat clock report the sectors' register means lie
+0.032 to 0.049 ns after the top's mean (1.5: 0.076 ns before it to 0.018 ns
+after), inside the plan's window of 0.05 ns, and the flat skew is 0.527 ns
+at the slow corner (1.5: 0.575 ns).
+
+The gates' smaller roots take 0.50 pF of input capacitance off the sector's
+gate outputs where the buf_16 roots had 0.97 pF, and 1.38 pF at the top where
+they had 2.98 pF (``make power-study`` on runs r20 and r23). The sector's
+whole tree draws 3.13 mW on the workload against 3.40 mW in 1.5, of which the
+trees below the gates 1.36 against 1.43 mW; the floorplan changed too, so the
+difference is not the roots' alone. The top's tree draws 8.43 mW against
+8.05 mW, with 1,473 cells against 1,336 for the new sector pins.
 
 Hold buffers
 ------------

@@ -128,31 +128,32 @@ Results in the flow
    :header-rows: 1
 
    * - after routing, the flow's own figures
-     - corners (release 1.6)
-     - 1.5's stack at 65%
+     - corners (release 1.6, run r23)
+     - 1.5's stack at 65% (first trial)
    * - gcell edges over the adjusted capacity, router's report
      - 0
      - 228
    * - setup WNS
-     - +0.372 ns
+     - +0.303 ns
      - +0.069 ns
    * - hold WNS, fast corner
-     - +0.090 ns
-     - 
+     - +0.076 ns
+     - +0.056 ns
    * - register clock arrivals
-     - 1.113 to 1.278 ns, mean 1.207 ns
-     - spread over 0.31 ns
+     - 1.207 to 1.375 ns, mean 1.304 ns
+     - 1.438 to 1.745 ns, spread over 0.31 ns
    * - SRAM clock pins
-     - 0.904 to 0.935 ns, a lead of about 0.3 ns
-     - wires of 1,000 to 1,200 um, 0.23 to 0.30 ns of slew
+     - 1.000 to 1.003 ns, a lead of 0.30 ns
+     - wires of 697 and 1,217 um, up to 0.30 ns of slew
    * - standard-cell area
-     - 317,549 um2 (1.5: 321,708 um2)
-     - 
+     - 314,766 um2 (1.5: 321,708 um2)
+     - 325,162 um2
    * - utilization
-     - 72.2%
-     - 
+     - 71.8%
+     - 73.3%
 
-Sign-off's figures of the release are left to its run record.
+Sign-off's figures of the release and the other trials are in its run record
+(run r23).
 
 Settings
 --------

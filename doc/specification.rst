@@ -1085,16 +1085,16 @@ top's outline follows from the narrower sector:
      - 75.7%
    * - utilization after routing
      - 58.8% (release 1.5)
-     - 72.2% (the flow's route)
+     - 71.8% (run r23)
      - 81.0% (run r09)
-     - 
+     - 78.4% (run r23)
 
 The sectors and SRAMs count as macros at the top. The top's figures of 1.0
-to 1.5 are run r09's, on the same outline. Release 1.6's sector after routing
-holds 317,549 um2 of cells and 192,533 um2 of SRAM in its 706,542 um2 core on
-the flow's own route. The release's sign-off figures and the top's
-utilization after routing are left to its run record. The notch is a third of each side, rounded up
-to whole sites and rows (document "Floorplan"). The die-area limits of
+to 1.5 are run r09's, on the same outline. After routing in run r23, release
+1.6's sector holds 314,766 um2 of cells and 192,533 um2 of SRAM in its
+706,542 um2 core, and the top's L 649,230 um2 of cells beside 3,941,679 um2
+of sectors and SRAMs. The notch is a third of each side, rounded up to whole
+sites and rows (document "Floorplan"). The die-area limits of
 919,200 um2 for the sector and 7,585,100 um2 for the top's bounding box hold
 the outlines of 1.0 to 1.5, and the goals of release 1.6 hold its own.
 
