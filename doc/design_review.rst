@@ -723,7 +723,10 @@ are named by their plusarg (``+test=NAME``).
        the ungated branches within the 0.15 ns bound.
      - medium
      - The first layout keeps buf_16 roots; buf_8 roots are a separate trial,
-       judged by the clock report and the cells above the gates.
+       judged by the clock report and the cells above the gates. Release 1.6
+       cuts each gate's root after the tree is built, to the smallest buffer
+       that keeps the slew at its loads and its registers in the window
+       (document "Clock trees"; run r23).
      - flat clock report (register window, skew aim, SRAM windows) and
        ``make power-study`` on the routed layout
    * - R67

@@ -249,3 +249,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 656,961 (top)
      - ``r22_regression_1_5.rst``
+   * - r23
+     - both
+     - release 1.6, area recovery: the sector at 65% utilization at the floorplan with its SRAMs in the corners (die 744,753 um2), the top's L derived from it (6,837,488 um2); ``make signoff`` from a clean checkout, ``make release``, ``make power-idle`` and ``make antenna-strict``; 72.55 mW on the workload
+     - +0.293 (sector), +0.470 (top) at 6.66 ns
+     - 0
+     - +0.075 (sector), +0.079 (top)
+     - 0 (sector), 327 (top), all with free tracks
+     - 0
+     - 649,230 (top)
+     - ``r23_release_1_6.rst``
