@@ -30,9 +30,21 @@ module tas_config_transfer
   logic request_synced;
   logic take;
   logic config_clk;
+  logic [1:0] out_of_reset;                      // two ahb_clk edges since ahb_reset_n rose
 
   // AHB SIDE
-  assign launch = pending & core_running & ~request & ~acknowledge_synced;
+  // A request cut short by an AHB reset may still be taken by the core within two core_clk
+  // cycles of the reset's fall, so nothing launches, and the bundle never loads, until two
+  // ahb_clk edges after the reset and with no handshake in flight.
+  always_ff @(posedge ahb_clk or negedge ahb_reset_n) begin
+    if (!ahb_reset_n) begin
+      out_of_reset <= '0;
+    end else begin
+      out_of_reset <= {out_of_reset[0], 1'b1};
+    end
+  end
+
+  assign launch = out_of_reset[1] & pending & core_running & ~request & ~acknowledge_synced;
   assign config_current = ~pending & ~request;
 
   // Pending is set out of reset, by a write and while the core is in reset, so that a
@@ -51,7 +63,8 @@ module tas_config_transfer
     end
   end
 
-  // The bundle has no reset, so it stays stable through an AHB reset while the core may be taking it.
+  // BUNDLE
+  // No reset: it loads only on a launch, so it holds from launch to acknowledge and through an AHB reset.
   always_ff @(posedge ahb_clk) begin
     if (launch) begin
       bundle_enable <= link_enable;
