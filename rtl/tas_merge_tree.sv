@@ -18,7 +18,7 @@ module tas_merge_tree
   output logic [HIT_BITS-1:0] root_data,
   input  logic root_pop,
 
-  // HEAP STATE, FOR ASSERTIONS
+  // HEAP STATE
   output logic [2*LINKS_PER_SECTOR-1:1] heap_valid,
   output logic [2*LINKS_PER_SECTOR-1:1] heap_empty,
   output logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] heap_data

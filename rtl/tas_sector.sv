@@ -169,6 +169,9 @@ module tas_sector
   logic [LINKS_PER_SECTOR*HIT_BITS-1:0] link_data;
   logic [LINKS_PER_SECTOR-1:0] link_pop;
   logic [LINKS_PER_SECTOR-1:0] link_live;
+  logic [2*LINKS_PER_SECTOR-1:1] heap_valid;
+  logic [2*LINKS_PER_SECTOR-1:1] heap_empty;
+  logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] heap_data;
 
   for (genvar k = 0; k < LINKS_PER_SECTOR; k++) begin : g_link
     tas_skid u_skid (
@@ -183,6 +186,8 @@ module tas_sector
       .link_timeout(cfg_link_timeout_q),
       .merge_front(merge_front),
       .merge_front_valid(merge_front_valid),
+      .path_valid(heap_valid[(LINKS_PER_SECTOR + k) / 2]),
+      .path_time(heap_data[(LINKS_PER_SECTOR + k) / 2][TIME_BITS-1:0]),
       .head_valid(link_valid[k]),
       .head_empty(link_empty[k]),
       .head_data(link_data[k*HIT_BITS +: HIT_BITS]),
@@ -198,9 +203,6 @@ module tas_sector
   logic root_empty;
   logic [HIT_BITS-1:0] root_data;
   logic root_pop;
-  logic [2*LINKS_PER_SECTOR-1:1] heap_valid;
-  logic [2*LINKS_PER_SECTOR-1:1] heap_empty;
-  logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] heap_data;
 
   tas_merge_tree u_merge_tree (
     .clk(core_clk),
@@ -220,6 +222,12 @@ module tas_sector
   );
 
   // TIME GATE
+  time_t entered_time [LINKS_PER_SECTOR/2];
+
+  for (genvar n = 0; n < LINKS_PER_SECTOR / 2; n++) begin : g_entered
+    assign entered_time[n] = heap_data[LINKS_PER_SECTOR/2 + n][TIME_BITS-1:0];
+  end
+
   tas_time_gate u_time_gate (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -233,6 +241,8 @@ module tas_sector
     .idle(~front_live),
     .global_front_valid(win_front_valid_q),
     .global_front(win_front_q),
+    .entered_valid(heap_valid[LINKS_PER_SECTOR/2 +: LINKS_PER_SECTOR/2]),
+    .entered_time(entered_time),
     .merge_front(merge_front),
     .merge_front_valid(merge_front_valid)
   );

@@ -19,6 +19,8 @@ module tas_skid
   // MERGE
   input  time_t merge_front,
   input  logic merge_front_valid,
+  input  logic path_valid,                       // the node that this link feeds holds an item
+  input  time_t path_time,
   output logic head_valid,                       // the head may be merged
   output logic head_empty,                       // the link is left out of the merge
   output logic [HIT_BITS-1:0] head_data,
@@ -63,15 +65,20 @@ module tas_skid
   assign port_drop = hit_valid & ready_q & disabled_q;
 
   // CHECK AGAINST THE MERGE FRONT
-  // A head taken while the link was not live is merged only once it is known not to be older
-  // than the merge front, because the merge went on without this link in the meantime.
+  // A head taken while the link was not live is merged only once it is not older than any
+  // item that has entered the tree, because the merge went on without this link in the
+  // meantime. The merge front is registered from the first-level nodes, so it lags them by a
+  // cycle: an item popped in the cycle before this head arrived is still only in the node
+  // that this link feeds, and that node is compared too. From its arrival the head blocks
+  // every empty node on its path, so nothing later can slip ahead of it there.
   logic head_unchecked;
   logic head_older;
   logic check_drop;
   logic check_pass;
 
   assign head_unchecked = head_present & ~head_approved;
-  assign head_older = merge_front_valid & time_before(head[TIME_BITS-1:0], merge_front);
+  assign head_older = (merge_front_valid & time_before(head[TIME_BITS-1:0], merge_front))
+                    | (path_valid & time_before(head[TIME_BITS-1:0], path_time));
   assign check_drop = head_unchecked & head_older;
   assign check_pass = head_unchecked & ~head_older;
 

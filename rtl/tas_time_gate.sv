@@ -16,6 +16,10 @@ module tas_time_gate
   input  logic write_valid,                      // a window in the table-write stage
   input  time_t write_start,
 
+  // FIRST MERGE LEVEL
+  input  logic [LINKS_PER_SECTOR/2-1:0] entered_valid,
+  input  time_t entered_time [LINKS_PER_SECTOR/2],
+
   // IDLE SECTOR
   input  logic idle,
   input  logic global_front_valid,
@@ -37,15 +41,47 @@ module tas_time_gate
   assign pass = item_valid & ~hold_next & ~hold_write;
 
   // MERGE FRONT
-  // An idle sector's merge front follows the global front, so that a link that comes back
-  // after a long silence is compared with a current time and not with a stale one.
+  // The latest time that has entered the merge tree. Every item leaves its skid buffer into a
+  // node of the first level and stays there at least one cycle, so the maximum over those
+  // nodes, taken each cycle, misses none. An idle sector's front follows the global front,
+  // so that a link that comes back after a long silence is compared with a current time.
+  typedef struct packed {
+    logic valid;
+    time_t time_value;
+  } front_t;
+
+  function automatic front_t later_of(input front_t a, input front_t b);
+    if (!b.valid || (a.valid && !time_before(a.time_value, b.time_value))) begin
+      return a;
+    end
+    return b;
+  endfunction
+
+  // Pairwise, so that the compares form a balanced tree
+  front_t entered [LINKS_PER_SECTOR/2];
+  front_t entered_latest;
+  front_t front_next;
+
+  always_comb begin
+    for (int n = 0; n < LINKS_PER_SECTOR / 2; n++) begin
+      entered[n] = '{valid: entered_valid[n], time_value: entered_time[n]};
+    end
+    for (int width = LINKS_PER_SECTOR / 4; width > 0; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        entered[n] = later_of(entered[2*n], entered[2*n+1]);
+      end
+    end
+    entered_latest = entered[0];
+    front_next = later_of('{valid: merge_front_valid, time_value: merge_front}, entered_latest);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_front <= '0;
       merge_front_valid <= 1'b0;
-    end else if (pass) begin
-      merge_front <= item_time;
-      merge_front_valid <= 1'b1;
+    end else if (entered_latest.valid) begin
+      merge_front <= front_next.time_value;
+      merge_front_valid <= front_next.valid;
     end else if (idle & global_front_valid) begin
       merge_front <= global_front;
       merge_front_valid <= 1'b1;
