@@ -72,9 +72,10 @@ module tas_close
     end
   end
 
-  // WINDOWS WRITTEN WHILE IDLE
-  // An idle sector closes a window as soon as it is written. A window that was open when the
-  // sector fell idle closes on the front, which then follows the global front.
+  // WINDOWS WRITTEN WITH NO FRONT
+  // An idle sector's front follows the global front, and its windows close on it as in a live
+  // sector. Only while there is no valid global front does an idle sector close a window as
+  // soon as it is written, so that a sector with no live link never holds an entry.
   logic [OPEN_WINDOWS-1:0] written_idle;
 
   for (genvar e = 0; e < OPEN_WINDOWS; e++) begin : g_written_idle
@@ -82,7 +83,7 @@ module tas_close
       if (!rst_n) begin
         written_idle[e] <= 1'b0;
       end else if (write_valid && write_entry == ENTRY_BITS'(e)) begin
-        written_idle[e] <= idle;
+        written_idle[e] <= idle & ~global_front_valid;
       end else if (close[e]) begin
         written_idle[e] <= 1'b0;
       end
