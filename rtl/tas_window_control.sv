@@ -176,9 +176,10 @@ module tas_window_control
   // is the hold of the release beat, which is set for the next head whenever there is one.
   // In that beat the sector's cover of the window being written holds the same items, and
   // the rules below take over in the next one. They also hold for a head that is to be
-  // retired. Only a head that waits for the 2^18 rule is exempt: a head that waits for an
-  // entry while every slot holds an open list meets neither the first nor the third rule,
-  // but a sector that runs ahead is still held by the second.
+  // retired. A head that waits for the 2^18 rule holds every sector but the one whose front
+  // is the global front, which keeps moving, so that rule cannot deadlock. A head that waits
+  // for an entry while every slot holds an open list meets neither the first nor the third
+  // rule, but a sector that runs ahead is still held by the second.
   logic [SECTORS-1:0] sector_ahead;              // closed an entry that another sector holds
   logic [SECTORS-1:0] hold_rule;
 
@@ -195,7 +196,8 @@ module tas_window_control
     end
   end
 
-  assign next_hold = release_track ? {SECTORS{second_valid}} : (hold_rule & {SECTORS{head_valid & ~head_far}});
+  assign next_hold = release_track ? {SECTORS{second_valid}}
+                                   : ((hold_rule | ({SECTORS{head_far}} & ~front_select)) & {SECTORS{head_valid}});
   assign next_load = release_track ? second_valid : head_valid;
   assign next_start = release_track ? second_start : head_start;
 
