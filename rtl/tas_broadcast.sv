@@ -26,6 +26,7 @@ module tas_broadcast
   output logic [SECTORS-1:0][SEQUENCE_BITS-1:0] win_sequence,
   output logic [SECTORS-1:0][TIME_BITS-1:0] win_start,
   output logic [SECTORS-1:0][TIME_BITS-1:0] win_end,
+  output logic [SECTORS-1:0] win_next_valid,
   output logic [SECTORS-1:0] win_next_hold,
   output logic [SECTORS-1:0][TIME_BITS-1:0] win_next_start,
   output logic [SECTORS-1:0] win_front_valid,
@@ -94,11 +95,13 @@ module tas_broadcast
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         win_valid[s] <= 1'b0;
+        win_next_valid[s] <= 1'b0;
         win_next_hold[s] <= 1'b0;
         win_front_valid[s] <= 1'b0;
         win_front[s] <= '0;
       end else begin
         win_valid[s] <= open_window;
+        win_next_valid[s] <= next_load;
         win_next_hold[s] <= next_hold[s];
         win_front_valid[s] <= front_valid;
         win_front[s] <= front;

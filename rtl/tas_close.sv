@@ -19,6 +19,10 @@ module tas_close
   input  logic [COUNT_BITS-1:0] slot_count [SLOTS],
   input  logic [SLOTS-1:0] slot_overflow,
 
+  // TIME GATE
+  input  logic held_valid,                       // an item waits at the gate with none behind it
+  input  time_t held_time,
+
   // IDLE AND THE GLOBAL FRONT
   input  logic idle_next,                        // no live link and nothing in flight
   input  logic global_front_valid,
@@ -57,9 +61,33 @@ module tas_close
 
   assign idle = ~front_live;
 
+  // CLOSING FRONT
+  // Windows close on a front of their own. An item that waits at the gate, with nothing
+  // between the gate and the end of the store stage, is the earliest item still to come, so
+  // it closes the windows that end before it. The reported front stays that of the store.
+  time_t closing_time;
+  logic closing_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing_time <= '0;
+      closing_valid <= 1'b0;
+    end else if (item_valid) begin
+      closing_time <= item_time;
+      closing_valid <= 1'b1;
+    end else if (held_valid) begin
+      closing_time <= held_time;
+      closing_valid <= 1'b1;
+    end else if (idle) begin
+      closing_time <= global_front;
+      closing_valid <= global_front_valid;
+    end
+  end
+
   // WINDOWS BEHIND THE FRONT
-  // Nothing closes on the front before an item has set it. An entry written in this cycle
-  // was compared with its old end, so that result is dropped and taken again a cycle later.
+  // Nothing closes before an item or the global front has set the closing front. An entry
+  // written in this cycle was compared with its old end, so that result is dropped and taken
+  // again a cycle later.
   logic [OPEN_WINDOWS-1:0] behind;
 
   for (genvar e = 0; e < OPEN_WINDOWS; e++) begin : g_behind
@@ -67,7 +95,7 @@ module tas_close
       if (!rst_n) begin
         behind[e] <= 1'b0;
       end else begin
-        behind[e] <= front_valid & time_before(entry_end[e], front_time) & ~(write_valid & write_entry == ENTRY_BITS'(e));
+        behind[e] <= closing_valid & time_before(entry_end[e], closing_time) & ~(write_valid & write_entry == ENTRY_BITS'(e));
       end
     end
   end

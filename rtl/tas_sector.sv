@@ -22,6 +22,7 @@ module tas_sector
   input  logic [SEQUENCE_BITS-1:0] win_sequence,
   input  logic [TIME_BITS-1:0] win_start,
   input  logic [TIME_BITS-1:0] win_end,
+  input  logic win_next_valid,
   input  logic win_next_hold,
   input  logic [TIME_BITS-1:0] win_next_start,
   input  logic win_front_valid,
@@ -82,6 +83,7 @@ module tas_sector
   logic [SEQUENCE_BITS-1:0] win_sequence_q;
   time_t win_start_q;
   time_t win_end_q;
+  logic win_next_valid_q;
   logic win_next_hold_q;
   time_t win_next_start_q;
   logic win_front_valid_q;
@@ -93,11 +95,13 @@ module tas_sector
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid_q <= 1'b0;
+      win_next_valid_q <= 1'b0;
       win_next_hold_q <= 1'b0;
       win_front_valid_q <= 1'b0;
       win_front_q <= '0;
     end else begin
       win_valid_q <= win_valid;
+      win_next_valid_q <= win_next_valid;
       win_next_hold_q <= win_next_hold;
       win_front_valid_q <= win_front_valid;
       win_front_q <= win_front;
@@ -105,7 +109,7 @@ module tas_sector
   end
 
   // A window's fields are read only in the cycle after its write strobe, and the next start
-  // only while the next hold is set, so each loads under its strobe alone.
+  // only while a head track waits, so each loads under its strobe alone.
   logic window_clk;
   logic next_clk;
 
@@ -118,7 +122,7 @@ module tas_sector
 
   tas_clock_gate u_next_gate (
     .clk(core_clk),
-    .enable(win_next_hold),
+    .enable(win_next_valid),
     .scan_en(scan_en),
     .gated_clk(next_clk)
   );
@@ -222,20 +226,36 @@ module tas_sector
   );
 
   // TIME GATE
+  // A pass is answered once the item has left the store stage, closed a window and been
+  // reported, and the window control's answer has come back through the top's report
+  // registers, the broadcast and the input registers. The gate waits one cycle less, since
+  // it reads the input registers in the cycle that they load.
+  localparam int MATCH_STAGES = 3;               // gate to the end of the store stage
+  localparam int REPORT_STAGES = 3;              // front, compare, close report
+  localparam int RETURN_STAGES = 3;              // top, broadcast, input registers
+  localparam int SETTLE_PASS = MATCH_STAGES + REPORT_STAGES + RETURN_STAGES - 1;
+  localparam int SETTLE_CLOSE = RETURN_STAGES - 1;
+
   time_t entered_time [LINKS_PER_SECTOR/2];
+  logic settling;
 
   for (genvar n = 0; n < LINKS_PER_SECTOR / 2; n++) begin : g_entered
     assign entered_time[n] = heap_data[LINKS_PER_SECTOR/2 + n][TIME_BITS-1:0];
   end
 
-  tas_time_gate u_time_gate (
+  tas_time_gate #(
+    .SETTLE_PASS(SETTLE_PASS),
+    .SETTLE_CLOSE(SETTLE_CLOSE)
+  ) u_time_gate (
     .clk(core_clk),
     .rst_n(rst_n),
     .item_valid(root_valid),
     .item_time(root_data[TIME_BITS-1:0]),
     .pass(root_pop),
+    .next_valid(win_next_valid_q),
     .next_hold(win_next_hold_q),
     .next_start(win_next_start_q),
+    .close_reported(close_valid),
     .write_valid(win_valid_q),
     .write_start(win_start_q),
     .idle(~front_live),
@@ -244,7 +264,8 @@ module tas_sector
     .entered_valid(heap_valid[LINKS_PER_SECTOR/2 +: LINKS_PER_SECTOR/2]),
     .entered_time(entered_time),
     .merge_front(merge_front),
-    .merge_front_valid(merge_front_valid)
+    .merge_front_valid(merge_front_valid),
+    .settling(settling)
   );
 
   // WINDOW TABLE
@@ -335,8 +356,10 @@ module tas_sector
 
   // CLOSE AND FRONT
   logic idle_next;
+  logic held_valid;
 
   assign idle_next = root_empty & ~matcher_busy;
+  assign held_valid = root_valid & ~root_pop & ~matcher_busy;
 
   tas_close u_close (
     .clk(core_clk),
@@ -351,6 +374,8 @@ module tas_sector
     .item_time(item_data[TIME_BITS-1:0]),
     .slot_count(slot_count),
     .slot_overflow(slot_overflow),
+    .held_valid(held_valid),
+    .held_time(root_data[TIME_BITS-1:0]),
     .idle_next(idle_next),
     .global_front_valid(win_front_valid_q),
     .global_front(win_front_q),
@@ -461,14 +486,16 @@ module tas_sector
     logic [2*LINKS_PER_SECTOR-1:1] empty;
     logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data;
     logic [2*LINKS_PER_SECTOR-1:1] pop;
+    logic next_valid;
     logic next_hold;
+    logic settling;
     time_t next_start;
     logic write_valid;
     time_t write_start;
   } tree_t;
 
   function automatic logic gate_open(input tree_t tree, input time_t item_time);
-    return ~(tree.next_hold & ~time_before(item_time, tree.next_start))
+    return ~((tree.next_hold | (tree.next_valid & tree.settling)) & ~time_before(item_time, tree.next_start))
            & ~(tree.write_valid & ~time_before(item_time, tree.write_start));
   endfunction
 
@@ -476,7 +503,9 @@ module tas_sector
     input logic [2*LINKS_PER_SECTOR-1:1] valid,
     input logic [2*LINKS_PER_SECTOR-1:1] empty,
     input logic [2*LINKS_PER_SECTOR-1:1][HIT_BITS-1:0] data,
+    input logic next_valid,
     input logic next_hold,
+    input logic gate_settling,
     input time_t next_start,
     input logic write_valid,
     input time_t write_start
@@ -485,7 +514,9 @@ module tas_sector
     tree.valid = valid;
     tree.empty = empty;
     tree.data = data;
+    tree.next_valid = next_valid;
     tree.next_hold = next_hold;
+    tree.settling = gate_settling;
     tree.next_start = next_start;
     tree.write_valid = write_valid;
     tree.write_start = write_start;
@@ -532,17 +563,55 @@ module tas_sector
 
   // verilator lint_off SYNCASYNCNET
   a_held_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
-    held_written({$past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
-                                  win_valid_q, win_start_q), HELD_LATENCY - 3),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
-                                  win_valid_q, win_start_q), HELD_LATENCY - 2),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
-                                  win_valid_q, win_start_q), HELD_LATENCY - 1),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_hold_q, win_next_start_q,
-                                  win_valid_q, win_start_q), HELD_LATENCY)},
+    held_written({$past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                                  win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 3),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                                  win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 2),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                                  win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 1),
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                                  win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY)},
                  evt_assigned || evt_unassigned || evt_overflow || evt_marker, leave_data));
   // verilator lint_on SYNCASYNCNET
 
   a_held_latency_bound: assert property (@(posedge core_clk) HELD_LATENCY <= 9);
+
+  // SETTLING
+  // The gate settles for exactly SETTLE_PASS cycles after a pass and SETTLE_CLOSE cycles after
+  // a close report. The stages that these counts are built from are checked below and, for
+  // the return through the top, in the top.
+  a_settle_match: assert property (@(posedge core_clk) disable iff (!rst_n)
+    $past(root_pop, MATCH_STAGES) |-> item_valid && item_data == $past(root_data, MATCH_STAGES));
+
+`ifndef SYNTHESIS
+  logic [SETTLE_PASS:1] passed_before;           // a pass in each of the last cycles
+  logic [SETTLE_CLOSE:1] reported_before;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_before <= '0;
+      reported_before <= '0;
+    end else begin
+      passed_before <= {passed_before[SETTLE_PASS-1:1], root_pop};
+      reported_before <= {reported_before[SETTLE_CLOSE-1:1], close_valid};
+    end
+  end
+
+  a_settle: assert property (@(posedge core_clk) disable iff (!rst_n)
+    settling == (|passed_before || |reported_before));
+
+  // An item that leaves the store after the end of an open window
+  logic window_passed;
+
+  always_comb begin
+    window_passed = 1'b0;
+    for (int e = 0; e < OPEN_WINDOWS; e++) begin
+      window_passed |= item_valid & entry_valid[e] & time_before(entry_end[e], item_data[TIME_BITS-1:0]);
+    end
+  end
+
+  a_settle_report: assert property (@(posedge core_clk) disable iff (!rst_n)
+    $past(window_passed, REPORT_STAGES) |-> close_valid || $past(close_valid) || $past(close_valid, 2));
+`endif
 
 endmodule

@@ -1,6 +1,10 @@
 // Time gate at the merge root, and the merge front.
 module tas_time_gate
   import tas_pkg::*;
+#(
+  parameter int SETTLE_PASS = 8,                 // cycles from a pass until its answer can be seen
+  parameter int SETTLE_CLOSE = 2                 // the same from a close report
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -11,8 +15,10 @@ module tas_time_gate
   output logic pass,
 
   // HOLDS
-  input  logic next_hold,                        // the head track is waiting to be opened
+  input  logic next_valid,                       // the head track is waiting to be opened
+  input  logic next_hold,
   input  time_t next_start,
+  input  logic close_reported,
   input  logic write_valid,                      // a window in the table-write stage
   input  time_t write_start,
 
@@ -27,16 +33,44 @@ module tas_time_gate
 
   // MERGE FRONT
   output time_t merge_front,
-  output logic merge_front_valid
+  output logic merge_front_valid,
+
+  // SETTLING
+  output logic settling
 );
+
+  // SETTLING
+  // While a head track waits, items at or after its start also wait until the window
+  // control's answer to every pass and close report of this sector is in the input
+  // registers. The count restarts on each of them with the cycles that answer takes.
+  localparam int SETTLE_BITS = $clog2(SETTLE_PASS + 1);
+
+  logic [SETTLE_BITS-1:0] settle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (pass) begin
+      settle_count <= SETTLE_BITS'(SETTLE_PASS);
+    end else if (close_reported && settle_count <= SETTLE_BITS'(SETTLE_CLOSE)) begin
+      settle_count <= SETTLE_BITS'(SETTLE_CLOSE);
+    end else if (settling) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  assign settling = settle_count != '0;
 
   // HOLD
   // The window in the table-write stage is not yet seen by the matcher, so items at or after
-  // its start wait one more cycle.
+  // its start wait one more cycle. The holds on the head's start are taken from registers
+  // alone, so the compare stays the only logic ahead of them.
+  logic next_blocked;
   logic hold_next;
   logic hold_write;
 
-  assign hold_next = next_hold & ~time_before(item_time, next_start);
+  assign next_blocked = next_hold | (next_valid & settling);
+  assign hold_next = next_blocked & ~time_before(item_time, next_start);
   assign hold_write = write_valid & ~time_before(item_time, write_start);
   assign pass = item_valid & ~hold_next & ~hold_write;
 

@@ -107,6 +107,7 @@ module tas_top
   logic [SECTORS-1:0][SEQUENCE_BITS-1:0] win_sequence;
   logic [SECTORS-1:0][TIME_BITS-1:0] win_start;
   logic [SECTORS-1:0][TIME_BITS-1:0] win_end;
+  logic [SECTORS-1:0] win_next_valid;
   logic [SECTORS-1:0] win_next_hold;
   logic [SECTORS-1:0][TIME_BITS-1:0] win_next_start;
   logic [SECTORS-1:0] win_front_valid;
@@ -151,6 +152,7 @@ module tas_top
     .win_sequence(win_sequence[0]),
     .win_start(win_start[0]),
     .win_end(win_end[0]),
+    .win_next_valid(win_next_valid[0]),
     .win_next_hold(win_next_hold[0]),
     .win_next_start(win_next_start[0]),
     .win_front_valid(win_front_valid[0]),
@@ -195,6 +197,7 @@ module tas_top
     .win_sequence(win_sequence[1]),
     .win_start(win_start[1]),
     .win_end(win_end[1]),
+    .win_next_valid(win_next_valid[1]),
     .win_next_hold(win_next_hold[1]),
     .win_next_start(win_next_start[1]),
     .win_front_valid(win_front_valid[1]),
@@ -239,6 +242,7 @@ module tas_top
     .win_sequence(win_sequence[2]),
     .win_start(win_start[2]),
     .win_end(win_end[2]),
+    .win_next_valid(win_next_valid[2]),
     .win_next_hold(win_next_hold[2]),
     .win_next_start(win_next_start[2]),
     .win_front_valid(win_front_valid[2]),
@@ -283,6 +287,7 @@ module tas_top
     .win_sequence(win_sequence[3]),
     .win_start(win_start[3]),
     .win_end(win_end[3]),
+    .win_next_valid(win_next_valid[3]),
     .win_next_hold(win_next_hold[3]),
     .win_next_start(win_next_start[3]),
     .win_front_valid(win_front_valid[3]),
@@ -490,6 +495,7 @@ module tas_top
     .win_sequence(win_sequence),
     .win_start(win_start),
     .win_end(win_end),
+    .win_next_valid(win_next_valid),
     .win_next_hold(win_next_hold),
     .win_next_start(win_next_start),
     .win_front_valid(win_front_valid),
@@ -585,5 +591,17 @@ module tas_top
     .evt_photons_sent(evt_photons_sent),
     .track_level(track_level)
   );
+
+  // SETTLING
+  // The sectors' settling counts take one register here for a close report and one in the
+  // broadcast for the answer.
+  // verilator lint_off SYNCASYNCNET
+  a_return_report: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    close_valid == $past(sector_close_valid));
+
+  a_return_answer: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    win_valid == {SECTORS{$past(open_window)}} && win_next_valid == {SECTORS{$past(next_load)}}
+    && win_next_hold == $past(next_hold));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
