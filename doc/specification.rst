@@ -210,7 +210,18 @@ Sector
   ``win_next_start``. It also holds items at or after the start of a window
   that is in the sector's input register or table-write stage, so that a held
   item is released only when the matcher can see the window it waited for.
-  The gate keeps the merge front used by the link states.
+* While ``win_next_valid`` shows that a head track waits, the gate also holds
+  items not earlier than ``win_next_start`` for 8 cycles after its last pass
+  and 2 cycles after its last close report. That is the time the window
+  control's answer takes to reach the sector's input registers: three matcher
+  stages, the front, the compare and the close report, then the top's report
+  register, the broadcast and the input registers, less the cycle in which the
+  gate reads them. Assertions in the sector and top RTL check these stages.
+* The gate keeps the merge front used by the link states. It is the latest
+  time that has entered the merge tree, taken each cycle from the four nodes of
+  the first level. A skid buffer checks a rejoining link's head against it and
+  against the node that the link feeds, which holds any item popped in the
+  cycle before the head arrived.
 * The window table (``tas_window_table``) has ``OPEN_WINDOWS`` entries, each
   with a valid bit, slot, release sequence number, the window's bounds, its
   width and its center. It is written only by the broadcast and freed only by
@@ -222,10 +233,13 @@ Sector
 * The photon store (``tas_photon_store``) keeps 16 slots of 32 photons in
   two SRAMs. Counts and overflow flags are flops. Port A of each SRAM writes,
   port B serves list reads.
-* The close logic (``tas_close``) compares every open entry with the front in
-  every cycle and sends a close report with the slot's count and overflow
-  flag. It drives ``front_time``, ``front_valid`` and ``front_live``, and
-  handles the idle sector.
+* The close logic (``tas_close``) compares every open entry with a closing
+  front in every cycle and sends a close report with the slot's count and
+  overflow flag. The closing front is the time of the last item that left the
+  store stage, or of an item that waits at the time gate while the matcher is
+  empty. It drives ``front_time`` (from the store stage alone),
+  ``front_valid`` and ``front_live``, and handles the idle sector, whose fronts
+  follow the global front.
 * One-cycle event strobes go to the counters at the top.
 
 Top
@@ -242,7 +256,9 @@ Top
   time-gate holds (Interface, sections Window release and Time gate).
 * The broadcast (``tas_broadcast``) is a registered fan-out of ``win_*``,
   ``win_next_*`` and ``win_front*`` to the four sectors. ``win_next_*`` moves
-  from track N to N+1 only in the beat that writes N.
+  from track N to N+1 only in the beat that writes N. ``win_next_valid`` is
+  set while a head track waits to be opened, and ``win_next_start`` then
+  follows its start.
 * List assembly (``tas_list_assembly``) collects the four close reports of
   the oldest slot, writes the header beat, reads the photons of sectors 0 to 3
   in turn and packs them two to a beat into the output buffer. It frees the
