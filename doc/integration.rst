@@ -268,16 +268,17 @@ After power-up, software and the surrounding logic must:
    ``core_clk`` cycles before the first hit at or after its window start on
    any link. Tracks go in non-decreasing window-start order.
 
-A hit that reaches the block before its track does is treated as outside
-that window, and the track opens late. Every later write of ``LINK_ENABLE``
+A hit that reaches the block before its track does can miss that window. The
+list carries the late flag only if the global front had passed the window's
+start. Every later write of ``LINK_ENABLE``
 or ``LINK_TIMEOUT`` takes effect when ``STATUS`` bit 1 is set again. After a
 core reset alone the block sends its configuration to the core by itself,
 and traffic can resume once bit 1 is set.
 
 The link deserializers must keep every enabled link time-ordered and send a
-time marker (pixel 4095) at least every 256 cycles in which the link has no
-hits. A disabled link keeps ``hit_ready`` high and its items are dropped, so
-it never backs up into the deserializer.
+time marker (pixel 4095), with the link's current time, at least every 256
+cycles in which the link has no hits. A disabled link keeps ``hit_ready`` high
+and its items are dropped, so it never backs up into the deserializer.
 
 A link that sends no item for ``LINK_TIMEOUT`` cycles (4,096 after reset,
 30.8 us at 133 MHz and 27.3 us at 150 MHz) is taken as silent and left out of

@@ -86,8 +86,8 @@ Hits
 
 Each link is time-ordered: a link never sends a time earlier than its previous
 one. A hit with pixel 4095 is a time marker. It carries no photon and only
-advances its link's time. Every enabled link sends a marker at least every 256
-cycles in which it has no hits.
+advances its link's time. Every enabled link sends a marker, with the link's
+current time, at least every 256 cycles in which it has no hits.
 
 A transfer on link k is always counted in ``LINK_HITS[k]``. What happens to
 the item then depends on the link's state, kept in its sector:
@@ -114,7 +114,8 @@ the item then depends on the link's state, kept in its sector:
      - dropped if older than the merge front, else merged and the link is live
 
 The merge front is the time of the last item that left the sector's merge tree.
-In an idle sector (see Matching) it follows the global front instead.
+In an idle sector (see Matching) it follows the global front instead. Before
+the merge front is set, an item of a silent or waiting link is merged.
 Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
 ``hit_ready`` high and discards what it receives, and what its skid buffer held
 when it was disabled is merged first. Silent, disabled and waiting links with
@@ -129,9 +130,9 @@ A live, enabled link counts the cycles in which its skid buffer is empty. With
 its port in cycle t, while the other links of its sector hold later items and
 the time gate holds nothing, so that the item leaves the skid buffer in cycle
 t + 1. An item taken in cycle t + N or earlier finds the link live. The link is
-silent from cycle t + N + 1 on, and an item taken then finds it silent and sets
-its bit in ``LINK_SILENT``. In stream terms, N - 1 idle cycles between two
-items keep the link live and N idle cycles make it silent.
+silent from cycle t + N + 1 on, and its bit in ``LINK_SILENT`` is set then. An
+item taken from that cycle on finds it silent. In stream terms, N - 1 idle
+cycles between two items keep the link live and N idle cycles make it silent.
 
 The Interface leaves these cycles open:
 
@@ -155,7 +156,8 @@ compares only with that copy, so the core's own reset value of the copy never
 acts and no port shows it.
 
 ``hit_ready`` is low while the core is in reset and until the core holds the
-whole configuration after a reset.
+whole configuration after a core reset. An ``ahb_resetn`` alone leaves
+``hit_ready`` and ``trk_ready`` as they are.
 
 Tracks
 ------
@@ -166,7 +168,8 @@ the transfer, on any enabled link, of the first hit at or after its window start
 track is then in the track buffer before that hit reaches the time gate. A window holds every time t with ``(t - start) mod 2^20 <=
 (end - start) mod 2^20``. Its center is ``start + floor((end - start) / 2)``.
 The track buffer holds 1,024 tracks, and ``trk_ready`` is low while it is full,
-while the core is in reset, and until the core holds its configuration. A full
+while the core is in reset, and until the core holds its configuration after a
+core reset. An ``ahb_resetn`` alone leaves ``trk_ready`` as it is. A full
 buffer also sets the full flag of ``TRACK_LEVEL`` (see Register port).
 
 Window release
@@ -192,8 +195,10 @@ live sector) the head track is opened without these tests, and without the
 late flag.
 
 An entry is free once every sector has closed it. A slot is free once its list
-has been read out of every sector. A retired track takes a slot, so that its
-header keeps its place in the list order, but no entry.
+has been read out of every sector. Each sector's window table holds 12 windows.
+While 12 are open the head track waits, and if the global front passes its
+start meanwhile it opens late or is retired, as above. A retired track takes a
+slot, so that its header keeps its place in the list order, but no entry.
 
 Time gate
 ~~~~~~~~~
@@ -285,7 +290,12 @@ on word addresses. Any other size, and any address not in the table, gets an
 ERROR response, as does an access to a core-domain register while the core is
 in reset. Writes to read-only registers are ignored. A read of a core-domain
 register adds wait states while a snapshot is fetched from the core, 5 to 8
-``ahb_clk`` cycles. A read of ``CONTROL`` returns 0.
+``ahb_clk`` cycles. The first core-domain read after a core reset that ended a
+read with ERROR takes up to 15 wait states (14 at 6.66 ns), because it first
+waits for the core to answer the ended read. A read of ``CONTROL`` returns 0
+with no wait states (ERROR while the core is in reset). Every other access
+completes with no wait states, apart from the transfers after ``ahb_resetn``
+(section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +310,8 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0105
-     - constant, one value for each mask set (section Revisions)
+     - the current release's value (section Revisions)
+     - constant, one value for each mask set
    * - 0x004
      - ``LINK_ENABLE``
      - RW
@@ -313,7 +323,8 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - RW
      - ahb
      - 4096
-     - bits 15:0, cycles without an item before a link is silent; 0 never
+     - bits 15:0, cycles without an item before a link is silent, 0 for
+       never. Bits 31:16 read 0, and writes to them are ignored
    * - 0x00C
      - ``CONTROL``
      - WO
@@ -331,7 +342,8 @@ register adds wait states while a snapshot is fetched from the core, 5 to 8
      - RO
      - core
      - 0
-     - bit k set once link k became silent
+     - bit k set once link k becomes silent. ``CONTROL`` bit 1 clears it, and
+       it is set again only when the link next becomes silent
    * - 0x018
      - ``TRACK_LEVEL``
      - RO
@@ -409,8 +421,10 @@ Counters are 32 bits and wrap. ``LINK_ENABLE`` and ``LINK_TIMEOUT`` live in the
 ``ahb_clk`` domain and are carried to the core by a request/acknowledge
 handshake, so a write takes effect in the core a few cycles after it completes.
 The core keeps its own copy of both, which a core reset returns to the same
-reset values. A write of ``CONTROL`` completes at once and acts in the core a
-few cycles later.
+reset values. A write of ``CONTROL`` completes at once and acts in the core
+within 36 ``core_clk`` cycles of its completion at 6.66 ns, and within 32 at
+7.52 ns. The bound covers a write that follows another ``CONTROL`` write that
+has not acted yet.
 
 The reset value of ``LINK_TIMEOUT`` is 4096 cycles in both grades. That is
 30.8 us at 7.52 ns and 27.3 us at 6.66 ns, so a link whose items are at most
@@ -439,18 +453,20 @@ Resets
 
 Both resets are asserted asynchronously and released through a synchronizer in
 their own domain, and both clocks run during reset. ``ahb_readyout`` is high
-and ``ahb_resp`` is OKAY while ``ahb_resetn`` is low. The register port takes an
-address phase at every rising edge of ``ahb_clk`` after ``ahb_resetn`` rises,
-the first one included, so a master released by the same reset can start a
-transfer in the first cycle after it. The data phase of a transfer taken before
-the port has left reset is extended with wait states (``ahb_readyout`` low,
-OKAY), and then completes as any other transfer does. A transfer whose address
-phase is in the first cycle after ``ahb_resetn`` rises gets two wait states. ``ahb_resetn`` must be released synchronously to
-``ahb_clk``, within its input delay. After a core reset ends,
-core-domain registers still answer ERROR for up to three ``ahb_clk`` cycles,
-while the end of the reset crosses to the ``ahb_clk`` domain. A ``CONTROL``
-write completed in the last few cycles before a core reset can act once after
-the reset ends, which clears counters that the reset has already cleared.
+and ``ahb_resp`` is OKAY while ``ahb_resetn`` is low. The register port takes
+an address phase at every rising edge of ``ahb_clk`` after ``ahb_resetn``
+rises, the first one included, so a master released by the same reset can start
+a transfer in the first cycle after it. The data phase of a transfer taken
+before the port has left reset is extended with wait states (``ahb_readyout``
+low, OKAY), and then completes as any other transfer does. A transfer whose
+address phase is in the first cycle after ``ahb_resetn`` rises gets two wait
+states, and one in the second cycle gets one. ``ahb_resetn`` must be released
+synchronously to ``ahb_clk``, within its input delay. After ``core_rst_n``
+rises, core-domain registers answer ERROR while ``STATUS`` bit 0 reads 0, for
+up to 5 ``ahb_clk`` cycles, while the end of the reset crosses to the
+``ahb_clk`` domain. A ``CONTROL`` write completed in the last few cycles before
+a core reset can act once after the reset ends, which clears counters that the
+reset has already cleared.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +506,8 @@ Where requests meet
    * - the full flag's set and its clear by ``CONTROL`` bit 0 in one core
        cycle
      - the set wins and the flag reads 1
+   * - a link becoming silent and a ``CONTROL`` bit 1 clear in one core cycle
+     - the clear wins and the bit reads 0
    * - an AHB-Lite access during a core reset
      - core-domain registers: ERROR. ``ahb_clk``-domain registers: as usual
    * - a track written and read in one cycle
@@ -604,7 +622,8 @@ tell them apart. Release 1.4 is a metal-only change of 1.3 and reads
 of 1.4 with every mask new and the same function, and reads 0x7A50_0105.
 Release 1.6 is a base-layer revision of 1.5 for area, with every mask new
 and smaller outlines, and reads 0x7A50_0106. Nothing else changes at the
-ports.
+ports. Release 1.7 is a new mask set that repairs five faults of 1.6 at its
+ports, and reads 0x7A50_0107.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -643,3 +662,15 @@ are the same part.
      - 0x7A50_0106
      - new ``ID`` and every mask new, otherwise the function, ports,
        registers and both grades of 1.5
+   * - 1.7
+     - 0x7A50_0107
+     - new ``ID`` and a new mask set, with five repairs:
+
+       * an item of a silent or waiting link is checked against the latest
+         time that entered the merge tree
+       * a head track that waits for the 2^18 rule holds every sector but
+         the one that sets the global front
+       * an idle sector closes its windows on the global front
+       * a sector passes no item at or after a waiting head's start until the
+         window control has answered it, and a held item closes windows
+       * the configuration bundle stays stable through an ``ahb_resetn``

@@ -481,7 +481,7 @@ Sizing
   the window and close compares and a node of the minimum tree)
   *(estimate)*. The value is set once, at the first synthesis, to the one that
   brings the sector nearest 15,000 placed cells, and lives in ``tas_pkg`` with
-  no override at instantiation.
+  no override at instantiation. It is 12.
 * Sixteen list slots hold the open lists and the closed ones that wait for
   the output. Lists leave in release order, so the live release sequence
   numbers span at most 15, and 5 bits compared modulo 32 suffice.
@@ -533,13 +533,21 @@ setup uncertainty, 0.05 ns of hold uncertainty and 5% early and late derates.
 The kit's fast views are at -40 C for the standard cells and at -55 C for the
 SRAM, and we take them together as the fast corner.
 
-The only crossings between the clocks are the configuration and snapshot
-handshakes of the register port, both four-phase request and acknowledge
-with data held stable from request to acknowledge, and the resets. Their
-paths are bounded by a maximum delay of one ``core_clk`` period without clock
-latency, and their hold is not checked, because the data are stable for at
-least two destination cycles before the synchronized request or acknowledge
+The only crossings between the clocks are the configuration, command and
+snapshot handshakes of the register port, each a four-phase request and
+acknowledge with data held stable from request to acknowledge, and the resets.
+Their paths are bounded by a maximum delay of one ``core_clk`` period without
+clock latency, and their hold is not checked, because the data are stable for
+at least two destination cycles before the synchronized request or acknowledge
 that qualifies them.
+
+We count up to three destination edges for each synchronizer pass, one of them
+for metastability. A ``CONTROL`` write then acts in the core within 9
+``core_clk`` cycles of its completion (8 at 7.52 ns), and within 36 (32 at
+7.52 ns) behind a command in flight, whose acknowledge must rise, request fall
+and acknowledge fall first. The first read after a core reset that ended a
+read waits for the same three passes of the ended read, which gives up to 15
+wait states (14 at 6.66 ns).
 
 Clocking plan
 -------------
@@ -901,7 +909,7 @@ do during it, is in the Interface, section Resets.
      - why that is enough
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles (60.16 ns at 7.52 ns, 53.28 ns at 6.66 ns)
-     - every core flop (asynchronously), the core halves of both handshakes,
+     - every core flop (asynchronously), the core halves of the handshakes,
        and the AHB side's view of the core
      - The AHB side learns of the reset from the flop ``core_running`` in
        ``tas_registers``, through a two-flop synchronizer on ``ahb_clk``. The
@@ -915,6 +923,11 @@ do during it, is in the Interface, section Resets.
        synchronizer's output is enough for the AHB side to end a pending
        snapshot read with ERROR and to send the configuration again. Seven
        cycles could give 9 x 6.66 = 59.94 ns, which may hold only two edges.
+       After the pin rises, ``core_running`` rises within 4 ``core_clk``
+       cycles (30.1 ns at 7.52 ns) with the synchronizer's extra cycle, so at
+       most two ``ahb_clk`` edges pass before it and its synchronizer takes
+       up to three more. Core-domain registers thus answer ERROR for up to 5
+       ``ahb_clk`` cycles after the pin rises.
    * - ``ahb_resetn``
      - 4 ``ahb_clk`` cycles (80 ns)
      - every ``ahb_clk`` flop (asynchronously), and the core's acknowledge of
