@@ -34,7 +34,8 @@ its cycle, idle power with silent links) against the project at ``3badd2e``,
 by a reviewer who had no part in it, before the bench changed; nothing was
 run for them. R76 to R80 come from a reading of the plan of release 1.6
 (area recovery) against the project before work on it started; nothing was
-run for them.
+run for them. R81 to R85 are the faults that release 1.6 showed at its
+ports, repaired in release 1.7.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -883,3 +884,53 @@ are named by their plusarg (``+test=NAME``).
        build whose bench passes 30 s.
      - the benches' seconds in the release run; a release build that runs
        the grades one after the other when a bench passes 30 s
+   * - R81
+     - An item of a silent or waiting link was checked against the time of
+       the last item that left the merge tree, while nodes on its path
+       already held later items of other links. It left the tree after
+       later photons, and a later item could close its window first, so it
+       was counted unassigned although not dropped.
+     - high
+     - The merge front is the latest time that has entered the merge tree.
+       An older item is dropped, and before the front is set it is merged.
+     - the bench at both periods, with a case that fails on 1.6
+   * - R82
+     - A head track that waited for the 2^18 rule held no sector, so a
+       sector whose items reached its start passed them before its window
+       existed, and the list came out empty with the late flag clear.
+     - high
+     - While the head waits for the 2^18 rule, every sector is held except
+       the live sector whose front is the global front.
+     - the bench at both periods, with a case that fails on 1.6
+   * - R83
+     - Windows written into an idle sector closed at once, before the
+       global front that its front follows had reached them, so its links'
+       hits were unassigned once it was live again (24 of 32 photons).
+     - high
+     - An idle sector closes its windows on the global front. Only while
+       there is no valid global front does it close them as they are
+       written. A sector with no live link still never stops the chip
+       (R15).
+     - the bench at both periods, with a case that fails on 1.6
+   * - R84
+     - With the table full, the sectors that closed the head's awaited
+       entry last were held by no rule while their close report went to the
+       window control and the window came back, so their items at or after
+       the head's start were matched without it.
+     - high
+     - While a head waits, a sector passes an item at or after its start
+       only once the window control has answered every item it passed and
+       every close it reported. An item held at the gate closes the windows
+       that end before it.
+     - the bench at both periods, with a case that fails on 1.6
+   * - R85
+     - During ``ahb_resetn`` the configuration bundle loaded at every
+       ``ahb_clk`` edge, while the core could take it for a request that
+       the reset had cut short, at an edge close to the one where it
+       changed.
+     - medium
+     - The bundle loads only once the AHB side has been out of reset for two
+       edges and no handshake is in flight, so it is stable from launch
+       until the acknowledge.
+     - a unit bench of ``tas_config_transfer`` that fails on 1.6, since
+       zero-delay simulation shows nothing at the ports

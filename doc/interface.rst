@@ -113,9 +113,12 @@ the item then depends on the link's state, kept in its sector:
      - its ``LINK_ENABLE`` bit is set again
      - dropped if older than the merge front, else merged and the link is live
 
-The merge front is the time of the last item that left the sector's merge tree.
-In an idle sector (see Matching) it follows the global front instead. Before
-the merge front is set, an item of a silent or waiting link is merged.
+The merge front is the latest time of any item that has entered the sector's
+merge tree (left a skid buffer). In an idle sector (see Matching) it follows
+the global front instead. Before the merge front is set, an item of a silent
+or waiting link is merged. When such an item is merged, no item ahead of it in
+the tree and none that has left the tree is later than it, so photons stay in
+time order and the item reaches every window it lies in.
 Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
 ``hit_ready`` high and discards what it receives, and what its skid buffer held
 when it was disabled is merged first. Silent, disabled and waiting links with
@@ -140,9 +143,9 @@ The Interface leaves these cycles open:
   another link, the time gate holds an item or the merge tree is full), the
   count starts when it leaves, later by as many cycles as it waited.
 * An item taken by a link that has just become silent is dropped only once
-  the merge front has passed it. How many cycles the front takes to move on
-  the sector's other links depends on the merge tree, so the cycle from which
-  such an item is dropped is not specified.
+  the merge front has passed it. The front moves as the sector's other links
+  pass items into the merge tree, which depends on the tree's flow control, so
+  the cycle from which such an item is dropped is not specified.
 * ``SECTOR_DROPPED`` and ``LINK_SILENT`` are read through the register port,
   so no ``core_clk`` edge is promised for either, and the sector's event
   strobes are internal.
@@ -188,7 +191,8 @@ front. With a valid global front:
   header-only list with the late flag set,
 * one whose start is earlier than the global front is opened with the late flag
   set,
-* one whose start is 2^18 LSB or more ahead of the global front waits.
+* one whose start is 2^18 LSB or more ahead of the global front waits, and
+  holds the sectors as section Time gate gives.
 
 Without a valid global front (after reset, before the first item, or with no
 live sector) the head track is opened without these tests, and without the
@@ -203,20 +207,38 @@ slot, so that its header keeps its place in the list order, but no entry.
 Time gate
 ~~~~~~~~~
 
-The top tells each sector, with ``win_next_hold`` and ``win_next_start``, not to
-pass items whose time is not earlier than the head track's start. Sector s is
-held while the head track is waiting to be opened and one of these holds:
+The top tells each sector, with ``win_next_valid`` and ``win_next_start``,
+that a head track waits to be opened and where it starts, and with
+``win_next_hold`` not to pass items whose time is not earlier than that start.
+Sector s is held while the head track is waiting to be opened and one of these
+holds:
 
 * its entry and slot are free or already reserved,
 * sector s has closed an entry that another sector still holds,
-* no slot is free and the oldest list is closed in every sector.
+* no slot is free and the oldest list is closed in every sector,
+* the head track waits for the 2^18 rule, and sector s is not the live sector
+  whose front is the global front (the earliest live front, the lowest sector
+  on a tie).
 
 The first rule keeps hits from overtaking a window that is about to open. The
 second makes a sector that runs ahead wait for the head window, and the sector
 that is furthest behind never waits on it, so it cannot deadlock. The third
 stalls the hits, through ``hit_ready``, while the photon output is stalled,
-since the oldest list can always drain. A head track that waits for the 2^18
-rule, or for an entry while every slot is busy with open lists, holds no sector.
+since the oldest list can always drain. The fourth keeps the sectors whose
+items reach a far head's start from passing them before its window exists.
+The sector that sets the global front is never held by it, so the global front
+keeps moving.
+
+While a head track waits to be opened, for any reason, each sector also
+settles: it passes an item at or after the head's start only once the window
+control's answer to every item it has passed and every close it has reported
+has reached its time gate. The sector holds such items for a fixed number of
+cycles after the last item passed its gate or its last close was reported.
+Together with the held item's closes (see Matching), this lets the sector that
+frees the head's entry last wait for the head window. An item that no rule
+holds after settling passes without the head window. That happens while the
+table holds 12 open windows that all end at or after the item, and the head
+then opens late only if the global front has passed its start.
 
 Matching
 --------
@@ -236,10 +258,17 @@ and for equal times the lower link first.
 
 A window written into a sector closes in that sector once the sector's front is
 later than the window's end, where the front is the time of the last item that
-left its store stage. Windows are compared with the front in every cycle, so a
-window written behind the front closes at once. A sector with no live link and
-nothing in flight is idle: it closes every window as soon as it is written, it
-takes no part in the global front, and its own front follows the global front.
+left its store stage. An item that waits at the time gate, while nothing is
+between the gate and the end of the store stage, is a front for closing as
+well: windows that end before its time close, since every later item is at
+least as late. The front reported to the top (``front_time``) stays the time of
+the last item that left the store stage. Windows are compared with the fronts
+in every cycle, so a window written behind them closes at once.
+
+A sector with no live link and nothing in flight is idle. It takes no part in
+the global front, its own front follows the global front, and its windows close
+on that front as in a live sector. Only while there is no valid global front
+does an idle sector close each window as soon as it is written.
 
 Photon lists
 ------------
@@ -553,9 +582,13 @@ every other signal on the east edge.
      - in
      - 20, 20
      - the window
-   * - ``win_next_hold``, ``win_next_start``
+   * - ``win_next_valid``, ``win_next_start``
      - in
      - 1, 20
+     - a head track waits to be opened, and its start
+   * - ``win_next_hold``
+     - in
+     - 1
      - time gate: hold items not earlier than ``win_next_start``
    * - ``win_front_valid``, ``win_front``
      - in

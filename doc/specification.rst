@@ -210,18 +210,22 @@ Sector
   ``win_next_start``. It also holds items at or after the start of a window
   that is in the sector's input register or table-write stage, so that a held
   item is released only when the matcher can see the window it waited for.
-* While ``win_next_valid`` shows that a head track waits, the gate also holds
-  items not earlier than ``win_next_start`` for 8 cycles after its last pass
-  and 2 cycles after its last close report. That is the time the window
-  control's answer takes to reach the sector's input registers: three matcher
-  stages, the front, the compare and the close report, then the top's report
-  register, the broadcast and the input registers, less the cycle in which the
-  gate reads them. Assertions in the sector and top RTL check these stages.
+* While ``win_next_valid`` shows that a head track waits, the gate holds an
+  item not earlier than ``win_next_start`` until the closing front has taken
+  the item and the window control's answer to everything the sector has done
+  has reached its input registers. A count is raised to 8 on a pass, to 5 when
+  a window is written or the closing front takes the held item, and to 2 on a
+  close report, counts down otherwise, and holds the item while it is not zero. The counts are the
+  three matcher stages, the front, the compare and the close report, then the
+  top's report register, the broadcast and the input registers, less the cycle
+  in which the gate reads them. Assertions in the sector and top RTL check
+  these stages.
 * The gate keeps the merge front used by the link states. It is the latest
   time that has entered the merge tree, taken each cycle from the four nodes of
-  the first level. A skid buffer checks a rejoining link's head against it and
-  against the node that the link feeds, which holds any item popped in the
-  cycle before the head arrived.
+  the first level, and in an idle sector the global front. A skid buffer
+  checks a rejoining link's head against it and against the node that the
+  link feeds, which holds any item popped in the cycle before the head
+  arrived.
 * The window table (``tas_window_table``) has ``OPEN_WINDOWS`` entries, each
   with a valid bit, slot, release sequence number, the window's bounds, its
   width and its center. It is written only by the broadcast and freed only by
@@ -536,6 +540,13 @@ SRAM, and we take them together as the fast corner.
 The only crossings between the clocks are the configuration, command and
 snapshot handshakes of the register port, each a four-phase request and
 acknowledge with data held stable from request to acknowledge, and the resets.
+The configuration bundle is held stable from launch until the acknowledge
+through an ``ahb_resetn`` too, because it loads only once the AHB side has
+been out of reset for two ``ahb_clk`` edges (a two-stage flag that
+``ahb_resetn`` clears) and no handshake is in flight (request low,
+acknowledge seen low). A request cut short by ``ahb_resetn`` can be taken by
+the core only within two ``core_clk`` cycles of its fall, long before that
+first load.
 Their paths are bounded by a maximum delay of one ``core_clk`` period without
 clock latency, and their hold is not checked, because the data are stable for
 at least two destination cycles before the synchronized request or acknowledge
@@ -1080,7 +1091,9 @@ and both levels were rebuilt from synthesis (run r13). Its RTL is frozen in
 turn, and a later change to its function is again an ECO. Release 1.3 changes
 one module of the top without changing the function (section Release 1.3).
 Release 1.6 keeps 1.5's RTL apart from ``ID`` and is built again from
-synthesis on new outlines (section Release 1.6).
+synthesis on new outlines (section Release 1.6). Release 1.7 changes the
+function to repair five faults of 1.6 at its ports (Interface, section
+Revisions), so it is built again from synthesis.
 
 The outlines that the first full pass gave were fixed with the RTL and kept
 through release 1.5. Release 1.6 is a later base-layer revision that narrows
