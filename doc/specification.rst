@@ -213,13 +213,13 @@ Sector
 * While ``win_next_valid`` shows that a head track waits, the gate holds an
   item not earlier than ``win_next_start`` until the closing front has taken
   the item and the window control's answer to everything the sector has done
-  has reached its input registers. A count is raised to 8 on a pass, to 5 when
-  a window is written or the closing front takes the held item, and to 2 on a
-  close report, counts down otherwise, and holds the item while it is not zero. The counts are the
-  three matcher stages, the front, the compare and the close report, then the
-  top's report register, the broadcast and the input registers, less the cycle
-  in which the gate reads them. Assertions in the sector and top RTL check
-  these stages.
+  has reached its input registers. A count is raised to 8 on a pass, to 5
+  when a window is written or the closing front takes the held item, and to 2
+  on a close report. It counts down otherwise and holds the item while it is
+  not zero. The counts are the three matcher stages, the front, the compare
+  and the close report, then the top's report register, the broadcast and the
+  input registers, less the cycle in which the gate reads them. Assertions in
+  the sector and top RTL check these stages.
 * The gate keeps the merge front used by the link states. It is the latest
   time that has entered the merge tree, taken each cycle from the four nodes of
   the first level, and in an idle sector the global front. A skid buffer

@@ -228,16 +228,20 @@ module tas_sector
   // TIME GATE
   // A pass is answered once the item has left the store stage, closed a window and been
   // reported, and the window control's answer has come back through the top's report
-  // registers, the broadcast and the input registers. The gate waits one cycle less, since
-  // it reads the input registers in the cycle that they load.
+  // registers, the broadcast and the input registers. A window write or a held item taken
+  // as the closing front skips the matcher stages. The gate waits one cycle less, since it
+  // reads the input registers in the cycle that they load.
   localparam int MATCH_STAGES = 3;               // gate to the end of the store stage
   localparam int REPORT_STAGES = 3;              // front, compare, close report
   localparam int RETURN_STAGES = 3;              // top, broadcast, input registers
   localparam int SETTLE_PASS = MATCH_STAGES + REPORT_STAGES + RETURN_STAGES - 1;
+  localparam int SETTLE_FRONT = REPORT_STAGES + RETURN_STAGES - 1;
   localparam int SETTLE_CLOSE = RETURN_STAGES - 1;
 
   time_t entered_time [LINKS_PER_SECTOR/2];
   logic settling;
+  logic held_front;
+  logic gate_settling;
 
   for (genvar n = 0; n < LINKS_PER_SECTOR / 2; n++) begin : g_entered
     assign entered_time[n] = heap_data[LINKS_PER_SECTOR/2 + n][TIME_BITS-1:0];
@@ -245,12 +249,14 @@ module tas_sector
 
   tas_time_gate #(
     .SETTLE_PASS(SETTLE_PASS),
+    .SETTLE_FRONT(SETTLE_FRONT),
     .SETTLE_CLOSE(SETTLE_CLOSE)
   ) u_time_gate (
     .clk(core_clk),
     .rst_n(rst_n),
     .item_valid(root_valid),
     .item_time(root_data[TIME_BITS-1:0]),
+    .store_empty(~matcher_busy),
     .pass(root_pop),
     .next_valid(win_next_valid_q),
     .next_hold(win_next_hold_q),
@@ -265,8 +271,11 @@ module tas_sector
     .entered_time(entered_time),
     .merge_front(merge_front),
     .merge_front_valid(merge_front_valid),
-    .settling(settling)
+    .settling(settling),
+    .held_front(held_front)
   );
+
+  assign gate_settling = settling | ~held_front;
 
   // WINDOW TABLE
   logic [OPEN_WINDOWS-1:0] entry_valid;
@@ -563,13 +572,13 @@ module tas_sector
 
   // verilator lint_off SYNCASYNCNET
   a_held_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
-    held_written({$past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+    held_written({$past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, gate_settling,
                                   win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 3),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, gate_settling,
                                   win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 2),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, gate_settling,
                                   win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY - 1),
-                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, settling,
+                  $past(tree_view(heap_valid, heap_empty, heap_data, win_next_valid_q, win_next_hold_q, gate_settling,
                                   win_next_start_q, win_valid_q, win_start_q), HELD_LATENCY)},
                  evt_assigned || evt_unassigned || evt_overflow || evt_marker, leave_data));
   // verilator lint_on SYNCASYNCNET
@@ -577,28 +586,36 @@ module tas_sector
   a_held_latency_bound: assert property (@(posedge core_clk) HELD_LATENCY <= 9);
 
   // SETTLING
-  // The gate settles for exactly SETTLE_PASS cycles after a pass and SETTLE_CLOSE cycles after
-  // a close report. The stages that these counts are built from are checked below and, for
+  // The gate settles for exactly SETTLE_PASS cycles after a pass, SETTLE_FRONT cycles after a
+  // window write or a held item taken as the closing front, and SETTLE_CLOSE cycles after a
+  // close report. The stages that these counts are built from are checked below and, for
   // the return through the top, in the top.
   a_settle_match: assert property (@(posedge core_clk) disable iff (!rst_n)
     $past(root_pop, MATCH_STAGES) |-> item_valid && item_data == $past(root_data, MATCH_STAGES));
 
 `ifndef SYNTHESIS
   logic [SETTLE_PASS:1] passed_before;           // a pass in each of the last cycles
+  logic [SETTLE_FRONT:1] fronted_before;
   logic [SETTLE_CLOSE:1] reported_before;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       passed_before <= '0;
+      fronted_before <= '0;
       reported_before <= '0;
     end else begin
       passed_before <= {passed_before[SETTLE_PASS-1:1], root_pop};
+      fronted_before <= {fronted_before[SETTLE_FRONT-1:1], (held_valid & ~held_front) | win_valid_q};
       reported_before <= {reported_before[SETTLE_CLOSE-1:1], close_valid};
     end
   end
 
   a_settle: assert property (@(posedge core_clk) disable iff (!rst_n)
-    settling == (|passed_before || |reported_before));
+    settling == (|passed_before || |fronted_before || |reported_before));
+
+  // The held item that the gate counts as taken is the closing front
+  a_held_front: assert property (@(posedge core_clk) disable iff (!rst_n)
+    $past(held_valid) && held_front |-> u_close.closing_valid && u_close.closing_time == $past(root_data[TIME_BITS-1:0]));
 
   // An item that leaves the store after the end of an open window
   logic window_passed;

@@ -3,6 +3,7 @@ module tas_time_gate
   import tas_pkg::*;
 #(
   parameter int SETTLE_PASS = 8,                 // cycles from a pass until its answer can be seen
+  parameter int SETTLE_FRONT = 5,                // the same from a window write or a held front
   parameter int SETTLE_CLOSE = 2                 // the same from a close report
 )
 (
@@ -12,6 +13,7 @@ module tas_time_gate
   // ROOT ITEM
   input  logic item_valid,
   input  time_t item_time,
+  input  logic store_empty,                      // nothing between the gate and the store's end
   output logic pass,
 
   // HOLDS
@@ -36,26 +38,50 @@ module tas_time_gate
   output logic merge_front_valid,
 
   // SETTLING
-  output logic settling
+  output logic settling,
+  output logic held_front                        // the closing front has taken the root item
 );
 
   // SETTLING
-  // While a head track waits, items at or after its start also wait until the window
-  // control's answer to every pass and close report of this sector is in the input
-  // registers. The count restarts on each of them with the cycles that answer takes.
+  // While a head track waits, an item at or after its start also waits until the closing
+  // front has taken it and the window control's answer to every pass, window write, held
+  // front and close report of this sector is in the input registers. Each of them raises the
+  // count to the cycles that its answer takes.
   localparam int SETTLE_BITS = $clog2(SETTLE_PASS + 1);
 
   logic [SETTLE_BITS-1:0] settle_count;
+  logic [SETTLE_BITS-1:0] settle_load;
+  logic [SETTLE_BITS-1:0] settle_left;
+  logic held;
+  logic front_taken;
+
+  assign held = item_valid & ~pass & store_empty;
+  assign front_taken = held & ~held_front;
+
+  always_comb begin
+    if (pass) begin
+      settle_load = SETTLE_BITS'(SETTLE_PASS);
+    end else if (front_taken | write_valid) begin
+      settle_load = SETTLE_BITS'(SETTLE_FRONT);
+    end else if (close_reported) begin
+      settle_load = SETTLE_BITS'(SETTLE_CLOSE);
+    end else begin
+      settle_load = '0;
+    end
+    settle_left = settling ? settle_count - 1'b1 : '0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
-    end else if (pass) begin
-      settle_count <= SETTLE_BITS'(SETTLE_PASS);
-    end else if (close_reported && settle_count <= SETTLE_BITS'(SETTLE_CLOSE)) begin
-      settle_count <= SETTLE_BITS'(SETTLE_CLOSE);
-    end else if (settling) begin
-      settle_count <= settle_count - 1'b1;
+      held_front <= 1'b0;
+    end else begin
+      settle_count <= (settle_load > settle_left) ? settle_load : settle_left;
+      if (pass) begin
+        held_front <= 1'b0;
+      end else if (held) begin
+        held_front <= 1'b1;
+      end
     end
   end
 
@@ -69,7 +95,7 @@ module tas_time_gate
   logic hold_next;
   logic hold_write;
 
-  assign next_blocked = next_hold | (next_valid & settling);
+  assign next_blocked = next_hold | (next_valid & (settling | ~held_front));
   assign hold_next = next_blocked & ~time_before(item_time, next_start);
   assign hold_write = write_valid & ~time_before(item_time, write_start);
   assign pass = item_valid & ~hold_next & ~hold_write;
