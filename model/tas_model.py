@@ -40,7 +40,7 @@ MARKER_PIXEL = 0xFFF
 EMPTY_PHOTON = MARKER_PIXEL << TIME_BITS
 
 # REGISTERS
-ID_VALUE = 0x7A500106
+ID_VALUE = 0x7A500107
 LINK_ENABLE_RESET = 0xFFFFFFFF
 LINK_TIMEOUT_RESET = 4096
 FULL_FLAG = 1 << 31
@@ -235,9 +235,10 @@ class Sector:
         self.number = number
         self.front = 0
         self.front_valid = False
-        self.merge_front = None
+        self.merge_front = None         # latest item that entered the merge
         self.table = []                 # open Released windows
-        self.gate = (False, 0)          # hold, next start as delivered
+        self.gate = (False, 0, False)   # hold, next start, head waiting, as delivered
+        self.settled = 0                # first cycle whose gate answers every pass and close so far
 
 
 class Chip:
@@ -475,6 +476,13 @@ class Chip:
             link.state = "live"
             link.idle = 0
         link.pending.append(word)
+        self.advance_merge_front(sector, word_time(word))
+
+    @staticmethod
+    def advance_merge_front(sector, time):
+        # The model keeps no skid buffers, so an item joins the merge as it is taken at the port.
+        if sector.merge_front is None or before(sector.merge_front, time):
+            sector.merge_front = time
 
     def link_timeout(self, number, link):
         if link.state != "live" or link.pending:
@@ -550,7 +558,7 @@ class Chip:
         for sector in self.sectors:
             hold = self.hold(sector.number, head, front)
             start = head.start if head is not None else 0
-            self.schedule(self.timing.release_latency, "deliver_gate", sector.number, hold, start)
+            self.schedule(self.timing.release_latency, "deliver_gate", sector.number, hold, start, head is not None)
 
     def delayed_fronts(self):
         fronts = []
@@ -564,14 +572,29 @@ class Chip:
         self.front_history.append(fronts)
         return self.front_history.popleft()
 
-    def deliver_gate(self, number, hold, start):
-        self.sectors[number].gate = (hold, start)
+    def deliver_gate(self, number, hold, start, waiting):
+        self.sectors[number].gate = (hold, start, waiting)
+
+    def front_leader(self):
+        """The live sector whose front is the global front, the lowest on a tie."""
+        front = self.global_front()
+        if front is None:
+            return None
+        for number, (time, _, is_live) in enumerate(self.top_fronts):
+            if is_live and time == front:
+                return number
+        return None
+
+    def answered(self, delay):
+        """First cycle whose delivered gate answers what a sector does now, delay cycles before the window control
+        sees it. An item that passes takes one cycle more, in the store stage, before it sets the front."""
+        return self.cycle + delay + self.timing.release_latency
 
     def hold(self, number, head, front):
         if head is None:
             return False
         if front is not None and not before(head.start, front) and wrap(head.start - front) >= AHEAD_LIMIT:
-            return False
+            return number != self.front_leader()
         entry_free = self.entries_used < OPEN_WINDOWS
         slot_free = self.slots_used < SLOTS
         if entry_free and slot_free:
@@ -617,9 +640,9 @@ class Chip:
 
     def write_window(self, window):
         for sector in self.sectors:
-            idle = self.sector_idle(sector)
+            unfronted = self.sector_idle(sector) and self.global_front() is None
             behind = sector.front_valid and before(window.track.end, sector.front)
-            if idle or behind:
+            if unfronted or behind:
                 self.close(sector, window)
             else:
                 sector.table.append(window)
@@ -627,6 +650,7 @@ class Chip:
     def close(self, sector, window):
         window.closed[sector.number] = True
         self.activity += 1
+        sector.settled = max(sector.settled, self.answered(max(self.timing.close_latency, 1)))
         self.schedule(self.timing.close_latency, "report_close", sector.number, window)
 
     def report_close(self, number, window):
@@ -657,15 +681,17 @@ class Chip:
                 best_number, best_link = number, link
         word = best_link.pending[0]
         time = word_time(word)
-        hold, start = sector.gate
-        if hold and not before(time, start):
+        hold, start, waiting = sector.gate
+        unsettled = waiting and self.cycle < sector.settled
+        if (hold or unsettled) and not before(time, start):
+            self.close_before(sector, time)
             return
         best_link.pending.popleft()
         self.activity += 1
-        sector.merge_front = time
         self.store(sector, word)
         sector.front = time
         sector.front_valid = True
+        sector.settled = max(sector.settled, self.answered(2 + self.timing.front_latency))
         self.close_passed(sector)
 
     def store(self, sector, word):
@@ -692,11 +718,13 @@ class Chip:
             self.counters["overflow"][number] += 1
 
     def close_passed(self, sector):
-        if not sector.front_valid:
-            return
+        if sector.front_valid:
+            self.close_before(sector, sector.front)
+
+    def close_before(self, sector, time):
         still_open = []
         for window in sector.table:
-            if before(window.track.end, sector.front):
+            if before(window.track.end, time):
                 self.close(sector, window)
             else:
                 still_open.append(window)

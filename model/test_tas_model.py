@@ -358,6 +358,189 @@ def test_silent_link():
     assert chip.counters["dropped"][0] == 1
 
 
+
+def waiting_link(chip, link):
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << link))
+    chip.run(60)
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    assert chip.links[link].state == "waiting"
+
+
+def test_waiting_link_drops_an_item_older_than_one_in_the_merge():
+    # link 7 is live and empty, so the later hits of links 1 to 6 stay in the merge, unmerged
+    chip = run([m.Track(1, 0, 10000, 11000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)})
+    waiting_link(chip, 0)
+    for link in range(1, 7):
+        chip.offer_items(link, [(m.hit_word(link, 10500), 0)])
+    chip.run(20)
+    assert chip.counters["markers"][0] == 8
+    assert chip.sectors[0].merge_front == 10500
+    chip.offer_items(0, [(m.hit_word(9, 10200), 0)])
+    chip.run(20)
+    assert chip.counters["dropped"][0] == 1
+    assert chip.links[0].state == "waiting"
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(12000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(link, 10500) for link in range(1, 7)]
+
+
+def test_silent_link_drops_an_item_older_than_one_in_the_merge():
+    chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)})
+    chip.write_register(m.LINK_TIMEOUT, 50)
+    chip.run(40)
+    for link in range(1, m.LINKS):
+        chip.offer_items(link, [(m.marker_word(10100 + 10 * k), 20) for k in range(10)])
+    chip.run_until(lambda: chip.silent & 1, 400, "link 0 silent")
+    chip.write_register(m.LINK_TIMEOUT, 4000)
+    chip.settle()
+    for link in range(1, 7):
+        chip.offer_items(link, [(m.hit_word(link, 21000), 0)])
+    chip.run(20)
+    chip.offer_items(0, [(m.hit_word(9, 20500), 0)])
+    chip.run(20)
+    assert chip.counters["dropped"][0] == 1
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(31000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(link, 21000) for link in range(1, 7)]
+
+
+def test_waiting_link_merged_before_any_item():
+    chip = m.Chip()
+    chip.run(40)
+    waiting_link(chip, 2)
+    assert chip.sectors[0].merge_front is None
+    chip.offer_tracks([(m.Track(1, 0, 400, 900), 0)])
+    chip.run(40)
+    chip.offer_items(2, [(m.hit_word(5, 500), 0)])
+    chip.run(10)
+    assert chip.links[2].state == "live"
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(1000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(5, 500)]
+    assert chip.counters["dropped"] == [0] * m.SECTORS
+
+
+# TIME GATE
+
+def test_far_head_holds_every_sector_but_the_global_front():
+    far = 10000 + m.AHEAD_LIMIT
+    chip = m.Chip()
+    chip.write_register(m.LINK_ENABLE, 0x0000FFFF)
+    chip.run(40)
+    for link in range(16):
+        chip.offer_items(link, [(m.marker_word(10000 if link < 8 else far + 1000), 0)])
+    chip.settle()
+    start = far + 1500
+    chip.offer_tracks([(m.Track(1, 0, start, start + 400), 0)])
+    chip.run(40)
+    for link in range(8, 16):
+        chip.offer_items(link, [(m.hit_word(link, start + 100), 0), (m.marker_word(start + 600), 0)])
+    for link in range(8):
+        chip.offer_items(link, [(m.marker_word(10500), 0)])
+    chip.run(100)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert chip.counters["markers"] == [9, 8, 0, 0]
+    assert chip.counters["unassigned"][1] == 0
+    for link in range(8):
+        chip.offer_items(link, [(m.marker_word(12000), 0), (m.marker_word(start + 700), 0)])
+    chip.settle()
+    beats = chip.lists()[0]
+    assert header(beats)["late"] == 0
+    assert photons(beats) == [m.hit_word(link, start + 100) for link in range(8, 16)]
+    assert chip.counters["unassigned"] == [0] * m.SECTORS
+
+
+def test_idle_sector_closes_on_the_global_front():
+    chip = run([], {link: [m.marker_word(1000)] for link in range(m.LINKS)})
+    chip.write_register(m.LINK_ENABLE, 0xFFFF00FF)
+    chip.run(60)
+    tracks = [m.Track(j, 0, 3000 + 300 * j, 3200 + 300 * j) for j in range(6)]
+    chip.offer_tracks([(track, 0) for track in tracks])
+    chip.run(60)
+    assert chip.counters["tracks_opened"] == 6
+    assert all(not window.closed[1] for window in chip.released)
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    for link in range(8, 16):
+        chip.offer_items(link, [(m.marker_word(1010), 0)])
+    chip.run(20)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, 3100 + 300 * j + link), 0) for j in range(6)]
+                         + [(m.marker_word(6000), 0)])
+    chip.settle()
+    assert [len(photons(beats)) for beats in chip.lists()] == [32] * 6
+    assert chip.counters["unassigned"] == [0] * m.SECTORS
+
+
+def test_idle_sector_without_global_front_closes_at_once():
+    chip = m.Chip()
+    chip.write_register(m.LINK_ENABLE, 0)
+    chip.run(40)
+    chip.offer_tracks([(m.Track(1, 0, 3000, 3200), 0)])
+    chip.run(40)
+    assert chip.lists() == [[(True, (1 << 48) | 3000)]]
+
+
+def test_held_item_closes_windows_before_it():
+    # B ends first and the rest of the table at 5000; the head H waits for B's entry
+    fill = m.OPEN_WINDOWS - 1
+    b_track = m.Track(1, 0, 1000, 2000)
+    a_tracks = [m.Track(2 + k, 0, 1000, 5000) for k in range(fill)]
+    head = m.Track(20, 0, 3000, 3500)
+    chip = run([b_track] + a_tracks + [head], {})
+    for link in range(8):
+        chip.offer_items(link, [(m.marker_word(2500), 0), (m.marker_word(6000), 0)])
+    chip.run(40)
+    sector = chip.sectors[0]
+    assert sector.front == 2500
+    assert sector.table == []
+    assert all(window.closed[0] and not window.closed[1] for window in chip.released)
+    assert chip.counters["markers"][0] == 8
+    for link in range(8, m.LINKS):
+        chip.offer_items(link, [(m.marker_word(2500), 0), (m.marker_word(6000), 0)])
+    chip.settle()
+    assert [header(beats)["tag"] for beats in chip.lists()] == list(range(1, 2 + fill)) + [20]
+    assert chip.counters["tracks_late"] == 0
+
+
+@pytest.mark.parametrize("seed", [0, 1, 2, 3])
+def test_last_closer_waits_for_the_head_window(seed):
+    # the sectors that free B's entry last, each with one hit at 12,000, pass their 16,000 hits only once W is
+    # in their table
+    timing = m.Timing(release_latency=3, close_latency=4, front_latency=2) if seed == 0 else m.Timing.variant(seed)
+    fill = m.OPEN_WINDOWS - 1
+    b_track = m.Track(100, 0, 5000, 10000)
+    a_tracks = [m.Track(200 + k, 0, 8000 + k, 30000) for k in range(fill)]
+    w_track = m.Track(300, 0, 15000, 18000)
+    n_track = m.Track(400, 0, 20000, 26000)
+    chip = m.Chip(timing)
+    chip.run(40)
+    chip.offer_tracks([(track, 0) for track in [b_track] + a_tracks + [w_track, n_track]])
+    chip.run(40)
+    for link in range(m.LINKS):
+        if link < 8:
+            times, gap = [9000, 32000, 33000], 0
+        elif link % 8 == 1:
+            times, gap = [9000, 12000, 16000, 19000, 24000], 80
+        else:
+            times, gap = [9000, 16000, 19000, 24000], 80
+        chip.offer_items(link, [(m.hit_word(link, time + link), gap if index == 0 else 0)
+                                for index, time in enumerate(times)])
+    chip.settle()
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(40000), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == [100] + list(range(200, 200 + fill)) + [300, 400]
+    assert photons(lists[fill + 1]) == [m.hit_word(link, 16000 + link) for link in range(8, m.LINKS)]
+    assert photons(lists[fill + 2]) == [m.hit_word(link, 24000 + link) for link in range(8, m.LINKS)]
+    assert chip.counters["tracks_late"] == 0
+
+
 # REGISTERS
 
 def test_register_map():
@@ -408,7 +591,7 @@ def drain_track_buffer(chip, time):
 
 
 def test_id_value():
-    assert m.Chip().register_value(m.ID) == 0x7A500106
+    assert m.Chip().register_value(m.ID) == 0x7A500107
 
 
 def test_link_timeout_default_after_each_reset():

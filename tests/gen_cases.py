@@ -1009,6 +1009,9 @@ def case_resets(seed):
     case.read(m.LINK_TIMEOUT)
     case.settle()
     time += 80_000
+    case.links(markers(quiet, time))
+    case.sync()
+    case.wait(20)
     case.links(flow(rng, ALL, time, time + 6000))
     case.settle()
     case.read(m.LISTS_SENT, m.SECTOR_BASE + 32 + 16, m.SECTOR_BASE + 96 + 16, m.TRACKS_RECEIVED)
@@ -1027,6 +1030,9 @@ def case_resets(seed):
         case.read_first(m.LINK_ENABLE)
         case.config_sync()
         case.tracks([track(tags, rng, time + 2000, time + 5000)])
+        case.links(markers([disabled], time))
+        case.sync()
+        case.wait(20)
         case.links(flow(rng, ALL, time, time + 8000))
         case.settle()
         case.read(m.LINK_HITS + 4 * disabled, m.SECTOR_BASE + 64 + 16, m.SECTOR_BASE + 64)
@@ -1397,11 +1403,11 @@ def case_links():
 def idle_windows(case, rng, tags, time, kept):
     """Sector 1 idle while windows are written, then sending again into every one of them.
 
-    A window written while sector 1 is idle closes there at once, so its hits from sector 1 are unassigned. With
-    kept, one window is written before sector 1 falls idle and stays open in it until the global front passes its
-    end, so the hits that sector 1 sends into it later are stored, while bit 16 of the global front is 0. Otherwise
-    every entry of the table gets a window written while sector 1 is idle. Once enabled again, sector 1 first gets
-    markers older than the global front, which its merge front follows while idle, so they are dropped.
+    An idle sector closes its windows on the global front, so every window stays open in sector 1 until the
+    global front passes its end, and the hits that sector 1 sends into them later are stored. With kept, one
+    window is written before sector 1 falls idle, while bit 16 of the global front is 0. Otherwise every entry of
+    the table gets a window written while sector 1 is idle. Once enabled again, sector 1 first gets markers older
+    than the global front, which its merge front follows while idle, so they are dropped.
     """
     if kept and ((time >> 16) & 1 or ((time + 5000) >> 16) & 1):
         raise m.ModelError("idle_windows at %d: bit 16 of the global front would be set" % time)
