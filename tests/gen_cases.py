@@ -1101,6 +1101,61 @@ def case_resets(seed):
     return case
 
 
+def rejoin_behind_merge(case, rng, tags, time, silent):
+    """A silent or waiting link sends a hit while later hits of its sector wait inside the merge tree.
+
+    Link number 7 (1 for a waiting link) stays live with an empty skid buffer and so holds the merge, while the
+    other six links of its sector send later hits into the window. Those fill the merge nodes that do not wait on
+    the holding link, and nothing leaves the tree. The chosen link, number 0 (5 for a waiting link), then sends a
+    hit that lies between the last item that left the tree and the hits inside it. It is older than the merge
+    front and dropped. Merged, it would reach the store behind the later hits of its own half of the tree.
+    """
+    chosen = position_links(0 if silent else 5)
+    holding = position_links(7 if silent else 1)
+    mask = link_mask(chosen)
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    if silent:
+        case.write(m.LINK_TIMEOUT, 300)
+        case.config_sync()
+        case.links(idle_markers(except_links(*chosen), time + 1, 40))
+        case.poll(m.LINK_SILENT, 0xFFFFFFFF, mask)
+        case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
+        case.config_sync()
+        case.settle()
+        time += 50 * 40
+    else:
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+        case.config_sync()
+        case.ready_high(mask)
+        case.settle()
+        case.ready_high(0)
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+        case.config_sync()
+    case.tracks([track(tags, rng, time + 100, time + 600)])
+    case.count_drops()
+    case.links({link: [(m.hit_word(pixel(rng), time + 300 + link), 0)]
+                for link in except_links(*(chosen + holding))})
+    case.sync()
+    case.wait(20)
+    case.links({link: [(m.hit_word(pixel(rng), time + 200 + link), 0)] for link in chosen})
+    case.sync()
+    case.wait(20)
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 1)
+    streams = markers(ALL, time + 1000)
+    for link in holding:
+        streams[link].insert(0, (m.hit_word(pixel(rng), time + 400 + link), 0))
+    case.links(streams)
+    case.settle()
+    case.read(m.LINK_SILENT, *[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    return time + 1000
+
+
 def held_rounds(case, rng, tags, time):
     """Each link number in turn idles while the other seven links of its sector hold later items, then sends a hit.
 
@@ -1365,6 +1420,12 @@ def case_links():
     case.read(m.LINK_SILENT)
     time = end
 
+    case.comment("a silent and then a waiting link sends a hit older than later hits held in the merge tree")
+    rejoin_rng = random.Random(31)
+    rejoin_tags = Tags(0x3E0)
+    for silent in (True, False):
+        time = rejoin_behind_merge(case, rejoin_rng, rejoin_tags, time + 1000, silent)
+
     case.comment("every link disabled while it sends a marker every cycle, then enabled again")
     time = disable_in_stream(case, rng, tags, time + 1000)
 
@@ -1438,6 +1499,33 @@ def idle_windows(case, rng, tags, time, kept):
     case.settle()
     case.read(m.SECTOR_BASE + 32, m.SECTOR_BASE + 32 + 4, m.SECTOR_BASE + 32 + 16, m.LISTS_SENT, m.TRACKS_LATE)
     return end
+
+
+def windows_while_idle(case, rng, tags, time):
+    """Six windows written while sector 1 is idle, then hits from every link into each of them.
+
+    The global front is time while the windows are written, so none closes in sector 1. Sector 1 first takes a
+    marker on every link just after the global front, which makes its links live, and each list then holds the
+    hits of all 32 links.
+    """
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.LINK_ENABLE, 0xFFFF00FF)
+    case.config_sync()
+    case.ready_high(0x0000FF00)
+    case.tracks([track(tags, rng, time + 2000 + 300 * j, time + 2200 + 300 * j) for j in range(6)])
+    case.read(m.TRACKS_OPENED)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(sector_links(1), time + 10))
+    case.sync()
+    case.wait(20)
+    case.links({link: [(m.hit_word(pixel(rng), time + 2100 + 300 * j + link), 0) for j in range(6)]
+                + [(m.marker_word(time + 4000), 0)] for link in ALL})
+    case.settle()
+    case.read(m.SECTOR_BASE + 32, m.SECTOR_BASE + 32 + 4)
+    return time + 4000
 
 
 def case_sectors():
@@ -1524,6 +1612,8 @@ def case_sectors():
     time = idle_windows(case, rng, tags, time, kept=True)
     case.comment("sector 1 idle again while a window is written into every entry")
     time = idle_windows(case, rng, tags, time, kept=False)
+    case.comment("six windows written while sector 1 is idle, each taking a hit from every link")
+    time = windows_while_idle(case, random.Random(41), Tags(0x4E0), time + 1000)
 
     case.comment("a timeout of 0 never makes a link silent")
     case.write(m.LINK_TIMEOUT, 0)
@@ -1894,6 +1984,76 @@ def case_stall():
     return case
 
 
+def last_closer(case, rng, tags, time, closer):
+    """A full table whose first window ends before the next track W, while sector 0 runs ahead of the others.
+
+    Sector 0 passes 9,000 and jumps to 32,000, so W, once released, closes there at once with count 0. Sectors 1
+    to 3 follow 80 cycles later and are the last to close the first window, B. With closer, each of their links
+    passes a hit at 12,000, which closes B, before its hit at 16,000 in W. Otherwise the hit at 16,000 is the
+    first item after B's end, so it closes B itself while it waits at the time gate. Either way the hits at
+    16,000 wait until W is in the table and go to W, not to the first of the long windows.
+    """
+    b_track = track(tags, rng, time + 5000, time + 10_000)
+    a_tracks = [track(tags, rng, time + 8000 + k, time + 30_000) for k in range(m.OPEN_WINDOWS - 1)]
+    w_track = track(tags, rng, time + 15_000, time + 18_000)
+    n_track = track(tags, rng, time + 20_000, time + 26_000)
+    case.tracks([b_track] + a_tracks + [w_track, n_track])
+    case.wait(30)
+    streams = {}
+    for link in ALL:
+        if link < 8:
+            times, gap = [9000, 32_000, 33_000], 0
+        elif closer:
+            times, gap = [9000, 12_000, 16_000, 19_000, 24_000], 80
+        else:
+            times, gap = [9000, 16_000, 19_000, 24_000], 80
+        streams[link] = [(m.hit_word(pixel(rng), time + offset + link), gap if index == 0 else 0)
+                         for index, offset in enumerate(times)]
+    case.links(streams)
+    case.settle()
+    case.read(m.LISTS_SENT, m.TRACKS_OPENED, m.TRACKS_LATE)
+    case.links(markers(ALL, time + 40_000))
+    case.settle()
+    case.read(m.LISTS_SENT, m.TRACKS_OPENED, m.TRACKS_LATE, m.SECTOR_BASE, m.SECTOR_BASE + 32)
+    return time + 40_000
+
+
+def far_head_hold(case, rng, tags, time):
+    """A head track 2^18 ahead of the global front while sector 1 already sends hits into it.
+
+    Sector 0 sets the global front at time and sector 1 stands 2^18 + 1,000 ahead, with sectors 2 and 3
+    disabled. The head track waits for the 2^18 rule, and sector 1, whose front is not the global front, holds
+    its hits at the time gate. Sector 0 then advances in steps of 3,000, the head opens at its first step, and
+    all 32 hits of sector 1 go to it.
+    """
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.LINK_ENABLE, 0x0000FFFF)
+    case.config_sync()
+    case.ready_high(0xFFFF0000)
+    ahead = time + m.AHEAD_LIMIT + 1000
+    case.links(markers(sector_links(1), ahead))
+    case.settle()
+    start = ahead + 500
+    case.tracks([track(tags, rng, start, start + 400)])
+    case.read(m.TRACK_LEVEL)
+    case.links({link: [(m.hit_word(pixel(rng), start + offset), 0) for offset in (0, 150, 300, 400)]
+                + [(m.marker_word(start + 600), 0), (m.marker_word(start + 601), 0)] for link in sector_links(1)})
+    case.wait(100)
+    case.read(m.TRACK_LEVEL, m.SECTOR_BASE + 32 + 4)
+    steps = range(time + 3000, start + 700, 3000)
+    case.links({link: [(m.marker_word(step), 0) for step in steps] + [(m.marker_word(start + 700), 0)]
+                for link in sector_links(0)})
+    case.settle()
+    case.read(m.TRACK_LEVEL, m.TRACKS_LATE, m.SECTOR_BASE + 32, m.SECTOR_BASE + 32 + 4)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(sector_links(2, 3), start + 700))
+    case.settle()
+    return start + 700
+
+
 def case_wrap():
     case = Case("wrap", "time wrap, a window written behind a sector front, tracks after a reset far from 0")
     rng = random.Random(9)
@@ -1928,26 +2088,16 @@ def case_wrap():
     case.track_stall()
     case.read(m.TRACK_LEVEL)
 
-    case.comment("a window opening in a sector that has already passed its end")
+    case.comment("a window opening in a sector that has already passed its end, and the sectors that free its")
+    case.comment("entry last waiting for it")
     case.core_reset(8)
     case.config_sync()
     case.read(m.TRACK_LEVEL)
-    b_track = track(tags, rng, 5000, 10_000)
-    a_tracks = [track(tags, rng, 8000, 30_000) for _ in range(m.OPEN_WINDOWS - 1)]
-    w_track = track(tags, rng, 15_000, 18_000)
-    n_track = track(tags, rng, 20_000, 26_000)
-    case.tracks([b_track] + a_tracks + [w_track, n_track])
-    case.wait(30)
-    streams = {}
-    for link in ALL:
-        times = [9000, 32_000, 33_000] if link < 8 else [9000, 12_000, 19_000, 24_000]
-        streams[link] = [(m.hit_word(pixel(rng), t) if link % 4 == 1 else m.marker_word(t), 0) for t in times]
-    case.links(streams)
-    case.settle()
-    case.read(m.LISTS_SENT, m.TRACKS_OPENED, m.TRACKS_LATE)
-    case.links(markers(ALL, 40_000))
-    case.settle()
-    case.read(m.LISTS_SENT, m.TRACKS_OPENED, m.TRACKS_LATE, m.SECTOR_BASE, m.SECTOR_BASE + 32)
+    time = 0
+    closer_rng = random.Random(91)
+    closer_tags = Tags(0xE00)
+    for closer in (True, False):
+        time = last_closer(case, closer_rng, closer_tags, time, closer)
 
     for first in (700_000, 300_000):
         case.comment("core reset, then a first track at %d" % first)
@@ -1970,6 +2120,10 @@ def case_wrap():
         streams.hit(rng.randrange(m.LINKS), far + 100 + 170 * k, rng)
     streams.close(ALL, far + 6000)
     case.links(streams.build())
+    case.settle()
+
+    case.comment("a head track 2^18 ahead holds every sector but the one that sets the global front")
+    far_head_hold(case, random.Random(92), Tags(0xE40), far + 6000)
     finish(case)
     return case
 
