@@ -20,7 +20,7 @@ define simulate
   exit $$status )
 endef
 
-.PHONY: scan-sector scan-top scan-bad reset-x reset-x-bad
+.PHONY: scan-sector scan-top scan-bad reset-x reset-x-bad config-transfer
 
 # SCAN SHIFT
 # The chain lengths and the chains that pass through to the sectors come from the
@@ -82,3 +82,11 @@ reset-x-bad:
 	@grep -q '^FAULT  u_sector2 ' $(DFT)/reset_bad/sim.log && grep -q '^FAIL  after the power-up reset' $(DFT)/reset_bad/sim.log \
 	  || { echo "the reset check did not find the sector without reset"; exit 1; }
 	@echo "the reset check fails on a sector without reset, as it must"
+
+# CONFIGURATION TRANSFER
+# The transfer unit alone, with register-port resets over a sweep of core_clk phases.
+CONFIG_BENCH := tests/config/config_transfer_tb.sv
+
+config-transfer:
+	$(call sim_files,$(DFT)/config_transfer,$(TOP_RTL) $(CONFIG_BENCH))
+	@$(call simulate,$(DFT)/config_transfer,config_transfer_tb,)
