@@ -1101,17 +1101,18 @@ def case_resets(seed):
     return case
 
 
-def rejoin_behind_merge(case, rng, tags, time, silent):
+def rejoin_behind_merge(case, rng, tags, time, chosen_position, holding_position, silent):
     """A silent or waiting link sends a hit while later hits of its sector wait inside the merge tree.
 
-    Link number 7 (1 for a waiting link) stays live with an empty skid buffer and so holds the merge, while the
-    other six links of its sector send later hits into the window. Those fill the merge nodes that do not wait on
-    the holding link, and nothing leaves the tree. The chosen link, number 0 (5 for a waiting link), then sends a
-    hit that lies between the last item that left the tree and the hits inside it. It is older than the merge
-    front and dropped. Merged, it would reach the store behind the later hits of its own half of the tree.
+    The holding link sends a marker and then stays live with an empty skid buffer, so it holds the merge once
+    its marker has left the tree. Every other link sends a later hit, and the hits fill the merge nodes that do
+    not wait on the holding link, since the root passed the marker against one of them. The chosen link then
+    sends a hit between the marker and those hits. It is older than the merge front and dropped. With the
+    chosen and the holding link on one first-level node, the chosen hit's own path is empty, and the later hits
+    lie only in the other nodes.
     """
-    chosen = position_links(0 if silent else 5)
-    holding = position_links(7 if silent else 1)
+    chosen = position_links(chosen_position)
+    holding = position_links(holding_position)
     mask = link_mask(chosen)
     case.links(markers(ALL, time))
     case.settle()
@@ -1136,8 +1137,10 @@ def rejoin_behind_merge(case, rng, tags, time, silent):
         case.config_sync()
     case.tracks([track(tags, rng, time + 100, time + 600)])
     case.count_drops()
-    case.links({link: [(m.hit_word(pixel(rng), time + 300 + link), 0)]
-                for link in except_links(*(chosen + holding))})
+    streams = markers(holding, time + 150)
+    for link in except_links(*(chosen + holding)):
+        streams[link] = [(m.hit_word(pixel(rng), time + 300 + link), 0)]
+    case.links(streams)
     case.sync()
     case.wait(20)
     case.links({link: [(m.hit_word(pixel(rng), time + 200 + link), 0)] for link in chosen})
@@ -1420,11 +1423,11 @@ def case_links():
     case.read(m.LINK_SILENT)
     time = end
 
-    case.comment("a silent and then a waiting link sends a hit older than later hits held in the merge tree")
+    case.comment("a silent link, then two waiting ones, send a hit older than later hits held in the merge tree")
     rejoin_rng = random.Random(31)
     rejoin_tags = Tags(0x3E0)
-    for silent in (True, False):
-        time = rejoin_behind_merge(case, rejoin_rng, rejoin_tags, time + 1000, silent)
+    for chosen, holding, silent in ((0, 7, True), (5, 1, False), (2, 3, False)):
+        time = rejoin_behind_merge(case, rejoin_rng, rejoin_tags, time + 1000, chosen, holding, silent)
 
     case.comment("every link disabled while it sends a marker every cycle, then enabled again")
     time = disable_in_stream(case, rng, tags, time + 1000)
