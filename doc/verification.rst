@@ -17,7 +17,7 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
-The model returns ``ID`` 0x7A50_0105 (release 1.5) and takes 4096 as the reset value of
+The model returns ``ID`` 0x7A50_0107 (release 1.7) and takes 4096 as the reset value of
 ``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
 ``TRACK_LEVEL``, which is set at the end of every cycle in which the track
 buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
@@ -26,6 +26,27 @@ default after each reset and after a write, a link with 2,000-cycle gaps that
 is kept live by the default and goes silent and loses a hit under 1024, the
 flag set and held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set
 winning over a clear in the same cycle, and the clear by a core reset.
+
+The model follows the rules of release 1.7 (see Release 1.7):
+
+* The merge front of a sector is the latest item that has entered its merge.
+  The model keeps no skid buffers or merge nodes, so an item counts from its
+  port transfer. In an idle sector the merge front follows the global front.
+* A head track that waits for the 2^18 rule holds every sector except the
+  live one whose front is the global front (the lowest on a tie).
+* An idle sector closes its windows on the global front, and at once only
+  while there is no valid global front.
+* While a head track waits, a sector passes an item at or after its start
+  only once the gate it holds answers its last pass and its last close. The
+  answer comes one cycle after the window control sees them, plus the
+  release latency, and a pass is seen one cycle later than a close, for the
+  store stage. An item held at the gate closes the windows that end before
+  it, and the sector's reported front stays where it was.
+
+Eight pytest functions (eleven cases) cover these rules. The six that test a
+change fail on the model of release 1.6. The other two check what stays: the
+first item of a waiting link before any merge front is merged, and a window
+written while no sector is live closes at once.
 
 ``tests/gen_cases.py`` builds each run as a list of operations (offer tracks,
 offer items on links, register accesses, resets, output stalls) and executes
@@ -77,6 +98,11 @@ cycles ahead of its first hit. The stimulus is built to make this hold:
 * Tracks are sent first, then hits after 40 cycles. Long runs hold each track
   until the hits have come within 100,000 LSB of its start, so that no time in
   flight is more than 2^19 from another.
+* A waiting or silent link whose sector goes on with traffic sends its first
+  items, and the bench syncs on them, before any other link of the sector
+  sends a later item. The merge front takes every item that enters the merge
+  tree, so an item that races later items of other links into the tree is
+  dropped or merged by the cycle.
 * A register write that changes a link's state is made while that link has
   nothing in flight, or sends only items that are dropped in either state,
   and the bench polls ``STATUS`` until the core holds the configuration. The
@@ -208,7 +234,9 @@ Runs
        every sector silent, then disabled as it starts to send a marker every
        cycle, 0 to 15 cycles after the write (four rounds of four sectors),
        followed by a window that every sector must merge past the disabled
-       link to close. Link 30 disabled while it keeps sending.
+       link to close. Link 30 disabled while it keeps sending. A silent link,
+       then two waiting ones, send a hit older than later hits held in the
+       merge tree, which must be dropped (see Release 1.7).
      - R1, R8, R17
    * - ``+test=sectors``
      - Sector 3 disabled from the start (an idle sector). Sector 1 disabled in
@@ -217,10 +245,12 @@ Runs
        Sector 1 idle twice while windows are written. A window opened before
        it fell idle stays open there and keeps its later photons from sector
        1, with bit 16 of the global front at 0. Windows written while it is
-       idle (the second time one in every table entry) close there at once,
-       so its later hits in them are unassigned. Markers that sector 1 sends
-       behind the global front when enabled again are dropped. A timeout of 0
-       never makes a link silent.
+       idle (the second time one in every table entry) stay open there until
+       the global front passes their end, so its later hits in them are
+       stored. Markers that sector 1 sends behind the global front when
+       enabled again are dropped. Six windows written while sector 1 is idle
+       take a hit from every link each (32 photons). A timeout of 0 never
+       makes a link silent.
      - R1, R15
    * - ``+test=overflow``
      - Sectors with 0 to 60 photons in one slot: the 33rd is dropped and
@@ -259,13 +289,17 @@ Runs
    * - ``+test=wrap``
      - Windows across 2^20, one of them around it. A window written into a
        sector whose front has passed its end closes at once with count 0: a
-       full table with one window ending at 10,000 and the rest at 30,000,
-       then windows from 15,000 to 18,000 and from 20,000 to 26,000, while
-       sector 0 jumps from 9,000 to 32,000. Tracks after a core reset at
-       700,000 and 300,000 are neither late nor held. A track 2^18 ahead of
-       the front waits (``TRACK_LEVEL`` 1) and opens once the front comes
-       near. A full buffer of such tracks sets the full flag, and a core reset
-       clears it.
+       full table with one window (B) ending at 10,000 and the rest at 30,000,
+       then W from 15,000 to 18,000 and N from 20,000 to 26,000, while
+       sector 0 jumps from 9,000 to 32,000. The other sectors follow 80
+       cycles later and close B last, with hits at 12,000 and then once with
+       the hit at 16,000 as the item that closes B, and their hits at 16,000
+       must reach W. Tracks after a core reset at 700,000 and 300,000 are
+       neither late nor held. A track 2^18 ahead of the front waits
+       (``TRACK_LEVEL`` 1) and opens once the front comes near. A head track
+       2^18 ahead holds sector 1's hits at the gate until sector 0 moves the
+       global front. A full buffer of such tracks sets the full flag, and a
+       core reset clears it.
      - R13, R16
    * - ``+test=latency``
      - One hit on the last link of each sector while the other seven already
@@ -408,7 +442,7 @@ runs, since the design check allows twelve runs and the bench has twelve.
      - run
    * - ``ID`` read at the start, in the register map, during a core reset
        and as the first transfer after both resets
-     - 0x7A50_0105
+     - 0x7A50_0107
      - ``workload``, ``latency``, ``resets``
    * - ``LINK_TIMEOUT`` read after ``ahb_resetn`` alone and after both
        resets, and as the first transfer after ``ahb_resetn``
@@ -1129,3 +1163,194 @@ whole sign-off runs of all four configurations, with the same results. Its
 sign-off bench took 32.4 s (6.66 ns) and 31.7 s (7.52 ns) of the 40 s while
 other jobs shared the machine, and the same binaries took about 20 s at
 either period on a quiet one.
+
+Release 1.7
+-----------
+
+Release 1.6 fails five cases at its ports, and release 1.7 repairs them with
+a new mask set and ``ID`` 0x7A50_0107. The rules that replace the old ones are
+given in the Interface and the Specification. Four faults show at the ports
+and are tested by the bench, each in a run that the design descriptions
+already list, so the bench keeps its twelve runs. The fifth shows only inside
+the configuration transfer, so it has a unit bench of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - fault
+     - run and section
+     - what release 1.6 shows
+   * - a rejoining item merged behind later items
+     - ``links``, three rounds of a silent or waiting link
+     - 32 photons in the round's list where 28 are expected: the rejoining
+       hit is merged in every sector
+   * - the head track that waits for the 2^18 rule holds no sector
+     - ``wrap``, last section
+     - ``SECTOR_UNASSIGNED[1]`` reads 32 instead of 0
+   * - windows written into an idle sector close there at once
+     - ``sectors``, both idle sections and six windows written while sector
+       1 is idle
+     - 24 photons instead of 32 in each of the six lists, and sector 1's
+       hits in the earlier idle sections unassigned
+   * - the sector that frees the head's entry last is held by no rule
+     - ``wrap``, table-full section, two rounds
+     - 27 photons in the first long window instead of 24, and in the second
+       round ``TRACKS_LATE`` 1 instead of 0
+   * - the bundle reloads during an AHB-only reset
+     - ``make config-transfer``
+     - all 12 groups fail
+
+The runs stop at their first failure, which on release 1.6 is the ``ID`` read
+in ``workload``, ``resets`` and ``latency``, the first rejoining round in
+``links``, the first idle section in ``sectors`` and the first table-full
+round in ``wrap``. Each new section also failed on its own, at 7.52 and
+6.66 ns and in the top and sector configurations, in a scratch case that runs
+it alone after the same set-up.
+
+Rejoining link
+~~~~~~~~~~~~~~
+
+A silent or waiting link's item is dropped when it is older than any item
+that has entered the merge tree. The model counts an item as in the merge from
+its port transfer, while the RTL counts it once it leaves its skid buffer, so
+the stimulus must make the tree's contents certain. In each round one link of
+every sector (the holding link) sends a marker and then nothing, so that it
+holds the merge once its marker has left the tree, and every other link sends
+a later hit. The root can pass the marker only against a later hit in the
+other half of the tree, so those hits sit in every node off the holding
+link's path. The chosen link then sends a hit between the marker and the later
+hits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - chosen link
+     - holding link
+   * - 1
+     - 0, silent under a timeout of 300
+     - 7
+   * - 2
+     - 5, waiting
+     - 1
+   * - 3
+     - 2, waiting
+     - 3, on the chosen link's first-level node
+
+In the third round the chosen hit's own path holds nothing, so a check against
+the items ahead of it alone would merge it. A round must not start from the
+settled markers of every link. Those can stay in the tree behind the link that
+emptied first, and whether a later hit has then left its skid buffer depends
+on the shape of the tree.
+
+Waiting and last-closing sectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 2^18 section sectors 2 and 3 are disabled, sector 0 sets the global
+front and sector 1 stands 2^18 + 1,000 LSB ahead of it. Sector 1 sends 32 hits
+into the waiting head track, which opens when sector 0 takes its first step
+of 3,000, and all 32 must be in its list.
+
+In the table-full section sectors 1 to 3 start 80 cycles after sector 0, far
+beyond the pipeline's delay, so they close the first window (B) last in every
+timing variant. In the first round their hits at 12,000 close B. In the second
+they have none, so the hit at 16,000 is the first item past B's end and must
+close B while it is held at the gate. The hits at 16,000 go to W in both.
+
+The model's settling hold adds one cycle of the store stage to every pass.
+The reference timing has no latencies, and without that cycle an item right
+behind a pass would never wait, so the held hit of the second round would pass
+at once and open W late, unlike in every timing variant.
+
+Outcomes changed by the rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the new sections, the expected outcome of existing stimulus changed in
+two places, both through the rules:
+
+* ``sectors``: sector 1's hits in the windows written while it was idle are
+  stored (``SECTOR_ASSIGNED[1]`` 0x36A and 0x3B5 become 0x39F and 0x426,
+  ``PHOTONS_SENT`` 0xF10 becomes 0xF81).
+* ``workload``, ``resets``, ``latency``: ``ID`` reads 0x7A50_0107.
+
+The ``resets`` runs changed their stimulus. A link enabled again after a
+register-port reset first sends a marker at the settled front, and the bench
+syncs on it before the traffic, because its first item otherwise raced the
+other links' later items into the merge tree (one timing variant dropped 0x14
+items in sector 3, the reference 0x11). Those links' ``LINK_HITS`` read one
+more.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/config/config_transfer_tb.sv`` drives ``tas_config_transfer`` alone
+(``make config-transfer``). It runs ``ahb_clk`` at 20 ns and ``core_clk`` at
+7.52 and 6.66 ns, restarted for every trial with a phase from 0.013 ns up to
+the period in steps of 0.1 ns (76 and 67 phases). Each trial resets both sides,
+waits until the core holds the reset configuration, writes ``LINK_ENABLE``
+0x0000_00FF and ``LINK_TIMEOUT`` 100, and asserts ``ahb_resetn`` at one of six
+times after the launch edge, for one of six lengths (5 ns and 90 ns as in the
+fault, then 1 and 80, 9 and 81, 14 and 90, 19 and 102, 3 and 150). The bench
+looks inside the unit. It fails a trial when the bundle changes at an
+``ahb_clk`` edge while the request is high, in either synchronizer stage, at
+the core's take, or within three core edges of its fall, and when the core
+does not end with the configuration that the AHB side holds. Each pair of
+period and reset is one PASS or FAIL line. The whole check takes under a
+second. On release 1.6 every group fails, the bundle reloading 20 ns after the
+launch, 0.43 ns after the core took it at 7.52 ns in the first group. A
+scratch copy of release 1.6's unit whose launch waits for two edges after the
+reset passes all 12.
+
+Results
+~~~~~~~
+
+We ran the bench check of all four configurations (``signoff run -j 4 CONFIG
+--only lock,design,bench``) on release 1.6's RTL and on a copy of this tree
+with release 1.7's RTL (commit ``6b48466`` of the repair), and the unit bench
+on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - release 1.6
+     - release 1.7
+     - 12 runs on 1.7, simulator and check
+   * - ``tas_top`` (7.52 ns)
+     - 9 of 16 items, 7 runs fail
+     - 16 of 16
+     - 21.8 s, 27.7 s
+   * - ``tas_top_150`` (6.66 ns)
+     - 9 of 16 items, 7 runs fail
+     - 16 of 16
+     - 23.8 s, 26.3 s
+   * - ``tas_sector`` (7.52 ns)
+     - 8 of 15 items, 7 runs fail
+     - 15 of 15
+     - 18.1 s, 24.2 s
+   * - ``tas_sector_150`` (6.66 ns)
+     - 8 of 15 items, 7 runs fail
+     - 15 of 15
+     - 19.8 s, 26.3 s
+   * - ``config-transfer``
+     - 0 passed, 12 failed
+     - 12 passed, 0 failed
+     - 0.7 s
+
+The times were taken one configuration at a time on a machine with other
+light jobs, against 16.3 s and 19.9 s for release 1.6 with its own cases. The
+cases grew by 6,900 model cycles in ``links``, 700 in ``sectors`` and 3,000
+in ``wrap``.
+
+Not checked
+~~~~~~~~~~~
+
+* A sector that stops while the others run on more than 2^19 past it (the
+  second case of the 2^18 fault). The bench has no run with room for it.
+* The rejoining case as it first showed, with a hit sent while the other
+  links are 14 to 25 LSB ahead at the ports. Its outcome depends on the
+  cycle, so it cannot be written as a case.
+* The configuration transfer with delays. The unit bench is zero-delay, so it
+  checks the rule that keeps the bundle stable, not the timing of the
+  synchronizers.
