@@ -230,15 +230,14 @@ The sector that sets the global front is never held by it, so the global front
 keeps moving.
 
 While a head track waits to be opened, for any reason, each sector also
-settles: it passes an item at or after the head's start only once the window
-control's answer to every item it has passed and every close it has reported
-has reached its time gate. The sector holds such items for a fixed number of
-cycles after the last item passed its gate or its last close was reported.
-Together with the held item's closes (see Matching), this lets the sector that
-frees the head's entry last wait for the head window. An item that no rule
-holds after settling passes without the head window. That happens while the
-table holds 12 open windows that all end at or after the item, and the head
-then opens late only if the global front has passed its start.
+settles. It passes an item at or after the head's start only once that item
+has become its closing front (see Matching) and the window control's answer
+to everything the sector has passed, written and closed before has reached its
+time gate. This lets the sector that frees the head's entry last, even with
+the item that waits, wait for the head window. Such an item passes without
+the head window only while the table holds 12 open windows that all end at or
+after it, and the head then opens late only if the global front has passed its
+start.
 
 Matching
 --------
@@ -254,7 +253,8 @@ there are 16 slots, live sequence numbers never differ by more than 15.
 Each slot of each sector holds 32 photons. A 33rd photon is dropped, counted in
 ``SECTOR_OVERFLOW`` and sets the list's overflow flag. Within one sector the
 photons of a list are kept in the order they left the merge tree: time order,
-and for equal times the lower link first.
+and for equal times the lower link first, except that an item of a link that
+rejoins the merge can follow items of equal time that were already in the tree.
 
 A window written into a sector closes in that sector once the sector's front is
 later than the window's end, where the front is the time of the last item that
