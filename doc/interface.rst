@@ -339,8 +339,8 @@ completes with no wait states, apart from the transfers after ``ahb_resetn``
      - ``ID``
      - RO
      - ahb
-     - the current release's value (section Revisions)
-     - constant, one value for each mask set
+     - 0x7A50_0107
+     - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
      - RW
