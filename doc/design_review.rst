@@ -893,7 +893,7 @@ are named by their plusarg (``+test=NAME``).
      - high
      - The merge front is the latest time that has entered the merge tree.
        An older item is dropped, and before the front is set it is merged.
-     - the bench at both periods, with a case that fails on 1.6
+     - ``links`` (silent and waiting links, three rounds)
    * - R82
      - A head track that waited for the 2^18 rule held no sector, so a
        sector whose items reached its start passed them before its window
@@ -901,7 +901,7 @@ are named by their plusarg (``+test=NAME``).
      - high
      - While the head waits for the 2^18 rule, every sector is held except
        the live sector whose front is the global front.
-     - the bench at both periods, with a case that fails on 1.6
+     - ``wrap`` (a track 2^18 ahead of the global front)
    * - R83
      - Windows written into an idle sector closed at once, before the
        global front that its front follows had reached them, so its links'
@@ -911,7 +911,7 @@ are named by their plusarg (``+test=NAME``).
        there is no valid global front does it close them as they are
        written. A sector with no live link still never stops the chip
        (R15).
-     - the bench at both periods, with a case that fails on 1.6
+     - ``sectors`` (windows written into an idle sector)
    * - R84
      - With the table full, the sectors that closed the head's awaited
        entry last were held by no rule while their close report went to the
@@ -919,10 +919,11 @@ are named by their plusarg (``+test=NAME``).
        the head's start were matched without it.
      - high
      - While a head waits, a sector passes an item at or after its start
-       only once the window control has answered every item it passed and
-       every close it reported. An item held at the gate closes the windows
-       that end before it.
-     - the bench at both periods, with a case that fails on 1.6
+       only once that item has become its closing front and the window
+       control has answered everything the sector passed, wrote and closed
+       before. An item held at the gate closes the windows that end before
+       it.
+     - ``wrap`` (the last closer of the awaited entry)
    * - R85
      - During ``ahb_resetn`` the configuration bundle loaded at every
        ``ahb_clk`` edge, while the core could take it for a request that
@@ -932,5 +933,5 @@ are named by their plusarg (``+test=NAME``).
      - The bundle loads only once the AHB side has been out of reset for two
        edges and no handshake is in flight, so it is stable from launch
        until the acknowledge.
-     - a unit bench of ``tas_config_transfer`` that fails on 1.6, since
-       zero-delay simulation shows nothing at the ports
+     - ``make config-transfer``, a unit bench of ``tas_config_transfer``,
+       since zero-delay simulation shows nothing at the ports
