@@ -57,8 +57,8 @@ are named by their plusarg (``+test=NAME``).
      - high
      - A link with nothing for ``LINK_TIMEOUT`` cycles is silent and flagged.
        Silent, disabled and waiting links with empty skid buffers are left
-       out of the merge. A sector with no live link is idle and closes each
-       window as it is written, with a count of 0.
+       out of the merge. A sector with no live link is idle and closes its
+       windows on the global front (R83).
      - ``links`` (silent link), ``sectors`` (disabled sector)
    * - R2
      - ``pho_ready`` is held low for 40 us while hits flow on. Slots fill,
@@ -196,9 +196,9 @@ are named by their plusarg (``+test=NAME``).
        window and stops the chip. Disabling its links froze its front, which
        then held back the global front.
      - high
-     - A sector with no live link and nothing in flight is idle. It closes
-       every window as it is written, takes no part in the global front, and
-       its own front follows the global front.
+     - A sector with no live link and nothing in flight is idle. It takes
+       no part in the global front, its own front follows the global front,
+       and its windows close on that front (R83).
      - ``sectors`` (silent sector, disabled sector)
    * - R16
      - After a core reset every front reads 0. A first track at 900,000 reads
