@@ -23,7 +23,7 @@ module tas_close
   input  logic held_valid,                       // an item waits at the gate with none behind it
   input  time_t held_time,
 
-  // IDLE AND THE GLOBAL FRONT
+  // IDLE, AND THE LIVE SECTORS' EARLIEST CLOSING FRONT
   input  logic idle_next,                        // no live link and nothing in flight
   input  logic global_front_valid,
   input  time_t global_front,
@@ -36,7 +36,9 @@ module tas_close
   output logic close_overflow,
   output time_t front_time,
   output logic front_valid,
-  output logic front_live
+  output logic front_live,
+  output time_t closing_time,
+  output logic closing_valid
 );
 
   // FRONT
@@ -65,8 +67,6 @@ module tas_close
   // Windows close on a front of their own. An item that waits at the gate, with nothing
   // between the gate and the end of the store stage, is the earliest item still to come, so
   // it closes the windows that end before it. The reported front stays that of the store.
-  time_t closing_time;
-  logic closing_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,7 +85,7 @@ module tas_close
   end
 
   // WINDOWS BEHIND THE FRONT
-  // Nothing closes before an item or the global front has set the closing front. An entry
+  // Nothing closes before an item or the followed front has set the closing front. An entry
   // written in this cycle was compared with its old end, so that result is dropped and taken
   // again a cycle later.
   logic [OPEN_WINDOWS-1:0] behind;
@@ -101,9 +101,10 @@ module tas_close
   end
 
   // WINDOWS WRITTEN WITH NO FRONT
-  // An idle sector's front follows the global front, and its windows close on it as in a live
-  // sector. Only while there is no valid global front does an idle sector close a window as
-  // soon as it is written, so that a sector with no live link never holds an entry.
+  // An idle sector's fronts follow the live sectors' earliest closing front, and its windows
+  // close on it as in a live sector. Only while there is no such front does an idle sector
+  // close a window as soon as it is written, so that a sector with no live link never holds
+  // an entry.
   logic [OPEN_WINDOWS-1:0] written_idle;
 
   for (genvar e = 0; e < OPEN_WINDOWS; e++) begin : g_written_idle

@@ -37,6 +37,8 @@ module tas_sector
   output logic [TIME_BITS-1:0] front_time,
   output logic front_valid,
   output logic front_live,
+  output logic [TIME_BITS-1:0] close_front,
+  output logic close_front_valid,
 
   // LIST READS
   input  logic rd_valid,
@@ -395,7 +397,9 @@ module tas_sector
     .close_overflow(close_overflow),
     .front_time(front_time),
     .front_valid(front_valid),
-    .front_live(front_live)
+    .front_live(front_live),
+    .closing_time(close_front),
+    .closing_valid(close_front_valid)
   );
 
   // LATENCY BOUND

@@ -103,7 +103,7 @@ module tas_time_gate
   // MERGE FRONT
   // The latest time that has entered the merge tree. Every item leaves its skid buffer into a
   // node of the first level and stays there at least one cycle, so the maximum over those
-  // nodes, taken each cycle, misses none. An idle sector's front follows the global front,
+  // nodes, taken each cycle, misses none. An idle sector's front follows the live sectors' earliest closing front,
   // so that a link that comes back after a long silence is compared with a current time.
   typedef struct packed {
     logic valid;

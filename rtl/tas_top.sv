@@ -120,6 +120,8 @@ module tas_top
   logic [SECTORS-1:0][TIME_BITS-1:0] sector_front_time;
   logic [SECTORS-1:0] sector_front_valid;
   logic [SECTORS-1:0] sector_front_live;
+  logic [SECTORS-1:0][TIME_BITS-1:0] sector_close_front;
+  logic [SECTORS-1:0] sector_close_front_valid;
   logic [SECTORS-1:0] rd_valid;
   logic [SECTORS-1:0][SLOT_BITS-1:0] rd_slot;
   logic [SECTORS-1:0][3:0] rd_beat;
@@ -165,6 +167,8 @@ module tas_top
     .front_time(sector_front_time[0]),
     .front_valid(sector_front_valid[0]),
     .front_live(sector_front_live[0]),
+    .close_front(sector_close_front[0]),
+    .close_front_valid(sector_close_front_valid[0]),
     .rd_valid(rd_valid[0]),
     .rd_slot(rd_slot[0]),
     .rd_beat(rd_beat[0]),
@@ -210,6 +214,8 @@ module tas_top
     .front_time(sector_front_time[1]),
     .front_valid(sector_front_valid[1]),
     .front_live(sector_front_live[1]),
+    .close_front(sector_close_front[1]),
+    .close_front_valid(sector_close_front_valid[1]),
     .rd_valid(rd_valid[1]),
     .rd_slot(rd_slot[1]),
     .rd_beat(rd_beat[1]),
@@ -255,6 +261,8 @@ module tas_top
     .front_time(sector_front_time[2]),
     .front_valid(sector_front_valid[2]),
     .front_live(sector_front_live[2]),
+    .close_front(sector_close_front[2]),
+    .close_front_valid(sector_close_front_valid[2]),
     .rd_valid(rd_valid[2]),
     .rd_slot(rd_slot[2]),
     .rd_beat(rd_beat[2]),
@@ -300,6 +308,8 @@ module tas_top
     .front_time(sector_front_time[3]),
     .front_valid(sector_front_valid[3]),
     .front_live(sector_front_live[3]),
+    .close_front(sector_close_front[3]),
+    .close_front_valid(sector_close_front_valid[3]),
     .rd_valid(rd_valid[3]),
     .rd_slot(rd_slot[3]),
     .rd_beat(rd_beat[3]),
@@ -325,6 +335,8 @@ module tas_top
   logic [SECTORS-1:0][TIME_BITS-1:0] front_time;
   logic [SECTORS-1:0] front_valid;
   logic [SECTORS-1:0] front_live;
+  logic [SECTORS-1:0][TIME_BITS-1:0] close_front;
+  logic [SECTORS-1:0] close_front_valid;
   logic [SECTORS-1:0] evt_assigned;
   logic [SECTORS-1:0] evt_unassigned;
   logic [SECTORS-1:0] evt_overflow;
@@ -342,6 +354,8 @@ module tas_top
       front_time <= '0;
       front_valid <= '0;
       front_live <= '0;
+      close_front <= '0;
+      close_front_valid <= '0;
       evt_assigned <= '0;
       evt_unassigned <= '0;
       evt_overflow <= '0;
@@ -355,6 +369,8 @@ module tas_top
       front_time <= sector_front_time;
       front_valid <= sector_front_valid;
       front_live <= sector_front_live;
+      close_front <= sector_close_front;
+      close_front_valid <= sector_close_front_valid;
       evt_assigned <= sector_assigned;
       evt_unassigned <= sector_unassigned;
       evt_overflow <= sector_overflow;
@@ -437,8 +453,8 @@ module tas_top
   logic next_load;
   logic [TIME_BITS-1:0] next_start;
   logic [SECTORS-1:0] next_hold;
-  logic [TIME_BITS-1:0] global_front;
-  logic global_front_valid;
+  logic [TIME_BITS-1:0] closing_front;
+  logic closing_front_valid;
   logic evt_track_opened;
   logic evt_track_late;
 
@@ -456,6 +472,8 @@ module tas_top
     .front_time(front_time),
     .front_valid(front_valid),
     .front_live(front_live),
+    .closing_time(close_front),
+    .closing_valid(close_front_valid),
     .slot_freed(slot_freed),
     .oldest_closed(oldest_closed),
     .open_window(open_window),
@@ -467,8 +485,8 @@ module tas_top
     .next_load(next_load),
     .next_start(next_start),
     .next_hold(next_hold),
-    .global_front(global_front),
-    .global_front_valid(global_front_valid),
+    .closing_front(closing_front),
+    .closing_front_valid(closing_front_valid),
     .evt_track_opened(evt_track_opened),
     .evt_track_late(evt_track_late),
     .track_released(track_released)
@@ -487,8 +505,8 @@ module tas_top
     .next_load(next_load),
     .next_start(next_start),
     .next_hold(next_hold),
-    .front(global_front),
-    .front_valid(global_front_valid),
+    .front(closing_front),
+    .front_valid(closing_front_valid),
     .win_valid(win_valid),
     .win_entry(win_entry),
     .win_slot(win_slot),

@@ -19,6 +19,8 @@ module tas_window_control
   input  logic [SECTORS-1:0][TIME_BITS-1:0] front_time,
   input  logic [SECTORS-1:0] front_valid,
   input  logic [SECTORS-1:0] front_live,
+  input  logic [SECTORS-1:0][TIME_BITS-1:0] closing_time,
+  input  logic [SECTORS-1:0] closing_valid,
 
   // LIST STATE
   input  logic slot_freed,
@@ -36,8 +38,8 @@ module tas_window_control
   output logic next_load,
   output logic [TIME_BITS-1:0] next_start,
   output logic [SECTORS-1:0] next_hold,
-  output logic [TIME_BITS-1:0] global_front,
-  output logic global_front_valid,
+  output logic [TIME_BITS-1:0] closing_front,    // followed by the idle sectors
+  output logic closing_front_valid,
 
   // EVENTS
   output logic evt_track_opened,
@@ -46,6 +48,8 @@ module tas_window_control
 );
 
   // GLOBAL FRONT
+  logic [TIME_BITS-1:0] global_front;
+  logic global_front_valid;
   logic [SECTORS-1:0] front_select;              // the earliest live front, lowest sector on a tie
   logic [TIME_BITS-1:0] front_earliest;
   logic front_earliest_valid;
@@ -79,6 +83,44 @@ module tas_window_control
     end else begin
       global_front <= front_earliest;
       global_front_valid <= front_earliest_valid;
+    end
+  end
+
+  // CLOSING FRONT
+  // The earliest closing front of the live sectors. A live sector's closing front can run
+  // ahead of its front to an item held at its gate, so an idle sector follows this one: it
+  // closes an entry once every live sector's closing front has passed it, and the second
+  // hold rule then cannot wait on an idle sector for a window that a held item has closed.
+  logic [SECTORS-1:0] closing_select;
+  logic [TIME_BITS-1:0] closing_earliest;
+
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      closing_select[s] = front_live[s];
+      for (int t = 0; t < SECTORS; t++) begin
+        if (t < s) begin
+          closing_select[s] = closing_select[s] & (~front_live[t] | time_before(closing_time[s], closing_time[t]));
+        end else if (t > s) begin
+          closing_select[s] = closing_select[s] & (~front_live[t] | ~time_before(closing_time[t], closing_time[s]));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    closing_earliest = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      closing_earliest = closing_earliest | (closing_time[s] & {TIME_BITS{closing_select[s]}});
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      closing_front <= '0;
+      closing_front_valid <= 1'b0;
+    end else begin
+      closing_front <= closing_earliest;
+      closing_front_valid <= (|front_live) & (&(closing_valid | ~front_live));
     end
   end
 
