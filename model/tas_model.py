@@ -239,6 +239,7 @@ class Sector:
         self.table = []                 # open Released windows
         self.gate = (False, 0, False)   # hold, next start, head waiting, as delivered
         self.settled = 0                # first cycle whose gate answers every pass and close so far
+        self.taken = None               # time of the held item that the closing front has taken
 
 
 class Chip:
@@ -593,11 +594,12 @@ class Chip:
     def hold(self, number, head, front):
         if head is None:
             return False
-        if front is not None and not before(head.start, front) and wrap(head.start - front) >= AHEAD_LIMIT:
-            return number != self.front_leader()
+        far = front is not None and not before(head.start, front) and wrap(head.start - front) >= AHEAD_LIMIT
+        if far and number != self.front_leader():
+            return True
         entry_free = self.entries_used < OPEN_WINDOWS
         slot_free = self.slots_used < SLOTS
-        if entry_free and slot_free:
+        if entry_free and slot_free and not far:
             return True
         unsent = [window for window in self.released if not window.assembled]
         if not entry_free and unsent and len(unsent) >= SLOTS \
@@ -646,6 +648,7 @@ class Chip:
                 self.close(sector, window)
             else:
                 sector.table.append(window)
+                sector.settled = max(sector.settled, self.answered(max(self.timing.close_latency, 1)))
 
     def close(self, sector, window):
         window.closed[sector.number] = True
@@ -682,10 +685,14 @@ class Chip:
         word = best_link.pending[0]
         time = word_time(word)
         hold, start, waiting = sector.gate
-        unsettled = waiting and self.cycle < sector.settled
+        unsettled = waiting and (self.cycle < sector.settled or sector.taken != time)
         if (hold or unsettled) and not before(time, start):
             self.close_before(sector, time)
+            if sector.taken != time:
+                sector.taken = time
+                sector.settled = max(sector.settled, self.answered(max(self.timing.close_latency, 1)))
             return
+        sector.taken = None
         best_link.pending.popleft()
         self.activity += 1
         self.store(sector, word)

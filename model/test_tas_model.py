@@ -541,6 +541,62 @@ def test_last_closer_waits_for_the_head_window(seed):
     assert chip.counters["tracks_late"] == 0
 
 
+
+@pytest.mark.parametrize("seed", [0, 1, 2])
+def test_item_that_closes_the_awaited_entry_waits_for_the_head(seed):
+    # sectors 1 to 3 close B at 2500 and sector 0 is quiet at 1000; the rest of the table ends at 5000, so
+    # sector 0's hit at 3100 first closes B as the closing front and then goes to W, the head that waited
+    timing = None if seed == 0 else m.Timing.variant(seed)
+    fill = m.OPEN_WINDOWS - 1
+    b_track = m.Track(1, 0, 1500, 2000)
+    a_tracks = [m.Track(2 + k, 0, 4000, 5000) for k in range(fill)]
+    w_track = m.Track(20, 0, 3000, 3500)
+    starts = {link: [m.marker_word(1000), m.marker_word(3300)] for link in range(1, m.LINKS)}
+    starts[0] = [m.marker_word(1001)]
+    chip = run([], starts, timing=timing)
+    chip.offer_tracks([(track, 0) for track in [b_track] + a_tracks + [w_track]])
+    chip.run(100)
+    for link in range(8, m.LINKS):
+        chip.offer_items(link, [(m.marker_word(2500), 0)])
+    chip.run(200)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert [window.seen_closed for window in chip.released[:1]] == [[False, True, True, True]]
+    assert chip.counters["markers"][0] == 8
+    chip.offer_items(0, [(m.hit_word(0, 3100), 0), (m.hit_word(0, 3200), 0)])
+    chip.settle()
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(6000), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, 2 + fill)) + [20]
+    assert photons(lists[-1]) == [m.hit_word(0, 3100), m.hit_word(0, 3200)]
+    assert header(lists[-1])["late"] == 0
+    assert chip.counters["unassigned"] == [0] * m.SECTORS
+
+
+def far_head_chip(closed_by):
+    # sector 0 leads at 10,000 and sector 1 runs 2^18 + 1000 ahead; one open window E, closed by closed_by
+    chip = m.Chip()
+    chip.sectors[0].front, chip.sectors[1].front = 10000, 10000 + m.AHEAD_LIMIT + 1000
+    chip.top_fronts = [(10000, True, True), (10000 + m.AHEAD_LIMIT + 1000, True, True),
+                       (0, False, False), (0, False, False)]
+    window = m.Released(0, 0, m.Track(1, 0, 9000, 9500), False, False)
+    window.seen_closed = [number in closed_by for number in range(m.SECTORS)]
+    chip.released.append(window)
+    chip.entries_used = chip.slots_used = 1
+    return chip
+
+
+def test_far_head_leader_held_by_the_other_rules():
+    head = m.Track(2, 0, 10000 + m.AHEAD_LIMIT + 1500, 10000 + m.AHEAD_LIMIT + 1900)
+    chip = far_head_chip(closed_by={0, 2, 3})
+    assert chip.front_leader() == 0
+    assert [chip.hold(number, head, chip.global_front()) for number in range(m.SECTORS)] == [True] * 4
+    chip = far_head_chip(closed_by={0, 1, 2, 3})
+    chip.released[0].entry_freed = True
+    assert [chip.hold(number, head, chip.global_front()) for number in range(m.SECTORS)] == [False] + [True] * 3
+
+
 # REGISTERS
 
 def test_register_map():
