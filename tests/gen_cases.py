@@ -1991,10 +1991,13 @@ def last_closer(case, rng, tags, time, closer):
     """A full table whose first window ends before the next track W, while sector 0 runs ahead of the others.
 
     Sector 0 passes 9,000 and jumps to 32,000, so W, once released, closes there at once with count 0. Sectors 1
-    to 3 follow 80 cycles later and are the last to close the first window, B. With closer, each of their links
-    passes a hit at 12,000, which closes B, before its hit at 16,000 in W. Otherwise the hit at 16,000 is the
-    first item after B's end, so it closes B itself while it waits at the time gate. Either way the hits at
-    16,000 wait until W is in the table and go to W, not to the first of the long windows.
+    to 3 follow 80 cycles later and are the last to close the first window, B. With closer "early", each of their
+    links passes a hit at 12,000, which closes B, before its hit at 16,000 in W. With "first", the hit at 16,000 is
+    the first item after B's end, so it closes B itself while it waits at the time gate. With "quiet", the first
+    link of each of these sectors sends 9,100 and then nothing for 300 cycles, while the others already offer their
+    hits at 16,000. The sector stops on that link with its settling count run out, and the link's hit at 16,000,
+    the first item after B's end, meets a settled gate. Either way the hits at 16,000 wait until W is in the
+    table and go to W, not to the first of the long windows.
     """
     b_track = track(tags, rng, time + 5000, time + 10_000)
     a_tracks = [track(tags, rng, time + 8000 + k, time + 30_000) for k in range(m.OPEN_WINDOWS - 1)]
@@ -2004,14 +2007,16 @@ def last_closer(case, rng, tags, time, closer):
     case.wait(30)
     streams = {}
     for link in ALL:
+        gaps = [80, 0, 0, 0, 0]
         if link < 8:
-            times, gap = [9000, 32_000, 33_000], 0
-        elif closer:
-            times, gap = [9000, 12_000, 16_000, 19_000, 24_000], 80
+            times, gaps = [9000, 32_000, 33_000], [0, 0, 0]
+        elif closer == "early":
+            times = [9000, 12_000, 16_000, 19_000, 24_000]
+        elif closer == "quiet" and link % 8 == 0:
+            times, gaps = [9100, 16_000, 19_000, 24_000], [80, 300, 0, 0]
         else:
-            times, gap = [9000, 16_000, 19_000, 24_000], 80
-        streams[link] = [(m.hit_word(pixel(rng), time + offset + link), gap if index == 0 else 0)
-                         for index, offset in enumerate(times)]
+            times = [9000, 16_000, 19_000, 24_000]
+        streams[link] = [(m.hit_word(pixel(rng), time + offset + link), gap) for offset, gap in zip(times, gaps)]
     case.links(streams)
     case.settle()
     case.read(m.LISTS_SENT, m.TRACKS_OPENED, m.TRACKS_LATE)
@@ -2099,7 +2104,7 @@ def case_wrap():
     time = 0
     closer_rng = random.Random(91)
     closer_tags = Tags(0xE00)
-    for closer in (True, False):
+    for closer in ("early", "first", "quiet"):
         time = last_closer(case, closer_rng, closer_tags, time, closer)
 
     for first in (700_000, 300_000):
