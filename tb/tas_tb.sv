@@ -180,7 +180,9 @@ module tas_tb;
     progress_mark = 0;
   end
 
-  // A run fails when it passes its cycle limit, or when nothing moves for 12,000 cycles outside an output stall.
+  // A run fails when it passes its cycle limit, or when nothing moves for 40,000 cycles outside an output stall.
+  // A sector whose eight links all stop goes idle only as they time out one after another, up to eight default
+  // LINK_TIMEOUT periods (32,768 cycles) without a transfer while the other sectors are held.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (hit_transfers + 64'(track_transfers) + 64'(received) != 64'(progress_mark) || stalled) begin
@@ -190,8 +192,8 @@ module tas_tb;
     if (cycle > limit) begin
       fail("watchdog: cycle limit reached");
     end
-    if (checking && cycle - last_progress > 12000) begin
-      fail("watchdog: no transfer on any port for 12000 cycles");
+    if (checking && cycle - last_progress > 40000) begin
+      fail("watchdog: no transfer on any port for 40000 cycles");
     end
   end
 

@@ -2026,6 +2026,31 @@ def last_closer(case, rng, tags, time, closer):
     return time + 40_000
 
 
+def stopped_sector(case, rng, tags, time):
+    """Sector 3 stops on a marker while sectors 0 to 2 carry tracks 25,000 to 35,000 apart, past 2^19 beyond it.
+
+    Sector 3's links stay live until the default LINK_TIMEOUT runs out, so its front stays the global front. The
+    head track that lies 2^18 ahead of it waits, and holds sectors 0 to 2 at its start until sector 3 is idle. No
+    track may then be late, and every hit, one per link and track, must be in its list.
+    """
+    stop = time + 1000
+    case.links(markers(ALL, stop))
+    case.settle()
+    tracks = []
+    start = stop + 10_000
+    while start < stop + m.HALF_RANGE + 80_000:
+        tracks.append(track(tags, rng, start, start + rng.randint(3000, 5000)))
+        start += rng.randint(25_000, 35_000)
+    case.tracks(tracks)
+    end = start
+    case.links({link: [(m.hit_word(pixel(rng), entry.start + 100 + 40 * link), 0) for entry in tracks]
+                + [(m.marker_word(end), 0)] for link in sector_links(0, 1, 2)})
+    case.settle()
+    case.read(m.LINK_SILENT, m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    case.read(*(m.SECTOR_BASE + 32 * sector + 4 for sector in range(3)))
+    return end
+
+
 def far_head_hold(case, rng, tags, time):
     """A head track 2^18 ahead of the global front while sector 1 already sends hits into it.
 
@@ -2106,6 +2131,9 @@ def case_wrap():
     closer_tags = Tags(0xE00)
     for closer in ("early", "first", "quiet"):
         time = last_closer(case, closer_rng, closer_tags, time, closer)
+
+    case.comment("a sector that stops while the others run more than 2^19 past it")
+    stopped_sector(case, random.Random(93), Tags(0xE80), time)
 
     for first in (700_000, 300_000):
         case.comment("core reset, then a first track at %d" % first)
