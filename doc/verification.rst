@@ -33,7 +33,8 @@ The model follows the rules of release 1.7 (see Release 1.7):
   The model keeps no skid buffers or merge nodes, so an item counts from its
   port transfer. In an idle sector the merge front follows the global front.
 * A head track that waits for the 2^18 rule holds every sector except the
-  live one whose front is the global front (the lowest on a tie).
+  live one whose front is the global front (the lowest on a tie). That sector
+  is still held by the second and third hold rules.
 * An idle sector closes its windows on the global front, and at once only
   while there is no valid global front.
 * While a head track waits, a sector passes an item at or after its start
@@ -42,9 +43,16 @@ The model follows the rules of release 1.7 (see Release 1.7):
   release latency, and a pass is seen one cycle later than a close, for the
   store stage. An item held at the gate closes the windows that end before
   it, and the sector's reported front stays where it was.
+* Such an item also waits until it has been held once as the closing front,
+  and until the answer to that and to every window written into the sector
+  has come back. The model marks the item as taken on its first held cycle
+  and clears the mark when an item passes.
 
-Eight pytest functions (eleven cases) cover these rules. The six that test a
-change fail on the model of release 1.6. The other two check what stays: the
+Ten pytest functions (fifteen cases) cover these rules. The eight that test a
+change fail on the model of release 1.6. The case of a quiet sector whose
+first item closes the entry the head waits for, and the case of the far
+head's front sector held by the second rule, also fail on the model before
+the amendment. The other two check what stays: the
 first item of a waiting link before any merge front is merged, and a window
 written while no sector is live closes at once.
 
@@ -174,7 +182,10 @@ below apply in every cycle.
 
 A run fails on the first mismatch, when it passes its cycle limit (three
 times the model's cycles plus 30,000), or when no port transfers anything for
-12,000 cycles outside an output stall. ``+keep_going`` reports up to 50 photon
+40,000 cycles outside an output stall. A sector whose eight links all stop
+goes idle only as its links time out one after another, which can take eight
+default ``LINK_TIMEOUT`` periods (32,768 cycles) while the other sectors are
+held. ``+keep_going`` reports up to 50 photon
 mismatches instead of stopping, ``+show_beats`` prints every beat taken and
 ``+trace`` every script command, to locate a failure. A run prints
 ``FIGURE cycles`` and, last, ``BENCH PASS``.
@@ -292,9 +303,12 @@ Runs
        full table with one window (B) ending at 10,000 and the rest at 30,000,
        then W from 15,000 to 18,000 and N from 20,000 to 26,000, while
        sector 0 jumps from 9,000 to 32,000. The other sectors follow 80
-       cycles later and close B last, with hits at 12,000 and then once with
-       the hit at 16,000 as the item that closes B, and their hits at 16,000
-       must reach W. Tracks after a core reset at 700,000 and 300,000 are
+       cycles later and close B last, with hits at 12,000, then with the hit
+       at 16,000 as the item that closes B, and then with that hit arriving
+       after a quiet gap, and their hits at 16,000 must reach W. Sector 3
+       stops while the others carry tracks 25,000 to 35,000 apart to 2^19 +
+       80,000 past it, and no track is late or loses a photon. Tracks after a
+       core reset at 700,000 and 300,000 are
        neither late nor held. A track 2^18 ahead of the front waits
        (``TRACK_LEVEL`` 1) and opens once the front comes near. A head track
        2^18 ahead holds sector 1's hits at the gate until sector 0 moves the
@@ -1186,17 +1200,18 @@ the configuration transfer, so it has a unit bench of its own.
      - 32 photons in the round's list where 28 are expected: the rejoining
        hit is merged in every sector
    * - the head track that waits for the 2^18 rule holds no sector
-     - ``wrap``, last section
-     - ``SECTOR_UNASSIGNED[1]`` reads 32 instead of 0
+     - ``wrap``, last section, and the stopped-sector section
+     - ``SECTOR_UNASSIGNED[1]`` reads 32 instead of 0, and with a stopped
+       sector the other sectors' hits are never all taken (watchdog)
    * - windows written into an idle sector close there at once
      - ``sectors``, both idle sections and six windows written while sector
        1 is idle
      - 24 photons instead of 32 in each of the six lists, and sector 1's
        hits in the earlier idle sections unassigned
    * - the sector that frees the head's entry last is held by no rule
-     - ``wrap``, table-full section, two rounds
+     - ``wrap``, table-full section, three rounds
      - 27 photons in the first long window instead of 24, and in the second
-       round ``TRACKS_LATE`` 1 instead of 0
+       and third rounds ``TRACKS_LATE`` 1 instead of 0
    * - the bundle reloads during an AHB-only reset
      - ``make config-transfer``
      - all 12 groups fail
@@ -1256,7 +1271,23 @@ In the table-full section sectors 1 to 3 start 80 cycles after sector 0, far
 beyond the pipeline's delay, so they close the first window (B) last in every
 timing variant. In the first round their hits at 12,000 close B. In the second
 they have none, so the hit at 16,000 is the first item past B's end and must
-close B while it is held at the gate. The hits at 16,000 go to W in both.
+close B while it is held at the gate. In both, that hit reaches the gate right
+behind a pass, so the settling count alone holds it. In the third round the
+first link of each of these sectors sends 9,100 and then nothing for 300
+cycles, while its other links already offer their hits at 16,000. The sector
+stops on that link with its settling count run out, and the link's hit at
+16,000 then meets a settled gate. It must first close B as the held closing
+front and then wait for W. The hits at 16,000 go to W in all three rounds.
+
+In the stopped-sector section sector 3 stops on a marker with all eight links
+live at the default ``LINK_TIMEOUT``. Sectors 0 to 2 carry 21 tracks, 25,000
+to 35,000 LSB apart, with one hit per link and track, up to 2^19 + 80,000 LSB
+past the stopped front. The first track 2^18 ahead of that front waits and
+holds sectors 0 to 2 at its start until sector 3 has gone idle. Its links
+time out one after another, because each of them frees the merge for the
+next, so the run moves nothing at the ports for about 17,000 cycles. All 21
+lists must hold their 24 photons, with no track late and ``LINK_SILENT``
+0xFF00_0000.
 
 The model's settling hold adds one cycle of the store stage to every pass.
 The reference timing has no latencies, and without that cycle an item right
@@ -1280,6 +1311,46 @@ syncs on it before the traffic, because its first item otherwise raced the
 other links' later items into the merge tree (one timing variant dropped 0x14
 items in sector 3, the reference 0x11). Those links' ``LINK_HITS`` read one
 more.
+
+Amended rules
+~~~~~~~~~~~~~
+
+After the first RTL pass two rules were made stricter. An item at or after a
+waiting head's start also waits until the sector's closing front has taken
+it, and the second and third hold rules also apply to a head that waits for
+the 2^18 rule. The third table-full round tests the first of these, and the
+stopped-sector section tests the 2^18 rule as a whole.
+
+We ran the bench check of all four configurations on the RTL before the
+amendment and on release 1.6's, each in a scratch copy of this tree, and
+again on each with a ``wrap`` run that holds only the new stimulus. The
+results are below, and all four configurations give the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - stimulus
+     - first failure in ``wrap``
+   * - before the amendment
+     - all cases
+     - third round, header of the first long window with count 3 instead of
+       0 (the hits at 16,000 of links 8, 16 and 24)
+   * - before the amendment
+     - third round alone
+     - the same header, count 3 instead of 0
+   * - release 1.6
+     - third round alone
+     - ``TRACKS_LATE`` 1 instead of 0 after the round's hits
+   * - release 1.6
+     - stopped-sector section alone
+     - watchdog, 40,000 cycles without a transfer, while the bench waits for
+       the section's hits to be taken
+
+On the RTL before the amendment every other run passes, and so does the
+stopped-sector section alone (``tas_top``), since that RTL already holds the
+other sectors for a far head. On release 1.6 the whole bench stops in
+``wrap`` at the first table-full round, as before.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1306,9 +1377,8 @@ Results
 ~~~~~~~
 
 We ran the bench check of all four configurations (``signoff run -j 4 CONFIG
---only lock,design,bench``) on release 1.6's RTL and on a copy of this tree
-with release 1.7's RTL (commit ``6b48466`` of the repair), and the unit bench
-on both.
+--only design,bench``) on release 1.6's RTL and on this tree with
+release 1.7's amended RTL (commit ``c51f77d``), and the unit bench on both.
 
 .. list-table::
    :header-rows: 1
@@ -1320,19 +1390,19 @@ on both.
    * - ``tas_top`` (7.52 ns)
      - 9 of 16 items, 7 runs fail
      - 16 of 16
-     - 21.8 s, 27.7 s
+     - 21.9 s, 28.9 s
    * - ``tas_top_150`` (6.66 ns)
      - 9 of 16 items, 7 runs fail
      - 16 of 16
-     - 23.8 s, 26.3 s
+     - 25.3 s, 27.5 s
    * - ``tas_sector`` (7.52 ns)
      - 8 of 15 items, 7 runs fail
      - 15 of 15
-     - 18.1 s, 24.2 s
+     - 25.1 s, 28.2 s
    * - ``tas_sector_150`` (6.66 ns)
      - 8 of 15 items, 7 runs fail
      - 15 of 15
-     - 19.8 s, 26.3 s
+     - 22.9 s, 27.9 s
    * - ``config-transfer``
      - 0 passed, 12 failed
      - 12 passed, 0 failed
@@ -1340,14 +1410,19 @@ on both.
 
 The times were taken one configuration at a time on a machine with other
 light jobs, against 16.3 s and 19.9 s for release 1.6 with its own cases. The
-cases grew by 6,900 model cycles in ``links``, 700 in ``sectors`` and 3,000
-in ``wrap``.
+cases grew by 6,900 model cycles in ``links``, 700 in ``sectors`` and 37,600
+in ``wrap``. Of these, the stopped-sector section takes 33,500 model cycles
+and about 17,000 in the RTL, which add 1.1 to 2.7 s to the ``wrap`` run.
 
 Not checked
 ~~~~~~~~~~~
 
-* A sector that stops while the others run on more than 2^19 past it (the
-  second case of the 2^18 fault). The bench has no run with room for it.
+* The second and third hold rules on the front sector of a far head. Only
+  a model case covers them, because no stimulus was found in which they
+  change an outcome at the ports.
+* The stopped sector's timeouts in the RTL. The bench sees only that its
+  links go silent and that the other sectors wait, not how many timeouts
+  run one after another.
 * The rejoining case as it first showed, with a hit sent while the other
   links are 14 to 25 LSB ahead at the ports. Its outcome depends on the
   cycle, so it cannot be written as a case.
