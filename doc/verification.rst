@@ -1417,6 +1417,13 @@ and about 17,000 in the RTL, which add 1.1 to 2.7 s to the ``wrap`` run.
 Not checked
 ~~~~~~~~~~~
 
+* A full table whose awaited entry is freed last by the only live sector,
+  while the other sectors are idle. Its held item closes the entry in its own
+  sector, the second rule then holds the item because the idle sectors still
+  hold the entry, and those close only on the global front, which the held
+  item does not move. The RTL and the model both stop there, so no case is
+  written for it. The RTL before the amendment passes the item unassigned
+  and opens the head late.
 * The second and third hold rules on the front sector of a far head. Only
   a model case covers them, because no stimulus was found in which they
   change an outcome at the ports.
