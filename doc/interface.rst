@@ -115,7 +115,7 @@ the item then depends on the link's state, kept in its sector:
 
 The merge front is the latest time of any item that has entered the sector's
 merge tree (left a skid buffer). In an idle sector (see Matching) it follows
-the global front instead. Before the merge front is set, an item of a silent
+the closing global front instead. Before the merge front is set, an item of a silent
 or waiting link is merged. When such an item is merged, no item ahead of it in
 the tree and none that has left the tree is later than it, so photons stay in
 time order and the item reaches every window it lies in.
@@ -261,14 +261,16 @@ later than the window's end, where the front is the time of the last item that
 left its store stage. An item that waits at the time gate, while nothing is
 between the gate and the end of the store stage, is a front for closing as
 well: windows that end before its time close, since every later item is at
-least as late. The front reported to the top (``front_time``) stays the time of
-the last item that left the store stage. Windows are compared with the fronts
-in every cycle, so a window written behind them closes at once.
+least as late. The sector reports both fronts to the top, and only the first
+(``front_time``) counts for the global front. Windows are compared with the
+closing front in every cycle, so a window written behind it closes at once.
 
-A sector with no live link and nothing in flight is idle. It takes no part in
-the global front, its own front follows the global front, and its windows close
-on that front as in a live sector. Only while there is no valid global front
-does an idle sector close each window as soon as it is written.
+The closing global front is the earliest closing front among the live sectors,
+valid on the same terms as the global front. A sector with no live link and
+nothing in flight is idle. It takes no part in either global front, its own
+fronts follow the closing global front, and its windows close on that front
+as in a live sector. Only while there is no valid closing global front does an
+idle sector close each window as soon as it is written.
 
 Photon lists
 ------------
@@ -593,7 +595,7 @@ every other signal on the east edge.
    * - ``win_front_valid``, ``win_front``
      - in
      - 1, 20
-     - the global front, which an idle sector's front follows
+     - the closing global front, which an idle sector's fronts follow
    * - ``close_valid``, ``close_entry``, ``close_slot``
      - out
      - 1, 4, 4
@@ -607,6 +609,10 @@ every other signal on the east edge.
      - 20, 1, 1
      - the sector's front, whether an item has set it, whether the sector is
        live
+   * - ``close_front``, ``close_front_valid``
+     - out
+     - 20, 1
+     - the sector's closing front, and whether it is set
    * - ``rd_valid``, ``rd_slot``, ``rd_beat``
      - in
      - 1, 4, 4
@@ -703,7 +709,9 @@ are the same part.
          time that entered the merge tree
        * a head track that waits for the 2^18 rule holds every sector but
          the one that sets the global front
-       * an idle sector closes its windows on the global front
-       * a sector passes no item at or after a waiting head's start until the
-         window control has answered it, and a held item closes windows
+       * an idle sector closes its windows on the live sectors' earliest
+         closing front
+       * a sector passes no item at or after a waiting head's start until
+         that item is its closing front and the window control has answered
+         the sector, and a held item closes windows
        * the configuration bundle stays stable through an ``ahb_resetn``

@@ -222,7 +222,7 @@ Sector
   the sector and top RTL check these stages.
 * The gate keeps the merge front used by the link states. It is the latest
   time that has entered the merge tree, taken each cycle from the four nodes of
-  the first level, and in an idle sector the global front. A skid buffer
+  the first level, and in an idle sector the closing global front. A skid buffer
   checks a rejoining link's head against it and against the node that the
   link feeds, which holds any item popped in the cycle before the head
   arrived.
@@ -242,8 +242,9 @@ Sector
   overflow flag. The closing front is the time of the last item that left the
   store stage, or of an item that waits at the time gate while the matcher is
   empty. It drives ``front_time`` (from the store stage alone),
-  ``front_valid`` and ``front_live``, and handles the idle sector, whose fronts
-  follow the global front.
+  ``front_valid`` and ``front_live``, reports the closing front on
+  ``close_front``, and handles the idle sector, whose fronts follow the
+  closing global front.
 * One-cycle event strobes go to the counters at the top.
 
 Top
@@ -255,9 +256,10 @@ Top
 * The track buffer (``tas_track_buffer``) holds 1,024 tracks in four banks.
   Tracks are written round-robin over the banks and read in order.
 * The window control (``tas_window_control``) allocates table entries and
-  list slots, numbers the releases, forms the global front from the four
-  sectors, applies the early and late tests to the head track and drives the
-  time-gate holds (Interface, sections Window release and Time gate).
+  list slots, numbers the releases, forms the global front and the closing
+  global front from the four sectors, applies the early and late tests to the
+  head track and drives the time-gate holds (Interface, sections Window
+  release, Time gate and Matching).
 * The broadcast (``tas_broadcast``) is a registered fan-out of ``win_*``,
   ``win_next_*`` and ``win_front*`` to the four sectors. ``win_next_*`` moves
   from track N to N+1 only in the beat that writes N. ``win_next_valid`` is
