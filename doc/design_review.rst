@@ -58,7 +58,7 @@ are named by their plusarg (``+test=NAME``).
      - A link with nothing for ``LINK_TIMEOUT`` cycles is silent and flagged.
        Silent, disabled and waiting links with empty skid buffers are left
        out of the merge. A sector with no live link is idle and closes its
-       windows on the global front (R83).
+       windows on the closing global front (R83).
      - ``links`` (silent link), ``sectors`` (disabled sector)
    * - R2
      - ``pho_ready`` is held low for 40 us while hits flow on. Slots fill,
@@ -198,7 +198,7 @@ are named by their plusarg (``+test=NAME``).
      - high
      - A sector with no live link and nothing in flight is idle. It takes
        no part in the global front, its own front follows the global front,
-       and its windows close on that front (R83).
+       and its windows close on the closing global front (R83).
      - ``sectors`` (silent sector, disabled sector)
    * - R16
      - After a core reset every front reads 0. A first track at 900,000 reads
@@ -907,9 +907,9 @@ are named by their plusarg (``+test=NAME``).
        global front that its front follows had reached them, so its links'
        hits were unassigned once it was live again (24 of 32 photons).
      - high
-     - An idle sector closes its windows on the global front. Only while
-       there is no valid global front does it close them as they are
-       written. A sector with no live link still never stops the chip
+     - An idle sector closes its windows on the closing global front, the
+       live sectors' earliest closing front. Only while there is none does it
+       close them as they are written. A sector with no live link still never stops the chip
        (R15).
      - ``sectors`` (windows written into an idle sector)
    * - R84
