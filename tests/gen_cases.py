@@ -1504,30 +1504,31 @@ def idle_windows(case, rng, tags, time, kept):
     return end
 
 
-def windows_while_idle(case, rng, tags, time):
-    """Six windows written while sector 1 is idle, then hits from every link into each of them.
+def windows_while_idle(case, rng, tags, time, idle):
+    """Six windows written while the given sectors are disabled, then hits from every link into each of them.
 
-    The global front is time while the windows are written, so none closes in sector 1. Sector 1 first takes a
-    marker on every link just after the global front, which makes its links live, and each list then holds the
-    hits of all 32 links.
+    The global front is time while the windows are written, so none closes in an idle sector. The idle sectors
+    first take a marker on every link just after the global front, which makes their links live, and each list
+    then holds the hits of all 32 links.
     """
+    mask = link_mask(sector_links(*idle))
     case.links(markers(ALL, time))
     case.settle()
-    case.write(m.LINK_ENABLE, 0xFFFF00FF)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
     case.config_sync()
-    case.ready_high(0x0000FF00)
+    case.ready_high(mask)
     case.tracks([track(tags, rng, time + 2000 + 300 * j, time + 2200 + 300 * j) for j in range(6)])
     case.read(m.TRACKS_OPENED)
     case.ready_high(0)
     case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
     case.config_sync()
-    case.links(markers(sector_links(1), time + 10))
+    case.links(markers(sector_links(*idle), time + 10))
     case.sync()
     case.wait(20)
     case.links({link: [(m.hit_word(pixel(rng), time + 2100 + 300 * j + link), 0) for j in range(6)]
                 + [(m.marker_word(time + 4000), 0)] for link in ALL})
     case.settle()
-    case.read(m.SECTOR_BASE + 32, m.SECTOR_BASE + 32 + 4)
+    case.read(*[m.SECTOR_BASE + 32 * sector + k for sector in idle for k in (0, 4)])
     return time + 4000
 
 
@@ -1616,7 +1617,12 @@ def case_sectors():
     case.comment("sector 1 idle again while a window is written into every entry")
     time = idle_windows(case, rng, tags, time, kept=False)
     case.comment("six windows written while sector 1 is idle, each taking a hit from every link")
-    time = windows_while_idle(case, random.Random(41), Tags(0x4E0), time + 1000)
+    idle_rng = random.Random(41)
+    idle_tags = Tags(0x4E0)
+    time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [1])
+    case.comment("the same with sectors 1 to 3 idle at once, then with sector 0 idle")
+    time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [1, 2, 3])
+    time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [0])
 
     case.comment("a timeout of 0 never makes a link silent")
     case.write(m.LINK_TIMEOUT, 0)
