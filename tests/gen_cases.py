@@ -1532,6 +1532,48 @@ def windows_while_idle(case, rng, tags, time, idle):
     return time + 4000
 
 
+def sector_disabled_in_stream(case, rng, tags, time, items=160):
+    """Each link number in turn the last enabled link of a sector, disabled with the rest of it while it sends a
+    marker every cycle, then the other sectors fill windows.
+
+    The chosen link is the only one of its sector in the merge, so its skid buffer is never full and it takes an
+    item in the cycle the disable acts, and nothing later than its own markers is in the tree, so that item passes
+    its check. It must stay disabled and left out, or its sector holds the global front and no window closes. How
+    many markers are merged depends on that cycle, so they lie in no window and the counters are cleared afterwards.
+    """
+    flow = functools.partial(traffic, spacing=2400)
+    for position in range(m.LINKS_PER_SECTOR):
+        sector = position % m.SECTORS
+        chosen = m.LINKS_PER_SECTOR * sector + position
+        others = [number for number in range(m.SECTORS) if number != sector]
+        mask = link_mask(sector_links(sector))
+        case.links(markers(ALL, time))
+        case.settle()
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask | 1 << chosen)
+        case.config_sync()
+        case.ready_high(mask & ~(1 << chosen))
+        case.links({chosen: [(m.marker_word(time + 1 + k), 0) for k in range(items)]})
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+        case.config_sync()
+        case.ready_high(mask)
+        case.sync()
+        end = time + 12_000
+        case.paced([track(tags, rng, time + 2000 + 3000 * k, time + 3500 + 3000 * k) for k in range(3)],
+                   flow(rng, sector_links(*others), time + 500, end))
+        case.settle()
+        case.read(m.LISTS_SENT)
+        case.ready_high(0)
+        case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+        case.config_sync()
+        case.links(markers(sector_links(sector), end))
+        case.sync()
+        case.wait(20)
+        time = end
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    return time
+
+
 def case_sectors():
     flow = functools.partial(traffic, spacing=2400)
     case = Case("sectors", "an idle sector, a sector disabled in mid-traffic, a sector whose links all go silent")
@@ -1623,6 +1665,9 @@ def case_sectors():
     case.comment("the same with sectors 1 to 3 idle at once, then with sector 0 idle")
     time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [1, 2, 3])
     time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [0])
+
+    case.comment("each link number in turn the last one of its sector in the merge, disabled with it in mid-stream")
+    time = sector_disabled_in_stream(case, rng, tags, time + 1000)
 
     case.comment("a timeout of 0 never makes a link silent")
     case.write(m.LINK_TIMEOUT, 0)
