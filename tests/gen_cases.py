@@ -1306,6 +1306,51 @@ def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     return time
 
 
+def rejoin_after_sibling(case, rng, tags, time):
+    """In each sector one silent link sends a hit one cycle after the other link on its first-level node sends a
+    later one.
+
+    Sector s uses links 2s and 2s + 1, and every other link is silent, so the tree is empty before the round. The
+    later hit is in the shared node when the silent link's hit reaches the head of its skid buffer, a cycle
+    before the merge front takes it, and the older hit is dropped.
+    """
+    siblings = [10 * sector for sector in range(m.SECTORS)]
+    silent = link_mask(except_links(*siblings))
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    case.links({link: [(m.marker_word(time + 1 + 50 * k), 0 if k == 0 else 99) for k in range(40)]
+                for link in siblings})
+    case.write(m.LINK_TIMEOUT, 300)
+    case.config_sync()
+    case.poll(m.LINK_SILENT, 0xFFFFFFFF, silent)
+    case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
+    case.config_sync()
+    case.settle()
+    time += 50 * 40
+    case.tracks([track(tags, rng, time + 100, time + 600)])
+    case.count_drops()
+    streams = {}
+    for link in siblings:
+        streams[link] = [(m.hit_word(pixel(rng), time + 300), 0)]
+        streams[link + 1] = [(m.hit_word(pixel(rng), time + 200), 1)]
+    case.links(streams)
+    case.sync()
+    case.wait(20)
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 1)
+    case.links(markers(except_links(*siblings), time + 300))
+    case.sync()
+    case.wait(20)
+    case.links(markers(ALL, time + 1000))
+    case.settle()
+    case.read(m.LINK_SILENT, *[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.write(m.CONTROL, 2)
+    case.wait(40)
+    return time + 1000
+
+
 def case_links():
     flow = functools.partial(traffic, spacing=2400)
     case = Case("links", "link disable and re-enable, a busy link re-enabled, a silent link")
@@ -1428,6 +1473,9 @@ def case_links():
     rejoin_tags = Tags(0x3E0)
     for chosen, holding, silent in ((0, 7, True), (5, 1, False), (2, 3, False)):
         time = rejoin_behind_merge(case, rejoin_rng, rejoin_tags, time + 1000, chosen, holding, silent)
+
+    case.comment("a silent link sends a hit one cycle after the other link on its first-level node sends a later one")
+    time = rejoin_after_sibling(case, rejoin_rng, rejoin_tags, time + 1000)
 
     case.comment("every link disabled while it sends a marker every cycle, then enabled again")
     time = disable_in_stream(case, rng, tags, time + 1000)
