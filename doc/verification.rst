@@ -247,7 +247,12 @@ Runs
        followed by a window that every sector must merge past the disabled
        link to close. Link 30 disabled while it keeps sending. A silent link,
        then two waiting ones, send a hit older than later hits held in the
-       merge tree, which must be dropped (see Release 1.7).
+       merge tree, which must be dropped (see Release 1.7). In each sector s
+       link 2s + 1 is silent and sends a hit one cycle after link 2s sends a
+       later one, with every other link silent. The later hit is then in
+       their shared first-level node and not yet in the merge front, and the
+       older hit must be dropped. Both ports are always ready there, so the
+       two transfers are exactly one cycle apart.
      - R1, R8, R17
    * - ``+test=sectors``
      - Sector 3 disabled from the start (an idle sector). Sector 1 disabled in
@@ -260,8 +265,14 @@ Runs
        the global front passes their end, so its later hits in them are
        stored. Markers that sector 1 sends behind the global front when
        enabled again are dropped. Six windows written while sector 1 is idle
-       take a hit from every link each (32 photons). A timeout of 0 never
-       makes a link silent.
+       take a hit from every link each (32 photons), then the same with
+       sectors 1 to 3 idle at once and with sector 0 idle. Each link number
+       in turn is the last enabled link of a sector (sectors 0 to 3 for link
+       numbers 0 to 3 and again for 4 to 7), sends a marker every cycle and
+       is disabled with the rest of its sector, while the other three
+       sectors fill three windows. Alone in the merge, it takes an item in
+       the cycle the disable acts, and it must stay left out, or no list
+       comes out. A timeout of 0 never makes a link silent.
      - R1, R15
    * - ``+test=overflow``
      - Sectors with 0 to 60 photons in one slot: the 33rd is dropped and
