@@ -240,6 +240,8 @@ class Sector:
         self.gate = (False, 0, False)   # hold, next start, head waiting, as delivered
         self.settled = 0                # first cycle whose gate answers every pass and close so far
         self.taken = None               # time of the held item that the closing front has taken
+        self.closing = 0                # closing front: the front, or an item held at the gate
+        self.closing_valid = False
 
 
 class Chip:
@@ -282,7 +284,7 @@ class Chip:
         self.slots_used = 0
         self.assembly_index = 0
         self.output_queue = deque()
-        self.top_fronts = [(0, False, False)] * SECTORS
+        self.top_fronts = [(0, False, False, 0, False)] * SECTORS
         self.front_history = deque()
         self.output_header = True
         self.counters = self.zero_counters()
@@ -531,15 +533,22 @@ class Chip:
     def sector_idle(self, sector):
         return all(link.state != "live" and not link.pending for link in self.sector_links(sector))
 
-    def global_front(self):
-        live = [(front, valid) for front, valid, is_live in self.top_fronts if is_live]
-        if not live or not all(valid for _, valid in live):
+    @staticmethod
+    def earliest(fronts):
+        if not fronts or not all(valid for _, valid in fronts):
             return None
-        earliest = live[0][0]
-        for front, _ in live[1:]:
+        earliest = fronts[0][0]
+        for front, _ in fronts[1:]:
             if before(front, earliest):
                 earliest = front
         return earliest
+
+    def global_front(self):
+        return self.earliest([(front, valid) for front, valid, is_live, _, _ in self.top_fronts if is_live])
+
+    def closing_front(self):
+        """The live sectors' earliest closing front, which the idle sectors follow."""
+        return self.earliest([(closing, valid) for _, _, is_live, closing, valid in self.top_fronts if is_live])
 
     def head_track(self):
         if self.track_buffer and self.track_buffer[0][0] <= self.cycle:
@@ -565,7 +574,7 @@ class Chip:
         fronts = []
         for sector in self.sectors:
             live = not self.sector_idle(sector)
-            fronts.append((sector.front, sector.front_valid, live))
+            fronts.append((sector.front, sector.front_valid, live, sector.closing, sector.closing_valid))
         if self.timing.front_latency == 0:
             return fronts
         if not self.front_history:
@@ -581,7 +590,7 @@ class Chip:
         front = self.global_front()
         if front is None:
             return None
-        for number, (time, _, is_live) in enumerate(self.top_fronts):
+        for number, (time, _, is_live, _, _) in enumerate(self.top_fronts):
             if is_live and time == front:
                 return number
         return None
@@ -642,8 +651,8 @@ class Chip:
 
     def write_window(self, window):
         for sector in self.sectors:
-            unfronted = self.sector_idle(sector) and self.global_front() is None
-            behind = sector.front_valid and before(window.track.end, sector.front)
+            unfronted = self.sector_idle(sector) and self.closing_front() is None
+            behind = sector.closing_valid and before(window.track.end, sector.closing)
             if unfronted or behind:
                 self.close(sector, window)
             else:
@@ -665,10 +674,10 @@ class Chip:
     # SECTORS
     def sector_step(self, sector):
         if self.sector_idle(sector):
-            front = self.global_front()
-            sector.front_valid = front is not None
+            front = self.closing_front()
+            sector.front_valid = sector.closing_valid = front is not None
             if front is not None:
-                sector.front = front
+                sector.front = sector.closing = front
                 sector.merge_front = front
             self.close_passed(sector)
             return
@@ -687,6 +696,8 @@ class Chip:
         hold, start, waiting = sector.gate
         unsettled = waiting and (self.cycle < sector.settled or sector.taken != time)
         if (hold or unsettled) and not before(time, start):
+            sector.closing = time
+            sector.closing_valid = True
             self.close_before(sector, time)
             if sector.taken != time:
                 sector.taken = time
@@ -696,8 +707,8 @@ class Chip:
         best_link.pending.popleft()
         self.activity += 1
         self.store(sector, word)
-        sector.front = time
-        sector.front_valid = True
+        sector.front = sector.closing = time
+        sector.front_valid = sector.closing_valid = True
         sector.settled = max(sector.settled, self.answered(2 + self.timing.front_latency))
         self.close_passed(sector)
 
@@ -725,8 +736,8 @@ class Chip:
             self.counters["overflow"][number] += 1
 
     def close_passed(self, sector):
-        if sector.front_valid:
-            self.close_before(sector, sector.front)
+        if sector.closing_valid:
+            self.close_before(sector, sector.closing)
 
     def close_before(self, sector, time):
         still_open = []

@@ -574,12 +574,58 @@ def test_item_that_closes_the_awaited_entry_waits_for_the_head(seed):
     assert chip.counters["unassigned"] == [0] * m.SECTORS
 
 
+def test_closing_front_is_the_earliest_live_closing_front():
+    chip = m.Chip()
+    chip.top_fronts = [(1000, True, True, 1800, True), (1500, True, True, 1600, True),
+                       (900, True, False, 900, True), (0, False, False, 0, False)]
+    assert chip.global_front() == 1000
+    assert chip.closing_front() == 1600
+    chip.top_fronts[1] = (1500, True, True, 1500, False)
+    assert chip.closing_front() is None
+    assert chip.global_front() == 1000
+    chip.top_fronts = [(1000, True, False, 1800, True)] + [(0, False, False, 0, False)] * 3
+    assert chip.closing_front() is None
+
+
+@pytest.mark.parametrize("seed", [0, 1, 2])
+def test_idle_sectors_close_on_a_held_item(seed):
+    # only sector 0 is live, quiet at 1001 with the table full; its hit at 3100 closes B as the held closing front,
+    # and the idle sectors close B on that front, so W opens on time and takes both hits
+    timing = None if seed == 0 else m.Timing.variant(seed)
+    fill = m.OPEN_WINDOWS - 1
+    b_track = m.Track(1, 0, 1500, 2000)
+    a_tracks = [m.Track(2 + k, 0, 4000, 5000) for k in range(fill)]
+    w_track = m.Track(20, 0, 3000, 3500)
+    starts = {link: [m.marker_word(1000), m.marker_word(3300)] for link in range(1, 8)}
+    starts[0] = [m.marker_word(1001)]
+    chip = run([], starts, enable=0x000000FF, timing=timing)
+    chip.offer_tracks([(track, 0) for track in [b_track] + a_tracks + [w_track]])
+    chip.run(200)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert chip.released[0].seen_closed == [False] * m.SECTORS
+    assert chip.closing_front() == 1001
+    chip.offer_items(0, [(m.hit_word(0, 3100), 0), (m.hit_word(0, 3200), 0)])
+    chip.run(200)
+    assert chip.released[0].entry_freed
+    assert chip.global_front() == 3200
+    for link in range(8):
+        chip.offer_items(link, [(m.marker_word(6000), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, 2 + fill)) + [20]
+    assert photons(lists[-1]) == [m.hit_word(0, 3100), m.hit_word(0, 3200)]
+    assert header(lists[-1])["late"] == 0
+    assert chip.counters["unassigned"] == [0] * m.SECTORS
+    assert chip.counters["tracks_late"] == 0
+
+
 def far_head_chip(closed_by):
     # sector 0 leads at 10,000 and sector 1 runs 2^18 + 1000 ahead; one open window E, closed by closed_by
     chip = m.Chip()
     chip.sectors[0].front, chip.sectors[1].front = 10000, 10000 + m.AHEAD_LIMIT + 1000
-    chip.top_fronts = [(10000, True, True), (10000 + m.AHEAD_LIMIT + 1000, True, True),
-                       (0, False, False), (0, False, False)]
+    chip.top_fronts = [(10000, True, True, 10000, True),
+                       (10000 + m.AHEAD_LIMIT + 1000, True, True, 10000 + m.AHEAD_LIMIT + 1000, True),
+                       (0, False, False, 0, False), (0, False, False, 0, False)]
     window = m.Released(0, 0, m.Track(1, 0, 9000, 9500), False, False)
     window.seen_closed = [number in closed_by for number in range(m.SECTORS)]
     chip.released.append(window)
