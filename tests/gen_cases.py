@@ -2186,6 +2186,43 @@ def far_head_hold(case, rng, tags, time):
     return start + 700
 
 
+def one_live_sector(case, rng, tags, time):
+    """Sector 0 alone is live, with a full table whose first window B ends before the head W.
+
+    Link 0 stops at time + 1001 while the other links of sector 0 wait at 3,300, so sector 0's front, and the
+    global front, stay at 1001. Sector 0's hit at 3,100 is the first item after B's end. It waits at the time
+    gate, closes B as the held closing front, and the idle sectors close B on the closing front that follows it.
+    W then opens on time and both hits of link 0 go to it.
+    """
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.LINK_ENABLE, 0x000000FF)
+    case.config_sync()
+    case.ready_high(0xFFFFFF00)
+    streams = {link: [(m.marker_word(time + 1000), 0), (m.marker_word(time + 3300), 0)]
+               for link in sector_links(0)}
+    streams[0] = [(m.marker_word(time + 1001), 0)]
+    case.links(streams)
+    case.settle()
+    b_track = track(tags, rng, time + 1500, time + 2000)
+    a_tracks = [track(tags, rng, time + 4000, time + 5000) for _ in range(m.OPEN_WINDOWS - 1)]
+    w_track = track(tags, rng, time + 3000, time + 3500)
+    case.tracks([b_track] + a_tracks + [w_track])
+    case.wait(200)
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED)
+    streams = markers(sector_links(0), time + 6000)
+    streams[0] = [(m.hit_word(pixel(rng), time + 3100), 0), (m.hit_word(pixel(rng), time + 3200), 0)] + streams[0]
+    case.links(streams)
+    case.settle()
+    case.read(m.TRACK_LEVEL, m.TRACKS_LATE, m.LISTS_SENT, m.SECTOR_BASE + 4)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(sector_links(1, 2, 3), time + 6000))
+    case.settle()
+    return time + 6000
+
+
 def case_wrap():
     case = Case("wrap", "time wrap, a window written behind a sector front, tracks after a reset far from 0")
     rng = random.Random(9)
@@ -2258,7 +2295,11 @@ def case_wrap():
     case.settle()
 
     case.comment("a head track 2^18 ahead holds every sector but the one that sets the global front")
-    far_head_hold(case, random.Random(92), Tags(0xE40), far + 6000)
+    time = far_head_hold(case, random.Random(92), Tags(0xE40), far + 6000)
+
+    case.comment("one live sector whose held item closes the entry the head waits for, and the idle sectors")
+    case.comment("that close it on the closing front")
+    one_live_sector(case, random.Random(94), Tags(0xEC0), time)
     finish(case)
     return case
 
