@@ -31,12 +31,20 @@ The model follows the rules of release 1.7 (see Release 1.7):
 
 * The merge front of a sector is the latest item that has entered its merge.
   The model keeps no skid buffers or merge nodes, so an item counts from its
-  port transfer. In an idle sector the merge front follows the global front.
+  port transfer. In an idle sector the merge front follows the closing
+  global front.
 * A head track that waits for the 2^18 rule holds every sector except the
   live one whose front is the global front (the lowest on a tie). That sector
   is still held by the second and third hold rules.
-* An idle sector closes its windows on the global front, and at once only
-  while there is no valid global front.
+* Every sector has a closing front beside its front. It is the time of the
+  last item that passed, or of an item held at the gate once the sector has
+  taken it as its closing front, so it can run ahead of the front. The
+  closing global front is the earliest closing front of the live sectors.
+  It is valid only when some sector is live and every live sector has one.
+* An idle sector's front, closing front and merge front follow the closing
+  global front, and its windows close on it. While that front is not valid,
+  an idle sector closes each window as soon as it is written. The global
+  front alone decides late and retired tracks and the 2^18 rule.
 * While a head track waits, a sector passes an item at or after its start
   only once the gate it holds answers its last pass and its last close. The
   answer comes one cycle after the window control sees them, plus the
@@ -48,11 +56,15 @@ The model follows the rules of release 1.7 (see Release 1.7):
   has come back. The model marks the item as taken on its first held cycle
   and clears the mark when an item passes.
 
-Ten pytest functions (fifteen cases) cover these rules. The eight that test a
-change fail on the model of release 1.6. The case of a quiet sector whose
-first item closes the entry the head waits for, and the case of the far
+Twelve pytest functions (nineteen cases) cover these rules. The eight that
+test a change fail on the model of release 1.6. The case of a quiet sector
+whose first item closes the entry the head waits for, and the case of the far
 head's front sector held by the second rule, also fail on the model before
-the amendment. The other two check what stays: the
+the first amendment. Two more cover the second. One forms both global fronts
+from set sector fronts. In the other only sector 0 is live with a full table,
+and its held item must free the entry that the head waits for. On the model
+before the second amendment that entry stays closed in sector 0 only and the
+case fails. The other two check what stays: the
 first item of a waiting link before any merge front is merged, and a window
 written while no sector is live closes at once.
 
@@ -318,7 +330,9 @@ Runs
        at 16,000 as the item that closes B, and then with that hit arriving
        after a quiet gap, and their hits at 16,000 must reach W. Sector 3
        stops while the others carry tracks 25,000 to 35,000 apart to 2^19 +
-       80,000 past it, and no track is late or loses a photon. Tracks after a
+       80,000 past it, and no track is late or loses a photon. With sector 0
+       alone live and a full table, sector 0's held hit frees the awaited
+       entry, and the head opens on time with that hit. Tracks after a
        core reset at 700,000 and 300,000 are
        neither late nor held. A track 2^18 ahead of the front waits
        (``TRACK_LEVEL`` 1) and opens once the front comes near. A head track
@@ -1300,6 +1314,16 @@ next, so the run moves nothing at the ports for about 17,000 cycles. All 21
 lists must hold their 24 photons, with no track late and ``LINK_SILENT``
 0xFF00_0000.
 
+The one-live-sector section ends the run. Sectors 1 to 3 are disabled, link
+0 stops on a marker at 1,001 and the other links of sector 0 wait at 3,300.
+The table is then filled with B (1,500 to 2,000) and eleven windows from 4,000
+to 5,000, and W (3,000 to 3,500) waits for B's entry. Link 0's hit at 3,100 is
+the first item after B's end. It closes B in sector 0 as the held closing
+front, the idle sectors close B on the closing global front that follows it,
+and W opens. Both hits of link 0 must be in W's list, with ``TRACKS_LATE``
+and ``SECTOR_UNASSIGNED[0]`` unchanged, since the global front stays at 1,001
+until the hit passes.
+
 The model's settling hold adds one cycle of the store stage to every pass.
 The reference timing has no latencies, and without that cycle an item right
 behind a pass would never wait, so the held hit of the second round would pass
@@ -1343,11 +1367,11 @@ results are below, and all four configurations give the same lines.
    * - RTL
      - stimulus
      - first failure in ``wrap``
-   * - before the amendment
+   * - before the first amendment
      - all cases
      - third round, header of the first long window with count 3 instead of
        0 (the hits at 16,000 of links 8, 16 and 24)
-   * - before the amendment
+   * - before the first amendment
      - third round alone
      - the same header, count 3 instead of 0
    * - release 1.6
@@ -1358,10 +1382,47 @@ results are below, and all four configurations give the same lines.
      - watchdog, 40,000 cycles without a transfer, while the bench waits for
        the section's hits to be taken
 
-On the RTL before the amendment every other run passes, and so does the
+On the RTL before the first amendment every other run passes, and so does the
 stopped-sector section alone (``tas_top``), since that RTL already holds the
 other sectors for a far head. On release 1.6 the whole bench stops in
 ``wrap`` at the first table-full round, as before.
+
+Idle sectors on the closing front
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second amendment makes idle sectors follow the closing global front
+instead of the global front. Without it the one-live-sector section stops
+the chip. Sector 0's held hit closes B in sector 0, the second hold rule then
+holds the hit because the idle sectors still hold B, and the idle sectors
+closed only on the global front, which the held hit does not move. The model
+without the rule stops in the same state, so the section could only be
+written once the model had the rule.
+
+We ran the bench check of all four configurations on the RTL before this
+amendment (commit ``c4309f5``) and on release 1.6's, in
+scratch copies of this tree, with all cases and with a ``wrap`` run that
+holds only the one-live-sector section. All four configurations give the
+same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - stimulus
+     - first failure in ``wrap``
+   * - before the second amendment
+     - all cases
+     - watchdog, 40,000 cycles without a transfer, after the last beat
+       before the section (2,797 of 2,811 beats taken)
+   * - before the second amendment
+     - section alone
+     - cycle limit, with none of the section's 14 beats taken
+   * - release 1.6
+     - section alone
+     - W's header with count 0 and the late flag, where count 2 and no
+       late flag are expected (the hit at 3,100 passed unassigned)
+
+On the RTL before this amendment every other run passes.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1389,7 +1450,8 @@ Results
 
 We ran the bench check of all four configurations (``signoff run -j 4 CONFIG
 --only design,bench``) on release 1.6's RTL and on this tree with
-release 1.7's amended RTL (commit ``c51f77d``), and the unit bench on both.
+release 1.7's RTL with both amendments (commit ``35023e0``), and the unit
+bench on both.
 
 .. list-table::
    :header-rows: 1
@@ -1401,19 +1463,19 @@ release 1.7's amended RTL (commit ``c51f77d``), and the unit bench on both.
    * - ``tas_top`` (7.52 ns)
      - 9 of 16 items, 7 runs fail
      - 16 of 16
-     - 21.9 s, 28.9 s
+     - 23.5 s, 29.3 s
    * - ``tas_top_150`` (6.66 ns)
      - 9 of 16 items, 7 runs fail
      - 16 of 16
-     - 25.3 s, 27.5 s
+     - 21.2 s, 28.0 s
    * - ``tas_sector`` (7.52 ns)
      - 8 of 15 items, 7 runs fail
      - 15 of 15
-     - 25.1 s, 28.2 s
+     - 19.1 s, 25.1 s
    * - ``tas_sector_150`` (6.66 ns)
      - 8 of 15 items, 7 runs fail
      - 15 of 15
-     - 22.9 s, 27.9 s
+     - 19.1 s, 28.7 s
    * - ``config-transfer``
      - 0 passed, 12 failed
      - 12 passed, 0 failed
@@ -1423,18 +1485,19 @@ The times were taken one configuration at a time on a machine with other
 light jobs, against 16.3 s and 19.9 s for release 1.6 with its own cases. The
 cases grew by 6,900 model cycles in ``links``, 700 in ``sectors`` and 37,600
 in ``wrap``. Of these, the stopped-sector section takes 33,500 model cycles
-and about 17,000 in the RTL, which add 1.1 to 2.7 s to the ``wrap`` run.
+and about 17,000 in the RTL, which add 1.1 to 2.7 s to the ``wrap`` run. The
+one-live-sector section takes about 3,100 model cycles, and ``wrap`` now runs
+in 1.9 to 2.5 s of simulator time.
 
 Not checked
 ~~~~~~~~~~~
 
-* A full table whose awaited entry is freed last by the only live sector,
-  while the other sectors are idle. Its held item closes the entry in its own
-  sector, the second rule then holds the item because the idle sectors still
-  hold the entry, and those close only on the global front, which the held
-  item does not move. The RTL and the model both stop there, so no case is
-  written for it. The RTL before the amendment passes the item unassigned
-  and opens the head late.
+* A live sector whose links all time out while it holds the awaited entry.
+  It then closes on the closing global front like any idle sector, but no
+  case makes it the last holder.
+* The closing global front with two or more live sectors whose closing
+  fronts differ from their fronts. The bench reaches the closing global
+  front only with one live sector.
 * The second and third hold rules on the front sector of a far head. Only
   a model case covers them, because no stimulus was found in which they
   change an outcome at the ports.
