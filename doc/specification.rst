@@ -1307,3 +1307,37 @@ The area goals stand in the four sign-off configurations beside the limits of
 the earlier releases. The sector's clock latency is shorter than in 1.5, so
 the top's tree reaches the sector pins later (document "Clock trees", section
 Release 1.6). The measured figures go into the release's run record.
+
+Release 1.7
+-----------
+
+Release 1.7 is a base-layer revision of release 1.6 with every mask new. It
+repairs five faults of 1.6's function at the ports (design review R81 to R85;
+document "Interface", section Revisions), and ``ID`` reads 0x7A50_0107. The
+outlines, the floorplan and its settings, the clock plan, the power grid, the
+registers and the top's ports are 1.6's, and every target of both grades is
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is built
+   * - the merge front is the latest time that entered the merge tree, and a
+       rejoining head is also compared with the node its link feeds
+     - ``tas_time_gate``, ``tas_skid`` (section Sector)
+   * - a head track that waits for the 2^18 rule holds every sector but the
+       one whose front is the global front
+     - ``tas_window_control``
+   * - the settling hold, and the closing front that takes a held item
+     - ``tas_time_gate``, ``tas_close`` (section Sector)
+   * - the closing global front, which idle sectors follow and close on
+     - ``tas_window_control``, ``tas_close``
+   * - the configuration bundle loads only two ``ahb_clk`` edges after an AHB
+       reset and with no handshake in flight
+     - ``tas_config_transfer`` (section Clocks and modes)
+
+The sector gains three ports (``win_next_valid`` in, ``close_front`` and
+``close_front_valid`` out, 22 pins), all on its east edge with the other
+``win_*`` and ``close_*`` ports and under their port budgets. The measured
+figures go into the release's run record.
