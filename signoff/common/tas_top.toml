@@ -45,7 +45,7 @@ reason = "single control bits, each into a two-stage synchronizer of the other c
 scheme = "qualified"
 from = ["u_registers.u_config_transfer.bundle_enable", "u_registers.u_config_transfer.bundle_timeout"]
 to = ["u_registers.u_config_transfer.cfg_link_enable", "u_registers.u_config_transfer.cfg_link_timeout"]
-reason = "the configuration bundle is held by the AHB side from its request until the acknowledge returns; the core takes it through a clock gate enabled by the synchronized request"
+reason = "the configuration bundle loads only at a launch, which waits for the previous handshake to end and for two ahb_clk edges after an AHB reset, so it is held from its request until the acknowledge returns, through an AHB reset too; the core takes it through a clock gate enabled by the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
