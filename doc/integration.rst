@@ -334,6 +334,10 @@ Releases
      - the README names it
      - every mask of both levels for area: a narrower sector, a smaller top
        outline and notch, ``ID`` 0x7A50_0106, the function of 1.5
+   * - 1.7
+     - the README names it
+     - every mask of both levels: five repairs of the function (document
+       "Interface", section Revisions), ``ID`` 0x7A50_0107, 1.6's outlines
 
 Releases 1.0 and 1.1 are rebuilt by ``make signoff`` from a checkout of
 ``af21ec9``, releases 1.3 and 1.4 from a checkout of ``41941b5``. Release 1.2 is rebuilt from scratch, so chip integration takes
@@ -507,6 +511,26 @@ Its measured figures go into the release's run record.
    * - scan patterns
      - the chains are stitched again by place on the new layouts, so patterns
        are generated again
+
+Release 1.7 repairs five faults of 1.6's function and is laid out again at
+both levels from synthesis, with 1.6's outlines, floorplan settings, top
+ports, registers, port budgets and both grades. Chip integration takes every
+view again from ``build/handoff`` of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what chip integration takes again
+     - why
+   * - ``ID``
+     - reads 0x7A50_0107
+   * - sector and top abstracts, netlists, SPEF, SDC of each mode at both
+       periods, Liberty at three corners, top and flat GDS
+     - new RTL, synthesis, placement, clock trees and routing on both levels.
+       The sector has three more ports on its east edge (``win_next_valid``,
+       ``close_front``, ``close_front_valid``), inside the top
+   * - scan patterns
+     - the chains are stitched again on the new layouts
 
 Fill and density
 ----------------
