@@ -278,7 +278,13 @@ Runs
        stored. Markers that sector 1 sends behind the global front when
        enabled again are dropped. Six windows written while sector 1 is idle
        take a hit from every link each (32 photons), then the same with
-       sectors 1 to 3 idle at once and with sector 0 idle. Each link number
+       sectors 1 to 3 idle at once and with sector 0 idle. Sector 1 idle
+       while sectors 0 and 3 run 20,000 LSB ahead of sector 2, with a window
+       written between the fronts. Sector 1 follows the earliest closing
+       front, sector 2's, so when enabled again its marker between the
+       fronts is merged and its hits are in the window's list. Bit 19 of the
+       time is set there, so a closing front of zero would also close the
+       window in sector 1. Each link number
        in turn is the last enabled link of a sector (sectors 0 to 3 for link
        numbers 0 to 3 and again for 4 to 7), sends a marker every cycle and
        is disabled with the rest of its sector, while the other three
@@ -1496,8 +1502,9 @@ Not checked
   It then closes on the closing global front like any idle sector, but no
   case makes it the last holder.
 * The closing global front with two or more live sectors whose closing
-  fronts differ from their fronts. The bench reaches the closing global
-  front only with one live sector.
+  fronts differ from their fronts. With several live sectors the bench
+  reaches it only through their fronts (the ``sectors`` round with sector 2
+  behind sectors 0 and 3).
 * The second and third hold rules on the front sector of a far head. Only
   a model case covers them, because no stimulus was found in which they
   change an outcome at the ports.

@@ -1580,6 +1580,41 @@ def windows_while_idle(case, rng, tags, time, idle):
     return time + 4000
 
 
+def idle_behind_earliest(case, rng, tags, time, lead=20_000):
+    """Sector 1 idle while sectors 0 and 3 run far ahead of sector 2, with a window written between the fronts.
+
+    An idle sector follows the earliest closing front of the live sectors, here sector 2's alone, and not that of
+    the highest-numbered or the lowest-numbered one. So the window stays open in sector 1 and its merge front stays
+    at sector 2's front, and once sector 1 is enabled again its marker between the fronts is merged and its hits
+    reach the window. The round lies where bit 19 of the time is set, so that a closing front of zero would also
+    lie after the window and close it.
+    """
+    if not all(m.wrap(time + offset) & m.HALF_RANGE for offset in (0, lead)):
+        raise m.ModelError("idle_behind_earliest at %d: bit 19 of the time must stay set" % time)
+    mask = link_mask(sector_links(1))
+    start, end = time + 5000, time + 6000
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+    case.config_sync()
+    case.ready_high(mask)
+    case.links(markers(sector_links(0, 3), time + lead))
+    case.settle()
+    case.tracks([track(tags, rng, start, end)])
+    case.read(m.TRACKS_OPENED)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(sector_links(1), time + 3000))
+    case.sync()
+    case.wait(20)
+    case.links({link: [(m.hit_word(pixel(rng), start + 100 + 50 * (link % 16)), 0), (m.marker_word(time + lead), 0)]
+                for link in sector_links(1, 2)})
+    case.settle()
+    case.read(*[m.SECTOR_BASE + 32 + k for k in (0, 4, 12, 16)], m.LISTS_SENT)
+    return time + lead
+
+
 def sector_disabled_in_stream(case, rng, tags, time, items=160):
     """Each link number in turn the last enabled link of a sector, disabled with the rest of it while it sends a
     marker every cycle, then the other sectors fill windows.
@@ -1713,6 +1748,8 @@ def case_sectors():
     case.comment("the same with sectors 1 to 3 idle at once, then with sector 0 idle")
     time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [1, 2, 3])
     time = windows_while_idle(case, idle_rng, idle_tags, time + 1000, [0])
+    case.comment("sector 1 idle while sectors 0 and 3 run far ahead of sector 2, then hits in a window between them")
+    time = idle_behind_earliest(case, idle_rng, idle_tags, time + 1000)
 
     case.comment("each link number in turn the last one of its sector in the merge, disabled with it in mid-stream")
     time = sector_disabled_in_stream(case, rng, tags, time + 1000)
