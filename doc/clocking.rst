@@ -488,6 +488,37 @@ trees below the gates 1.36 against 1.43 mW; the floorplan changed too, so the
 difference is not the roots' alone. The top's tree draws 8.43 mW against
 8.05 mW, with 1,473 cells against 1,336 for the new sector pins.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 keeps the plan, the windows and every step of the tree. Its new
+RTL adds 109 registers at the top (5,629 clock sinks of flops against 5,520),
+most of them for the sectors' closing fronts, and 27 in each sector. The flow's routed sector of run r24 reads registers at 1.125 to
+1.277 ns (mean 1.205 ns) and SRAM clock pins at 0.934 to 0.936 ns from its
+clock port, 0.10 ns earlier than 1.6's. The flat clock report of run r24
+(``runs/r24_clock_report_excerpt.txt``) meets the insertion limit (2.851 ns),
+the skew limit and aim (0.581 ns) and the hold-cell shares, but not every
+window of the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, slow corner, flat
+     - plan
+     - release 1.7 (run r24)
+   * - top registers, from T = 2.695 ns
+     - -0.2 to +0.25 ns
+     - -0.138 to +0.156 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - T - 0.059, T - 0.019, T - 0.089, T - 0.070 ns
+   * - top SRAM pins, from T
+     - -0.45 to -0.34 ns
+     - -0.424 to -0.206 ns (track-buffer bank 0 at -0.206 ns)
+
+The tree as a whole arrives 0.29 ns later than 1.6's. No layout was tried to
+bring the sector means and the bank-0 SRAM pins back into their windows.
+
 Hold buffers
 ------------
 
@@ -719,8 +750,10 @@ record of release 1.5.
 Open
 ----
 
-* ``u_sector0``'s registers lie 0.076 ns before the top's mean in release
-  1.5, outside the plan's window of 0.05 ns (section Release 1.5).
+* In release 1.7 three sectors' register means lie 0.059 to 0.089 ns before
+  the top's mean, outside the plan's window of 0.05 ns, and the SRAM pins of
+  the track buffer's bank 0 lead the top's registers by 0.206 ns against the
+  window's 0.34 to 0.45 ns (section Release 1.7).
 * The core reset still passes through 12 tree levels and the repeaters on the
   wires to the west strip (4.0 ns from the synchronizer's output to the
   farthest register), where eight levels would do.
