@@ -259,3 +259,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 649,230 (top)
      - ``r23_release_1_6.rst``
+   * - r24
+     - both
+     - release 1.7, five repairs of the function with every mask new, 1.6's outlines; ``make signoff`` from a clean checkout, ``make antenna-strict``, ``make power-idle`` and ``make release``; 74.42 mW on the workload
+     - +0.417 (sector), +0.346 (top) at 6.66 ns
+     - 0
+     - +0.059 (sector), +0.084 (top)
+     - 1 (sector), 1,034 (top, 1,127 tracks over)
+     - 0
+     - 326,937 (sector), 658,945 (top)
+     - ``r24_release_1_7.rst``
