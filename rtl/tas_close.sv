@@ -11,6 +11,7 @@ module tas_close
   input  time_t entry_end [OPEN_WINDOWS],
   input  logic write_valid,
   input  logic [ENTRY_BITS-1:0] write_entry,
+  input  logic write_late,                       // the gate has passed a hit at or after its start
   output logic [OPEN_WINDOWS-1:0] close,
 
   // STORE
@@ -34,6 +35,7 @@ module tas_close
   output logic [SLOT_BITS-1:0] close_slot,
   output logic [COUNT_BITS-1:0] close_count,
   output logic close_overflow,
+  output logic close_late,
   output time_t front_time,
   output logic front_valid,
   output logic front_live,
@@ -119,6 +121,19 @@ module tas_close
     end
   end
 
+  // LATE WINDOWS
+  logic [OPEN_WINDOWS-1:0] entry_late;
+
+  for (genvar e = 0; e < OPEN_WINDOWS; e++) begin : g_late
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_late[e] <= 1'b0;
+      end else if (write_valid && write_entry == ENTRY_BITS'(e)) begin
+        entry_late[e] <= write_late;
+      end
+    end
+  end
+
   // SELECT ONE ENTRY
   logic [OPEN_WINDOWS-1:0] closable;
   logic [ENTRY_BITS-1:0] selected;
@@ -154,6 +169,7 @@ module tas_close
       close_slot <= '0;
       close_count <= '0;
       close_overflow <= 1'b0;
+      close_late <= 1'b0;
     end else begin
       close_valid <= |closable;
       if (|closable) begin
@@ -161,6 +177,7 @@ module tas_close
         close_slot <= selected_slot;
         close_count <= slot_count[selected_slot];
         close_overflow <= slot_overflow[selected_slot];
+        close_late <= |(close & entry_late);
       end
     end
   end

@@ -20,6 +20,7 @@ module tas_list_assembly
   input  logic [SECTORS-1:0][SLOT_BITS-1:0] close_slot,
   input  logic [SECTORS-1:0][COUNT_BITS-1:0] close_count,
   input  logic [SECTORS-1:0] close_overflow,
+  input  logic [SECTORS-1:0] close_late,
 
   // LIST READS
   output logic [SECTORS-1:0] rd_valid,
@@ -29,7 +30,10 @@ module tas_list_assembly
 
   // SLOT STATE
   output logic slot_freed,                       // the oldest list has left for the output buffer
-  output logic oldest_closed,
+  output logic oldest_closed,                    // with the close reports of this cycle
+
+  // EVENTS
+  output logic evt_track_late,
 
   // OUTPUT BUFFER
   input  logic beat_read,                        // a beat left the output memory
@@ -95,7 +99,7 @@ module tas_list_assembly
   logic [BAR_BITS-1:0] slot_bar [SLOTS];
   logic [TIME_BITS-1:0] slot_start [SLOTS];
   logic [SLOTS-1:0] slot_late;
-  logic [COUNT_BITS:0] slot_report [SLOTS][SECTORS];  // overflow and count of each sector
+  logic [COUNT_BITS+1:0] slot_report [SLOTS][SECTORS];  // late, overflow and count of each sector
   logic [SECTORS-1:0] slot_closed [SLOTS];
   logic [SLOTS-1:0] slot_closed_all;
 
@@ -138,7 +142,7 @@ module tas_list_assembly
 
     for (genvar s = 0; s < SECTORS; s++) begin : gen_sector
       logic report_clk;
-      logic [COUNT_BITS:0] report;
+      logic [COUNT_BITS+1:0] report;
 
       assign close_here[s] = close_valid[s] & (close_slot[s] == SLOT_BITS'(i));
 
@@ -154,7 +158,7 @@ module tas_list_assembly
         if (!core_rst_n) begin
           report <= '0;
         end else if (close_here[s]) begin
-          report <= {close_overflow[s], close_count[s]};
+          report <= {close_late[s], close_overflow[s], close_count[s]};
         end else begin
           report <= '0;
         end
@@ -186,6 +190,7 @@ module tas_list_assembly
   logic next_valid;
   logic [COUNT_BITS-1:0] fetch_count [SECTORS];
   logic [SECTORS-1:0] fetch_overflow;
+  logic [SECTORS-1:0] fetch_late;
   logic [TOTAL_BITS-1:0] fetch_total;
   logic [LIST_BEAT_BITS-1:0] fetch_list_beats;
   logic [SECTORS-1:0] fetch_nonempty;
@@ -199,6 +204,7 @@ module tas_list_assembly
     for (int s = 0; s < SECTORS; s++) begin
       fetch_count[s] = slot_report[fetch_pointer][s][COUNT_BITS-1:0];
       fetch_overflow[s] = slot_report[fetch_pointer][s][COUNT_BITS];
+      fetch_late[s] = slot_report[fetch_pointer][s][COUNT_BITS+1];
       fetch_nonempty[s] = fetch_count[s] != '0;
       fetch_odd[s] = fetch_count[s][0];
       fetch_last_beat[s] = BEAT_BITS'(fetch_count[s][COUNT_BITS-1:1] - {{(COUNT_BITS-2){1'b0}}, ~fetch_count[s][0]});
@@ -235,6 +241,7 @@ module tas_list_assembly
   logic [BEAT_BITS-1:0] next_last_beat [SECTORS];
   logic [TOTAL_BITS-1:0] next_total;
   logic next_overflow;
+  logic next_late;
   logic [LIST_BEAT_BITS-1:0] next_list_beats;    // header and photon beats
 
   tas_clock_gate u_next_gate (
@@ -254,6 +261,7 @@ module tas_list_assembly
       end
       next_total <= '0;
       next_overflow <= 1'b0;
+      next_late <= 1'b0;
       next_list_beats <= '0;
     end else begin
       next_slot <= fetch_pointer;
@@ -264,6 +272,7 @@ module tas_list_assembly
       end
       next_total <= fetch_total;
       next_overflow <= |fetch_overflow;
+      next_late <= slot_late[fetch_pointer] | (|fetch_late);
       next_list_beats <= fetch_list_beats;
     end
   end
@@ -304,6 +313,7 @@ module tas_list_assembly
   logic [BEAT_BITS-1:0] current_last_beat [SECTORS];
   logic [TOTAL_BITS-1:0] current_total;
   logic current_overflow;
+  logic current_late;
   logic current_done;
   logic issue_header;
   logic issue_read;
@@ -332,6 +342,7 @@ module tas_list_assembly
       end
       current_total <= '0;
       current_overflow <= 1'b0;
+      current_late <= 1'b0;
     end else begin
       current_slot <= next_slot;
       current_nonempty <= next_nonempty;
@@ -341,6 +352,7 @@ module tas_list_assembly
       end
       current_total <= next_total;
       current_overflow <= next_overflow;
+      current_late <= next_late;
     end
   end
 
@@ -442,6 +454,7 @@ module tas_list_assembly
     logic [SLOT_BITS-1:0] slot;
     logic [TOTAL_BITS-1:0] total;
     logic overflow;
+    logic late;
   } request_t;
 
   request_t request_line [READ_LATENCY+1];
@@ -476,6 +489,7 @@ module tas_list_assembly
       request_line[0].slot <= current_slot;
       request_line[0].total <= current_total;
       request_line[0].overflow <= current_overflow;
+      request_line[0].late <= current_late;
       for (int k = 1; k <= READ_LATENCY; k++) begin
         request_line[k] <= request_line[k-1];
       end
@@ -538,7 +552,7 @@ module tas_list_assembly
   assign photon_low = picked[HIT_BITS-1:0];
   assign photon_high = picked[2*HIT_BITS-1:HIT_BITS];
   assign header_word = {slot_tag[arrival.slot], slot_bar[arrival.slot], arrival.total, arrival.overflow,
-                        slot_late[arrival.slot], 10'd0, slot_start[arrival.slot]};
+                        arrival.late, 10'd0, slot_start[arrival.slot]};
 
   always_comb begin
     first_valid = 1'b0;
@@ -667,7 +681,27 @@ module tas_list_assembly
     end
   end
 
-  assign oldest_closed = slot_closed_all[oldest_slot];
+  // The second hold rule frees an entry in the cycle that its last close report arrives,
+  // so the third takes that report in the same cycle and the two hand over without a gap.
+  logic [SECTORS-1:0] oldest_closing;
+
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      oldest_closing[s] = close_valid[s] & (close_slot[s] == oldest_slot);
+    end
+  end
+
+  assign oldest_closed = &(slot_closed[oldest_slot] | oldest_closing);
+
+  // LATE LISTS
+  // A list is late once it is closed everywhere, as a sector's report can make it so.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      evt_track_late <= 1'b0;
+    end else begin
+      evt_track_late <= fetch & (slot_late[fetch_pointer] | (|fetch_late));
+    end
+  end
 
 `ifndef SYNTHESIS
   // CHECKS

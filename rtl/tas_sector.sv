@@ -34,6 +34,7 @@ module tas_sector
   output logic [SLOT_BITS-1:0] close_slot,
   output logic [COUNT_BITS-1:0] close_count,
   output logic close_overflow,
+  output logic close_late,
   output logic [TIME_BITS-1:0] front_time,
   output logic front_valid,
   output logic front_live,
@@ -279,6 +280,35 @@ module tas_sector
 
   assign gate_settling = settling | ~held_front;
 
+  // HITS PASSED AHEAD OF A WINDOW
+  // A window written after the gate has passed a hit at or after its start may lack that
+  // hit, so it is marked late in this sector. The gate holds such hits in the write cycle
+  // itself. The last hit is forgotten once the sector's front is 2^17 past it, before the
+  // compare modulo 2^20 could take it for a later time.
+  localparam time_t STALE_DISTANCE = time_t'(1) << (TIME_BITS - 3);
+
+  logic passed_valid;
+  time_t passed_time;
+  logic passed_hit;
+  logic passed_stale;
+  logic write_late;
+
+  assign passed_hit = root_pop & (root_data[HIT_BITS-1:TIME_BITS] != MARKER_PIXEL);
+  assign passed_stale = front_valid & time_before(passed_time, front_time - STALE_DISTANCE);
+  assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_valid <= 1'b0;
+      passed_time <= '0;
+    end else if (passed_hit) begin
+      passed_valid <= 1'b1;
+      passed_time <= root_data[TIME_BITS-1:0];
+    end else if (passed_stale) begin
+      passed_valid <= 1'b0;
+    end
+  end
+
   // WINDOW TABLE
   logic [OPEN_WINDOWS-1:0] entry_valid;
   logic [SLOT_BITS-1:0] entry_slot [OPEN_WINDOWS];
@@ -380,6 +410,7 @@ module tas_sector
     .entry_end(entry_end),
     .write_valid(win_valid_q),
     .write_entry(win_entry_q),
+    .write_late(write_late),
     .close(entry_close),
     .item_valid(item_valid),
     .item_time(item_data[TIME_BITS-1:0]),
@@ -395,6 +426,7 @@ module tas_sector
     .close_slot(close_slot),
     .close_count(close_count),
     .close_overflow(close_overflow),
+    .close_late(close_late),
     .front_time(front_time),
     .front_valid(front_valid),
     .front_live(front_live),

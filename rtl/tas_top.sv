@@ -117,6 +117,7 @@ module tas_top
   logic [SECTORS-1:0][SLOT_BITS-1:0] sector_close_slot;
   logic [SECTORS-1:0][COUNT_BITS-1:0] sector_close_count;
   logic [SECTORS-1:0] sector_close_overflow;
+  logic [SECTORS-1:0] sector_close_late;
   logic [SECTORS-1:0][TIME_BITS-1:0] sector_front_time;
   logic [SECTORS-1:0] sector_front_valid;
   logic [SECTORS-1:0] sector_front_live;
@@ -164,6 +165,7 @@ module tas_top
     .close_slot(sector_close_slot[0]),
     .close_count(sector_close_count[0]),
     .close_overflow(sector_close_overflow[0]),
+    .close_late(sector_close_late[0]),
     .front_time(sector_front_time[0]),
     .front_valid(sector_front_valid[0]),
     .front_live(sector_front_live[0]),
@@ -211,6 +213,7 @@ module tas_top
     .close_slot(sector_close_slot[1]),
     .close_count(sector_close_count[1]),
     .close_overflow(sector_close_overflow[1]),
+    .close_late(sector_close_late[1]),
     .front_time(sector_front_time[1]),
     .front_valid(sector_front_valid[1]),
     .front_live(sector_front_live[1]),
@@ -258,6 +261,7 @@ module tas_top
     .close_slot(sector_close_slot[2]),
     .close_count(sector_close_count[2]),
     .close_overflow(sector_close_overflow[2]),
+    .close_late(sector_close_late[2]),
     .front_time(sector_front_time[2]),
     .front_valid(sector_front_valid[2]),
     .front_live(sector_front_live[2]),
@@ -305,6 +309,7 @@ module tas_top
     .close_slot(sector_close_slot[3]),
     .close_count(sector_close_count[3]),
     .close_overflow(sector_close_overflow[3]),
+    .close_late(sector_close_late[3]),
     .front_time(sector_front_time[3]),
     .front_valid(sector_front_valid[3]),
     .front_live(sector_front_live[3]),
@@ -332,6 +337,7 @@ module tas_top
   logic [SECTORS-1:0][SLOT_BITS-1:0] close_slot;
   logic [SECTORS-1:0][COUNT_BITS-1:0] close_count;
   logic [SECTORS-1:0] close_overflow;
+  logic [SECTORS-1:0] close_late;
   logic [SECTORS-1:0][TIME_BITS-1:0] front_time;
   logic [SECTORS-1:0] front_valid;
   logic [SECTORS-1:0] front_live;
@@ -351,6 +357,7 @@ module tas_top
       close_slot <= '0;
       close_count <= '0;
       close_overflow <= '0;
+      close_late <= '0;
       front_time <= '0;
       front_valid <= '0;
       front_live <= '0;
@@ -366,6 +373,7 @@ module tas_top
       close_slot <= sector_close_slot;
       close_count <= sector_close_count;
       close_overflow <= sector_close_overflow;
+      close_late <= sector_close_late;
       front_time <= sector_front_time;
       front_valid <= sector_front_valid;
       front_live <= sector_front_live;
@@ -488,7 +496,6 @@ module tas_top
     .closing_front(closing_front),
     .closing_front_valid(closing_front_valid),
     .evt_track_opened(evt_track_opened),
-    .evt_track_late(evt_track_late),
     .track_released(track_released)
   );
 
@@ -542,12 +549,14 @@ module tas_top
     .close_slot(close_slot),
     .close_count(close_count),
     .close_overflow(close_overflow),
+    .close_late(close_late),
     .rd_valid(rd_valid),
     .rd_slot(rd_slot),
     .rd_beat(rd_beat),
     .rd_data(rd_data),
     .slot_freed(slot_freed),
     .oldest_closed(oldest_closed),
+    .evt_track_late(evt_track_late),
     .beat_read(beat_read),
     .write_valid(list_write_valid),
     .write_data(list_write_data)

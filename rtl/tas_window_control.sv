@@ -24,7 +24,7 @@ module tas_window_control
 
   // LIST STATE
   input  logic slot_freed,
-  input  logic oldest_closed,                    // the oldest list is closed in every sector
+  input  logic oldest_closed,                    // the oldest list is closed in every sector, this cycle's reports too
 
   // RELEASE
   output logic open_window,                      // the head is written into the window tables
@@ -43,7 +43,6 @@ module tas_window_control
 
   // EVENTS
   output logic evt_track_opened,
-  output logic evt_track_late,
   output logic track_released
 );
 
@@ -221,7 +220,10 @@ module tas_window_control
   // retired. A head that waits for the 2^18 rule holds every sector but the one whose front
   // is the global front, which keeps moving, so that rule cannot deadlock. A head that waits
   // for an entry while every slot holds an open list meets neither the first nor the third
-  // rule, but a sector that runs ahead is still held by the second.
+  // rule, but a sector that runs ahead is still held by the second. The second and third
+  // rules both take the close reports of this cycle, so the last report of the oldest list
+  // hands a sector from one to the other without a gap. A sector that no rule holds may pass
+  // a hit at or after the head's start, and its table then marks the head's window late.
   logic [SECTORS-1:0] sector_ahead;              // closed an entry that another sector holds
   logic [SECTORS-1:0] hold_rule;
 
@@ -247,11 +249,9 @@ module tas_window_control
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       evt_track_opened <= 1'b0;
-      evt_track_late <= 1'b0;
       track_released <= 1'b0;
     end else begin
       evt_track_opened <= open_window;
-      evt_track_late <= retire_track | (open_window & head_late);
       track_released <= release_track;
     end
   end
