@@ -35,7 +35,8 @@ by a reviewer who had no part in it, before the bench changed; nothing was
 run for them. R76 to R80 come from a reading of the plan of release 1.6
 (area recovery) against the project before work on it started; nothing was
 run for them. R81 to R85 are the faults that release 1.6 showed at its
-ports, repaired in release 1.7.
+ports, repaired in release 1.7, and R86 and R87 those of release 1.7,
+repaired in release 1.8.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -935,3 +936,27 @@ are named by their plusarg (``+test=NAME``).
        until the acknowledge.
      - ``make config-transfer``, a unit bench of ``tas_config_transfer``,
        since zero-delay simulation shows nothing at the ports
+   * - R86
+     - The third hold rule read the registered slot state, one cycle after
+       the second rule had let go on the same close reports. A sector held at
+       the head's start by the second rule passed one item, and the sector
+       that closed the oldest list last ended its settling count a cycle
+       before the third rule reached its gate. The hit missed the head's
+       window with the late flag clear.
+     - high
+     - The third rule takes the close reports of the cycle in which they
+       arrive, as the second does.
+     - ``wrap`` (the head waits for a slot, and the oldest list closes last
+       in three sectors)
+   * - R87
+     - While the head waited for a slot and the oldest list was open in a
+       sector and ended after the head's start, no rule could hold that
+       sector, and it passed the head's hits into the oldest list. The same
+       held with 12 open windows. The head's list lost them with the late
+       flag clear.
+     - high
+     - A sector that passed a hit at or after a window's start before the
+       window was in its table marks the window late, and its close report
+       sets the list's late flag. ``TRACKS_LATE`` counts the lists with the
+       flag as they are taken for output.
+     - ``wrap`` (the oldest list ends after the head's start)

@@ -268,9 +268,8 @@ After power-up, software and the surrounding logic must:
    ``core_clk`` cycles before the first hit at or after its window start on
    any link. Tracks go in non-decreasing window-start order.
 
-A hit that reaches the block before its track does can miss that window. The
-list carries the late flag only if the global front had passed the window's
-start. Every later write of ``LINK_ENABLE``
+A hit that reaches the block before its track does can miss that window, and
+the list then carries the late flag. Every later write of ``LINK_ENABLE``
 or ``LINK_TIMEOUT`` takes effect when ``STATUS`` bit 1 is set again. After a
 core reset alone the block sends its configuration to the core by itself,
 and traffic can resume once bit 1 is set.

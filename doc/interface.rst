@@ -234,10 +234,17 @@ settles. It passes an item at or after the head's start only once that item
 has become its closing front (see Matching) and the window control's answer
 to everything the sector has passed, written and closed before has reached its
 time gate. This lets the sector that frees the head's entry last, even with
-the item that waits, wait for the head window. Such an item passes without
-the head window only while the table holds 12 open windows that all end at or
-after it, and the head then opens late only if the global front has passed its
-start.
+the item that waits, wait for the head window. The second and third rules
+take a close report in the cycle that it reaches the window control, so the
+last report of the oldest list moves a sector from one rule to the other with
+no cycle unheld.
+
+A sector that no rule holds can still pass a hit at or after the head's start
+before the head's window is in its table. This happens while the table holds
+12 open windows that all end at or after the hit, and while the head waits
+for a slot and the oldest list is open in the sector and ends at or after
+the hit, since holding the sector there would stop the chip. The head's list
+then carries the late flag (section Photon lists).
 
 Matching
 --------
@@ -295,7 +302,9 @@ header itself for a list with no photons.
    * - 31
      - overflow: some sector dropped a photon of this list
    * - 30
-     - late: the window opened after the global front had passed its start
+     - late: the track was retired, its window opened after the global front
+       had passed its start, or a sector passed a hit at or after its start
+       before the window was in that sector's table
    * - 29:20
      - 0
    * - 19:0
@@ -312,6 +321,14 @@ header itself for a list with no photons.
      - photon 2k: pixel in 31:20, time in 19:0
 
 An empty entry has pixel 4095 and time 0.
+
+Each sector keeps the time of the last hit that passed its time gate. A window
+that starts at or before that time, and is written into the sector only now,
+may lack hits of the sector. It is late in that sector, and the sector's close
+report sets the list's late flag. The sector forgets the hit once its own front is 2^17 LSB past it, so
+that the compare modulo 2^20 never takes an old hit for a new one. A list
+with the late flag clear therefore lacks no hit that a sector passed before
+the window was in its table.
 
 Register port
 -------------
@@ -341,7 +358,7 @@ completes with no wait states, apart from the transfers after ``ahb_resetn``
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0107
+     - 0x7A50_0108
      - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
@@ -434,7 +451,8 @@ completes with no wait states, apart from the transfers after ``ahb_resetn``
      - RO
      - core
      - 0
-     - tracks opened late or retired as late
+     - lists with the late flag set, retired tracks included, counted when
+       a list is taken for output
    * - 0x20C
      - ``LISTS_SENT``
      - RO
@@ -600,10 +618,11 @@ every other signal on the east edge.
      - out
      - 1, 4, 4
      - one close report
-   * - ``close_count``, ``close_overflow``
+   * - ``close_count``, ``close_overflow``, ``close_late``
      - out
-     - 6, 1
-     - photons stored in the slot (0 to 32), and a dropped 33rd
+     - 6, 1, 1
+     - photons stored in the slot (0 to 32), a dropped 33rd, and a window
+       written after the gate had passed a hit at or after its start
    * - ``front_time``, ``front_valid``, ``front_live``
      - out
      - 20, 1, 1
@@ -662,7 +681,8 @@ of 1.4 with every mask new and the same function, and reads 0x7A50_0105.
 Release 1.6 is a base-layer revision of 1.5 for area, with every mask new
 and smaller outlines, and reads 0x7A50_0106. Nothing else changes at the
 ports. Release 1.7 is a new mask set that repairs five faults of 1.6 at its
-ports, and reads 0x7A50_0107.
+ports, and reads 0x7A50_0107. Release 1.8 is a new mask set that repairs
+two more cases of hits lost without the late flag, and reads 0x7A50_0108.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -715,3 +735,12 @@ are the same part.
          that item is its closing front and the window control has answered
          the sector, and a held item closes windows
        * the configuration bundle stays stable through an ``ahb_resetn``
+   * - 1.8
+     - 0x7A50_0108
+     - new ``ID`` and a new mask set, with two repairs:
+
+       * the third hold rule takes a close report in the cycle that it
+         arrives, as the second does
+       * a sector that passed a hit at or after a window's start before the
+         window was in its table makes the list late, and ``TRACKS_LATE``
+         counts every list with the late flag as it is taken for output

@@ -238,13 +238,17 @@ Sector
   two SRAMs. Counts and overflow flags are flops. Port A of each SRAM writes,
   port B serves list reads.
 * The close logic (``tas_close``) compares every open entry with a closing
-  front in every cycle and sends a close report with the slot's count and
-  overflow flag. The closing front is the time of the last item that left the
+  front in every cycle and sends a close report with the slot's count, its
+  overflow flag and the entry's late bit. The closing front is the time of the last item that left the
   store stage, or of an item that waits at the time gate while the matcher is
   empty. It drives ``front_time`` (from the store stage alone),
   ``front_valid`` and ``front_live``, reports the closing front on
   ``close_front``, and handles the idle sector, whose fronts follow the
   closing global front.
+* The sector keeps the time of the last hit that passed the gate, and
+  forgets it once ``front_time`` is 2^17 LSB past it. A window written while
+  that time is not earlier than the window's start gets its late bit set
+  (Interface, section Photon lists).
 * One-cycle event strobes go to the counters at the top.
 
 Top
@@ -266,7 +270,8 @@ Top
   set while a head track waits to be opened, and ``win_next_start`` then
   follows its start.
 * List assembly (``tas_list_assembly``) collects the four close reports of
-  the oldest slot, writes the header beat, reads the photons of sectors 0 to 3
+  the oldest slot, sets the late flag from the release or any report, counts
+  a late list for ``TRACKS_LATE`` as it takes the list, writes the header beat, reads the photons of sectors 0 to 3
   in turn and packs them two to a beat into the output buffer. It frees the
   slot once the last sector has been read.
 * The output buffer (``tas_output_buffer``) holds 256 beats in two SRAMs,
@@ -1341,3 +1346,30 @@ The sector gains three ports (``win_next_valid`` in, ``close_front`` and
 ``close_front_valid`` out, 22 pins), all on its east edge with the other
 ``win_*`` and ``close_*`` ports and under their port budgets. The measured
 figures go into the release's run record.
+
+Release 1.8
+-----------
+
+Release 1.8 is a base-layer revision of release 1.7 with every mask new. It
+repairs two cases in which a list lost hits with the late flag clear (design
+review R86 and R87; document "Interface", section Revisions), and ``ID``
+reads 0x7A50_0108. The outlines, the floorplan and its settings, the clock
+plan, the power grid, the registers and the top's ports are 1.7's, and every
+target of both grades is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is built
+   * - the third hold rule takes the close reports of the current cycle
+     - ``tas_list_assembly``, ``tas_window_control``
+   * - the last hit passed, the late bit of each window, and the late flag
+       from any sector's close report
+     - ``tas_sector``, ``tas_close`` (section Sector), ``tas_list_assembly``
+   * - ``TRACKS_LATE`` counts lists with the late flag as they are taken
+     - ``tas_list_assembly``
+
+The sector gains one port (``close_late`` out), on its east edge with the
+other ``close_*`` ports. The measured figures go into the release's run
+record.
