@@ -415,9 +415,12 @@ Throughput
 ~~~~~~~~~~
 
 Each sector's merge root emits one item a cycle while every enabled link holds
-an item, so the chip takes 4 hits a cycle (532 million a second), one every
-8 cycles on each link. This is measured with every link always offering a
-hit.
+an item and the time gate holds none, so the chip takes 4 hits a cycle (532
+million a second), one every 8 cycles on each link. This is measured with
+every link always offering a hit. A head track that still waits when a
+sector's items reach its start holds them until its window is in the table
+(Interface, section Time gate), so windows released only as the hits reach
+them lower the rate.
 
 A list of n photons takes B = ceil(n/2) + 1 output beats, so the output
 carries at most 2n/(n+2) photons a cycle for even n, 1.94 for lists of 64
