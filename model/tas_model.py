@@ -40,7 +40,7 @@ MARKER_PIXEL = 0xFFF
 EMPTY_PHOTON = MARKER_PIXEL << TIME_BITS
 
 # REGISTERS
-ID_VALUE = 0x7A500107
+ID_VALUE = 0x7A500108
 LINK_ENABLE_RESET = 0xFFFFFFFF
 LINK_TIMEOUT_RESET = 4096
 FULL_FLAG = 1 << 31
@@ -226,6 +226,7 @@ class Released:
     overflow: list = field(default_factory=lambda: [False] * SECTORS)
     closed: list = field(default_factory=lambda: [False] * SECTORS)   # in the sector
     seen_closed: list = field(default_factory=lambda: [False] * SECTORS)  # by the window control
+    passed: list = field(default_factory=lambda: [False] * SECTORS)  # a hit at or after the start passed first
     entry_freed: bool = False
     assembled: bool = False
 
@@ -242,6 +243,7 @@ class Sector:
         self.taken = None               # time of the held item that the closing front has taken
         self.closing = 0                # closing front: the front, or an item held at the gate
         self.closing_valid = False
+        self.last_hit = None            # time of the last hit passed while live
 
 
 class Chip:
@@ -638,8 +640,6 @@ class Chip:
         self.next_sequence = (self.next_sequence + 1) % SEQUENCE_MODULO
         self.released.append(window)
         self.slots_used += 1
-        if late:
-            self.counters["tracks_late"] += 1
         if retired:
             window.closed = [True] * SECTORS
             window.seen_closed = [True] * SECTORS
@@ -651,6 +651,9 @@ class Chip:
 
     def write_window(self, window):
         for sector in self.sectors:
+            if sector.last_hit is not None and not self.sector_idle(sector) \
+                    and not before(sector.last_hit, window.track.start):
+                window.passed[sector.number] = True
             unfronted = self.sector_idle(sector) and self.closing_front() is None
             behind = sector.closing_valid and before(window.track.end, sector.closing)
             if unfronted or behind:
@@ -674,6 +677,7 @@ class Chip:
     # SECTORS
     def sector_step(self, sector):
         if self.sector_idle(sector):
+            sector.last_hit = None
             front = self.closing_front()
             sector.front_valid = sector.closing_valid = front is not None
             if front is not None:
@@ -707,6 +711,8 @@ class Chip:
         best_link.pending.popleft()
         self.activity += 1
         self.store(sector, word)
+        if not is_marker(word):
+            sector.last_hit = time
         sector.front = sector.closing = time
         sector.front_valid = sector.closing_valid = True
         sector.settled = max(sector.settled, self.answered(2 + self.timing.front_latency))
@@ -755,11 +761,14 @@ class Chip:
         window = self.released[self.assembly_index]
         if not all(window.seen_closed):
             return
+        late = window.late or any(window.passed)
         queued = sum(len(beats) for beats in self.output_queue)
-        beats = list_beats(window.track, window.photons, any(window.overflow), window.late)
+        beats = list_beats(window.track, window.photons, any(window.overflow), late)
         if self.output_queue and queued + len(beats) > self.timing.output_buffer:
             return
         window.assembled = True
+        if late:
+            self.counters["tracks_late"] += 1
         self.assembly_index += 1
         self.output_queue.append(deque(beats))
         self.slots_used -= 1

@@ -619,6 +619,86 @@ def test_idle_sectors_close_on_a_held_item(seed):
     assert chip.counters["tracks_late"] == 0
 
 
+def full_table_chip(timing=None):
+    # A ends at 2200 and the rest of the table at 9000, so the head H waits for A's entry; sectors 1 to 3 stand
+    # at 1500, which keeps the global front behind H's start
+    fill = m.OPEN_WINDOWS - 1
+    tracks = [m.Track(1, 0, 1000, 2200)] + [m.Track(2 + k, 0, 1001 + k, 9000) for k in range(fill)] \
+        + [m.Track(20, 0, 2000, 2500)]
+    chip = run([], {link: [m.marker_word(1500)] for link in range(8, m.LINKS)}, timing=timing)
+    chip.offer_tracks([(track, 0) for track in tracks])
+    chip.run(40)
+    return chip
+
+
+@pytest.mark.parametrize("seed", [0, 1, 2])
+@pytest.mark.parametrize("kind", ["hit", "marker"])
+def test_hit_passed_before_the_head_window_makes_it_late(kind, seed):
+    # sector 0 passes 2100 while the twelve open windows all end after it; its items at 2300 then close A as the
+    # held closing front, and so do those of sectors 1 to 3, and H opens with the global front at 1500
+    chip = full_table_chip(None if seed == 0 else m.Timing.variant(seed))
+    first = m.hit_word(0, 2100) if kind == "hit" else m.marker_word(2100)
+    chip.offer_items(0, [(first, 0), (m.hit_word(0, 2300), 0)])
+    for link in range(1, 8):
+        chip.offer_items(link, [(m.marker_word(2100), 0), (m.marker_word(2300), 0)])
+    chip.run(200)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert chip.released[0].photons[0] == ([first] if kind == "hit" else [])
+    for link in range(8, m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, 2300 + link), 0)])
+    chip.settle()
+    assert chip.register_value(m.TRACK_LEVEL) == 0
+    assert chip.counters["tracks_late"] == 0
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(9500), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, m.OPEN_WINDOWS + 1)) + [20]
+    assert photons(lists[-1]) == [m.hit_word(0, 2300)] + [m.hit_word(link, 2300 + link) for link in range(8, m.LINKS)]
+    assert header(lists[-1])["late"] == int(kind == "hit")
+    assert header(lists[0])["late"] == 0
+    assert chip.counters["tracks_late"] == int(kind == "hit")
+
+
+def test_idle_sector_forgets_the_hits_it_passed():
+    # as above, but sector 0 is disabled after its hit at 2100 and closes A as an idle sector on the closing front
+    chip = full_table_chip()
+    chip.offer_items(0, [(m.hit_word(0, 2100), 0)])
+    for link in range(1, 8):
+        chip.offer_items(link, [(m.marker_word(2100), 0)])
+    chip.run(200)
+    assert chip.released[0].photons[0] == [m.hit_word(0, 2100)]
+    chip.write_register(m.LINK_ENABLE, 0xFFFFFF00)
+    chip.run(60)
+    for link in range(8, m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, 2300 + link), 0), (m.marker_word(9500), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert header(lists[-1])["tag"] == 20
+    assert header(lists[-1])["late"] == 0
+    assert header(lists[-1])["count"] == 24
+    assert chip.counters["tracks_late"] == 0
+
+
+def test_late_lists_counted_when_closed_everywhere():
+    # T opens late against the front at 5000 and counts only once its list has closed in every sector; the
+    # retired R that follows counts as its list is taken
+    chip = run([], {link: [m.marker_word(5000)] for link in range(m.LINKS)})
+    chip.offer_tracks([(m.Track(1, 0, 4000, 9000), 0)])
+    chip.run(40)
+    assert chip.counters["tracks_opened"] == 1
+    assert chip.counters["tracks_late"] == 0
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(9500), 0)])
+    chip.settle()
+    assert header(chip.lists()[0])["late"] == 1
+    assert chip.counters["tracks_late"] == 1
+    chip.offer_tracks([(m.Track(2, 0, 9100, 9200), 0)])
+    chip.settle()
+    assert chip.lists()[1] == [(True, (2 << 48) | (1 << 30) | 9100)]
+    assert chip.counters["tracks_late"] == 2
+
+
 def far_head_chip(closed_by):
     # sector 0 leads at 10,000 and sector 1 runs 2^18 + 1000 ahead; one open window E, closed by closed_by
     chip = m.Chip()
@@ -693,7 +773,7 @@ def drain_track_buffer(chip, time):
 
 
 def test_id_value():
-    assert m.Chip().register_value(m.ID) == 0x7A500107
+    assert m.Chip().register_value(m.ID) == 0x7A500108
 
 
 def test_link_timeout_default_after_each_reset():
