@@ -2260,6 +2260,68 @@ def one_live_sector(case, rng, tags, time):
     return time + 6000
 
 
+def slots_full(case, rng, tags, time, first_end):
+    """W0 from 1,000 to first_end, fifteen short windows S_0 to S_14 and the head H from 6,000 to 6,400.
+
+    W0 and S_0 to S_10 fill the table. Markers at 2,790 close S_0 to S_3 and open S_11 to S_14, so every list slot
+    is taken, and markers at 5,000 close every S_i. W0's list is still open and first in release order, so the
+    closed lists keep their slots and H waits for one, with a free entry and no hold rule met.
+    """
+    first = track(tags, rng, time + 1000, time + first_end)
+    shorts = [track(tags, rng, time + 2000 + 200 * k, time + 2050 + 200 * k) for k in range(15)]
+    head = track(tags, rng, time + 6000, time + 6400)
+    case.tracks([first] + shorts + [head])
+    case.links(markers(ALL, time + 2790))
+    case.settle()
+    case.links(markers(ALL, time + 5000))
+    case.settle()
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED)
+
+
+def slots_full_end(case, rng, time):
+    """Every link sends a hit at 6,300 into H, then markers past H's end."""
+    case.links({link: [(m.hit_word(pixel(rng), time + 6300 + link), 0), (m.marker_word(time + 7000), 0),
+                       (m.marker_word(time + 7001), 0)] for link in ALL})
+    case.settle()
+    case.read(m.TRACKS_LATE, m.SECTOR_BASE + 4, m.LISTS_SENT)
+
+
+def oldest_list_handover(case, rng, tags, time):
+    """Sector 0 closes W0 first and holds its hits at 6,000 and 6,100 by the second rule. 300 cycles later sectors
+    1 to 3 close W0, and the third rule must take over in the same cycle, since the oldest list is now closed in
+    every sector. The held hits then go to H, which opens on time and holds all 48 photons.
+    """
+    slots_full(case, rng, tags, time, 5900)
+    case.links({link: [(m.marker_word(time + 5950), 0), (m.hit_word(pixel(rng), time + 6000 + link), 0),
+                       (m.hit_word(pixel(rng), time + 6100 + link), 0)] for link in sector_links(0)})
+    case.wait(300)
+    case.links(markers(sector_links(1, 2, 3), time + 5950))
+    case.wait(400)
+    slots_full_end(case, rng, time)
+    return time + 7001
+
+
+def unheld_head_hits(case, rng, tags, time):
+    """W0 ends at 6,100, after the first hits at or after H's start, so no rule can hold sector 0 there.
+
+    Sector 0 passes 24 hits from 6,000 to 6,047 into W0 while H waits for a slot, and closes W0 400 cycles later
+    with markers at 6,150. Sectors 1 to 3 follow 100 cycles later with markers at 5,990, which keep the global
+    front behind H's start, and close W0 with markers at 6,200 held at the gate. H then opens without those hits,
+    so its list must carry the late flag, and TRACKS_LATE counts it.
+    """
+    slots_full(case, rng, tags, time, 6100)
+    case.links({link: [(m.hit_word(pixel(rng), time + offset + link), 0) for offset in (6000, 6020, 6040)]
+                + [(m.marker_word(time + 6060 + link), 0)] for link in sector_links(0)})
+    case.wait(400)
+    case.links({link: [(m.marker_word(time + 6150 + link), 0)] for link in sector_links(0)})
+    case.wait(100)
+    case.links({link: [(m.marker_word(time + 5990), 0), (m.marker_word(time + 6200 + link), 0)]
+                for link in sector_links(1, 2, 3)})
+    case.wait(300)
+    slots_full_end(case, rng, time)
+    return time + 7001
+
+
 def case_wrap():
     case = Case("wrap", "time wrap, a window written behind a sector front, tracks after a reset far from 0")
     rng = random.Random(9)
@@ -2336,7 +2398,13 @@ def case_wrap():
 
     case.comment("one live sector whose held item closes the entry the head waits for, and the idle sectors")
     case.comment("that close it on the closing front")
-    one_live_sector(case, random.Random(94), Tags(0xEC0), time)
+    time = one_live_sector(case, random.Random(94), Tags(0xEC0), time)
+
+    case.comment("every list slot taken with W0 open: sector 0 held by the second rule until the third takes over")
+    time = oldest_list_handover(case, random.Random(95), Tags(0xF00), time + 1000)
+
+    case.comment("every list slot taken with W0 open past H's start: sector 0 passes hits into W0 and H is late")
+    unheld_head_hits(case, random.Random(96), Tags(0xF40), time + 1000)
     finish(case)
     return case
 
