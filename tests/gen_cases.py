@@ -2307,7 +2307,8 @@ def unheld_head_hits(case, rng, tags, time):
     Sector 0 passes 24 hits from 6,000 to 6,047 into W0 while H waits for a slot, and closes W0 400 cycles later
     with markers at 6,150. Sectors 1 to 3 follow 100 cycles later with markers at 5,990, which keep the global
     front behind H's start, and close W0 with markers at 6,200 held at the gate. H then opens without those hits,
-    so its list must carry the late flag, and TRACKS_LATE counts it.
+    so its list must carry the late flag. TRACKS_LATE counts it only once the list has closed everywhere, so it
+    is read unchanged after H has opened.
     """
     slots_full(case, rng, tags, time, 6100)
     case.links({link: [(m.hit_word(pixel(rng), time + offset + link), 0) for offset in (6000, 6020, 6040)]
@@ -2317,7 +2318,9 @@ def unheld_head_hits(case, rng, tags, time):
     case.wait(100)
     case.links({link: [(m.marker_word(time + 5990), 0), (m.marker_word(time + 6200 + link), 0)]
                 for link in sector_links(1, 2, 3)})
-    case.wait(300)
+    case.wait(200)
+    case.read(m.TRACK_LEVEL, m.TRACKS_LATE)
+    case.wait(60)
     slots_full_end(case, rng, time)
     return time + 7001
 
