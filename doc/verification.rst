@@ -17,7 +17,7 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
-The model returns ``ID`` 0x7A50_0107 (release 1.7) and takes 4096 as the reset value of
+The model returns ``ID`` 0x7A50_0108 (release 1.8) and takes 4096 as the reset value of
 ``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
 ``TRACK_LEVEL``, which is set at the end of every cycle in which the track
 buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
@@ -27,7 +27,8 @@ is kept live by the default and goes silent and loses a hit under 1024, the
 flag set and held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set
 winning over a clear in the same cycle, and the clear by a core reset.
 
-The model follows the rules of release 1.7 (see Release 1.7):
+The model follows the rules of release 1.7 (see Release 1.7) and those of
+release 1.8 (see Release 1.8):
 
 * The merge front of a sector is the latest item that has entered its merge.
   The model keeps no skid buffers or merge nodes, so an item counts from its
@@ -55,6 +56,16 @@ The model follows the rules of release 1.7 (see Release 1.7):
   and until the answer to that and to every window written into the sector
   has come back. The model marks the item as taken on its first held cycle
   and clears the mark when an item passes.
+* The second and third hold rules read the same state, the closes that the
+  window control has seen, so when the last close of the oldest list
+  arrives the one rule ends and the other begins in the same cycle.
+* Each sector keeps the time of the last hit (not marker) it passed while
+  live, and forgets it when it becomes idle. When a window is written into
+  the sector, or closes there at once, a hit at or after the window's start
+  marks the window late in that sector. A list is late when its window
+  opened late or was retired, or is late in any sector.
+* ``TRACKS_LATE`` counts a late list once, when the list assembly takes it,
+  retired lists included.
 
 Twelve pytest functions (nineteen cases) cover these rules. The eight that
 test a change fail on the model of release 1.6. The case of a quiet sector
@@ -67,6 +78,14 @@ before the second amendment that entry stays closed in sector 0 only and the
 case fails. The other two check what stays: the
 first item of a waiting link before any merge front is merged, and a window
 written while no sector is live closes at once.
+
+Three more functions (seven cases) cover release 1.8. A hit that sector 0
+passes while the twelve open windows all end after it makes the waiting
+head's list late under three timings, and a marker in its place does not. A
+sector disabled after such a hit forgets it. A list opened late and a retired
+one count in ``TRACKS_LATE`` only once their lists are closed everywhere. The
+hit and counting cases fail on the model of release 1.7, and the idle case on
+a model that never forgets.
 
 ``tests/gen_cases.py`` builds each run as a list of operations (offer tracks,
 offer items on links, register accesses, resets, output stalls) and executes
@@ -344,7 +363,12 @@ Runs
        (``TRACK_LEVEL`` 1) and opens once the front comes near. A head track
        2^18 ahead holds sector 1's hits at the gate until sector 0 moves the
        global front. A full buffer of such tracks sets the full flag, and a
-       core reset clears it.
+       core reset clears it. Two sections with every list slot taken and
+       the oldest list open while the head H waits (see Release 1.8). Sector
+       0's hits at H's start are held by the second hold rule and then by
+       the third, and H keeps all 48 photons. Then sector 0 passes 24 hits
+       into the oldest window, which ends after H's start, and H's list is
+       late with ``TRACKS_LATE`` counting it.
      - R13, R16
    * - ``+test=latency``
      - One hit on the last link of each sector while the other seven already
@@ -1517,3 +1541,145 @@ Not checked
 * The configuration transfer with delays. The unit bench is zero-delay, so it
   checks the rule that keeps the bundle stable, not the timing of the
   synchronizers.
+
+Release 1.8
+-----------
+
+Release 1.7 loses hits without the late flag in two cases where the head
+track waits for a list slot, and release 1.8 repairs them with a new mask set
+and ``ID`` 0x7A50_0108. The Interface gives the three rules that change:
+
+* The third hold rule counts a close report in the cycle it reaches the
+  window control, as the second does, so the hold passes from the one to the
+  other without a gap.
+* A list is also late when a sector, while live, passed a hit at or after
+  the window's start before the window was in its table. This includes the
+  outcome that release 1.7 kept by design, a hit passed while twelve open
+  windows all end after it.
+* ``TRACKS_LATE`` counts a late list once it has closed in every sector, as
+  it is taken for output, and no longer at release.
+
+Both cases are tested by two new sections at the end of ``wrap``, so the
+bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - case
+     - section
+     - what release 1.7 shows
+   * - the third rule holds one cycle after the second has ended
+     - ``wrap``, first slot section
+     - H's header with 47 photons instead of 48 (link 0's hit at 6,000
+       unassigned)
+   * - a sector passes hits at the head's start that no rule can hold
+     - ``wrap``, second slot section
+     - ``TRACKS_LATE`` 1 instead of 0 after H has opened, since 1.7 counts
+       H at release, where the one-cycle gap makes it late
+
+Slot sections
+~~~~~~~~~~~~~
+
+Both sections send 17 tracks before any item: W0 from 1,000, fifteen short
+windows S_0 to S_14 (2,000 + 200i to 2,050 + 200i) and H from 6,000 to
+6,400. W0 and S_0 to S_10 fill the table. Markers at 2,790 close S_0 to S_3
+and open S_11 to S_14, so all 16 slots hold a list, and markers at 5,000
+close every S_i. W0's list is first in release order and still open, so H
+waits for a slot with a free entry (``TRACK_LEVEL`` 1).
+
+In the first section W0 ends at 5,900. Sector 0 closes it with markers at
+5,950 and holds its hits at 6,000 + k and 6,100 + k by the second rule.
+Sectors 1 to 3 close W0 300 cycles later, and the third rule must hold sector
+0 from that cycle on. H's list must hold all 48 photons, without the late
+flag. On release 1.7 link 0's hit at 6,000 passes in the one cycle without a
+hold.
+
+In the second section W0 ends at 6,100, after H's start, so no rule can hold
+sector 0 there. It passes 24 hits from 6,000 to 6,047 into W0 while H waits,
+then closes W0 400 cycles later with markers at 6,150 + k. Sectors 1 to 3
+follow 100 cycles later with markers at 5,990, which keep the global front
+behind H's start, and close W0 with markers at 6,200 + k held at the gate.
+H's list must come out late and without the 24 hits. ``TRACKS_LATE`` is read
+200 cycles later, after H has opened and before its list closes, and must be
+unchanged, and it counts H once the list is out. On release 1.7 H is also
+late, through the gap of the first case, but it is counted at release, so
+that read is what fails. With the first case repaired alone, H opens with
+the late flag clear.
+
+Each decision in the sections is 100 cycles or more apart, far beyond the
+pipeline's delay, so all six timing variants agree.
+
+Outcomes changed by the rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the two sections, the cases changed only in the ``ID`` reads of
+``workload``, ``resets`` and ``latency``. No other stimulus passes a hit at or
+after a waiting head's start before its window is written, except one track
+of ``stall`` that is sent behind the front on purpose and is late at release
+anyway. Every other read of ``TRACKS_LATE`` follows a settle, when every list
+has been taken.
+
+Results
+~~~~~~~
+
+We ran the bench check of all four configurations (``signoff run -j 4 CONFIG
+--only lock,design,bench``) on release 1.7's RTL, on a scratch copy of it
+whose list assembly also counts the close reports of the current cycle for
+the oldest list (the first case repaired alone), and on release 1.8's RTL
+(commit ``ee72782``). All four configurations give the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - stimulus
+     - first failure in ``wrap``
+   * - release 1.7
+     - all cases
+     - first slot section, H's header with count 0x2F instead of 0x30
+   * - release 1.7
+     - second slot section alone
+     - ``TRACKS_LATE`` 1 instead of 0 after H has opened
+   * - first case repaired alone
+     - all cases
+     - second slot section, H's header without the late flag (the first
+       section passes)
+   * - release 1.8
+     - all cases
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - release 1.8, items
+     - 12 runs, simulator and check
+   * - ``tas_top`` (7.52 ns)
+     - 16 of 16
+     - 22.9 s, 27.6 s
+   * - ``tas_top_150`` (6.66 ns)
+     - 16 of 16
+     - 23.2 s, 26.9 s
+   * - ``tas_sector`` (7.52 ns)
+     - 15 of 15
+     - 23.0 s, 25.4 s
+   * - ``tas_sector_150`` (6.66 ns)
+     - 15 of 15
+     - 23.1 s, 26.5 s
+
+The sections add about 3,100 model cycles to ``wrap``.
+
+Not checked
+~~~~~~~~~~~
+
+* A sector that forgets its passed hits when it becomes idle. Only a model
+  case covers it.
+* A window that closes at once in a sector that has passed a hit after its
+  start. The model flags it, but no stimulus writes such a window.
+* A retired list behind an open one. It counts in ``TRACKS_LATE`` when it is
+  taken, after the open list, and the bench reads the count only after a
+  settle there.
+* A last passed hit more than 2^19 LSB behind a window's start, which the
+  20-bit compare takes as later. A live sector whose fronts run that far
+  past its last hit is not in the stimulus.
