@@ -59,11 +59,13 @@ release 1.8 (see Release 1.8):
 * The second and third hold rules read the same state, the closes that the
   window control has seen, so when the last close of the oldest list
   arrives the one rule ends and the other begins in the same cycle.
-* Each sector keeps the time of the last hit (not marker) it passed while
-  live, and forgets it when it becomes idle. When a window is written into
-  the sector, or closes there at once, a hit at or after the window's start
-  marks the window late in that sector. A list is late when its window
-  opened late or was retired, or is late in any sector.
+* Each sector keeps the time of the last hit (not marker) it passed, also
+  after it becomes idle, and drops it once its own front is 2^17 or more
+  after the hit, compared modulo 2^20. An idle sector whose front falls
+  behind the hit keeps it. When a window is written into the sector, or
+  closes there at once, a kept hit at or after the window's start marks the
+  window late in that sector. A list is late when its window opened late or
+  was retired, or is late in any sector.
 * ``TRACKS_LATE`` counts a late list once, when the list assembly takes it,
   retired lists included.
 
@@ -79,13 +81,20 @@ case fails. The other two check what stays: the
 first item of a waiting link before any merge front is merged, and a window
 written while no sector is live closes at once.
 
-Three more functions (seven cases) cover release 1.8. A hit that sector 0
+Four more functions (thirteen cases) cover release 1.8. A hit that sector 0
 passes while the twelve open windows all end after it makes the waiting
-head's list late under three timings, and a marker in its place does not. A
-sector disabled after such a hit forgets it. A list opened late and a retired
-one count in ``TRACKS_LATE`` only once their lists are closed everywhere. The
-hit and counting cases fail on the model of release 1.7, and the idle case on
-a model that never forgets.
+head's list late under three timings, and a marker in its place does not.
+The list is late also when sector 0 becomes idle after the hit, its links
+disabled or silent, before the head's window is written. In another case
+every open window ends more than 2^17 after sector 0's hit, so sector 0 is
+never held and passes a marker 2^17 - 1 or 2^17 after the hit while the
+head waits. The head's list is late after the first and not after the
+second. A list opened late and a retired one count in ``TRACKS_LATE`` only
+once their lists are closed everywhere. The hit and counting cases fail on
+the model of release 1.7. The idle cases fail on a model that forgets the
+hit when the sector becomes idle, and on one that compares the front with
+the hit without sign. The case at 2^17 fails on a model that never forgets,
+and the case at 2^17 - 1 on one that forgets a step early.
 
 ``tests/gen_cases.py`` builds each run as a list of operations (offer tracks,
 offer items on links, register accesses, resets, output stalls) and executes

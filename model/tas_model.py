@@ -33,6 +33,7 @@ TIME_MODULO = 1 << TIME_BITS
 TIME_MASK = TIME_MODULO - 1
 HALF_RANGE = 1 << (TIME_BITS - 1)
 AHEAD_LIMIT = 1 << 18
+HIT_MEMORY = 1 << 17   # a sector forgets its last passed hit once its front is this far past it
 TRACK_LEAD = 16        # cycles from a track's transfer to the first hit at or after its start
 
 # WORDS
@@ -243,7 +244,7 @@ class Sector:
         self.taken = None               # time of the held item that the closing front has taken
         self.closing = 0                # closing front: the front, or an item held at the gate
         self.closing_valid = False
-        self.last_hit = None            # time of the last hit passed while live
+        self.last_hit = None            # time of the last hit passed, until the front is HIT_MEMORY past it
 
 
 class Chip:
@@ -651,8 +652,7 @@ class Chip:
 
     def write_window(self, window):
         for sector in self.sectors:
-            if sector.last_hit is not None and not self.sector_idle(sector) \
-                    and not before(sector.last_hit, window.track.start):
+            if sector.last_hit is not None and not before(sector.last_hit, window.track.start):
                 window.passed[sector.number] = True
             unfronted = self.sector_idle(sector) and self.closing_front() is None
             behind = sector.closing_valid and before(window.track.end, sector.closing)
@@ -677,12 +677,12 @@ class Chip:
     # SECTORS
     def sector_step(self, sector):
         if self.sector_idle(sector):
-            sector.last_hit = None
             front = self.closing_front()
             sector.front_valid = sector.closing_valid = front is not None
             if front is not None:
                 sector.front = sector.closing = front
                 sector.merge_front = front
+                self.forget_old_hit(sector)
             self.close_passed(sector)
             return
         merging = [(number, link) for number, link in enumerate(self.sector_links(sector))
@@ -715,8 +715,16 @@ class Chip:
             sector.last_hit = time
         sector.front = sector.closing = time
         sector.front_valid = sector.closing_valid = True
+        self.forget_old_hit(sector)
         sector.settled = max(sector.settled, self.answered(2 + self.timing.front_latency))
         self.close_passed(sector)
+
+    @staticmethod
+    def forget_old_hit(sector):
+        # An idle sector's front can fall behind its last hit, which it then keeps.
+        if sector.last_hit is not None and not before(sector.front, sector.last_hit) \
+                and wrap(sector.front - sector.last_hit) >= HIT_MEMORY:
+            sector.last_hit = None
 
     def store(self, sector, word):
         number = sector.number

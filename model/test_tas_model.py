@@ -660,24 +660,64 @@ def test_hit_passed_before_the_head_window_makes_it_late(kind, seed):
     assert chip.counters["tracks_late"] == int(kind == "hit")
 
 
-def test_idle_sector_forgets_the_hits_it_passed():
-    # as above, but sector 0 is disabled after its hit at 2100 and closes A as an idle sector on the closing front
-    chip = full_table_chip()
+@pytest.mark.parametrize("seed", [0, 1])
+@pytest.mark.parametrize("how", ["disabled", "silent"])
+def test_idle_sector_keeps_its_last_hit(how, seed):
+    # as above, but sector 0 falls idle after its hit at 2100 and closes A as an idle sector on the closing front
+    chip = full_table_chip(None if seed == 0 else m.Timing.variant(seed))
     chip.offer_items(0, [(m.hit_word(0, 2100), 0)])
     for link in range(1, 8):
         chip.offer_items(link, [(m.marker_word(2100), 0)])
     chip.run(200)
     assert chip.released[0].photons[0] == [m.hit_word(0, 2100)]
-    chip.write_register(m.LINK_ENABLE, 0xFFFFFF00)
-    chip.run(60)
+
+    # the links of sector 0 time out one after another, each releasing the next one's item, while the other
+    # links send a marker every 32 cycles to stay live
+    if how == "disabled":
+        chip.write_register(m.LINK_ENABLE, 0xFFFFFF00)
+    else:
+        chip.write_register(m.LINK_TIMEOUT, 64)
+        for link in range(8, m.LINKS):
+            chip.offer_items(link, [(m.marker_word(1500), 0 if beat == 0 else 32) for beat in range(30)])
+    chip.run(1000)
+    assert chip.sector_idle(chip.sectors[0])
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert chip.register_value(m.LINK_SILENT) == (0xFF if how == "silent" else 0)
+
     for link in range(8, m.LINKS):
         chip.offer_items(link, [(m.hit_word(link, 2300 + link), 0), (m.marker_word(9500), 0)])
     chip.settle()
     lists = chip.lists()
     assert header(lists[-1])["tag"] == 20
-    assert header(lists[-1])["late"] == 0
+    assert header(lists[-1])["late"] == 1
     assert header(lists[-1])["count"] == 24
-    assert chip.counters["tracks_late"] == 0
+    assert chip.counters["tracks_late"] == 1
+
+
+@pytest.mark.parametrize("distance", [m.HIT_MEMORY - 1, m.HIT_MEMORY])
+def test_sector_forgets_a_hit_its_front_has_left(distance):
+    # every open window ends past sector 0's marker, so sector 0 is never held while H waits, and the held markers
+    # at end + 1 close them all with sectors 1 to 3 standing at 1500; H then closes at once everywhere
+    end = 2100 + m.HIT_MEMORY + 100
+    tracks = [m.Track(1 + k, 0, 1000 + k, end) for k in range(m.OPEN_WINDOWS)] + [m.Track(20, 0, 2000, 2500)]
+    chip = run([], {link: [m.marker_word(1500)] for link in range(8, m.LINKS)})
+    chip.offer_tracks([(track, 0) for track in tracks])
+    chip.run(40)
+    chip.offer_items(0, [(m.hit_word(0, 2100), 0), (m.marker_word(2100 + distance), 0)])
+    for link in range(1, 8):
+        chip.offer_items(link, [(m.marker_word(2100), 0), (m.marker_word(2100 + distance), 0)])
+    chip.run(200)
+    assert chip.sectors[0].front == 2100 + distance
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(end + 1), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, m.OPEN_WINDOWS + 1)) + [20]
+    assert header(lists[-1])["count"] == 0
+    assert header(lists[-1])["late"] == int(distance < m.HIT_MEMORY)
+    assert chip.counters["tracks_late"] == int(distance < m.HIT_MEMORY)
 
 
 def test_late_lists_counted_when_closed_everywhere():
