@@ -294,7 +294,7 @@ module tas_sector
   logic write_late;
 
   assign passed_hit = root_pop & (root_data[HIT_BITS-1:TIME_BITS] != MARKER_PIXEL);
-  assign passed_stale = front_valid & time_before(passed_time, front_time - STALE_DISTANCE);
+  assign passed_stale = front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time);
   assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
