@@ -176,8 +176,17 @@ def main():
             width, height = height, width
         length = max(width, height)
         narrow = (length, least) if direction == "horizontal" else (least, length)
-        # A dense layer takes the kit's tiles at the least space that the extra deck allows.
+        # A dense layer takes the kit's tiles at the least space that the extra deck allows,
+        # then tiles of the width halfway to the least one and the least, at full and half
+        # length, so that strips between wires narrower than a kit tile still take metal.
         passes = [(width, height, gap if name in dense else space), narrow + (gap,), (least, least, gap)]
+        if name in dense:
+            across = min(width, height)
+            widths = [across, (across + least) // 2 // grid * grid, least]
+            lengths = [length, length // 2 // grid * grid]
+            passes = [(tile_width, tile_length) if direction == "vertical" else (tile_length, tile_width)
+                      for tile_length in lengths for tile_width in widths]
+            passes = [size + (gap,) for size in passes] + [(least, least, gap)]
 
         # Free area
         if name in METAL_SPACE:
