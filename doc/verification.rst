@@ -327,7 +327,10 @@ Runs
        slots: slot 3's window open across slot 1's write with photons before
        and after it, and slot 3 taken again after slot 1's release retired.
        This relies on slots being handed out round robin from 0 after a core
-       reset, as the RTL does.
+       reset, as the RTL does. Each sector in turn passes hits ahead of every
+       second window of twelve that fill entries 0 to 11, then of the other
+       half, while the other sectors stay behind every start (see Release
+       1.8). Exactly those lists must carry the late flag.
      - overflow
    * - ``+test=ties +seed=1``, ``+seed=2``
      - Pairs of windows with hits at equal distance, under two idle patterns
@@ -1679,6 +1682,125 @@ the oldest list (the first case repaired alone), and on release 1.8's RTL
 
 The sections add about 3,100 model cycles to ``wrap``.
 
+Late by passing in every sector and entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot sections make a list late by passing only in sector 0 and only in
+one table entry. The mutant checks therefore left survivors in the new logic:
+the marker test of ``passed_hit`` stuck at 0 in sector 1, the entry compare
+of ``entry_late`` stuck at 0 for one entry of sector 2, and, in the sector
+alone, bit 0 of the write entry inverted in entry 2's compare. A section at
+the end of ``overflow`` covers every sector and entry:
+
+* For each sector in turn, two rounds of twelve windows (starts 1,000 +
+  100k, each 3,000 LSB long) fill entries 0 to 11 in release order.
+* In the first round the windows in even entries are late, in the second
+  those in odd entries. For a late window the sector passes a hit at its
+  start + 1 (first round) or at its start (second round) while no track
+  waits, and the track is sent after it. For any other window the sector
+  passes a marker at its start, the track follows with the usual lead, and a
+  hit at its start goes into the window.
+* The other sectors send markers 1 LSB later at each step, far behind every
+  start, so the global front makes no list late and only the one sector's
+  late bit can set the flag.
+* Markers at 6,000 close every window. Exactly the six late lists of a round
+  carry the flag, and ``TRACKS_LATE`` rises by 6 per round.
+
+So every (sector, entry) pair takes a late write, and every late write has a
+write that is not late in the neighbouring entry, before and after it. The
+first late window of a round finds no open window, so its hit is counted in
+``SECTOR_UNASSIGNED``.
+
+Every link of a sector ends each step on a marker at one common time. A link
+whose last item waits in the merge tree has an empty skid buffer and runs
+its timeout in the RTL, while the model sees no idle time there. A first
+draft that parked links 1 to 7 on one marker for a whole round made links 2,
+4 and 6 of three sectors silent.
+
+We wrote each fault by hand into a scratch copy of the RTL and ran the bench
+check of ``tas_top`` (7.52 ns). The entry faults were applied to every entry,
+to entry 2 alone and to entry 7 alone, each in all four sectors, since they
+share the sector RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - fault
+     - runs that fail
+     - first failure in ``overflow``
+   * - ``passed_hit`` never set (marker test stuck at 0)
+     - ``overflow``, ``wrap``
+     - sector 0's first round, entry 0's list without the late flag
+   * - ``entry_late`` write stuck at 0, every entry
+     - ``overflow``, ``wrap``
+     - the same list
+   * - the same, entry 2 alone
+     - ``overflow``
+     - first round, entry 2's list without the late flag
+   * - the same, entry 7 alone
+     - ``overflow``
+     - second round, entry 7's list without the late flag
+   * - bit 0 of the write entry inverted, every entry
+     - ``overflow``, ``stall``, ``wrap``
+     - entry 0's list without the late flag
+   * - the same, entry 2 alone
+     - ``overflow``
+     - first round, entry 2's list without the late flag (written by
+       entry 3's write)
+   * - the same, entry 7 alone
+     - ``overflow``
+     - first round, entry 7's list with the late flag (written by entry 6's
+       write)
+   * - markers counted as passed hits
+     - ``sectors``, ``overflow``
+     - first round, entry 1's list with the late flag
+
+With no fault, the bench check passes in all four configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - items
+     - bench check
+   * - ``tas_top`` (7.52 ns)
+     - 16 of 16
+     - 28 s
+   * - ``tas_top_150`` (6.66 ns)
+     - 16 of 16
+     - 29 s
+   * - ``tas_sector`` (7.52 ns)
+     - 15 of 15
+     - 28 s
+   * - ``tas_sector_150`` (6.66 ns)
+     - 15 of 15
+     - 27 s
+
+The section adds about 35,800 model cycles to ``overflow`` (3,400 before),
+which now takes 1.8 s of simulator time against 0.3 s before. The bench
+keeps its twelve runs.
+
+We then ran the mutant checks (``signoff run -j 4 CONFIG --only
+coverage,mutants``) of ``tas_top`` and ``tas_sector``. The three survivors in
+the late-by-passing logic are killed, including the sector's ``write_entry``
+bit 0 inverted for entry 2. The survivors that remain lie elsewhere:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - configuration
+     - survivor
+   * - ``tas_top``
+     - ``rtl/tas_skid.sv:225``, ``drop_backlog[1]`` of sector 0's link 2
+       stuck at 0
+   * - ``tas_sector``
+     - ``rtl/tas_time_gate.sv:65``, ``close_valid`` stuck at 0 in the load
+       of the settling count
+   * - ``tas_sector``
+     - ``rtl/tas_time_gate.sv:71``, ``settle_left[1]`` inverted
+
 Not checked
 ~~~~~~~~~~~
 
@@ -1690,5 +1812,8 @@ Not checked
   taken, after the open list, and the bench reads the count only after a
   settle there.
 * A last passed hit more than 2^19 LSB behind a window's start, which the
-  20-bit compare takes as later. A live sector whose fronts run that far
+  20-bit compare takes as later.
+* A list late in two sectors at once. Every list of the ``overflow`` section
+  is late in one sector at most, and each sector passes its hits through link
+  0 alone. A live sector whose fronts run that far
   past its last hit is not in the stimulus.

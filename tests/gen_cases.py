@@ -1811,7 +1811,14 @@ def case_overflow():
     case.settle()
 
     case.comment("slot 3 keeps its count through a window write to slot 1, and clears it on its own write")
-    slot_clears(case, rng, tags, time, len(tracks))
+    time = slot_clears(case, rng, tags, time, len(tracks)) + 1000
+
+    case.comment("lists late by passing: each sector alone passes hits ahead of every second window, entries 0 to 11")
+    case.links(markers(ALL, time))
+    case.settle()
+    for sector in range(m.SECTORS):
+        for parity in (0, 1):
+            time = passed_ahead(case, rng, tags, time, sector, parity)
     finish(case)
     return case
 
@@ -1886,6 +1893,50 @@ def slot_clears(case, rng, tags, time, released):
     case.links(streams.build())
     case.expect_slot(skipped[-2], 1, retired=True)
     case.expect_slot(last, 3)
+    return time + 8000
+
+
+def passed_ahead(case, rng, tags, time, sector, parity):
+    """Sector alone passes items at or after the starts of twelve windows that fill entries 0 to 11.
+
+    A window in an entry of the given parity is late: the sector passes a hit just after its start (at its start
+    when parity is 1) before the track is sent. Any other window follows a marker at its start and takes a hit at
+    its start once written, so its list is not late. The other sectors stay behind every start, so the global
+    front never makes a list late.
+
+    Every link of a sector ends each step on a marker at one common time, later than the step before. The merge
+    then drains the previous step's items, and no link idles towards its timeout while its last item waits in
+    the merge tree.
+    """
+    first = m.LINKS_PER_SECTOR * sector
+    rest = range(first + 1, first + m.LINKS_PER_SECTOR)
+    behind = [link for link in ALL if link // m.LINKS_PER_SECTOR != sector]
+    steps = iter(range(1, 1000))
+
+    def step(items, last):
+        streams = markers(behind, time + next(steps))
+        streams.update(markers(rest, last))
+        streams[first] = items + [(m.marker_word(last), 0)]
+        case.links(streams)
+        case.settle()
+
+    for entry in range(m.OPEN_WINDOWS):
+        start = time + 1000 + 100 * entry
+        window = track(tags, rng, start, start + 3000)
+        if entry % 2 == parity:
+            passed = start + 1 - parity
+            step([(m.hit_word(pixel(rng), passed), 0)], passed)
+            case.late_tracks([window])
+            case.tracks([window])
+        else:
+            step([], start)
+            case.tracks([window])
+            step([(m.hit_word(pixel(rng), start), 0)], start + 1)
+    end = time + 6000
+    case.links(markers(ALL, end))
+    case.settle()
+    case.read(m.TRACKS_LATE, m.SECTOR_BASE + 32 * sector + 4)
+    return end
 
 
 def entry_ties(case, rng, tags, time, lowest, gaps):
