@@ -11,7 +11,7 @@ module tas_close
   input  time_t entry_end [OPEN_WINDOWS],
   input  logic write_valid,
   input  logic [ENTRY_BITS-1:0] write_entry,
-  input  logic write_late,                       // the gate has passed a hit at or after its start
+  input  logic [OPEN_WINDOWS-1:0] entry_late,
   output logic [OPEN_WINDOWS-1:0] close,
 
   // STORE
@@ -117,19 +117,6 @@ module tas_close
         written_idle[e] <= idle & ~global_front_valid;
       end else if (close[e]) begin
         written_idle[e] <= 1'b0;
-      end
-    end
-  end
-
-  // LATE WINDOWS
-  logic [OPEN_WINDOWS-1:0] entry_late;
-
-  for (genvar e = 0; e < OPEN_WINDOWS; e++) begin : g_late
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_late[e] <= 1'b0;
-      end else if (write_valid && write_entry == ENTRY_BITS'(e)) begin
-        entry_late[e] <= write_late;
       end
     end
   end

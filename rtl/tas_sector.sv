@@ -291,13 +291,21 @@ module tas_sector
   time_t passed_time;
   logic passed_hit;
   logic passed_stale;
+  logic passed_clk;
   logic write_late;
 
   assign passed_hit = root_pop & (root_data[HIT_BITS-1:TIME_BITS] != MARKER_PIXEL);
   assign passed_stale = front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time);
   assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  tas_clock_gate u_passed_gate (
+    .clk(core_clk),
+    .enable(passed_hit | (passed_valid & passed_stale)),
+    .scan_en(scan_en),
+    .gated_clk(passed_clk)
+  );
+
+  always_ff @(posedge passed_clk or negedge rst_n) begin
     if (!rst_n) begin
       passed_valid <= 1'b0;
       passed_time <= '0;
@@ -317,6 +325,7 @@ module tas_sector
   time_t entry_width [OPEN_WINDOWS];
   time_t entry_center [OPEN_WINDOWS];
   logic [OPEN_WINDOWS-1:0] entry_close;
+  logic [OPEN_WINDOWS-1:0] entry_late;
 
   tas_window_table u_window_table (
     .clk(core_clk),
@@ -328,13 +337,15 @@ module tas_sector
     .write_sequence(win_sequence_q),
     .write_start(win_start_q),
     .write_end(win_end_q),
+    .write_late(write_late),
     .close(entry_close),
     .entry_valid(entry_valid),
     .entry_slot(entry_slot),
     .entry_sequence(entry_sequence),
     .entry_end(entry_end),
     .entry_width(entry_width),
-    .entry_center(entry_center)
+    .entry_center(entry_center),
+    .entry_late(entry_late)
   );
 
   // MATCHER
@@ -410,7 +421,7 @@ module tas_sector
     .entry_end(entry_end),
     .write_valid(win_valid_q),
     .write_entry(win_entry_q),
-    .write_late(write_late),
+    .entry_late(entry_late),
     .close(entry_close),
     .item_valid(item_valid),
     .item_time(item_data[TIME_BITS-1:0]),

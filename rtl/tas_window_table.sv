@@ -13,6 +13,7 @@ module tas_window_table
   input  logic [SEQUENCE_BITS-1:0] write_sequence,
   input  time_t write_start,
   input  time_t write_end,
+  input  logic write_late,                       // the gate has passed a hit at or after the start
 
   // CLOSE
   input  logic [OPEN_WINDOWS-1:0] close,
@@ -23,7 +24,8 @@ module tas_window_table
   output logic [SEQUENCE_BITS-1:0] entry_sequence [OPEN_WINDOWS],
   output time_t entry_end [OPEN_WINDOWS],
   output time_t entry_width [OPEN_WINDOWS],     // end minus start
-  output time_t entry_center [OPEN_WINDOWS]
+  output time_t entry_center [OPEN_WINDOWS],
+  output logic [OPEN_WINDOWS-1:0] entry_late
 );
 
   // WRITE DATA
@@ -49,6 +51,7 @@ module tas_window_table
     time_t end_q;
     time_t width_q;
     time_t center_q;
+    logic late_q;
 
     assign write = write_valid & (write_entry == ENTRY_BITS'(e));
 
@@ -75,6 +78,7 @@ module tas_window_table
       end_q <= write_end;
       width_q <= width;
       center_q <= center;
+      late_q <= write_late;
     end
 
     assign entry_slot[e] = slot_q;
@@ -82,6 +86,7 @@ module tas_window_table
     assign entry_end[e] = end_q;
     assign entry_width[e] = width_q;
     assign entry_center[e] = center_q;
+    assign entry_late[e] = late_q;
   end
 
 endmodule
