@@ -228,7 +228,7 @@ Sector
   arrived.
 * The window table (``tas_window_table``) has ``OPEN_WINDOWS`` entries, each
   with a valid bit, slot, release sequence number, the window's bounds, its
-  width and its center. It is written only by the broadcast and freed only by
+  width, its center and its late bit. It is written only by the broadcast and freed only by
   the close logic.
 * The matcher (``tas_matcher``) tests the item against every valid entry
   (in the window, and the distance to its center), then picks the nearest
@@ -245,8 +245,9 @@ Sector
   ``front_valid`` and ``front_live``, reports the closing front on
   ``close_front``, and handles the idle sector, whose fronts follow the
   closing global front.
-* The sector keeps the time of the last hit that passed the gate, and
-  forgets it once ``front_time`` is 2^17 LSB past it. A window written while
+* The sector keeps the time of the last hit that passed the gate, behind a
+  clock gate of its own, and forgets it once ``front_time`` is 2^17 LSB past
+  it. A window written while
   that time is not earlier than the window's start gets its late bit set
   (Interface, section Photon lists).
 * One-cycle event strobes go to the counters at the top.
@@ -1369,7 +1370,8 @@ target of both grades is kept.
      - ``tas_list_assembly``, ``tas_window_control``
    * - the last hit passed, the late bit of each window, and the late flag
        from any sector's close report
-     - ``tas_sector``, ``tas_close`` (section Sector), ``tas_list_assembly``
+     - ``tas_sector``, ``tas_window_table``, ``tas_close`` (section Sector),
+       ``tas_list_assembly``
    * - ``TRACKS_LATE`` counts lists with the late flag as they are taken
      - ``tas_list_assembly``
 
