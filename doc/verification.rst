@@ -1639,7 +1639,7 @@ We ran the bench check of all four configurations (``signoff run -j 4 CONFIG
 --only lock,design,bench``) on release 1.7's RTL, on a scratch copy of it
 whose list assembly also counts the close reports of the current cycle for
 the oldest list (the first case repaired alone), and on release 1.8's RTL
-(commit ``ee72782``). All four configurations give the same lines.
+(commit ``7549000``). All four configurations give the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -1717,8 +1717,10 @@ its timeout in the RTL, while the model sees no idle time there. A first
 draft that parked links 1 to 7 on one marker for a whole round made links 2,
 4 and 6 of three sectors silent.
 
-We wrote each fault by hand into a scratch copy of the RTL and ran the bench
-check of ``tas_top`` (7.52 ns). The entry faults were applied to every entry,
+We wrote each fault by hand into a scratch copy of the RTL of ``d7fa916``,
+before the late bit moved into the window-table entry and the last passed
+hit behind a clock gate (``488f789``), and ran the bench check of ``tas_top``
+(7.52 ns). The entry faults were applied to every entry,
 to entry 2 alone and to entry 7 alone, each in all four sectors, since they
 share the sector RTL.
 
