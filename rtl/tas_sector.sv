@@ -298,9 +298,11 @@ module tas_sector
   assign passed_stale = front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time);
   assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
 
+  // The gate is open during reset, as the configuration's is, so that a simulation that
+  // starts in reset also resets these registers.
   tas_clock_gate u_passed_gate (
     .clk(core_clk),
-    .enable(passed_hit | (passed_valid & passed_stale)),
+    .enable(passed_hit | (passed_valid & passed_stale) | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(passed_clk)
   );
