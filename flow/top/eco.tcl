@@ -42,7 +42,9 @@ trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew $cl
 # The repairs below time the wires as extracted before the trims; only the trimmed
 # clock buffers' wires differ.
 
-set eco_slew_margin 20            ;# percent
+# The fill adds to the long nets as well: on release 1.8's first routed top, a 20% margin
+# left a track-buffer SRAM's data pin 7 ps over its 0.595 ns limit at sign-off.
+set eco_slew_margin 30            ;# percent
 unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $mode_ports]
