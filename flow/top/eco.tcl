@@ -42,6 +42,7 @@ trim_sram_clocks $block $sram_clock_lead $clock_buffers $sram_clock_max_slew $cl
 # The repairs below time the wires as extracted before the trims; only the trimmed
 # clock buffers' wires differ.
 
+
 # The fill adds to the long nets as well: on release 1.8's first routed top, a 20% margin
 # left a track-buffer SRAM's data pin 7 ps over its 0.595 ns limit at sign-off.
 set eco_slew_margin 30            ;# percent
@@ -54,8 +55,39 @@ set_case_analysis 0 [get_ports $mode_ports]
 # to that margin, then hold.
 set eco_setup_margin 0.45         ;# ns
 set eco_hold_margin 0.02          ;# ns, at both corners
+
+# Sign-off reads the long nets into the SRAMs' inputs well over the flow's slew, with the
+# fill, and the hold repair slows paths into them by taking their drivers down. On release
+# 1.8's first routed top it took a buf_16 over about 600 um down to a buf_4, and a
+# track-buffer data pin came out 7 ps over its 0.595 ns limit. The drivers of the SRAMs'
+# inputs therefore keep their size through the timing repairs.
+set sram_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && ![$driver isDoNotTouch] && [lsearch -exact $sram_drivers $driver] < 0} {
+        lappend sram_drivers $driver
+      }
+    }
+  }
+}
+foreach driver $sram_drivers {
+  $driver setDoNotTouch 1
+}
+puts "eco: [llength $sram_drivers] drivers of SRAM inputs kept through the timing repairs"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach driver $sram_drivers {
+  $driver setDoNotTouch 0
+}
 
 # PORT BUFFERS
 # The timing repairs after placement may take out the buffer behind an input port (release
