@@ -519,6 +519,38 @@ window of the plan:
 The tree as a whole arrives 0.29 ns later than 1.6's. No layout was tried to
 bring the sector means and the bank-0 SRAM pins back into their windows.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 keeps the plan and every step of the tree. Its RTL adds 34
+registers to each sector (2,807 flops), the last passed hit behind a clock
+gate of its own and the late bits under the window-table entries' gates. The
+flow's routed sector of run r25 reads registers at 1.130 to 1.299 ns (mean
+1.215 ns) and SRAM clock pins at 0.931 to 0.940 ns from its clock port. The
+flat clock report of run r25 (``runs/r25_clock_report_excerpt.txt``) meets
+the insertion limit (2.771 ns), the skew limit and aim (0.563 ns) and the
+hold-cell shares, and misses two windows by little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, slow corner, flat
+     - plan
+     - release 1.8 (run r25)
+   * - top registers, from T = 2.623 ns
+     - -0.2 to +0.25 ns
+     - -0.161 to +0.148 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - T - 0.036, T - 0.053, T - 0.039, T - 0.004 ns
+   * - top SRAM pins, from T
+     - -0.45 to -0.34 ns
+     - -0.415 to -0.322 ns (track-buffer bank 2's high SRAM at -0.322 ns)
+
+The sector's tree came out with more buf_8 leaves than 1.7's (364 against
+255, and 106 buf_4 against 191), which costs 0.24 mW of the sector's idle
+power. No layout was tried for the two windows or the tree's power.
+
 Hold buffers
 ------------
 
