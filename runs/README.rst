@@ -269,3 +269,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 326,937 (sector), 658,945 (top)
      - ``r24_release_1_7.rst``
+   * - r25
+     - both
+     - release 1.8, two repairs of hits lost without the late flag with every mask new, 1.7's outlines; ``make signoff`` on one build from a clean checkout, restarted after three fixes and finished by hand after the top's ECO changed, ``make antenna-strict``, ``make power-idle`` and ``make release``; 78.99 mW on the workload
+     - +0.581 (sector), +0.421 (top) at 6.66 ns
+     - 0
+     - +0.024 (sector), +0.039 (top)
+     - 3 (sector), 1,037 (top, 896 tracks over)
+     - 0
+     - 334,521 (sector), 679,364 (top)
+     - ``r25_release_1_8.rst``
