@@ -41,7 +41,7 @@ MARKER_PIXEL = 0xFFF
 EMPTY_PHOTON = MARKER_PIXEL << TIME_BITS
 
 # REGISTERS
-ID_VALUE = 0x7A500108
+ID_VALUE = 0x7A500109
 LINK_ENABLE_RESET = 0xFFFFFFFF
 LINK_TIMEOUT_RESET = 4096
 FULL_FLAG = 1 << 31
@@ -683,6 +683,8 @@ class Chip:
                 sector.front = sector.closing = front
                 sector.merge_front = front
                 self.forget_old_hit(sector)
+            else:
+                self.forget_times(sector)
             self.close_passed(sector)
             return
         merging = [(number, link) for number, link in enumerate(self.sector_links(sector))
@@ -718,6 +720,16 @@ class Chip:
         self.forget_old_hit(sector)
         sector.settled = max(sector.settled, self.answered(2 + self.timing.front_latency))
         self.close_passed(sector)
+
+    @staticmethod
+    def forget_times(sector):
+        # With no live sector the times may move on by any amount before the next item. The merge
+        # front stays only while an open window is in flight, and the last hit only while a track
+        # waits, since a track that arrives later leads its hits and starts after it.
+        if not sector.table:
+            sector.merge_front = None
+        if not sector.gate[2]:
+            sector.last_hit = None
 
     @staticmethod
     def forget_old_hit(sector):

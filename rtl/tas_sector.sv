@@ -245,6 +245,7 @@ module tas_sector
   logic settling;
   logic held_front;
   logic gate_settling;
+  logic [OPEN_WINDOWS-1:0] entry_valid;          // of the window table below
 
   for (genvar n = 0; n < LINKS_PER_SECTOR / 2; n++) begin : g_entered
     assign entered_time[n] = heap_data[LINKS_PER_SECTOR/2 + n][TIME_BITS-1:0];
@@ -270,6 +271,7 @@ module tas_sector
     .idle(~front_live),
     .global_front_valid(win_front_valid_q),
     .global_front(win_front_q),
+    .table_empty(~|entry_valid & ~win_valid_q),
     .entered_valid(heap_valid[LINKS_PER_SECTOR/2 +: LINKS_PER_SECTOR/2]),
     .entered_time(entered_time),
     .merge_front(merge_front),
@@ -284,7 +286,9 @@ module tas_sector
   // A window written after the gate has passed a hit at or after its start may lack that
   // hit, so it is marked late in this sector. The gate holds such hits in the write cycle
   // itself. The last hit is forgotten once the sector's front is 2^17 past it, before the
-  // compare modulo 2^20 could take it for a later time.
+  // compare modulo 2^20 could take it for a later time. An idle sector with no closing front
+  // to follow forgets it once no track waits, since a track that arrives later leads its hits
+  // and starts after it. The last window's write comes in the cycle that the wait ends.
   localparam time_t STALE_DISTANCE = time_t'(1) << (TIME_BITS - 3);
 
   logic passed_valid;
@@ -295,7 +299,8 @@ module tas_sector
   logic write_late;
 
   assign passed_hit = root_pop & (root_data[HIT_BITS-1:TIME_BITS] != MARKER_PIXEL);
-  assign passed_stale = front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time);
+  assign passed_stale = (front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time))
+                      | (~front_live & ~win_front_valid_q & ~win_next_valid_q);
   assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
 
   // The gate is open during reset, as the configuration's is, so that a simulation that
@@ -320,7 +325,6 @@ module tas_sector
   end
 
   // WINDOW TABLE
-  logic [OPEN_WINDOWS-1:0] entry_valid;
   logic [SLOT_BITS-1:0] entry_slot [OPEN_WINDOWS];
   logic [SEQUENCE_BITS-1:0] entry_sequence [OPEN_WINDOWS];
   time_t entry_end [OPEN_WINDOWS];

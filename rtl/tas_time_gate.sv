@@ -32,6 +32,7 @@ module tas_time_gate
   input  logic idle,
   input  logic global_front_valid,
   input  time_t global_front,
+  input  logic table_empty,                      // no open window, and none being written
 
   // MERGE FRONT
   output time_t merge_front,
@@ -105,6 +106,8 @@ module tas_time_gate
   // node of the first level and stays there at least one cycle, so the maximum over those
   // nodes, taken each cycle, misses none. An idle sector's front follows the live sectors' earliest closing front,
   // so that a link that comes back after a long silence is compared with a current time.
+  // With no such front the times can move on by any amount before the next item, so the front
+  // is dropped once no window of the sector is open, and the next item is merged as after reset.
   typedef struct packed {
     logic valid;
     time_t time_value;
@@ -145,6 +148,8 @@ module tas_time_gate
     end else if (idle & global_front_valid) begin
       merge_front <= global_front;
       merge_front_valid <= 1'b1;
+    end else if (idle & table_empty) begin
+      merge_front_valid <= 1'b0;
     end
   end
 
