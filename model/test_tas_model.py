@@ -424,6 +424,81 @@ def test_waiting_link_merged_before_any_item():
     assert chip.counters["dropped"] == [0] * m.SECTORS
 
 
+# PAUSES WITH NO LIVE SECTOR
+
+def send_round(chip, tag, time):
+    """Markers at time + 10 and time + 11, a track from time + 100 to time + 300, then a hit of every link inside it
+    and markers past its end."""
+    for offset in (10, 11):
+        for link in range(m.LINKS):
+            chip.offer_items(link, [(m.marker_word(time + offset), 0)])
+        chip.run(10)
+    chip.offer_tracks([(m.Track(tag, 0, m.wrap(time + 100), m.wrap(time + 300)), 0)])
+    chip.run(40)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, time + 200 + link % 8), 0), (m.marker_word(time + 400), 0),
+                                (m.marker_word(time + 401), 0)])
+    chip.settle()
+
+
+def disable_every_link(chip):
+    chip.write_register(m.LINK_ENABLE, 0)
+    chip.run(340)
+    assert all(chip.sector_idle(sector) for sector in chip.sectors)
+
+
+@pytest.mark.parametrize("pause", [200_000, 400_000, 600_000, 900_000])
+def test_links_merged_after_a_pause_with_no_live_sector(pause):
+    chip = m.Chip()
+    chip.run(40)
+    send_round(chip, 1, 1000)
+    disable_every_link(chip)
+    steps = pause // 100_000
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(1401 + 100_000 * k), 199) for k in range(1, steps + 1)])
+    chip.settle()
+    assert chip.counters["dropped"] == [8 * steps] * m.SECTORS
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    send_round(chip, 2, 1501 + pause)
+    assert chip.counters["dropped"] == [8 * steps] * m.SECTORS
+    lists = chip.lists()
+    assert [header(beats)["count"] for beats in lists] == [m.LINKS, m.LINKS]
+    assert [header(beats)["late"] for beats in lists] == [0, 0]
+
+
+def test_lists_after_a_pause_with_no_live_sector_are_not_late():
+    chip = run([m.Track(1, 0, 1100, 1300)], {link: [m.marker_word(1050), m.hit_word(link, 1200 + link),
+                                                    m.marker_word(1301)] for link in range(m.LINKS)})
+    assert header(chip.lists()[0])["count"] == m.LINKS
+    disable_every_link(chip)
+    for k in range(1, 7):
+        start = m.wrap(1400 + 150_000 * k + 97 * k)
+        chip.offer_tracks([(m.Track(1 + k, 0, start, m.wrap(start + 7 * k)), 0)])
+        chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, 8))
+    assert [header(beats)["count"] for beats in lists[1:]] == [0] * 6
+    assert [header(beats)["late"] for beats in lists] == [0] * 7
+    assert chip.counters["tracks_late"] == 0
+
+
+def test_open_window_keeps_the_merge_front_while_no_sector_is_live():
+    # as test_silent_link with every link disabled: W stays open, so an older hit of a link that comes back drops
+    chip = run([m.Track(1, 0, 20000, 30000)], {link: [m.marker_word(10000)] for link in range(m.LINKS)})
+    disable_every_link(chip)
+    assert [sector.merge_front for sector in chip.sectors] == [10000] * m.SECTORS
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    chip.offer_items(2, [(m.hit_word(1, 9000), 0), (m.hit_word(2, 21000), 0)])
+    chip.run(10)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(31000), 0)])
+    chip.settle()
+    assert photons(chip.lists()[0]) == [m.hit_word(2, 21000)]
+    assert chip.counters["dropped"] == [1, 0, 0, 0]
+
+
 # TIME GATE
 
 def test_far_head_holds_every_sector_but_the_global_front():

@@ -170,6 +170,11 @@ class Case:
         """
         self.add("expect_slot", entry.tag, slot, retired)
 
+    def expect_list(self, entry, photons, late=False):
+        """Stop the generator unless the list of track entry has come out with photons photons and the late flag as
+        given."""
+        self.add("expect_list", entry.tag, photons, late)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -500,6 +505,18 @@ class Execution:
                                % (self.case.name, tag, window.index % m.SLOTS,
                                   "retired" if window.retired else "opened", slot, "retired" if retired else "opened"))
 
+    def op_expect_list(self, tag, photons, late):
+        headers = [beats[0][1] for beats in self.chip.lists() if beats[0][1] >> 48 == tag]
+        if len(headers) != 1:
+            raise m.ModelError("%s: the list of track %04x came out %d times by cycle %d"
+                               % (self.case.name, tag, len(headers), self.chip.cycle))
+        count = (headers[0] >> 32) & 0xFF
+        flag = bool((headers[0] >> 30) & 1)
+        if count != photons or flag != late:
+            raise m.ModelError("%s: track %04x has %d photons%s, expected %d%s"
+                               % (self.case.name, tag, count, " and the late flag" if flag else "", photons,
+                                  " and the late flag" if late else ""))
+
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
         self.chip.write_register(first, first_value)
@@ -731,6 +748,27 @@ def idle_markers(links, start, count, step=50, gap=99):
 
 def markers(links, time, gap=0):
     return {link: [(m.marker_word(time), gap)] for link in links}
+
+
+def marker_steps(rng, links, start, end, step=(80_000, 120_000), gap=199):
+    """Markers on every link from just after start to exactly end, each step drawn from step, one every 200 cycles.
+
+    Each link draws its own steps. Every step stays below 2^19, so each link stays in time order across any span.
+    """
+    low, high = step
+    count = max(1, round((end - start) / ((low + high) / 2)))
+    if not low * count <= end - start <= high * count:
+        raise m.ModelError("marker_steps: %d LSB cannot be split into steps of %d to %d" % (end - start, low, high))
+    streams = {}
+    for link in links:
+        time = start
+        items = []
+        for left in range(count - 1, -1, -1):
+            rest = end - time
+            time += rng.randint(max(low, rest - high * left), min(high, rest - low * left))
+            items.append((m.marker_word(time), gap))
+        streams[link] = items
+    return streams
 
 
 def merge_streams(*parts):
@@ -1252,6 +1290,61 @@ def drop_while_waiting(case, rng, tags, time):
     return time
 
 
+def paused_links(case, rng, tags, time, pause):
+    """A list A with a hit of every link, then every link disabled until no sector is live while its markers step
+    pause LSB on, then every link enabled again and a list B with a hit of every link.
+
+    With no live sector, an idle sector drops its merge front once its table is empty and its last hit once no
+    track waits, so the first markers after the pause are merged and B holds 32 photons on time. Release 1.8 kept
+    both, and from a pause of about 2^19 LSB on the old merge front compared as later than the new items and the
+    old hit as later than B's start: every item after the pause was dropped, and B came out header-only and late.
+    The counters are cleared first, so SECTOR_DROPPED counts only the markers sent while disabled.
+
+    Every link is waiting when its first marker after the pause comes, and the first one taken sets the merge
+    front. The second marker is offered only once every link has sent its first, since under a stalled port one
+    link's second marker could otherwise pass ahead of another link's first, which would then be dropped.
+    """
+    first = track(tags, rng, time + 100, time + 300)
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    case.links({link: [(m.marker_word(time + 10), 0), (m.marker_word(time + 11), 0)] for link in ALL})
+    case.sync()
+    case.tracks([first])
+    case.links({link: [(m.hit_word(pixel(rng), time + 200 + link % 8), 0), (m.marker_word(time + 400), 0),
+                       (m.marker_word(time + 401), 0)] for link in ALL})
+    case.settle()
+    case.expect_list(first, m.LINKS)
+
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    case.links(marker_steps(rng, ALL, time + 401, time + 401 + pause))
+    case.sync()
+
+    base = time + 501 + pause
+    second = track(tags, rng, base + 100, base + 300)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.count_drops()
+    case.links(markers(ALL, base + 10))
+    case.sync()
+    case.links(markers(ALL, base + 11))
+    case.sync()
+    case.wait(200)
+    case.tracks([second])
+    case.links({link: [(m.hit_word(pixel(rng), base + 200 + link % 8), 0), (m.marker_word(base + 400), 0),
+                       (m.marker_word(base + 401), 0)] for link in ALL})
+    case.settle()
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 0)
+    case.expect_list(second, m.LINKS)
+    case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.read(m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return base + 401
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1502,6 +1595,23 @@ def case_links():
     case.comment("a silent link disabled as it sends again")
     time = disable_on_first_item(case, rng, tags, time + 1000)
 
+    case.comment("under the default timeout, every link disabled until no sector is live, for pauses of 200,000,")
+    case.comment("600,000 and 900,000 LSB")
+    pause_rng = random.Random(32)
+    pause_tags = Tags(0x3F0)
+    case.write(m.LINK_TIMEOUT, m.LINK_TIMEOUT_RESET)
+    case.config_sync()
+    start = time + 1000
+    for pause in (200_000, 600_000, 900_000):
+        start = paused_links(case, pause_rng, pause_tags, start, pause) + 1000
+    case.comment("markers step every link on by 2^21 LSB in all, to the time base of the section below")
+    case.links(marker_steps(pause_rng, ALL, start - 1000, time + 2 * m.TIME_MODULO))
+    case.settle()
+    case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
+    case.config_sync()
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+
     case.comment("link 30 disabled while it keeps sending")
     case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~(1 << 30))
     case.config_sync()
@@ -1657,6 +1767,48 @@ def sector_disabled_in_stream(case, rng, tags, time, items=160):
     return time
 
 
+def tracks_while_paused(case, rng, tags, time):
+    """A list A with a hit of every link, then every link disabled until no sector is live, and six tracks T_1 to
+    T_6 about 150,000 LSB apart, each sent once the list before it is out.
+
+    With no live sector, an idle sector closes each window as it is written, so every list is header-only, and it
+    forgets its last hit once no track waits, so none is late. Release 1.8 kept the hit, which from 2^19 LSB on
+    compared as later than the window start, and T_4 to T_6 came out late. The links then step on by nearly
+    2^20 LSB while disabled and are enabled again with a marker at time, and the counters are cleared, so the
+    sections below find every link and counter as they would without this one.
+    """
+    start = time + 1000
+    first = track(tags, rng, start + 100, start + 300)
+    case.tracks([first])
+    case.links({link: [(m.marker_word(start + 50), 0), (m.hit_word(pixel(rng), start + 200 + link), 0),
+                       (m.marker_word(start + 301), 0)] for link in ALL})
+    case.settle()
+    case.expect_list(first, m.LINKS)
+
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    for k in range(1, 7):
+        begin = start + 400 + 150_000 * k + rng.randrange(1000)
+        entry = track(tags, rng, begin, begin + rng.randrange(50))
+        case.tracks([entry])
+        case.settle()
+        case.expect_list(entry, 0)
+    case.read(m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+
+    case.links(marker_steps(rng, ALL, start + 301, time + m.TIME_MODULO))
+    case.sync()
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(ALL, time))
+    case.settle()
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    return time
+
+
 def case_sectors():
     flow = functools.partial(traffic, spacing=2400)
     case = Case("sectors", "an idle sector, a sector disabled in mid-traffic, a sector whose links all go silent")
@@ -1753,6 +1905,9 @@ def case_sectors():
 
     case.comment("each link number in turn the last one of its sector in the merge, disabled with it in mid-stream")
     time = sector_disabled_in_stream(case, rng, tags, time + 1000)
+
+    case.comment("six tracks 150,000 LSB apart while every link is disabled, after a list with a hit of every link")
+    time = tracks_while_paused(case, random.Random(42), Tags(0x4F8), time)
 
     case.comment("a timeout of 0 never makes a link silent")
     case.write(m.LINK_TIMEOUT, 0)
