@@ -35,8 +35,9 @@ by a reviewer who had no part in it, before the bench changed; nothing was
 run for them. R76 to R80 come from a reading of the plan of release 1.6
 (area recovery) against the project before work on it started; nothing was
 run for them. R81 to R85 are the faults that release 1.6 showed at its
-ports, repaired in release 1.7, and R86 and R87 those of release 1.7,
-repaired in release 1.8.
+ports, repaired in release 1.7, R86 and R87 those of release 1.7,
+repaired in release 1.8, and R88 and R89 those of release 1.8, repaired in
+release 1.9.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -960,3 +961,23 @@ are named by their plusarg (``+test=NAME``).
        sets the list's late flag. ``TRACKS_LATE`` counts the lists with the
        flag as they are taken for output.
      - ``wrap`` (the oldest list ends after the head's start)
+   * - R88
+     - While no sector was live, an idle sector kept its merge front at the
+       last item's time. Once the times had moved on by 2^19 LSB or more,
+       every item of a link that came back compared as older and was
+       dropped.
+     - high
+     - An idle sector with no valid closing global front has no merge front
+       once none of its windows is open, so the next item is merged as after
+       reset. An open window keeps it, since its hits are still to come.
+     - ``links`` (every link disabled until no sector is live, then back 200,000, 600,000 and 900,000 LSB later)
+   * - R89
+     - While no sector was live, a sector kept its last passed hit, since
+       only its own front could make it forget. Windows 2^19 LSB or more
+       past the hit compared as starting at or before it, and their lists
+       were late.
+     - high
+     - Such a sector forgets the hit once no track waits to be opened. Every
+       window that can lack the hit is written by then, since a later track
+       leads its hits and starts after it.
+     - ``sectors`` (six tracks 150,000 LSB apart while every link is disabled)

@@ -115,8 +115,10 @@ the item then depends on the link's state, kept in its sector:
 
 The merge front is the latest time of any item that has entered the sector's
 merge tree (left a skid buffer). In an idle sector (see Matching) it follows
-the closing global front instead. Before the merge front is set, an item of a silent
-or waiting link is merged. When such an item is merged, no item ahead of it in
+the closing global front instead. An idle sector with no valid closing global
+front has no merge front once none of its windows is open, since the times
+may move on by any amount before its next item. Before the merge front is
+set, an item of a silent or waiting link is merged. When such an item is merged, no item ahead of it in
 the tree and none that has left the tree is later than it, so photons stay in
 time order and the item reaches every window it lies in.
 Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
@@ -325,8 +327,11 @@ An empty entry has pixel 4095 and time 0.
 Each sector keeps the time of the last hit that passed its time gate. A window
 that starts at or before that time, and is written into the sector only now,
 may lack hits of the sector. It is late in that sector, and the sector's close
-report sets the list's late flag. The sector forgets the hit once its own front is 2^17 LSB past it, so
-that the compare modulo 2^20 never takes an old hit for a new one. A list
+report sets the list's late flag. The sector forgets the hit once its own
+front is 2^17 LSB past it, and an idle sector with no valid closing global
+front forgets it once no track waits to be opened, so that the compare modulo
+2^20 never takes an old hit for a new one. A track that arrives later leads
+its hits (section Tracks), so it starts after every hit passed before it. A list
 with the late flag clear therefore lacks no hit that a sector passed before
 the window was in its table.
 
@@ -358,7 +363,7 @@ completes with no wait states, apart from the transfers after ``ahb_resetn``
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0108
+     - 0x7A50_0109
      - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
@@ -683,6 +688,8 @@ and smaller outlines, and reads 0x7A50_0106. Nothing else changes at the
 ports. Release 1.7 is a new mask set that repairs five faults of 1.6 at its
 ports, and reads 0x7A50_0107. Release 1.8 is a new mask set that repairs
 two more cases of hits lost without the late flag, and reads 0x7A50_0108.
+Release 1.9 is a new mask set that repairs two faults after a pause with no
+live sector, and reads 0x7A50_0109.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -744,3 +751,13 @@ are the same part.
        * a sector that passed a hit at or after a window's start before the
          window was in its table makes the list late, and ``TRACKS_LATE``
          counts every list with the late flag as it is taken for output
+   * - 1.9
+     - 0x7A50_0109
+     - new ``ID`` and a new mask set, with two repairs after a pause with no
+       live sector:
+
+       * an idle sector with no valid closing global front drops its merge
+         front once none of its windows is open, so links that come back
+         after the times have moved on are merged
+       * such a sector forgets its last passed hit once no track waits, so
+         later tracks are not taken for late

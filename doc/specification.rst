@@ -222,7 +222,9 @@ Sector
   the sector and top RTL check these stages.
 * The gate keeps the merge front used by the link states. It is the latest
   time that has entered the merge tree, taken each cycle from the four nodes of
-  the first level, and in an idle sector the closing global front. A skid buffer
+  the first level, and in an idle sector the closing global front. An idle
+  sector with no valid closing global front clears it once no entry of its
+  table is valid and no window is being written. A skid buffer
   checks a rejoining link's head against it and against the node that the
   link feeds, which holds any item popped in the cycle before the head
   arrived.
@@ -247,7 +249,8 @@ Sector
   closing global front.
 * The sector keeps the time of the last hit that passed the gate, behind a
   clock gate of its own, and forgets it once ``front_time`` is 2^17 LSB past
-  it. A window written while
+  it, or while the sector is idle with no valid closing global front and
+  ``win_next_valid`` is low. A window written while
   that time is not earlier than the window's start gets its late bit set
   (Interface, section Photon lists).
 * One-cycle event strobes go to the counters at the top.
@@ -1378,3 +1381,28 @@ target of both grades is kept.
 The sector gains one port (``close_late`` out), on its east edge with the
 other ``close_*`` ports. The measured figures go into the release's run
 record.
+
+Release 1.9
+-----------
+
+Release 1.9 is a base-layer revision of release 1.8 with every mask new. It
+repairs two faults that follow a pause with no live sector (design review
+R88 and R89; document "Interface", sections Hits, Photon lists and
+Revisions), and ``ID`` reads 0x7A50_0109. The outlines, the floorplan and its
+settings, the clock plan, the power grid, the registers and the ports of both
+levels are 1.8's, and every target of both grades is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is built
+   * - an idle sector with no valid closing global front clears its merge
+       front once its table is empty
+     - ``tas_time_gate``, ``tas_sector`` (section Sector)
+   * - such a sector forgets its last passed hit while no track waits
+     - ``tas_sector`` (section Sector)
+   * - ``ID`` 0x7A50_0109
+     - ``tas_ahb_slave``
+
+The measured figures go into the release's run record.

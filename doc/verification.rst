@@ -17,7 +17,7 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
-The model returns ``ID`` 0x7A50_0108 (release 1.8) and takes 4096 as the reset value of
+The model returns ``ID`` 0x7A50_0109 (release 1.9) and takes 4096 as the reset value of
 ``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
 ``TRACK_LEVEL``, which is set at the end of every cycle in which the track
 buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
@@ -28,12 +28,13 @@ flag set and held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set
 winning over a clear in the same cycle, and the clear by a core reset.
 
 The model follows the rules of release 1.7 (see Release 1.7) and those of
-release 1.8 (see Release 1.8):
+releases 1.8 and 1.9 (see Release 1.8 and Release 1.9):
 
 * The merge front of a sector is the latest item that has entered its merge.
   The model keeps no skid buffers or merge nodes, so an item counts from its
   port transfer. In an idle sector the merge front follows the closing
-  global front.
+  global front. While that front is not valid, an idle sector whose table
+  holds no window has no merge front.
 * A head track that waits for the 2^18 rule holds every sector except the
   live one whose front is the global front (the lowest on a tie). That sector
   is still held by the second and third hold rules.
@@ -62,7 +63,9 @@ release 1.8 (see Release 1.8):
 * Each sector keeps the time of the last hit (not marker) it passed, also
   after it becomes idle, and drops it once its own front is 2^17 or more
   after the hit, compared modulo 2^20. An idle sector whose front falls
-  behind the hit keeps it. When a window is written into the sector, or
+  behind the hit keeps it. While the closing global front is not valid, an
+  idle sector also drops it in any cycle in which its delivered gate shows
+  no waiting head. When a window is written into the sector, or
   closes there at once, a kept hit at or after the window's start marks the
   window late in that sector. A list is late when its window opened late or
   was retired, or is late in any sector.
