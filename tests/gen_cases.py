@@ -1295,10 +1295,9 @@ def paused_links(case, rng, tags, time, pause):
     pause LSB on, then every link enabled again and a list B with a hit of every link.
 
     With no live sector, an idle sector drops its merge front once its table is empty and its last hit once no
-    track waits, so the first markers after the pause are merged and B holds 32 photons on time. Release 1.8 kept
-    both, and from a pause of about 2^19 LSB on the old merge front compared as later than the new items and the
-    old hit as later than B's start: every item after the pause was dropped, and B came out header-only and late.
-    The counters are cleared first, so SECTOR_DROPPED counts only the markers sent while disabled.
+    track waits, so the first markers after the pause are merged and B holds 32 photons on time, at pauses on
+    both sides of 2^19 LSB. The counters are cleared first, so SECTOR_DROPPED counts only the markers sent while
+    disabled.
 
     Every link is waiting when its first marker after the pause comes, and the first one taken sets the merge
     front. The second marker is offered only once every link has sent its first, since under a stalled port one
@@ -1772,10 +1771,9 @@ def tracks_while_paused(case, rng, tags, time):
     T_6 about 150,000 LSB apart, each sent once the list before it is out.
 
     With no live sector, an idle sector closes each window as it is written, so every list is header-only, and it
-    forgets its last hit once no track waits, so none is late. Release 1.8 kept the hit, which from 2^19 LSB on
-    compared as later than the window start, and T_4 to T_6 came out late. The links then step on by nearly
-    2^20 LSB while disabled and are enabled again with a marker at time, and the counters are cleared, so the
-    sections below find every link and counter as they would without this one.
+    forgets its last hit once no track waits, so none is late, also from 2^19 LSB past the hit on. The links then
+    step on by nearly 2^20 LSB while disabled and are enabled again with a marker at time, and the counters are
+    cleared, so the sections below find every link and counter as they would without this one.
     """
     start = time + 1000
     first = track(tags, rng, start + 100, start + 300)
