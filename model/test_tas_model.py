@@ -499,6 +499,34 @@ def test_open_window_keeps_the_merge_front_while_no_sector_is_live():
     assert chip.counters["dropped"] == [1, 0, 0, 0]
 
 
+def test_waiting_head_keeps_the_last_hit_while_no_sector_is_live():
+    # sector 0 passes 2100 while twelve open windows end after it and H waits for an entry; the hit outlasts a
+    # pause with every link disabled, since H still waits, and H opens late once markers at 9001 close the table
+    tracks = [m.Track(1 + k, 0, 1000 + k, 9000) for k in range(m.OPEN_WINDOWS)] + [m.Track(20, 0, 2000, 2500)]
+    chip = run([], {link: [m.marker_word(1500)] for link in range(8, m.LINKS)})
+    chip.offer_tracks([(track, 0) for track in tracks])
+    chip.run(40)
+    chip.offer_items(0, [(m.hit_word(0, 2100), 0)])
+    for link in range(1, 8):
+        chip.offer_items(link, [(m.marker_word(2100), 0)])
+    chip.run(200)
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+
+    disable_every_link(chip)
+    assert chip.sectors[0].last_hit == 2100
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(9001), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, m.OPEN_WINDOWS + 1)) + [20]
+    assert header(lists[-1])["count"] == 0
+    assert header(lists[-1])["late"] == 1
+    assert chip.counters["tracks_late"] == 1
+
+
 # TIME GATE
 
 def test_far_head_holds_every_sector_but_the_global_front():

@@ -1344,6 +1344,52 @@ def paused_links(case, rng, tags, time, pause):
     return base + 401
 
 
+def window_through_pause(case, rng, tags, time):
+    """A window W from 1,000 to 5,000 with a hit of every link, markers at 2,000, then every link disabled until
+    no sector is live while W is still open, then link number 5 of every sector sends a hit at 1,800.
+
+    An idle sector with no valid closing global front keeps its merge front while a window is open in it, so the
+    hits at 1,800 are older than the front of 2,000 and dropped, and W's list holds only the 64 hits of every link
+    before and after the pause. A sector that dropped its front would merge them into W. The counters are cleared
+    first, so SECTOR_DROPPED counts those four hits alone.
+    """
+    window = track(tags, rng, time + 1000, time + 5000)
+    stale = position_links(5)
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    case.tracks([window])
+    case.links({link: [(m.hit_word(pixel(rng), time + 1500 + link), 0), (m.marker_word(time + 2000), 0)]
+                for link in ALL})
+    case.settle()
+
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    case.read(m.LISTS_SENT)
+
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.count_drops()
+    case.links({link: [(m.hit_word(pixel(rng), time + 1800 + link), 0)] for link in stale})
+    case.sync()
+    case.wait(20)
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 1)
+    case.links(markers(ALL, time + 2000))
+    case.sync()
+    case.links({link: [(m.hit_word(pixel(rng), time + 3000 + link), 0), (m.marker_word(time + 5001), 0),
+                       (m.marker_word(time + 5002), 0)] for link in ALL})
+    case.settle()
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 1)
+    case.expect_list(window, 2 * m.LINKS)
+    case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.read(m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return time + 5002
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1603,6 +1649,8 @@ def case_links():
     start = time + 1000
     for pause in (200_000, 600_000, 900_000):
         start = paused_links(case, pause_rng, pause_tags, start, pause) + 1000
+    case.comment("a window open through such a pause keeps the merge front, and older hits after it are dropped")
+    start = window_through_pause(case, random.Random(33), Tags(0x3F8), start) + 1000
     case.comment("markers step every link on by 2^21 LSB in all, to the time base of the section below")
     case.links(marker_steps(pause_rng, ALL, start - 1000, time + 2 * m.TIME_MODULO))
     case.settle()
@@ -2529,6 +2577,41 @@ def unheld_head_hits(case, rng, tags, time):
     return time + 7001
 
 
+def passed_hit_through_pause(case, rng, tags, time):
+    """Twelve windows from 1,000 to 20,000 fill the table, and the head H from 2,000 to 2,500 waits for an entry
+    while sector 0 passes a hit at 2,100. Every link is then disabled until no sector is live, with H still
+    waiting, and markers at 20,001 close the twelve windows once the links are enabled again.
+
+    Every open window ends after the hit, so no rule holds sector 0 there. An idle sector with no valid closing
+    global front keeps its last passed hit while a track waits, so H's list must carry the late flag. Sectors 1
+    to 3 stand at 1,500 and the markers at 20,001 wait at the time gate until H is written, so the global front
+    is never past H's start and only the hit makes H late.
+    """
+    table = [track(tags, rng, time + 1000 + k, time + 20_000) for k in range(m.OPEN_WINDOWS)]
+    head = track(tags, rng, time + 2000, time + 2500)
+    case.tracks(table + [head])
+    streams = merge_streams(markers(sector_links(1, 2, 3), time + 1500), markers(range(1, 8), time + 2100))
+    streams[0] = [(m.hit_word(pixel(rng), time + 2100), 0)]
+    case.links(streams)
+    case.settle()
+    case.read(m.TRACK_LEVEL, m.TRACKS_LATE)
+
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED)
+
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(ALL, time + 20_001))
+    case.settle()
+    case.expect_list(head, 0, late=True)
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT)
+    return time + 20_001
+
+
 def case_wrap():
     case = Case("wrap", "time wrap, a window written behind a sector front, tracks after a reset far from 0")
     rng = random.Random(9)
@@ -2586,6 +2669,10 @@ def case_wrap():
         case.links(traffic(rng, ALL, first - 2000, first + 12_000))
         case.settle()
         case.read(m.TRACKS_LATE, m.TRACKS_OPENED, m.LISTS_SENT, m.PHOTONS_SENT)
+        if first == 700_000:
+            # Placed ahead of the next core reset, which clears every count and time that it leaves.
+            case.comment("a hit passed ahead of a waiting head is kept through a pause with no live sector")
+            passed_hit_through_pause(case, random.Random(97), Tags(0xF80), first + 13_000)
 
     case.comment("a track 2^18 or more ahead of the global front waits, and opens once the front comes near")
     front = 300_000 + 12_000
