@@ -1822,3 +1822,98 @@ Not checked
   is late in one sector at most, and each sector passes its hits through link
   0 alone. A live sector whose fronts run that far
   past its last hit is not in the stimulus.
+
+Release 1.9
+-----------
+
+Release 1.8 keeps two times while no sector is live, an idle sector's merge
+front and its last passed hit, and compares them modulo 2^20 with the times
+that come after the pause. Release 1.9 repairs both with a new mask set and
+``ID`` 0x7A50_0109. The Interface gives the two rules that change:
+
+* An idle sector with no valid closing global front has no merge front once
+  none of its windows is open. A window that stays open keeps it, since its
+  hits are still to come.
+* Such a sector forgets its last passed hit once no track waits to be
+  opened. A track that arrives later leads its hits, so it starts after it.
+
+Four sections cover the rules, two for each, and the bench keeps its twelve
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - section
+     - run
+     - what it checks
+   * - every link disabled until no sector is live while its markers step
+       on by 200,000, 600,000 and 900,000 LSB (80,000 to 120,000 a step),
+       then enabled again
+     - ``links``
+     - the list after each pause holds all 32 hits, nothing after the pause
+       is dropped, and no list is late
+   * - a window open through such a pause, and one link of each sector
+       back with a hit inside it but older than the merge front
+     - ``links``
+     - the hit is dropped and counted in ``SECTOR_DROPPED``, and the window
+       holds the other 64 hits
+   * - every link disabled after a list, then six tracks about 150,000 LSB
+       apart, each sent once the list before it is out
+     - ``sectors``
+     - every list is header-only and none is late
+   * - twelve open windows, a waiting head whose start sector 0 has passed,
+       and every link disabled until no sector is live with the head still
+       waiting
+     - ``wrap``
+     - the head's list is late once the table frees an entry
+
+The generator checks each outcome on the model, so a model that drifts stops
+it. Five pytest cases cover the same rules on small inputs, among them the
+pauses of 200,000 to 900,000 LSB and the waiting head.
+
+Results
+~~~~~~~
+
+We ran the simulator on one run at a time, with the RTL of release 1.8
+(``ae38f92``), with two hand-made faults of the repair, and with release
+1.9's RTL. The faults clear the merge front in every idle sector with no
+valid closing global front, open window or not (a), and forget the last hit
+there whether or not a track waits (b). Both passed every run before the
+second and fourth sections were written. The lines are the same at 7.52 and
+6.66 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - RTL
+     - run
+     - first failure
+   * - release 1.8
+     - ``links``
+     - the list after the 600,000 LSB pause, header-only and late where 32
+       photons are expected (the 200,000 LSB pause passes)
+   * - release 1.8
+     - ``sectors``
+     - T_4 late (T_1 to T_3 pass)
+   * - fault (a)
+     - ``links``
+     - the window open through the pause with 68 photons instead of 64
+   * - fault (b)
+     - ``wrap``
+     - the waiting head's list without the late flag
+   * - release 1.9
+     - all
+     - none
+
+Not checked
+~~~~~~~~~~~
+
+* A pause in which a track waits while the times move on by 2^19 LSB or more.
+  The waiting track is then in flight, and the Interface gives no outcome.
+* A pause with a window open while the times move on by 2^19 LSB or more,
+  for the same reason.
+* A track sent behind hits that a sector passed before a pause with no live
+  sector, once no track waits. It breaks the track lead of the Interface, and
+  the rule drops the hit, so such a list is not late.
