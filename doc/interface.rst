@@ -8,7 +8,8 @@ is seen at the ports and registers of ``tas_top`` and of the sector partition
 ``tas_sector``, fully enough to verify from. All times are 20-bit counts of
 50 ps, compared modulo 2^20: time ``a`` is earlier than ``b`` when bit 19 of
 ``a - b`` is 1. Every compare holds only while the times in flight span less
-than 2^19 LSB (26 us).
+than 2^19 LSB (26 us). The times in flight are those of the items, tracks and
+open windows that the core holds.
 
 Every port except the clocks and resets is synchronous to ``core_clk``, apart
 from the ``ahb_*`` group, which is synchronous to ``ahb_clk``. Every
