@@ -551,6 +551,36 @@ The sector's tree came out with more buf_8 leaves than 1.7's (364 against
 255, and 106 buf_4 against 191), which costs 0.24 mW of the sector's idle
 power. No layout was tried for the two windows or the tree's power.
 
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 keeps the plan and every step of the tree, and its RTL adds no
+register. The flow's routed sector of run r26 reads registers at 1.137 to
+1.322 ns (mean 1.245 ns) and SRAM clock pins at 0.910 to 0.946 ns from its
+clock port. The flat clock report of run r26
+(``runs/r26_clock_report_excerpt.txt``) meets the insertion limit (2.741 ns),
+the skew limit and aim (0.522 ns) and the hold-cell shares, and misses one
+window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, slow corner, flat
+     - plan
+     - release 1.9 (run r26)
+   * - top registers, from T = 2.644 ns
+     - -0.2 to +0.25 ns
+     - -0.117 to +0.097 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - T - 0.029, T - 0.007, T - 0.030, T + 0.012 ns
+   * - top SRAM pins, from T
+     - -0.45 to -0.34 ns
+     - -0.425 to -0.241 ns (the output buffer's low SRAM at -0.241 ns, the
+       other nine from -0.425 to -0.355 ns)
+
+No layout was tried for the output buffer's low SRAM.
+
 Hold buffers
 ------------
 

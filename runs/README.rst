@@ -279,3 +279,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 334,521 (sector), 679,364 (top)
      - ``r25_release_1_8.rst``
+   * - r26
+     - both
+     - release 1.9, two repairs of kept times after a pause with no live sector, every mask new, 1.8's outlines; ``make signoff`` on one build from a clean checkout, started again once the bench cases read the new ``ID``, ``make power-idle``, ``make antenna-strict`` and the release bars; 73.70 mW on the workload
+     - +0.409 (sector), +0.420 (top) at 6.66 ns
+     - 0
+     - +0.049 (sector), +0.090 (top)
+     - 2 (sector), 322 (top, 212 tracks over)
+     - 0
+     - 325,806 (sector), 667,041 (top)
+     - ``r26_release_1_9.rst``
