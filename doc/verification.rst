@@ -1869,8 +1869,10 @@ runs:
      - the head's list is late once the table frees an entry
 
 The generator checks each outcome on the model, so a model that drifts stops
-it. Five pytest cases cover the same rules on small inputs, among them the
-pauses of 200,000 to 900,000 LSB and the waiting head.
+it. Four pytest functions (seven cases) cover the same rules on small
+inputs: pauses of 200,000, 400,000, 600,000 and 900,000 LSB, tracks written
+during a pause, a window open through one, and the waiting head. The model
+has 77 cases in all.
 
 Results
 ~~~~~~~
