@@ -41,7 +41,7 @@ MARKER_PIXEL = 0xFFF
 EMPTY_PHOTON = MARKER_PIXEL << TIME_BITS
 
 # REGISTERS
-ID_VALUE = 0x7A500109
+ID_VALUE = 0x7A500110
 LINK_ENABLE_RESET = 0xFFFFFFFF
 LINK_TIMEOUT_RESET = 4096
 FULL_FLAG = 1 << 31
@@ -476,7 +476,7 @@ class Chip:
             self.counters["dropped"][sector.number] += 1
             return
         if link.state in ("silent", "waiting"):
-            if sector.merge_front is not None and before(word_time(word), sector.merge_front):
+            if self.older_than_front(sector, word_time(word)):
                 self.counters["dropped"][sector.number] += 1
                 return
             link.state = "live"
@@ -485,9 +485,20 @@ class Chip:
         self.advance_merge_front(sector, word_time(word))
 
     @staticmethod
-    def advance_merge_front(sector, time):
+    def older_than_front(sector, time):
+        # A front before the end of an open window, which is among the times in flight, may lie
+        # 2^19 or more behind a new item after a pause with no live sector. An item is older than
+        # such a front only if it is also older than that end.
+        front = sector.merge_front
+        if front is None or not before(time, front):
+            return False
+        anchor = next((window.track.end for window in sector.table if before(front, window.track.end)), None)
+        return anchor is None or before(time, anchor)
+
+    @classmethod
+    def advance_merge_front(cls, sector, time):
         # The model keeps no skid buffers, so an item joins the merge as it is taken at the port.
-        if sector.merge_front is None or before(sector.merge_front, time):
+        if not cls.older_than_front(sector, time):
             sector.merge_front = time
 
     def link_timeout(self, number, link):
@@ -724,11 +735,14 @@ class Chip:
     @staticmethod
     def forget_times(sector):
         # With no live sector the times may move on by any amount before the next item. The merge
-        # front stays only while an open window is in flight, and the last hit only while a track
-        # waits, since a track that arrives later leads its hits and starts after it.
+        # front stays only while a window is open, and is then compared with the help of its end.
+        # The last hit stays only while a waiting track starts at or before it: a waiting track
+        # that starts after it is not late, and a track that arrives later leads its hits and
+        # starts after it.
         if not sector.table:
             sector.merge_front = None
-        if not sector.gate[2]:
+        hold, start, waiting = sector.gate
+        if sector.last_hit is not None and (not waiting or before(sector.last_hit, start)):
             sector.last_hit = None
 
     @staticmethod

@@ -916,7 +916,7 @@ def drain_track_buffer(chip, time):
 
 
 def test_id_value():
-    assert m.Chip().register_value(m.ID) == 0x7A500109
+    assert m.Chip().register_value(m.ID) == 0x7A500110
 
 
 def test_link_timeout_default_after_each_reset():

@@ -171,6 +171,9 @@ module tas_sector
   // LINKS
   time_t merge_front;
   logic merge_front_valid;
+  logic front_anchored;
+  logic anchor_valid;                            // from the window table below
+  time_t anchor;
   logic [LINKS_PER_SECTOR-1:0] link_valid;
   logic [LINKS_PER_SECTOR-1:0] link_empty;
   logic [LINKS_PER_SECTOR*HIT_BITS-1:0] link_data;
@@ -193,6 +196,8 @@ module tas_sector
       .link_timeout(cfg_link_timeout_q),
       .merge_front(merge_front),
       .merge_front_valid(merge_front_valid),
+      .front_anchored(front_anchored),
+      .front_anchor(anchor),
       .path_valid(heap_valid[(LINKS_PER_SECTOR + k) / 2]),
       .path_time(heap_data[(LINKS_PER_SECTOR + k) / 2][TIME_BITS-1:0]),
       .head_valid(link_valid[k]),
@@ -272,10 +277,13 @@ module tas_sector
     .global_front_valid(win_front_valid_q),
     .global_front(win_front_q),
     .table_empty(~|entry_valid & ~win_valid_q),
+    .anchor_valid(anchor_valid),
+    .anchor(anchor),
     .entered_valid(heap_valid[LINKS_PER_SECTOR/2 +: LINKS_PER_SECTOR/2]),
     .entered_time(entered_time),
     .merge_front(merge_front),
     .merge_front_valid(merge_front_valid),
+    .front_anchored(front_anchored),
     .settling(settling),
     .held_front(held_front)
   );
@@ -287,8 +295,11 @@ module tas_sector
   // hit, so it is marked late in this sector. The gate holds such hits in the write cycle
   // itself. The last hit is forgotten once the sector's front is 2^17 past it, before the
   // compare modulo 2^20 could take it for a later time. An idle sector with no closing front
-  // to follow forgets it once no track waits, since a track that arrives later leads its hits
-  // and starts after it. The last window's write comes in the cycle that the wait ends.
+  // to follow forgets it unless a waiting track starts at or before it, since the times may
+  // move on by any amount before its next item: a waiting track that starts after it is not
+  // late, and a track that arrives later leads its hits and starts after it. The last window's
+  // write comes in the cycle that the wait ends, and the next head's start is compared from
+  // the cycle after.
   localparam time_t STALE_DISTANCE = time_t'(1) << (TIME_BITS - 3);
 
   logic passed_valid;
@@ -300,7 +311,8 @@ module tas_sector
 
   assign passed_hit = root_pop & (root_data[HIT_BITS-1:TIME_BITS] != MARKER_PIXEL);
   assign passed_stale = (front_valid & ~time_before(front_time - STALE_DISTANCE, passed_time))
-                      | (~front_live & ~win_front_valid_q & ~win_next_valid_q);
+                      | (~front_live & ~win_front_valid_q
+                         & (~win_next_valid_q | time_before(passed_time, win_next_start_q)));
   assign write_late = passed_valid & ~time_before(passed_time, win_start_q);
 
   // The gate is open during reset, as the configuration's is, so that a simulation that
@@ -353,6 +365,44 @@ module tas_sector
     .entry_center(entry_center),
     .entry_late(entry_late)
   );
+
+  // ANCHOR OF THE MERGE FRONT
+  // The end of the open window in the lowest entry, one cycle after the table, and loaded only
+  // when it changes.
+  logic anchor_next_valid;
+  time_t anchor_next;
+  logic anchor_change;
+  logic anchor_clk;
+
+  always_comb begin
+    anchor_next_valid = 1'b0;
+    anchor_next = '0;
+    for (int e = OPEN_WINDOWS - 1; e >= 0; e--) begin
+      if (entry_valid[e]) begin
+        anchor_next_valid = 1'b1;
+        anchor_next = entry_end[e];
+      end
+    end
+  end
+
+  assign anchor_change = (anchor_next_valid != anchor_valid) | (anchor_next != anchor);
+
+  tas_clock_gate u_anchor_gate (
+    .clk(core_clk),
+    .enable(anchor_change | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(anchor_clk)
+  );
+
+  always_ff @(posedge anchor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_valid <= 1'b0;
+      anchor <= '0;
+    end else begin
+      anchor_valid <= anchor_next_valid;
+      anchor <= anchor_next;
+    end
+  end
 
   // MATCHER
   logic item_valid;

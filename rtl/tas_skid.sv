@@ -19,6 +19,8 @@ module tas_skid
   // MERGE
   input  time_t merge_front,
   input  logic merge_front_valid,
+  input  logic front_anchored,                   // the front lies before the anchor
+  input  time_t front_anchor,                    // the end of an open window of the sector
   input  logic path_valid,                       // the node that this link feeds holds an item
   input  time_t path_time,
   output logic head_valid,                       // the head may be merged
@@ -70,14 +72,17 @@ module tas_skid
   // meantime. The merge front is registered from the first-level nodes, so it lags them by a
   // cycle: an item popped in the cycle before this head arrived is still only in the node
   // that this link feeds, and that node is compared too. From its arrival the head blocks
-  // every empty node on its path, so nothing later can slip ahead of it there.
+  // every empty node on its path, so nothing later can slip ahead of it there. A front before
+  // the anchor is taken as later only where the anchor is too, since after a pause with no live
+  // sector it may lie 2^19 or more behind the head (time gate, merge front).
   logic head_unchecked;
   logic head_older;
   logic check_drop;
   logic check_pass;
 
   assign head_unchecked = head_present & ~head_approved;
-  assign head_older = (merge_front_valid & time_before(head[TIME_BITS-1:0], merge_front))
+  assign head_older = (merge_front_valid & time_before(head[TIME_BITS-1:0], merge_front)
+                       & (~front_anchored | time_before(head[TIME_BITS-1:0], front_anchor)))
                     | (path_valid & time_before(head[TIME_BITS-1:0], path_time));
   assign check_drop = head_unchecked & head_older;
   assign check_pass = head_unchecked & ~head_older;

@@ -33,10 +33,13 @@ module tas_time_gate
   input  logic global_front_valid,
   input  time_t global_front,
   input  logic table_empty,                      // no open window, and none being written
+  input  logic anchor_valid,                     // the sector has an open window
+  input  time_t anchor,                          // the end of one of its open windows
 
   // MERGE FRONT
   output time_t merge_front,
   output logic merge_front_valid,
+  output logic front_anchored,                   // the front lies before the anchor
 
   // SETTLING
   output logic settling,
@@ -108,6 +111,11 @@ module tas_time_gate
   // so that a link that comes back after a long silence is compared with a current time.
   // With no such front the times can move on by any amount before the next item, so the front
   // is dropped once no window of the sector is open, and the next item is merged as after reset.
+  // While a window is open the front stays, so that an item older than a photon already in it
+  // is still dropped, and the times may move on 2^19 or more past the front before the next
+  // item. The anchor, the end of an open window, is among the times in flight. A front before
+  // it lies less than 2^19 before it, so an item is older than such a front only if it is also
+  // older than the anchor, and the front is then compared rightly however far the times moved.
   typedef struct packed {
     logic valid;
     time_t time_value;
@@ -124,6 +132,9 @@ module tas_time_gate
   front_t entered [LINKS_PER_SECTOR/2];
   front_t entered_latest;
   front_t front_next;
+  logic entered_older;
+
+  assign front_anchored = merge_front_valid & anchor_valid & time_before(merge_front, anchor);
 
   always_comb begin
     for (int n = 0; n < LINKS_PER_SECTOR / 2; n++) begin
@@ -135,7 +146,9 @@ module tas_time_gate
       end
     end
     entered_latest = entered[0];
-    front_next = later_of('{valid: merge_front_valid, time_value: merge_front}, entered_latest);
+    entered_older = merge_front_valid & time_before(entered_latest.time_value, merge_front)
+                  & (~front_anchored | time_before(entered_latest.time_value, anchor));
+    front_next = entered_older ? '{valid: 1'b1, time_value: merge_front} : entered_latest;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
