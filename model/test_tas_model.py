@@ -527,6 +527,46 @@ def test_waiting_head_keeps_the_last_hit_while_no_sector_is_live():
     assert chip.counters["tracks_late"] == 1
 
 
+def step_markers(chip, start, end, step=100_000):
+    """Markers on every link from start to end, about step LSB apart and 200 cycles apart."""
+    count = max(1, round((end - start) / step))
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(start + (end - start) * k // count), 199) for k in range(1, count + 1)])
+    chip.settle()
+
+
+@pytest.mark.parametrize("lead, pause", [(234_211, 334_211), (234_211, 568_163), (17_801, 525_291)])
+def test_window_ahead_of_a_long_pause_keeps_its_links(lead, pause):
+    # C opens lead ahead of the links at 1403 and stays open while they step pause on, disabled; past 2^19 the
+    # items after the pause look older than the kept merge front at 1403, though not older than C's end
+    chip = m.Chip()
+    chip.run(40)
+    send_round(chip, 1, 1000)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(1402), 0)])
+    chip.run(20)
+    chip.offer_tracks([(m.Track(2, 0, m.wrap(1403 + lead), m.wrap(1503 + lead)), 0)])
+    chip.run(100)
+    assert chip.counters["tracks_opened"] == 2
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(1403), 0)])
+    chip.run(20)
+    disable_every_link(chip)
+    assert [sector.merge_front for sector in chip.sectors] == [1403] * m.SECTORS
+    assert not any(chip.released[1].closed)
+
+    step_markers(chip, 1403, 1403 + pause)
+    dropped = list(chip.counters["dropped"])
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    send_round(chip, 3, 1503 + pause)
+    assert chip.counters["dropped"] == dropped
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == [1, 2, 3]
+    assert [header(beats)["count"] for beats in lists] == [m.LINKS, 0, m.LINKS]
+    assert [header(beats)["late"] for beats in lists] == [0, 0, 0]
+
+
 # TIME GATE
 
 def test_far_head_holds_every_sector_but_the_global_front():

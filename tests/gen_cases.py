@@ -175,6 +175,10 @@ class Case:
         given."""
         self.add("expect_list", entry.tag, photons, late)
 
+    def expect_open(self, entry):
+        """Stop the generator unless track entry has been opened and its window is still open in every sector."""
+        self.add("expect_open", entry.tag)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -517,6 +521,12 @@ class Execution:
                                % (self.case.name, tag, count, " and the late flag" if flag else "", photons,
                                   " and the late flag" if late else ""))
 
+    def op_expect_open(self, tag):
+        found = [window for window in self.chip.released if window.track.tag == tag]
+        if len(found) != 1 or found[0].retired or any(found[0].closed):
+            raise m.ModelError("%s: track %04x is not open in every sector at cycle %d"
+                               % (self.case.name, tag, self.chip.cycle))
+
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
         self.chip.write_register(first, first_value)
@@ -661,6 +671,10 @@ SLOW_TIMEOUT = 8000     # a written timeout that covers SLOW_GAP within TIMEOUT_
 DEFAULT_IDLE_GAP = 2300  # idle cycles of every link under the default timeout, inside TIMEOUT_MARGIN
 WRITTEN_TIMEOUT = 1500  # the written timeout of the links run's boundary pair
 SILENT_IDLE = 1500      # cycles of the silent idle stretch in the links run, which the idle power check reads
+
+# Lead of the window and pause of the links, in LSB, of each round of window_ahead_through_pause. The first
+# pause stays under 2^19 past the merge front, the others lie 2^19 or more past it.
+AHEAD_PAUSES = ((234_211, 334_211), (234_211, 568_163), (17_801, 525_291))
 
 
 def sector_links(*sectors):
@@ -1390,6 +1404,70 @@ def window_through_pause(case, rng, tags, time):
     return time + 5002
 
 
+def window_ahead_through_pause(case, rng, tags, time, lead, pause):
+    """A list A with a hit of every link, then a window C from lead + 403 to lead + 503 opened with the links at
+    403, every link disabled until no sector is live while its markers step pause LSB on, then every link enabled
+    again and a list B from pause + 603 to pause + 803 with a hit of every link.
+
+    C stays open through the pause, so each idle sector keeps its merge front at 403. With pause at 2^19 LSB or
+    more the items after the pause compare as older than that front modulo 2^20, but not older than C's end,
+    which lies less than 2^19 before them, so they are merged. C then closes header-only on their front and B
+    holds 32 photons, neither late. The counters are cleared first, and SECTOR_DROPPED counts only the markers
+    sent while disabled.
+    """
+    first = track(tags, rng, time + 100, time + 300)
+    ahead = track(tags, rng, time + 403 + lead, time + 503 + lead)
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    case.links({link: [(m.marker_word(time + 10), 0), (m.marker_word(time + 11), 0)] for link in ALL})
+    case.sync()
+    case.wait(200)
+    case.tracks([first])
+    case.links({link: [(m.hit_word(pixel(rng), time + 200 + link % 8), 0), (m.marker_word(time + 400), 0),
+                       (m.marker_word(time + 401), 0)] for link in ALL})
+    case.settle()
+    case.expect_list(first, m.LINKS)
+
+    case.links(markers(ALL, time + 402))
+    case.sync()
+    case.tracks([ahead], lead=100)
+    case.read(m.TRACKS_OPENED)
+    case.links(markers(ALL, time + 403))
+    case.sync()
+    case.wait(20)
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    case.expect_open(ahead)
+    case.read(m.LISTS_SENT)
+    case.links(marker_steps(rng, ALL, time + 403, time + 403 + pause))
+    case.sync()
+
+    base = time + 503 + pause
+    second = track(tags, rng, base + 100, base + 300)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.count_drops()
+    case.links(markers(ALL, base + 10))
+    case.sync()
+    case.links(markers(ALL, base + 11))
+    case.sync()
+    case.wait(200)
+    case.tracks([second])
+    case.links({link: [(m.hit_word(pixel(rng), base + 200 + link % 8), 0), (m.marker_word(base + 400), 0),
+                       (m.marker_word(base + 401), 0)] for link in ALL})
+    case.settle()
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 0)
+    case.expect_list(ahead, 0)
+    case.expect_list(second, m.LINKS)
+    case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.read(m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return base + 401
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1651,8 +1729,14 @@ def case_links():
         start = paused_links(case, pause_rng, pause_tags, start, pause) + 1000
     case.comment("a window open through such a pause keeps the merge front, and older hits after it are dropped")
     start = window_through_pause(case, random.Random(33), Tags(0x3F8), start) + 1000
-    case.comment("markers step every link on by 2^21 LSB in all, to the time base of the section below")
-    case.links(marker_steps(pause_rng, ALL, start - 1000, time + 2 * m.TIME_MODULO))
+    case.comment("a window opened ahead of the links stays open through such a pause, of less than 2^19 LSB past")
+    case.comment("the merge front and then of 2^19 LSB or more, and what the links send after it is merged")
+    ahead_rng = random.Random(34)
+    ahead_tags = Tags(0x3C0)
+    for lead, pause in AHEAD_PAUSES:
+        start = window_ahead_through_pause(case, ahead_rng, ahead_tags, start, lead, pause) + 1000
+    case.comment("markers step every link on by 2^22 LSB in all, to the time base of the section below")
+    case.links(marker_steps(pause_rng, ALL, start - 1000, time + 4 * m.TIME_MODULO))
     case.settle()
     case.write(m.LINK_TIMEOUT, LONG_TIMEOUT)
     case.config_sync()
