@@ -567,6 +567,36 @@ def test_window_ahead_of_a_long_pause_keeps_its_links(lead, pause):
     assert [header(beats)["late"] for beats in lists] == [0, 0, 0]
 
 
+def test_waiting_head_after_the_last_hit_forgets_it_while_no_sector_is_live():
+    # every sector passes hits up to 1007 in no window, then H from 4000 waits behind twelve windows from 2000 on;
+    # T, sent behind H once the disabled links have stepped 2^19 past the hits, must not take them for later
+    back = 1010 + m.HALF_RANGE
+    tracks = [m.Track(1 + k, 0, 2000 + k, 3000) for k in range(m.OPEN_WINDOWS)] + [m.Track(20, 0, 4000, 4500)]
+    chip = run(tracks, {link: [m.hit_word(link, 1000 + link % 8), m.marker_word(1500)] for link in range(m.LINKS)})
+    assert chip.register_value(m.TRACK_LEVEL) == 1
+    assert [sector.last_hit for sector in chip.sectors] == [1007] * m.SECTORS
+
+    disable_every_link(chip)
+    assert [sector.last_hit for sector in chip.sectors] == [None] * m.SECTORS
+    step_markers(chip, 1500, back)
+    chip.offer_tracks([(m.Track(30, 0, m.wrap(back + 90), m.wrap(back + 290)), 0)])
+    chip.run(40)
+    assert chip.register_value(m.TRACK_LEVEL) == 2
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(back), 0)])
+    chip.run(200)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, back + 190 + link % 8), 0), (m.marker_word(back + 400), 0)])
+    chip.settle()
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == list(range(1, m.OPEN_WINDOWS + 1)) + [20, 30]
+    assert [header(beats)["count"] for beats in lists[-2:]] == [0, m.LINKS]
+    assert [header(beats)["late"] for beats in lists] == [0] * (m.OPEN_WINDOWS + 2)
+    assert chip.counters["tracks_late"] == 0
+
+
 # TIME GATE
 
 def test_far_head_holds_every_sector_but_the_global_front():

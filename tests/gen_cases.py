@@ -2696,6 +2696,57 @@ def passed_hit_through_pause(case, rng, tags, time):
     return time + 20_001
 
 
+def head_after_hit_through_pause(case, rng, tags, time):
+    """Every link passes a hit from 0 to 7 and a marker at 500, in no window, while twelve windows from 1,000 to
+    3,000 fill the table and the head H from 4,000 to 4,500 waits for an entry. Every link is then disabled until
+    no sector is live, its markers step on to 2^19 + 10, and a track T from 2^19 + 100 to 2^19 + 300 is sent
+    behind H. The links come back with markers at 2^19 + 10 and a hit of every link in T.
+
+    H starts after the last hit, so an idle sector with no valid closing global front forgets that hit while H
+    waits, and T, which starts 2^19 LSB or more after it, is not taken for late modulo 2^20. The times in flight
+    span less than 2^19 LSB throughout, since the hits are in no window and the twelve windows start after them.
+    The marker at 500 keeps the merge front less than 2^19 behind the markers after the pause, so those are
+    merged, H closes header-only on them and T holds 32 photons, neither late.
+    """
+    table = [track(tags, rng, time + 1000 + k, time + 3000) for k in range(m.OPEN_WINDOWS)]
+    head = track(tags, rng, time + 4000, time + 4500)
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    case.tracks(table + [head])
+    case.links({link: [(m.hit_word(pixel(rng), time + link % 8), 0), (m.marker_word(time + 500), 0)]
+                for link in ALL})
+    case.settle()
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED)
+
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    back = time + m.HALF_RANGE + 10
+    case.links(marker_steps(rng, ALL, time + 500, back))
+    case.sync()
+    later = track(tags, rng, back + 90, back + 290)
+    case.tracks([later])
+    case.read(m.TRACK_LEVEL, m.LISTS_SENT)
+
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.count_drops()
+    case.links(markers(ALL, back))
+    case.sync()
+    case.wait(200)
+    case.links({link: [(m.hit_word(pixel(rng), back + 190 + link % 8), 0), (m.marker_word(back + 400), 0),
+                       (m.marker_word(back + 401), 0)] for link in ALL})
+    case.settle()
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 0)
+    case.expect_list(head, 0)
+    case.expect_list(later, m.LINKS)
+    case.read(m.TRACK_LEVEL, m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return back + 401
+
+
 def case_wrap():
     case = Case("wrap", "time wrap, a window written behind a sector front, tracks after a reset far from 0")
     rng = random.Random(9)
@@ -2756,7 +2807,10 @@ def case_wrap():
         if first == 700_000:
             # Placed ahead of the next core reset, which clears every count and time that it leaves.
             case.comment("a hit passed ahead of a waiting head is kept through a pause with no live sector")
-            passed_hit_through_pause(case, random.Random(97), Tags(0xF80), first + 13_000)
+            paused = passed_hit_through_pause(case, random.Random(97), Tags(0xF80), first + 13_000)
+            case.comment("a waiting head that starts after the last hit forgets it through such a pause, and a")
+            case.comment("track sent behind it 2^19 LSB or more after the hit is not late")
+            head_after_hit_through_pause(case, random.Random(98), Tags(0xFC0), paused + 1000)
 
     case.comment("a track 2^18 or more ahead of the global front waits, and opens once the front comes near")
     front = 300_000 + 12_000
