@@ -132,9 +132,20 @@ module tas_time_gate
   front_t entered [LINKS_PER_SECTOR/2];
   front_t entered_latest;
   front_t front_next;
+  logic [LINKS_PER_SECTOR/2-1:0] node_older;
   logic entered_older;
 
   assign front_anchored = merge_front_valid & anchor_valid & time_before(merge_front, anchor);
+
+  // Each node is compared with the front beside the tree, so that the compare does not
+  // follow it. The latest item is older than the front exactly when every item is.
+  for (genvar n = 0; n < LINKS_PER_SECTOR / 2; n++) begin : g_node_older
+    assign node_older[n] = ~entered_valid[n]
+                         | (time_before(entered_time[n], merge_front)
+                            & (~front_anchored | time_before(entered_time[n], anchor)));
+  end
+
+  assign entered_older = merge_front_valid & (&node_older);
 
   always_comb begin
     for (int n = 0; n < LINKS_PER_SECTOR / 2; n++) begin
@@ -146,8 +157,6 @@ module tas_time_gate
       end
     end
     entered_latest = entered[0];
-    entered_older = merge_front_valid & time_before(entered_latest.time_value, merge_front)
-                  & (~front_anchored | time_before(entered_latest.time_value, anchor));
     front_next = entered_older ? '{valid: 1'b1, time_value: merge_front} : entered_latest;
   end
 
