@@ -535,10 +535,9 @@ def step_markers(chip, start, end, step=100_000):
     chip.settle()
 
 
-@pytest.mark.parametrize("lead, pause", [(234_211, 334_211), (234_211, 568_163), (17_801, 525_291)])
-def test_window_ahead_of_a_long_pause_keeps_its_links(lead, pause):
-    # C opens lead ahead of the links at 1403 and stays open while they step pause on, disabled; past 2^19 the
-    # items after the pause look older than the kept merge front at 1403, though not older than C's end
+def window_ahead_of_a_pause(lead, pause):
+    """List 1 at 1000, window 2 opened lead ahead of the links at 1403 and kept open while every link is disabled
+    and steps pause on, then list 3 at 1503 + pause."""
     chip = m.Chip()
     chip.run(40)
     send_round(chip, 1, 1000)
@@ -561,10 +560,47 @@ def test_window_ahead_of_a_long_pause_keeps_its_links(lead, pause):
     chip.run(40)
     send_round(chip, 3, 1503 + pause)
     assert chip.counters["dropped"] == dropped
+    return chip
+
+
+@pytest.mark.parametrize("lead, pause", [(234_211, 334_211), (234_211, 568_163), (17_801, 525_291)])
+def test_window_ahead_of_a_long_pause_keeps_its_links(lead, pause):
+    # C opens lead ahead of the links at 1403 and stays open while they step pause on, disabled; past 2^19 the
+    # items after the pause look older than the kept merge front at 1403, though not older than C's end
+    chip = window_ahead_of_a_pause(lead, pause)
     lists = chip.lists()
     assert [header(beats)["tag"] for beats in lists] == [1, 2, 3]
     assert [header(beats)["count"] for beats in lists] == [m.LINKS, 0, m.LINKS]
     assert [header(beats)["late"] for beats in lists] == [0, 0, 0]
+
+
+@pytest.mark.parametrize("lead, pause, position", [(234_211, 568_163, 6), (17_801, 525_291, 1)])
+def test_link_rejoins_past_a_front_moved_on_by_a_long_pause(lead, pause, position):
+    # The items after the pause moved the front on although they compared as older than it. Once C is closed
+    # there is no anchor, and a front left at 1403 would drop every item of the rejoining link.
+    chip = window_ahead_of_a_pause(lead, pause)
+    time = 1904 + pause
+    assert [sector.merge_front for sector in chip.sectors] == [m.wrap(time)] * m.SECTORS
+    assert not any(sector.table for sector in chip.sectors)
+
+    chosen = [m.LINKS_PER_SECTOR * sector + position for sector in range(m.SECTORS)]
+    mask = sum(1 << link for link in chosen)
+    dropped = list(chip.counters["dropped"])
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+    chip.run(60)
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(60)
+    assert [chip.links[link].state for link in chosen] == ["waiting"] * m.SECTORS
+    for link in chosen:
+        chip.offer_items(link, [(m.marker_word(time + 1000), 0)])
+    chip.run(20)
+    assert [chip.links[link].state for link in chosen] == ["live"] * m.SECTORS
+    send_round(chip, 4, time + 1000)
+    assert chip.counters["dropped"] == dropped
+    last = chip.lists()[-1]
+    assert header(last)["tag"] == 4
+    assert header(last)["count"] == m.LINKS
+    assert header(last)["late"] == 0
 
 
 def test_waiting_head_after_the_last_hit_forgets_it_while_no_sector_is_live():

@@ -672,9 +672,10 @@ DEFAULT_IDLE_GAP = 2300  # idle cycles of every link under the default timeout, 
 WRITTEN_TIMEOUT = 1500  # the written timeout of the links run's boundary pair
 SILENT_IDLE = 1500      # cycles of the silent idle stretch in the links run, which the idle power check reads
 
-# Lead of the window and pause of the links, in LSB, of each round of window_ahead_through_pause. The first
-# pause stays under 2^19 past the merge front, the others lie 2^19 or more past it.
-AHEAD_PAUSES = ((234_211, 334_211), (234_211, 568_163), (17_801, 525_291))
+# Lead of the window and pause of the links, in LSB, of each round of window_ahead_through_pause, and the link
+# number that rejoins after it. The first pause stays under 2^19 past the merge front, the others lie 2^19 or
+# more past it.
+AHEAD_PAUSES = ((234_211, 334_211, None), (234_211, 568_163, 6), (17_801, 525_291, 1))
 
 
 def sector_links(*sectors):
@@ -1468,6 +1469,47 @@ def window_ahead_through_pause(case, rng, tags, time, lead, pause):
     return base + 401
 
 
+def rejoin_after_long_pause(case, rng, tags, time, position):
+    """After a round of window_ahead_through_pause, link number position of every sector is disabled and enabled
+    again while the other links send markers, then sends a marker later than every item before. A list D from
+    1,100 to 1,300 then takes a hit of every link.
+
+    The merge front follows the items after the pause, which entered the tree while C was still open and were
+    older than the kept front only modulo 2^20. With C closed there is no anchor, so the waiting link is compared
+    with the front alone. A front left at its time from before the pause lies 2^19 or more behind the waiting
+    link's items and drops them, while a front that took them lets the link merge. Nothing is dropped and D
+    holds 32 photons, not late.
+    """
+    chosen = position_links(position)
+    mask = link_mask(chosen)
+    last = track(tags, rng, time + 1100, time + 1300)
+    case.count_drops()
+    case.links(idle_markers(except_links(*chosen), time, 4))
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET & ~mask)
+    case.config_sync()
+    case.ready_high(mask)
+    case.wait(100)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.links(markers(chosen, time + 1000))
+    case.sync()
+    case.wait(20)
+    case.links(markers(ALL, time + 1010))
+    case.sync()
+    case.wait(200)
+    case.tracks([last])
+    case.links({link: [(m.hit_word(pixel(rng), time + 1200 + link % 8), 0), (m.marker_word(time + 1400), 0),
+                       (m.marker_word(time + 1401), 0)] for link in ALL})
+    case.settle()
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 0)
+    case.expect_list(last, m.LINKS)
+    case.read(m.LINK_HITS + 4 * chosen[0], *[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.read(m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return time + 1401
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1733,8 +1775,14 @@ def case_links():
     case.comment("the merge front and then of 2^19 LSB or more, and what the links send after it is merged")
     ahead_rng = random.Random(34)
     ahead_tags = Tags(0x3C0)
-    for lead, pause in AHEAD_PAUSES:
+    rejoin_rng = random.Random(35)
+    rejoin_tags = Tags(0x3D0)
+    for lead, pause, position in AHEAD_PAUSES:
         start = window_ahead_through_pause(case, ahead_rng, ahead_tags, start, lead, pause) + 1000
+        if position is not None:
+            case.comment("link number %d of every sector disabled and enabled again, then merged past the front"
+                         % position)
+            start = rejoin_after_long_pause(case, rejoin_rng, rejoin_tags, start, position) + 1000
     case.comment("markers step every link on by 2^22 LSB in all, to the time base of the section below")
     case.links(marker_steps(pause_rng, ALL, start - 1000, time + 4 * m.TIME_MODULO))
     case.settle()
