@@ -36,8 +36,8 @@ run for them. R76 to R80 come from a reading of the plan of release 1.6
 (area recovery) against the project before work on it started; nothing was
 run for them. R81 to R85 are the faults that release 1.6 showed at its
 ports, repaired in release 1.7, R86 and R87 those of release 1.7,
-repaired in release 1.8, and R88 and R89 those of release 1.8, repaired in
-release 1.9.
+repaired in release 1.8, R88 and R89 those of release 1.8, repaired in
+release 1.9, and R90 and R91 those of release 1.9, repaired in release 1.10.
 Every fix below is now in the Specification or the Interface. Testbench runs
 are named by their plusarg (``+test=NAME``).
 
@@ -981,3 +981,26 @@ are named by their plusarg (``+test=NAME``).
        window that can lack the hit is written by then, since a later track
        leads its hits and starts after it.
      - ``sectors`` (six tracks 150,000 LSB apart while every link is disabled)
+   * - R90
+     - While no sector was live and a window stayed open, an idle sector kept
+       its merge front. Once the times had moved on by 2^19 LSB or more past
+       the front, while the open window and the new items still spanned less
+       than 2^19 LSB, every item of a link that came back compared as older
+       and was dropped, and the open window never closed.
+     - high
+     - The front stays, so that an item older than a photon already in an
+       open window is still dropped. The sector compares it with the help of
+       an anchor, the end of an open window: an item is older than a front
+       before the anchor only if it is also older than the anchor.
+     - ``links`` (a window opened 234,211 or 17,801 LSB ahead of the links and kept open through pauses of 568,163 and 525,291 LSB, then a link of each sector rejoining)
+   * - R91
+     - While no sector was live and a head track waited, a sector kept its
+       last passed hit. Once the times had moved on by 2^19 LSB or more past
+       the hit, a later track that waited behind the head compared as
+       starting at or before it, and its list was late.
+     - medium
+     - Such a sector also forgets the hit when the waiting head starts after
+       it, since that head is not late either way and later tracks start
+       after it. A hit is kept only while the waiting head starts at or before
+       it, and later starts then lie less than 2^19 LSB past it.
+     - ``wrap`` (a waiting head that starts after the last hit, and a track sent behind it 2^19 + 93 LSB after that hit)

@@ -118,8 +118,13 @@ The merge front is the latest time of any item that has entered the sector's
 merge tree (left a skid buffer). In an idle sector (see Matching) it follows
 the closing global front instead. An idle sector with no valid closing global
 front has no merge front once none of its windows is open, since the times
-may move on by any amount before its next item. Before the merge front is
-set, an item of a silent or waiting link is merged. When such an item is merged, no item ahead of it in
+may move on by any amount before its next item. While one is open the front
+stays, and the times may still move on 2^19 LSB or more past it. The front is
+then compared with the help of an open window's end, which is among the times
+in flight: an item is older than a front that lies before that end only if it
+is also older than the end. So the compare holds however far the front lies
+behind, as long as the items, tracks and open windows span less than 2^19 LSB.
+Before the merge front is set, an item of a silent or waiting link is merged. When such an item is merged, no item ahead of it in
 the tree and none that has left the tree is later than it, so photons stay in
 time order and the item reaches every window it lies in.
 Dropped items are counted in ``SECTOR_DROPPED``. A disabled link keeps
@@ -329,10 +334,12 @@ Each sector keeps the time of the last hit that passed its time gate. A window
 that starts at or before that time, and is written into the sector only now,
 may lack hits of the sector. It is late in that sector, and the sector's close
 report sets the list's late flag. The sector forgets the hit once its own
-front is 2^17 LSB past it, and an idle sector with no valid closing global
-front forgets it once no track waits to be opened, so that the compare modulo
-2^20 never takes an old hit for a new one. A track that arrives later leads
-its hits (section Tracks), so it starts after every hit passed before it. A list
+front is 2^17 LSB past it, so that the compare modulo 2^20 never takes an old
+hit for a new one. An idle sector with no valid closing global front forgets
+it unless the head track waiting to be opened starts at or before it, since the
+times may move on by any amount before its next item. A waiting track that
+starts after the hit is not late, and a track that arrives later leads its
+hits (section Tracks), so it starts after every hit passed before it. A list
 with the late flag clear therefore lacks no hit that a sector passed before
 the window was in its table.
 
@@ -364,7 +371,7 @@ completes with no wait states, apart from the transfers after ``ahb_resetn``
      - ``ID``
      - RO
      - ahb
-     - 0x7A50_0109
+     - 0x7A50_0110
      - constant, one value for each mask set (section Revisions)
    * - 0x004
      - ``LINK_ENABLE``
@@ -690,7 +697,8 @@ ports. Release 1.7 is a new mask set that repairs five faults of 1.6 at its
 ports, and reads 0x7A50_0107. Release 1.8 is a new mask set that repairs
 two more cases of hits lost without the late flag, and reads 0x7A50_0108.
 Release 1.9 is a new mask set that repairs two faults after a pause with no
-live sector, and reads 0x7A50_0109.
+live sector, and reads 0x7A50_0109. Release 1.10 is a new mask set that
+repairs two more compares after such a pause, and reads 0x7A50_0110.
 
 From release 1.4 on, each new mask set reads a new ``ID``, metal-only changes
 included. ``ID`` does not tell one grade from the other, since both grades
@@ -762,3 +770,13 @@ are the same part.
          after the times have moved on are merged
        * such a sector forgets its last passed hit once no track waits, so
          later tracks are not taken for late
+   * - 1.10
+     - 0x7A50_0110
+     - new ``ID`` and a new mask set, with two repairs for a pause with no
+       live sector in which the times move on 2^19 LSB or more:
+
+       * a sector with a window open compares its merge front with the help
+         of an open window's end, so the items of links that come back are
+         not dropped
+       * such a sector also forgets its last passed hit when the waiting head
+         track starts after it, so later tracks are not taken for late

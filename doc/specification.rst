@@ -228,6 +228,13 @@ Sector
   checks a rejoining link's head against it and against the node that the
   link feeds, which holds any item popped in the cycle before the head
   arrived.
+* The sector registers an anchor, the end of the valid entry with the lowest
+  index, one cycle after the table and behind a clock gate that opens only
+  when it changes. While the merge front lies before the anchor, the skid
+  check and the front's own update take an item as older than the front only
+  if it is also older than the anchor. With every compare in range this gives
+  the plain compare's answer, and it stays right when the times moved on
+  2^19 LSB or more past the front during a pause with no live sector.
 * The window table (``tas_window_table``) has ``OPEN_WINDOWS`` entries, each
   with a valid bit, slot, release sequence number, the window's bounds, its
   width, its center and its late bit. It is written only by the broadcast and freed only by
@@ -250,7 +257,8 @@ Sector
 * The sector keeps the time of the last hit that passed the gate, behind a
   clock gate of its own, and forgets it once ``front_time`` is 2^17 LSB past
   it, or while the sector is idle with no valid closing global front and
-  ``win_next_valid`` is low. A window written while
+  ``win_next_valid`` is low or ``win_next_start`` is later than the hit. A
+  window written while
   that time is not earlier than the window's start gets its late bit set
   (Interface, section Photon lists).
 * One-cycle event strobes go to the counters at the top.
@@ -1403,6 +1411,32 @@ levels are 1.8's, and every target of both grades is kept.
    * - such a sector forgets its last passed hit while no track waits
      - ``tas_sector`` (section Sector)
    * - ``ID`` 0x7A50_0109
+     - ``tas_ahb_slave``
+
+The measured figures go into the release's run record.
+
+Release 1.10
+------------
+
+Release 1.10 is a base-layer revision of release 1.9 with every mask new. It
+repairs two compares that went wrong when the times moved on 2^19 LSB or more
+during a pause with no live sector while a window stayed open or a track
+waited (design review R90 and R91; document "Interface", sections Hits, Photon
+lists and Revisions), and ``ID`` reads 0x7A50_0110. The outlines, the
+floorplan and its settings, the clock plan, the power grid, the registers and
+the ports of both levels are 1.9's, and every target of both grades is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is built
+   * - the anchor, and the merge front compared with its help
+     - ``tas_sector``, ``tas_time_gate``, ``tas_skid`` (section Sector)
+   * - an idle sector with no valid closing global front also forgets its last
+       passed hit when the waiting head track starts after it
+     - ``tas_sector`` (section Sector)
+   * - ``ID`` 0x7A50_0110
      - ``tas_ahb_slave``
 
 The measured figures go into the release's run record.

@@ -17,7 +17,7 @@ a slot and sector, packing across sectors, late and retired tracks, idle
 sectors and dropped items. ``model/test_tas_model.py`` checks it with pytest
 on small cases worked by hand.
 
-The model returns ``ID`` 0x7A50_0109 (release 1.9) and takes 4096 as the reset value of
+The model returns ``ID`` 0x7A50_0110 (release 1.10) and takes 4096 as the reset value of
 ``LINK_TIMEOUT`` on the AHB side and in the core. It keeps the full flag of
 ``TRACK_LEVEL``, which is set at the end of every cycle in which the track
 buffer holds 1,024 tracks, after any clear in that cycle, and is cleared by a
@@ -28,13 +28,17 @@ flag set and held through ``CONTROL`` bit 1 and ``ahb_resetn``, the set
 winning over a clear in the same cycle, and the clear by a core reset.
 
 The model follows the rules of release 1.7 (see Release 1.7) and those of
-releases 1.8 and 1.9 (see Release 1.8 and Release 1.9):
+releases 1.8, 1.9 and 1.10 (see the sections of those releases):
 
 * The merge front of a sector is the latest item that has entered its merge.
   The model keeps no skid buffers or merge nodes, so an item counts from its
   port transfer. In an idle sector the merge front follows the closing
   global front. While that front is not valid, an idle sector whose table
-  holds no window has no merge front.
+  holds no window has no merge front. An item is older than a merge front
+  that lies before the end of one of the sector's open windows only if it is
+  also older than that end. The model takes the first such window of its
+  table, the RTL the window in the lowest entry, which give the same answer
+  while the times in flight span less than 2^19 LSB.
 * A head track that waits for the 2^18 rule holds every sector except the
   live one whose front is the global front (the lowest on a tie). That sector
   is still held by the second and third hold rules.
@@ -65,7 +69,8 @@ releases 1.8 and 1.9 (see Release 1.8 and Release 1.9):
   after the hit, compared modulo 2^20. An idle sector whose front falls
   behind the hit keeps it. While the closing global front is not valid, an
   idle sector also drops it in any cycle in which its delivered gate shows
-  no waiting head. When a window is written into the sector, or
+  no waiting head, or a waiting head that starts after the hit. When a
+  window is written into the sector, or
   closes there at once, a kept hit at or after the window's start marks the
   window late in that sector. A list is late when its window opened late or
   was retired, or is late in any sector.
@@ -1912,10 +1917,105 @@ second and fourth sections were written. The lines are the same at 7.52 and
 Not checked
 ~~~~~~~~~~~
 
-* A pause in which a track waits while the times move on by 2^19 LSB or more.
-  The waiting track is then in flight, and the Interface gives no outcome.
-* A pause with a window open while the times move on by 2^19 LSB or more,
-  for the same reason.
 * A track sent behind hits that a sector passed before a pause with no live
   sector, once no track waits. It breaks the track lead of the Interface, and
   the rule drops the hit, so such a list is not late.
+
+Release 1.10
+------------
+
+Release 1.9 still compares two kept times modulo 2^20 after a pause with no
+live sector in which the times move on by 2^19 LSB or more: the merge front
+of a sector whose window stays open, and the last passed hit of a sector
+whose waiting head starts after it. The open window and the waiting head are
+in flight, so such pauses are legal. Release 1.10 repairs both with a new
+mask set and ``ID`` 0x7A50_0110. The Interface gives the two rules:
+
+* An item is older than a merge front that lies before the end of an open
+  window only if it is also older than that end. The skid check and the
+  front's own update use the rule.
+* An idle sector with no valid closing global front forgets its last passed
+  hit unless the waiting head starts at or before it.
+
+Three sections cover the rules, and the bench keeps its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - section
+     - run
+     - what it checks
+   * - a list A, then a window C opened L LSB ahead of the links, and every
+       link disabled until no sector is live while its markers step on by P
+       LSB. Three rounds: L = 234,211 with P = 334,211 (a control under
+       2^19), L = 234,211 with P = 568,163, and L = 17,801 with P = 525,291
+     - ``links``
+     - C stays open through the pause in every sector, nothing after the
+       pause is dropped, C's list comes out header-only and a list B after
+       it holds all 32 hits, neither late
+   * - after each long round, with the table empty and the links live, one
+       link of each sector disabled and enabled again, so that it rejoins
+       with a marker later than every item before
+     - ``links``
+     - nothing is dropped, and a list D holds the hits of all 32 links
+   * - twelve open windows after a hit of every link, a head H that starts
+       after the hits and waits for an entry, every link disabled until no
+       sector is live while the markers step on to 2^19 + 10 LSB past the
+       hits, and a track T sent behind H from 2^19 + 100 LSB
+     - ``wrap``
+     - nothing after the pause is dropped, H's list is header-only and T's
+       holds 32 photons, neither late, and ``TRACKS_LATE`` stays 0
+
+The generator checks each outcome on the model. Three pytest functions (six
+cases) cover the same inputs on small runs, and the model has 83 cases in
+all. No expected beat of an existing section changed. The ``ID`` reads
+changed, and in ``links`` the stimulus after the new rounds moved on in
+time.
+
+Results
+~~~~~~~
+
+We ran the simulator on one run at a time, with release 1.9's RTL
+(``a53882e``), with two hand-made faults of the repair, and with release
+1.10's RTL. Fault (a) leaves the anchor out of the merge front's own update,
+fault (d) out of the skid check. Fault (a) passed every run before the
+second section was written. Each line is seen at 7.52 and 6.66 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - RTL
+     - run
+     - first failure
+   * - release 1.9
+     - ``links``
+     - the round with P = 568,163 stalls once the links come back, since
+       every item is dropped (the watchdog stops the run; the control round
+       passes)
+   * - release 1.9
+     - ``wrap``
+     - T's list late
+   * - fault (a)
+     - ``links``
+     - D with 28 photons instead of 32 after the 568,163 LSB round
+   * - fault (d)
+     - ``links``
+     - the same stall as release 1.9
+   * - release 1.10
+     - all
+     - none
+
+The rejoining step after the 525,291 LSB round does not catch fault (a) in
+the full run, since by then the wrapped times let the faulty front move on
+again. It does catch it when that round comes second.
+
+Not checked
+~~~~~~~~~~~
+
+* A pause in which the items, tracks and open windows themselves span 2^19
+  LSB or more. The Interface gives no outcome for it.
+* A fault that takes another open window's end as the anchor. Every open
+  window's end gives the same answer while the times in flight span less
+  than 2^19 LSB, so no legal stimulus tells them apart.
