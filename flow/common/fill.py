@@ -213,6 +213,7 @@ def main():
         # Tiles are placed per polygon and then moved onto the grid, which the shrink
         # allows for.
         free = free.sized(-grid)
+        open_area = free
 
         # Tiles
         target = layout.layer(layer[0], FILL)
@@ -236,6 +237,29 @@ def main():
                 instance.delete()
             layout.delete_cell(tile.cell_index())
             free = remaining.sized(-grid)
+
+        # The passes fill what each leaves over as one piece, on a raster from its corner,
+        # which misses many small openings between wires. A dense layer takes one more pass
+        # of the least tiles over the open area less the placed tiles and their space.
+        if name in dense and boxes:
+            placed = pya.Region()
+            for box in boxes:
+                placed.insert(box)
+            rest = (open_area - placed.sized(gap)).sized(-grid)
+            tile = layout.create_cell(f"fill_{name}_rest")
+            tile.shapes(target).insert(pya.Box(0, 0, least, least))
+            top_cell.fill_region(rest, tile.cell_index(), tile.bbox(), pya.Vector(least + gap, 0),
+                                 pya.Vector(0, least + gap), None, None,
+                                 pya.Vector(gap + 2 * grid, gap + 2 * grid), None)
+            for instance in list(top_cell.each_inst()):
+                if instance.cell_index != tile.cell_index():
+                    continue
+                for trans in instance.cell_inst.each_trans():
+                    x = round(trans.disp.x / grid) * grid
+                    y = round(trans.disp.y / grid) * grid
+                    boxes.append(pya.Box(x, y, x + least, y + least))
+                instance.delete()
+            layout.delete_cell(tile.cell_index())
 
         # Tiles of different pieces of the free area can come closer than the fill's
         # space, or touch, so every tile that does is dropped.

@@ -1,5 +1,5 @@
 # FLOORPLAN
-set utilization 0.65              ;# (standard cells + macros) / core, with the scan flops swapped in (Floorplan, release 1.6)
+set utilization 0.68              ;# (standard cells + macros) / core, with the scan flops swapped in (Floorplan, release 1.10)
 set core_width 1086.72            ;# um, 2,264 sites: the widest core whose die meets the area goal of 745,000 um2
 set core_height 650.16            ;# 172 rows, one quarter of the top's sector column
 set core_margin_x 10.08           ;# whole sites and tracks
