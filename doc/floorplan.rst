@@ -83,6 +83,11 @@ width from the area goal and set ``utilization`` to what that core gives:
 
 The placer's average density is about 0.60 after scan stitching.
 
+Release 1.10 adds the merge front's anchor and its compares to every sector
+(document "Specification", section Release 1.10). Its cells take 68.0% of the
+same core at the floorplan, where release 1.9's took 66.8%, so ``utilization``
+reads 0.68 from release 1.10 on. The core and the die stay as derived above.
+
 SRAMs
 ~~~~~
 
