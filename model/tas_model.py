@@ -269,6 +269,7 @@ class Chip:
         self.total_transfers = 0        # hit transfers since the start, across core resets
         self.late_by_design = set()     # tags of tracks sent behind their hits on purpose
         self.lead_violations = []       # (tag, item time, cycle) of hits that came too soon after their track
+        self.span_checked = False       # stop when the times in flight span 2^19 LSB or more
         self.segment_start = 0
         self.activity = 0
         self.core_reset(now=True)
@@ -434,6 +435,27 @@ class Chip:
         self.link_inputs()
         if len(self.track_buffer) >= TRACK_DEPTH:
             self.full_seen = True
+        if self.span_checked:
+            self.check_span()
+
+    def times_in_flight(self):
+        """Times of the items, the held tracks and the open windows."""
+        times = [word_time(word) for link in self.links for word in link.pending]
+        tracks = [track for _, track in self.track_buffer]
+        tracks += [window.track for window in self.released if not window.retired and not all(window.closed)]
+        for track in tracks:
+            times += [track.start, track.end]
+        return times
+
+    def check_span(self):
+        times = sorted(set(wrap(time) for time in self.times_in_flight()))
+        if len(times) < 2:
+            return
+        gaps = [later - earlier for earlier, later in zip(times, times[1:])]
+        gaps.append(times[0] + TIME_MODULO - times[-1])
+        span = TIME_MODULO - max(gaps)
+        if span >= HALF_RANGE:
+            raise ModelError("times in flight span %d LSB at cycle %d" % (span, self.cycle))
 
     # LINKS
     def link_inputs(self):

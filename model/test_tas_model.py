@@ -603,6 +603,41 @@ def test_link_rejoins_past_a_front_moved_on_by_a_long_pause(lead, pause, positio
     assert header(last)["late"] == 0
 
 
+def test_long_window_anchors_items_just_past_its_end():
+    # C runs from 200,000 to 2^19 - 500 past the kept front at 1403, and bit 10 of its end is clear. The items after
+    # the pause lie over 2^19 past that front and under 1,024 past C's end, so an anchor later than the end drops them.
+    front = 1403
+    end = front + m.HALF_RANGE - 500
+    assert not end & 0x400
+    chip = m.Chip()
+    chip.span_checked = True
+    chip.run(40)
+    send_round(chip, 1, 1000)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(front - 1), 0)])
+    chip.run(20)
+    chip.offer_tracks([(m.Track(2, 0, front + 200_000, end), 0)])
+    chip.run(100)
+    assert chip.counters["tracks_opened"] == 2
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(front), 0)])
+    chip.run(20)
+    disable_every_link(chip)
+    assert [sector.merge_front for sector in chip.sectors] == [front] * m.SECTORS
+    assert not any(chip.released[1].closed)
+
+    step_markers(chip, front, front + m.HALF_RANGE)
+    dropped = list(chip.counters["dropped"])
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    send_round(chip, 3, end + 590)
+    assert chip.counters["dropped"] == dropped
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == [1, 2, 3]
+    assert [header(beats)["count"] for beats in lists] == [m.LINKS, 0, m.LINKS]
+    assert [header(beats)["late"] for beats in lists] == [0, 0, 0]
+
+
 def test_waiting_head_after_the_last_hit_forgets_it_while_no_sector_is_live():
     # every sector passes hits up to 1007 in no window, then H from 4000 waits behind twelve windows from 2000 on;
     # T, sent behind H once the disabled links have stepped 2^19 past the hits, must not take them for later

@@ -179,6 +179,10 @@ class Case:
         """Stop the generator unless track entry has been opened and its window is still open in every sector."""
         self.add("expect_open", entry.tag)
 
+    def check_span(self, checked=True):
+        """From here on, stop the generator in any cycle whose times in flight span 2^19 LSB or more."""
+        self.add("check_span", checked)
+
     def paced(self, tracks, streams, margin=100_000):
         """Hits, and tracks each sent once the hits have come within margin of its window start.
 
@@ -526,6 +530,9 @@ class Execution:
         if len(found) != 1 or found[0].retired or any(found[0].closed):
             raise m.ModelError("%s: track %04x is not open in every sector at cycle %d"
                                % (self.case.name, tag, self.chip.cycle))
+
+    def op_check_span(self, checked):
+        self.chip.span_checked = checked
 
     def op_pair_write(self, first, first_value, second, second_value):
         self.chip.run(ahb_to_core(2))
@@ -1510,6 +1517,77 @@ def rejoin_after_long_pause(case, rng, tags, time, position):
     return time + 1401
 
 
+def long_window_through_pause(case, rng, tags, time, lead=200_000):
+    """A list A with a hit of every link and markers at F, then a window C from lead to 2^19 - 500 LSB past F
+    sent before those markers, every link disabled until no sector is live while its markers step 2^19 LSB on,
+    then every link enabled again with markers 600 and 601 LSB past C's end and a list B from 700 to 900 past it
+    with a hit of every link.
+
+    The items after the pause lie 2^19 + 100 LSB or more past the kept merge front, so they compare as older than
+    it modulo 2^20, and less than 1,024 LSB past C's end, the anchor that merges them. The round is moved on by
+    1,024 LSB where needed to clear bit 10 of C's end, so an anchor with that bit forced to 1 would drop them.
+    F and C's end are in flight together, less than 2^19 LSB apart, and the model checks the span of the times
+    in flight in every cycle of the round. Nothing is dropped, C's list is header-only and B holds 32 photons,
+    neither late.
+    """
+    if m.wrap(time + 403 + m.HALF_RANGE - 500) & 0x400:
+        time += 0x400
+    front = time + 403
+    first = track(tags, rng, time + 100, time + 300)
+    long_track = track(tags, rng, front + lead, front + m.HALF_RANGE - 500)
+    case.check_span()
+    case.write(m.CONTROL, 1)
+    case.wait(40)
+    case.links({link: [(m.marker_word(time + 10), 0), (m.marker_word(time + 11), 0)] for link in ALL})
+    case.sync()
+    case.wait(200)
+    case.tracks([first])
+    case.links({link: [(m.hit_word(pixel(rng), time + 200 + link % 8), 0), (m.marker_word(time + 400), 0),
+                       (m.marker_word(time + 401), 0)] for link in ALL})
+    case.settle()
+    case.expect_list(first, m.LINKS)
+
+    case.links(markers(ALL, front - 1))
+    case.sync()
+    case.tracks([long_track], lead=100)
+    case.read(m.TRACKS_OPENED)
+    case.links(markers(ALL, front))
+    case.sync()
+    case.wait(20)
+    case.write(m.LINK_ENABLE, 0)
+    case.config_sync()
+    case.ready_high(0xFFFFFFFF)
+    case.wait(300)
+    case.expect_open(long_track)
+    case.read(m.LISTS_SENT)
+    case.links(marker_steps(rng, ALL, front, front + m.HALF_RANGE))
+    case.sync()
+
+    base = long_track.end + 600
+    second = track(tags, rng, base + 100, base + 300)
+    case.ready_high(0)
+    case.write(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    case.config_sync()
+    case.count_drops()
+    case.links(markers(ALL, base))
+    case.sync()
+    case.links(markers(ALL, base + 1))
+    case.sync()
+    case.wait(200)
+    case.tracks([second])
+    case.links({link: [(m.hit_word(pixel(rng), base + 200 + link % 8), 0), (m.marker_word(base + 400), 0),
+                       (m.marker_word(base + 401), 0)] for link in ALL})
+    case.settle()
+    case.check_span(False)
+    for sector in range(m.SECTORS):
+        case.expect_drops(sector, 0)
+    case.expect_list(long_track, 0)
+    case.expect_list(second, m.LINKS)
+    case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
+    case.read(m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
+    return base + 401
+
+
 def disable_on_first_item(case, rng, tags, time, delays=range(16)):
     """Link number 3 of every sector silent, then disabled just as it sends again, over a spread of delays.
 
@@ -1783,6 +1861,9 @@ def case_links():
             case.comment("link number %d of every sector disabled and enabled again, then merged past the front"
                          % position)
             start = rejoin_after_long_pause(case, rejoin_rng, rejoin_tags, start, position) + 1000
+    case.comment("a long window opened ahead of the links ends 2^19 - 500 LSB past the kept merge front, and the items")
+    case.comment("after the pause lie less than 1,024 LSB past its end, with bit 10 of that end clear")
+    start = long_window_through_pause(case, random.Random(36), Tags(0x3E8), start) + 1000
     case.comment("markers step every link on by 2^22 LSB in all, to the time base of the section below")
     case.links(marker_steps(pause_rng, ALL, start - 1000, time + 4 * m.TIME_MODULO))
     case.settle()
