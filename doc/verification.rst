@@ -1937,7 +1937,7 @@ mask set and ``ID`` 0x7A50_0110. The Interface gives the two rules:
 * An idle sector with no valid closing global front forgets its last passed
   hit unless the waiting head starts at or before it.
 
-Three sections cover the rules, and the bench keeps its twelve runs:
+Four sections cover the rules, and the bench keeps its twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -1959,6 +1959,13 @@ Three sections cover the rules, and the bench keeps its twelve runs:
        with a marker later than every item before
      - ``links``
      - nothing is dropped, and a list D holds the hits of all 32 links
+   * - a window C of 323,788 LSB whose end lies 2^19 - 500 LSB past the
+       merge front F, a pause of 2^19 LSB, and the links back with items
+       600 to 1,001 LSB past C's end, which has bit 10 clear
+     - ``links``
+     - nothing after the pause is dropped, C's list is header-only and a
+       list B holds 32 photons, neither late. An anchor up to 1,024 LSB past
+       C's end would drop every item
    * - twelve open windows after a hit of every link, a head H that starts
        after the hits and waits for an entry, every link disabled until no
        sector is live while the markers step on to 2^19 + 10 LSB past the
@@ -1967,9 +1974,12 @@ Three sections cover the rules, and the bench keeps its twelve runs:
      - nothing after the pause is dropped, H's list is header-only and T's
        holds 32 photons, neither late, and ``TRACKS_LATE`` stays 0
 
-The generator checks each outcome on the model. Three pytest functions (six
-cases) cover the same inputs on small runs, and the model has 83 cases in
-all. No expected beat of an existing section changed. The ``ID`` reads
+The generator checks each outcome on the model. For the long window it also
+checks, every model cycle, that the items, the tracks in the buffer and the
+open windows span less than 2^19 LSB (the widest span is 523,790 LSB, and the
+check stops the generator when C's end is moved to 2^19 + 500 LSB past F).
+Four pytest functions (seven cases) cover the same inputs on small runs, and
+the model has 84 cases in all. No expected beat of an existing section changed. The ``ID`` reads
 changed, and in ``links`` the stimulus after the new rounds moved on in
 time.
 
@@ -1979,8 +1989,10 @@ Results
 We ran the simulator on one run at a time, with release 1.9's RTL
 (``a53882e``), with two hand-made faults of the repair, and with release
 1.10's RTL. Fault (a) leaves the anchor out of the merge front's own update,
-fault (d) out of the skid check. Fault (a) passed every run before the
-second section was written. Each line is seen at 7.52 and 6.66 ns.
+fault (d) out of the skid check, and fault (m) sets bit 10 of the anchor, as
+a mutant of the sector's release bar did. Fault (a) passed every run before
+the second section was written, and fault (m) before the fourth. Each line
+is seen at 7.52 and 6.66 ns.
 
 .. list-table::
    :header-rows: 1
@@ -2003,6 +2015,10 @@ second section was written. Each line is seen at 7.52 and 6.66 ns.
    * - fault (d)
      - ``links``
      - the same stall as release 1.9
+   * - fault (m)
+     - ``links``
+     - the long window's round stalls, since every item after its pause is
+       dropped
    * - release 1.10
      - all
      - none
