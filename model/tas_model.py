@@ -230,6 +230,7 @@ class Released:
     passed: list = field(default_factory=lambda: [False] * SECTORS)  # a hit at or after the start passed first
     entry_freed: bool = False
     assembled: bool = False
+    entry: int = None                   # window-table entry, the lowest free one at the release
 
 
 class Sector:
@@ -679,6 +680,8 @@ class Chip:
             window.seen_closed = [True] * SECTORS
             window.entry_freed = True
             return
+        held = {other.entry for other in self.released if not other.entry_freed}
+        window.entry = min(set(range(OPEN_WINDOWS)) - held)
         self.entries_used += 1
         self.counters["tracks_opened"] += 1
         self.schedule(self.timing.release_latency, "write_window", window)

@@ -638,6 +638,43 @@ def test_long_window_anchors_items_just_past_its_end():
     assert [header(beats)["late"] for beats in lists] == [0, 0, 0]
 
 
+def test_long_window_alone_in_a_high_entry_anchors_items_past_its_end():
+    # eight windows within 500 of the kept front take entries 0 to 7 and close before the pause, so C holds entry 8
+    # alone while the links are stopped, and the items after it still merge against C's end
+    front = 3451
+    end = front + m.HALF_RANGE - 500
+    assert not end & 0x400
+    chip = m.Chip()
+    chip.span_checked = True
+    chip.run(40)
+    send_round(chip, 1, 1000)
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.marker_word(front - 490), 0)])
+    chip.run(200)
+    shorts = [m.Track(3 + k, 0, front - 480 + 60 * k, front - 440 + 60 * k) for k in range(8)]
+    chip.offer_tracks([(short, 0) for short in shorts] + [(m.Track(2, 0, front + 200_000, end), 0)])
+    chip.run(100)
+    assert [window.entry for window in chip.released] == [0] + list(range(9))
+    for link in range(m.LINKS):
+        chip.offer_items(link, [(m.hit_word(link, short.start + 10 + link % 8), 0) for short in shorts]
+                         + [(m.marker_word(front - 1), 0), (m.marker_word(front), 0)])
+    chip.run(60)
+    disable_every_link(chip)
+    assert [[window.track.tag for window in sector.table] for sector in chip.sectors] == [[2]] * m.SECTORS
+    assert [window.entry_freed for window in chip.released] == [True] * 9 + [False]
+
+    step_markers(chip, front, front + m.HALF_RANGE)
+    dropped = list(chip.counters["dropped"])
+    chip.write_register(m.LINK_ENABLE, m.LINK_ENABLE_RESET)
+    chip.run(40)
+    send_round(chip, 11, end + 590)
+    assert chip.counters["dropped"] == dropped
+    lists = chip.lists()
+    assert [header(beats)["tag"] for beats in lists] == [1] + list(range(3, 11)) + [2, 11]
+    assert [header(beats)["count"] for beats in lists] == [m.LINKS] * 9 + [0, m.LINKS]
+    assert [header(beats)["late"] for beats in lists] == [0] * 11
+
+
 def test_waiting_head_after_the_last_hit_forgets_it_while_no_sector_is_live():
     # every sector passes hits up to 1007 in no window, then H from 4000 waits behind twelve windows from 2000 on;
     # T, sent behind H once the disabled links have stepped 2^19 past the hits, must not take them for later

@@ -179,6 +179,11 @@ class Case:
         """Stop the generator unless track entry has been opened and its window is still open in every sector."""
         self.add("expect_open", entry.tag)
 
+    def expect_alone(self, entry, lowest):
+        """Stop the generator unless track entry is the only open window of every sector, in table entry lowest
+        or above."""
+        self.add("expect_alone", entry.tag, lowest)
+
     def check_span(self, checked=True):
         """From here on, stop the generator in any cycle whose times in flight span 2^19 LSB or more."""
         self.add("check_span", checked)
@@ -530,6 +535,16 @@ class Execution:
         if len(found) != 1 or found[0].retired or any(found[0].closed):
             raise m.ModelError("%s: track %04x is not open in every sector at cycle %d"
                                % (self.case.name, tag, self.chip.cycle))
+
+    def op_expect_alone(self, tag, lowest):
+        self.op_expect_open(tag)
+        window = [window for window in self.chip.released if window.track.tag == tag][0]
+        tables = [" ".join("%04x" % other.track.tag for other in sector.table) for sector in self.chip.sectors]
+        held = [other.track.tag for other in self.chip.released if other.entry is not None and not other.entry_freed]
+        if window.entry < lowest or held != [tag] or tables != ["%04x" % tag] * m.SECTORS:
+            raise m.ModelError("%s: track %04x in entry %d at cycle %d, with entries held by %s and tables %s"
+                               % (self.case.name, tag, window.entry, self.chip.cycle,
+                                  " ".join("%04x" % other for other in held), " / ".join(tables)))
 
     def op_check_span(self, checked):
         self.chip.span_checked = checked
@@ -1517,7 +1532,7 @@ def rejoin_after_long_pause(case, rng, tags, time, position):
     return time + 1401
 
 
-def long_window_through_pause(case, rng, tags, time, lead=200_000):
+def long_window_through_pause(case, rng, tags, time, lead=200_000, short=0):
     """A list A with a hit of every link and markers at F, then a window C from lead to 2^19 - 500 LSB past F
     sent before those markers, every link disabled until no sector is live while its markers step 2^19 LSB on,
     then every link enabled again with markers 600 and 601 LSB past C's end and a list B from 700 to 900 past it
@@ -1529,12 +1544,18 @@ def long_window_through_pause(case, rng, tags, time, lead=200_000):
     F and C's end are in flight together, less than 2^19 LSB apart, and the model checks the span of the times
     in flight in every cycle of the round. Nothing is dropped, C's list is header-only and B holds 32 photons,
     neither late.
+
+    With short set, that many windows of 40 LSB, each with a hit of every link, are sent just ahead of C and
+    close before the pause, so C takes the table entry numbered short and is the only open window when the links
+    stop. They lie within 500 LSB before F to keep the span of the times in flight under 2^19 LSB.
     """
-    if m.wrap(time + 403 + m.HALF_RANGE - 500) & 0x400:
+    front = time + (1403 if short else 403)
+    if m.wrap(front + m.HALF_RANGE - 500) & 0x400:
         time += 0x400
-    front = time + 403
+        front += 0x400
     first = track(tags, rng, time + 100, time + 300)
     long_track = track(tags, rng, front + lead, front + m.HALF_RANGE - 500)
+    shorts = [track(tags, rng, front - 480 + 60 * k, front - 440 + 60 * k) for k in range(short)]
     case.check_span()
     case.write(m.CONTROL, 1)
     case.wait(40)
@@ -1547,10 +1568,22 @@ def long_window_through_pause(case, rng, tags, time, lead=200_000):
     case.settle()
     case.expect_list(first, m.LINKS)
 
-    case.links(markers(ALL, front - 1))
-    case.sync()
-    case.tracks([long_track], lead=100)
-    case.read(m.TRACKS_OPENED)
+    if short:
+        case.links(markers(ALL, front - 490))
+        case.sync()
+        # Stalled sectors can still hold the markers at A's end, over 2^19 LSB before C's end, so they must drain
+        # before C is sent.
+        case.wait(200)
+        case.tracks(shorts + [long_track], lead=100)
+        case.read(m.TRACKS_OPENED)
+        case.links({link: [(m.hit_word(pixel(rng), window.start + 10 + link % 8), 0) for window in shorts]
+                    + [(m.marker_word(front - 1), 0)] for link in ALL})
+        case.sync()
+    else:
+        case.links(markers(ALL, front - 1))
+        case.sync()
+        case.tracks([long_track], lead=100)
+        case.read(m.TRACKS_OPENED)
     case.links(markers(ALL, front))
     case.sync()
     case.wait(20)
@@ -1558,7 +1591,10 @@ def long_window_through_pause(case, rng, tags, time, lead=200_000):
     case.config_sync()
     case.ready_high(0xFFFFFFFF)
     case.wait(300)
-    case.expect_open(long_track)
+    if short:
+        case.expect_alone(long_track, short)
+    else:
+        case.expect_open(long_track)
     case.read(m.LISTS_SENT)
     case.links(marker_steps(rng, ALL, front, front + m.HALF_RANGE))
     case.sync()
@@ -1583,6 +1619,8 @@ def long_window_through_pause(case, rng, tags, time, lead=200_000):
         case.expect_drops(sector, 0)
     case.expect_list(long_track, 0)
     case.expect_list(second, m.LINKS)
+    for window in shorts:
+        case.expect_list(window, m.LINKS)
     case.read(*[m.SECTOR_BASE + 32 * sector + 16 for sector in range(m.SECTORS)])
     case.read(m.TRACKS_OPENED, m.TRACKS_LATE, m.LISTS_SENT, m.PHOTONS_SENT)
     return base + 401
@@ -1864,6 +1902,9 @@ def case_links():
     case.comment("a long window opened ahead of the links ends 2^19 - 500 LSB past the kept merge front, and the items")
     case.comment("after the pause lie less than 1,024 LSB past its end, with bit 10 of that end clear")
     start = long_window_through_pause(case, random.Random(36), Tags(0x3E8), start) + 1000
+    case.comment("the same with eight short windows sent just ahead of the long one, which close before the pause")
+    case.comment("and leave it alone in table entry 8")
+    start = long_window_through_pause(case, random.Random(37), Tags(0x3A0), start, short=8) + 1000
     case.comment("markers step every link on by 2^22 LSB in all, to the time base of the section below")
     case.links(marker_steps(pause_rng, ALL, start - 1000, time + 4 * m.TIME_MODULO))
     case.settle()
