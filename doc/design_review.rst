@@ -992,7 +992,7 @@ are named by their plusarg (``+test=NAME``).
        open window is still dropped. The sector compares it with the help of
        an anchor, the end of an open window: an item is older than a front
        before the anchor only if it is also older than the anchor.
-     - ``links`` (a window opened 234,211 or 17,801 LSB ahead of the links and kept open through pauses of 568,163 and 525,291 LSB, then a link of each sector rejoining; a window of 323,788 LSB ending 2^19 - 500 LSB past the front, and items just past its end)
+     - ``links`` (a window opened 234,211 or 17,801 LSB ahead of the links and kept open through pauses of 568,163 and 525,291 LSB, then a link of each sector rejoining; a window of 323,788 LSB ending 2^19 - 500 LSB past the front, and items just past its end, once with the window alone in table entry 8)
    * - R91
      - While no sector was live and a head track waited, a sector kept its
        last passed hit. Once the times had moved on by 2^19 LSB or more past

@@ -1937,7 +1937,7 @@ mask set and ``ID`` 0x7A50_0110. The Interface gives the two rules:
 * An idle sector with no valid closing global front forgets its last passed
   hit unless the waiting head starts at or before it.
 
-Four sections cover the rules, and the bench keeps its twelve runs:
+Five sections cover the rules, and the bench keeps its twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -1966,6 +1966,13 @@ Four sections cover the rules, and the bench keeps its twelve runs:
      - nothing after the pause is dropped, C's list is header-only and a
        list B holds 32 photons, neither late. An anchor up to 1,024 LSB past
        C's end would drop every item
+   * - the same round once more with eight short windows sent just ahead of
+       C, which close everywhere before the pause, so that C is alone in
+       table entry 8 of every sector
+     - ``links``
+     - the same outcome, and the eight short lists hold 32 photons each. The
+       anchor now comes through the part of the RTL's entry chain that
+       serves entries 8 to 11
    * - twelve open windows after a hit of every link, a head H that starts
        after the hits and waits for an entry, every link disabled until no
        sector is live while the markers step on to 2^19 + 10 LSB past the
@@ -1978,8 +1985,10 @@ The generator checks each outcome on the model. For the long window it also
 checks, every model cycle, that the items, the tracks in the buffer and the
 open windows span less than 2^19 LSB (the widest span is 523,790 LSB, and the
 check stops the generator when C's end is moved to 2^19 + 500 LSB past F).
-Four pytest functions (seven cases) cover the same inputs on small runs, and
-the model has 84 cases in all. No expected beat of an existing section changed. The ``ID`` reads
+Five pytest functions (eight cases) cover the same inputs on small runs, and
+the model has 85 cases in all. The model records the table entry of each
+window (the lowest free one), so that the generator can check that C is alone
+in entry 8 or above; with seven short windows it stops, C being in entry 7. No expected beat of an existing section changed. The ``ID`` reads
 changed, and in ``links`` the stimulus after the new rounds moved on in
 time.
 
@@ -1989,10 +1998,11 @@ Results
 We ran the simulator on one run at a time, with release 1.9's RTL
 (``a53882e``), with two hand-made faults of the repair, and with release
 1.10's RTL. Fault (a) leaves the anchor out of the merge front's own update,
-fault (d) out of the skid check, and fault (m) sets bit 10 of the anchor, as
-a mutant of the sector's release bar did. Fault (a) passed every run before
-the second section was written, and fault (m) before the fourth. Each line
-is seen at 7.52 and 6.66 ns.
+fault (d) out of the skid check, fault (m) sets bit 10 of the anchor, and
+fault (m8) sets it only while entries 0 to 7 are invalid, as a mutant of the
+sector's release bar did. Fault (a) passed every run before the second
+section was written, fault (m) before the fourth and fault (m8) before the
+fifth. Each line is seen at 7.52 and 6.66 ns.
 
 .. list-table::
    :header-rows: 1
@@ -2019,6 +2029,9 @@ is seen at 7.52 and 6.66 ns.
      - ``links``
      - the long window's round stalls, since every item after its pause is
        dropped
+   * - fault (m8)
+     - ``links``
+     - the round with C in entry 8 stalls the same way
    * - release 1.10
      - all
      - none
