@@ -8,7 +8,8 @@ USAGE = "usage: bar_table.py CORNER/results.txt ... (the corner is the folder's 
 
 CELLS = {"q1": "sg13g2_sdfrbpq_1/RESET_B", "q2": "sg13g2_sdfrbpq_2/RESET_B", "out1": "sg13g2_buf_1/A",
          "out2": "sg13g2_buf_2/A", "out4": "sg13g2_buf_4/A", "out8": "sg13g2_buf_8/A", "out16": "sg13g2_buf_16/A",
-         "outd": "sg13g2_dlygate4sd3_1/A", "outd1": "sg13g2_dlygate4sd1_1/A"}
+         "outd": "sg13g2_dlygate4sd3_1/A", "outd1": "sg13g2_dlygate4sd1_1/A",
+         "outd2": "sg13g2_dlygate4sd2_1/A"}
 WIDTHS = ["25p", "50p", "100p", "200p", "400p", "800p", "1.6n", "5n"]
 LINE = re.compile(r"(flip|pass) (\S+)(?: clock (\d))? width (\S+) depth (none|\S+)(?: share (\S+))?$")
 HOLD = re.compile(r"hold (\S+) pull (\S+) ohm (\S+)$")
