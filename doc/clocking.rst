@@ -581,6 +581,38 @@ window:
 
 No layout was tried for the output buffer's low SRAM.
 
+Release 1.10
+~~~~~~~~~~~~
+
+Release 1.10 keeps the plan and every step of the tree. Its RTL adds 21
+registers to each sector (2,828 flops), the merge front's anchor behind a
+clock gate of its own. The flow's routed sector of run r27 reads registers at
+1.127 to 1.313 ns (mean 1.226 ns) and SRAM clock pins at 0.914 to 0.978 ns
+from its clock port. The flat clock report of run r27
+(``runs/r27_clock_report_excerpt.txt``) meets the insertion limit (2.698 ns),
+the skew limit and aim (0.571 ns) and the hold-cell shares, and misses two
+windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, slow corner, flat
+     - plan
+     - release 1.10 (run r27)
+   * - top registers, from T = 2.522 ns
+     - -0.2 to +0.25 ns
+     - -0.113 to +0.176 ns
+   * - sector registers, mean of ``u_sector0`` to ``u_sector3``
+     - T +- 0.05 ns
+     - T - 0.054, T - 0.014, T - 0.008, T - 0.047 ns
+   * - top SRAM pins, from T
+     - -0.45 to -0.34 ns
+     - -0.394 to -0.281 ns (track-buffer banks 1 and 2 from -0.325 to -0.281
+       ns, the other six from -0.394 to -0.362 ns)
+
+The output buffer's low SRAM, outside its window in release 1.9, lies inside
+now. No layout was tried for sector 0's mean or the four SRAMs.
+
 Hold buffers
 ------------
 

@@ -1423,8 +1423,11 @@ repairs two compares that went wrong when the times moved on 2^19 LSB or more
 during a pause with no live sector while a window stayed open or a track
 waited (design review R90 and R91; document "Interface", sections Hits, Photon
 lists and Revisions), and ``ID`` reads 0x7A50_0110. The outlines, the
-floorplan and its settings, the clock plan, the power grid, the registers and
-the ports of both levels are 1.9's, and every target of both grades is kept.
+floorplan, the clock plan, the power grid, the registers and the ports of both
+levels are 1.9's, and every target of both grades is kept. The sector's cells
+take 68.0% of its core at the floorplan, and the utilization setting follows
+(document "Floorplan"). The fill gains a last pass of the least tiles on dense
+layers, which keeps the sector's global Metal2 density over the kit's 35%.
 
 .. list-table::
    :header-rows: 1

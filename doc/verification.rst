@@ -2048,3 +2048,8 @@ Not checked
 * A fault that takes another open window's end as the anchor. Every open
   window's end gives the same answer while the times in flight span less
   than 2^19 LSB, so no legal stimulus tells them apart.
+* A mutant of the top's release bar (run r27) that sets bit 0 of the merge
+  front in one first-level node's compare. It changes that node's answer only
+  when its item equals an even front, where the front keeps the same time
+  either way, or lies exactly 2^19 LSB after it, outside the Interface's
+  bound. This rests on reasoning, not on a proof.

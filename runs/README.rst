@@ -289,3 +289,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 325,806 (sector), 667,041 (top)
      - ``r26_release_1_9.rst``
+   * - r27
+     - both
+     - release 1.10, two repairs of compares after a long pause with a window open or a track waiting, every mask new, 1.9's outlines; three layouts (the merge front's update at +0.153 ns, then the sector's global Metal2 density at 34.241%), the last ``make signoff`` on one build finished by hand after a reset-noise bar was added, ``make power-idle``, ``make antenna-strict`` and the release bars; 77.53 mW on the workload
+     - +0.354 (sector), +0.330 (top) at 6.66 ns
+     - 0
+     - +0.091 (sector), +0.083 (top)
+     - 2 (sector), 357 (top, 236 tracks over)
+     - 0
+     - 344,747 (sector), 675,640 (top)
+     - ``r27_release_1_10.rst``
