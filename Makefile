@@ -161,7 +161,8 @@ endef
 # FILL
 # Activ, GatPoly and metal fill in the top cell of the streamed GDS, with the kit's rule
 # values read from its decks. Blocks (the SRAMs, and at the top the sectors) are kept
-# clear but for the layers named as filled over them, which none of them draws.
+# clear but for the layers named as filled over them, where the fill keeps clear of each
+# block's metal and of its own fill.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_RULES := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_tech_default.json \
   $(KLAYOUT_TECH)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json

@@ -210,6 +210,12 @@ def main():
             free -= above[name].sized(margin)
         if name not in DEVICE_LAYERS:
             free -= drawn([NO_METAL_FILL], name in over_blocks)
+        # A block may hold fill of its own on a layer that is filled over it, as each sector
+        # does on Metal5, TopMetal1 and TopMetal2: the fill over the block keeps the fill's
+        # space from it, since tiles that overlap or near the block's merge with them into
+        # shapes that break the fill's width and space rules.
+        if name in over_blocks:
+            free -= drawn([(layer[0], FILL)], True).sized(gap)
         # Tiles are placed per polygon and then moved onto the grid, which the shrink
         # allows for.
         free = free.sized(-grid)
