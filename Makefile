@@ -569,7 +569,7 @@ doc/tas_top_routed.png: $(TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl 
 ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
-ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad reset-x reset-x-bad config-transfer function-sector place-sector early-sector \
+ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad fill-rules-bad reset-x reset-x-bad config-transfer function-sector place-sector early-sector \
   equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # GRADE DESIGNS
@@ -598,7 +598,7 @@ signoff:
 	$(MAKE) -j$(PAIR_JOBS) signoff-tas_sector_150 signoff-tas_sector
 	$(MAKE) gds-top
 	$(MAKE) -j$(PAIR_JOBS) signoff-tas_top_150 signoff-tas_top
-	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows rc-compare
+	$(MAKE) -k scan-sector scan-top reset-x ir-split flat-timing clock-report fill-timing density-windows fill-rules rc-compare
 	$(MAKE) -k flat-timing fill-timing CORE_PERIOD=7.52
 	$(MAKE) reset-noise reset-noise-bad
 	$(MAKE) handoff

@@ -94,13 +94,95 @@ density-windows-bad:
 	  if [ $$? -ne 2 ]; then echo "the density check did not stop on a missing report"; exit 1; fi
 	@echo "the density check fails on every bad case, as it must"
 
+# FILL RULES
+# The kit's rules for fill on each level's GDS: the fill tables of its main deck, and the
+# fill rules of its extra deck (sg13g2_maximal.drc), which hold the least width and space of
+# fill. A release's sign-off of a design over 10,000 cells leaves the extra deck out, and
+# the sign-off runs of release 1.10 reported none of the 15,203 fill markers that these
+# tables find on its top. The extra deck whole took hours on the top, so a copy cut at run
+# time to the kit's layer inputs and its fill rules stands in; it stops when the cut does
+# not find the nine fill blocks. Each deck must reach its last line and declare the rules
+# named, and a marker fails.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DECKS := $(KIT_DRC)/rule_decks
+FILL_RULES_OUT := $(BUILD)/fill_rules
+FILL_TABLES := activfiller gatpolyfiller metalnfiller topmetal1filler topmetal2filler
+FILL_MAIN_RULES := AFil.c GFil.d M1Fil.a2 M5Fil.a2 M5Fil.c TM1Fil.a1 TM1Fil.c TM2Fil.a1 TM2Fil.c
+FILL_EXTRA_RULES := AFil.a1 AFil.b GFil.b M1Fil.a1 M1Fil.b M5Fil.a1 M5Fil.b TM1Fil.a TM1Fil.b TM2Fil.a TM2Fil.b
+FILL_MAIN_SWITCHES := -rd run_mode=deep -rd threads=$(THREADS) -rd precheck_drc=false -rd disable_extra_rules=false \
+  -rd no_feol=true -rd no_beol=true -rd no_forbidden=true -rd no_pin=true -rd no_offgrid=true -rd no_angle=true \
+  -rd density=false -rd no_recommended=false -rd drc_json=$(KLAYOUT_TECH)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+  -rd drc_json_default=$(KIT_DECKS)/sg13g2_tech_default.json
+DECK_REPORT := python3 scripts/deck_report.py
+
+.PHONY: fill-rules fill-rules-sector fill-rules-top fill-rules-bad
+
+fill-rules: fill-rules-sector fill-rules-top
+
+$(FILL_RULES_OUT)/fill_extra.drc: $(FILL_DECK)
+	mkdir -p $(@D)
+	last=$$(grep -n '^[A-Za-z_0-9]* = source\.\(polygons\|labels\)(' $< | tail -n 1 | cut -d: -f1); \
+	  awk -v last="$$last" 'NR <= last { print; next } /^if \$$fillerRules$$/ { keep = 1 } keep { print } \
+	    keep && /^end$$/ { keep = 0 } /^puts\("Number of DRC errors/ { tail = 1 } tail { print }' $< > $@.new
+	@if [ $$(grep -c '^if \$$fillerRules$$' $@.new) -ne 9 ] || ! grep -q 'maximum ruleSet completed' $@.new; then \
+	  echo "the fill rules: the cut of $< did not find its nine fill blocks and its last line"; exit 2; fi
+	mv $@.new $@
+
+# $(call fill_rules,TOP CELL,GDS,OUT)
+define fill_rules
+	rm -rf $(3) && mkdir -p $(3)
+	klayout -b -r $(KIT_DRC)/ihp-sg13g2.drc -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(3))/main.lyrdb \
+	  -rd log=$(abspath $(3))/main.log -rd tables="$(FILL_TABLES)" $(FILL_MAIN_SWITCHES) > $(3)/main.out 2>&1 \
+	  || { tail -20 $(3)/main.out; exit 2; }
+	klayout -b -r $(FILL_RULES_OUT)/fill_extra.drc -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(3))/extra.lyrdb \
+	  -rd log=$(abspath $(3))/extra.log -rd run_mode=flat -rd threads=$(THREADS) > $(3)/extra.out 2>&1 \
+	  || { tail -20 $(3)/extra.out; exit 2; }
+	$(DECK_REPORT) $(3)/main.lyrdb $(3)/main.log "tables '$(FILL_TABLES)' completed" $(FILL_MAIN_RULES) > $(3)/report.txt; \
+	  main=$$?; $(DECK_REPORT) $(3)/extra.lyrdb $(3)/extra.log "maximum ruleSet completed" $(FILL_EXTRA_RULES) >> $(3)/report.txt; \
+	  extra=$$?; cat $(3)/report.txt; if [ $$main -eq 2 ] || [ $$extra -eq 2 ]; then exit 2; fi; exit $$(( main | extra ))
+endef
+
+fill-rules-sector: $(FILL_RULES_OUT)/fill_extra.drc
+	$(call fill_rules,tas_sector,$(SECTOR)/final.gds,$(FILL_RULES_OUT)/tas_sector)
+
+fill-rules-top: $(FILL_RULES_OUT)/fill_extra.drc
+	$(call fill_rules,tas_top,$(TOP)/eco/final.gds,$(FILL_RULES_OUT)/tas_top)
+
+# The check must fail on fill tiles that overlap into a shape over the largest width, on a
+# tile under the least width and on two tiles under the least space, on Metal5, TopMetal1
+# and TopMetal2, with every such rule among the markers; and stop on a missing GDS, on a
+# log without the deck's last line and on a report that lacks a rule named.
+FILL_RULES_BAD := $(FILL_RULES_OUT)/bad
+FILL_BAD_RULES := M5Fil.a2 TM1Fil.a1 TM2Fil.a1 M5Fil.a1 M5Fil.b TM1Fil.a TM1Fil.b TM2Fil.a TM2Fil.b
+
+fill-rules-bad: $(FILL_RULES_OUT)/fill_extra.drc
+	@rm -rf $(FILL_RULES_BAD) && mkdir -p $(FILL_RULES_BAD)
+	@klayout -zz -r tests/cases/fill_bad/bad_fill.py -rd out=$(FILL_RULES_BAD)/bad_fill.gds > $(FILL_RULES_BAD)/bad_fill.log 2>&1 \
+	  || { cat $(FILL_RULES_BAD)/bad_fill.log; exit 1; }
+	@$(MAKE) --no-print-directory -s fill-rules-one FILL_ONE_TOP=fill_bad FILL_ONE_GDS=$(FILL_RULES_BAD)/bad_fill.gds \
+	  FILL_ONE_OUT=$(FILL_RULES_BAD)/bad > $(FILL_RULES_BAD)/bad.txt 2>&1; status=$$?; cat $(FILL_RULES_BAD)/bad.txt; \
+	  if [ $$status -eq 0 ]; then echo "the fill rules passed fill that breaks them"; exit 1; fi; \
+	  for rule in $(FILL_BAD_RULES); do grep -q "^  $$rule: " $(FILL_RULES_BAD)/bad/report.txt \
+	    || { echo "the fill rules did not find $$rule"; exit 1; }; done
+	@$(MAKE) --no-print-directory -s fill-rules-one FILL_ONE_TOP=fill_bad FILL_ONE_GDS=$(FILL_RULES_BAD)/missing.gds \
+	  FILL_ONE_OUT=$(FILL_RULES_BAD)/missing > $(FILL_RULES_BAD)/missing.txt 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "the fill rules passed a missing GDS"; exit 1; fi
+	@sed '/completed/d' $(FILL_RULES_BAD)/bad/extra.log > $(FILL_RULES_BAD)/cut.log; \
+	  $(DECK_REPORT) $(FILL_RULES_BAD)/bad/extra.lyrdb $(FILL_RULES_BAD)/cut.log "maximum ruleSet completed" M5Fil.a1; \
+	  if [ $$? -ne 2 ]; then echo "the deck report did not stop on a log without the deck's last line"; exit 1; fi
+	@$(DECK_REPORT) $(FILL_RULES_BAD)/bad/extra.lyrdb $(FILL_RULES_BAD)/bad/extra.log "maximum ruleSet completed" M5Fil.z; \
+	  if [ $$? -ne 2 ]; then echo "the deck report did not stop on a report that lacks a rule named"; exit 1; fi
+	@echo "the fill rules fail or stop on every bad case, as they must"
+
+fill-rules-one: $(FILL_RULES_OUT)/fill_extra.drc
+	$(call fill_rules,$(FILL_ONE_TOP),$(FILL_ONE_GDS),$(FILL_ONE_OUT))
+
 # STRICTER ANTENNA DECK
 # The kit's antenna deck counts a driver that only a higher metal joins, so it passes a net
 # into a sector whose gate area the top's abstract does not state. A copy edited at run time
 # stops counting such drivers. It reports, and stops when an edit does not apply or the
 # deck writes no report.
 ANTENNA_STRICT := $(BUILD)/antenna_strict
-KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict antenna-strict-sector antenna-strict-top antenna-report-bad
 
