@@ -559,7 +559,9 @@ distance from the die edge, so it never comes close to a neighbour's.
      - Metal5, TopMetal1 and TopMetal2 (the SRAM ends on Metal4)
    * - top
      - the four sectors and ten SRAMs, the notch
-     - TopMetal2, clear of the sectors' own TopMetal2 fill
+     - Metal5, TopMetal1 and TopMetal2, each clear of a sector's own fill of
+       the layer by the fill's least space (0.42 um on Metal5, 3 um on the
+       top metals)
 
 The top's TopMetal2 supply straps (5 um wide, VDD and VSS 38 um apart at a
 pitch of 76.0 um) cross the sectors. Half the pitch goes 19 times into the
@@ -573,6 +575,19 @@ since the top's GDS carries the outline on the kit's prBoundary layer.
 
 Metal2 and Metal3 of the sector stay under 35% with the kit's tile space of
 1.2 um, so they take the kit's tile at the least space of 0.42 um.
+
+Tiles placed over a block merge with the block's own fill wherever they
+overlap it or come within the fill's space, and the merged shapes break the
+kit's width and space rules for fill. The fill over a block therefore keeps
+the fill's least space from the block's fill of the same layer, as from its
+drawn metal. ``make fill-rules`` runs the kit's rules for fill on both GDS
+files and fails on any marker: the fill tables of the kit's main deck, and
+the fill rules of its extra deck (``sg13g2_maximal.drc``), which hold the
+least width and space of fill. A release's sign-off of a design over 10,000
+cells leaves the extra deck out. Run whole on the top, the extra deck had not
+finished its first rule after 25 minutes, so a copy of it cut at run time to
+its layer inputs and its nine fill blocks stands in; both levels take about
+three minutes.
 
 Densities from the kit's density deck, as sign-off ran it on run r09:
 

@@ -1428,6 +1428,10 @@ levels are 1.9's, and every target of both grades is kept. The sector's cells
 take 68.0% of its core at the floorplan, and the utilization setting follows
 (document "Floorplan"). The fill gains a last pass of the least tiles on dense
 layers, which keeps the sector's global Metal2 density over the kit's 35%.
+The top's Metal5, TopMetal1 and TopMetal2 fill over the sectors keeps the
+fill's least space from each sector's own fill, so that no merged shape breaks
+the kit's width and space rules for fill (document "Integration notes",
+section Fill and density).
 
 .. list-table::
    :header-rows: 1
