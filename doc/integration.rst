@@ -583,11 +583,13 @@ the fill's least space from the block's fill of the same layer, as from its
 drawn metal. ``make fill-rules`` runs the kit's rules for fill on both GDS
 files and fails on any marker: the fill tables of the kit's main deck, and
 the fill rules of its extra deck (``sg13g2_maximal.drc``), which hold the
-least width and space of fill. A release's sign-off of a design over 10,000
-cells leaves the extra deck out. Run whole on the top, the extra deck had not
-finished its first rule after 25 minutes, so a copy of it cut at run time to
-its layer inputs and its nine fill blocks stands in; both levels take about
-three minutes.
+least width and space of fill. Sign-off's ``drc`` of the top takes each
+sector as a black box, not checked inside, so it does not hold the top's fill
+over a sector against the sector's own, and a release's sign-off of a design
+over 10,000 cells leaves the extra deck out. Run whole on the top, the extra
+deck had not finished its first rule after 25 minutes, so a copy of it cut at
+run time to its layer inputs and its nine fill blocks stands in. Both levels
+take about three minutes.
 
 Densities from the kit's density deck, as sign-off ran it on run r09:
 
