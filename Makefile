@@ -569,7 +569,7 @@ doc/tas_top_routed.png: $(TOP)/eco/final.odb $(SECTOR_LEF) flow/top/picture.tcl 
 ci:
 	$(MAKE) SECTOR_VIEW_STAGE=place ci-stages
 
-ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad fill-rules-bad reset-x reset-x-bad config-transfer function-sector place-sector early-sector \
+ci-stages: grade-designs-check floorplan-check-bad ir-split-bad density-windows-bad antenna-report-bad fill-rules-bad deck-windows-bad reset-x reset-x-bad config-transfer function-sector place-sector early-sector \
   equiv-sector scan-sector views-sector place-top early-top floorplan-check scan-top scan-bad function-top
 
 # GRADE DESIGNS

@@ -178,6 +178,38 @@ fill-rules-bad: $(FILL_RULES_OUT)/fill_extra.drc
 fill-rules-one: $(FILL_RULES_OUT)/fill_extra.drc
 	$(call fill_rules,$(FILL_ONE_TOP),$(FILL_ONE_GDS),$(FILL_ONE_OUT))
 
+# DECK WINDOWS
+# The kit's two decks whole, density aside, on 200 um windows cut from the top's GDS and
+# flattened, at the nine points of each sector where its shapes and the top's meet (its
+# corners, the middles of its sides and its center). Sign-off checks the top with each
+# sector as a black box and the sector in its own run, so these windows are where both
+# levels' shapes are held against each other under every rule. A marker counts unless it
+# lies within 15 um of a side that the cut made. It is a sample of the area, not the whole.
+DECK_WINDOWS := python3 scripts/deck_windows.py
+DECK_WINDOWS_OUT := $(BUILD)/deck_windows
+DECK_WINDOWS_CORES := 4
+
+.PHONY: deck-windows deck-windows-bad
+
+deck-windows:
+	rm -rf $(DECK_WINDOWS_OUT)
+	$(DECK_WINDOWS) $(TOP)/eco/final.gds tas_top $(DECK_WINDOWS_OUT) 100 15 $(DECK_WINDOWS_CORES) \
+	  blocks:$(TOP)/eco/final.def:$(SECTOR_LEF):tas_sector
+
+# The windows must fail on the fill check's bad case, and stop on a missing GDS and on a
+# point that is not one.
+deck-windows-bad:
+	@rm -rf $(DECK_WINDOWS_OUT)/bad && mkdir -p $(DECK_WINDOWS_OUT)/bad
+	@klayout -zz -r tests/cases/fill_bad/bad_fill.py -rd out=$(DECK_WINDOWS_OUT)/bad/bad_fill.gds \
+	  > $(DECK_WINDOWS_OUT)/bad/bad_fill.log 2>&1 || { cat $(DECK_WINDOWS_OUT)/bad/bad_fill.log; exit 1; }
+	@$(DECK_WINDOWS) $(DECK_WINDOWS_OUT)/bad/bad_fill.gds fill_bad $(DECK_WINDOWS_OUT)/bad/run 100 15 2 30,25; \
+	  if [ $$? -ne 1 ]; then echo "the deck windows passed fill that breaks the kit's rules"; exit 1; fi
+	@$(DECK_WINDOWS) $(DECK_WINDOWS_OUT)/bad/missing.gds fill_bad $(DECK_WINDOWS_OUT)/bad/missing 100 15 2 30,25; \
+	  if [ $$? -ne 2 ]; then echo "the deck windows did not stop on a missing GDS"; exit 1; fi
+	@$(DECK_WINDOWS) $(DECK_WINDOWS_OUT)/bad/bad_fill.gds fill_bad $(DECK_WINDOWS_OUT)/bad/point 100 15 2 30; \
+	  if [ $$? -ne 2 ]; then echo "the deck windows did not stop on a point that is not one"; exit 1; fi
+	@echo "the deck windows fail or stop on every bad case, as they must"
+
 # STRICTER ANTENNA DECK
 # The kit's antenna deck counts a driver that only a higher metal joins, so it passes a net
 # into a sector whose gate area the top's abstract does not state. A copy edited at run time
