@@ -587,7 +587,7 @@ least width and space of fill. Sign-off's ``drc`` of the top takes each
 sector as a black box, not checked inside, so it does not hold the top's fill
 over a sector against the sector's own, and a release's sign-off of a design
 over 10,000 cells leaves the extra deck out. Run whole on the top, the extra
-deck had not finished its first rule after 25 minutes, so a copy of it cut at
+deck had not finished its first rule after 20 minutes, so a copy of it cut at
 run time to its layer inputs and its nine fill blocks stands in. Both levels
 take about three minutes.
 

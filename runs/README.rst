@@ -299,3 +299,13 @@ route of the placed layout. DRC is the router's own count.
      - 0
      - 344,747 (sector), 675,640 (top)
      - ``r27_release_1_10.rst``
+   * - r28
+     - both
+     - release 1.10's GDS made again with the top's fill clear of the sectors' own fill (the first broke the kit's fill rules on Metal5, TopMetal1 and TopMetal2 with 15,203 and 191,312 markers); ``make signoff`` on one build with the new fill-rules check, ``make deck-windows``, ``make power-idle``, ``make antenna-strict`` and the release bars; every recorded figure equal to r27's
+     - +0.354 (sector), +0.330 (top) at 6.66 ns
+     - 0
+     - +0.091 (sector), +0.083 (top)
+     - 2 (sector), 357 (top, 236 tracks over)
+     - 0
+     - 344,747 (sector), 675,640 (top)
+     - ``r28_fill_1_10.rst``

@@ -100,7 +100,7 @@ density-windows-bad:
 # fill. Sign-off's drc of the top takes each sector as a black box, not checked inside, so
 # it does not hold the top's fill over a sector against the sector's own, and a release's
 # sign-off of a design over 10,000 cells leaves the extra deck out. Run whole on the top,
-# the extra deck had not finished its first rule after 25 minutes, so a copy cut at run
+# the extra deck had not finished its first rule after 20 minutes, so a copy cut at run
 # time to the kit's layer inputs and its fill rules stands in; it stops when the cut does
 # not find the nine fill blocks. Each deck must reach its last line and declare the rules
 # named, and a marker fails. The GDS is read whole, sectors and SRAMs included.
